@@ -1,0 +1,35 @@
+{
+  "top": "keta_mrp",
+  "files": [
+    "rtl/mrp_pkg.sv",
+    "rtl/mrp_sram.sv",
+    "rtl/mrp_clock_gate.sv",
+    "rtl/mrp_sync.sv",
+    "rtl/mrp_reset_sync.sv",
+    "rtl/mrp_slice.sv",
+    "rtl/mrp_regs.sv",
+    "rtl/keta_mrp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "keta_mrp_tb",
+    "files": ["tb/keta_mrp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/keta_mrp_model.py",
+  "macros": ["fakeram_256x128", "mrp_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/keta_mrp/config.mk", "sdc": ["constraints/keta_mrp_func.sdc"]},
+  "goal": {"figure": "bench_requests_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -7,29 +7,71 @@
     "rtl/mrp_sync.sv",
     "rtl/mrp_reset_sync.sv",
     "rtl/mrp_slice.sv",
+    "rtl/mrp_regs_reset_cross.sv",
+    "rtl/mrp_apb_slave.sv",
+    "rtl/mrp_regs_ring_check.sv",
+    "rtl/mrp_regs_core.sv",
     "rtl/mrp_regs.sv",
     "rtl/keta_mrp.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "keta_mrp_tb",
-    "files": ["tb/keta_mrp_tb.sv"],
+    "files": [
+      "tb/keta_mrp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/keta_mrp_model.py",
-  "macros": ["fakeram_256x128", "mrp_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "mrp_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/keta_mrp/config.mk", "sdc": ["constraints/keta_mrp_func.sdc"]},
-  "goal": {"figure": "bench_requests_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/keta_mrp/config.mk",
+    "sdc": [
+      "constraints/keta_mrp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

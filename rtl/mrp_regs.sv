@@ -1,5 +1,9 @@
-// Register block: APB slave on apb_clk, registers on clk, request/acknowledge crossing.
-// PORT LIST IS FIXED; the body is written against doc/interface.rst.
+// Keta-MRP register block: APB slave on apb_clk, registers on clk.
+// The APB side holds each access in flops and toggles a request, which a
+// two-stage synchronizer brings to clk, where the access is performed and
+// answered through holding flops and a toggled acknowledge. Each reset pin is
+// also brought into the other domain, where it clears only the request and
+// acknowledge flops, and an access meets the core in reset with apb_pslverr.
 module mrp_regs
   import mrp_pkg::*;
 (
@@ -46,5 +50,88 @@ module mrp_regs
   input  logic [RINGS-1:0]             list_full_set,
   output logic [RINGS-1:0]             list_full
 );
+
+  logic        core_rst_on_apb_n;
+  logic        apb_rst_on_core_n;
+  logic        request;
+  logic [11:0] address_hold;
+  logic [23:0] write_data_hold;
+  logic        write_hold;
+  logic        acknowledge;
+  logic [31:0] read_data_hold;
+  logic        error_hold;
+  logic        irq_level;
+
+  // each reset in the other domain
+  mrp_regs_reset_cross u_core_reset_on_apb (
+    .clk           (apb_clk),
+    .foreign_rst_n (rst_pin_n),
+    .scan_mode     (scan_mode),
+    .rst_out_n     (core_rst_on_apb_n)
+  );
+
+  mrp_regs_reset_cross u_apb_reset_on_core (
+    .clk           (clk),
+    .foreign_rst_n (apb_rst_pin_n),
+    .scan_mode     (scan_mode),
+    .rst_out_n     (apb_rst_on_core_n)
+  );
+
+  // APB side
+  mrp_apb_slave u_apb (
+    .apb_clk           (apb_clk),
+    .apb_rst_n         (apb_rst_n),
+    .apb_rst_pin_n     (apb_rst_pin_n),
+    .core_rst_on_apb_n (core_rst_on_apb_n),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .apb_irq           (apb_irq),
+    .request           (request),
+    .address_hold      (address_hold),
+    .write_data_hold   (write_data_hold),
+    .write_hold        (write_hold),
+    .acknowledge       (acknowledge),
+    .read_data_hold    (read_data_hold),
+    .error_hold        (error_hold),
+    .irq_level         (irq_level)
+  );
+
+  // registers
+  mrp_regs_core u_core (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .apb_rst_on_core_n   (apb_rst_on_core_n),
+    .request             (request),
+    .address_hold        (address_hold),
+    .write_data_hold     (write_data_hold),
+    .write_hold          (write_hold),
+    .acknowledge         (acknowledge),
+    .read_data_hold      (read_data_hold),
+    .error_hold          (error_hold),
+    .irq_level           (irq_level),
+    .tenant_enable       (tenant_enable),
+    .tenant_start        (tenant_start),
+    .tenant_quota        (tenant_quota),
+    .tenant_quantum      (tenant_quantum),
+    .ring_base           (ring_base),
+    .ring_rows           (ring_rows),
+    .spill_clear_valid   (spill_clear_valid),
+    .spill_clear_tenant  (spill_clear_tenant),
+    .spill_clear_count   (spill_clear_count),
+    .spill_clear_done    (spill_clear_done),
+    .spill_clear_refused (spill_clear_refused),
+    .tenant_live         (tenant_live),
+    .tenant_spill_count  (tenant_spill_count),
+    .tenant_spilling     (tenant_spilling),
+    .spill_entered       (spill_entered),
+    .list_full_set       (list_full_set),
+    .list_full           (list_full)
+  );
 
 endmodule

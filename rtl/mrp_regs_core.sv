@@ -1,0 +1,513 @@
+// Register file on clk and the clk side of the APB crossing.
+// A change of the synchronized request starts one access: the APB holding
+// flops are copied, the address is decoded into one-hot selects in the next
+// cycle, and the access is applied in the cycle after, leaving the read word
+// and error in holding flops before the acknowledge follows the request.
+// An enable waits for the ring check and a spill clear for the core's answer
+// before it is acknowledged, so every refusal is visible when the access ends.
+module mrp_regs_core
+  import mrp_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         apb_rst_on_core_n,
+
+  // crossing
+  input  logic                         request,
+  input  logic [11:0]                  address_hold,
+  input  logic [23:0]                  write_data_hold,
+  input  logic                         write_hold,
+  output logic                         acknowledge,
+  output logic [31:0]                  read_data_hold,
+  output logic                         error_hold,
+  output logic                         irq_level,
+
+  // tenant configuration
+  output logic [TENANTS-1:0]           tenant_enable,
+  output logic [TENANTS-1:0]           tenant_start,
+  output logic [TENANTS*14-1:0]        tenant_quota,
+  output logic [TENANTS*8-1:0]         tenant_quantum,
+  output logic [RINGS*ROW_W-1:0]       ring_base,
+  output logic [RINGS*RING_ROWS_W-1:0] ring_rows,
+
+  // spill clear
+  output logic                         spill_clear_valid,
+  output logic [TENANT_W-1:0]          spill_clear_tenant,
+  output logic [SEQ_W-1:0]             spill_clear_count,
+  input  logic                         spill_clear_done,
+  input  logic                         spill_clear_refused,
+
+  // tenant status
+  input  logic [TENANTS*14-1:0]        tenant_live,
+  input  logic [TENANTS*SEQ_W-1:0]     tenant_spill_count,
+  input  logic [TENANTS-1:0]           tenant_spilling,
+  input  logic [TENANTS-1:0]           spill_entered,
+  input  logic [RINGS-1:0]             list_full_set,
+  output logic [RINGS-1:0]             list_full
+);
+
+  localparam int QUOTA_W = 14;
+  localparam int QUANTUM_W = 8;
+  localparam int IRQ_W = TENANTS + 1;
+  localparam int REFUSED_W = 4;
+  localparam logic [31:0] ID_VALUE = 32'h4D52_5001;
+  localparam logic [QUOTA_W-1:0] QUOTA_RESET = 14'h2000;
+  localparam logic [QUANTUM_W-1:0] QUANTUM_RESET = 8'd1;
+
+  // global word addresses, bits 7:2
+  localparam logic [5:0] WORD_ID = 6'h00;
+  localparam logic [5:0] WORD_IRQ_STATUS = 6'h02;
+  localparam logic [5:0] WORD_IRQ_ENABLE = 6'h03;
+
+  // tenant register offsets, bits 4:2
+  localparam logic [2:0] OFFSET_CONTROL = 3'd0;
+  localparam logic [2:0] OFFSET_QUOTA = 3'd1;
+  localparam logic [2:0] OFFSET_QUANTUM = 3'd2;
+  localparam logic [2:0] OFFSET_RING_POSTED = 3'd3;
+  localparam logic [2:0] OFFSET_RING_UNEXPECTED = 3'd4;
+  localparam logic [2:0] OFFSET_SPILL = 3'd5;
+  localparam logic [2:0] OFFSET_SPILL_CLEAR = 3'd6;
+  localparam logic [2:0] OFFSET_STATUS = 3'd7;
+
+  // STATUS refusal bits, from bit 16
+  localparam int REFUSED_ENABLE = 0;
+  localparam int REFUSED_QUANTUM = 1;
+  localparam int REFUSED_RING = 2;
+  localparam int REFUSED_CLEAR = 3;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DECODE,
+    EXECUTE,
+    CHECK,
+    CLEAR
+  } state_t;
+
+  state_t                              state;
+  logic                                crossing_rst_n;
+  logic                                request_sync;
+  logic                                request_seen;
+  logic                                start;
+  logic                                finish;
+
+  logic [11:0]                         address;
+  logic [23:0]                         write_data;
+  logic                                write;
+
+  logic                                aligned;
+  logic                                global_page;
+  logic                                tenant_page;
+  logic [TENANT_W-1:0]                 tenant;
+  logic                                hit_id;
+  logic                                hit_irq_status;
+  logic                                hit_irq_enable;
+  logic                                hit_tenant;
+  logic                                hit;
+  logic [TENANTS-1:0]                  tenant_decoded;
+  logic [TENANTS-1:0]                  tenant_select;
+  logic [7:0]                          offset_select;
+  logic                                ring_list;
+  logic                                tenant_enabled;
+
+  logic                                execute;
+  logic                                write_tenant;
+  logic                                write_control;
+  logic                                write_quota;
+  logic                                write_quantum;
+  logic                                write_ring;
+  logic                                write_status;
+  logic                                write_irq_status;
+  logic                                write_irq_enable;
+  logic                                enable_request;
+  logic                                disable_request;
+  logic                                clear_request;
+  logic                                quantum_refused;
+  logic                                ring_refused;
+  logic                                check_done;
+  logic                                check_conflict;
+  logic                                enable_decided;
+  logic                                enable_accepted;
+  logic                                enable_refused;
+  logic                                clear_answered;
+  logic                                clear_refused;
+  logic                                refused_any;
+  logic [REFUSED_W-1:0]                refused_now;
+
+  logic [TENANTS-1:0][QUOTA_W-1:0]     quota;
+  logic [TENANTS-1:0][QUANTUM_W-1:0]   quantum;
+  logic [RINGS-1:0][ROW_W-1:0]         base;
+  logic [RINGS-1:0][RING_ROWS_W-1:0]   rows;
+  logic [TENANTS-1:0]                  pair_select;
+  logic [1:0][ROW_W-1:0]               pair_base;
+  logic [1:0][RING_ROWS_W-1:0]         pair_rows;
+  logic [TENANTS-1:0][REFUSED_W-1:0]   refused;
+  logic [TENANTS-1:0][1:0]             full;
+  logic [TENANTS-1:0][1:0]             full_set;
+  logic [TENANTS-1:0][1:0]             full_write_clear;
+  logic [TENANTS-1:0][1:0]             full_enable_clear;
+  logic [IRQ_W-1:0]                    irq_status;
+  logic [IRQ_W-1:0]                    irq_enable;
+  logic [IRQ_W-1:0]                    irq_clear;
+
+  logic [TENANTS-1:0][QUOTA_W-1:0]     live;
+  logic [TENANTS-1:0][SEQ_W-1:0]       spill_count;
+  logic                                enable_read;
+  logic [QUOTA_W-1:0]                  quota_read;
+  logic [QUANTUM_W-1:0]                quantum_read;
+  logic [SEQ_W-1:0]                    spill_count_read;
+  logic                                spilling_read;
+  logic [QUOTA_W-1:0]                  live_read;
+  logic [REFUSED_W-1:0]                refused_read;
+  logic [1:0]                          full_read;
+  logic [31:0]                         tenant_word;
+  logic [31:0]                         read_word;
+
+  // request synchronizer and handshake
+  assign crossing_rst_n = rst_n & apb_rst_on_core_n;
+
+  mrp_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (crossing_rst_n),
+    .data_in  (request),
+    .data_out (request_sync)
+  );
+
+  // The APB reset arrives here asserted without synchronization and may
+  // clear the request flops on different edges, so no access starts while it
+  // is seen.
+  assign start = (state == IDLE) & (request_sync != request_seen) & apb_rst_on_core_n;
+
+  always_ff @(posedge clk) begin
+    if (!crossing_rst_n) begin
+      request_seen <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      if (start) begin
+        request_seen <= request_sync;
+      end
+      if (finish) begin
+        acknowledge <= request_seen;
+      end
+    end
+  end
+
+  // copy of the APB holding flops
+  always_ff @(posedge clk) begin
+    if (start) begin
+      address <= address_hold;
+      write_data <= write_data_hold;
+      write <= write_hold;
+    end
+  end
+
+  // address decode, registered one-hot to keep the register selects shallow
+  assign aligned = address[1:0] == 2'b00;
+  assign global_page = address[11:8] == 4'h0;
+  assign tenant_page = aligned & (address[11:10] == 2'b00) & (address[9] != address[8]);
+  assign tenant = {address[9], address[7:5]};
+  assign tenant_decoded = tenant_page ? TENANTS'(1) << tenant : '0;
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      hit_id <= aligned & global_page & (address[7:2] == WORD_ID);
+      hit_irq_status <= aligned & global_page & (address[7:2] == WORD_IRQ_STATUS);
+      hit_irq_enable <= aligned & global_page & (address[7:2] == WORD_IRQ_ENABLE);
+      hit_tenant <= tenant_page;
+      tenant_select <= tenant_decoded;
+      offset_select <= 8'(1) << address[4:2];
+    end
+  end
+
+  assign hit = hit_id | hit_irq_status | hit_irq_enable | hit_tenant;
+  assign ring_list = offset_select[OFFSET_RING_UNEXPECTED];
+  assign tenant_enabled = |(tenant_select & tenant_enable);
+
+  // write strobes
+  assign execute = state == EXECUTE;
+  assign write_tenant = execute & write & hit_tenant;
+  assign write_control = write_tenant & offset_select[OFFSET_CONTROL];
+  assign write_quota = write_tenant & offset_select[OFFSET_QUOTA];
+  assign write_quantum = write_tenant & offset_select[OFFSET_QUANTUM];
+  assign write_ring = write_tenant & (offset_select[OFFSET_RING_POSTED] | ring_list);
+  assign write_status = write_tenant & offset_select[OFFSET_STATUS];
+  assign clear_request = write_tenant & offset_select[OFFSET_SPILL_CLEAR];
+  assign write_irq_status = execute & write & hit_irq_status;
+  assign write_irq_enable = execute & write & hit_irq_enable;
+
+  // requests and refusals
+  assign enable_request = write_control & write_data[0] & !tenant_enabled;
+  assign disable_request = write_control & !write_data[0];
+  assign quantum_refused = write_quantum & (write_data[QUANTUM_W-1:0] == '0);
+  assign ring_refused = write_ring & tenant_enabled;
+  assign enable_decided = (state == CHECK) & check_done;
+  assign enable_accepted = enable_decided & !check_conflict;
+  assign enable_refused = enable_decided & check_conflict;
+  assign clear_answered = (state == CLEAR) & spill_clear_done;
+  assign clear_refused = clear_answered & spill_clear_refused;
+
+  assign refused_now[REFUSED_ENABLE] = enable_refused;
+  assign refused_now[REFUSED_QUANTUM] = quantum_refused;
+  assign refused_now[REFUSED_RING] = ring_refused;
+  assign refused_now[REFUSED_CLEAR] = clear_refused;
+  assign refused_any = |refused_now;
+
+  assign finish = (execute & !enable_request & !clear_request) | enable_decided | clear_answered;
+
+  // access sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= DECODE;
+          end
+        end
+        DECODE: begin
+          state <= EXECUTE;
+        end
+        EXECUTE: begin
+          if (enable_request) begin
+            state <= CHECK;
+          end else if (clear_request) begin
+            state <= CLEAR;
+          end else begin
+            state <= IDLE;
+          end
+        end
+        CHECK: begin
+          if (check_done) begin
+            state <= IDLE;
+          end
+        end
+        CLEAR: begin
+          if (spill_clear_done) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ring check for an enable
+  mrp_regs_ring_check u_ring_check (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .select_load   (state == DECODE),
+    .select_value  (tenant_decoded),
+    .check_start   (enable_request),
+    .tenant_enable (tenant_enable),
+    .pair_select   (pair_select),
+    .pair_base     (pair_base),
+    .pair_rows     (pair_rows),
+    .check_done    (check_done),
+    .conflict      (check_conflict)
+  );
+
+  // ring pair of one tenant, for the check and for reads
+  always_comb begin
+    pair_base = '0;
+    pair_rows = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      for (int list = 0; list < 2; list++) begin
+        pair_base[list] |= base[2 * t + list] & {ROW_W{pair_select[t]}};
+        pair_rows[list] |= rows[2 * t + list] & {RING_ROWS_W{pair_select[t]}};
+      end
+    end
+  end
+
+  // enable and start pulse
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tenant_enable <= '0;
+      tenant_start <= '0;
+    end else begin
+      tenant_start <= enable_accepted ? tenant_select : '0;
+      if (disable_request) begin
+        tenant_enable <= tenant_enable & ~tenant_select;
+      end
+      if (enable_accepted) begin
+        tenant_enable <= tenant_enable | tenant_select;
+      end
+    end
+  end
+
+  // quota and quantum
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quota <= {TENANTS{QUOTA_RESET}};
+      quantum <= {TENANTS{QUANTUM_RESET}};
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (write_quota && tenant_select[t]) begin
+          quota[t] <= write_data[QUOTA_W-1:0];
+        end
+        if (write_quantum && !quantum_refused && tenant_select[t]) begin
+          quantum[t] <= write_data[QUANTUM_W-1:0];
+        end
+      end
+    end
+  end
+
+  // ring bounds
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base <= '0;
+      rows <= '0;
+    end else if (write_ring && !ring_refused) begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (tenant_select[t]) begin
+          base[2 * t + ring_list] <= write_data[ROW_W-1:0];
+          rows[2 * t + ring_list] <= write_data[ROW_W +: RING_ROWS_W];
+        end
+      end
+    end
+  end
+
+  assign tenant_quota = quota;
+  assign tenant_quantum = quantum;
+  assign ring_base = base;
+  assign ring_rows = rows;
+
+  // STATUS refusal bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused <= '0;
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (write_status && tenant_select[t]) begin
+          refused[t] <= refused[t] & ~write_data[16 +: REFUSED_W];
+        end else if (refused_any && tenant_select[t]) begin
+          refused[t] <= refused[t] | refused_now;
+        end
+      end
+    end
+  end
+
+  // List-full flags: a flag from a search wins over a write of 1 in the same
+  // cycle, and an accepted enable clears both lists regardless.
+  always_comb begin
+    full_set = list_full_set;
+    for (int t = 0; t < TENANTS; t++) begin
+      full_write_clear[t] = write_data[21:20] & {2{write_status & tenant_select[t]}};
+      full_enable_clear[t] = {2{enable_accepted & tenant_select[t]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full <= '0;
+    end else begin
+      full <= ((full & ~full_write_clear) | full_set) & ~full_enable_clear;
+    end
+  end
+
+  assign list_full = full;
+
+  // interrupts: events win over a write of 1 in the same cycle
+  assign irq_clear = write_irq_status ? write_data[IRQ_W-1:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+      irq_enable <= '0;
+      irq_level <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | {refused_any, spill_entered};
+      if (write_irq_enable) begin
+        irq_enable <= write_data[IRQ_W-1:0];
+      end
+      irq_level <= |(irq_status & irq_enable);
+    end
+  end
+
+  // spill clear, held until the core answers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_clear_valid <= 1'b0;
+    end else if (clear_request) begin
+      spill_clear_valid <= 1'b1;
+    end else if (clear_answered) begin
+      spill_clear_valid <= 1'b0;
+    end
+  end
+
+  assign spill_clear_tenant = tenant;
+  assign spill_clear_count = write_data;
+
+  // read data
+  assign live = tenant_live;
+  assign spill_count = tenant_spill_count;
+
+  always_comb begin
+    enable_read = |(tenant_enable & tenant_select);
+    spilling_read = |(tenant_spilling & tenant_select);
+    quota_read = '0;
+    quantum_read = '0;
+    spill_count_read = '0;
+    live_read = '0;
+    refused_read = '0;
+    full_read = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      quota_read |= quota[t] & {QUOTA_W{tenant_select[t]}};
+      quantum_read |= quantum[t] & {QUANTUM_W{tenant_select[t]}};
+      spill_count_read |= spill_count[t] & {SEQ_W{tenant_select[t]}};
+      live_read |= live[t] & {QUOTA_W{tenant_select[t]}};
+      refused_read |= refused[t] & {REFUSED_W{tenant_select[t]}};
+      full_read |= full[t] & {2{tenant_select[t]}};
+    end
+  end
+
+  // tenant register word, SPILL_CLEAR reads 0
+  always_comb begin
+    tenant_word = '0;
+    if (offset_select[OFFSET_CONTROL]) begin
+      tenant_word[0] = enable_read;
+    end
+    if (offset_select[OFFSET_QUOTA]) begin
+      tenant_word[QUOTA_W-1:0] = quota_read;
+    end
+    if (offset_select[OFFSET_QUANTUM]) begin
+      tenant_word[QUANTUM_W-1:0] = quantum_read;
+    end
+    if (offset_select[OFFSET_RING_POSTED] || offset_select[OFFSET_RING_UNEXPECTED]) begin
+      tenant_word[ROW_W-1:0] = pair_base[ring_list];
+      tenant_word[ROW_W +: RING_ROWS_W] = pair_rows[ring_list];
+    end
+    if (offset_select[OFFSET_SPILL]) begin
+      tenant_word[SEQ_W-1:0] = spill_count_read;
+      tenant_word[31] = spilling_read;
+    end
+    if (offset_select[OFFSET_STATUS]) begin
+      tenant_word[QUOTA_W-1:0] = live_read;
+      tenant_word[16 +: REFUSED_W] = refused_read;
+      tenant_word[21:20] = full_read;
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    if (hit_id) begin
+      read_word = ID_VALUE;
+    end else if (hit_irq_status) begin
+      read_word[IRQ_W-1:0] = irq_status;
+    end else if (hit_irq_enable) begin
+      read_word[IRQ_W-1:0] = irq_enable;
+    end else if (hit_tenant) begin
+      read_word = tenant_word;
+    end
+  end
+
+  // answer for the APB side
+  always_ff @(posedge clk) begin
+    if (execute) begin
+      read_data_hold <= (hit && !write) ? read_word : '0;
+      error_hold <= !hit;
+    end
+  end
+
+endmodule

@@ -1,0 +1,74 @@
+// search contexts: allocated at a first slot, released once the verdict is applied
+module mrp_context_table
+  import mrp_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  output logic                        free_any,
+  output logic [CONTEXT_W-1:0]        free_context,
+
+  input  logic                        alloc_valid,
+  input  logic [RING_W-1:0]           alloc_ring,
+
+  input  logic                        release_valid,
+  input  logic [CONTEXT_W-1:0]        release_context,
+
+  output logic [RINGS-1:0]            ring_busy
+);
+
+  logic [SEARCH_CONTEXTS-1:0]  active;
+  logic [RING_W-1:0]           ring [SEARCH_CONTEXTS];
+
+  // lowest free context
+  always_comb begin
+    free_any = 1'b0;
+    free_context = '0;
+    for (int c = SEARCH_CONTEXTS - 1; c >= 0; c--) begin
+      if (!active[c]) begin
+        free_any = 1'b1;
+        free_context = CONTEXT_W'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= '0;
+    end else begin
+      for (int c = 0; c < SEARCH_CONTEXTS; c++) begin
+        if (alloc_valid && (free_context == CONTEXT_W'(c))) begin
+          active[c] <= 1'b1;
+        end else if (release_valid && (release_context == CONTEXT_W'(c))) begin
+          active[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < SEARCH_CONTEXTS; c++) begin
+      if (alloc_valid && (free_context == CONTEXT_W'(c))) begin
+        ring[c] <= alloc_ring;
+      end
+    end
+  end
+
+  // Registered, so it misses the grant of the cycle before. The scheduler
+  // covers that cycle from its own grant flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_busy <= '0;
+    end else begin
+      for (int r = 0; r < RINGS; r++) begin
+        ring_busy[r] <= 1'b0;
+        for (int c = 0; c < SEARCH_CONTEXTS; c++) begin
+          if (active[c] && (ring[c] == RING_W'(r))) begin
+            ring_busy[r] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,142 @@
+// Move slots, one move at a time per tenant. A slice's room_move request holds
+// new searches of that list, a move read is offered once no search of the
+// list is in flight, and the move write follows at least two cycles later with
+// nothing else of the list granted between them. Requests of the list are then
+// ignored for eight cycles, while the slice's report catches up.
+module mrp_move_control
+  import mrp_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [TENANTS-1:0]            tenant_enable,
+  input  logic [TENANTS-1:0]            tenant_start,
+  input  logic [SLICES*RINGS-1:0]       room_move,
+
+  input  logic                          grant_move_read,
+  input  logic                          grant_move_write,
+  input  logic [TENANT_W-1:0]           grant_tenant,
+
+  output logic [TENANTS-1:0]            read_wanted,
+  output logic [TENANTS-1:0]            write_ready,
+  output logic [TENANTS-1:0]            move_list,
+  output logic [TENANTS*SLICE_W-1:0]    move_slice,
+  output logic [RINGS-1:0]              hold_search,
+  output logic [RINGS-1:0]              hold_all
+);
+
+  localparam logic [2:0] MOVE_IDLE = 3'd0;
+  localparam logic [2:0] MOVE_PENDING = 3'd1;
+  localparam logic [2:0] MOVE_GAP = 3'd2;
+  localparam logic [2:0] MOVE_WRITE = 3'd3;
+  localparam logic [2:0] MOVE_COOL = 3'd4;
+  localparam int COOL_CYCLES = 8;
+
+  logic [RINGS-1:0]    room_move_q [SLICES];
+  logic [2:0]          state [TENANTS];
+  logic [2:0]          timer [TENANTS];
+  logic [TENANTS-1:0]  list;
+  logic [SLICE_W-1:0]  slice [TENANTS];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      room_move_q[s] <= room_move[s*RINGS +: RINGS];
+    end
+  end
+
+  // first request of each tenant, posted list first, lowest slice first
+  logic [TENANTS-1:0]  request_found;
+  logic [TENANTS-1:0]  request_list;
+  logic [SLICE_W-1:0]  request_slice [TENANTS];
+  logic [TENANTS-1:0]  request_held;
+
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      request_found[t] = 1'b0;
+      request_list[t] = 1'b0;
+      request_slice[t] = '0;
+      for (int l = 1; l >= 0; l--) begin
+        for (int s = SLICES - 1; s >= 0; s--) begin
+          if (room_move_q[s][2*t + l]) begin
+            request_found[t] = 1'b1;
+            request_list[t] = l[0];
+            request_slice[t] = SLICE_W'(s);
+          end
+        end
+      end
+      request_held[t] = room_move_q[slice[t]][2*t + int'(list[t])];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TENANTS; t++) begin
+        state[t] <= MOVE_IDLE;
+        timer[t] <= '0;
+      end
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (tenant_start[t]) begin
+          state[t] <= MOVE_IDLE;
+        end else begin
+          case (state[t])
+            MOVE_IDLE: begin
+              if (tenant_enable[t] && request_found[t]) begin
+                state[t] <= MOVE_PENDING;
+              end
+            end
+            MOVE_PENDING: begin
+              if (grant_move_read && (grant_tenant == TENANT_W'(t))) begin
+                state[t] <= MOVE_GAP;
+              end else if (!request_held[t]) begin
+                state[t] <= MOVE_IDLE;
+              end
+            end
+            MOVE_GAP: begin
+              state[t] <= MOVE_WRITE;
+            end
+            MOVE_WRITE: begin
+              if (grant_move_write && (grant_tenant == TENANT_W'(t))) begin
+                state[t] <= MOVE_COOL;
+                timer[t] <= 3'(COOL_CYCLES - 1);
+              end
+            end
+            default: begin
+              timer[t] <= timer[t] - 3'd1;
+              if (timer[t] == '0) begin
+                state[t] <= MOVE_IDLE;
+              end
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TENANTS; t++) begin
+      if (state[t] == MOVE_IDLE) begin
+        list[t] <= request_list[t];
+        slice[t] <= request_slice[t];
+      end
+    end
+  end
+
+  always_comb begin
+    hold_search = '0;
+    hold_all = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      read_wanted[t] = (state[t] == MOVE_PENDING);
+      write_ready[t] = (state[t] == MOVE_WRITE);
+      move_list[t] = list[t];
+      move_slice[t*SLICE_W +: SLICE_W] = slice[t];
+      if ((state[t] == MOVE_PENDING) || (state[t] == MOVE_GAP) || (state[t] == MOVE_WRITE)) begin
+        hold_search[2*t + int'(list[t])] = 1'b1;
+      end
+      if ((state[t] == MOVE_GAP) || (state[t] == MOVE_WRITE)) begin
+        hold_all[2*t + int'(list[t])] = 1'b1;
+      end
+    end
+  end
+
+endmodule

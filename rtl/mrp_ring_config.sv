@@ -1,0 +1,88 @@
+// ring configuration broadcast after an accepted enable, both rings of the tenant
+module mrp_ring_config
+  import mrp_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  input  logic [TENANTS-1:0]            tenant_start,
+  input  logic [RINGS*ROW_W-1:0]        ring_base,
+  input  logic [RINGS*RING_ROWS_W-1:0]  ring_rows,
+
+  // held out of the grant until both rings have been sent
+  output logic [TENANTS-1:0]            config_hold,
+
+  output logic                          cfg_valid,
+  output logic [RING_W-1:0]             cfg_ring,
+  output logic [ROW_W-1:0]              cfg_base,
+  output logic [RING_ROWS_W-1:0]        cfg_rows
+);
+
+  logic [TENANTS-1:0]   pending;
+  logic                 sending;
+  logic                 second;
+  logic [TENANT_W-1:0]  tenant;
+  logic                 found;
+  logic [TENANT_W-1:0]  next_tenant;
+  logic [RING_W-1:0]    ring;
+
+  always_comb begin
+    found = 1'b0;
+    next_tenant = '0;
+    for (int t = TENANTS - 1; t >= 0; t--) begin
+      if (pending[t]) begin
+        found = 1'b1;
+        next_tenant = TENANT_W'(t);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      sending <= 1'b0;
+      second <= 1'b0;
+    end else begin
+      if (!sending && found) begin
+        sending <= 1'b1;
+        second <= 1'b0;
+      end else if (sending && !second) begin
+        second <= 1'b1;
+      end else if (sending) begin
+        sending <= 1'b0;
+      end
+      for (int t = 0; t < TENANTS; t++) begin
+        if (tenant_start[t]) begin
+          pending[t] <= 1'b1;
+        end else if (sending && second && (tenant == TENANT_W'(t))) begin
+          pending[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!sending && found) begin
+      tenant <= next_tenant;
+    end
+  end
+
+  assign ring = {tenant, second};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_valid <= 1'b0;
+    end else begin
+      cfg_valid <= sending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_ring <= ring;
+    cfg_base <= ring_base[ring*ROW_W +: ROW_W];
+    cfg_rows <= ring_rows[ring*RING_ROWS_W +: RING_ROWS_W];
+  end
+
+  assign config_hold = tenant_start | pending;
+
+endmodule

@@ -1,0 +1,295 @@
+// Slot scheduler. Each tenant offers one candidate slot per cycle, chosen in
+// the order move write, next search slot, reissue, move read and waiting head,
+// and deficit round-robin grants one tenant per cycle. The grant is registered
+// as the stage 3 record. Continuing searches block new searches of their list,
+// and reissues and move reads wait until no search of the list is in flight.
+module mrp_scheduler
+  import mrp_pkg::*;
+#(
+  parameter int PLACE_W = 5
+)
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // waiting heads
+  input  logic [TENANTS-1:0]            wait_valid,
+  input  logic [TENANTS*PLACE_W-1:0]    wait_place,
+  input  logic [TENANTS*OPCODE_W-1:0]   wait_opcode,
+  output logic [TENANTS-1:0]            wait_pop,
+
+  // reissue heads
+  input  logic [TENANTS-1:0]            reissue_valid,
+  input  logic [TENANTS*PLACE_W-1:0]    reissue_place,
+  input  logic [TENANTS-1:0]            reissue_list,
+  input  logic [RINGS-1:0]              reissue_pending,
+  output logic                          reissue_pop,
+
+  // tenant conditions
+  input  logic [TENANTS-1:0]            tenant_enable,
+  input  logic [TENANTS-1:0]            tenant_hold,
+  input  logic [TENANTS*8-1:0]          tenant_quantum,
+  input  logic [RINGS*RING_ROWS_W-1:0]  ring_rows,
+  input  logic [TENANTS-1:0]            would_spill,
+  input  logic                          spill_space,
+
+  // contexts
+  input  logic                          free_any,
+  input  logic [CONTEXT_W-1:0]          free_context,
+  input  logic [RINGS-1:0]              ring_busy,
+
+  // moves
+  input  logic [TENANTS-1:0]            move_read_wanted,
+  input  logic [TENANTS-1:0]            move_write_ready,
+  input  logic [TENANTS-1:0]            move_list,
+  input  logic [TENANTS*SLICE_W-1:0]    move_slice,
+  input  logic [RINGS-1:0]              move_hold_search,
+  input  logic [RINGS-1:0]              move_hold_all,
+
+  // verdicts that steer later slots
+  input  logic                          continue_valid,
+  input  logic [RING_W-1:0]             continue_ring,
+  input  logic [CONTEXT_W-1:0]          continue_context,
+  input  logic [PLACE_W-1:0]            continue_place,
+  input  logic                          complete_valid,
+  input  logic [RING_W-1:0]             complete_ring,
+
+  // grant, stage 2
+  output logic                          grant_valid,
+  output logic [2:0]                    grant_kind,
+  output logic [TENANT_W-1:0]           grant_tenant,
+  output logic                          grant_list,
+
+  // grant record, stage 3
+  output logic                          record_valid,
+  output logic [2:0]                    record_kind,
+  output logic [TENANT_W-1:0]           record_tenant,
+  output logic                          record_list,
+  output logic [PLACE_W-1:0]            record_place,
+  output logic [CONTEXT_W-1:0]          record_context,
+  output logic                          record_reissue,
+  output logic [SLICE_W-1:0]            record_slice
+);
+
+  localparam logic [2:0] KIND_SPILL = 3'd5;
+  localparam logic [2:0] KIND_ERROR = 3'd6;
+  localparam int QUANTUM_W = 8;
+
+  // list state
+  logic [RINGS-1:0]        next_pending;
+  logic [CONTEXT_W-1:0]    next_context [RINGS];
+  logic [PLACE_W-1:0]      next_place [RINGS];
+  logic [RINGS-1:0]        list_block;
+  logic [RINGS-1:0]        rows_zero;
+  logic [RINGS-1:0]        just_granted;
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      rows_zero[r] = (ring_rows[r*RING_ROWS_W +: RING_ROWS_W] == '0);
+      just_granted[r] = record_valid && ((record_kind == SLOT_SEARCH_FIRST) || (record_kind == SLOT_SEARCH_NEXT)) && ({record_tenant, record_list} == RING_W'(r));
+    end
+  end
+
+  // candidate of each tenant
+  logic [TENANTS-1:0]      eligible;
+  logic [2:0]              cand_kind [TENANTS];
+  logic [TENANTS-1:0]      cand_list;
+  logic [PLACE_W-1:0]      cand_place [TENANTS];
+  logic [CONTEXT_W-1:0]    cand_context [TENANTS];
+  logic [SLICE_W-1:0]      cand_slice [TENANTS];
+  logic [TENANTS-1:0]      cand_reissue;
+  logic [TENANTS-1:0]      cand_wait;
+
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      logic [RING_W-1:0] wait_ring;
+      logic [RING_W-1:0] reissue_ring;
+      logic [RING_W-1:0] move_ring;
+      logic wait_search;
+      logic wait_error;
+      logic wait_ok;
+      logic reissue_ok;
+      logic move_read_ok;
+
+      wait_ring = {TENANT_W'(t), wait_opcode[t*OPCODE_W]};
+      reissue_ring = {TENANT_W'(t), reissue_list[t]};
+      move_ring = {TENANT_W'(t), move_list[t]};
+
+      // waiting head
+      wait_search = (wait_opcode[t*OPCODE_W +: OPCODE_W] == OP_SEARCH_POSTED) || (wait_opcode[t*OPCODE_W +: OPCODE_W] == OP_SEARCH_UNEXPECTED);
+      wait_error = !tenant_enable[t] || rows_zero[wait_ring];
+      if (wait_error) begin
+        wait_ok = 1'b1;
+      end else if (wait_search) begin
+        wait_ok = !list_block[wait_ring] && !reissue_pending[wait_ring] && !move_hold_search[wait_ring] && free_any;
+      end else begin
+        wait_ok = !move_hold_all[wait_ring] && (!would_spill[t] || spill_space);
+      end
+      wait_ok = wait_ok && wait_valid[t];
+
+      // reissue and move read need a list with no search in flight
+      reissue_ok = reissue_valid[t] && !ring_busy[reissue_ring] && !just_granted[reissue_ring] && !move_hold_search[reissue_ring] && free_any;
+      move_read_ok = move_read_wanted[t] && !ring_busy[move_ring] && !just_granted[move_ring];
+
+      eligible[t] = 1'b1;
+      cand_kind[t] = SLOT_MOVE_WRITE;
+      cand_list[t] = move_list[t];
+      cand_place[t] = wait_place[t*PLACE_W +: PLACE_W];
+      cand_context[t] = free_context;
+      cand_slice[t] = move_slice[t*SLICE_W +: SLICE_W];
+      cand_reissue[t] = 1'b0;
+      cand_wait[t] = 1'b0;
+      if (move_write_ready[t]) begin
+        cand_kind[t] = SLOT_MOVE_WRITE;
+      end else if (next_pending[2*t]) begin
+        cand_kind[t] = SLOT_SEARCH_NEXT;
+        cand_list[t] = LIST_POSTED;
+        cand_place[t] = next_place[2*t];
+        cand_context[t] = next_context[2*t];
+      end else if (next_pending[2*t + 1]) begin
+        cand_kind[t] = SLOT_SEARCH_NEXT;
+        cand_list[t] = LIST_UNEXPECTED;
+        cand_place[t] = next_place[2*t + 1];
+        cand_context[t] = next_context[2*t + 1];
+      end else if (reissue_ok) begin
+        cand_kind[t] = SLOT_SEARCH_FIRST;
+        cand_list[t] = reissue_list[t];
+        cand_place[t] = reissue_place[t*PLACE_W +: PLACE_W];
+        cand_reissue[t] = 1'b1;
+      end else if (move_read_ok) begin
+        cand_kind[t] = SLOT_MOVE_READ;
+      end else if (wait_ok) begin
+        cand_list[t] = wait_opcode[t*OPCODE_W];
+        cand_wait[t] = 1'b1;
+        if (wait_error) begin
+          cand_kind[t] = KIND_ERROR;
+        end else if (wait_search) begin
+          cand_kind[t] = SLOT_SEARCH_FIRST;
+        end else if (would_spill[t]) begin
+          cand_kind[t] = KIND_SPILL;
+        end else begin
+          cand_kind[t] = SLOT_APPEND;
+        end
+      end else begin
+        eligible[t] = 1'b0;
+      end
+      if (tenant_hold[t]) begin
+        eligible[t] = 1'b0;
+      end
+    end
+  end
+
+  // deficit round-robin
+  logic [TENANT_W-1:0]     pointer;
+  logic [QUANTUM_W-1:0]    credit;
+  logic                    stay;
+  logic [TENANTS-1:0]      above;
+  logic [TENANTS-1:0]      above_eligible;
+  logic [TENANT_W-1:0]     next_tenant;
+  logic [TENANT_W-1:0]     winner;
+  logic [QUANTUM_W-1:0]    winner_quantum;
+
+  assign stay = eligible[pointer] && (credit != '0);
+
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      above[t] = (TENANT_W'(t) > pointer);
+    end
+  end
+
+  assign above_eligible = eligible & above;
+
+  // first eligible tenant after the pointer, wrapping round to the pointer
+  always_comb begin
+    next_tenant = '0;
+    for (int t = TENANTS - 1; t >= 0; t--) begin
+      if (eligible[t]) begin
+        next_tenant = TENANT_W'(t);
+      end
+    end
+    for (int t = TENANTS - 1; t >= 0; t--) begin
+      if (above_eligible[t]) begin
+        next_tenant = TENANT_W'(t);
+      end
+    end
+  end
+
+  assign winner = stay ? pointer : next_tenant;
+  assign winner_quantum = tenant_quantum[next_tenant*QUANTUM_W +: QUANTUM_W];
+  assign grant_valid = |eligible;
+  assign grant_kind = cand_kind[winner];
+  assign grant_tenant = winner;
+  assign grant_list = cand_list[winner];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      credit <= '0;
+    end else if (stay) begin
+      credit <= credit - QUANTUM_W'(1);
+    end else if (grant_valid) begin
+      pointer <= next_tenant;
+      credit <= (winner_quantum == '0) ? '0 : winner_quantum - QUANTUM_W'(1);
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      wait_pop[t] = grant_valid && (winner == TENANT_W'(t)) && cand_wait[t];
+    end
+  end
+
+  // grant record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      record_kind <= cand_kind[winner];
+      record_tenant <= winner;
+      record_list <= cand_list[winner];
+      record_place <= cand_place[winner];
+      record_context <= cand_context[winner];
+      record_reissue <= cand_reissue[winner];
+      record_slice <= cand_slice[winner];
+    end
+  end
+
+  assign reissue_pop = record_valid && record_reissue;
+
+  // next slots and list blocks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_pending <= '0;
+      list_block <= '0;
+    end else begin
+      for (int r = 0; r < RINGS; r++) begin
+        if (continue_valid && (continue_ring == RING_W'(r))) begin
+          next_pending[r] <= 1'b1;
+        end else if (grant_valid && (grant_kind == SLOT_SEARCH_NEXT) && ({winner, grant_list} == RING_W'(r))) begin
+          next_pending[r] <= 1'b0;
+        end
+        if (continue_valid && (continue_ring == RING_W'(r))) begin
+          list_block[r] <= 1'b1;
+        end else if (complete_valid && (complete_ring == RING_W'(r))) begin
+          list_block[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RINGS; r++) begin
+      if (continue_valid && (continue_ring == RING_W'(r))) begin
+        next_context[r] <= continue_context;
+        next_place[r] <= continue_place;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,278 @@
+// Per-tenant live count, append counts, spill state and spill count. The live
+// count, spill state and each list's next target slice change at the grant,
+// so the spill decision for a tenant's next append includes every earlier
+// grant. The full append and spill counts only number the entries and are
+// counted in stage 3, one list per cycle. A spill clear holds its tenant out
+// of the grant for two cycles and is applied in the second.
+module mrp_tenant_state
+  import mrp_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // configuration
+  input  logic [TENANTS-1:0]            tenant_start,
+  input  logic [TENANTS*14-1:0]         tenant_quota,
+  input  logic [RINGS-1:0]              list_full,
+
+  // room reports of every slice
+  input  logic [SLICES*RINGS-1:0]       room_full,
+
+  // spill decision for each tenant's waiting head
+  input  logic [TENANTS-1:0]            head_list,
+  output logic [TENANTS-1:0]            would_spill,
+
+  // grant, stage 2
+  input  logic                          grant_append,
+  input  logic                          grant_spill,
+  input  logic [TENANT_W-1:0]           grant_tenant,
+  input  logic                          grant_list,
+
+  // retire, stage 10
+  input  logic                          retire_valid,
+  input  logic [TENANT_W-1:0]           retire_tenant,
+
+  // stage 3 record, read and counted
+  input  logic                          record_append,
+  input  logic                          record_spill,
+  input  logic [TENANT_W-1:0]           read_tenant,
+  input  logic                          read_list,
+  output logic [SEQ_W-1:0]              read_count,
+  output logic [SEQ_W-1:0]              read_spill_count,
+  output logic                          read_spilling,
+
+  // spill clear
+  input  logic                          spill_clear_valid,
+  input  logic [TENANT_W-1:0]           spill_clear_tenant,
+  input  logic [SEQ_W-1:0]              spill_clear_count,
+  output logic                          spill_clear_done,
+  output logic                          spill_clear_refused,
+  output logic [TENANTS-1:0]            clear_hold,
+
+  // status
+  output logic [TENANTS*14-1:0]         tenant_live,
+  output logic [TENANTS*SEQ_W-1:0]      tenant_spill_count,
+  output logic [TENANTS-1:0]            tenant_spilling,
+  output logic [TENANTS-1:0]            spill_entered
+);
+
+  localparam int LIVE_W = 14;
+
+  logic [LIVE_W-1:0]   live [TENANTS];
+  logic [TENANTS-1:0]  at_quota;
+  logic [TENANTS-1:0]  spilling;
+  logic [SEQ_W-1:0]    spill_count [TENANTS];
+  logic [SEQ_W-1:0]    append_count [RINGS];
+  logic [SLICE_W-1:0]  target [RINGS];
+  logic [RINGS-1:0]    room_full_q [SLICES];
+  logic [RINGS-1:0]    next_full;
+
+  // spill clear sequence
+  localparam logic [1:0] CLEAR_IDLE = 2'd0;
+  localparam logic [1:0] CLEAR_WAIT = 2'd1;
+  localparam logic [1:0] CLEAR_APPLY = 2'd2;
+  localparam logic [1:0] CLEAR_DRAIN = 2'd3;
+
+  logic [1:0]          clear_state;
+  logic                clear_match;
+
+  assign clear_match = (spill_clear_count == spill_count[spill_clear_tenant]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_state <= CLEAR_IDLE;
+      clear_hold <= '0;
+      spill_clear_done <= 1'b0;
+      spill_clear_refused <= 1'b0;
+    end else begin
+      spill_clear_done <= 1'b0;
+      case (clear_state)
+        CLEAR_IDLE: begin
+          if (spill_clear_valid) begin
+            clear_state <= CLEAR_WAIT;
+            clear_hold[spill_clear_tenant] <= 1'b1;
+          end
+        end
+        // a spill granted just before the hold is counted in this cycle
+        CLEAR_WAIT: begin
+          clear_state <= CLEAR_APPLY;
+        end
+        CLEAR_APPLY: begin
+          clear_state <= CLEAR_DRAIN;
+          clear_hold <= '0;
+          spill_clear_done <= 1'b1;
+          spill_clear_refused <= !clear_match;
+        end
+        default: begin
+          if (!spill_clear_valid && !spill_clear_done) begin
+            clear_state <= CLEAR_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // live entries and quota
+  logic [LIVE_W-1:0]   live_base [TENANTS];
+  logic [TENANTS-1:0]  live_up;
+
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      live_up[t] = grant_append && (grant_tenant == TENANT_W'(t));
+      live_base[t] = live[t];
+      if (retire_valid && (retire_tenant == TENANT_W'(t)) && (live[t] != '0)) begin
+        live_base[t] = live[t] - LIVE_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TENANTS; t++) begin
+        live[t] <= '0;
+      end
+      at_quota <= '0;
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (tenant_start[t]) begin
+          live[t] <= '0;
+          at_quota[t] <= (tenant_quota[t*LIVE_W +: LIVE_W] == '0);
+        end else if (live_up[t]) begin
+          live[t] <= live_base[t] + LIVE_W'(1);
+          at_quota[t] <= (live_base[t] + LIVE_W'(1)) >= tenant_quota[t*LIVE_W +: LIVE_W];
+        end else begin
+          live[t] <= live_base[t];
+          at_quota[t] <= live_base[t] >= tenant_quota[t*LIVE_W +: LIVE_W];
+        end
+      end
+    end
+  end
+
+  // spill state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spilling <= '0;
+      spill_entered <= '0;
+    end else begin
+      spill_entered <= '0;
+      for (int t = 0; t < TENANTS; t++) begin
+        if (tenant_start[t]) begin
+          spilling[t] <= 1'b0;
+        end else if (grant_spill && (grant_tenant == TENANT_W'(t))) begin
+          spilling[t] <= 1'b1;
+          spill_entered[t] <= !spilling[t];
+        end else if ((clear_state == CLEAR_APPLY) && (spill_clear_tenant == TENANT_W'(t)) && clear_match) begin
+          spilling[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // spill count, stage 3
+  logic [SEQ_W-1:0]    spill_count_next;
+
+  assign spill_count_next = spill_count[read_tenant] + SEQ_W'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TENANTS; t++) begin
+        spill_count[t] <= '0;
+      end
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (tenant_start[t]) begin
+          spill_count[t] <= '0;
+        end else if (record_spill && (read_tenant == TENANT_W'(t))) begin
+          spill_count[t] <= spill_count_next;
+        end
+      end
+    end
+  end
+
+  // append counts, stage 3
+  logic [SEQ_W-1:0]    append_count_next;
+
+  assign append_count_next = append_count[{read_tenant, read_list}] + SEQ_W'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < RINGS; r++) begin
+        append_count[r] <= '0;
+      end
+    end else begin
+      for (int r = 0; r < RINGS; r++) begin
+        if (tenant_start[r/2]) begin
+          append_count[r] <= '0;
+        end else if (record_append && ({read_tenant, read_list} == RING_W'(r))) begin
+          append_count[r] <= append_count_next;
+        end
+      end
+    end
+  end
+
+  // next target slice of each list, at the grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int r = 0; r < RINGS; r++) begin
+        target[r] <= '0;
+      end
+    end else begin
+      for (int r = 0; r < RINGS; r++) begin
+        if (tenant_start[r/2]) begin
+          target[r] <= '0;
+        end else if (grant_append && ({grant_tenant, grant_list} == RING_W'(r))) begin
+          target[r] <= target[r] + SLICE_W'(1);
+        end
+      end
+    end
+  end
+
+  // Room bits are registered once at the top and looked up at each list's
+  // next target slice. An append's own room report is seen here seven cycles
+  // after its grant, and the list's next append to that slice is granted at
+  // least eight appends later.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      room_full_q[s] <= room_full[s*RINGS +: RINGS];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_full <= '0;
+    end else begin
+      for (int r = 0; r < RINGS; r++) begin
+        if (tenant_start[r/2]) begin
+          next_full[r] <= 1'b0;
+        end else if (grant_append && ({grant_tenant, grant_list} == RING_W'(r))) begin
+          next_full[r] <= room_full_q[target[r] + SLICE_W'(1)][r];
+        end else begin
+          next_full[r] <= room_full_q[target[r]][r];
+        end
+      end
+    end
+  end
+
+  // spill decision of each waiting head
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      would_spill[t] = spilling[t] || at_quota[t] || list_full[2*t + int'(head_list[t])] || next_full[2*t + int'(head_list[t])];
+    end
+  end
+
+  // stage 3 read
+  assign read_count = append_count[{read_tenant, read_list}];
+  assign read_spill_count = spill_count[read_tenant];
+  assign read_spilling = spilling[read_tenant];
+
+  // status
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      tenant_live[t*LIVE_W +: LIVE_W] = live[t];
+      tenant_spill_count[t*SEQ_W +: SEQ_W] = spill_count[t];
+    end
+  end
+
+  assign tenant_spilling = spilling;
+
+endmodule

@@ -348,18 +348,20 @@ Head walker. Each slice passes retired positions at the head of its rings,
 so a ring's span (tail - head) counts only positions from the oldest live
 one.
 
-Moves. A slice sets room_move for a ring when its span exceeds its live
-count by four or more, when its span is more than four and its live count is
-four or less, or when the ring is full and its head entry is live. The top
-answers with a move read slot (kind 3) for that ring and slice, and at least
-two cycles later a move write slot (kind 4). The move read reads the head
-entry into a holding register. The move write writes it at the tail with its
-sequence unchanged, sets the tail's valid bit, clears the head's and
-advances the tail. The top grants no search, append or other move of that
-list between the two slots, and none while a search of the list is in flight
-at the move read. room_move is not acted on again for eight cycles after a
-move write.
+Moves. A slice sets room_move for a ring only while the ring's head entry is
+live, and then when its span exceeds its live count by four or more, when its
+span is more than four and its live count is four or less, or when the ring
+is full and holds at least one retired position. The top answers with a move
+read slot (kind 3) for that ring and slice, and at least two cycles later a
+move write slot (kind 4). The move read reads the head entry into a holding
+register. The move write writes it at the tail with its sequence unchanged,
+clears the head's valid bit and sets the tail's (in a full ring the two are
+the same position, and the set wins), and advances head and tail together.
+The top grants no search, append or other move of that list between the two
+slots, and none while a search of the list holds a context at the move read.
+room_move is not acted on again for eight cycles after a move write.
 
 Configuration. cfg_valid sets a ring's base and rows, and empties it (head
-and tail at position 0, no live entries). It is sent only for a tenant that
-is not enabled, so no slot of that ring is in flight.
+and tail at position 0, no live entries). It is sent after an accepted
+enable, and the top grants no slot of the tenant until both of its rings
+have been sent, so no slot of that ring is in flight.

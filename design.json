@@ -6,12 +6,28 @@
     "rtl/mrp_clock_gate.sv",
     "rtl/mrp_sync.sv",
     "rtl/mrp_reset_sync.sv",
+    "rtl/mrp_slice_valid.sv",
+    "rtl/mrp_slice_pick.sv",
+    "rtl/mrp_slice_rings.sv",
+    "rtl/mrp_slice_contexts.sv",
     "rtl/mrp_slice.sv",
     "rtl/mrp_regs_reset_cross.sv",
     "rtl/mrp_apb_slave.sv",
     "rtl/mrp_regs_ring_check.sv",
     "rtl/mrp_regs_core.sv",
     "rtl/mrp_regs.sv",
+    "rtl/mrp_request_port.sv",
+    "rtl/mrp_request_buffer.sv",
+    "rtl/mrp_tenant_state.sv",
+    "rtl/mrp_scheduler.sv",
+    "rtl/mrp_context_table.sv",
+    "rtl/mrp_move_control.sv",
+    "rtl/mrp_ring_config.sv",
+    "rtl/mrp_slot_pipeline.sv",
+    "rtl/mrp_strip_merge.sv",
+    "rtl/mrp_final_merge.sv",
+    "rtl/mrp_result_port.sv",
+    "rtl/mrp_spill_streamer.sv",
     "rtl/keta_mrp.sv"
   ],
   "inc": [],

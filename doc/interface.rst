@@ -355,8 +355,9 @@ is full and holds at least one retired position. The top answers with a move
 read slot (kind 3) for that ring and slice, and at least two cycles later a
 move write slot (kind 4). The move read reads the head entry into a holding
 register. The move write writes it at the tail with its sequence unchanged,
-clears the head's valid bit and sets the tail's (in a full ring the two are
-the same position, and the set wins), and advances head and tail together.
+sets the tail's valid bit and advances head and tail together (in a full
+ring the two are the same position). The old head's valid bit may stay set,
+because no search, walk or move reads a position outside the span.
 The top grants no search, append or other move of that list between the two
 slots, and none while a search of the list holds a context at the move read.
 room_move is not acted on again for eight cycles after a move write.

@@ -58,6 +58,8 @@
   "bench": {
     "top": "keta_mrp_tb",
     "files": [
+      "tb/mrp_tb_model.sv",
+      "tb/mrp_tb_engine.sv",
       "tb/keta_mrp_tb.sv"
     ],
     "inc": [],
@@ -66,7 +68,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=burst",
+      "+test=long_list",
+      "+test=room",
+      "+test=results_stall",
+      "+test=spill",
+      "+test=busy",
+      "+test=registers",
+      "+test=resets",
+      "+test=vectors",
+      "+test=mixed"
     ]
   },
   "spec": "doc/specification.rst",

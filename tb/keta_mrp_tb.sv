@@ -1,0 +1,1518 @@
+// Keta-MRP top-level testbench
+`timescale 1ns/1ps
+module keta_mrp_tb;
+  import mrp_pkg::*;
+  import mrp_tb_model::*;
+  import mrp_tb_engine::*;
+
+  // reset lengths and release
+  localparam real CORE_RESET_NS = 20.0;
+  localparam real APB_RESET_NS = 20.0;
+  localparam int READY_EDGES = 6;
+
+  localparam real APB_HALF_NS = 5.0;
+  localparam real APB_PHASE_NS = 3.7;
+  localparam int APB_TIMEOUT = 40;
+
+  string test_name = "workload";
+  real period_ns = 1.25;
+  int seed = 1;
+
+  tb_engine bench = new();
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  // transport, spill and APB ports
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [REQ_W-1:0] req_data = '0;
+  logic rsp_valid;
+  logic rsp_ready = 1'b1;
+  logic [RSP_W-1:0] rsp_data;
+  logic spill_valid;
+  logic spill_ready = 1'b1;
+  logic [SPILL_W-1:0] spill_data;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic apb_irq;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [20:0] scan_in = '0;
+  logic [20:0] scan_out;
+
+  keta_mrp dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_data    (req_data),
+    .rsp_valid   (rsp_valid),
+    .rsp_ready   (rsp_ready),
+    .rsp_data    (rsp_data),
+    .spill_valid (spill_valid),
+    .spill_ready (spill_ready),
+    .spill_data  (spill_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // apb_clk runs at an odd phase against clk
+  initial begin
+    #(APB_PHASE_NS);
+    forever #(APB_HALF_NS) apb_clk = ~apb_clk;
+  end
+
+  task automatic finish_run();
+    if (bench.error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first at: %s", bench.error_count, bench.first_error);
+    $finish;
+  endtask
+
+  // port engine
+  always @(posedge clk) begin
+    bit valid;
+    logic [REQ_W-1:0] data;
+    bit result_ready;
+    bit word_ready;
+    bench.clock_edge(!rst_n, req_valid, req_ready, rsp_valid, rsp_data, rsp_ready, spill_valid,
+                     spill_data, spill_ready, valid, data, result_ready, word_ready);
+    req_valid <= valid;
+    req_data <= data;
+    rsp_ready <= result_ready;
+    spill_ready <= word_ready;
+    if (bench.cycle > bench.cycle_limit) begin
+      bench.fail($sformatf("watchdog: run still going after %0d cycles", bench.cycle_limit));
+      finish_run();
+    end
+  end
+
+  // ready must be low while the logic behind the port is in reset
+  always @(negedge rst_n) begin
+    #0.02;
+    if (req_ready !== 1'b0)
+      bench.fail("req_ready is not low just after rst_n fell");
+  end
+
+  always @(posedge clk)
+    if (!rst_n && req_ready !== 1'b0)
+      bench.fail("req_ready high at a clk edge while rst_n is low");
+
+  always @(negedge apb_rst_n) begin
+    #0.02;
+    if (apb_pready !== 1'b0)
+      bench.fail("apb_pready is not low just after apb_rst_n fell");
+  end
+
+  always @(posedge apb_clk)
+    if (!apb_rst_n && apb_pready !== 1'b0)
+      bench.fail("apb_pready high at an apb_clk edge while apb_rst_n is low");
+
+  // release of rst_n, and apb_irq in an APB reset
+  int release_edges;
+  int apb_reset_edges = 0;
+  bit apb_powered = 0;
+
+  always @(posedge rst_n) begin
+    release_edges = 0;
+    while (rst_n && req_ready !== 1'b1 && release_edges <= READY_EDGES) begin
+      @(posedge clk);
+      #0.1;
+      release_edges++;
+    end
+    if (rst_n && req_ready !== 1'b1)
+      bench.fail($sformatf("req_ready still low %0d clk edges after rst_n rose", READY_EDGES));
+  end
+
+  // the power-on reset is left out, because it has no falling edge to start from
+  always @(posedge apb_clk) begin
+    apb_reset_edges = apb_rst_n ? 0 : apb_reset_edges + 1;
+    if (apb_rst_n)
+      apb_powered = 1;
+    if (apb_powered && apb_reset_edges >= 2 && apb_irq !== 1'b0)
+      bench.fail("apb_irq high during the APB reset");
+  end
+
+  // a core reset drops every request in flight and returns the registers to their reset values
+  always @(negedge rst_n)
+    bench.flush_core();
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic drain(string what, int timeout = 20000);
+    int waited = 0;
+    bench.generator_on = 0;
+    while (!bench.drained() && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    bench.drain_report(what, timeout);
+  endtask
+
+  task automatic wait_results(tb_request request, int timeout = 2000);
+    int waited = 0;
+    while (!request.arrived && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!request.arrived)
+      bench.fail($sformatf("no result for %s within %0d cycles", request.text(), timeout));
+  endtask
+
+  // APB master, one access at a time from a queue
+
+  initial begin
+    tb_apb_op op;
+    int waited;
+    // a queued access starts at the edge that ends the previous one
+    forever begin
+      if (bench.apb_queue.size() == 0 || !apb_rst_n) begin
+        @(posedge apb_clk);
+      end else begin
+        waited = 0;
+        op = bench.apb_queue.pop_front();
+        bench.apb_busy = 1;
+        op.setup_time = $realtime;
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= op.write;
+        apb_paddr <= op.address;
+        apb_pwdata <= op.data;
+        @(posedge apb_clk);
+        apb_penable <= 1'b1;
+        forever begin
+          @(posedge apb_clk);
+          if (!apb_rst_n && op.abort_on_reset)
+            break;
+          if (apb_pready) begin
+            op.completed = 1;
+            op.done_time = $realtime;
+            op.read_data = apb_prdata;
+            op.slverr = apb_pslverr;
+            break;
+          end
+          waited++;
+          if (waited > APB_TIMEOUT) begin
+            bench.fail($sformatf("APB %s of %h did not complete within %0d apb_clk cycles",
+                           op.write ? "write" : "read", op.address, APB_TIMEOUT));
+            break;
+          end
+        end
+        op.wait_states = waited;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_pwrite <= 1'b0;
+        bench.apb_finished(op);
+        op.done = 1;
+        bench.apb_busy = 0;
+      end
+    end
+  end
+
+  task automatic apb_wait(tb_apb_op op);
+    while (!op.done)
+      @(negedge clk);
+  endtask
+
+  task automatic fw_sync();
+    while (bench.apb_queue.size() != 0 || bench.apb_busy)
+      @(negedge clk);
+  endtask
+
+  task automatic fw_write(logic [11:0] address, logic [31:0] data, bit in_flight = 0);
+    bench.fw_post_write(address, data, in_flight);
+    fw_sync();
+  endtask
+
+  task automatic fw_check(logic [11:0] address, logic [31:0] mask = 32'hFFFF_FFFF);
+    bench.fw_post_check(address, mask);
+    fw_sync();
+  endtask
+
+  task automatic configure(int tenant, int posted_base, int posted_rows, int unexpected_base,
+                           int unexpected_rows, int quota = QUOTA_RESET);
+    bench.post_configure(tenant, posted_base, posted_rows, unexpected_base, unexpected_rows, quota);
+    fw_sync();
+  endtask
+
+  // power-on: both resets, then wait for the ports
+  task automatic power_on();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #(CORE_RESET_NS + APB_RESET_NS);
+    @(negedge apb_clk);
+    apb_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready("power-on");
+  endtask
+
+  task automatic wait_ready(string what);
+    int waited = 0;
+    while (req_ready !== 1'b1 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (req_ready !== 1'b1)
+      bench.fail($sformatf("%s: req_ready did not rise within 200 cycles of the reset release",
+                           what));
+  endtask
+
+  // figures
+  task automatic measure_window(int cycles, output real per_kcycle);
+    bench.window_results = 0;
+    bench.window_refused = 0;
+    bench.window_idle = 0;
+    bench.window_on = 1;
+    wait_cycles(cycles);
+    bench.window_on = 0;
+    per_kcycle = 1000.0 * real'(bench.window_results) / real'(cycles);
+  endtask
+
+  task automatic wait_tenant(int tenant, string what, int timeout = 5000);
+    int waited = 0;
+    while ((bench.outstanding[tenant] != 0 || bench.order[tenant].size() != 0 ||
+            bench.resend_waiting[tenant] != 0) && waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bench.outstanding[tenant] != 0)
+      bench.fail($sformatf("%s: tenant %0d still has %0d requests without a result", what, tenant,
+                     bench.outstanding[tenant]));
+  endtask
+
+  // directed requests offered and answered while the generator keeps running
+  task automatic wait_offered(int tenant, string what, int timeout = 5000);
+    int waited = 0;
+    while ((bench.offer_queue.size() != 0 || bench.outstanding[tenant] != 0) &&
+           waited < timeout) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bench.offer_queue.size() != 0 || bench.outstanding[tenant] != 0)
+      bench.fail($sformatf("%s: directed requests of tenant %0d not done within %0d cycles", what,
+                           tenant, timeout));
+  endtask
+
+  // sustained load
+  task automatic test_workload();
+    real rate;
+    bench.cycle_limit = 30000;
+    power_on();
+    for (int t = 0; t < 8; t++)
+      configure(t, t * 16, 8, t * 16 + 8, 8);
+
+    bench.engine_limit = 4;
+    bench.set_profile(0, 7, PROFILE_MIXED);
+    bench.window_for(0, 7);
+    bench.generator_on = 1;
+    wait_cycles(500);
+    measure_window(4000, rate);
+    drain("workload");
+
+    for (int t = 0; t < 8; t++) begin
+      fw_check(tenant_address(t, STATUS));
+      fw_check(tenant_address(t, SPILL));
+    end
+    $display("workload: %0d requests, %0d results", bench.accepted_total, bench.results_total);
+    $display("workload: in the window req_ready was low in %0d cycles with a request offered",
+             bench.window_refused);
+    $display("workload: in the window no request was offered in %0d cycles", bench.window_idle);
+    $display("FIGURE requests_per_kcycle %.1f", rate);
+  endtask
+
+  // one request at a time
+  task automatic test_latency();
+    bench.cycle_limit = 30000;
+    power_on();
+    configure(0, 0, 8, 8, 8);
+    configure(1, 16, 8, 24, 8);
+    configure(2, 32, 8, 40, 8, 6);
+    configure(3, 48, 8, 0, 0);
+    bench.engine_limit = 1;
+    bench.set_profile(0, 2, PROFILE_IN_ORDER);
+    bench.profile[3] = PROFILE_ERRORS;
+    bench.profile[9] = PROFILE_ERRORS;
+    bench.latency_on = 1;
+
+    for (int i = 0; i < 100; i++) begin
+      int tenant = i % 5 == 4 ? (i % 2 ? 3 : 9) : i % 3;
+      tb_request request = bench.plan_request(tenant);
+      bench.offer_queue.push_back(request);
+      wait_results(request);
+      wait_cycles(bench.random_range(2, 6));
+    end
+    drain("latency");
+    bench.latency_on = 0;
+    $display("latency: %0d requests, largest %0d cycles", bench.results_total, bench.max_latency);
+    $display("FIGURE latency_cycles %0d", bench.max_latency);
+  endtask
+
+  // bursts against the same receives
+  task automatic test_burst();
+    tb_request group[$];
+    bench.cycle_limit = 30000;
+    power_on();
+    configure(1, 0, 2, 2, 2);
+    for (int t = 2; t < 6; t++)
+      configure(t, 8 * t, 2, 8 * t + 2, 2);
+    bench.engine_limit = 0;
+
+    // 32 messages against 32 wildcard receives
+    for (int round = 0; round < 2; round++) begin
+      bench.append_run(1, OP_APPEND_POSTED, 5, 100 * round, 32, 2'b11);
+      drain("burst receives");
+      group.delete();
+      for (int i = 0; i < 32; i++)
+        group.push_back(bench.send(OP_SEARCH_POSTED, 1,
+                                   make_key(5, bench.random_range(0, 255), $urandom),
+                                   2'($urandom)));
+      drain("burst messages");
+      bench.check_burst(group, "posted burst");
+    end
+
+    // 32 wildcard receives against 32 unexpected messages
+    for (int i = 0; i < 32; i++)
+      void'(bench.send(OP_APPEND_UNEXPECTED, 1, make_key(6, i % 4, i), 2'($urandom)));
+    drain("burst messages");
+    group.delete();
+    for (int i = 0; i < 32; i++)
+      group.push_back(bench.send(OP_SEARCH_UNEXPECTED, 1, make_key(6, 0, 0), 2'b11));
+    drain("burst receives");
+    bench.check_burst(group, "unexpected burst");
+
+    // six and seven slots after the winner
+    for (int fillers = 5; fillers <= 6; fillers++) begin
+      bench.append_run(1, OP_APPEND_POSTED, 7, 0, 8, 2'b11);
+      drain("window setup");
+      void'(bench.send(OP_SEARCH_POSTED, 1, make_key(7, 1, 1), 2'b00));
+      for (int i = 0; i < fillers; i++)
+        void'(bench.send(OP_APPEND_UNEXPECTED, 2 + i % 4, make_key(8, 0, i), 2'b00));
+      void'(bench.send(OP_SEARCH_POSTED, 1, make_key(7, 2, 2), 2'b00));
+      drain("window");
+      for (int i = 0; i < 6; i++)
+        void'(bench.send(OP_SEARCH_POSTED, 1, make_key(7, 3, 3), 2'b00));
+      for (int t = 2; t < 6; t++)
+        for (int i = 0; i < 2; i++)
+          void'(bench.send(OP_SEARCH_UNEXPECTED, t, make_key(8, 0, 0), 2'b11));
+      drain("window rest");
+    end
+
+    // three matches in slice 0, conflict and squash
+    for (int i = 0; i < 24; i++)
+      void'(bench.send(OP_APPEND_POSTED, 1, make_key(10, 0, i % 8 == 0 ? 500 : i), 2'b00));
+    drain("conflict setup");
+    for (int i = 0; i < 4; i++)
+      void'(bench.send(OP_SEARCH_POSTED, 1, make_key(10, 0, 500), 2'b00));
+    for (int i = 0; i < 8; i++)
+      void'(bench.send(OP_SEARCH_POSTED, 2 + i % 4, make_key(10, 0, i), 2'b00));
+    drain("conflict");
+    for (int i = 0; i < 24; i++)
+      if (i % 8 != 0)
+        void'(bench.send(OP_SEARCH_POSTED, 1, make_key(10, 0, i), 2'b00));
+    drain("conflict rest");
+
+    // an append between two searches gives the younger one a second slot
+    for (int round = 0; round < 4; round++) begin
+      int list = round % 2;
+      int search_op = list ? OP_SEARCH_UNEXPECTED : OP_SEARCH_POSTED;
+      int append_op = list ? OP_APPEND_UNEXPECTED : OP_APPEND_POSTED;
+      logic [1:0] search_wild = list ? 2'b11 : 2'b00;
+      logic [1:0] append_wild = list ? 2'b00 : 2'b11;
+      bench.append_run(1, append_op, 9, 0, 32, append_wild);
+      drain("second slot setup");
+      void'(bench.send(search_op, 1, make_key(9, 1, 1), search_wild));
+      void'(bench.send(append_op, 1, make_key(9, 0, 77), append_wild));
+      void'(bench.send(search_op, 1, make_key(9, 2, 2), search_wild));
+      for (int i = 0; i < 24; i++) begin
+        int tenant = 2 + i % 4;
+        if (i < 12)
+          void'(bench.send(OP_APPEND_POSTED, tenant, make_key(3, 0, i), 2'b00));
+        else
+          void'(bench.send(OP_SEARCH_POSTED, tenant, make_key(3, 0, i - 12), 2'b00));
+      end
+      drain("second slot");
+      for (int i = 0; i < 31; i++)
+        void'(bench.send(search_op, 1, make_key(9, 3, 3), search_wild));
+      drain("second slot rest");
+    end
+  endtask
+
+  // multi-slot lists, head walker and moves
+  task automatic test_long_list();
+    tb_request group[$];
+    int order_list[$];
+    bench.cycle_limit = 40000;
+    power_on();
+    configure(0, 100, 8, 108, 8);
+    configure(1, 116, 8, 124, 8);
+    configure(2, 0, 2, 2, 1);
+    configure(3, 8, 1, 9, 1);
+    configure(4, 10, 2, 12, 1);
+    configure(5, 14, 2, 16, 1);
+    configure(6, 18, 2, 20, 1);
+    configure(7, 22, 2, 24, 1);
+    bench.engine_limit = 4;
+    bench.allow_busy(3, 5);
+    bench.allow_busy(7, 7);
+
+    // three searches of a 40-entry list while four other tenants fill the buffer
+    bench.append_run(0, OP_APPEND_POSTED, 'h01, 0, 40);
+    drain("squashed searches setup");
+    bench.engine_limit = 0;
+    bench.allow_busy(0, 7);
+    for (int i = 0; i < 3; i++)
+      void'(bench.send(OP_SEARCH_POSTED, 0, make_key('h01, 0, 37 - 9 * i), 2'b00));
+    for (int i = 0; i < 16; i++)
+      void'(bench.send(OP_APPEND_UNEXPECTED, 1 + i % 4, make_key('h02, 0, i), 2'b00));
+    drain("squashed searches");
+    bench.allow_busy(0, 2, 0);
+    bench.allow_busy(6, 6, 0);
+    bench.engine_limit = 4;
+
+    // eight out-of-order matches leave four slices with five positions
+    bench.append_run(2, OP_APPEND_POSTED, 'h21, 0, 40);
+    drain("spread setup");
+    for (int i = 0; i < 8; i++) begin
+      int seq = i < 4 ? 8 + i : i;
+      void'(bench.send(OP_SEARCH_POSTED, 2, make_key('h21, 0, seq), 2'b00));
+      drain("spread retire");
+    end
+    wait_cycles(200);
+    bench.engine_limit = 0;
+    group.delete();
+    for (int seq = 0; seq < 40; seq++)
+      if (!(seq >= 4 && seq < 12))
+        group.push_back(bench.send(OP_SEARCH_POSTED, 2, make_key('h21, 0, seq), 2'b00));
+    drain("spread burst");
+    bench.check_burst(group, "32 left of 40 after out-of-order matches");
+    bench.engine_limit = 4;
+
+    // one receive held at the head of a one-row ring while its list turns over
+    void'(bench.send(OP_APPEND_POSTED, 3, make_key('h31, 0, 999), 2'b00));
+    for (int i = 0; i < 40; i++) begin
+      void'(bench.send(OP_APPEND_POSTED, 3, make_key('h31, 0, i), 2'b00));
+      drain("held head append");
+      void'(bench.send(OP_SEARCH_POSTED, 3, make_key('h31, 0, i), 2'b00));
+      drain("held head search");
+      wait_cycles(16);
+    end
+    void'(bench.send(OP_SEARCH_POSTED, 3, make_key('h31, 0, 999), 2'b00));
+    drain("held head");
+    fw_check(tenant_address(3, SPILL));
+
+    // the same back to back on a two-row ring
+    void'(bench.send(OP_APPEND_POSTED, 4, make_key('h41, 0, 999), 2'b00));
+    for (int i = 0; i < 60; i++) begin
+      void'(bench.send(OP_APPEND_POSTED, 4, make_key('h41, 0, i), 2'b00));
+      void'(bench.send(OP_SEARCH_POSTED, 4, make_key('h41, 0, i), 2'b00));
+    end
+    drain("held head back to back");
+    void'(bench.send(OP_SEARCH_POSTED, 4, make_key('h41, 0, 999), 2'b00));
+    drain("held head back to back");
+    fw_check(tenant_address(4, SPILL));
+
+    // a retire at the head between the two slots of a younger search
+    bench.append_run(5, OP_APPEND_POSTED, 'h51, 0, 40);
+    drain("skipped position setup");
+    for (int s = 0; s < 8; s++) begin
+      void'(bench.send(OP_SEARCH_POSTED, 5, make_key('h51, 0, s), 2'b00));
+      void'(bench.send(OP_SEARCH_POSTED, 5, make_key('h51, 0, 32 + s), 2'b00));
+      drain("skipped position");
+    end
+
+    // positions 1 to 3 of every slice matched
+    bench.append_run(6, OP_APPEND_POSTED, 'h61, 0, 40);
+    drain("short list setup");
+    order_list.delete();
+    for (int seq = 8; seq < 32; seq++)
+      order_list.push_back(seq);
+    order_list.shuffle();
+    foreach (order_list[i]) begin
+      void'(bench.send(OP_SEARCH_POSTED, 6, make_key('h61, 0, order_list[i]), 2'b00));
+      drain("short list retire");
+    end
+    wait_cycles(300);
+    bench.engine_limit = 0;
+    group.delete();
+    for (int seq = 0; seq < 40; seq++)
+      if (seq < 8 || seq >= 32)
+        group.push_back(bench.send(OP_SEARCH_POSTED, 6, make_key('h61, 0, seq), 2'b00));
+    drain("short list burst");
+    bench.check_burst(group, "16 left of 40 after positions 1 to 3 matched");
+    bench.engine_limit = 4;
+
+    // moves while other tenants use every slot
+    bench.set_profile(0, 1, PROFILE_MIXED);
+    bench.generator_on = 1;
+    bench.append_run(7, OP_APPEND_POSTED, 'h71, 0, 40);
+    order_list.shuffle();
+    foreach (order_list[i])
+      void'(bench.send(OP_SEARCH_POSTED, 7, make_key('h71, 0, order_list[i]), 2'b00));
+    wait_offered(7, "moves under load");
+    wait_cycles(300);
+    for (int seq = 0; seq < 40; seq++)
+      if (seq < 8 || seq >= 32)
+        void'(bench.send(OP_SEARCH_POSTED, 7, make_key('h71, 0, seq), 2'b00));
+    wait_offered(7, "moves under load");
+    drain("moves under load");
+    for (int t = 2; t < 8; t++)
+      fw_check(tenant_address(t, STATUS));
+  endtask
+
+  // a ring with one free position
+  task automatic test_room();
+    bench.cycle_limit = 30000;
+    power_on();
+    configure(7, 0, 1, 1, 1);
+    configure(8, 2, 1, 3, 1);
+    configure(9, 4, 1, 5, 1, 10);
+    configure(10, 6, 1, 7, 1);
+    bench.engine_limit = 0;
+    bench.allow_busy(7, 10);
+
+    for (int i = 0; i < 40; i++) begin
+      void'(bench.send(OP_APPEND_POSTED, 7, make_key('h70, 0, i), 2'b00));
+      void'(bench.send(OP_SEARCH_POSTED, 7, make_key('h70, 0, 5000 + i), 2'b00));
+    end
+    drain("room");
+    fw_check(tenant_address(7, SPILL));
+    fw_check(tenant_address(7, STATUS));
+
+    void'(bench.send(OP_SEARCH_POSTED, 7, make_key('h70, 0, 5), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, 7, make_key('h70, 0, 13), 2'b00));
+    drain("room hits");
+    fw_write(tenant_address(7, SPILL_CLEAR), bench.spill_delivered[7]);
+    fw_check(tenant_address(7, SPILL));
+
+    // a match at the head of slice 0 makes room there, and only there
+    void'(bench.send(OP_SEARCH_POSTED, 7, make_key('h70, 0, 0), 2'b00));
+    drain("room head");
+    wait_cycles(100);
+    void'(bench.send(OP_APPEND_POSTED, 7, make_key('h70, 0, 100), 2'b00));
+    void'(bench.send(OP_APPEND_POSTED, 7, make_key('h70, 0, 101), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, 7, make_key('h70, 0, 100), 2'b00));
+    drain("room after head");
+    fw_check(tenant_address(7, SPILL));
+
+    // a full ring with a live head and a retired position behind it is moved
+    for (int i = 0; i < 32; i++)
+      void'(bench.send(OP_APPEND_POSTED, 10, make_key('hA0, 0, i == 0 ? 999 : i), 2'b00));
+    drain("full ring setup");
+    void'(bench.send(OP_SEARCH_POSTED, 10, make_key('hA0, 0, 8), 2'b00));
+    drain("full ring retire");
+    wait_cycles(100);
+    void'(bench.send(OP_APPEND_POSTED, 10, make_key('hA0, 0, 32), 2'b00));
+    drain("full ring append");
+    void'(bench.send(OP_SEARCH_POSTED, 10, make_key('hA0, 0, 999), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, 10, make_key('hA0, 0, 16), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, 10, make_key('hA0, 0, 32), 2'b00));
+    drain("full ring after the move");
+    fw_check(tenant_address(10, SPILL));
+
+    // the unexpected list, and a quota of ten
+    for (int i = 0; i < 40; i++) begin
+      void'(bench.send(OP_APPEND_UNEXPECTED, 8, make_key('h80, i, i), 2'b00));
+      void'(bench.send(OP_SEARCH_UNEXPECTED, 8, make_key('h80, 99, 7000 + i), 2'b01));
+    end
+    for (int i = 0; i < 12; i++)
+      void'(bench.send(OP_APPEND_POSTED, 9, make_key('h90, 0, i), 2'b00));
+    drain("room unexpected and quota");
+    for (int t = 7; t < 10; t++) begin
+      fw_check(tenant_address(t, SPILL));
+      fw_check(tenant_address(t, STATUS));
+    end
+    fw_check(REG_IRQ_STATUS);
+  endtask
+
+  // results held back for 1,000 cycles
+  task automatic test_results_stall();
+    bit ready_fell = 0;
+    bench.cycle_limit = 30000;
+    power_on();
+    configure(0, 0, 8, 8, 2);
+    for (int t = 1; t < 5; t++)
+      configure(t, 16 * t, 8, 16 * t + 8, 8);
+    configure(5, 96, 4, 100, 4, 0);
+    configure(8, 104, 4, 0, 0);
+    configure(10, 112, 2, 114, 2, 0);
+    bench.engine_limit = 0;
+    bench.allow_busy(0, 15);
+
+    bench.append_run(0, OP_APPEND_POSTED, 'h40, 0, 40);
+    drain("stall setup");
+
+    // the spilling tenant stops on the spill port and piles up requests
+    bench.rsp_mode = READY_LOW;
+    bench.spill_mode = READY_LOW;
+    for (int i = 0; i < 80; i++)
+      void'(bench.send(OP_APPEND_POSTED, 10, make_key('hA0, 0, i), 2'b00, 2));
+    wait_cycles(150);
+
+    bench.profile[0] = PROFILE_LONG;
+    bench.set_profile(1, 5, PROFILE_MIXED);
+    bench.profile[8] = PROFILE_ERRORS;
+    bench.profile[9] = PROFILE_ERRORS;
+    bench.generator_on = 1;
+    for (int i = 0; i < 1000; i++) begin
+      @(negedge clk);
+      if (!req_ready)
+        ready_fell = 1;
+    end
+    if (!ready_fell)
+      bench.fail("req_ready never fell while rsp_ready was held low for 1000 cycles");
+
+    bench.rsp_mode = READY_RANDOM;
+    bench.rsp_percent = 50;
+    wait_cycles(300);
+    bench.spill_mode = READY_HIGH;
+    wait_cycles(700);
+    bench.rsp_mode = READY_HIGH;
+    drain("results stall");
+
+    $display("results_stall: %0d results, busy answers %0d for tenant 10", bench.results_total,
+             bench.busy_count[10]);
+    if (bench.busy_count[10] == 0)
+      bench.fail("tenant 10 sent 80 spilling appends to a stopped spill port and got no busy");
+    for (int t = 0; t < 11; t++)
+      fw_check(tenant_address(t, STATUS));
+  endtask
+
+  // spill port held for one tenant, counted clears
+  task automatic test_spill();
+    real rate;
+    int waited;
+    int delivered;
+    bench.cycle_limit = 30000;
+    power_on();
+    for (int t = 0; t < 4; t++)
+      configure(t, 16 * t, 8, 16 * t + 8, 8);
+    configure(6, 200, 4, 204, 4, 4);
+    bench.engine_limit = 4;
+    bench.set_profile(0, 3, PROFILE_MIXED);
+    bench.window_for(0, 3);
+    bench.allow_busy(6, 6);
+    fw_write(REG_IRQ_ENABLE, 32'h1_0040);
+
+    // four on chip, then spills that stay in the streamer
+    bench.spill_mode = READY_LOW;
+    bench.generator_on = 1;
+    for (int i = 0; i < 4; i++)
+      void'(bench.send(OP_APPEND_POSTED, 6, make_key('h60, 0, i), 2'b00));
+    for (int i = 0; i < 6; i++)
+      void'(bench.send(OP_APPEND_POSTED, 6, make_key('h60, 0, 100 + i), 2'b00, 2));
+    void'(bench.send(OP_SEARCH_POSTED, 6, make_key('h60, 0, 1), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, 6, make_key('h60, 0, 100), 2'b00));
+    waited = 0;
+    while (bench.model.tenants[6].spill_count == 0 && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (bench.model.tenants[6].spill_count == 0)
+      bench.fail("no spilled result for tenant 6 within 1000 cycles of its appends");
+
+    // a clear for what firmware has drained so far is refused
+    fw_write(tenant_address(6, SPILL_CLEAR), bench.spill_delivered[6], 1);
+    fw_check(tenant_address(6, SPILL), SPILL_STATE);
+    fw_check(tenant_address(6, STATUS), CLEAR_REFUSED);
+    wait_cycles(4);
+    if (apb_irq !== 1'b1)
+      bench.fail("apb_irq low with tenant 6 in spill state and its interrupt enabled");
+
+    // the other tenants keep their rate while tenant 6 waits
+    for (int i = 0; i < 8; i++)
+      void'(bench.send(OP_APPEND_POSTED, 6, make_key('h60, 0, 200 + i), 2'b00, 10));
+    wait_cycles(300);
+    measure_window(1000, rate);
+    $display("spill: tenants 0 to 3 at %.1f results per 1000 cycles with tenant 6 stopped", rate);
+    if (rate < 900.0)
+      bench.fail($sformatf("tenants 0 to 3 fell to %.1f results per 1000 cycles while tenant 6 waited", rate));
+
+    bench.spill_mode = READY_HIGH;
+    drain("spill release");
+    delivered = bench.spill_delivered[6];
+    fw_check(tenant_address(6, SPILL));
+
+    // a stale count is refused, the drained count is applied
+    fw_write(tenant_address(6, SPILL_CLEAR), delivered - 1);
+    fw_check(tenant_address(6, SPILL));
+    fw_write(tenant_address(6, QUOTA), 64);
+    fw_write(tenant_address(6, SPILL_CLEAR), delivered);
+    fw_check(tenant_address(6, SPILL));
+    fw_check(tenant_address(6, STATUS));
+    fw_write(tenant_address(6, STATUS), CLEAR_REFUSED);
+    fw_check(tenant_address(6, STATUS));
+    fw_check(REG_IRQ_STATUS);
+    fw_write(REG_IRQ_STATUS, 32'h1_0040);
+    fw_check(REG_IRQ_STATUS);
+    wait_cycles(30);
+    if (apb_irq !== 1'b0)
+      bench.fail("apb_irq still high after IRQ_STATUS was cleared");
+
+    // after the clear appends go on chip again, behind the old entries
+    bench.generator_on = 1;
+    for (int i = 0; i < 6; i++)
+      void'(bench.send(OP_APPEND_POSTED, 6, make_key('h60, 0, 100 + i), 2'b00));
+    for (int i = 0; i < 10; i++)
+      void'(bench.send(OP_SEARCH_POSTED, 6, make_key('h60, 0, i < 4 ? i : 100 + i - 4), 2'b00));
+    wait_offered(6, "after clear");
+    drain("after clear");
+    fw_check(tenant_address(6, SPILL));
+    fw_check(tenant_address(6, STATUS));
+  endtask
+
+  // busy answers, quantum refusal and a full buffer
+  task automatic test_busy();
+    real rate;
+    int refused;
+    int sent;
+    tb_request resend;
+    int ready_edges;
+    logic ready_before;
+    bench.cycle_limit = 30000;
+    power_on();
+    for (int t = 0; t < 8; t++)
+      configure(t, 16 * t, 8, 16 * t + 8, 8);
+    configure(9, 200, 2, 204, 2);
+    bench.engine_limit = 4;
+    bench.set_profile(0, 3, PROFILE_MIXED);
+    bench.window_for(0, 3);
+    bench.allow_busy(0, 3);
+    bench.allow_busy(9, 9);
+
+    // two-slot searches hold their list, so later ones wait
+    bench.append_run(9, OP_APPEND_POSTED, 'h90, 0, 48);
+    drain("busy setup");
+    bench.engine_limit = 0;
+    for (sent = 0; sent < 32 && bench.busy_seen[9] == 0; sent++) begin
+      int waited = 0;
+      tb_request request = bench.send(OP_SEARCH_POSTED, 9, make_key('h90, 0, (sent * 7) % 48),
+                                      2'b00);
+      request.resend_on_busy = 0;
+      while (request.accept_cycle < 0 && waited < 100) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (request.accept_cycle < 0) begin
+        bench.fail($sformatf("search %0d of tenant 9 not accepted within 100 cycles", sent));
+        break;
+      end
+    end
+    wait_cycles(20);
+    if (bench.busy_seen[9] == 0)
+      bench.fail($sformatf("tenant 9 got no busy answer from %0d back-to-back searches of a 48-entry list",
+                           sent));
+    $display("busy: first refusal after %0d requests of tenant 9", sent);
+
+    // refused until the resend, others at full rate
+    bench.engine_limit = 4;
+    bench.generator_on = 1;
+    for (int i = 0; i < 3; i++) begin
+      tb_request request = bench.send(i == 1 ? OP_SEARCH_POSTED : OP_APPEND_POSTED, 9,
+                                make_key('h90, 1, i), 2'b00, 5);
+      request.resend_on_busy = 0;
+    end
+    measure_window(1000, rate);
+    $display("busy: tenants 0 to 3 at %.1f results per 1000 cycles with tenant 9 refused", rate);
+    if (rate < 900.0)
+      bench.fail($sformatf("tenants 0 to 3 fell to %.1f results per 1000 cycles while tenant 9 was stopped", rate));
+
+    wait_tenant(9, "busy release");
+    refused = bench.model.tenants[9].refused_id;
+    if (bench.refused_request[9] != null) begin
+      while (bench.id_reserved[refused])
+        @(negedge clk);
+      bench.id_reserved[refused] = 1;
+      resend = new(bench.refused_request[9].word);
+    end else begin
+      resend = bench.new_request(OP_APPEND_POSTED, 9, make_key('h90, 2, 0), 2'b00, 32'h9999);
+    end
+    bench.offer(resend);
+    wait_results(resend);
+    for (int i = 0; i < 3; i++)
+      void'(bench.send(OP_APPEND_POSTED, 9, make_key('h90, 3, i), 2'b00));
+    wait_tenant(9, "busy resend");
+    if (resend.result[55:53] == ST_BUSY)
+      bench.fail("the resent request was refused again");
+
+    // a quantum of 0 is refused under traffic
+    fw_write(tenant_address(2, QUANTUM), 0);
+    fw_check(tenant_address(2, QUANTUM));
+    fw_check(tenant_address(2, STATUS), QUANTUM_REFUSED);
+    fw_write(tenant_address(1, QUANTUM), 5);
+    fw_check(tenant_address(1, QUANTUM));
+    fw_write(tenant_address(2, STATUS), QUANTUM_REFUSED);
+    wait_cycles(500);
+    drain("quantum");
+
+    // the buffer filled to its limit while rsp_ready toggles
+    bench.engine_limit = 0;
+    bench.allow_busy(0, 15);
+    bench.set_profile(0, 7, PROFILE_MIXED);
+    bench.rsp_mode = READY_LOW;
+    bench.generator_on = 1;
+    wait_cycles(300);
+    if (req_ready)
+      bench.fail("req_ready still high after 300 cycles of requests with rsp_ready low");
+    bench.rsp_mode = READY_PATTERN;
+    ready_edges = 0;
+    ready_before = req_ready;
+    for (int i = 0; i < 1000; i++) begin
+      @(negedge clk);
+      if (req_ready != ready_before)
+        ready_edges++;
+      ready_before = req_ready;
+    end
+    $display("busy: req_ready changed %0d times while rsp_ready was high one cycle in five",
+             ready_edges);
+    bench.rsp_mode = READY_HIGH;
+    drain("full buffer");
+    for (int t = 0; t < 10; t++)
+      fw_check(tenant_address(t, STATUS));
+  endtask
+
+  // every register, refusals, errors and isolation
+  task automatic test_registers();
+    logic [11:0] unlisted[$] = '{12'h004, 12'h010, 12'h0FC, 12'h300, 12'h7FC, 12'hFFC, 12'h101,
+                                 12'h11E, 12'h002};
+    int offsets[$] = '{CONTROL, QUOTA, QUANTUM, RING_POSTED, RING_UNEXPECTED, SPILL, SPILL_CLEAR,
+                       STATUS};
+    bench.cycle_limit = 60000;
+    power_on();
+
+    // reset values
+    fw_check(REG_ID);
+    fw_check(REG_IRQ_STATUS);
+    fw_check(REG_IRQ_ENABLE);
+    for (int t = 0; t < TENANTS; t++)
+      foreach (offsets[i])
+        if (t inside {0, 1, 7, 14, 15} || offsets[i] inside {CONTROL, STATUS})
+          bench.fw_post_check(tenant_address(t, offsets[i]));
+    fw_sync();
+
+    // unlisted addresses
+    foreach (unlisted[i]) begin
+      fw_check(unlisted[i]);
+      fw_write(unlisted[i], 32'hFFFF_FFFF);
+    end
+    fw_check(REG_IRQ_ENABLE);
+    fw_check(tenant_address(0, CONTROL));
+
+    // field widths and read-only registers
+    fw_write(tenant_address(3, QUOTA), 32'hFFFF_FFFF);
+    fw_check(tenant_address(3, QUOTA));
+    fw_write(tenant_address(3, QUANTUM), 32'hFFFF_FFFF);
+    fw_check(tenant_address(3, QUANTUM));
+    fw_write(tenant_address(3, RING_POSTED), 32'hFFFF_FFFF);
+    fw_check(tenant_address(3, RING_POSTED));
+    fw_write(tenant_address(3, RING_UNEXPECTED), 32'h5A5A_5A5A);
+    fw_check(tenant_address(3, RING_UNEXPECTED));
+    fw_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    fw_check(REG_IRQ_ENABLE);
+    fw_write(REG_ID, 32'h0);
+    fw_check(REG_ID);
+    fw_write(tenant_address(3, SPILL), 32'hFFFF_FFFF);
+    fw_check(tenant_address(3, SPILL));
+    fw_check(tenant_address(3, SPILL_CLEAR));
+    fw_write(tenant_address(3, CONTROL), 32'hFFFF_FFFE);
+    fw_check(tenant_address(3, CONTROL));
+    fw_write(tenant_address(3, STATUS), 32'h0000_3FFF);
+    fw_check(tenant_address(3, STATUS));
+    if (apb_irq !== 1'b0)
+      bench.fail("apb_irq high with IRQ_STATUS clear");
+
+    // enable refused: ring beyond row 256, own rings overlapping, another tenant's ring
+    fw_write(tenant_address(3, CONTROL), 1);
+    fw_check(tenant_address(3, CONTROL));
+    fw_check(tenant_address(3, STATUS));
+    fw_check(REG_IRQ_STATUS);
+    wait_cycles(40);
+    if (apb_irq !== 1'b1)
+      bench.fail("apb_irq low after a refused write with every interrupt enabled");
+    fw_write(REG_IRQ_ENABLE, 32'h0000_FFFF);
+    wait_cycles(40);
+    if (apb_irq !== 1'b0)
+      bench.fail("apb_irq high with the refusal interrupt disabled");
+    fw_write(REG_IRQ_STATUS, WRITE_REFUSED);
+    fw_check(REG_IRQ_STATUS);
+    fw_write(tenant_address(3, STATUS), ENABLE_REFUSED);
+    fw_check(tenant_address(3, STATUS));
+
+    fw_write(tenant_address(3, RING_POSTED), ring_value(0, 8));
+    fw_write(tenant_address(3, RING_UNEXPECTED), ring_value(4, 8));
+    fw_write(tenant_address(3, CONTROL), 1);
+    fw_check(tenant_address(3, STATUS));
+    configure(2, 0, 4, 4, 4);
+    fw_write(tenant_address(3, RING_POSTED), ring_value(8, 4));
+    fw_write(tenant_address(3, RING_UNEXPECTED), ring_value(2, 1));
+    fw_write(tenant_address(3, CONTROL), 1);
+    fw_check(tenant_address(3, CONTROL));
+    fw_write(tenant_address(4, RING_POSTED), ring_value(0, 256));
+    fw_write(tenant_address(4, CONTROL), 1);
+    fw_check(tenant_address(4, CONTROL));
+    fw_write(tenant_address(4, RING_POSTED), ring_value(16, 240));
+    fw_write(tenant_address(4, CONTROL), 1);
+    fw_check(tenant_address(4, CONTROL));
+    fw_write(tenant_address(4, RING_POSTED), ring_value(16, 8));
+    fw_check(tenant_address(4, RING_POSTED));
+    fw_check(tenant_address(4, STATUS));
+    fw_write(tenant_address(4, CONTROL), 0);
+    fw_write(tenant_address(4, RING_POSTED), ring_value(16, 8));
+    fw_check(tenant_address(4, RING_POSTED));
+    fw_write(tenant_address(3, RING_UNEXPECTED), ring_value(12, 0));
+    fw_write(tenant_address(3, CONTROL), 1);
+    fw_check(tenant_address(3, CONTROL));
+
+    // quantum and spill clear refusals
+    fw_write(tenant_address(2, QUANTUM), 32'h0000_0100);
+    fw_check(tenant_address(2, QUANTUM));
+    fw_write(tenant_address(2, SPILL_CLEAR), 5);
+    fw_write(tenant_address(2, SPILL_CLEAR), 0);
+    fw_check(tenant_address(2, SPILL));
+    fw_check(tenant_address(2, STATUS));
+    fw_write(tenant_address(2, STATUS), 32'hFFFF_FFFF);
+    fw_check(tenant_address(2, STATUS));
+    fw_check(REG_IRQ_STATUS);
+    fw_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+
+    // error results: disabled tenant, list without a ring
+    bench.engine_limit = 4;
+    for (int op = 0; op < 4; op++)
+      void'(bench.send(op, 9, make_key(1, 2, 3), 2'b00));
+    for (int op = 0; op < 4; op++)
+      void'(bench.send(op, 3, make_key(1, 2, 3), 2'b11));
+    for (int op = 0; op < 4; op++)
+      void'(bench.send(op, 3, make_key(1, 2, 3), 2'b00));
+    drain("errors");
+
+    // equal keys in two tenants and both lists
+    configure(5, 40, 4, 44, 4);
+    configure(6, 48, 4, 52, 4);
+    for (int i = 0; i < 6; i++) begin
+      void'(bench.send(OP_APPEND_POSTED, 5, make_key('h55, i, i), i == 3 ? 2'b11 : 2'b00));
+      void'(bench.send(OP_APPEND_UNEXPECTED, 5, make_key('h55, i, i), 2'b11));
+      void'(bench.send(OP_APPEND_POSTED, 6, make_key('h55, i, i), 2'b00));
+    end
+    drain("isolation setup");
+    for (int i = 5; i >= 0; i--) begin
+      void'(bench.send(OP_SEARCH_POSTED, 6, make_key('h55, i, i), 2'b11));
+      void'(bench.send(OP_SEARCH_UNEXPECTED, 5, make_key('h55, i, 9), 2'b01));
+      void'(bench.send(OP_SEARCH_POSTED, 5, make_key('h55, 7, 7), 2'b00));
+      void'(bench.send(OP_SEARCH_UNEXPECTED, 6, make_key('h55, i, i), 2'b00));
+    end
+    drain("isolation");
+    for (int t = 2; t < 7; t++)
+      fw_check(tenant_address(t, STATUS));
+
+    // enable empties the lists and clears counts and spill state
+    fw_write(tenant_address(5, QUOTA), 4);
+    for (int i = 0; i < 4; i++)
+      void'(bench.send(OP_APPEND_POSTED, 5, make_key('h56, 0, i), 2'b00));
+    drain("enable setup");
+    fw_check(tenant_address(5, SPILL));
+    fw_check(tenant_address(5, STATUS));
+    fw_write(tenant_address(5, CONTROL), 0);
+    void'(bench.send(OP_SEARCH_POSTED, 5, make_key('h56, 0, 0), 2'b00));
+    drain("disabled");
+    fw_write(tenant_address(5, QUOTA), 100);
+    fw_write(tenant_address(5, CONTROL), 1);
+    fw_check(tenant_address(5, SPILL));
+    fw_check(tenant_address(5, STATUS));
+    void'(bench.send(OP_SEARCH_POSTED, 5, make_key('h56, 0, 0), 2'b00));
+    void'(bench.send(OP_SEARCH_UNEXPECTED, 5, make_key('h55, 0, 0), 2'b11));
+    void'(bench.send(OP_APPEND_POSTED, 5, make_key('h56, 0, 9), 2'b00));
+    drain("enabled again");
+
+    // disable while the tenant has traffic
+    configure(7, 56, 4, 60, 4);
+    bench.profile[7] = PROFILE_MIXED;
+    bench.generator_on = 1;
+    wait_cycles(200);
+    bench.disable_stage[7] = 1;
+    begin
+      tb_apb_op op = bench.apb_post(1, tenant_address(7, CONTROL), 0);
+      apb_wait(op);
+      if (op.slverr)
+        bench.fail("disable of tenant 7: apb_pslverr");
+    end
+    bench.disable_stage[7] = 2;
+    wait_cycles(200);
+    drain("disable under traffic");
+    bench.model.tenants[7].enabled = 0;
+    bench.planner.tenants[7].enabled = 0;
+    bench.disable_stage[7] = 0;
+    bench.profile[7] = PROFILE_OFF;
+    fw_check(tenant_address(7, CONTROL));
+
+    // quota written while another tenant runs
+    configure(8, 64, 8, 72, 8);
+    bench.profile[8] = PROFILE_MIXED;
+    bench.generator_on = 1;
+    fw_write(tenant_address(6, QUOTA), 7);
+    fw_check(tenant_address(6, QUOTA));
+    fw_write(tenant_address(9, QUANTUM), 9);
+    drain("quota elsewhere");
+    bench.profile[8] = PROFILE_OFF;
+
+    // a receive held while 300 others pass
+    configure(10, 80, 8, 88, 8);
+    void'(bench.send(OP_APPEND_POSTED, 10, make_key('hA1, 0, 32'hFFFF), 2'b00));
+    for (int i = 0; i < 300; i++) begin
+      void'(bench.send(OP_APPEND_POSTED, 10, make_key('hA1, 0, i), 2'b00));
+      void'(bench.send(OP_SEARCH_POSTED, 10, make_key('hA1, 0, i), 2'b00));
+    end
+    drain("held receive", 40000);
+    void'(bench.send(OP_SEARCH_POSTED, 10, make_key('hA1, 0, 32'hFFFF), 2'b00));
+    drain("held receive");
+    fw_check(tenant_address(10, STATUS));
+    fw_write(tenant_address(10, STATUS), POSTED_FULL | UNEXPECTED_FULL);
+    fw_check(tenant_address(10, STATUS));
+    fw_check(REG_IRQ_STATUS);
+  endtask
+
+  // vector files of the reference model
+  logic [255:0] vector_memory[0:16383];
+
+  task automatic run_vector_file(string name);
+    string path = {"tests/cases/", name, ".vec"};
+    int file = $fopen(path, "r");
+    int records = 0;
+    int requests = 0;
+    if (file == 0) begin
+      bench.fail($sformatf("cannot open %s", path));
+      return;
+    end
+    $fclose(file);
+    foreach (vector_memory[i])
+      vector_memory[i] = '0;
+    $readmemh(path, vector_memory);
+
+    for (int index = 0; index < 16384; index++) begin
+      logic [255:0] record = vector_memory[index];
+      int kind = int'(record[255:248]);
+      records++;
+      case (kind)
+        'h01: begin
+          tb_request request = new(record[REQ_W-1:0]);
+          request.resend_on_busy = 0;
+          bench.offer_queue.push_back(request);
+          requests++;
+        end
+        'h02: begin
+          tb_apb_op op;
+          wait_driver_idle();
+          op = bench.apb_post(1, record[43:32], record[31:0]);
+          apb_wait(op);
+        end
+        'h03: begin
+          tb_apb_op op;
+          wait_driver_idle();
+          op = bench.apb_post(0, record[43:32], 0);
+          apb_wait(op);
+          if ((op.read_data ^ record[31:0]) & record[95:64])
+            bench.fail($sformatf("%s record %0d: read of %h gave %h, expected %h under mask %h", name,
+                           index + 1, record[43:32], op.read_data, record[31:0], record[95:64]));
+        end
+        'h04: begin
+          wait_driver_idle();
+          wait_cycles(int'(record[31:0]));
+        end
+        'h05: begin
+          int id = int'(record[63:56]);
+          if (bench.vector_actual.exists(id)) begin
+            if (bench.vector_actual[id] !== record[63:0])
+              bench.fail($sformatf("%s record %0d: got %s, expected %s", name, index + 1,
+                             result_text(bench.vector_actual[id]), result_text(record[63:0])));
+            bench.vector_actual.delete(id);
+          end else begin
+            bench.vector_expected[id] = record[63:0];
+          end
+        end
+        'h06: vector_drain(name, index + 1);
+        'hFF: begin
+          vector_drain(name, index + 1);
+          $display("vectors: %s, %0d records, %0d requests", name, records, requests);
+          return;
+        end
+        default: begin
+          bench.fail($sformatf("%s record %0d: unknown kind %h", name, index + 1, kind));
+          return;
+        end
+      endcase
+    end
+    bench.fail($sformatf("%s: no end record", name));
+  endtask
+
+  task automatic wait_driver_idle();
+    while (bench.offer_queue.size() != 0 || bench.offered != null)
+      @(negedge clk);
+  endtask
+
+  task automatic vector_drain(string name, int record);
+    drain($sformatf("%s record %0d", name, record));
+    foreach (bench.vector_expected[id])
+      bench.fail($sformatf("%s record %0d: no result for id %0d, expected %s", name, record, id,
+                     result_text(bench.vector_expected[id])));
+    foreach (bench.vector_actual[id])
+      bench.fail($sformatf("%s record %0d: result %s has no expected record", name, record,
+                     result_text(bench.vector_actual[id])));
+    bench.vector_expected.delete();
+    bench.vector_actual.delete();
+  endtask
+
+  task automatic test_vectors();
+    string names[$] = '{"config", "basic", "fifo_burst", "long_list", "isolation", "spill"};
+    string list;
+    bench.cycle_limit = 60000;
+    if ($value$plusargs("cases=%s", list)) begin
+      names.delete();
+      while (list.len() > 0) begin
+        int comma = -1;
+        for (int i = 0; i < list.len(); i++)
+          if (list[i] == ",") begin
+            comma = i;
+            break;
+          end
+        if (comma < 0) begin
+          names.push_back(list);
+          list = "";
+        end else begin
+          names.push_back(list.substr(0, comma - 1));
+          list = list.substr(comma + 1, list.len() - 1);
+        end
+      end
+    end
+
+    bench.vector_mode = 1;
+    bench.engine_limit = 0;
+    bench.allow_busy(0, 15);
+    foreach (names[i]) begin
+      power_on();
+      run_vector_file(names[i]);
+    end
+  endtask
+
+  // random traffic with back-pressure everywhere and firmware between phases
+  task automatic test_mixed();
+    bench.cycle_limit = 40000;
+    power_on();
+    for (int t = 0; t < 10; t++)
+      configure(t, 24 * t, 4 + t % 5, 24 * t + 12, t == 9 ? 0 : 4 + (t + 2) % 5,
+                t % 4 == 3 ? 6 + t : QUOTA_RESET);
+    bench.engine_limit = 0;
+    bench.allow_busy(0, 15);
+    fw_write(REG_IRQ_ENABLE, 32'h1_FFFF);
+    bench.set_profile(0, 8, PROFILE_MIXED);
+    bench.profile[9] = PROFILE_ERRORS;
+    bench.profile[12] = PROFILE_ERRORS;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      bench.rsp_mode = READY_RANDOM;
+      bench.rsp_percent = 40 + 20 * phase;
+      bench.spill_mode = READY_RANDOM;
+      bench.spill_percent = 30 + 20 * phase;
+      bench.generator_on = 1;
+      wait_cycles(800);
+      bench.rsp_mode = READY_HIGH;
+      bench.spill_mode = READY_HIGH;
+      drain($sformatf("mixed phase %0d", phase));
+
+      for (int t = 0; t < 10; t++) begin
+        fw_check(tenant_address(t, STATUS));
+        fw_check(tenant_address(t, SPILL));
+        if (bench.model.tenants[t].spilling) begin
+          fw_write(tenant_address(t, QUOTA), 8 + 8 * phase);
+          fw_write(tenant_address(t, SPILL_CLEAR), bench.model.tenants[t].spill_count + phase % 2);
+          fw_write(tenant_address(t, SPILL_CLEAR), bench.model.tenants[t].spill_count);
+        end
+      end
+      fw_check(REG_IRQ_STATUS);
+      fw_write(REG_IRQ_STATUS, 32'h1_FFFF);
+      fw_check(REG_IRQ_STATUS);
+    end
+    $display("mixed: %0d requests, %0d results", bench.accepted_total, bench.results_total);
+  endtask
+
+  // resets
+  real core_reset_time = 0.0;
+
+  task automatic pulse_core_reset(real length_ns);
+    core_reset_time = $realtime;
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(real length_ns);
+    apb_rst_n = 1'b0;
+    #(length_ns);
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_transfer_edge();
+    @(posedge clk);
+    while (!(req_valid && req_ready))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_apb(tb_apb_op op, string what);
+    int waited = 0;
+    while (!op.done && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!op.done)
+      bench.fail($sformatf("%s: register access to %h never completed", what, op.address));
+  endtask
+
+  task automatic after_core_reset(string what, tb_request first);
+    wait_ready(what);
+    wait_results(first, 400);
+    if (!bench.first_ready_valid)
+      bench.fail($sformatf("%s: no request was offered at the first edge with req_ready high", what));
+    bench.fw_post_check(REG_ID);
+    bench.fw_post_check(tenant_address(0, CONTROL));
+    bench.fw_post_check(tenant_address(5, QUOTA));
+    bench.fw_post_check(tenant_address(1, RING_POSTED));
+    bench.fw_post_check(tenant_address(2, QUANTUM));
+    bench.fw_post_check(REG_IRQ_ENABLE);
+    fw_sync();
+    if (apb_irq !== 1'b0)
+      bench.fail($sformatf("%s: apb_irq high after the core reset", what));
+    drain(what);
+  endtask
+
+  task automatic start_traffic(int tenants = 4);
+    for (int t = 0; t < tenants; t++)
+      bench.post_configure(t, 16 * t, 4, 16 * t + 8, 4, t == 3 ? 6 : QUOTA_RESET);
+    fw_sync();
+    bench.set_profile(0, tenants - 1, PROFILE_MIXED);
+    bench.profile[9] = PROFILE_ERRORS;
+    bench.engine_limit = 4;
+    bench.generator_on = 1;
+  endtask
+
+  task automatic test_resets();
+    tb_request first;
+    tb_apb_op op;
+    tb_apb_op read;
+    longint start;
+    int duration;
+    bench.cycle_limit = 80000;
+    power_on();
+
+    // core reset in each phase of a request transfer
+    $display("resets: core reset alone at cycle %0d", bench.cycle);
+    for (int phase = 0; phase < 5; phase++) begin
+      start_traffic(1);
+      wait_cycles(bench.random_range(100, 200));
+      wait_transfer_edge();
+      #(0.05 + phase * period_ns / 5.0);
+      bench.generator_on = 0;
+      first = bench.offer_through_reset();
+      fork
+        pulse_core_reset(2.0 * CORE_RESET_NS + 40.0);
+        begin
+          #(1.0);
+          op = bench.apb_post(0, REG_ID, 0);
+          wait_apb(op, "read during core reset");
+        end
+      join
+      if (!op.slverr || op.read_data != 0)
+        bench.fail($sformatf("read during core reset: apb_pslverr %0d, data %h", op.slverr, op.read_data));
+      if (op.wait_states > 2)
+        bench.fail($sformatf("read during core reset had %0d wait states", op.wait_states));
+      after_core_reset($sformatf("core reset in phase %0d of a request transfer", phase), first);
+    end
+
+    // APB reset alone, core running
+    $display("resets: APB reset alone at cycle %0d", bench.cycle);
+    start_traffic();
+    for (int k = 0; k < 4; k++) begin
+      wait_cycles(bench.random_range(20, 60));
+      op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h100 + k);
+      #(bench.random_range(0, 40) * 1.0 + 0.3);
+      apb_rst_n = 1'b0;
+      #(APB_RESET_NS);
+      read = bench.apb_post(0, REG_ID, 0);
+      @(negedge apb_clk);
+      apb_rst_n = 1'b1;
+      wait_apb(op, "write across an APB reset");
+      wait_apb(read, "first access after an APB reset");
+      if (read.slverr || read.read_data != ID_VALUE)
+        bench.fail($sformatf("first access after the APB reset: apb_pslverr %0d, data %h", read.slverr,
+                       read.read_data));
+      read = bench.apb_post(0, tenant_address(12, QUOTA), 0);
+      wait_apb(read, "QUOTA after an APB reset");
+      bench.check_quota_after_apb_reset(read, 32'h100 + k, "APB reset alone");
+      for (int t = 0; t < 4; t++) begin
+        bench.fw_post_check(tenant_address(t, CONTROL));
+        bench.fw_post_check(tenant_address(t, QUOTA));
+        bench.fw_post_check(tenant_address(t, STATUS), POSTED_FULL | UNEXPECTED_FULL);
+      end
+      bench.fw_post_check(tenant_address(13, QUOTA));
+      fw_sync();
+    end
+    drain("APB reset alone");
+
+    // core reset across a register write, every second clk cycle
+    $display("resets: core reset across a write at cycle %0d", bench.cycle);
+    start = bench.cycle;
+    fw_write(tenant_address(12, QUOTA), 32'h55);
+    duration = int'(bench.cycle - start);
+    $display("resets: a register write takes %0d clk cycles", duration);
+    for (int k = 0; k < duration + 8; k += 2) begin
+      @(posedge apb_clk);
+      op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h200 + k);
+      #(k * period_ns + 0.3);
+      pulse_core_reset(CORE_RESET_NS);
+      wait_apb(op, "write across a core reset");
+      if (op.completed && core_reset_time + 2.0 * APB_HALF_NS < op.done_time) begin
+        if (!op.slverr)
+          bench.fail($sformatf("write pending at a core reset %0d cycles in completed without apb_pslverr", k));
+        if (op.done_time - (core_reset_time > op.setup_time ? core_reset_time : op.setup_time) >
+            6.0 * APB_HALF_NS + 0.5)
+          bench.fail($sformatf("write with a core reset %0d cycles in took %.1f ns after the reset", k,
+                         op.done_time - core_reset_time));
+      end
+      wait_ready($sformatf("core reset %0d cycles into a write", k));
+      bench.fw_post_check(tenant_address(12, QUOTA));
+      if (k % 8 == 0)
+        bench.fw_post_check(tenant_address(13, QUOTA));
+      fw_sync();
+    end
+
+    // APB reset across a register write, core running
+    $display("resets: APB reset across a write at cycle %0d", bench.cycle);
+    start_traffic(2);
+    for (int k = 0; k < duration + 8; k += 2) begin
+      @(posedge apb_clk);
+      op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h300 + k);
+      #(k * period_ns + 0.3);
+      pulse_apb_reset(APB_RESET_NS);
+      wait_apb(op, "write across an APB reset");
+      read = bench.apb_post(0, tenant_address(12, QUOTA), 0);
+      wait_apb(read, "QUOTA after an APB reset");
+      bench.check_quota_after_apb_reset(read, 32'h300 + k, $sformatf("APB reset %0d cycles into a write", k));
+      bench.fw_post_check(tenant_address(0, QUOTA));
+      if (k % 8 == 0) begin
+        bench.fw_post_check(tenant_address(13, QUOTA));
+        bench.fw_post_check(tenant_address(0, CONTROL));
+        bench.fw_post_check(REG_IRQ_ENABLE);
+      end
+      fw_sync();
+    end
+    drain("APB reset in a write");
+
+    // both resets from a random state
+    $display("resets: both resets at cycle %0d", bench.cycle);
+    for (int k = 0; k < 3; k++) begin
+      real apb_at = $urandom_range(10000, 0) / 1000.0;
+      start_traffic(2);
+      bench.rsp_mode = READY_RANDOM;
+      bench.spill_mode = READY_RANDOM;
+      bench.allow_busy(0, 15);
+      bench.engine_limit = 0;
+      wait_cycles(bench.random_range(50, 300));
+      op = bench.apb_post(1, tenant_address(1, QUOTA), $urandom);
+      #($urandom_range(10000, 0) / 1000.0);
+      bench.generator_on = 0;
+      first = bench.offer_through_reset();
+      fork
+        pulse_core_reset(CORE_RESET_NS);
+        begin
+          #(apb_at);
+          pulse_apb_reset(APB_RESET_NS);
+        end
+      join
+      bench.rsp_mode = READY_HIGH;
+      bench.spill_mode = READY_HIGH;
+      wait_apb(op, "write across both resets");
+      after_core_reset($sformatf("both resets, round %0d", k), first);
+      bench.engine_limit = 4;
+      bench.allow_busy(0, 15, 0);
+    end
+    start_traffic();
+    wait_cycles(500);
+    drain("resets end");
+  endtask
+
+  // run selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("errors=%d", bench.print_limit));
+    void'($value$plusargs("trace=%d", bench.trace_id));
+    void'($urandom(seed));
+    $display("keta_mrp_tb: test %s, clk period %.3f ns, seed %0d", test_name, period_ns, seed);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "burst": test_burst();
+      "long_list": test_long_list();
+      "room": test_room();
+      "results_stall": test_results_stall();
+      "spill": test_spill();
+      "busy": test_busy();
+      "registers": test_registers();
+      "resets": test_resets();
+      "vectors": test_vectors();
+      "mixed": test_mixed();
+      default: bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // after a failure, show each tenant's STATUS against the reference
+    if (bench.error_count != 0 && rst_n && apb_rst_n)
+      for (int t = 0; t < TENANTS; t++) begin
+        tb_apb_op op;
+        op = bench.apb_post(0, tenant_address(t, STATUS), 0);
+        wait_apb(op, "STATUS after a failure");
+        if (op.read_data != bench.model.read(tenant_address(t, STATUS)))
+          $display("tenant %0d: STATUS reads %h, reference %h", t, op.read_data,
+                   bench.model.read(tenant_address(t, STATUS)));
+      end
+    finish_run();
+  end
+
+  // time limit, independent of clk
+  initial begin
+    #150us;
+    bench.fail("watchdog: simulated time limit reached");
+    finish_run();
+  end
+
+endmodule

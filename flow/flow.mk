@@ -1,1 +1,60 @@
 # flow targets
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+SLICE_BUILD ?= build/mrp_slice
+
+# The platform sets DONT_USE_CELLS itself, so the whole list goes on ORFS's
+# command line. DFFHQx4 has no scan twin.
+SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+slice_work = $(abspath $(SLICE_BUILD))
+slice_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/mrp_slice/config.mk \
+  WORK_HOME=$(slice_work) \
+  RESULTS_DIR=$(slice_work) \
+  LOG_DIR=$(slice_work)/logs \
+  REPORTS_DIR=$(slice_work)/reports \
+  OBJECTS_DIR=$(slice_work)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(SLICE_DONT_USE)'
+
+# slice stages
+.PHONY: slice-synth slice-floorplan slice-place slice-legal slice-timing slice-abstract
+slice-synth:
+	$(slice_orfs) synth
+
+slice-floorplan: slice-synth
+	$(slice_orfs) floorplan
+
+slice-place: slice-floorplan
+	$(slice_orfs) 3_3_place_gp
+
+slice-legal: slice-place
+	$(slice_orfs) place
+
+slice-timing: slice-legal
+	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# Each corner's Liberty is written in a session of its own, so that the fast
+# view does not take the slow corner's clock-to-output.
+slice-abstract: slice-legal
+	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
+	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+
+# slice checks
+.PHONY: slice-early slice-check slice-check-bad
+slice-early: slice-place
+	signoff run signoff/mrp_slice.toml --early $(SLICE_BUILD)/3_3_place_gp.odb
+
+slice-check: slice-place
+	openroad -no_init -exit -python flow/check_floorplan.py \
+	  --config flow/mrp_slice/config.mk --floorplan $(SLICE_BUILD)/2_floorplan.odb --placed $(SLICE_BUILD)/3_3_place_gp.odb
+
+# The committed bad case must fail the check.
+slice-check-bad:
+	@if python3 flow/check_floorplan.py --facts tests/cases/floorplan_bad.json; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan failed the bad floorplan, as it must"; \
+	fi

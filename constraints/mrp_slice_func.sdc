@@ -1,0 +1,45 @@
+# Match slice, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift is off in this mode. The flow leaves scan_en free, so that the
+# chains' shift paths get hold repair at the functional period.
+if {[info exists ::SIGNOFF_MODE]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical view only, so it carries 10% either way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets against the top's mean clock arrival, one set for all eight
+# instances. Maximum delays come from the farthest instance (u_slice3 and
+# u_slice7) at SS, minimum delays from the nearest (u_slice0 and u_slice4) at FF.
+set outside [at_mean_arrival clk]
+
+# slot bus, verdict, ring configuration, reset and scan from the top's flops
+set from_top [get_ports {slot_* verdict_* cfg_* rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 450 $from_top
+set_input_delay {*}$outside -min 20 $from_top
+
+# reports to the strip merge, room and move bits to the west column
+set_output_delay {*}$outside -max 750 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# slice_id is tied at the top to the instance's position and never changes.
+# Its paths are bounded by one functional cycle and have no hold check.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports slice_id*]
+set_false_path -hold -from [get_ports slice_id*]

@@ -1,0 +1,83 @@
+{
+  "top": "mrp_slice",
+  "files": [
+    "rtl/mrp_pkg.sv",
+    "rtl/mrp_sram.sv",
+    "rtl/mrp_clock_gate.sv",
+    "rtl/mrp_slice_valid.sv",
+    "rtl/mrp_slice_pick.sv",
+    "rtl/mrp_slice_rings.sv",
+    "rtl/mrp_slice_contexts.sv",
+    "rtl/mrp_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "keta_mrp_tb",
+    "files": [
+      "rtl/mrp_sync.sv",
+      "rtl/mrp_reset_sync.sv",
+      "rtl/mrp_regs_reset_cross.sv",
+      "rtl/mrp_apb_slave.sv",
+      "rtl/mrp_regs_ring_check.sv",
+      "rtl/mrp_regs_core.sv",
+      "rtl/mrp_regs.sv",
+      "rtl/mrp_request_port.sv",
+      "rtl/mrp_request_buffer.sv",
+      "rtl/mrp_tenant_state.sv",
+      "rtl/mrp_scheduler.sv",
+      "rtl/mrp_context_table.sv",
+      "rtl/mrp_move_control.sv",
+      "rtl/mrp_ring_config.sv",
+      "rtl/mrp_slot_pipeline.sv",
+      "rtl/mrp_strip_merge.sv",
+      "rtl/mrp_final_merge.sv",
+      "rtl/mrp_result_port.sv",
+      "rtl/mrp_spill_streamer.sv",
+      "rtl/keta_mrp.sv",
+      "tb/mrp_tb_model.sv",
+      "tb/mrp_tb_engine.sv",
+      "tb/keta_mrp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/keta_mrp_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mrp_slice/config.mk",
+    "sdc": [
+      "constraints/mrp_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_requests_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

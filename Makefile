@@ -9,3 +9,9 @@ all: place
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+
+# the test command that CI runs
+.PHONY: ci
+ci:
+	bash .ci/checks.sh
+include flow/top.mk

@@ -158,7 +158,6 @@ module keta_mrp
   logic [TENANTS-1:0]           reissue_valid;
   logic [TENANTS*PLACE_W-1:0]   reissue_place;
   logic [TENANTS-1:0]           reissue_list;
-  logic [RINGS-1:0]             reissue_pending;
   logic                         reissue_pop;
   logic                         reissue_push;
   logic [TENANT_W-1:0]          reissue_push_tenant;
@@ -180,9 +179,9 @@ module keta_mrp
   logic                         result_hit;
   logic [HANDLE_W-1:0]          result_handle;
   logic [PLACES-1:0]            place_done;
-  logic [PLACES*RSP_W-1:0]      place_result;
   logic                         release_valid;
-  logic [PLACE_W-1:0]           release_place;
+  logic [PLACES-1:0]            release_select;
+  logic [RSP_W-1:0]             release_word;
 
   // grant record, stage 3
   logic                         record_valid;
@@ -210,7 +209,6 @@ module keta_mrp
     .reissue_valid       (reissue_valid),
     .reissue_place       (reissue_place),
     .reissue_list        (reissue_list),
-    .reissue_pending     (reissue_pending),
     .reissue_pop         (reissue_pop),
     .reissue_pop_tenant  (record_tenant),
     .reissue_push        (reissue_push),
@@ -235,24 +233,23 @@ module keta_mrp
     .result_hit          (result_hit),
     .result_handle       (result_handle),
     .place_done          (place_done),
-    .place_result        (place_result),
     .release_valid       (release_valid),
-    .release_place       (release_place),
+    .release_select      (release_select),
+    .release_word        (release_word),
     .places_used         (places_used),
     .waiting_total       (waiting_total)
   );
 
   // result port
   mrp_result_port #(
-    .PLACES  (PLACES),
-    .PLACE_W (PLACE_W)
+    .PLACES (PLACES)
   ) u_result_port (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .place_done    (place_done),
-    .place_result  (place_result),
-    .release_valid (release_valid),
-    .release_place (release_place),
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .place_done     (place_done),
+    .release_valid  (release_valid),
+    .release_select (release_select),
+    .release_word   (release_word),
     .rsp_valid     (rsp_valid),
     .rsp_ready     (rsp_ready),
     .rsp_data      (rsp_data)
@@ -295,6 +292,7 @@ module keta_mrp
   mrp_tenant_state u_tenant_state (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .tenant_start        (tenant_start),
     .tenant_quota        (tenant_quota),
     .list_full           (list_full),
@@ -410,7 +408,6 @@ module keta_mrp
     .reissue_valid    (reissue_valid),
     .reissue_place    (reissue_place),
     .reissue_list     (reissue_list),
-    .reissue_pending  (reissue_pending),
     .reissue_pop      (reissue_pop),
     .tenant_enable    (tenant_enable),
     .tenant_hold      (clear_hold | config_hold),
@@ -474,6 +471,7 @@ module keta_mrp
   logic [PLACE_W-1:0]           verdict_place;
   logic [CONTEXT_W-1:0]         verdict_context;
   logic                         verdict_older;
+  logic                         verdict_newer;
   logic                         verdict_spilled;
   logic [RESULT_SEQ_W-1:0]      verdict_seq;
 
@@ -528,6 +526,7 @@ module keta_mrp
     .verdict_place   (verdict_place),
     .verdict_context (verdict_context),
     .verdict_older   (verdict_older),
+    .verdict_newer   (verdict_newer),
     .verdict_spilled (verdict_spilled),
     .verdict_seq     (verdict_seq)
   );
@@ -536,6 +535,7 @@ module keta_mrp
   mrp_spill_streamer u_spill_streamer (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .push        (spill_push),
     .push_word   (spill_word),
     .space       (spill_space),
@@ -551,8 +551,7 @@ module keta_mrp
   logic [INDEX_W-1:0]           verdict_index;
 
   // pairwise merge in the strips, stage 8
-  logic [4:0]                   winner_valid;
-  logic [5*RING_W-1:0]          winner_ring;
+  logic [4:0]                   winner_here;
   logic [5*SLICE_W-1:0]         winner_slice;
   logic [5*INDEX_W-1:0]         winner_index;
   logic [7:0]                   pair_valid;
@@ -566,12 +565,12 @@ module keta_mrp
   logic [3:0]                   pair_more;
   logic [3:0]                   pair_stale;
 
-  mrp_strip_merge u_strip_merge0 (
+  mrp_strip_merge #(
+    .PAIR (2'd0)
+  ) u_strip_merge0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .pair_id        (2'd0),
     .search         (strip_search),
-    .ring           (strip_ring),
     .search_context (strip_context),
     .rpt_valid      (rpt_valid[0 +: 2]),
     .rpt_context    (rpt_context[0*CONTEXT_W +: 2*CONTEXT_W]),
@@ -582,8 +581,7 @@ module keta_mrp
     .rpt_excess     (rpt_excess[0 +: 2]),
     .rpt_more       (rpt_more[0 +: 2]),
     .rpt_stale      (rpt_stale[0 +: 2]),
-    .winner_valid   (winner_valid),
-    .winner_ring    (winner_ring),
+    .winner_here    (winner_here),
     .winner_slice   (winner_slice),
     .winner_index   (winner_index),
     .pair_valid     (pair_valid[0 +: 2]),
@@ -598,12 +596,12 @@ module keta_mrp
     .stale          (pair_stale[0])
   );
 
-  mrp_strip_merge u_strip_merge1 (
+  mrp_strip_merge #(
+    .PAIR (2'd1)
+  ) u_strip_merge1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .pair_id        (2'd1),
     .search         (strip_search),
-    .ring           (strip_ring),
     .search_context (strip_context),
     .rpt_valid      (rpt_valid[2 +: 2]),
     .rpt_context    (rpt_context[2*CONTEXT_W +: 2*CONTEXT_W]),
@@ -614,8 +612,7 @@ module keta_mrp
     .rpt_excess     (rpt_excess[2 +: 2]),
     .rpt_more       (rpt_more[2 +: 2]),
     .rpt_stale      (rpt_stale[2 +: 2]),
-    .winner_valid   (winner_valid),
-    .winner_ring    (winner_ring),
+    .winner_here    (winner_here),
     .winner_slice   (winner_slice),
     .winner_index   (winner_index),
     .pair_valid     (pair_valid[2 +: 2]),
@@ -630,12 +627,12 @@ module keta_mrp
     .stale          (pair_stale[1])
   );
 
-  mrp_strip_merge u_strip_merge2 (
+  mrp_strip_merge #(
+    .PAIR (2'd2)
+  ) u_strip_merge2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .pair_id        (2'd2),
     .search         (strip_search),
-    .ring           (strip_ring),
     .search_context (strip_context),
     .rpt_valid      (rpt_valid[4 +: 2]),
     .rpt_context    (rpt_context[4*CONTEXT_W +: 2*CONTEXT_W]),
@@ -646,8 +643,7 @@ module keta_mrp
     .rpt_excess     (rpt_excess[4 +: 2]),
     .rpt_more       (rpt_more[4 +: 2]),
     .rpt_stale      (rpt_stale[4 +: 2]),
-    .winner_valid   (winner_valid),
-    .winner_ring    (winner_ring),
+    .winner_here    (winner_here),
     .winner_slice   (winner_slice),
     .winner_index   (winner_index),
     .pair_valid     (pair_valid[4 +: 2]),
@@ -662,12 +658,12 @@ module keta_mrp
     .stale          (pair_stale[2])
   );
 
-  mrp_strip_merge u_strip_merge3 (
+  mrp_strip_merge #(
+    .PAIR (2'd3)
+  ) u_strip_merge3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .pair_id        (2'd3),
     .search         (strip_search),
-    .ring           (strip_ring),
     .search_context (strip_context),
     .rpt_valid      (rpt_valid[6 +: 2]),
     .rpt_context    (rpt_context[6*CONTEXT_W +: 2*CONTEXT_W]),
@@ -678,8 +674,7 @@ module keta_mrp
     .rpt_excess     (rpt_excess[6 +: 2]),
     .rpt_more       (rpt_more[6 +: 2]),
     .rpt_stale      (rpt_stale[6 +: 2]),
-    .winner_valid   (winner_valid),
-    .winner_ring    (winner_ring),
+    .winner_here    (winner_here),
     .winner_slice   (winner_slice),
     .winner_index   (winner_index),
     .pair_valid     (pair_valid[6 +: 2]),
@@ -712,8 +707,8 @@ module keta_mrp
     .pair_stale       (pair_stale),
     .search           (merge_search),
     .ring             (merge_ring),
-    .winner_valid     (winner_valid),
-    .winner_ring      (winner_ring),
+    .strip_ring       (strip_ring),
+    .winner_here      (winner_here),
     .winner_slice     (winner_slice),
     .winner_index     (winner_index),
     .verdict_valid    (verdict_valid),
@@ -724,6 +719,7 @@ module keta_mrp
     .verdict_place    (verdict_place),
     .verdict_context  (verdict_context),
     .verdict_older    (verdict_older),
+    .verdict_newer    (verdict_newer),
     .verdict_spilled  (verdict_spilled),
     .verdict_seq      (verdict_seq),
     .result_write     (result_write),

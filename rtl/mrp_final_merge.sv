@@ -31,9 +31,9 @@ module mrp_final_merge
   input  logic                          search,
   input  logic [RING_W-1:0]             ring,
 
-  // recent winners for the strips
-  output logic [4:0]                    winner_valid,
-  output logic [5*RING_W-1:0]           winner_ring,
+  // recent winners of the list of the slot in stage 8, for the strips
+  input  logic [RING_W-1:0]             strip_ring,
+  output logic [4:0]                    winner_here,
   output logic [5*SLICE_W-1:0]          winner_slice,
   output logic [5*INDEX_W-1:0]          winner_index,
 
@@ -46,6 +46,7 @@ module mrp_final_merge
   input  logic [PLACE_W-1:0]            verdict_place,
   input  logic [CONTEXT_W-1:0]          verdict_context,
   input  logic                          verdict_older,
+  input  logic                          verdict_newer,
   input  logic                          verdict_spilled,
   input  logic [RESULT_SEQ_W-1:0]       verdict_seq,
 
@@ -109,8 +110,7 @@ module mrp_final_merge
 
   always_comb begin
     for (int e = 0; e < 5; e++) begin
-      winner_valid[e] = record_valid[e];
-      winner_ring[e*RING_W +: RING_W] = record_ring[e];
+      winner_here[e] = record_valid[e] && (record_ring[e] == strip_ring);
       winner_slice[e*SLICE_W +: SLICE_W] = record_slice[e];
       winner_index[e*INDEX_W +: INDEX_W] = record_index[e];
     end
@@ -343,7 +343,7 @@ module mrp_final_merge
       list_full_set <= '0;
     end else begin
       for (int r = 0; r < RINGS; r++) begin
-        list_full_set[r] <= searched && stale && ({verdict_tenant, verdict_list} == RING_W'(r));
+        list_full_set[r] <= searched && stale && !verdict_newer && ({verdict_tenant, verdict_list} == RING_W'(r));
       end
     end
   end

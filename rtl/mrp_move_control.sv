@@ -122,11 +122,24 @@ module mrp_move_control
     end
   end
 
+  // Every slice has one holding register, so a move read waits until no
+  // other move sits between its read and its write.
+  logic                move_open;
+
+  always_comb begin
+    move_open = 1'b0;
+    for (int t = 0; t < TENANTS; t++) begin
+      if ((state[t] == MOVE_GAP) || (state[t] == MOVE_WRITE)) begin
+        move_open = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     hold_search = '0;
     hold_all = '0;
     for (int t = 0; t < TENANTS; t++) begin
-      read_wanted[t] = (state[t] == MOVE_PENDING);
+      read_wanted[t] = (state[t] == MOVE_PENDING) && !move_open;
       write_ready[t] = (state[t] == MOVE_WRITE);
       move_list[t] = list[t];
       move_slice[t*SLICE_W +: SLICE_W] = slice[t];

@@ -1,8 +1,10 @@
 // Shared request buffer. Every accepted request takes one place in stage 1 and
-// keeps it until its result has moved to the result port, so a place is also
-// the request's reserved result slot. Waiting requests are queued per tenant in
-// acceptance order, at most four each, and squashed searches wait for reissue
-// in a per-tenant list linked through the places.
+// keeps it until its result has left through the result port, so a place is
+// also the request's reserved result slot. Waiting requests are queued per
+// tenant in acceptance order, at most four each, and squashed searches wait
+// for reissue in a per-tenant list linked through the places. Each field group
+// of a place has one writer behind its own clock gate, and both reads are
+// one-hot AND-OR trees, which costs far less than a binary multiplexer.
 module mrp_request_buffer
   import mrp_pkg::*;
 #(
@@ -28,7 +30,6 @@ module mrp_request_buffer
   output logic [TENANTS-1:0]            reissue_valid,
   output logic [TENANTS*PLACE_W-1:0]    reissue_place,
   output logic [TENANTS-1:0]            reissue_list,
-  output logic [RINGS-1:0]              reissue_pending,
   input  logic                          reissue_pop,
   input  logic [TENANT_W-1:0]           reissue_pop_tenant,
   input  logic                          reissue_push,
@@ -59,11 +60,11 @@ module mrp_request_buffer
   input  logic                          result_hit,
   input  logic [HANDLE_W-1:0]           result_handle,
 
-  // result port
+  // result port: finished places, and the one it takes
   output logic [PLACES-1:0]             place_done,
-  output logic [PLACES*RSP_W-1:0]       place_result,
   input  logic                          release_valid,
-  input  logic [PLACE_W-1:0]            release_place,
+  input  logic [PLACES-1:0]             release_select,
+  output logic [RSP_W-1:0]              release_word,
 
   // occupancy for the request port
   output logic [PLACE_W:0]              places_used,
@@ -72,38 +73,6 @@ module mrp_request_buffer
 
   localparam int QUEUE = WAITING_PER_TENANT;
   localparam int COUNT_W = 3;
-
-  localparam logic [1:0] PLACE_FREE = 2'd0;
-  localparam logic [1:0] PLACE_HELD = 2'd1;
-  localparam logic [1:0] PLACE_DONE = 2'd2;
-
-  // place contents
-  logic [1:0]              place_state [PLACES];
-  logic [OPCODE_W-1:0]     place_opcode [PLACES];
-  logic [TENANT_W-1:0]     place_tenant [PLACES];
-  logic [ID_W-1:0]         place_id [PLACES];
-  logic [KEY_W-1:0]        place_key [PLACES];
-  logic [WILD_W-1:0]       place_wild [PLACES];
-  logic [HANDLE_W-1:0]     place_handle [PLACES];
-  logic [SEQ_W-1:0]        place_bound [PLACES];
-  logic                    place_spilled [PLACES];
-  logic [STATUS_W-1:0]     place_status [PLACES];
-
-  // per-tenant waiting queues
-  logic [PLACE_W-1:0]      queue_place [TENANTS][QUEUE];
-  logic [OPCODE_W-1:0]     queue_opcode [TENANTS][QUEUE];
-  logic [COUNT_W-1:0]      queue_count [TENANTS];
-
-  // busy rule
-  logic [TENANTS-1:0]      busy;
-  logic [ID_W-1:0]         busy_id [TENANTS];
-
-  // reissue lists
-  logic [PLACE_W-1:0]      reissue_next [PLACES];
-  logic [PLACE_W-1:0]      reissue_head [TENANTS];
-  logic [PLACE_W-1:0]      reissue_tail [TENANTS];
-  logic [TENANTS-1:0]      reissue_head_list;
-  logic [PLACE_W-1:0]      pending_count [RINGS];
 
   // request fields
   logic [OPCODE_W-1:0]     port_opcode;
@@ -120,27 +89,38 @@ module mrp_request_buffer
   assign port_wild = port_data[REQ_WILD_LSB +: WILD_W];
   assign port_handle = port_data[REQ_HANDLE_LSB +: HANDLE_W];
 
-  // free place, lowest first
+  // place state: held from acceptance, done once the result is in
+  logic [PLACES-1:0]       place_held;
+
+  // lowest free place, one-hot and encoded
+  logic [PLACES-1:0]       free;
+  logic [PLACES-1:0]       alloc_select;
   logic                    alloc_found;
   logic [PLACE_W-1:0]      alloc_place;
 
+  assign free = ~(place_held | place_done);
+  assign alloc_select = free & (~free + 1'b1);
+  assign alloc_found = |free;
+
   always_comb begin
-    alloc_found = 1'b0;
     alloc_place = '0;
-    for (int p = PLACES - 1; p >= 0; p--) begin
-      if (place_state[p] == PLACE_FREE) begin
-        alloc_found = 1'b1;
-        alloc_place = PLACE_W'(p);
+    for (int p = 0; p < PLACES; p++) begin
+      if (alloc_select[p]) begin
+        alloc_place = alloc_place | PLACE_W'(p);
       end
     end
   end
 
   // busy decision
+  logic [TENANTS-1:0]      busy;
+  logic [ID_W-1:0]         busy_id [TENANTS];
+  logic [COUNT_W-1:0]      queue_count [TENANTS];
   logic                    resend;
   logic                    queue_full;
   logic                    refuse;
   logic                    accept;
   logic                    allocate;
+  logic                    refuse_start;
 
   assign resend = busy[port_tenant] && (busy_id[port_tenant] == port_id);
   // Four waiting at the start of the cycle refuse the request even if the
@@ -149,12 +129,13 @@ module mrp_request_buffer
   assign refuse = (busy[port_tenant] && !resend) || queue_full;
   assign allocate = port_valid && alloc_found;
   assign accept = allocate && !refuse;
+  assign refuse_start = allocate && queue_full && (!busy[port_tenant] || resend);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
     end else if (allocate) begin
-      if (queue_full && (!busy[port_tenant] || resend)) begin
+      if (refuse_start) begin
         busy[port_tenant] <= 1'b1;
       end else if (resend) begin
         busy[port_tenant] <= 1'b0;
@@ -163,77 +144,117 @@ module mrp_request_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (allocate && queue_full && (!busy[port_tenant] || resend)) begin
+    if (refuse_start) begin
       busy_id[port_tenant] <= port_id;
     end
   end
 
-  // place state
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < PLACES; p++) begin
-        place_state[p] <= PLACE_FREE;
-      end
-    end else begin
-      for (int p = 0; p < PLACES; p++) begin
-        if (allocate && (alloc_place == PLACE_W'(p))) begin
-          place_state[p] <= refuse ? PLACE_DONE : PLACE_HELD;
-        end else if (result_write && (result_place == PLACE_W'(p))) begin
-          place_state[p] <= PLACE_DONE;
-        end else if (release_valid && (release_place == PLACE_W'(p))) begin
-          place_state[p] <= PLACE_FREE;
-        end
-      end
-    end
-  end
-
-  // Request fields and the handle sit behind clock gates of their own place,
-  // because they change only when the place is taken and when a hit returns
-  // the matched handle.
-  logic [PLACES-1:0]       place_take;
-  logic [PLACES-1:0]       place_hit;
-  logic [PLACES-1:0]       request_clk;
-  logic [PLACES-1:0]       handle_clk;
+  // place selects
+  logic [PLACES-1:0]       take;
+  logic [PLACES-1:0]       bound_select;
+  logic [PLACES-1:0]       result_select;
+  logic [PLACES-1:0]       read_select;
 
   always_comb begin
     for (int p = 0; p < PLACES; p++) begin
-      place_take[p] = allocate && (alloc_place == PLACE_W'(p));
-      place_hit[p] = result_write && result_hit && (result_place == PLACE_W'(p));
+      take[p] = allocate && alloc_select[p];
+      bound_select[p] = bound_write && (bound_place == PLACE_W'(p));
+      result_select[p] = result_write && (result_place == PLACE_W'(p));
+      read_select[p] = (read_place == PLACE_W'(p));
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_held <= '0;
+      place_done <= '0;
+    end else begin
+      place_held <= (place_held & ~result_select) | (take & {PLACES{accept}});
+      place_done <= (place_done & ~(release_select & {PLACES{release_valid}})) | result_select
+                  | (take & {PLACES{!accept}});
+    end
+  end
+
+  // place contents
+  logic [OPCODE_W-1:0]     place_opcode [PLACES];
+  logic [TENANT_W-1:0]     place_tenant [PLACES];
+  logic [ID_W-1:0]         place_id [PLACES];
+  logic [KEY_W-1:0]        place_key [PLACES];
+  logic [WILD_W-1:0]       place_wild [PLACES];
+  logic                    place_busy [PLACES];
+  logic [HANDLE_W-1:0]     place_handle [PLACES];
+  logic [SEQ_W-1:0]        place_bound [PLACES];
+  logic                    place_spilled [PLACES];
+  logic [STATUS_W-1:0]     place_status [PLACES];
+  logic [RESULT_SEQ_W-1:0] place_seq [PLACES];
+
   for (genvar p = 0; p < PLACES; p++) begin : gen_place
-    logic [OPCODE_W-1:0]   opcode;
-    logic [TENANT_W-1:0]   tenant;
-    logic [ID_W-1:0]       id;
-    logic [KEY_W-1:0]      key;
-    logic [WILD_W-1:0]     wild;
-    logic [HANDLE_W-1:0]   handle;
+    logic                    request_clk;
+    logic                    handle_clk;
+    logic                    bound_clk;
+    logic                    result_clk;
+    logic [OPCODE_W-1:0]     opcode;
+    logic [TENANT_W-1:0]     tenant;
+    logic [ID_W-1:0]         id;
+    logic [KEY_W-1:0]        key;
+    logic [WILD_W-1:0]       wild;
+    logic                    refused;
+    logic [HANDLE_W-1:0]     handle;
+    logic [SEQ_W-1:0]        bound;
+    logic                    spilled;
+    logic [STATUS_W-1:0]     status;
+    logic [RESULT_SEQ_W-1:0] seq;
 
     mrp_clock_gate u_request_gate (
       .clk         (clk),
-      .enable      (place_take[p]),
+      .enable      (take[p]),
       .test_enable (scan_en),
-      .gated_clk   (request_clk[p])
+      .gated_clk   (request_clk)
     );
 
-    mrp_clock_gate u_handle_gate (
-      .clk         (clk),
-      .enable      (place_take[p] || place_hit[p]),
-      .test_enable (scan_en),
-      .gated_clk   (handle_clk[p])
-    );
-
-    always_ff @(posedge request_clk[p]) begin
+    always_ff @(posedge request_clk) begin
       opcode <= port_opcode;
       tenant <= port_tenant;
       id <= port_id;
       key <= port_key;
       wild <= port_wild;
+      refused <= refuse;
     end
 
-    always_ff @(posedge handle_clk[p]) begin
-      handle <= place_take[p] ? port_handle : result_handle;
+    // a hit replaces the request's handle with the entry's
+    mrp_clock_gate u_handle_gate (
+      .clk         (clk),
+      .enable      (take[p] || (result_select[p] && result_hit)),
+      .test_enable (scan_en),
+      .gated_clk   (handle_clk)
+    );
+
+    always_ff @(posedge handle_clk) begin
+      handle <= take[p] ? port_handle : result_handle;
+    end
+
+    mrp_clock_gate u_bound_gate (
+      .clk         (clk),
+      .enable      (bound_select[p]),
+      .test_enable (scan_en),
+      .gated_clk   (bound_clk)
+    );
+
+    always_ff @(posedge bound_clk) begin
+      bound <= bound_value;
+      spilled <= bound_spilled;
+    end
+
+    mrp_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_select[p]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      status <= result_status;
+      seq <= result_seq;
     end
 
     assign place_opcode[p] = opcode;
@@ -241,27 +262,18 @@ module mrp_request_buffer
     assign place_id[p] = id;
     assign place_key[p] = key;
     assign place_wild[p] = wild;
+    assign place_busy[p] = refused;
     assign place_handle[p] = handle;
+    assign place_bound[p] = bound;
+    assign place_spilled[p] = spilled;
+    assign place_status[p] = status;
+    assign place_seq[p] = seq;
   end
 
-  // The bound field holds the search bound until the verdict and then the
-  // result sequence, so a place needs no separate result word.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PLACES; p++) begin
-      if (allocate && (alloc_place == PLACE_W'(p))) begin
-        place_bound[p] <= '0;
-        place_status[p] <= ST_BUSY;
-      end else if (bound_write && (bound_place == PLACE_W'(p))) begin
-        place_bound[p] <= bound_value;
-        place_spilled[p] <= bound_spilled;
-      end else if (result_write && (result_place == PLACE_W'(p))) begin
-        place_bound[p] <= {{(SEQ_W-RESULT_SEQ_W){1'b0}}, result_seq};
-        place_status[p] <= result_status;
-      end
-    end
-  end
+  // waiting queues, head in entry 0
+  logic [PLACE_W-1:0]      queue_place [TENANTS][QUEUE];
+  logic [OPCODE_W-1:0]     queue_opcode [TENANTS][QUEUE];
 
-  // waiting queues
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < TENANTS; t++) begin
@@ -274,17 +286,36 @@ module mrp_request_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TENANTS; t++) begin
-      for (int i = 0; i < QUEUE; i++) begin
-        if (accept && (port_tenant == TENANT_W'(t)) && ((queue_count[t] - COUNT_W'(wait_pop[t])) == COUNT_W'(i))) begin
-          queue_place[t][i] <= alloc_place;
-          queue_opcode[t][i] <= port_opcode;
-        end else if (wait_pop[t] && (i < QUEUE - 1)) begin
-          queue_place[t][i] <= queue_place[t][(i + 1) % QUEUE];
-          queue_opcode[t][i] <= queue_opcode[t][(i + 1) % QUEUE];
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_queue
+    for (genvar i = 0; i < QUEUE; i++) begin : gen_entry
+      logic                load;
+      logic                entry_clk;
+      logic [PLACE_W-1:0]  place;
+      logic [OPCODE_W-1:0] opcode;
+
+      assign load = accept && (port_tenant == TENANT_W'(t)) && ((queue_count[t] - COUNT_W'(wait_pop[t])) == COUNT_W'(i));
+
+      mrp_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (load || wait_pop[t]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      if (i < QUEUE - 1) begin : gen_shift
+        always_ff @(posedge entry_clk) begin
+          place <= load ? alloc_place : queue_place[t][i+1];
+          opcode <= load ? port_opcode : queue_opcode[t][i+1];
+        end
+      end else begin : gen_last
+        always_ff @(posedge entry_clk) begin
+          place <= alloc_place;
+          opcode <= port_opcode;
         end
       end
+
+      assign queue_place[t][i] = place;
+      assign queue_opcode[t][i] = opcode;
     end
   end
 
@@ -307,18 +338,19 @@ module mrp_request_buffer
     end
   end
 
-  // reissue lists
+  // reissue lists, each link carrying the list of the place it points to
+  logic [PLACE_W-1:0]      reissue_next [PLACES];
+  logic                    reissue_next_list [PLACES];
+  logic [PLACE_W-1:0]      reissue_head [TENANTS];
+  logic [PLACE_W-1:0]      reissue_tail [TENANTS];
+  logic [TENANTS-1:0]      reissue_head_list;
   logic                    pop_single;
-  logic [PLACE_W-1:0]      pop_next;
-  logic                    pop_next_list;
-  logic [RING_W-1:0]       pop_ring;
-  logic [RING_W-1:0]       push_ring;
+  logic [PLACE_W-1:0]      pop_head;
+  logic [PLACE_W-1:0]      push_tail;
 
-  assign pop_single = reissue_head[reissue_pop_tenant] == reissue_tail[reissue_pop_tenant];
-  assign pop_next = reissue_next[reissue_head[reissue_pop_tenant]];
-  assign pop_next_list = place_opcode[pop_next][0];
-  assign pop_ring = {reissue_pop_tenant, reissue_head_list[reissue_pop_tenant]};
-  assign push_ring = {reissue_push_tenant, reissue_push_list};
+  assign pop_head = reissue_head[reissue_pop_tenant];
+  assign pop_single = pop_head == reissue_tail[reissue_pop_tenant];
+  assign push_tail = reissue_tail[reissue_push_tenant];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -343,25 +375,31 @@ module mrp_request_buffer
         reissue_head[t] <= reissue_push_place;
         reissue_head_list[t] <= reissue_push_list;
       end else if (reissue_pop && (reissue_pop_tenant == TENANT_W'(t))) begin
-        reissue_head[t] <= pop_next;
-        reissue_head_list[t] <= pop_next_list;
+        reissue_head[t] <= reissue_next[pop_head];
+        reissue_head_list[t] <= reissue_next_list[pop_head];
       end
-    end
-    if (reissue_push && reissue_valid[reissue_push_tenant]) begin
-      reissue_next[reissue_tail[reissue_push_tenant]] <= reissue_push_place;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int r = 0; r < RINGS; r++) begin
-        pending_count[r] <= '0;
-      end
-    end else begin
-      for (int r = 0; r < RINGS; r++) begin
-        pending_count[r] <= pending_count[r] + PLACE_W'(reissue_push && (push_ring == RING_W'(r))) - PLACE_W'(reissue_pop && (pop_ring == RING_W'(r)));
-      end
+  for (genvar p = 0; p < PLACES; p++) begin : gen_link
+    logic               link_clk;
+    logic [PLACE_W-1:0] next;
+    logic               next_list;
+
+    mrp_clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (reissue_push && reissue_valid[reissue_push_tenant] && (push_tail == PLACE_W'(p))),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      next <= reissue_push_place;
+      next_list <= reissue_push_list;
     end
+
+    assign reissue_next[p] = next;
+    assign reissue_next_list[p] = next_list;
   end
 
   always_comb begin
@@ -369,30 +407,62 @@ module mrp_request_buffer
       reissue_place[t*PLACE_W +: PLACE_W] = reissue_head[t];
       reissue_list[t] = reissue_head_list[t];
     end
-    for (int r = 0; r < RINGS; r++) begin
-      reissue_pending[r] = (pending_count[r] != '0);
-    end
   end
 
   // stage 3 read
-  assign read_opcode = place_opcode[read_place];
-  assign read_key = place_key[read_place];
-  assign read_wild = place_wild[read_place];
-  assign read_handle = place_handle[read_place];
-  assign read_bound = place_bound[read_place];
-  assign read_spilled = place_spilled[read_place];
-
-  // result words
   always_comb begin
+    read_opcode = '0;
+    read_key = '0;
+    read_wild = '0;
+    read_handle = '0;
+    read_bound = '0;
+    read_spilled = 1'b0;
     for (int p = 0; p < PLACES; p++) begin
-      place_done[p] = (place_state[p] == PLACE_DONE);
-      place_result[p*RSP_W + RSP_ID_LSB +: ID_W] = place_id[p];
-      place_result[p*RSP_W + RSP_STATUS_LSB +: STATUS_W] = place_status[p];
-      place_result[p*RSP_W + RSP_TENANT_LSB +: TENANT_W] = place_tenant[p];
-      place_result[p*RSP_W + RSP_OPCODE_LSB +: OPCODE_W] = place_opcode[p];
-      place_result[p*RSP_W + RSP_HANDLE_LSB +: HANDLE_W] = place_handle[p];
-      place_result[p*RSP_W + RSP_SEQ_LSB +: RESULT_SEQ_W] = place_bound[p][RESULT_SEQ_W-1:0];
+      read_opcode = read_opcode | (place_opcode[p] & {OPCODE_W{read_select[p]}});
+      read_key = read_key | (place_key[p] & {KEY_W{read_select[p]}});
+      read_wild = read_wild | (place_wild[p] & {WILD_W{read_select[p]}});
+      read_handle = read_handle | (place_handle[p] & {HANDLE_W{read_select[p]}});
+      read_bound = read_bound | (place_bound[p] & {SEQ_W{read_select[p]}});
+      read_spilled = read_spilled | (place_spilled[p] & read_select[p]);
     end
+  end
+
+  // result word of the place the result port takes
+  logic [ID_W-1:0]         release_id;
+  logic [TENANT_W-1:0]     release_tenant;
+  logic [OPCODE_W-1:0]     release_opcode;
+  logic                    release_busy;
+  logic [HANDLE_W-1:0]     release_handle;
+  logic [STATUS_W-1:0]     release_status;
+  logic [RESULT_SEQ_W-1:0] release_seq;
+
+  always_comb begin
+    release_id = '0;
+    release_tenant = '0;
+    release_opcode = '0;
+    release_busy = 1'b0;
+    release_handle = '0;
+    release_status = '0;
+    release_seq = '0;
+    for (int p = 0; p < PLACES; p++) begin
+      release_id = release_id | (place_id[p] & {ID_W{release_select[p]}});
+      release_tenant = release_tenant | (place_tenant[p] & {TENANT_W{release_select[p]}});
+      release_opcode = release_opcode | (place_opcode[p] & {OPCODE_W{release_select[p]}});
+      release_busy = release_busy | (place_busy[p] & release_select[p]);
+      release_handle = release_handle | (place_handle[p] & {HANDLE_W{release_select[p]}});
+      release_status = release_status | (place_status[p] & {STATUS_W{release_select[p]}});
+      release_seq = release_seq | (place_seq[p] & {RESULT_SEQ_W{release_select[p]}});
+    end
+  end
+
+  always_comb begin
+    release_word = '0;
+    release_word[RSP_ID_LSB +: ID_W] = release_id;
+    release_word[RSP_STATUS_LSB +: STATUS_W] = release_busy ? ST_BUSY : release_status;
+    release_word[RSP_TENANT_LSB +: TENANT_W] = release_tenant;
+    release_word[RSP_OPCODE_LSB +: OPCODE_W] = release_opcode;
+    release_word[RSP_HANDLE_LSB +: HANDLE_W] = release_handle;
+    release_word[RSP_SEQ_LSB +: RESULT_SEQ_W] = release_busy ? '0 : release_seq;
   end
 
 endmodule

@@ -2,7 +2,8 @@
 // the order move write, next search slot, reissue, move read and waiting head,
 // and deficit round-robin grants one tenant per cycle. The grant is registered
 // as the stage 3 record. Continuing searches block new searches of their list,
-// and reissues and move reads wait until no search of the list is in flight.
+// a search waiting for reissue blocks new searches of its tenant, and reissues
+// and move reads wait until no search of the list is in flight.
 module mrp_scheduler
   import mrp_pkg::*;
 #(
@@ -22,7 +23,6 @@ module mrp_scheduler
   input  logic [TENANTS-1:0]            reissue_valid,
   input  logic [TENANTS*PLACE_W-1:0]    reissue_place,
   input  logic [TENANTS-1:0]            reissue_list,
-  input  logic [RINGS-1:0]              reissue_pending,
   output logic                          reissue_pop,
 
   // tenant conditions
@@ -121,7 +121,7 @@ module mrp_scheduler
       if (wait_error) begin
         wait_ok = 1'b1;
       end else if (wait_search) begin
-        wait_ok = !list_block[wait_ring] && !reissue_pending[wait_ring] && !move_hold_search[wait_ring] && free_any;
+        wait_ok = !list_block[wait_ring] && !reissue_valid[t] && !move_hold_search[wait_ring] && free_any;
       end else begin
         wait_ok = !move_hold_all[wait_ring] && (!would_spill[t] || spill_space);
       end
@@ -179,63 +179,83 @@ module mrp_scheduler
     end
   end
 
-  // deficit round-robin
-  logic [TENANT_W-1:0]     pointer;
+  // Deficit round-robin on one-hot tenant vectors, so the grant and the
+  // record reads are AND-OR trees rather than binary multiplexers.
+  logic [TENANTS-1:0]      pointer;
+  logic [TENANTS-1:0]      above;
   logic [QUANTUM_W-1:0]    credit;
   logic                    stay;
-  logic [TENANTS-1:0]      above;
   logic [TENANTS-1:0]      above_eligible;
-  logic [TENANT_W-1:0]     next_tenant;
+  logic [TENANTS-1:0]      first_above;
+  logic [TENANTS-1:0]      first_any;
+  logic [TENANTS-1:0]      next_select;
+  logic [TENANTS-1:0]      winner_select;
   logic [TENANT_W-1:0]     winner;
   logic [QUANTUM_W-1:0]    winner_quantum;
 
-  assign stay = eligible[pointer] && (credit != '0);
-
-  always_comb begin
-    for (int t = 0; t < TENANTS; t++) begin
-      above[t] = (TENANT_W'(t) > pointer);
-    end
-  end
-
+  assign stay = ((eligible & pointer) != '0) && (credit != '0);
   assign above_eligible = eligible & above;
+  assign first_above = above_eligible & (~above_eligible + 1'b1);
+  assign first_any = eligible & (~eligible + 1'b1);
+  assign next_select = (above_eligible != '0) ? first_above : first_any;
+  assign winner_select = stay ? pointer : next_select;
 
-  // first eligible tenant after the pointer, wrapping round to the pointer
   always_comb begin
-    next_tenant = '0;
-    for (int t = TENANTS - 1; t >= 0; t--) begin
-      if (eligible[t]) begin
-        next_tenant = TENANT_W'(t);
-      end
-    end
-    for (int t = TENANTS - 1; t >= 0; t--) begin
-      if (above_eligible[t]) begin
-        next_tenant = TENANT_W'(t);
-      end
+    winner = '0;
+    winner_quantum = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      winner = winner | (TENANT_W'(t) & {TENANT_W{winner_select[t]}});
+      winner_quantum = winner_quantum | (tenant_quantum[t*QUANTUM_W +: QUANTUM_W] & {QUANTUM_W{next_select[t]}});
     end
   end
 
-  assign winner = stay ? pointer : next_tenant;
-  assign winner_quantum = tenant_quantum[next_tenant*QUANTUM_W +: QUANTUM_W];
+  // fields of the winner
+  logic [2:0]              winner_kind;
+  logic                    winner_list;
+  logic [PLACE_W-1:0]      winner_place;
+  logic [CONTEXT_W-1:0]    winner_context;
+  logic [SLICE_W-1:0]      winner_slice;
+  logic                    winner_reissue;
+
+  always_comb begin
+    winner_kind = '0;
+    winner_list = 1'b0;
+    winner_place = '0;
+    winner_context = '0;
+    winner_slice = '0;
+    winner_reissue = 1'b0;
+    for (int t = 0; t < TENANTS; t++) begin
+      winner_kind = winner_kind | (cand_kind[t] & {3{winner_select[t]}});
+      winner_list = winner_list | (cand_list[t] & winner_select[t]);
+      winner_place = winner_place | (cand_place[t] & {PLACE_W{winner_select[t]}});
+      winner_context = winner_context | (cand_context[t] & {CONTEXT_W{winner_select[t]}});
+      winner_slice = winner_slice | (cand_slice[t] & {SLICE_W{winner_select[t]}});
+      winner_reissue = winner_reissue | (cand_reissue[t] & winner_select[t]);
+    end
+  end
+
   assign grant_valid = |eligible;
-  assign grant_kind = cand_kind[winner];
+  assign grant_kind = winner_kind;
   assign grant_tenant = winner;
-  assign grant_list = cand_list[winner];
+  assign grant_list = winner_list;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
+      pointer <= TENANTS'(1);
+      above <= ~TENANTS'(1);
       credit <= '0;
     end else if (stay) begin
       credit <= credit - QUANTUM_W'(1);
     end else if (grant_valid) begin
-      pointer <= next_tenant;
+      pointer <= next_select;
+      above <= ~((next_select << 1) - 1'b1);
       credit <= (winner_quantum == '0) ? '0 : winner_quantum - QUANTUM_W'(1);
     end
   end
 
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
-      wait_pop[t] = grant_valid && (winner == TENANT_W'(t)) && cand_wait[t];
+      wait_pop[t] = grant_valid && winner_select[t] && cand_wait[t];
     end
   end
 
@@ -250,13 +270,13 @@ module mrp_scheduler
 
   always_ff @(posedge clk) begin
     if (grant_valid) begin
-      record_kind <= cand_kind[winner];
+      record_kind <= winner_kind;
       record_tenant <= winner;
-      record_list <= cand_list[winner];
-      record_place <= cand_place[winner];
-      record_context <= cand_context[winner];
-      record_reissue <= cand_reissue[winner];
-      record_slice <= cand_slice[winner];
+      record_list <= winner_list;
+      record_place <= winner_place;
+      record_context <= winner_context;
+      record_reissue <= winner_reissue;
+      record_slice <= winner_slice;
     end
   end
 

@@ -75,6 +75,7 @@ module mrp_slot_pipeline
   output logic [PLACE_W-1:0]            verdict_place,
   output logic [CONTEXT_W-1:0]          verdict_context,
   output logic                          verdict_older,
+  output logic                          verdict_newer,
   output logic                          verdict_spilled,
   output logic [RESULT_SEQ_W-1:0]       verdict_seq
 );
@@ -92,6 +93,7 @@ module mrp_slot_pipeline
   logic [PLACE_W-1:0]      stage_place [FIRST:LAST];
   logic [CONTEXT_W-1:0]    stage_context [FIRST:LAST];
   logic                    stage_older [FIRST:LAST];
+  logic                    stage_newer [FIRST:LAST];
   logic                    stage_spilled [FIRST:LAST];
   logic [RESULT_SEQ_W-1:0] stage_seq [FIRST:LAST];
   logic                    stage_search [FIRST:LAST];
@@ -132,6 +134,20 @@ module mrp_slot_pipeline
       if (stage_search[k] && ({stage_tenant[k], stage_list[k]} == ring)) begin
         older = 1'b1;
       end
+    end
+  end
+
+  // A reissue reads up to the tail of its first slot, which may hold entries
+  // appended after its bound. Their age wraps past the stale limit, so the
+  // stale flag of such a search is not used.
+  logic [SEARCH_CONTEXTS-1:0] context_newer;
+  logic                       newer;
+
+  assign newer = first ? (record_reissue && (list_count != place_bound)) : context_newer[record_context];
+
+  always_ff @(posedge clk) begin
+    if (record_valid && first) begin
+      context_newer[record_context] <= newer;
     end
   end
 
@@ -227,6 +243,7 @@ module mrp_slot_pipeline
     stage_place[FIRST] <= record_place;
     stage_context[FIRST] <= record_context;
     stage_older[FIRST] <= first && older;
+    stage_newer[FIRST] <= newer;
     stage_spilled[FIRST] <= spilled;
     stage_seq[FIRST] <= (record_kind == KIND_SPILL) ? spill_seq[RESULT_SEQ_W-1:0] : append_seq[RESULT_SEQ_W-1:0];
     for (int k = FIRST + 1; k <= LAST; k++) begin
@@ -237,6 +254,7 @@ module mrp_slot_pipeline
       stage_place[k] <= stage_place[k-1];
       stage_context[k] <= stage_context[k-1];
       stage_older[k] <= stage_older[k-1];
+      stage_newer[k] <= stage_newer[k-1];
       stage_spilled[k] <= stage_spilled[k-1];
       stage_seq[k] <= stage_seq[k-1];
     end
@@ -257,6 +275,7 @@ module mrp_slot_pipeline
   assign verdict_place = stage_place[LAST];
   assign verdict_context = stage_context[LAST];
   assign verdict_older = stage_older[LAST];
+  assign verdict_newer = stage_newer[LAST];
   assign verdict_spilled = stage_spilled[LAST];
   assign verdict_seq = stage_seq[LAST];
 

@@ -1,9 +1,10 @@
-// spill stream: short in-order queue whose head is the output register
+// spill stream: four-word ring of gated banks, read through a registered one-hot pointer
 module mrp_spill_streamer
   import mrp_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 push,
   input  logic [SPILL_W-1:0]   push_word,
@@ -17,49 +18,60 @@ module mrp_spill_streamer
   localparam int DEPTH = 4;
   localparam int COUNT_W = 3;
 
-  logic [DEPTH-1:0]    valid;
-  logic [SPILL_W-1:0]  word [DEPTH];
   logic [COUNT_W-1:0]  count;
-  logic [COUNT_W-1:0]  count_after_pop;
+  logic [DEPTH-1:0]    write_select;
+  logic [DEPTH-1:0]    read_select;
+  logic [SPILL_W-1:0]  word [DEPTH];
   logic                pop;
 
-  assign pop = valid[0] && spill_ready;
-
-  always_comb begin
-    count = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      count = count + COUNT_W'(valid[i]);
-    end
-  end
-
-  assign count_after_pop = count - COUNT_W'(pop);
+  assign pop = spill_valid && spill_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= '0;
+      count <= '0;
+      spill_valid <= 1'b0;
       space <= 1'b0;
+      write_select <= DEPTH'(1);
+      read_select <= DEPTH'(1);
     end else begin
-      for (int i = 0; i < DEPTH; i++) begin
-        valid[i] <= (COUNT_W'(i) < count_after_pop + COUNT_W'(push));
-      end
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      spill_valid <= (count + COUNT_W'(push) - COUNT_W'(pop)) != '0;
       // A grant reaches the queue one cycle later, so two places are kept
       // free for the grant in flight and the next one. Pops are left out to
       // keep spill_ready off this path.
       space <= (count + COUNT_W'(push)) <= COUNT_W'(DEPTH - 2);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && (count_after_pop == COUNT_W'(i))) begin
-        word[i] <= push_word;
-      end else if (pop && (i < DEPTH - 1)) begin
-        word[i] <= word[(i + 1) % DEPTH];
+      if (push) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
 
-  assign spill_valid = valid[0];
-  assign spill_data = word[0];
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_word
+    logic               word_clk;
+    logic [SPILL_W-1:0] data;
+
+    mrp_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (push && write_select[i]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      data <= push_word;
+    end
+
+    assign word[i] = data;
+  end
+
+  always_comb begin
+    spill_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      spill_data = spill_data | (word[i] & {SPILL_W{read_select[i]}});
+    end
+  end
 
 endmodule

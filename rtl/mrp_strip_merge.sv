@@ -6,14 +6,15 @@
 // sequence, because the third can only be younger than that one.
 module mrp_strip_merge
   import mrp_pkg::*;
+#(
+  parameter logic [1:0] PAIR = 2'd0
+)
 (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic [1:0]                  pair_id,
 
   // the slot in stage 8
   input  logic                        search,
-  input  logic [RING_W-1:0]           ring,
   input  logic [CONTEXT_W-1:0]        search_context,
 
   // reports of the even and odd slice
@@ -27,9 +28,8 @@ module mrp_strip_merge
   input  logic [1:0]                  rpt_more,
   input  logic [1:0]                  rpt_stale,
 
-  // winners of the five slots before the previous one
-  input  logic [4:0]                  winner_valid,
-  input  logic [5*RING_W-1:0]         winner_ring,
+  // winners of the five slots before the previous one, of this slot's list
+  input  logic [4:0]                  winner_here,
   input  logic [5*SLICE_W-1:0]        winner_slice,
   input  logic [5*INDEX_W-1:0]        winner_index,
 
@@ -66,7 +66,7 @@ module mrp_strip_merge
     for (int x = 0; x < 2; x++) begin
       report_ok[x] = search && rpt_valid[x] && (rpt_context[x*CONTEXT_W +: CONTEXT_W] == search_context);
       for (int e = 0; e < 5; e++) begin
-        entry_here[x][e] = winner_valid[e] && (winner_ring[e*RING_W +: RING_W] == ring) && (winner_slice[e*SLICE_W +: SLICE_W] == {pair_id, x[0]});
+        entry_here[x][e] = winner_here[e] && (winner_slice[e*SLICE_W +: SLICE_W] == {PAIR, x[0]});
       end
     end
     for (int c = 0; c < 4; c++) begin
@@ -164,11 +164,36 @@ module mrp_strip_merge
     end
   end
 
+  // one-hot reads of the two picks
+  logic [SEQ_W-1:0]        seq0;
+  logic [SEQ_W-1:0]        seq1;
+  logic [HANDLE_W-1:0]     handle0;
+  logic [HANDLE_W-1:0]     handle1;
+  logic [INDEX_W-1:0]      index0;
+  logic [INDEX_W-1:0]      index1;
+
+  always_comb begin
+    seq0 = '0;
+    seq1 = '0;
+    handle0 = '0;
+    handle1 = '0;
+    index0 = '0;
+    index1 = '0;
+    for (int c = 0; c < 4; c++) begin
+      seq0 = seq0 | (seq[c] & {SEQ_W{pick0 == 2'(c)}});
+      seq1 = seq1 | (seq[c] & {SEQ_W{pick1 == 2'(c)}});
+      handle0 = handle0 | (handle[c] & {HANDLE_W{pick0 == 2'(c)}});
+      handle1 = handle1 | (handle[c] & {HANDLE_W{pick1 == 2'(c)}});
+      index0 = index0 | (index[c] & {INDEX_W{pick0 == 2'(c)}});
+      index1 = index1 | (index[c] & {INDEX_W{pick1 == 2'(c)}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    pair_seq <= {seq[pick1], seq[pick0]};
-    pair_handle <= {handle[pick1], handle[pick0]};
-    pair_index <= {index[pick1], index[pick0]};
-    pair_slice <= {pair_id, pick1[1], pair_id, pick0[1]};
+    pair_seq <= {seq1, seq0};
+    pair_handle <= {handle1, handle0};
+    pair_index <= {index1, index0};
+    pair_slice <= {PAIR, pick1[1], PAIR, pick0[1]};
     pair_last <= last0;
     if (unknown[0] && (!unknown[1] || even_older[1][1])) begin
       unknown_seq <= seq[1];

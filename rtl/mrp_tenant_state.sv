@@ -9,6 +9,7 @@ module mrp_tenant_state
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // configuration
   input  logic [TENANTS-1:0]            tenant_start,
@@ -113,16 +114,13 @@ module mrp_tenant_state
   end
 
   // live entries and quota
-  logic [LIVE_W-1:0]   live_base [TENANTS];
   logic [TENANTS-1:0]  live_up;
+  logic [TENANTS-1:0]  live_down;
 
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
       live_up[t] = grant_append && (grant_tenant == TENANT_W'(t));
-      live_base[t] = live[t];
-      if (retire_valid && (retire_tenant == TENANT_W'(t)) && (live[t] != '0)) begin
-        live_base[t] = live[t] - LIVE_W'(1);
-      end
+      live_down[t] = retire_valid && (retire_tenant == TENANT_W'(t)) && (live[t] != '0);
     end
   end
 
@@ -134,16 +132,19 @@ module mrp_tenant_state
       at_quota <= '0;
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
-        if (tenant_start[t]) begin
-          live[t] <= '0;
-          at_quota[t] <= (tenant_quota[t*LIVE_W +: LIVE_W] == '0);
-        end else if (live_up[t]) begin
-          live[t] <= live_base[t] + LIVE_W'(1);
-          at_quota[t] <= (live_base[t] + LIVE_W'(1)) >= tenant_quota[t*LIVE_W +: LIVE_W];
-        end else begin
-          live[t] <= live_base[t];
-          at_quota[t] <= live_base[t] >= tenant_quota[t*LIVE_W +: LIVE_W];
+        logic [LIVE_W-1:0] next;
+        next = live[t];
+        if (live_up[t] && !live_down[t]) begin
+          next = live[t] + LIVE_W'(1);
         end
+        if (live_down[t] && !live_up[t]) begin
+          next = live[t] - LIVE_W'(1);
+        end
+        if (tenant_start[t]) begin
+          next = '0;
+        end
+        live[t] <= next;
+        at_quota[t] <= next >= tenant_quota[t*LIVE_W +: LIVE_W];
       end
     end
   end
@@ -168,46 +169,94 @@ module mrp_tenant_state
     end
   end
 
-  // spill count, stage 3
-  logic [SEQ_W-1:0]    spill_count_next;
+  // one-hot views of the stage 3 record
+  logic [TENANTS-1:0]  read_tenant_select;
+  logic [RINGS-1:0]    read_ring_select;
 
-  assign spill_count_next = spill_count[read_tenant] + SEQ_W'(1);
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      read_tenant_select[t] = (read_tenant == TENANT_W'(t));
+    end
+    for (int r = 0; r < RINGS; r++) begin
+      read_ring_select[r] = ({read_tenant, read_list} == RING_W'(r));
+    end
+  end
+
+  // Spill counts, stage 3. Every count is its own gated bank written from
+  // one shared incrementer, and a start clears it through the data.
+  logic [SEQ_W-1:0]    spill_count_read;
+
+  always_comb begin
+    spill_count_read = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      spill_count_read = spill_count_read | (spill_count[t] & {SEQ_W{read_tenant_select[t]}});
+    end
+  end
+
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_spill_count
+    logic             count_clk;
+    logic [SEQ_W-1:0] count;
+
+    mrp_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (!rst_n || tenant_start[t] || (record_spill && read_tenant_select[t])),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n || tenant_start[t]) begin
+        count <= '0;
+      end else begin
+        count <= spill_count_read + SEQ_W'(1);
+      end
+    end
+
+    assign spill_count[t] = count;
+  end
+
+  // Append counts, stage 3. A start only marks the list's count as cleared,
+  // and the read returns zero until the next append writes it.
+  logic [RINGS-1:0]    count_cleared;
+  logic [SEQ_W-1:0]    append_count_read;
+
+  always_comb begin
+    append_count_read = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      append_count_read = append_count_read | (append_count[r] & {SEQ_W{read_ring_select[r] && !count_cleared[r]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int t = 0; t < TENANTS; t++) begin
-        spill_count[t] <= '0;
-      end
+      count_cleared <= '1;
     end else begin
-      for (int t = 0; t < TENANTS; t++) begin
-        if (tenant_start[t]) begin
-          spill_count[t] <= '0;
-        end else if (record_spill && (read_tenant == TENANT_W'(t))) begin
-          spill_count[t] <= spill_count_next;
+      for (int r = 0; r < RINGS; r++) begin
+        if (tenant_start[r/2]) begin
+          count_cleared[r] <= 1'b1;
+        end else if (record_append && read_ring_select[r]) begin
+          count_cleared[r] <= 1'b0;
         end
       end
     end
   end
 
-  // append counts, stage 3
-  logic [SEQ_W-1:0]    append_count_next;
+  for (genvar r = 0; r < RINGS; r++) begin : gen_append_count
+    logic             count_clk;
+    logic [SEQ_W-1:0] count;
 
-  assign append_count_next = append_count[{read_tenant, read_list}] + SEQ_W'(1);
+    mrp_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (record_append && read_ring_select[r]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int r = 0; r < RINGS; r++) begin
-        append_count[r] <= '0;
-      end
-    end else begin
-      for (int r = 0; r < RINGS; r++) begin
-        if (tenant_start[r/2]) begin
-          append_count[r] <= '0;
-        end else if (record_append && ({read_tenant, read_list} == RING_W'(r))) begin
-          append_count[r] <= append_count_next;
-        end
-      end
+    always_ff @(posedge count_clk) begin
+      count <= append_count_read + SEQ_W'(1);
     end
+
+    assign append_count[r] = count;
   end
 
   // next target slice of each list, at the grant
@@ -242,13 +291,9 @@ module mrp_tenant_state
       next_full <= '0;
     end else begin
       for (int r = 0; r < RINGS; r++) begin
-        if (tenant_start[r/2]) begin
-          next_full[r] <= 1'b0;
-        end else if (grant_append && ({grant_tenant, grant_list} == RING_W'(r))) begin
-          next_full[r] <= room_full_q[target[r] + SLICE_W'(1)][r];
-        end else begin
-          next_full[r] <= room_full_q[target[r]][r];
-        end
+        logic [SLICE_W-1:0] slice;
+        slice = target[r] + SLICE_W'(grant_append && ({grant_tenant, grant_list} == RING_W'(r)));
+        next_full[r] <= !tenant_start[r/2] && room_full_q[slice][r];
       end
     end
   end
@@ -261,9 +306,9 @@ module mrp_tenant_state
   end
 
   // stage 3 read
-  assign read_count = append_count[{read_tenant, read_list}];
-  assign read_spill_count = spill_count[read_tenant];
-  assign read_spilling = spilling[read_tenant];
+  assign read_count = append_count_read;
+  assign read_spill_count = spill_count_read;
+  assign read_spilling = |(spilling & read_tenant_select);
 
   // status
   always_comb begin

@@ -1,0 +1,83 @@
+# Keta-MRP top level, OpenROAD-flow-scripts settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/keta_mrp
+
+export PLATFORM = asap7
+export DESIGN_NAME = keta_mrp
+export DESIGN_NICKNAME = keta_mrp
+
+# slice abstract
+SLICE_ABSTRACT ?= $(PROJECT_ROOT)/build/mrp_slice
+export SLICE_LEF := $(SLICE_ABSTRACT)/mrp_slice.lef
+export SLICE_LIB_SLOW := $(SLICE_ABSTRACT)/mrp_slice_slow.lib
+export SLICE_LIB_FAST := $(SLICE_ABSTRACT)/mrp_slice_fast.lib
+
+# synthesis
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/keta_mrp_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = mrp_slice
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_canonicalize.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+
+# The slice body is elaborated before it is boxed, so its SRAM needs a view.
+# The slice's own Liberty is left out of synthesis, where its cell would clash
+# with the boxed module's parameters, and read by OpenROAD for each corner.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# The flow repairs against both corners, each with the slice's own view.
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_LIB_SLOW)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
+
+# floorplan
+# The die follows the slice abstract and the top's own area. Two rows of four
+# slices sit between a north and a south strip, with a centre seam and seams
+# between the columns, and the west column takes whatever width makes the die
+# 1.6 times as wide as high. The strips are 30 um high because the top's
+# placed cells (about 11,800 um2) need about 21,500 um2 at the placement
+# density, which a 70 um west column gives. With 20 um strips the column was
+# 41 um wide and the top spread along both strips.
+export TOP_STRIP = 30
+export TOP_SEAM = 6
+export TOP_EDGE = 1.08
+export TOP_ASPECT = 1.6
+SLICE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_LEF))
+DIE_HEIGHT := $(shell awk 'BEGIN {print 2 * $(word 2,$(SLICE_SIZE)) + 2 * $(TOP_STRIP) + $(TOP_SEAM) + 2 * $(TOP_EDGE)}')
+DIE_WIDTH := $(shell awk 'BEGIN {printf "%.3f", $(TOP_ASPECT) * $(DIE_HEIGHT)}')
+export DIE_AREA := 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA := $(TOP_EDGE) $(TOP_EDGE) $(shell awk 'BEGIN {print $(DIE_WIDTH) - $(TOP_EDGE), $(DIE_HEIGHT) - $(TOP_EDGE)}')
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+
+# Rows are cut for half a seam around each slice, so no cell lands in a seam.
+export MACRO_ROWS_HALO_X := $(shell awk 'BEGIN {print $(TOP_SEAM) / 2}')
+export MACRO_ROWS_HALO_Y = $(MACRO_ROWS_HALO_X)
+export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_flops.tcl
+
+# power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+
+# The slices cover most of the die and block M1 to M6, which makes the
+# placer's congestion estimate meaningless there, so its routability loop is
+# left out.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/legalize.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
+export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 10

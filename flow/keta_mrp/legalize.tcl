@@ -1,0 +1,50 @@
+# Keta-MRP top before detailed placement: cells off the slice array
+
+# Repair buffers on nets that cross the slice array land over the slices,
+# where there are no rows, often further from a row than the legalizer
+# searches. Each such cell is moved to the nearest edge of the array first:
+# west into the west column, or north or south into a strip.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(TOP_SEAM) / 2.0 * $micron)}]
+
+set west ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mrp_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$west eq ""} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] west south east north
+  }
+  set west [expr {min($west, [$box xMin] - $halo)}]
+  set south [expr {min($south, [$box yMin] - $halo)}]
+  set east [expr {max($east, [$box xMax] + $halo)}]
+  set north [expr {max($north, [$box yMax] + $halo)}]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  if {$x + $width <= $west || $x >= $east || $y + $height <= $south || $y >= $north} {
+    continue
+  }
+  set to_west [expr {$x + $width - $west}]
+  set to_south [expr {$y + $height - $south}]
+  set to_north [expr {$north - $y}]
+  if {$to_west <= $to_south && $to_west <= $to_north} {
+    $inst setLocation [expr {$west - $width}] $y
+  } elseif {$to_south <= $to_north} {
+    $inst setLocation $x [expr {$south - $height}]
+  } else {
+    $inst setLocation $x $north
+  }
+  incr moved
+}
+utl::info FLW 30 "moved $moved cells off the slice array"

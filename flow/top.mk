@@ -1,0 +1,80 @@
+# Keta-MRP top level: synthesis, floorplan, placement and early sign-off
+
+TOP_WORK ?= build/keta_mrp
+TOP_CORES ?= 4
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+top_work = $(abspath $(TOP_WORK))
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/keta_mrp/config.mk \
+	WORK_HOME=$(top_work) \
+	RESULTS_DIR=$(top_work) \
+	LOG_DIR=$(top_work)/logs \
+	REPORTS_DIR=$(top_work)/reports \
+	OBJECTS_DIR=$(top_work)/objects \
+	NUM_CORES=$(TOP_CORES) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	$(if $(SLICE_ABSTRACT),SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)))
+
+.PHONY: top-netlist top-synth top-floorplan top-place top-timing top-picture top-cts top-early top-check top-check-bad top-feed-points top-clean
+
+# The netlist alone needs no slice abstract, which the database does.
+top-netlist:
+	$(TOP_ORFS) $(top_work)/1_2_yosys.v
+
+top-synth:
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+# timing at both corners, Vt mix and a picture of the placed top
+top-timing:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+# One flow step again without its dependencies, for example
+# top-step-3_5_place_dp after a change to the detailed placement settings.
+top-step-%:
+	$(TOP_ORFS) do-$*
+
+# early sign-off on the placed database, or on the netlist before placement
+TOP_EARLY_INPUT = $(firstword $(wildcard $(TOP_WORK)/3_place.odb) $(TOP_WORK)/1_2_yosys.v)
+top-early:
+	signoff run signoff/keta_mrp.toml -D build=$(TOP_WORK) \
+	  $(if $(SLICE_ABSTRACT),-D slice=$(SLICE_ABSTRACT)) --early $(TOP_EARLY_INPUT)
+
+# floorplan and scan targets of the placed top
+top-check:
+	openroad -no_init -exit -python flow/check_top_floorplan.py \
+	  --config flow/keta_mrp/config.mk --placed $(TOP_WORK)/3_place.odb
+
+# The committed bad case must fail the check.
+top-check-bad:
+	@if python3 flow/check_top_floorplan.py --facts tests/cases/top_floorplan_bad.json; then \
+	  echo "check_top_floorplan passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_top_floorplan failed the bad floorplan, as it must"; \
+	fi
+
+# picture of the placed top, without the power grid
+top-picture:
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DB=$(top_work)/3_place.odb TOP_PICTURE=$(top_work)/reports/place.png \
+	  openroad -no_init -exit -no_splash flow/keta_mrp/picture.tcl
+
+# power sources for signoff/keta_mrp.toml, from the grid as built
+top-feed-points:
+	TOP_FEED_POINTS=$(TOP_WORK)/feed_points.toml openroad -no_init -exit -no_splash \
+	  -db $(TOP_WORK)/2_floorplan.odb flow/keta_mrp/feed_points.tcl
+	cat $(TOP_WORK)/feed_points.toml
+
+top-clean:
+	rm -rf $(TOP_WORK)

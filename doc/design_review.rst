@@ -115,14 +115,14 @@ of its section Test plan, where the case numbers (T) are listed.
      - A search that needs more slots while an older search of its list held
        a context at its first slot is squashed and reissued with an empty
        running best. The pipeline model reproduces the case without the rule.
-     - long_list (T18)
+     - burst (T18)
    * - S2
      - Searches squashed behind a long search have lost their contexts and
        find the buffer full, so they are never reissued or answered.
      - serious
      - Every search keeps its buffer place until its final verdict, and the
        buffer has 16 + SEARCH_CONTEXTS places counted in ``req_ready``.
-     - long_list, busy (T19)
+     - long_list (T19)
    * - S3
      - With every result credit held, a fifth request of a tenant is
        answered busy but has no result place, so the answer is lost and the
@@ -130,7 +130,7 @@ of its section Test plan, where the case numbers (T) are listed.
      - serious
      - A result place is reserved at acceptance for every request, busy
        included, and ``req_ready`` falls when none is left.
-     - results_stall, busy (T20)
+     - results_stall (T20)
    * - S4
      - A move reads the head entry and writes it at the tail in the next
        cycle, which belongs to another slot's SRAM read.

@@ -360,7 +360,9 @@ ring the two are the same position). The old head's valid bit may stay set,
 because no search, walk or move reads a position outside the span.
 The top grants no search, append or other move of that list between the two
 slots, and none while a search of the list holds a context at the move read.
-room_move is not acted on again for eight cycles after a move write.
+room_move is not acted on again for eight cycles after a move write. A
+slice has one holding register, so the top grants no move read while any
+move waits for its write.
 
 Configuration. cfg_valid sets a ring's base and rows, and empties it (head
 and tail at position 0, no live entries). It is sent after an accepted

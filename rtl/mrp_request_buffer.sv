@@ -1,10 +1,10 @@
 // Shared request buffer. Every accepted request takes one place in stage 1 and
 // keeps it until its result has left through the result port, so a place is
 // also the request's reserved result slot. Waiting requests are queued per
-// tenant in acceptance order, at most four each, and squashed searches wait
-// for reissue in a per-tenant list linked through the places. Each field group
-// of a place has one writer behind its own clock gate, and both reads are
-// one-hot AND-OR trees, which costs far less than a binary multiplexer.
+// tenant in acceptance order, and squashed searches wait for reissue in a
+// per-tenant list linked through the places. Field groups sit behind clock
+// gates of their own, and both reads are one-hot AND-OR trees, which map to
+// about half the cells of a binary multiplexer.
 module mrp_request_buffer
   import mrp_pkg::*;
 #(

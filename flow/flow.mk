@@ -58,3 +58,15 @@ slice-check-bad:
 	else \
 	  echo "check_floorplan failed the bad floorplan, as it must"; \
 	fi
+
+# picture of the placed slice, without the power grid
+.PHONY: slice-picture
+slice-picture:
+	QT_QPA_PLATFORM=offscreen SLICE_PICTURE_DB=$(SLICE_BUILD)/3_place.odb SLICE_PICTURE=$(SLICE_BUILD)/reports/place.png \
+	  openroad -no_init -exit -no_splash flow/mrp_slice/picture.tcl
+
+# The README's pictures are these two, scaled down.
+.PHONY: pictures
+pictures: slice-picture top-picture
+	convert $(SLICE_BUILD)/reports/place.png -resize 360x doc/images/mrp_slice_placed.png
+	convert build/keta_mrp/reports/place.png -resize 720x doc/images/keta_mrp_placed.png

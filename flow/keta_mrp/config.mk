@@ -58,6 +58,8 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 # Rows are cut for half a seam around each slice, so no cell lands in a seam.
 export MACRO_ROWS_HALO_X := $(shell awk 'BEGIN {print $(TOP_SEAM) / 2}')
 export MACRO_ROWS_HALO_Y = $(MACRO_ROWS_HALO_X)
+
+# scan flops in before placement
 export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_flops.tcl
 
 # power grid
@@ -65,16 +67,16 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.55
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/legalize.tcl
 
 # The slices cover most of the die and block M1 to M6, which makes the
 # placer's congestion estimate meaningless there, so its routability loop is
 # left out.
 export GPL_ROUTABILITY_DRIVEN = 0
-
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/legalize.tcl
-export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
-export MAX_ROUTING_LAYER = M7
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -8,9 +8,6 @@ export NUM_CORES=${NUM_CORES:-8}
 # slice abstract, from the slice placed in the flow stage
 make slice-abstract
 
-# top synthesis with the slice boxed
-make top-netlist TOP_CORES="$NUM_CORES"
-
 # constraints of both modes against the netlist
 make top-early
 

@@ -45,7 +45,7 @@ module keta_mrp
 );
 
   // places hold every request from acceptance to its result
-  localparam int PLACES = 32;
+  localparam int PLACES = 28;
   localparam int PLACE_W = 5;
 
   // spilled append, a grant that sends no slot to the slices
@@ -172,6 +172,7 @@ module keta_mrp
   logic                         bound_write;
   logic [SEQ_W-1:0]             bound_value;
   logic                         bound_spilled;
+  logic                         result_slot;
   logic                         result_write;
   logic [PLACE_W-1:0]           result_place;
   logic [STATUS_W-1:0]          result_status;
@@ -192,6 +193,9 @@ module keta_mrp
   logic [CONTEXT_W-1:0]         record_context;
   logic                         record_reissue;
   logic [SLICE_W-1:0]           record_slice;
+  logic [PLACES-1:0]            record_place_select;
+  logic [TENANTS-1:0]           record_tenant_select;
+  logic [RINGS-1:0]             record_ring_select;
 
   mrp_request_buffer #(
     .PLACES  (PLACES),
@@ -215,7 +219,7 @@ module keta_mrp
     .reissue_push_tenant (reissue_push_tenant),
     .reissue_push_place  (reissue_push_place),
     .reissue_push_list   (reissue_push_list),
-    .read_place          (record_place),
+    .read_select         (record_place_select),
     .read_opcode         (place_opcode),
     .read_key            (place_key),
     .read_wild           (place_wild),
@@ -223,9 +227,9 @@ module keta_mrp
     .read_bound          (place_bound),
     .read_spilled        (place_spilled),
     .bound_write         (bound_write),
-    .bound_place         (record_place),
     .bound_value         (bound_value),
     .bound_spilled       (bound_spilled),
+    .result_slot         (result_slot),
     .result_write        (result_write),
     .result_place        (result_place),
     .result_status       (result_status),
@@ -269,10 +273,13 @@ module keta_mrp
   logic [SLICES*RINGS-1:0]        room_move;
 
   // tenant state
-  logic                         grant_valid;
-  logic [2:0]                   grant_kind;
-  logic [TENANT_W-1:0]          grant_tenant;
-  logic                         grant_list;
+  logic [TENANTS-1:0]           grant_append;
+  logic [TENANTS-1:0]           grant_spill;
+  logic [TENANTS-1:0]           grant_move_read;
+  logic [TENANTS-1:0]           grant_move_write;
+  logic [TENANTS-1:0]           grant_list;
+  logic                         grant_first;
+  logic [RING_W-1:0]            grant_ring;
   logic [TENANTS-1:0]           head_list;
   logic [TENANTS-1:0]           would_spill;
   logic                         retire_valid;
@@ -299,16 +306,15 @@ module keta_mrp
     .room_full           (room_full),
     .head_list           (head_list),
     .would_spill         (would_spill),
-    .grant_append        (grant_valid && (grant_kind == SLOT_APPEND)),
-    .grant_spill         (grant_valid && (grant_kind == KIND_SPILL)),
-    .grant_tenant        (grant_tenant),
+    .grant_append        (grant_append),
+    .grant_spill         (grant_spill),
     .grant_list          (grant_list),
     .retire_valid        (retire_valid),
     .retire_tenant       (retire_tenant),
     .record_append       (record_valid && (record_kind == SLOT_APPEND)),
     .record_spill        (record_valid && (record_kind == KIND_SPILL)),
-    .read_tenant         (record_tenant),
-    .read_list           (record_list),
+    .read_tenant_select  (record_tenant_select),
+    .read_ring_select    (record_ring_select),
     .read_count          (list_count),
     .read_spill_count    (spill_count),
     .read_spilling       (spilling),
@@ -357,9 +363,8 @@ module keta_mrp
     .tenant_enable    (tenant_enable),
     .tenant_start     (tenant_start),
     .room_move        (room_move),
-    .grant_move_read  (grant_valid && (grant_kind == SLOT_MOVE_READ)),
-    .grant_move_write (grant_valid && (grant_kind == SLOT_MOVE_WRITE)),
-    .grant_tenant     (grant_tenant),
+    .grant_move_read  (grant_move_read),
+    .grant_move_write (grant_move_write),
     .read_wanted      (move_read_wanted),
     .write_ready      (move_write_ready),
     .move_list        (move_list),
@@ -380,8 +385,8 @@ module keta_mrp
     .rst_n           (core_rst_n),
     .free_any        (free_any),
     .free_context    (free_context),
-    .alloc_valid     (grant_valid && (grant_kind == SLOT_SEARCH_FIRST)),
-    .alloc_ring      ({grant_tenant, grant_list}),
+    .alloc_valid     (grant_first),
+    .alloc_ring      (grant_ring),
     .release_valid   (context_release),
     .release_context (context_release_index),
     .ring_busy       (ring_busy)
@@ -397,51 +402,58 @@ module keta_mrp
   logic [RING_W-1:0]            complete_ring;
 
   mrp_scheduler #(
+    .PLACES  (PLACES),
     .PLACE_W (PLACE_W)
   ) u_scheduler (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .wait_valid       (wait_valid),
-    .wait_place       (wait_place),
-    .wait_opcode      (wait_opcode),
-    .wait_pop         (wait_pop),
-    .reissue_valid    (reissue_valid),
-    .reissue_place    (reissue_place),
-    .reissue_list     (reissue_list),
-    .reissue_pop      (reissue_pop),
-    .tenant_enable    (tenant_enable),
-    .tenant_hold      (clear_hold | config_hold),
-    .tenant_quantum   (tenant_quantum),
-    .ring_rows        (ring_rows),
-    .would_spill      (would_spill),
-    .spill_space      (spill_space),
-    .free_any         (free_any),
-    .free_context     (free_context),
-    .ring_busy        (ring_busy),
-    .move_read_wanted (move_read_wanted),
-    .move_write_ready (move_write_ready),
-    .move_list        (move_list),
-    .move_slice       (move_slice),
-    .move_hold_search (move_hold_search),
-    .move_hold_all    (move_hold_all),
-    .continue_valid   (continue_valid),
-    .continue_ring    (continue_ring),
-    .continue_context (continue_context),
-    .continue_place   (continue_place),
-    .complete_valid   (complete_valid),
-    .complete_ring    (complete_ring),
-    .grant_valid      (grant_valid),
-    .grant_kind       (grant_kind),
-    .grant_tenant     (grant_tenant),
-    .grant_list       (grant_list),
-    .record_valid     (record_valid),
-    .record_kind      (record_kind),
-    .record_tenant    (record_tenant),
-    .record_list      (record_list),
-    .record_place     (record_place),
-    .record_context   (record_context),
-    .record_reissue   (record_reissue),
-    .record_slice     (record_slice)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .wait_valid           (wait_valid),
+    .wait_place           (wait_place),
+    .wait_opcode          (wait_opcode),
+    .wait_pop             (wait_pop),
+    .reissue_valid        (reissue_valid),
+    .reissue_place        (reissue_place),
+    .reissue_list         (reissue_list),
+    .reissue_pop          (reissue_pop),
+    .tenant_enable        (tenant_enable),
+    .tenant_hold          (clear_hold | config_hold),
+    .tenant_quantum       (tenant_quantum),
+    .ring_rows            (ring_rows),
+    .would_spill          (would_spill),
+    .spill_space          (spill_space),
+    .free_any             (free_any),
+    .free_context         (free_context),
+    .ring_busy            (ring_busy),
+    .move_read_wanted     (move_read_wanted),
+    .move_write_ready     (move_write_ready),
+    .move_list            (move_list),
+    .move_slice           (move_slice),
+    .move_hold_search     (move_hold_search),
+    .move_hold_all        (move_hold_all),
+    .continue_valid       (continue_valid),
+    .continue_ring        (continue_ring),
+    .continue_context     (continue_context),
+    .continue_place       (continue_place),
+    .complete_valid       (complete_valid),
+    .complete_ring        (complete_ring),
+    .grant_append         (grant_append),
+    .grant_spill          (grant_spill),
+    .grant_move_read      (grant_move_read),
+    .grant_move_write     (grant_move_write),
+    .grant_list           (grant_list),
+    .grant_first          (grant_first),
+    .grant_ring           (grant_ring),
+    .record_valid         (record_valid),
+    .record_kind          (record_kind),
+    .record_tenant        (record_tenant),
+    .record_list          (record_list),
+    .record_place         (record_place),
+    .record_context       (record_context),
+    .record_reissue       (record_reissue),
+    .record_slice         (record_slice),
+    .record_place_select  (record_place_select),
+    .record_tenant_select (record_tenant_select),
+    .record_ring_select   (record_ring_select)
   );
 
   // slot launch and records, stages 3 to 10
@@ -722,6 +734,7 @@ module keta_mrp
     .verdict_newer    (verdict_newer),
     .verdict_spilled  (verdict_spilled),
     .verdict_seq      (verdict_seq),
+    .result_slot      (result_slot),
     .result_write     (result_write),
     .result_place     (result_place),
     .result_status    (result_status),

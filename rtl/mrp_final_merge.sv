@@ -51,6 +51,7 @@ module mrp_final_merge
   input  logic [RESULT_SEQ_W-1:0]       verdict_seq,
 
   // result into the place
+  output logic                          result_slot,
   output logic                          result_write,
   output logic [PLACE_W-1:0]            result_place,
   output logic [STATUS_W-1:0]           result_status,
@@ -140,17 +141,14 @@ module mrp_final_merge
   logic [3:0]              has;
   logic [3:0]              rank;
   logic                    taken_last;
-  logic [SEQ_W-1:0]        taken_last_seq;
 
   always_comb begin
     taken_last = 1'b0;
-    taken_last_seq = '0;
     for (int p = 0; p < 4; p++) begin
       rank[p] = taken[2*p];
       has[p] = taken[2*p] ? pair_valid[2*p + 1] : pair_valid[2*p];
       if (pair_valid[2*p] && taken[2*p] && pair_last[p]) begin
         taken_last = 1'b1;
-        taken_last_seq = seq[2*p];
       end
     end
   end
@@ -188,6 +186,31 @@ module mrp_final_merge
     final_has = half_has[0] || half_has[1];
   end
 
+  // Each unknown slice's bound is compared here with both half winners, so
+  // stage 10 only picks the comparison of the half that won.
+  logic [SEQ_W-1:0]        bound [4];
+  logic [UNKNOWN_SOURCES-1:0] bound_left;
+  logic [UNKNOWN_SOURCES-1:0] bound_right;
+
+  // The candidate taken by the last winner is at most one, so its compare
+  // is formed for the first candidate of every pair and picked by the
+  // taken check rather than after it.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      bound[p] = unknown_seq[p*SEQ_W +: SEQ_W];
+      bound_left[p] = older(bound[p], seq[half_pick[0]]);
+      bound_right[p] = older(bound[p], seq[half_pick[1]]);
+    end
+    bound_left[4] = 1'b0;
+    bound_right[4] = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (pair_valid[2*p] && taken[2*p] && pair_last[p]) begin
+        bound_left[4] = older(seq[2*p], seq[half_pick[0]]);
+        bound_right[4] = older(seq[2*p], seq[half_pick[1]]);
+      end
+    end
+  end
+
   // stage 10 flops
   logic                    win_valid;
   logic [SEQ_W-1:0]        win_seq;
@@ -197,7 +220,9 @@ module mrp_final_merge
   logic                    more;
   logic                    stale;
   logic [UNKNOWN_SOURCES-1:0] unknown_flag;
-  logic [SEQ_W-1:0]        unknown_bound [UNKNOWN_SOURCES];
+  logic [UNKNOWN_SOURCES-1:0] unknown_left;
+  logic [UNKNOWN_SOURCES-1:0] unknown_right;
+  logic                    left_won;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,10 +250,9 @@ module mrp_final_merge
     win_handle <= handle[final_pick];
     win_index <= index[final_pick];
     win_slice <= slice[final_pick];
-    for (int p = 0; p < 4; p++) begin
-      unknown_bound[p] <= unknown_seq[p*SEQ_W +: SEQ_W];
-    end
-    unknown_bound[4] <= taken_last_seq;
+    unknown_left <= bound_left;
+    unknown_right <= bound_right;
+    left_won <= left_wins;
     record_ring[0] <= ring;
     record_slice[0] <= slice[final_pick];
     record_index[0] <= index[final_pick];
@@ -246,7 +270,7 @@ module mrp_final_merge
   always_comb begin
     unknown_older = 1'b0;
     for (int u = 0; u < UNKNOWN_SOURCES; u++) begin
-      if (unknown_flag[u] && (!win_valid || older(unknown_bound[u], win_seq))) begin
+      if (unknown_flag[u] && (!win_valid || (left_won ? unknown_left[u] : unknown_right[u]))) begin
         unknown_older = 1'b1;
       end
     end
@@ -269,27 +293,24 @@ module mrp_final_merge
   assign hit = searched && !more && !unknown_older && win_valid;
   assign miss = searched && !more && !unknown_older && !win_valid;
 
+  // Status and sequence depend only on flops, and the place takes them from
+  // every slot with a request. Only result_write waits for the verdict.
+  assign result_slot = verdict_valid && (is_search || (verdict_kind == SLOT_APPEND) || (verdict_kind == KIND_SPILL) || (verdict_kind == KIND_ERROR));
+  assign result_write = hit || miss || (verdict_valid && ((verdict_kind == SLOT_APPEND) || (verdict_kind == KIND_SPILL) || (verdict_kind == KIND_ERROR)));
+
   always_comb begin
-    result_write = 1'b0;
-    result_status = ST_ERROR;
-    result_seq = '0;
-    if (hit) begin
-      result_write = 1'b1;
-      result_status = ST_HIT;
+    if (is_search) begin
+      result_status = win_valid ? ST_HIT : (verdict_spilled ? ST_MISS_SPILLED : ST_MISS);
       result_seq = win_seq[RESULT_SEQ_W-1:0];
-    end else if (miss) begin
-      result_write = 1'b1;
-      result_status = verdict_spilled ? ST_MISS_SPILLED : ST_MISS;
-    end else if (verdict_valid && (verdict_kind == SLOT_APPEND)) begin
-      result_write = 1'b1;
+    end else if (verdict_kind == SLOT_APPEND) begin
       result_status = ST_APPENDED;
       result_seq = verdict_seq;
-    end else if (verdict_valid && (verdict_kind == KIND_SPILL)) begin
-      result_write = 1'b1;
+    end else if (verdict_kind == KIND_SPILL) begin
       result_status = ST_SPILLED;
       result_seq = verdict_seq;
-    end else if (verdict_valid && (verdict_kind == KIND_ERROR)) begin
-      result_write = 1'b1;
+    end else begin
+      result_status = ST_ERROR;
+      result_seq = verdict_seq;
     end
   end
 

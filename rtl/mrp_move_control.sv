@@ -13,9 +13,8 @@ module mrp_move_control
   input  logic [TENANTS-1:0]            tenant_start,
   input  logic [SLICES*RINGS-1:0]       room_move,
 
-  input  logic                          grant_move_read,
-  input  logic                          grant_move_write,
-  input  logic [TENANT_W-1:0]           grant_tenant,
+  input  logic [TENANTS-1:0]            grant_move_read,
+  input  logic [TENANTS-1:0]            grant_move_write,
 
   output logic [TENANTS-1:0]            read_wanted,
   output logic [TENANTS-1:0]            write_ready,
@@ -32,15 +31,16 @@ module mrp_move_control
   localparam logic [2:0] MOVE_COOL = 3'd4;
   localparam int COOL_CYCLES = 8;
 
-  logic [RINGS-1:0]    room_move_q [SLICES];
+  logic [RINGS-1:0]    room_by_slice [SLICES];
   logic [2:0]          state [TENANTS];
   logic [2:0]          timer [TENANTS];
   logic [TENANTS-1:0]  list;
   logic [SLICE_W-1:0]  slice [TENANTS];
 
-  always_ff @(posedge clk) begin
+  // straight from the slices' report flops
+  always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      room_move_q[s] <= room_move[s*RINGS +: RINGS];
+      room_by_slice[s] = room_move[s*RINGS +: RINGS];
     end
   end
 
@@ -57,14 +57,14 @@ module mrp_move_control
       request_slice[t] = '0;
       for (int l = 1; l >= 0; l--) begin
         for (int s = SLICES - 1; s >= 0; s--) begin
-          if (room_move_q[s][2*t + l]) begin
+          if (room_by_slice[s][2*t + l]) begin
             request_found[t] = 1'b1;
             request_list[t] = l[0];
             request_slice[t] = SLICE_W'(s);
           end
         end
       end
-      request_held[t] = room_move_q[slice[t]][2*t + int'(list[t])];
+      request_held[t] = room_by_slice[slice[t]][2*t + int'(list[t])];
     end
   end
 
@@ -86,7 +86,7 @@ module mrp_move_control
               end
             end
             MOVE_PENDING: begin
-              if (grant_move_read && (grant_tenant == TENANT_W'(t))) begin
+              if (grant_move_read[t]) begin
                 state[t] <= MOVE_GAP;
               end else if (!request_held[t]) begin
                 state[t] <= MOVE_IDLE;
@@ -96,7 +96,7 @@ module mrp_move_control
               state[t] <= MOVE_WRITE;
             end
             MOVE_WRITE: begin
-              if (grant_move_write && (grant_tenant == TENANT_W'(t))) begin
+              if (grant_move_write[t]) begin
                 state[t] <= MOVE_COOL;
                 timer[t] <= 3'(COOL_CYCLES - 1);
               end

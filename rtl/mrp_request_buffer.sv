@@ -38,7 +38,7 @@ module mrp_request_buffer
   input  logic                          reissue_push_list,
 
   // stage 3 read
-  input  logic [PLACE_W-1:0]            read_place,
+  input  logic [PLACES-1:0]             read_select,
   output logic [OPCODE_W-1:0]           read_opcode,
   output logic [KEY_W-1:0]              read_key,
   output logic [WILD_W-1:0]             read_wild,
@@ -48,11 +48,11 @@ module mrp_request_buffer
 
   // bound of a first grant, stage 3
   input  logic                          bound_write,
-  input  logic [PLACE_W-1:0]            bound_place,
   input  logic [SEQ_W-1:0]              bound_value,
   input  logic                          bound_spilled,
 
   // result of the verdict, stage 10
+  input  logic                          result_slot,
   input  logic                          result_write,
   input  logic [PLACE_W-1:0]            result_place,
   input  logic [STATUS_W-1:0]           result_status,
@@ -153,14 +153,14 @@ module mrp_request_buffer
   logic [PLACES-1:0]       take;
   logic [PLACES-1:0]       bound_select;
   logic [PLACES-1:0]       result_select;
-  logic [PLACES-1:0]       read_select;
+  logic [PLACES-1:0]       slot_select;
 
   always_comb begin
     for (int p = 0; p < PLACES; p++) begin
       take[p] = allocate && alloc_select[p];
-      bound_select[p] = bound_write && (bound_place == PLACE_W'(p));
+      bound_select[p] = bound_write && read_select[p];
       result_select[p] = result_write && (result_place == PLACE_W'(p));
-      read_select[p] = (read_place == PLACE_W'(p));
+      slot_select[p] = result_slot && (result_place == PLACE_W'(p));
     end
   end
 
@@ -245,9 +245,12 @@ module mrp_request_buffer
       spilled <= bound_spilled;
     end
 
+    // Status and sequence are written by every slot that reaches the
+    // verdict, final or not, so their enable waits for no verdict. They are
+    // read only once the place is done.
     mrp_clock_gate u_result_gate (
       .clk         (clk),
-      .enable      (result_select[p]),
+      .enable      (slot_select[p]),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );
@@ -462,7 +465,7 @@ module mrp_request_buffer
     release_word[RSP_TENANT_LSB +: TENANT_W] = release_tenant;
     release_word[RSP_OPCODE_LSB +: OPCODE_W] = release_opcode;
     release_word[RSP_HANDLE_LSB +: HANDLE_W] = release_handle;
-    release_word[RSP_SEQ_LSB +: RESULT_SEQ_W] = release_busy ? '0 : release_seq;
+    release_word[RSP_SEQ_LSB +: RESULT_SEQ_W] = (!release_busy && ((release_status == ST_HIT) || (release_status == ST_APPENDED) || (release_status == ST_SPILLED))) ? release_seq : '0;
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// result port: rotating one-hot pick among finished places into the output flops
+// result port: rotating one-hot pick among finished places, a skid word and the port flops
 module mrp_result_port
   import mrp_pkg::*;
 #(
@@ -23,33 +23,50 @@ module mrp_result_port
   logic [PLACES-1:0]   upper_done;
   logic [PLACES-1:0]   first_upper;
   logic [PLACES-1:0]   first_any;
-  logic                load;
 
   assign upper_done = place_done & upper;
   assign first_upper = upper_done & (~upper_done + 1'b1);
   assign first_any = place_done & (~place_done + 1'b1);
   assign release_select = (upper_done != '0) ? first_upper : first_any;
 
-  // rsp_ready only steers the load of the output flops
-  assign load = !rsp_valid || rsp_ready;
-  assign release_valid = load && (place_done != '0);
+  // A place is released whenever the skid word is free, whatever rsp_ready
+  // does, so rsp_ready reaches only the enables of the port and skid flops.
+  logic                skid_valid;
+  logic [RSP_W-1:0]    skid_data;
+  logic                take;
 
-  // The mask keeps every place above the one just taken.
+  assign release_valid = !skid_valid && (place_done != '0);
+  assign take = !rsp_valid || rsp_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
       upper <= '1;
-    end else if (load) begin
-      rsp_valid <= place_done != '0;
-      if (place_done != '0) begin
-        upper <= ~((release_select << 1) - 1'b1);
-      end
+    end else if (release_valid) begin
+      upper <= ~((release_select << 1) - 1'b1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (release_valid) begin
-      rsp_data <= release_word;
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (take) begin
+      rsp_valid <= skid_valid || release_valid;
+      skid_valid <= 1'b0;
+    end else if (release_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      rsp_data <= skid_valid ? skid_data : release_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!take && release_valid) begin
+      skid_data <= release_word;
     end
   end
 

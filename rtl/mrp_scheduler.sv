@@ -7,6 +7,7 @@
 module mrp_scheduler
   import mrp_pkg::*;
 #(
+  parameter int PLACES = 32,
   parameter int PLACE_W = 5
 )
 (
@@ -54,11 +55,14 @@ module mrp_scheduler
   input  logic                          complete_valid,
   input  logic [RING_W-1:0]             complete_ring,
 
-  // grant, stage 2
-  output logic                          grant_valid,
-  output logic [2:0]                    grant_kind,
-  output logic [TENANT_W-1:0]           grant_tenant,
-  output logic                          grant_list,
+  // grant, stage 2, by tenant
+  output logic [TENANTS-1:0]            grant_append,
+  output logic [TENANTS-1:0]            grant_spill,
+  output logic [TENANTS-1:0]            grant_move_read,
+  output logic [TENANTS-1:0]            grant_move_write,
+  output logic [TENANTS-1:0]            grant_list,
+  output logic                          grant_first,
+  output logic [RING_W-1:0]             grant_ring,
 
   // grant record, stage 3
   output logic                          record_valid,
@@ -68,7 +72,10 @@ module mrp_scheduler
   output logic [PLACE_W-1:0]            record_place,
   output logic [CONTEXT_W-1:0]          record_context,
   output logic                          record_reissue,
-  output logic [SLICE_W-1:0]            record_slice
+  output logic [SLICE_W-1:0]            record_slice,
+  output logic [PLACES-1:0]             record_place_select,
+  output logic [TENANTS-1:0]            record_tenant_select,
+  output logic [RINGS-1:0]              record_ring_select
 );
 
   localparam logic [2:0] KIND_SPILL = 3'd5;
@@ -83,10 +90,17 @@ module mrp_scheduler
   logic [RINGS-1:0]        rows_zero;
   logic [RINGS-1:0]        just_granted;
 
+  // A ring is written only while its tenant is disabled, when every request
+  // of the tenant is answered error anyway, so the registered view is safe.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RINGS; r++) begin
+      rows_zero[r] <= (ring_rows[r*RING_ROWS_W +: RING_ROWS_W] == '0);
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
-      rows_zero[r] = (ring_rows[r*RING_ROWS_W +: RING_ROWS_W] == '0);
-      just_granted[r] = record_valid && ((record_kind == SLOT_SEARCH_FIRST) || (record_kind == SLOT_SEARCH_NEXT)) && ({record_tenant, record_list} == RING_W'(r));
+      just_granted[r] = record_valid && ((record_kind == SLOT_SEARCH_FIRST) || (record_kind == SLOT_SEARCH_NEXT)) && record_ring_select[r];
     end
   end
 
@@ -179,6 +193,9 @@ module mrp_scheduler
     end
   end
 
+  logic [TENANTS-1:0]      grant_next;
+  logic [TENANTS-1:0]      grant_first_by;
+
   // Deficit round-robin on one-hot tenant vectors, so the grant and the
   // record reads are AND-OR trees rather than binary multiplexers.
   logic [TENANTS-1:0]      pointer;
@@ -234,10 +251,26 @@ module mrp_scheduler
     end
   end
 
+  logic                    grant_valid;
+
   assign grant_valid = |eligible;
-  assign grant_kind = winner_kind;
-  assign grant_tenant = winner;
-  assign grant_list = winner_list;
+
+  // Consumers of the grant decode it from the one-hot winner and each
+  // tenant's own candidate, which keeps the 16-way field read off their paths.
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      grant_append[t] = winner_select[t] && (cand_kind[t] == SLOT_APPEND);
+      grant_spill[t] = winner_select[t] && (cand_kind[t] == KIND_SPILL);
+      grant_move_read[t] = winner_select[t] && (cand_kind[t] == SLOT_MOVE_READ);
+      grant_move_write[t] = winner_select[t] && (cand_kind[t] == SLOT_MOVE_WRITE);
+      grant_next[t] = winner_select[t] && (cand_kind[t] == SLOT_SEARCH_NEXT);
+      grant_first_by[t] = winner_select[t] && (cand_kind[t] == SLOT_SEARCH_FIRST);
+    end
+  end
+
+  assign grant_list = cand_list;
+  assign grant_first = |grant_first_by;
+  assign grant_ring = {winner, winner_list};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -280,6 +313,19 @@ module mrp_scheduler
     end
   end
 
+  // The stage 3 reads take the record one-hot, decoded here after the grant.
+  always_ff @(posedge clk) begin
+    if (grant_valid) begin
+      for (int p = 0; p < PLACES; p++) begin
+        record_place_select[p] <= (winner_place == PLACE_W'(p));
+      end
+      record_tenant_select <= winner_select;
+      for (int r = 0; r < RINGS; r++) begin
+        record_ring_select[r] <= winner_select[r/2] && (cand_list[r/2] == r[0]);
+      end
+    end
+  end
+
   assign reissue_pop = record_valid && record_reissue;
 
   // next slots and list blocks
@@ -291,7 +337,7 @@ module mrp_scheduler
       for (int r = 0; r < RINGS; r++) begin
         if (continue_valid && (continue_ring == RING_W'(r))) begin
           next_pending[r] <= 1'b1;
-        end else if (grant_valid && (grant_kind == SLOT_SEARCH_NEXT) && ({winner, grant_list} == RING_W'(r))) begin
+        end else if (grant_next[r/2] && (cand_list[r/2] == r[0])) begin
           next_pending[r] <= 1'b0;
         end
         if (continue_valid && (continue_ring == RING_W'(r))) begin

@@ -23,11 +23,10 @@ module mrp_tenant_state
   input  logic [TENANTS-1:0]            head_list,
   output logic [TENANTS-1:0]            would_spill,
 
-  // grant, stage 2
-  input  logic                          grant_append,
-  input  logic                          grant_spill,
-  input  logic [TENANT_W-1:0]           grant_tenant,
-  input  logic                          grant_list,
+  // grant, stage 2, by tenant
+  input  logic [TENANTS-1:0]            grant_append,
+  input  logic [TENANTS-1:0]            grant_spill,
+  input  logic [TENANTS-1:0]            grant_list,
 
   // retire, stage 10
   input  logic                          retire_valid,
@@ -36,8 +35,8 @@ module mrp_tenant_state
   // stage 3 record, read and counted
   input  logic                          record_append,
   input  logic                          record_spill,
-  input  logic [TENANT_W-1:0]           read_tenant,
-  input  logic                          read_list,
+  input  logic [TENANTS-1:0]            read_tenant_select,
+  input  logic [RINGS-1:0]              read_ring_select,
   output logic [SEQ_W-1:0]              read_count,
   output logic [SEQ_W-1:0]              read_spill_count,
   output logic                          read_spilling,
@@ -65,7 +64,7 @@ module mrp_tenant_state
   logic [SEQ_W-1:0]    spill_count [TENANTS];
   logic [SEQ_W-1:0]    append_count [RINGS];
   logic [SLICE_W-1:0]  target [RINGS];
-  logic [RINGS-1:0]    room_full_q [SLICES];
+  logic [RINGS-1:0]    room_by_slice [SLICES];
   logic [RINGS-1:0]    next_full;
 
   // spill clear sequence
@@ -119,11 +118,13 @@ module mrp_tenant_state
 
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
-      live_up[t] = grant_append && (grant_tenant == TENANT_W'(t));
+      live_up[t] = grant_append[t];
       live_down[t] = retire_valid && (retire_tenant == TENANT_W'(t)) && (live[t] != '0);
     end
   end
 
+  // Both neighbours of each count and their quota compares are formed from
+  // the flops, so the grant and the retire only pick one of three.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < TENANTS; t++) begin
@@ -132,19 +133,25 @@ module mrp_tenant_state
       at_quota <= '0;
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
-        logic [LIVE_W-1:0] next;
-        next = live[t];
-        if (live_up[t] && !live_down[t]) begin
-          next = live[t] + LIVE_W'(1);
-        end
-        if (live_down[t] && !live_up[t]) begin
-          next = live[t] - LIVE_W'(1);
-        end
+        logic [LIVE_W-1:0] quota;
+        logic [LIVE_W-1:0] up;
+        logic [LIVE_W-1:0] down;
+
+        quota = tenant_quota[t*LIVE_W +: LIVE_W];
+        up = live[t] + LIVE_W'(1);
+        down = live[t] - LIVE_W'(1);
         if (tenant_start[t]) begin
-          next = '0;
+          live[t] <= '0;
+          at_quota[t] <= (quota == '0);
+        end else if (live_up[t] && !live_down[t]) begin
+          live[t] <= up;
+          at_quota[t] <= (up >= quota);
+        end else if (live_down[t] && !live_up[t]) begin
+          live[t] <= down;
+          at_quota[t] <= (down >= quota);
+        end else begin
+          at_quota[t] <= (live[t] >= quota);
         end
-        live[t] <= next;
-        at_quota[t] <= next >= tenant_quota[t*LIVE_W +: LIVE_W];
       end
     end
   end
@@ -159,26 +166,13 @@ module mrp_tenant_state
       for (int t = 0; t < TENANTS; t++) begin
         if (tenant_start[t]) begin
           spilling[t] <= 1'b0;
-        end else if (grant_spill && (grant_tenant == TENANT_W'(t))) begin
+        end else if (grant_spill[t]) begin
           spilling[t] <= 1'b1;
           spill_entered[t] <= !spilling[t];
         end else if ((clear_state == CLEAR_APPLY) && (spill_clear_tenant == TENANT_W'(t)) && clear_match) begin
           spilling[t] <= 1'b0;
         end
       end
-    end
-  end
-
-  // one-hot views of the stage 3 record
-  logic [TENANTS-1:0]  read_tenant_select;
-  logic [RINGS-1:0]    read_ring_select;
-
-  always_comb begin
-    for (int t = 0; t < TENANTS; t++) begin
-      read_tenant_select[t] = (read_tenant == TENANT_W'(t));
-    end
-    for (int r = 0; r < RINGS; r++) begin
-      read_ring_select[r] = ({read_tenant, read_list} == RING_W'(r));
     end
   end
 
@@ -269,20 +263,20 @@ module mrp_tenant_state
       for (int r = 0; r < RINGS; r++) begin
         if (tenant_start[r/2]) begin
           target[r] <= '0;
-        end else if (grant_append && ({grant_tenant, grant_list} == RING_W'(r))) begin
+        end else if (grant_append[r/2] && (grant_list[r/2] == r[0])) begin
           target[r] <= target[r] + SLICE_W'(1);
         end
       end
     end
   end
 
-  // Room bits are registered once at the top and looked up at each list's
-  // next target slice. An append's own room report is seen here seven cycles
+  // Each list's room bit at its next target slice is taken straight from the
+  // slices' report flops. An append's own room report is seen here six cycles
   // after its grant, and the list's next append to that slice is granted at
   // least eight appends later.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      room_full_q[s] <= room_full[s*RINGS +: RINGS];
+      room_by_slice[s] = room_full[s*RINGS +: RINGS];
     end
   end
 
@@ -291,9 +285,14 @@ module mrp_tenant_state
       next_full <= '0;
     end else begin
       for (int r = 0; r < RINGS; r++) begin
-        logic [SLICE_W-1:0] slice;
-        slice = target[r] + SLICE_W'(grant_append && ({grant_tenant, grant_list} == RING_W'(r)));
-        next_full[r] <= !tenant_start[r/2] && room_full_q[slice][r];
+        logic [SLICE_W-1:0] following;
+        logic               here;
+        logic               after;
+
+        following = target[r] + SLICE_W'(1);
+        here = room_by_slice[target[r]][r];
+        after = room_by_slice[following][r];
+        next_full[r] <= !tenant_start[r/2] && ((grant_append[r/2] && (grant_list[r/2] == r[0])) ? after : here);
       end
     end
   end

@@ -66,7 +66,10 @@ export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_flops.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# The west column region is about half full. At a density of 0.55 its cells
+# spread over nearly the whole 385 um of the column, which stretches the
+# one-cycle grant loop, so the target is raised to 0.70.
+export PLACE_DENSITY = 0.70
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl

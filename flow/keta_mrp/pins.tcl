@@ -16,11 +16,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# transport on the west edge
-set_io_pin_constraint -region left:* -pin_names {req_valid req_ready req_data[*] rsp_valid rsp_ready rsp_data[*]}
+# Transport on the west edge, in a 100 um band at its middle. Spread over the
+# whole edge, the port flops and the request places followed the pins and
+# pulled the grant logic apart along the column.
+set die_height [expr {double([$die yMax]) / $micron}]
+set transport_low [expr {$die_height / 2 - 50}]
+set transport_high [expr {$die_height / 2 + 50}]
+set_io_pin_constraint -region left:$transport_low-$transport_high \
+  -pin_names {req_valid req_ready req_data[*] rsp_valid rsp_ready rsp_data[*]}
 
-# spill on the north edge, over the west column and the first slice column
-set_io_pin_constraint -region top:0-[expr {$slice_west + $slice_width}] -pin_names {spill_valid spill_ready spill_data[*]}
+# spill on the north edge, over the west column
+set_io_pin_constraint -region top:0-$slice_west -pin_names {spill_valid spill_ready spill_data[*]}
 
 # APB, its clock and both resets under the west column
 set_io_pin_constraint -region bottom:0-$slice_west \

@@ -1,11 +1,12 @@
 # Keta-MRP top: the west column holds all top logic but the strip merges
 
 # Timing-driven placement pulls the final merge, tenant state and move
-# control registers out along the strips towards the slices, and their own
-# paths then cross the die several times. A region over the west column keeps
-# every named top cell there, except the strip merges, which belong in the
-# strips. Cells that other cells may share it with are repair buffers and the
-# unnamed logic between the registers.
+# control out along the strips towards the slices, and their own paths then
+# cross the die several times. Left unconstrained, the unnamed logic between
+# the registers also spreads along both strips, 550 um long. A region over
+# the west column therefore takes every top cell, named or not, except the
+# strip merges and the logic in front of their registers, which belong in
+# the strips. Repair buffers added later follow their nets.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -23,13 +24,49 @@ $region setRegionType INCLUSIVE
 odb::dbBox_create $region [$core xMin] [$core yMin] [expr {$slice_west - $halo}] [$core yMax]
 set group [odb::dbGroup_create $region west_column]
 
+# strip logic: the strip merge cells and the unnamed gates that feed them
+proc unnamed {inst} {
+  return [expr {![string match u_* [$inst getName]] && ![$inst isFixed] && ![[$inst getMaster] isBlock]}]
+}
+
+set strip {}
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match u_strip_merge* [$inst getName]]} {
+    dict set strip [$inst getName] 1
+    lappend pending $inst
+  }
+}
+while {[llength $pending] > 0} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[unnamed $source] && ![dict exists $strip [$source getName]]} {
+        dict set strip [$source getName] 1
+        lappend pending $source
+      }
+    }
+  }
+}
+
 set members 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst isFixed] || ![string match u_* $name] || [string match u_strip_merge* $name]} {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [dict exists $strip [$inst getName]]} {
     continue
   }
   $group addInst $inst
   incr members
 }
-utl::info FLW 40 "west column region holds $members cells"
+utl::info FLW 40 "west column region holds $members cells, [dict size $strip] cells left to the strips"

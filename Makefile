@@ -15,3 +15,4 @@ include flow/flow.mk
 ci:
 	bash .ci/checks.sh
 include flow/top.mk
+include flow/flat.mk

@@ -66,7 +66,7 @@ export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_flops.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # placement
-# The west column region is about half full. At a density of 0.55 its cells
+# The west column region is about a third full. At a density of 0.55 its cells
 # spread over nearly the whole 385 um of the column, which stretches the
 # one-cycle grant loop, so the target is raised to 0.70.
 export PLACE_DENSITY = 0.70

@@ -1,4 +1,4 @@
-# Keta-MRP top before detailed placement: cells off the slice array
+# Keta-MRP top before detailed placement: cells off the slice array and into the column group
 
 # Repair buffers on nets that cross the slice array land over the slices,
 # where there are no rows, often further from a row than the legalizer
@@ -48,3 +48,27 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 30 "moved $moved cells off the slice array"
+
+# The detailed placer keeps every cell outside a group out of the group's
+# region, and the west column region spans the whole column. Buffers that
+# the resizer adds join no group, so each one left in or across the column
+# failed to legalize (DPL-0036). Such cells join the column's group here.
+set region [$block findRegion west_column]
+set group [$block findGroup west_column]
+if {$region eq "NULL" || $group eq "NULL"} {
+  utl::error FLW 31 "west column region or group missing"
+}
+set column [lindex [$region getBoundaries] 0]
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$column xMax] && [$box xMax] > [$column xMin]
+      && [$box yMin] < [$column yMax] && [$box yMax] > [$column yMin]} {
+    $group addInst $inst
+    incr joined
+  }
+}
+utl::info FLW 32 "$joined new cells joined the west column group"

@@ -6,7 +6,8 @@
 # the registers also spreads along both strips, 550 um long. A region over
 # the west column therefore takes every top cell, named or not, except the
 # strip merges and the logic in front of their registers, which belong in
-# the strips. Repair buffers added later follow their nets.
+# the strips. Repair buffers added later join no group, and the detailed
+# placement hook adds the ones in the column.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -19,9 +20,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The east edge is put on the site grid. The strip rows run on past it, and
+# the detailed placer would otherwise fill the part site at the edge with
+# column cells that then stick out of the region (DPL-0008).
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set east [expr {$slice_west - $halo}]
+set east [expr {[$core xMin] + ($east - [$core xMin]) / $site * $site}]
+
 set region [odb::dbRegion_create $block west_column]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] [expr {$slice_west - $halo}] [$core yMax]
+odb::dbBox_create $region [$core xMin] [$core yMin] $east [$core yMax]
 set group [odb::dbGroup_create $region west_column]
 
 # strip logic: the strip merge cells and the unnamed gates that feed them

@@ -11,7 +11,16 @@ Run                      Commit      Stage reached    WNS     TNS          Hold 
 =======================  ==========  ===============  ======  ===========  ====  ========  =====  ========================
 slice-place-1            1d85342     placement        0       0            n/m   n/m       n/m    10,791 um2 placed, 53%
 top-place-1              771bcc1     placement        -4,260  -9,537,458   n/m   n/m       n/m    173,672 um2 placed, 84%
+top-place-2              2f966e6     global place     -4,325  -13,755,950  n/m   n/m       n/m    182,288 um2, 78%
+top-place-3              round 3     global place     -2,740  -7,731,042   n/m   n/m       n/m    178,523 um2, 76%
+top-place-4              round 3     global place     -3,780  -9,186,840   n/m   n/m       n/m    179,103 um2, 76%
+top-place-5              163c6c4     global place     -2,597  -7,493,552   n/m   n/m       n/m    178,594 um2, 76%
+top-place-6              5cc88ac     placement        -3,134  -7,514,030   n/m   n/m       n/m    178,887 um2 placed, 76%
 =======================  ==========  ===============  ======  ===========  ====  ========  =====  ========================
+
+Runs top-place-2 to -5 stopped after global placement and repair, because
+detailed placement failed (DPL-0036) until top-place-6; "round 3" marks
+the RTL steps between 2f966e6 and 163c6c4, which the records describe.
 
 Other runs that decided something: models-1 (Murphi, four rules changed) and
 bench-1 (first testbench runs on the RTL, three design bugs).

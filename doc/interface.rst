@@ -162,7 +162,9 @@ Registers
 Registers are 32 bits wide at word addresses. Reserved bits read as 0 and
 writes to them are ignored. An access to an address not listed, and every
 access while the core is in reset, completes with ``apb_pslverr``; a read
-then returns 0 and a write has no effect.
+then returns 0 and a write has no effect. The APB side sees the core in
+reset for up to four ``apb_clk`` cycles after ``rst_n`` rises (specification,
+section Resets).
 
 Global registers:
 

@@ -22,5 +22,6 @@ Runs top-place-2 to -5 stopped after global placement and repair, because
 detailed placement failed (DPL-0036) until top-place-6; "round 3" marks
 the RTL steps between 2f966e6 and 163c6c4, which the records describe.
 
-Other runs that decided something: models-1 (Murphi, four rules changed) and
-bench-1 (first testbench runs on the RTL, three design bugs).
+Other runs that decided something: models-1 (Murphi, four rules changed),
+bench-1 (first testbench runs on the RTL, three design bugs) and bench-2
+(the resets race of the APB master, signoff's mutants at 27 of 30).

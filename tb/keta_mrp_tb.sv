@@ -11,8 +11,9 @@ module keta_mrp_tb;
   localparam int READY_EDGES = 6;
 
   localparam real APB_HALF_NS = 5.0;
+  localparam real APB_FAST_HALF_NS = 1.1;
   localparam real APB_PHASE_NS = 3.7;
-  localparam int APB_TIMEOUT = 40;
+  localparam real APB_TIMEOUT_NS = 400.0;
 
   string test_name = "workload";
   real period_ns = 1.25;
@@ -86,9 +87,20 @@ module keta_mrp_tb;
   end
 
   // apb_clk runs at an odd phase against clk
+  // It keeps its specified 10 ns only in the resets run, whose checks count its
+  // cycles. The other runs use register accesses only to set up and inspect
+  // traffic, and at 2.2 ns an access takes about 15 clk cycles instead of 45.
+  real apb_half_ns = APB_HALF_NS;
+  int apb_timeout;
+
   initial begin
+    string name = "workload";
+    void'($value$plusargs("test=%s", name));
+    if (name != "resets")
+      apb_half_ns = APB_FAST_HALF_NS;
+    apb_timeout = int'(APB_TIMEOUT_NS / (2.0 * apb_half_ns));
     #(APB_PHASE_NS);
-    forever #(APB_HALF_NS) apb_clk = ~apb_clk;
+    forever #(apb_half_ns) apb_clk = ~apb_clk;
   end
 
   task automatic finish_run();
@@ -192,54 +204,77 @@ module keta_mrp_tb;
       bench.fail($sformatf("no result for %s within %0d cycles", request.text(), timeout));
   endtask
 
-  // APB master, one access at a time from a queue
+  // APB side's view of the core reset
+  // The slave learns of the release through a two-stage synchronizer, so it
+  // still answers apb_pslverr at the first two apb_clk edges after rst_n rises.
+  int core_release_edges = 0;
 
-  initial begin
-    tb_apb_op op;
-    int waited;
-    // a queued access starts at the edge that ends the previous one
-    forever begin
-      if (bench.apb_queue.size() == 0 || !apb_rst_n) begin
-        @(posedge apb_clk);
+  always @(negedge rst_n)
+    core_release_edges = 0;
+
+  function automatic bit core_reset_on_apb();
+    return !rst_n || core_release_edges < 2;
+  endfunction
+
+  // APB master, one access at a time from a queue
+  // This is a plain clocked block rather than a loop of event waits, so that it
+  // samples apb_pready as it was before the edge in every simulator build.
+  tb_apb_op apb_op = null;
+  bit apb_access = 0;
+  int apb_waited = 0;
+
+  always @(posedge apb_clk) begin
+    bit ended;
+    ended = 0;
+    if (apb_op != null && apb_access) begin
+      if (!apb_rst_n && apb_op.abort_on_reset) begin
+        ended = 1;
+      end else if (apb_pready) begin
+        apb_op.completed = 1;
+        apb_op.done_time = $realtime;
+        apb_op.read_data = apb_prdata;
+        apb_op.slverr = apb_pslverr;
+        ended = 1;
       end else begin
-        waited = 0;
-        op = bench.apb_queue.pop_front();
-        bench.apb_busy = 1;
-        op.setup_time = $realtime;
-        apb_psel <= 1'b1;
-        apb_penable <= 1'b0;
-        apb_pwrite <= op.write;
-        apb_paddr <= op.address;
-        apb_pwdata <= op.data;
-        @(posedge apb_clk);
-        apb_penable <= 1'b1;
-        forever begin
-          @(posedge apb_clk);
-          if (!apb_rst_n && op.abort_on_reset)
-            break;
-          if (apb_pready) begin
-            op.completed = 1;
-            op.done_time = $realtime;
-            op.read_data = apb_prdata;
-            op.slverr = apb_pslverr;
-            break;
-          end
-          waited++;
-          if (waited > APB_TIMEOUT) begin
-            bench.fail($sformatf("APB %s of %h did not complete within %0d apb_clk cycles",
-                           op.write ? "write" : "read", op.address, APB_TIMEOUT));
-            break;
-          end
+        apb_waited++;
+        if (apb_waited > apb_timeout) begin
+          bench.fail($sformatf("APB %s of %h did not complete within %0d apb_clk cycles",
+                               apb_op.write ? "write" : "read", apb_op.address, apb_timeout));
+          ended = 1;
         end
-        op.wait_states = waited;
+      end
+      if (ended) begin
+        apb_op.wait_states = apb_waited;
         apb_psel <= 1'b0;
         apb_penable <= 1'b0;
         apb_pwrite <= 1'b0;
-        bench.apb_finished(op);
-        op.done = 1;
+        bench.apb_finished(apb_op);
+        apb_op.done = 1;
+        apb_op = null;
+        apb_access = 0;
         bench.apb_busy = 0;
       end
+    end else if (apb_op != null) begin
+      apb_op.core_in_reset = core_reset_on_apb();
+      apb_penable <= 1'b1;
+      apb_access = 1;
     end
+
+    // a queued access starts at the edge that ends the previous one
+    if (apb_op == null && bench.apb_queue.size() != 0 && apb_rst_n) begin
+      apb_op = bench.apb_queue.pop_front();
+      apb_waited = 0;
+      bench.apb_busy = 1;
+      apb_op.setup_time = $realtime;
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= apb_op.write;
+      apb_paddr <= apb_op.address;
+      apb_pwdata <= apb_op.data;
+    end
+
+    if (rst_n && core_release_edges < 2)
+      core_release_edges++;
   end
 
   task automatic apb_wait(tb_apb_op op);
@@ -278,6 +313,13 @@ module keta_mrp_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_ready("power-on");
+    wait_core_on_apb();
+  endtask
+
+  // register accesses from here on find the core out of reset
+  task automatic wait_core_on_apb();
+    while (core_reset_on_apb())
+      @(negedge apb_clk);
   endtask
 
   task automatic wait_ready(string what);
@@ -389,6 +431,8 @@ module keta_mrp_tb;
     configure(1, 0, 2, 2, 2);
     for (int t = 2; t < 6; t++)
       configure(t, 8 * t, 2, 8 * t + 2, 2);
+    for (int t = 8; t < 12; t++)
+      configure(t, 8 * t, 4, 8 * t + 4, 4);
     bench.engine_limit = 0;
 
     // 32 messages against 32 wildcard receives
@@ -469,6 +513,26 @@ module keta_mrp_tb;
         void'(bench.send(search_op, 1, make_key(9, 3, 3), search_wild));
       drain("second slot rest");
     end
+
+    // The younger of two matches in one slice is still older than the only
+    // match in the other slice of its pair. Of two back-to-back searches the
+    // second skips the first one's winner and must take that younger match.
+    for (int pair = 0; pair < SLICES / 2; pair++)
+      for (int side = 0; side < 2; side++) begin
+        int tenant = 8 + pair;
+        int two = 2 * pair + side;
+        int one = 2 * pair + 1 - side;
+        int append_op = side ? OP_APPEND_UNEXPECTED : OP_APPEND_POSTED;
+        int search_op = side ? OP_SEARCH_UNEXPECTED : OP_SEARCH_POSTED;
+        for (int seq = 0; seq < 3 * SLICES; seq++)
+          void'(bench.send(append_op, tenant,
+                           make_key(11, 0, seq == two || seq == two + SLICES ||
+                                           seq == one + 2 * SLICES ? 0 : 100 + seq), 2'b00));
+        drain("pair order setup");
+        for (int i = 0; i < 2; i++)
+          void'(bench.send(search_op, tenant, make_key(11, 0, 0), 2'b00));
+        drain("pair order");
+      end
   endtask
 
   // multi-slot lists, head walker and moves
@@ -715,6 +779,7 @@ module keta_mrp_tb;
   task automatic test_spill();
     real rate;
     int waited;
+    int waiting;
     int delivered;
     bench.cycle_limit = 30000;
     power_on();
@@ -792,6 +857,43 @@ module keta_mrp_tb;
     drain("after clear");
     fw_check(tenant_address(6, SPILL));
     fw_check(tenant_address(6, STATUS));
+
+    // Appends that would spill wait in the buffer while the spill port is held,
+    // until every place for waiting requests is taken and req_ready falls.
+    // Tenant 8 fills the spill streamer, and tenants 9 to 13 wait for it.
+    bench.generator_on = 0;
+    for (int t = 8; t < 14; t++)
+      configure(t, 120 + 4 * (t - 8), 2, 122 + 4 * (t - 8), 2, 0);
+    bench.engine_limit = 0;
+    bench.allow_busy(8, 13);
+    bench.spill_mode = READY_LOW;
+    for (int t = 8; t < 14; t++)
+      for (int i = 0; i < (t == 8 ? 10 : 4); i++) begin
+        tb_request request = bench.send(OP_APPEND_POSTED, t, make_key('h61, t, i), 2'b00);
+        request.resend_on_busy = 0;
+      end
+    for (int step = 0; step < 2; step++) begin
+      wait_cycles(100);
+      waiting = 0;
+      for (int t = 8; t < 14; t++)
+        waiting += bench.outstanding[t];
+      $display("spill: %0d appends waiting for the held spill port", waiting);
+      if (waiting != BUFFER_PLACES || req_ready !== 1'b0)
+        bench.fail($sformatf("%0d appends waiting with req_ready %b, expected %0d and low", waiting,
+                             req_ready, BUFFER_PLACES));
+
+      // A quota of one lets exactly one append of tenant 9 go on chip, and the
+      // place it leaves must be taken again. The reference takes the new quota
+      // now, since no append of tenant 9 can be granted before the write lands.
+      if (step == 0) begin
+        tb_apb_op op = bench.apb_post(1, tenant_address(9, QUOTA), 1);
+        bench.model.tenants[9].quota = 1;
+        bench.planner.tenants[9].quota = 1;
+        wait_apb(op, "QUOTA under a full buffer");
+      end
+    end
+    bench.spill_mode = READY_HIGH;
+    drain("full buffer");
   endtask
 
   // busy answers, quantum refusal and a full buffer
@@ -1164,7 +1266,8 @@ module keta_mrp_tb;
         'h06: vector_drain(name, index + 1);
         'hFF: begin
           vector_drain(name, index + 1);
-          $display("vectors: %s, %0d records, %0d requests", name, records, requests);
+          $display("vectors: %s, %0d records, %0d requests, done at cycle %0d", name, records, requests,
+                   bench.cycle);
           return;
         end
         default: begin
@@ -1226,6 +1329,8 @@ module keta_mrp_tb;
   endtask
 
   // random traffic with back-pressure everywhere and firmware between phases
+  localparam int RING_TURNOVER_CYCLES = 5000;
+
   task automatic test_mixed();
     bench.cycle_limit = 40000;
     power_on();
@@ -1263,6 +1368,41 @@ module keta_mrp_tb;
       fw_write(REG_IRQ_STATUS, 32'h1_FFFF);
       fw_check(REG_IRQ_STATUS);
     end
+
+    // Every ring of every slice turns over. Rings of two rows make the
+    // heads and tails cross rows and wrap many times, and the tenants that match
+    // out of order add holes, moves, squashes and searches of several slots.
+    for (int t = 0; t < 10; t++)
+      bench.fw_post_write(tenant_address(t, CONTROL), 0);
+    for (int t = 0; t < TENANTS; t++)
+      bench.post_configure(t, 253 - 4 * t, 2, 251 - 4 * t, 2);
+    fw_sync();
+
+    // Five entries in each slice before any match, so the first search of the
+    // fifth one crosses from the first row to the second in its second slot.
+    // Each such search is sent twice. The copy is squashed when the first needs
+    // its second slot, waits for it to complete and then misses.
+    bench.engine_limit = 4;
+    for (int i = 0; i < 5 * SLICES; i++)
+      for (int t = 0; t < TENANTS; t++)
+        for (int list = 0; list < 2; list++)
+          void'(bench.send(list ? OP_APPEND_UNEXPECTED : OP_APPEND_POSTED, t,
+                           make_key('h5A, list, i), 2'b00));
+    for (int i = 4 * SLICES; i < 5 * SLICES; i++)
+      for (int t = 0; t < TENANTS; t++)
+        for (int list = 0; list < 2; list++)
+          repeat (2)
+            void'(bench.send(list ? OP_SEARCH_UNEXPECTED : OP_SEARCH_POSTED, t,
+                             make_key('h5A, list, i), 2'b00));
+    drain("every ring, second row");
+    for (int t = 0; t < TENANTS; t++)
+      bench.profile[t] = t % 2 ? PROFILE_MIXED : PROFILE_IN_ORDER;
+    bench.generator_on = 1;
+    wait_cycles(RING_TURNOVER_CYCLES);
+    drain("every ring");
+    for (int t = 0; t < TENANTS; t++)
+      bench.fw_post_check(tenant_address(t, STATUS));
+    fw_sync();
     $display("mixed: %0d requests, %0d results", bench.accepted_total, bench.results_total);
   endtask
 
@@ -1301,6 +1441,7 @@ module keta_mrp_tb;
   task automatic after_core_reset(string what, tb_request first);
     wait_ready(what);
     wait_results(first, 400);
+    wait_core_on_apb();
     if (!bench.first_ready_valid)
       bench.fail($sformatf("%s: no request was offered at the first edge with req_ready high", what));
     bench.fw_post_check(REG_ID);
@@ -1395,20 +1536,25 @@ module keta_mrp_tb;
     duration = int'(bench.cycle - start);
     $display("resets: a register write takes %0d clk cycles", duration);
     for (int k = 0; k < duration + 8; k += 2) begin
-      @(posedge apb_clk);
+      @(negedge apb_clk);
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h200 + k);
+      @(posedge apb_clk);
       #(k * period_ns + 0.3);
       pulse_core_reset(CORE_RESET_NS);
       wait_apb(op, "write across a core reset");
-      if (op.completed && core_reset_time + 2.0 * APB_HALF_NS < op.done_time) begin
+      if (op.completed && core_reset_time + 2.0 * apb_half_ns < op.done_time) begin
         if (!op.slverr)
           bench.fail($sformatf("write pending at a core reset %0d cycles in completed without apb_pslverr", k));
         if (op.done_time - (core_reset_time > op.setup_time ? core_reset_time : op.setup_time) >
-            6.0 * APB_HALF_NS + 0.5)
+            6.0 * apb_half_ns + 0.5)
           bench.fail($sformatf("write with a core reset %0d cycles in took %.1f ns after the reset", k,
                          op.done_time - core_reset_time));
       end
       wait_ready($sformatf("core reset %0d cycles into a write", k));
+      // read at once, which meets the APB side's view of the reset in some phases
+      bench.fw_post_check(tenant_address(12, QUOTA));
+      fw_sync();
+      wait_core_on_apb();
       bench.fw_post_check(tenant_address(12, QUOTA));
       if (k % 8 == 0)
         bench.fw_post_check(tenant_address(13, QUOTA));
@@ -1419,8 +1565,9 @@ module keta_mrp_tb;
     $display("resets: APB reset across a write at cycle %0d", bench.cycle);
     start_traffic(2);
     for (int k = 0; k < duration + 8; k += 2) begin
-      @(posedge apb_clk);
+      @(negedge apb_clk);
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h300 + k);
+      @(posedge apb_clk);
       #(k * period_ns + 0.3);
       pulse_apb_reset(APB_RESET_NS);
       wait_apb(op, "write across an APB reset");

@@ -694,8 +694,12 @@ package mrp_tb_engine;
               offset inside {CONTROL, QUOTA, RING_POSTED, RING_UNEXPECTED, SPILL_CLEAR})
             fail($sformatf("bench: write to %h with requests of tenant %0d in flight", op.address,
                            tenant));
-          expected_ok = model.write(op.address, op.data);
-          void'(planner.write(op.address, op.data));
+          // a write that meets the core in reset has no effect
+          expected_ok = 0;
+          if (!op.core_in_reset) begin
+            expected_ok = model.write(op.address, op.data);
+            void'(planner.write(op.address, op.data));
+          end
           if (!op.completed)
             fail($sformatf("write %h to %h did not complete", op.data, op.address));
           else if (op.slverr == expected_ok)
@@ -705,10 +709,10 @@ package mrp_tb_engine;
             disable_stage[tenant] = 0;
         end
         APB_CHECK: begin
-          expected = model.read(op.address);
+          expected = op.core_in_reset ? '0 : model.read(op.address);
           if (!op.completed)
             fail($sformatf("read of %h did not complete", op.address));
-          else if (op.slverr != model.access_error(op.address))
+          else if (op.slverr != (op.core_in_reset || model.access_error(op.address)))
             fail($sformatf("read of %h: apb_pslverr %0d", op.address, op.slverr));
           else if ((op.read_data ^ expected) & op.mask)
             fail($sformatf("read of %h: got %h, expected %h", op.address, op.read_data, expected));

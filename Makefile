@@ -9,6 +9,7 @@ all: place
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include tb/gate.mk
 
 # the test command that CI runs
 .PHONY: ci

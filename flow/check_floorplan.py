@@ -15,6 +15,18 @@ CLOCK_OFFSET_UM = 0.05
 CHAINS = 2
 TOP_LAYER = "M6"
 SUPPLY_PIN_LAYER = "M6"
+MAX_SLVT_SHARE = 0.28
+PIN_PITCH_UM = 0.24
+
+# Pin order along the north edge, west to east, with clk between the groups.
+# The scan inputs stand east of clk beside scan_out.
+WEST_PINS = ["slot_valid", "slot_kind", "slot_context", "slot_ring", "slot_target", "slot_key",
+             "slot_wild", "slot_seq", "slot_handle", "cfg_valid", "cfg_ring", "cfg_base", "cfg_rows",
+             "verdict_retire", "verdict_slice", "verdict_ring", "verdict_index", "rst_n", "slice_id"]
+EAST_PINS = ["scan_en", "scan_in", "scan_out", "rpt_valid", "rpt_context", "rpt_hit", "rpt_seq",
+             "rpt_handle", "rpt_index", "rpt_excess", "rpt_more", "rpt_stale", "room_full", "room_move"]
+SCAN_INPUTS = ["scan_en", "scan_in"]
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 
 
 def read_settings(path):
@@ -89,6 +101,7 @@ def extract(config, floorplan_path, placed_path):
                 pins.append({
                     "name": bterm.getName(),
                     "use": bterm.getSigType(),
+                    "direction": bterm.getIoType(),
                     "layer": shape.getTechLayer().getName(),
                     "box": microns(block, shape),
                 })
@@ -101,6 +114,16 @@ def extract(config, floorplan_path, placed_path):
             if use in ("POWER", "GROUND") and (iterm.getNet() is None or iterm.getNet().getSigType() != use):
                 unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
     facts["unconnected_supply_pins"] = unconnected
+
+    flavors = {}
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if inst.getMaster().isBlock() or name.startswith(PHYSICAL_ONLY):
+            continue
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", name)
+        flavor = match.group(1) if match else "other"
+        flavors[flavor] = flavors.get(flavor, 0) + 1
+    facts["vt_cells"] = flavors
 
     facts["scan_flops"] = sum(1 for inst in block.getInsts()
                               if inst.getMaster().getName().startswith("SDFH"))
@@ -213,6 +236,7 @@ def check(facts):
     middle = (die[0] + die[2]) / 2
     expect(len(clocks) == 1 and abs((clocks[0]["box"][0] + clocks[0]["box"][2]) / 2 - middle) <= CLOCK_OFFSET_UM,
            f"clk is within {CLOCK_OFFSET_UM} um of the middle of the pin edge")
+    check_pin_order(signal_pins, expect)
 
     # supplies
     unconnected = facts["unconnected_supply_pins"]
@@ -229,6 +253,17 @@ def check(facts):
         layers = sorted({pin["layer"] for pin in facts["pins"] if pin["use"] == use})
         expect(layers == [SUPPLY_PIN_LAYER], f"{use.lower()} pins on {' '.join(layers) or 'nothing'}, as {SUPPLY_PIN_LAYER}")
 
+    # threshold mix
+    flavors = facts.get("vt_cells")
+    if flavors is None:
+        expect(False, "threshold mix was not counted")
+    else:
+        total = sum(flavors.values())
+        share = flavors.get("SL", 0) / total if total else 1.0
+        expect(total > 0 and share <= MAX_SLVT_SHARE,
+               f"SLVT {100 * share:.1f}% of {total} cells is at most {100 * MAX_SLVT_SHARE:.0f}%"
+               f" ({' '.join(f'{key} {value}' for key, value in sorted(flavors.items()))})")
+
     # scan
     chains = facts["chains"]
     for index, chain in enumerate(chains):
@@ -239,6 +274,41 @@ def check(facts):
     expect(len(chains) == CHAINS and chained == facts["scan_flops"],
            f"{len(chains)} chains hold {chained} of {facts['scan_flops']} scan flops")
     return failures
+
+
+def check_pin_order(pins, expect):
+    """Hold the pins to WEST_PINS, clk and EAST_PINS from west to east."""
+
+    def group(name):
+        return re.sub(r"\[\d+\]$", "", name)
+
+    def bit(name):
+        match = re.search(r"\[(\d+)\]$", name)
+        return int(match.group(1)) if match else 0
+
+    def centre(pin):
+        return (pin["box"][0] + pin["box"][2]) / 2
+
+    expected = WEST_PINS + ["clk"] + EAST_PINS
+    unknown = sorted({group(pin["name"]) for pin in pins} - set(expected))
+    expect(not unknown, f"every signal pin is in the pin order ({' '.join(unknown) or 'none'} are not)")
+    placed = sorted((pin for pin in pins if group(pin["name"]) in expected), key=centre)
+    ranks = [(expected.index(group(pin["name"])), bit(pin["name"])) for pin in placed]
+    misplaced = [placed[index]["name"] for index in range(1, len(placed)) if ranks[index] <= ranks[index - 1]]
+    expect(placed and not misplaced,
+           f"pins run west to east in the floorplan's order, bits rising ({' '.join(misplaced[:5]) or 'none'} out of order)")
+    gaps = [centre(second) - centre(first) for first, second in zip(placed, placed[1:])]
+    expect(gaps and min(gaps) >= PIN_PITCH_UM - 0.001,
+           f"neighbouring pins are at least {PIN_PITCH_UM} um apart ({min(gaps, default=0):.3f} um least)")
+
+    clocks = [centre(pin) for pin in pins if pin["name"] == "clk"]
+    directions = [pin.get("direction") for pin in pins]
+    if not clocks or None in directions:
+        expect(False, "pin sides against clk (no clk or no pin directions)")
+        return
+    wrong = [pin["name"] for pin in pins if pin["name"] != "clk"
+             and (pin["direction"] == "INPUT") != (centre(pin) < clocks[0] or group(pin["name"]) in SCAN_INPUTS)]
+    expect(not wrong, f"inputs lie west of clk and outputs east, scan inputs aside ({' '.join(wrong[:5]) or 'none'} do not)")
 
 
 def layer_number(name):

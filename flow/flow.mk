@@ -36,11 +36,40 @@ slice-legal: slice-place
 slice-timing: slice-legal
 	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
+.PHONY: slice-cts slice-grt slice-route slice-final slice-report slice-final-abstract
+slice-cts: slice-legal
+	$(slice_orfs) cts
+
+slice-grt: slice-cts
+	$(slice_orfs) grt
+
+slice-route: slice-grt
+	$(slice_orfs) route
+
+slice-final: slice-route
+	$(slice_orfs) finish
+
+# timing, clock arrival and area of one stage's database, a corner a session,
+# for example make slice-report SLICE_STAGE=5_1_grt
+SLICE_STAGE ?= 6_final
+slice-report:
+	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/report_stage.tcl RUN_LOG_NAME_STEM=report_$(SLICE_STAGE)_slow CORNERS=slow SLICE_STAGE=$(SLICE_STAGE)
+	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/report_stage.tcl RUN_LOG_NAME_STEM=report_$(SLICE_STAGE)_fast CORNERS=fast SLICE_STAGE=$(SLICE_STAGE)
+
 # Each corner's Liberty is written in a session of its own, so that the fast
-# view does not take the slow corner's clock-to-output.
+# view does not take the slow corner's clock-to-output. CI writes the views
+# from the placed slice, and the top's release takes them from the routed one.
+define slice_abstract_views
+	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow SLICE_ABSTRACT_FROM=$(1)
+	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_typ CORNERS=typ SLICE_ABSTRACT_FROM=$(1)
+	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast SLICE_ABSTRACT_FROM=$(1)
+endef
+
 slice-abstract: slice-legal
-	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow
-	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast CORNERS=fast
+	$(call slice_abstract_views,3_place)
+
+slice-final-abstract: slice-final
+	$(call slice_abstract_views,6_final)
 
 # slice checks
 .PHONY: slice-early slice-check slice-check-bad
@@ -50,6 +79,12 @@ slice-early: slice-place
 slice-check: slice-place
 	openroad -no_init -exit -python flow/check_floorplan.py \
 	  --config flow/mrp_slice/config.mk --floorplan $(SLICE_BUILD)/2_floorplan.odb --placed $(SLICE_BUILD)/3_3_place_gp.odb
+
+# the same targets on the final database, where the Vt mix counts
+.PHONY: slice-check-final
+slice-check-final: slice-final
+	openroad -no_init -exit -python flow/check_floorplan.py \
+	  --config flow/mrp_slice/config.mk --floorplan $(SLICE_BUILD)/2_floorplan.odb --placed $(SLICE_BUILD)/6_final.odb
 
 # The committed bad case must fail the check.
 slice-check-bad:

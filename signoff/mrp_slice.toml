@@ -34,7 +34,7 @@ reason = "tied at the top to the instance's position, so it never changes"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis, and the two chains are stitched after placement"
+reason = "scan flops replace the plain flops after synthesis, and the two chains are stitched after placement and again along the clock tree once it is built"
 
 # Port budgets, one set for all eight instances. The slot, verdict and
 # configuration flops sit in the top's west column, and the far slot pin of

@@ -1,4 +1,4 @@
-# Slice abstract from the placed database: LEF, and Liberty for one corner
+# Slice abstract: LEF, and Liberty for the one corner loaded
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -6,10 +6,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # the clock's too, so the views are written without the SDC's drivers.
 proc set_driving_cell {args} {}
 
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
-
 set corner $::env(CORNERS)
+set source $::env(SLICE_ABSTRACT_FROM)
+load_design $source.odb $source.sdc
+
+if {$source eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/abstract_$corner.spef
+  read_spef $::env(OBJECTS_DIR)/abstract_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
+
 write_timing_model -library_name mrp_slice_$corner -cell_name mrp_slice \
   $::env(RESULTS_DIR)/mrp_slice_$corner.lib
 

@@ -1,15 +1,7 @@
-# After the clock tree: SRAM clocks, port budgets on the built tree, repair
+# After the clock tree: branches balanced, SRAM clocks, chains restitched, repair
 
-source [file join [file dirname [info script]] ../lib/clock.tcl]
-
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set pin [$inst findITerm clk]
-    set net [nearest_leaf_net $pin]
-    $pin connect $net
-    puts "[$inst getName] clocked from [$net getName]"
-  }
-}
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # Port budgets count from the registers' mean clock arrival, which the
 # SDC finds only once the tree is built.

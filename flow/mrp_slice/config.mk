@@ -23,10 +23,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 export POST_SYNTH_TCL = $(SLICE_FLOW)/scan_swap.tcl
 
-# Timing repair sees both corners. The SRAM's only view serves both.
+# Timing repair sees both corners. The SRAM's only view serves all three.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Slice size. At the first floorplan the cells, scan flops included, take
 # 5,140 um2 and the SRAMs 5,618 um2, so 53% needs 20,300 um2 of core. Four
@@ -60,3 +61,12 @@ export SLICE_SDC = $(SDC_FILE)
 
 # Hold inside a block reads a few ps worse in context than alone.
 export HOLD_SLACK_MARGIN = 10
+
+# The clock tree stage is redone when its hooks change. The rule must not
+# become ORFS's default goal.
+ifdef RESULTS_DIR
+slice_default_goal := $(.DEFAULT_GOAL)
+$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(SLICE_FLOW)/,clock_tree.tcl clock_balance.tcl scan_restitch.tcl clock_repair.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl scan.tcl)
+.DEFAULT_GOAL := $(slice_default_goal)
+endif

@@ -23,11 +23,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # every clocked port
+# The top's scan ports take 4 ns each way, and the wire from them to a slice
+# pin takes the next nanosecond.
 set outside [at_mean_arrival clk]
 set from_top [get_ports {slot_* verdict_* cfg_* rst_n scan_en scan_in*}]
-set_input_delay {*}$outside -max 4000 $from_top
+set_input_delay {*}$outside -max 5000 $from_top
 set_input_delay {*}$outside -min 0 $from_top
-set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # slice_id is tied at the top to the instance's position and never changes.

@@ -54,11 +54,14 @@ modes = ["func"]
 input_ns = [0.02, 0.45]
 output_ns = [0.0, 0.75]
 
+# In shift the top's own ports take 4 ns of the 10 ns period. The slice's
+# pins take 5 ns, which leaves the top 1 ns for the wire between its scan
+# ports and the slices' pins each way.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "*"

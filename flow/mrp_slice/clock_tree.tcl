@@ -8,14 +8,52 @@ set_wire_rc -clock -layer M5
 # SS an RVT gate is so much slower that the 256 flops behind the entry gate
 # came 53 ps after the free-running flops, against 4 ps at FF. In the tree's
 # flavor, gated branches keep their offset at every corner.
+#
+# The placer leaves a gate where its enable logic and the clock pin pull it,
+# up to 20 um from its flops. Each gate moves to the middle of its flops, and
+# the legalizer after the tree finds it a site. A gate of at most
+# small_branch flops (the 160 ring gates, 11 or 17 flops each) drives them
+# itself as an ICGx2, and the tree builder skips its net. Built by the tree
+# builder, those branches took about five buffers and three dummy loads each,
+# about 1,000 cells that packed the ring table to 80% and held detailed
+# routing there for hours.
+source [file join [file dirname [info script]] ../lib/nets.tcl]
+set small_branch 24
+set block [ord::get_db_block]
 set gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
-    incr gates
+set small 0
+set skipped {}
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    continue
   }
+  set loads [net_loads [[$inst findITerm GCLK] getNet]]
+  if {![llength $loads]} {
+    error "clock_tree: [$inst getName] drives nothing"
+  }
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $loads]
+  $inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+  if {$n <= $small_branch} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+    lappend skipped [get_full_name [get_nets -of_objects [get_pins "[$inst getName]/GCLK"]]]
+    incr small
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+  }
+  incr gates
 }
-puts "Clock gates in LVT: $gates"
+set_cts_config -skip_nets $skipped
+if {[llength [cts::get_skip_nets]] != $small} {
+  error "clock_tree: [llength [cts::get_skip_nets]] of $small gated nets skipped"
+}
+puts "Clock gates in LVT at their flops: $gates, of which $small drive their flops unbuffered"
 
 # The tree builder gives macros a tree of their own, which clocks the SRAMs
 # well ahead of the flops around them. Their clock pins leave the net here

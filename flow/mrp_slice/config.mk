@@ -54,6 +54,14 @@ export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/supplies.tcl
 
 # clock tree
+# The tree builder's own choice, BUFx24 at every level, put 180 of them
+# beside the clock gates near the middle of the pin edge. That took a 14 um
+# square there from 57% to 96% full, and detailed routing still had 67
+# markers after ten passes. BUFx8 and BUFx6f leaves, and no dummy loads
+# (600 of them in slice-route-2), keep the tree small; the clock balance
+# script trims the gated branches after it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -root_buf BUFx8_ASAP7_75t_L -tree_buf BUFx8_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/clock_repair.tcl

@@ -57,9 +57,9 @@ collect() {
 step lock signoff lock
 step model /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/model
 
-# The bench and the mutants use four threads, the slice flow eight, and the
-# top's synthesis one.
-launch function signoff run signoff/keta_mrp.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+# The bench, coverage and the mutants use four threads, the slice flow
+# eight, and the top's synthesis one.
+launch function signoff run signoff/keta_mrp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 launch slice-flow bash .ci/flow.sh
 launch top-netlist make top-netlist TOP_CORES=2
 collect top-netlist slice-flow

@@ -1,9 +1,8 @@
 """Holds the placed slice and its flow settings to the floorplan and scan targets."""
 
-import argparse
-import json
 import re
-import sys
+
+from check_common import layer_number, overlaps, read_settings, run
 
 START_UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
@@ -27,16 +26,6 @@ EAST_PINS = ["scan_en", "scan_in", "scan_out", "rpt_valid", "rpt_context", "rpt_
              "rpt_handle", "rpt_index", "rpt_excess", "rpt_more", "rpt_stale", "room_full", "room_move"]
 SCAN_INPUTS = ["scan_en", "scan_in"]
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
 
 
 def extract(config, floorplan_path, placed_path):
@@ -129,10 +118,6 @@ def extract(config, floorplan_path, placed_path):
                               if inst.getMaster().getName().startswith("SDFH"))
     facts["chains"] = [trace_chain(block, index) for index in range(CHAINS)]
     return facts
-
-
-def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 def trace_chain(block, index):
@@ -311,34 +296,6 @@ def check_pin_order(pins, expect):
     expect(not wrong, f"inputs lie west of clk and outputs east, scan inputs aside ({' '.join(wrong[:5]) or 'none'} do not)")
 
 
-def layer_number(name):
-    match = re.match(r"M(\d+)$", name)
-    return int(match.group(1)) if match else 99
-
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", help="the slice's config.mk")
-    parser.add_argument("--floorplan", help="database after the floorplan stage")
-    parser.add_argument("--placed", help="placed database")
-    parser.add_argument("--facts", help="facts written earlier, in place of the databases")
-    parser.add_argument("--write", help="also write the facts to this file")
-    options = parser.parse_args()
-
-    if options.facts:
-        with open(options.facts) as source:
-            facts = json.load(source)
-    elif options.config and options.floorplan and options.placed:
-        facts = extract(options.config, options.floorplan, options.placed)
-    else:
-        parser.error("give --facts, or --config, --floorplan and --placed")
-    if options.write:
-        with open(options.write, "w") as sink:
-            json.dump(facts, sink, indent=1)
-
-    failures = check(facts)
-    print(f"check_floorplan: {len(failures)} failed" if failures else "check_floorplan: pass")
-    sys.exit(1 if failures else 0)
-
-
-main()
+run("check_floorplan", __doc__, extract, check,
+    [("--config", "the slice's config.mk"), ("--floorplan", "database after the floorplan stage"),
+     ("--placed", "placed database")])

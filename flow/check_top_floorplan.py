@@ -1,9 +1,8 @@
 """Holds the placed top and its flow settings to the floorplan, pin and scan targets."""
 
-import argparse
-import json
 import re
-import sys
+
+from check_common import layer_number, overlaps, read_settings, run
 
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
@@ -22,16 +21,6 @@ PIN_EDGES = [
     (r"spill_", "north"),
     (r"(apb_|scan_|rst_n$|clk$)", "south"),
 ]
-
-
-def read_settings(path):
-    settings = {}
-    with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*export\s+(\w+)\s*:?\??=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
-    return settings
 
 
 def extract(config, placed_path):
@@ -93,10 +82,6 @@ def extract(config, placed_path):
     facts["chains"] = [trace_chain(block, index) for index in range(REGISTER_CHAIN + 1)]
     facts["scan_flops"] = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
     return facts
-
-
-def overlaps(first, second):
-    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
 def seam_boxes(slices):
@@ -285,33 +270,5 @@ def check(facts):
     return failures
 
 
-def layer_number(name):
-    match = re.match(r"M(\d+)$", name)
-    return int(match.group(1)) if match else 99
-
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--config", help="the top's config.mk")
-    parser.add_argument("--placed", help="placed database")
-    parser.add_argument("--facts", help="facts written earlier, in place of the database")
-    parser.add_argument("--write", help="also write the facts to this file")
-    options = parser.parse_args()
-
-    if options.facts:
-        with open(options.facts) as source:
-            facts = json.load(source)
-    elif options.config and options.placed:
-        facts = extract(options.config, options.placed)
-    else:
-        parser.error("give --facts, or --config and --placed")
-    if options.write:
-        with open(options.write, "w") as sink:
-            json.dump(facts, sink, indent=1)
-
-    failures = check(facts)
-    print(f"check_top_floorplan: {len(failures)} failed" if failures else "check_top_floorplan: pass")
-    sys.exit(1 if failures else 0)
-
-
-main()
+run("check_top_floorplan", __doc__, extract, check,
+    [("--config", "the top's config.mk"), ("--placed", "placed database")])

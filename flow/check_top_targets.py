@@ -1,9 +1,8 @@
 """Holds the placed top to its SLVT share and to the slice pins' edge and order in every instance."""
 
-import argparse
-import json
 import re
-import sys
+
+from check_common import run
 
 SLICE = "mrp_slice"
 SLICE_COUNT = 8
@@ -123,35 +122,7 @@ def check(facts):
                f"{entry['name']}: clk within {CLOCK_OFFSET_UM} um of the middle of the edge"
                f" ({'missing' if not clocks else f'{clocks[0] - middle_x:+.2f} um'})")
 
-    # The specification puts every input west of clk, while the slice
-    # floorplan keeps the scan inputs east of it beside scan_out.
-    if "clk" in order:
-        east_inputs = [name for name in order[order.index("clk") + 1:] if re.match(r"(scan_en|scan_in)", name)]
-        print(f"note  {len(east_inputs)} scan inputs stand east of clk ({' '.join(east_inputs)})")
     return failures
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--placed", help="the top's placed or final database")
-    parser.add_argument("--facts", help="facts written earlier, in place of the database")
-    parser.add_argument("--write", help="also write the facts to this file")
-    options = parser.parse_args()
-
-    if options.facts:
-        with open(options.facts) as source:
-            facts = json.load(source)
-    elif options.placed:
-        facts = extract(options.placed)
-    else:
-        parser.error("give --facts or --placed")
-    if options.write:
-        with open(options.write, "w") as sink:
-            json.dump(facts, sink, indent=1)
-
-    failures = check(facts)
-    print(f"check_top_targets: {len(failures)} failed" if failures else "check_top_targets: pass")
-    sys.exit(1 if failures else 0)
-
-
-main()
+run("check_top_targets", __doc__, extract, check, [("--placed", "the top's placed or final database")])

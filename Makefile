@@ -17,3 +17,4 @@ ci:
 	bash .ci/checks.sh
 include flow/top.mk
 include flow/flat.mk
+include flow/signoff.mk

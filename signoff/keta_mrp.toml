@@ -9,7 +9,8 @@ slice = "build/mrp_slice"
 
 [files]
 synth = "$build/1_2_yosys.v"
-odb = "$build/3_place.odb"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -17,6 +18,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "mrp_slice"
 lef = "$slice/mrp_slice.lef"
+gds = "$slice/6_final.gds"
 lib = { slow = "$slice/mrp_slice_slow.lib", typical = "$slice/mrp_slice_typ.lib", fast = "$slice/mrp_slice_fast.lib" }
 
 # modes

@@ -57,7 +57,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=burst",
+      "+test=long_list",
+      "+test=room",
+      "+test=results_stall",
+      "+test=spill",
+      "+test=busy",
+      "+test=registers",
+      "+test=resets",
+      "+test=vectors",
+      "+test=mixed"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,8 +9,8 @@ GATE_CELLS = $(addprefix $(GATE_KIT)/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asa
 GATE_SEQ = $(GATE_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # The routed 6_final.odb replaces the placed databases once it exists.
-SCAN_SLICE_DB ?= build/mrp_slice/3_place.odb
-SCAN_TOP_DB ?= build/keta_mrp/3_place.odb
+SCAN_SLICE_DB ?= $(firstword $(wildcard build/mrp_slice/6_final.odb) build/mrp_slice/3_place.odb)
+SCAN_TOP_DB ?= $(firstword $(wildcard build/keta_mrp/6_final.odb) build/keta_mrp/3_place.odb)
 
 # Icarus runs the kit's models as they are, in four states: about five
 # minutes on the slice and 72 on the top. Verilator runs the top in about 30

@@ -24,11 +24,12 @@ set_load 10 [all_outputs]
 
 # every clocked port
 # The top's scan ports take 4 ns each way, and the wire from them to a slice
-# pin takes the next nanosecond.
+# pin takes the next nanosecond. The minimum is that of func, since the same
+# flops and wires drive the inputs.
 set outside [at_mean_arrival clk]
 set from_top [get_ports {slot_* verdict_* cfg_* rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max 5000 $from_top
-set_input_delay {*}$outside -min 0 $from_top
+set_input_delay {*}$outside -min 20 $from_top
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -56,11 +56,12 @@ output_ns = [0.0, 0.75]
 
 # In shift the top's own ports take 4 ns of the 10 ns period. The slice's
 # pins take 5 ns, which leaves the top 1 ns for the wire between its scan
-# ports and the slices' pins each way.
+# ports and the slices' pins each way. The same flops and wires drive the
+# inputs in both modes, so the minimum stays that of func.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.02, 5.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]

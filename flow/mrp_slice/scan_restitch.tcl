@@ -133,7 +133,21 @@ foreach half [split_groups $groups 2] index {0 1} {
   }
   lappend old_nets [$tail getNet]
   $tail disconnect
-  $tail connect $previous
+
+  # The last flop's output also feeds logic, so scan_out gets a buffer of its
+  # own, as every other output port has.
+  if {[string match *dbBTerm* $tail]} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$index]
+    set buffer_net [odb::dbNet_create $block scan_out_buffer_net_$index]
+    set pin_box [[lindex [$tail getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * [$block getDbUnitsPerMicron]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $buffer_net
+    $tail connect $buffer_net
+  } else {
+    $tail connect $previous
+  }
   puts "Scan chain $index restitched: [llength $flops] flops"
 }
 

@@ -49,6 +49,19 @@ slice-route: slice-grt
 slice-final: slice-route
 	$(slice_orfs) finish
 
+# ECO on the routed slice: it writes 6_1_fill.odb, and the final report and
+# GDS are made again from it. Not part of slice-final, since its detailed
+# routing does not yet keep the untouched nets' wires (runs/slice-route-4).
+
+.PHONY: slice-eco
+slice-eco: $(SLICE_BUILD)/logs/7_eco.log
+
+$(SLICE_BUILD)/logs/7_eco.log: $(SLICE_BUILD)/5_route.odb flow/mrp_slice/eco.tcl
+	$(slice_orfs) run RUN_SCRIPT=$(CURDIR)/flow/mrp_slice/eco.tcl RUN_LOG_NAME_STEM=7_eco_run
+	@if grep -q '^\[ERROR\|^Error' $(SLICE_BUILD)/logs/7_eco_run.log; then echo "slice-eco: the ECO failed"; exit 1; fi
+	$(slice_orfs) do-6_report do-gds
+	cp $(SLICE_BUILD)/logs/7_eco_run.log $@
+
 # timing, clock arrival and area of one stage's database, a corner a session,
 # for example make slice-report SLICE_STAGE=5_1_grt
 SLICE_STAGE ?= 6_final

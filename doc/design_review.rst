@@ -77,7 +77,7 @@ of its section Test plan, where the case numbers (T) are listed.
      - serious
      - An entry read 2^22 or more behind its bound sets list-full and the
        list's appends spill.
-     - spill (T14)
+     - sequence, run on its own (T14)
    * - R9
      - A reset of one domain during a register access hung the bus, lost a
        write reported as done, or loaded half-reset address and data.
@@ -146,7 +146,7 @@ of its section Test plan, where the case numbers (T) are listed.
      - A slice also asks for a move when a span of more than four holds four
        live entries or fewer, and the list gets no new search until the
        move is done.
-     - long_list (T22)
+     - long_list, mixed (T22)
 
 The model checking of the specification found four more faults in the rules
 as first written, which are fixed there and covered by cases T18 and T23 to

@@ -398,29 +398,45 @@ module keta_mrp_tb;
 
   // one request at a time
   task automatic test_latency();
+    int in_order[$] = '{0, 1, 2, 4, 5, 6, 7, 8, 10, 11, 12, 13, 14, 15};
     bench.cycle_limit = 30000;
     power_on();
     configure(0, 0, 8, 8, 8);
     configure(1, 16, 8, 24, 8);
     configure(2, 32, 8, 40, 8, 6);
     configure(3, 48, 8, 0, 0);
+    for (int t = 4; t < TENANTS; t++)
+      if (t != 9)
+        configure(t, 16 * t, 8, 16 * t + 8, 8);
     bench.engine_limit = 1;
-    bench.set_profile(0, 2, PROFILE_IN_ORDER);
+    bench.set_profile(0, TENANTS - 1, PROFILE_IN_ORDER);
     bench.profile[3] = PROFILE_ERRORS;
     bench.profile[9] = PROFILE_ERRORS;
     bench.latency_on = 1;
 
-    for (int i = 0; i < 100; i++) begin
-      int tenant = i % 5 == 4 ? (i % 2 ? 3 : 9) : i % 3;
+    // Every enabled tenant takes part, because a move asked for by mistake
+    // holds its lists and shows only as a longer latency.
+    for (int i = 0; i < 160; i++) begin
+      int tenant = i % 5 == 4 ? (i % 2 ? 3 : 9) : in_order[i % in_order.size()];
       tb_request request = bench.plan_request(tenant);
       bench.offer_queue.push_back(request);
       wait_results(request);
-      wait_cycles(bench.random_range(2, 6));
+      wait_cycles(bench.random_range(1, 4));
     end
     drain("latency");
     bench.latency_on = 0;
     $display("latency: %0d requests, largest %0d cycles", bench.results_total, bench.max_latency);
     $display("FIGURE latency_cycles %0d", bench.max_latency);
+
+    // A burst of each tenant alone runs at one request per cycle.
+    bench.engine_limit = 0;
+    foreach (in_order[i]) begin
+      tb_request group[$];
+      for (int k = 0; k < 24; k++)
+        group.push_back(bench.send(OP_APPEND_POSTED, in_order[i], make_key('h4B, 0, k), 2'b00));
+      drain("tenant burst");
+      bench.check_burst(group, $sformatf("burst of tenant %0d", in_order[i]));
+    end
   endtask
 
   // bursts against the same receives
@@ -539,6 +555,7 @@ module keta_mrp_tb;
   task automatic test_long_list();
     tb_request group[$];
     int order_list[$];
+    int two_slots[3];
     bench.cycle_limit = 40000;
     power_on();
     configure(0, 100, 8, 108, 8);
@@ -563,6 +580,24 @@ module keta_mrp_tb;
     for (int i = 0; i < 16; i++)
       void'(bench.send(OP_APPEND_UNEXPECTED, 1 + i % 4, make_key('h02, 0, i), 2'b00));
     drain("squashed searches");
+
+    // The same with results held back, so the squashed searches take the
+    // last places of the buffer. Errors of disabled tenants fill the places
+    // below, and two of them wait in the result port.
+    two_slots = '{36, 38, 39};
+    for (int round = 0; round < 3; round++) begin
+      bench.rsp_mode = READY_LOW;
+      for (int i = 0; i < 27 - round; i++)
+        void'(bench.send(OP_APPEND_POSTED, 8 + i % 8, make_key('h03, 0, i), 2'b00));
+      wait_driver_idle();
+      wait_cycles(20);
+      void'(bench.send(OP_SEARCH_POSTED, 0, make_key('h01, 0, two_slots[round]), 2'b00));
+      void'(bench.send(OP_SEARCH_POSTED, 0, make_key('h01, 0, 2 * round), 2'b00));
+      void'(bench.send(OP_SEARCH_POSTED, 0, make_key('h01, 0, 2 * round + 1), 2'b00));
+      wait_cycles(100);
+      bench.rsp_mode = READY_HIGH;
+      drain("squashed searches in the last places");
+    end
     bench.allow_busy(0, 2, 0);
     bench.allow_busy(6, 6, 0);
     bench.engine_limit = 4;
@@ -659,6 +694,7 @@ module keta_mrp_tb;
 
   // a ring with one free position
   task automatic test_room();
+    int enabled[$] = '{0, 7, 8, 9, 10};
     bench.cycle_limit = 30000;
     power_on();
     configure(7, 0, 1, 1, 1);
@@ -720,6 +756,57 @@ module keta_mrp_tb;
       fw_check(tenant_address(t, STATUS));
     end
     fw_check(REG_IRQ_STATUS);
+
+    // The head walker crosses a row. Each slice of a three-row ring holds
+    // positions 2 to 10, and 3 to 5 are matched behind the live head at 2.
+    // Matching 2 lets the walker pass 2 and 3, then go on into the next row up
+    // to 6, so seven more appends a slice must fit exactly.
+    configure(0, 8, 3, 11, 3);
+    bench.allow_busy(0, 0);
+    walk_lists(OP_APPEND_POSTED, 0, 16);
+    walk_lists(OP_SEARCH_POSTED, 0, 16);
+    walk_lists(OP_APPEND_POSTED, 16, 88);
+    walk_lists(OP_SEARCH_POSTED, 24, 48);
+    walk_lists(OP_SEARCH_POSTED, 16, 24);
+    wait_cycles(50);
+    walk_lists(OP_APPEND_POSTED, 88, 144);
+    fw_check(tenant_address(0, STATUS));
+    fw_check(tenant_address(0, SPILL));
+
+    // Every ring of every slice is filled, and one append more must spill.
+    // The posted lists go first, so spill state does not hide a full ring of
+    // the unexpected list.
+    foreach (enabled[i])
+      bench.fw_post_write(tenant_address(enabled[i], CONTROL), 0);
+    for (int t = 0; t < TENANTS; t++)
+      bench.post_configure(t, 2 * t, 1, 2 * t + 1, 1);
+    fw_sync();
+    bench.allow_busy(0, 15);
+    for (int seq = 0; seq < 4 * SLICES; seq++)
+      for (int t = 0; t < TENANTS; t++)
+        for (int list = 0; list < 2; list++)
+          void'(bench.send(list ? OP_APPEND_UNEXPECTED : OP_APPEND_POSTED, t,
+                           make_key('hC0, list, seq), 2'b00));
+    drain("every ring full");
+    for (int t = 0; t < TENANTS; t++)
+      void'(bench.send(OP_APPEND_POSTED, t, make_key('hC0, 0, 4 * SLICES), 2'b00));
+    drain("posted ring full");
+    for (int t = 0; t < TENANTS; t++)
+      bench.fw_post_write(tenant_address(t, SPILL_CLEAR), bench.model.tenants[t].spill_count);
+    fw_sync();
+    for (int t = 0; t < TENANTS; t++)
+      void'(bench.send(OP_APPEND_UNEXPECTED, t, make_key('hC0, 1, 4 * SLICES), 2'b00));
+    drain("unexpected ring full");
+    for (int t = 0; t < TENANTS; t += 5)
+      fw_check(tenant_address(t, STATUS));
+  endtask
+
+  // one request a list of tenant 0 for each sequence in [first, last)
+  task automatic walk_lists(int opcode, int first, int last);
+    for (int seq = first; seq < last; seq++)
+      for (int list = 0; list < 2; list++)
+        void'(bench.send(opcode + list, 0, make_key('hB0, list, seq), 2'b00));
+    drain($sformatf("walker, op %0d from %0d", opcode, first));
   endtask
 
   // results held back for 1,000 cycles
@@ -1330,6 +1417,9 @@ module keta_mrp_tb;
 
   // random traffic with back-pressure everywhere and firmware between phases
   localparam int RING_TURNOVER_CYCLES = 5000;
+  // 32 lists of eight slices with four moves each, at two cycles of the one
+  // move register a move, and a quarter more
+  localparam int MOVE_SETTLE_CYCLES = 2600;
 
   task automatic test_mixed();
     bench.cycle_limit = 40000;
@@ -1395,6 +1485,21 @@ module keta_mrp_tb;
             void'(bench.send(list ? OP_SEARCH_UNEXPECTED : OP_SEARCH_POSTED, t,
                              make_key('h5A, list, i), 2'b00));
     drain("every ring, second row");
+
+    // Each slice now holds five positions of every list with the last one
+    // matched, so every slice asks for moves (S5) until its span is four. After
+    // that a search of any list takes one slot, and a missing search, which
+    // reads every position, keeps the latency bound.
+    wait_cycles(MOVE_SETTLE_CYCLES);
+    bench.latency_on = 1;
+    for (int t = 0; t < TENANTS; t++)
+      for (int list = 0; list < 2; list++) begin
+        tb_request probe = bench.send(list ? OP_SEARCH_UNEXPECTED : OP_SEARCH_POSTED, t,
+                                      make_key('h5A, list, 9999), 2'b00);
+        wait_results(probe);
+        wait_cycles(2);
+      end
+    bench.latency_on = 0;
     for (int t = 0; t < TENANTS; t++)
       bench.profile[t] = t % 2 ? PROFILE_MIXED : PROFILE_IN_ORDER;
     bench.generator_on = 1;
@@ -1617,6 +1722,57 @@ module keta_mrp_tb;
     drain("resets end");
   endtask
 
+  // Sequence wrap (R8). One receive stays in slice 0 while appends and
+  // searches of its list pass it, until the list's count is STALE_AGE ahead
+  // and a search reads it as stale. That takes 2^22 appends and as many
+  // searches, about 14 million cycles, so the run is left out of the twelve
+  // and started with make bench-long. +pairs=N gives a shorter one.
+  localparam int SEQUENCE_BATCH = 24;
+
+  task automatic test_sequence();
+    int pairs = STALE_AGE;
+    longint start;
+    void'($value$plusargs("pairs=%d", pairs));
+    bench.cycle_limit = 8 * longint'(pairs) + 20000;
+    power_on();
+    configure(0, 0, 4, 4, 4);
+    bench.engine_limit = 0;
+    bench.allow_busy(0, 0);
+
+    void'(bench.send(OP_APPEND_POSTED, 0, make_key('h5E, 1, 0), 2'b00));
+    drain("held receive");
+    start = bench.cycle;
+
+    // Appends and searches in batches of three entries a slice, and the
+    // 15-bit sequence of the results wraps every 32,768 appends.
+    for (int i = 0; i < pairs; i += SEQUENCE_BATCH) begin
+      while (bench.offer_queue.size() >= SEQUENCE_BATCH)
+        @(negedge clk);
+      for (int k = i; k < i + SEQUENCE_BATCH && k < pairs; k++)
+        void'(bench.send(OP_APPEND_POSTED, 0, make_key('h5E, 0, k), 2'b00));
+      for (int k = i; k < i + SEQUENCE_BATCH && k < pairs; k++)
+        void'(bench.send(OP_SEARCH_POSTED, 0, make_key('h5E, 0, k), 2'b00));
+      if ((i + SEQUENCE_BATCH) >> 18 != i >> 18)
+        $display("sequence: %0d appends at cycle %0d", i + SEQUENCE_BATCH, bench.cycle);
+    end
+    drain("sequence", 100000);
+    $display("sequence: %0d appends and searches in %0d cycles, %0d busy answers", pairs,
+             bench.cycle - start, bench.busy_seen[0]);
+
+    // The held entry is read as stale once the count is STALE_AGE ahead.
+    fw_check(tenant_address(0, STATUS));
+    fw_check(tenant_address(0, SPILL));
+    if (pairs + 1 >= STALE_AGE && !bench.model.tenants[0].lists[0].full)
+      bench.fail("the held entry was never read as stale");
+
+    // A stale entry never matches, and it flags the list again once cleared.
+    fw_write(tenant_address(0, STATUS), POSTED_FULL);
+    fw_check(tenant_address(0, STATUS));
+    void'(bench.send(OP_SEARCH_POSTED, 0, make_key('h5E, 1, 0), 2'b00));
+    drain("stale search");
+    fw_check(tenant_address(0, STATUS));
+  endtask
+
   // run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1639,6 +1795,7 @@ module keta_mrp_tb;
       "resets": test_resets();
       "vectors": test_vectors();
       "mixed": test_mixed();
+      "sequence": test_sequence();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1657,7 +1814,16 @@ module keta_mrp_tb;
 
   // time limit, independent of clk
   initial begin
-    #150us;
+    string name = "workload";
+    real limit_us = 150.0;
+    real period = 1.25;
+    int pairs = STALE_AGE;
+    void'($value$plusargs("test=%s", name));
+    void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("pairs=%d", pairs));
+    if (name == "sequence")
+      limit_us += 10.0 * period * real'(pairs) / 1000.0;
+    #(limit_us * 1000.0);
     bench.fail("watchdog: simulated time limit reached");
     finish_run();
   end

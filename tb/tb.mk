@@ -38,3 +38,8 @@ bench: bench-build
 	  grep '^FIGURE' $(TB_BUILD)/$$test.log || true; \
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
+
+# The sequence run takes about 90 minutes, so it stays out of the twelve.
+.PHONY: bench-long
+bench-long:
+	$(MAKE) --no-print-directory bench TB_TESTS=sequence

@@ -18,3 +18,4 @@ ci:
 include flow/top.mk
 include flow/flat.mk
 include flow/signoff.mk
+include flow/handoff.mk

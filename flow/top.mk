@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	$(if $(SLICE_ABSTRACT),SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)))
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-timing top-picture top-cts top-early top-check top-check-bad top-feed-points top-clean
+.PHONY: top-netlist top-synth top-floorplan top-place top-timing top-picture top-cts top-grt top-route top-final top-report top-early top-check top-check-bad top-feed-points top-clean
 
 # The netlist alone needs no slice abstract, which the database does.
 top-netlist:
@@ -40,6 +40,23 @@ top-timing:
 
 top-cts: top-place
 	$(TOP_ORFS) cts
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+
+top-route: top-grt
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
+
+# timing, clocks and area of one stage's database, a corner a session, for
+# example make top-report TOP_STAGE=5_1_grt. A routed stage also writes its
+# SPEF for each corner.
+TOP_STAGE ?= 6_final
+top-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/report_stage.tcl RUN_LOG_NAME_STEM=report_$(TOP_STAGE)_WC CORNERS=WC TOP_STAGE=$(TOP_STAGE)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/report_stage.tcl RUN_LOG_NAME_STEM=report_$(TOP_STAGE)_BC CORNERS=BC TOP_STAGE=$(TOP_STAGE)
 
 # One flow step again without its dependencies, for example
 # top-step-3_5_place_dp after a change to the detailed placement settings.

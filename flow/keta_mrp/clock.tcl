@@ -6,6 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+if {$::env(TOP_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold
+source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement
-check_placement
+check_placement -verbose
+global_connect

@@ -82,7 +82,36 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/legalize.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # clock tree
+# The trunk to the slices is built by script around the tree builder's
+# register tree, and the whole stage is redone when its hooks change.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Setup repair after the tree can be left out for a quick pass to GDS
+# (TOP_SETUP_REPAIR=0 on make's command line). Hold is always repaired.
+export TOP_SETUP_REPAIR ?= 1
+
+# The stock metrics report takes about four minutes a stage at this size.
+export SKIP_REPORT_METRICS = 1
+
+ifdef RESULTS_DIR
+top_default_goal := $(.DEFAULT_GOAL)
+$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_trunk.tcl clock.tcl legalize.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl)
+.DEFAULT_GOAL := $(top_default_goal)
+endif
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+
+# The slice's GDS is taken from its abstract, or given as SLICE_GDS. Without
+# one the slice stays an empty cell in the top's GDS.
+SLICE_GDS ?= $(firstword $(wildcard $(SLICE_ABSTRACT)/mrp_slice.gds $(SLICE_ABSTRACT)/6_final.gds))
+ifneq ($(SLICE_GDS),)
+export ADDITIONAL_GDS = $(SLICE_GDS)
+else
+export GDS_ALLOW_EMPTY = mrp_slice
+endif

@@ -53,3 +53,35 @@ proc nearest_leaf_net {pin} {
   }
   return $best
 }
+
+# One clock_tree_path arc (min or max, rising) of a pin in a Liberty view
+proc clock_tree_path {liberty pin_name kind} {
+  set channel [open $liberty]
+  set text [read $channel]
+  close $channel
+  set start -1
+  foreach form [list "pin(\"$pin_name\")" "pin($pin_name)" "pin (\"$pin_name\")" "pin ($pin_name)"] {
+    if {[set start [string first $form $text]] >= 0} {
+      break
+    }
+  }
+  set arc [expr {$start < 0 ? -1 : [string first "${kind}_clock_tree_path" $text $start]}]
+  set next_pin [expr {$start < 0 ? -1 : [string first "pin(" $text [expr {$start + 1}]]}]
+  if {$arc < 0 || ($next_pin >= 0 && $arc > $next_pin)
+      || ![regexp -start $arc {cell_rise[^\{]*\{\s*values\(\s*"([-0-9.eE+]+)"} $text -> value]} {
+    error "clock_tree_path: no ${kind}_clock_tree_path on $pin_name in $liberty"
+  }
+  return $value
+}
+
+# A hardened block's insertion delay behind a clock pin, midway between its
+# earliest and latest register. A view written with an ideal clock has an
+# early path of 0 and arcs that assume no insertion at all, so it gets 0.
+proc block_insertion {liberty pin_name} {
+  set early [clock_tree_path $liberty $pin_name min]
+  set late [clock_tree_path $liberty $pin_name max]
+  if {$early == 0} {
+    return 0.0
+  }
+  return [expr {($early + $late) / 2.0}]
+}

@@ -1,0 +1,99 @@
+# Keta-MRP top before the clock tree: scan enable, wire model, slice clock pins
+
+set ::top_flow [file dirname [file normalize [info script]]]
+set block [ord::get_db_block]
+
+# The platform models clock wires at M2's resistance. The trunk crosses the
+# slice array on M7 and runs along the strips on M4 and M6, so clock wires
+# are modelled at M6 (11.9 ohm/um, M7 has 12.5).
+set_wire_rc -clock -layer M6
+
+# scan enable
+# The functional constraints hold scan_en at 0, so placement left its 11,500
+# loads on one unbuffered net. The case is lifted for one repair_design pass,
+# which builds its buffer tree for shift mode, and the constraints are read
+# again after the clock tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+
+# clock gates in the tree's flavor, as in the slice
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+    incr gates
+  }
+}
+puts "Clock gates in LVT: $gates"
+
+# The tree builder would put the eight slices on a macro tree of its own,
+# rooted in the west column. Their clock pins leave the net here and are
+# joined to the trunk once the register tree is built.
+set ::slice_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mrp_slice"} {
+    set pin [$inst findITerm clk]
+    lappend ::slice_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+puts "Slice clock pins off the tree: [llength $::slice_clock_pins]"
+
+# Registers and clock gates in the strips get a root buffer of their own in
+# each strip. With one tree over the column and both strips, the strip merge
+# flops at the far end of a strip were clocked 690 ps after the column's,
+# and hold repair stalled at -620 ps with 9,000 buffers added. The tree
+# builder gives each root a tree of its own, and the trunk feeds the roots
+# from the strip taps afterwards.
+set column_group [$block findGroup west_column]
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set port_net [[$block findBTerm clk] getNet]
+set strip_pins [dict create south {} north {}]
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst getGroup] eq $column_group} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend strip_pins [expr {$y < $middle_y ? "south" : "north"}] $iterm
+}
+set ::strip_roots {}
+dict for {side pins} $strip_pins {
+  if {![llength $pins]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkstrip_root_$side]
+  $root setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $port_net
+  set net [odb::dbNet_create $block clkstrip_root_${side}_net]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::strip_roots [list $side clkstrip_root_$side]
+  puts "Strip clock root $side: [llength $pins] sinks"
+}
+
+# ORFS runs the detailed placer straight after the tree builder, with no hook
+# in between. The tree builder is therefore wrapped so that the trunk and its
+# balance go in first and every new buffer in the west column joins the
+# column's group before legalization (see legalize.tcl).
+rename ::clock_tree_synthesis ::keta_tree_builder
+proc ::clock_tree_synthesis {args} {
+  ::keta_tree_builder {*}$args
+  source [file join $::top_flow clock_trunk.tcl]
+  source [file join $::top_flow legalize.tcl]
+}

@@ -26,7 +26,15 @@ signoff-top: slice-final-abstract top-final
 # netlists and parasitics, the four-state reset run
 signoff-own:
 	@failed=""; \
-	for check in slice-check-final top-check-final top-targets flat-timing four-state; do \
+	for check in slice-check-final top-check-final top-targets-final flat-timing four-state; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-own: failed:$$failed"; exit 1; fi
+
+.PHONY: top-check-final top-targets-final
+top-check-final:
+	openroad -no_init -exit -python flow/check_top_floorplan.py \
+	  --config flow/keta_mrp/config.mk --placed $(TOP_WORK)/6_final.odb
+
+top-targets-final:
+	$(MAKE) --no-print-directory top-targets FLAT_TOP_DB=$(TOP_WORK)/6_final.odb

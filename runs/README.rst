@@ -16,12 +16,27 @@ top-place-3              round 3     global place     -2,740  -7,731,042   n/m  
 top-place-4              round 3     global place     -3,780  -9,186,840   n/m   n/m       n/m    179,103 um2, 76%
 top-place-5              163c6c4     global place     -2,597  -7,493,552   n/m   n/m       n/m    178,594 um2, 76%
 top-place-6              5cc88ac     placement        -3,134  -7,514,030   n/m   n/m       n/m    178,887 um2 placed, 76%
+top-place-7              a587af6 *   placement        -5,309  -11,071,918  n/m   n/m       n/m    180,481 um2, 77%
+top-place-8              a587af6 *   placement        -3,952  -7,599,758   n/m   n/m       n/m    180,028 um2, 77%
+top-place-9              a587af6 *   placement        -5,101  -10,700,695  n/m   n/m       n/m    180,635 um2, 77%
+slice-route-1            f1956f7     detailed route   n/m     n/m          n/m   0         67     stopped after 3.5 h
+slice-route-2            f1956f7     detailed route   n/m     n/m          n/m   0         1,332  stopped after 2.5 h
+slice-route-3            b798253     GDS              +84     0            +5    0         0      31,569 cells, 54.1%
+slice-route-4            bad8bfa     GDS              +82     0            -8    0         0      31,855 cells, 54.3%
+top-route-1              7829868     clock tree       -3,530  n/m          -99   n/m       n/m    DPL-0036 after hold repair
 =======================  ==========  ===============  ======  ===========  ====  ========  =====  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
 detailed placement failed (DPL-0036) until top-place-6; "round 3" marks
 the RTL steps between 2f966e6 and 163c6c4, which the records describe.
+The RTL of top-place-7 to -9 (marked *) is round 4, which stands on branch
+top-round-4 and was not merged, because it placed worse. Slice rows from
+slice-route-3 on are signoff's figures; hold is the worst of SS and FF.
+slice-route-2 ran on f1956f7 with the tree settings of b798253's first
+half (BUFx8 tree, BUFx6f leaves). top-route-1 gives setup and hold before
+repair finished and reached no clock tree database.
 
 Other runs that decided something: models-1 (Murphi, four rules changed),
 bench-1 (first testbench runs on the RTL, three design bugs) and bench-2
-(the resets race of the APB master, signoff's mutants at 27 of 30).
+(the resets race of the APB master, signoff's mutants at 27 of 30), and
+bench-3 (control mutants, the sequence-wrap run, coverage in CI).

@@ -20,7 +20,7 @@ top-place-7              a587af6 *   placement        -5,309  -11,071,918  n/m  
 top-place-8              a587af6 *   placement        -3,952  -7,599,758   n/m   n/m       n/m    180,028 um2, 77%
 top-place-9              a587af6 *   placement        -5,101  -10,700,695  n/m   n/m       n/m    180,635 um2, 77%
 slice-route-1            f1956f7     detailed route   n/m     n/m          n/m   0         67     stopped after 3.5 h
-slice-route-2            f1956f7     detailed route   n/m     n/m          n/m   0         1,332  stopped after 2.5 h
+slice-route-2            5732a30     detailed route   n/m     n/m          n/m   0         1,332  stopped after 2.5 h
 slice-route-3            b798253     GDS              +84     0            +5    0         0      31,569 cells, 54.1%
 slice-route-4            bad8bfa     GDS              +82     0            -8    0         0      31,855 cells, 54.3%
 top-route-1              7829868     clock tree       -3,530  n/m          -99   n/m       n/m    DPL-0036 after hold repair
@@ -32,8 +32,8 @@ the RTL steps between 2f966e6 and 163c6c4, which the records describe.
 The RTL of top-place-7 to -9 (marked *) is round 4, which stands on branch
 top-round-4 and was not merged, because it placed worse. Slice rows from
 slice-route-3 on are signoff's figures; hold is the worst of SS and FF.
-slice-route-2 ran on f1956f7 with the tree settings of b798253's first
-half (BUFx8 tree, BUFx6f leaves). top-route-1 gives setup and hold before
+slice-route-2 ran on 5732a30 with the tree settings that b798253 kept
+(BUFx8 tree, BUFx6f leaves). top-route-1 gives setup and hold before
 repair finished and reached no clock tree database.
 
 Other runs that decided something: models-1 (Murphi, four rules changed),

@@ -12,33 +12,45 @@ registers. It is built in ASAP7 at 800 MHz.
 The placed top of run top-place-6 (slices from the placed slice's
 abstract): the top row of slices is placed R0 and the bottom row MX, and
 the top's own logic fills the west column, with the strip merges in the
-north and south strips. The placed slice is in
-`doc/images/mrp_slice_placed.png` (run slice-place-1). `make pictures`
-redraws both from the placed databases.
+north and south strips. The top is not routed yet.
+
+<img src="doc/images/mrp_slice_routed.png" width="300" alt="routed mrp_slice: four SRAMs along the south edge in two facing pairs, the logic above them and the pins on the north edge">
+
+The routed slice of run slice-route-4, without its power grid: the four
+SRAMs stand in two facing pairs along the inner edge, the rings, contexts
+and report flops fill the band under the pin edge, and the compare logic
+sits in the channels between each pair. The placed slice is in
+`doc/images/mrp_slice_placed.png` (run slice-place-1).
 
 ## Targets and measured figures
 
-Figures come from the runs named, recorded in `runs/` with their commits:
-the top's RTL of commit 163c6c4, the slice's of 1d85342, and the
-testbench and mutants at ba6278d.
-Nothing is routed yet, so every timing figure is from placement (ideal
-clocks, estimated parasitics), and the design is not signed off.
+Figures come from the runs named, recorded in `runs/` with their commits.
+The slice's figures are signoff's, from its full run on slice-route-4
+(commit bad8bfa, the routed slice of this pass). The top's are still from
+placement (top-place-6, RTL of commit 163c6c4), because the top has not
+passed its clock tree stage. The testbench figures are those of commit
+c94f94f. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 (missed) | testbench run workload |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
-| slice placed timing at SS, 1.25 ns | WNS about -60 ps or better | worst slack +184.8 ps | slice-place-1 |
+| slice timing at SS, 1.25 ns | met | setup +82 ps; hold +8 ps at SS and -7.6 ps at FF on 31 endpoints (missed) | slice-route-4 |
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -3,134 ps, TNS -7,514,030 ps (missed) | top-place-6 |
-| slice size | about 22,000 cells | 30,952 cells at synthesis | slice-place-1 |
-| top size | about 14,000 cells (sign-off ceiling 1.5 x 28,000 logic cells) | 59,410 mapped cells, 53,400 logic cells, Yosys with the slices boxed (missed) | top-place-5 |
-| slice starting utilization | 53% | 53.1% | slice-place-1 |
-| die aspect ratio | 1.6 | 616.2 x 385.1 um, 1.60 | top-place-6 |
+| slice size | about 22,000 cells | 30,948 at synthesis, 31,855 routed | slice-route-4 |
+| top size | sign-off ceiling of 42,000 logic cells | 59,410 mapped cells, 53,400 logic cells, Yosys with the slices boxed (missed) | top-place-5 |
+| slice starting utilization | 53% | 53.1% (54.3% routed) | slice-route-4 |
+| die outline and aspect ratio | 1.6 | 616.224 x 385.14 um, 1.60 | top-place-6 |
+| slice outline | | 130.896 x 158.49 um | slice-route-4 |
 | channels between slices | at most 12 um | 6 um | top-place-6 |
-| SLVT share | at most 28% a level | slice 17.1%, top 7.3%, at placement | slice-place-1, top-place-6 |
-| static IR drop | slice 0.9%, top 2.0% | slice 0.33% (estimate at TT, default activity), top not measured | slice-place-1 |
-| flat timing, slice budgets in context | met at SS and FF in every mode | placement trial without parasitics: func SS WNS -293 ps, slice output budget missed by up to 477 ps (missed) | `make flat-trial`, see `signoff/pending` |
-| routing layers, DRC, LVS, hold after the clock tree | as specified | not run | |
+| SLVT share | at most 28% a level | slice 16.1% routed, top 7.3% at placement | slice-route-4, top-place-6 |
+| static IR drop | slice 0.9%, top 2.0% | slice 0.56%, top not measured | slice-route-4 |
+| clock slew | at most 60 ps | slice 68 ps at TT on 6 flops (missed) | slice-route-4 |
+| slice routing, DRC, LVS | M2 to M6, clean | clean | slice-route-4 |
+| slice power on the workload | | 23.4 mW at TT | slice-route-4 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | testbench of c94f94f |
+| mutants | 85% of all, 70% of control | top 25 of 30 and 19 of 20; slice 22 of 30 and 16 of 20 (all-module draws missed) | bench-3, f12b001 |
+| flat timing, slice budgets in context | met at SS and FF in every mode | placement trial only: func SS WNS -293 ps, slice output budget missed by up to 477 ps (missed) | `make flat-trial`, see `signoff/pending` |
 
 ## Status
 
@@ -52,85 +64,109 @@ Closed:
 - Transaction-level reference model with its vectors and unit tests.
 - Full RTL at full size: eight slices of 1,024 entries with four SRAMs each,
   SEARCH_CONTEXTS 12, the top and the register block with its APB crossing.
-- Self-checking testbench of twelve runs, all passing (`make bench`), with
-  the APB race of the resets run fixed (run bench-2).
-- Constraints for func and shift at both levels, the slice's port budgets
-  as one set for all instances, the slice through placement with scan
-  flops, clock gates and two stitched chains, its abstract, and the top
-  legally placed on it (top-place-6).
+- Self-checking testbench of twelve runs, all passing (`make bench`), and
+  the sequence-wrap run of R8 on its own (`make bench-long`, about 90
+  minutes; it passed in run bench-3). signoff's coverage check runs in CI.
+- Constraints for func and shift at both levels. The slice's port budgets
+  are one set for all instances, and in shift they leave the top 1 ns of
+  wire between its scan ports and the slice pins.
+- The slice from RTL to GDS (`make slice-final`, about 105 minutes on eight
+  threads), with its clock gates placed at their flops, the SRAMs on the
+  register tree, two restitched chains with buffered `scan_out`, and its
+  LEF and Liberty for SS, TT and FF, each written in a session of its own
+  (`make slice-final-abstract`). signoff's full run passes placement, size,
+  structure, grid, macros, crossings, equivalence, parasitics, corners,
+  bench, coverage, LVS, exceptions, constraints, SDC, routing, gate
+  simulation, RTL, DRC, power and IR (runs slice-route-3 and -4), and its
+  figures stand in `runs/signoff.csv`.
+- The top legally placed on the slice abstract (top-place-6), and its flow
+  written past placement: scan enable buffered, a clock trunk from the
+  south pin up the middle seam to both strips and every slice, balanced on
+  the slice's insertion delay, and targets to GDS (`make top-final`).
+- `make handoff` collects the hand-off views and fails while any is
+  missing. `make signoff` builds both levels to GDS, runs signoff at each
+  level and then the project's own checks.
 - Flat timing across both levels with the in-context check of the slice
   budgets (`make flat-timing`, or `make flat-trial` on placed netlists
-  without parasitics), a clock latency report, and the top's pin and SLVT
-  checks (`make top-targets`). Each of these checks fails on its bad case.
+  without parasitics), a clock latency report, and the floorplan, pin and
+  SLVT checks of both levels (`make slice-check`, `make top-check`,
+  `make top-targets`). Each of these checks fails on its bad case.
 - Scan shift simulation through every chain of both levels at 10 ns in
-  shift mode (`make scan-sim-slice`, `make scan-sim-top`): the slice's two
-  chains of 3,620 and 3,621 flops on the placed slice of this session, and
-  the top's 21 chains on the repaired netlist of top-place-5, with the
-  bad cases failing (`make scan-sim-bad`). A four-state reset run in
-  Icarus on the RTL finds no control output unknown after reset
-  (`make four-state`, and `make four-state-bad` fails as it must).
-- CI (`make ci`, about 20 minutes, most of it signoff's mutants): lock, model tests,
-  `signoff run --only lock,design,bench,mutants`, the slice flow through
-  global placement with `signoff run --early` and the floorplan check
-  (with its bad case), and the top's synthesis with `signoff run --early`
-  and its floorplan check's bad case, the independent steps side by side.
+  shift mode (`make scan-sim-slice`, `make scan-sim-top`), and a four-state
+  reset run in Icarus on the RTL (`make four-state`), each with its bad
+  case.
+- CI (`make ci`, about 20 minutes): lock, model tests, `signoff run --only
+  lock,design,bench,coverage,mutants`, the slice flow through global
+  placement with `signoff run --early` and the floorplan check (with its
+  bad case), and the top's synthesis with `signoff run --early` and its
+  floorplan check's bad case, the independent steps side by side.
 
 Open:
 
-- Top timing at placement misses by 3.13 ns (run top-place-6). The worst
-  paths run from the final merge out to the strips and back, and through
-  the grant into the request places, the tenant state and the context
-  table. One flop drives every synchronous reset of the core, and
-  `rst_n` reaches the `req_ready` gate 719 ps late. The top is almost four
-  times its planned size. Repair leaves the scan enable unbuffered, so its
-  11,512 pins miss the slew limit after placement.
+- Top timing at placement misses by 3.13 ns (run top-place-6), and the top
+  is 27% over its logic ceiling. A fourth round of top RTL (runs
+  top-place-7 to -9) moved the merge to a landing stage, gave every unit
+  its own reset release flop and split the grant loop. The reset and slice
+  input paths came close to closing, but the grant loop and the final
+  merge got worse and the top grew, so round 4 stands on branch
+  top-round-4 and is not merged. Its records show that the final merge
+  spreads over the whole column and that placement moves the grant loop by
+  up to 200 um between small netlist changes. Regions for the merge and for
+  the scheduler with its queues are the next step. RTL freeze is not
+  declared.
+- The top has not passed its clock tree stage (run top-route-1). Hold is
+  met after the tree with 10,130 buffers, but the detailed placer then
+  fails on one hold buffer (DPL-0036). The top's routing, GDS, hand-off
+  views, full sign-off, IR drop and flat timing with parasitics are not
+  done. `clk` sits at the die's centre (308 um), as the top floorplan check
+  requires, while the specification puts it under the middle seam (344
+  um). The trunk runs along the south strip between them.
+- The slice misses three sign-off checks (run slice-route-4): hold at FF
+  by 7.6 ps on 31 endpoints, clock slew at TT (68 ps on 6 flops) and slew
+  at SS on three nets (0.335 ns against 0.32 ns). The ring gates that
+  drive their flops alone clock them up to 120 ps late. The scripted ECO
+  (`make slice-eco`) finds and repairs all three, but its detailed route
+  re-routes every net, so it is not part of `make slice-final` yet.
 - Throughput is 996.5 results per 1,000 cycles against the goal of 1000.
   Every move costs two slots (S4), and the workload's moves and
   continuation slots account for the missing results; no slot is lost to
   a bubble.
-- signoff's mutants on the current RTL: all mutants pass their bar, but the
-  control draw reaches 11 of 20 against 70%, so the check stands open.
-  The testbench runs take about 32 s of CPU, but signoff's bench check
-  with its Verilator build takes about 67 s against the 40 s aim. Every run
-  but resets clocks the APB side at 2.2 ns rather than 10 ns.
+- signoff's mutants: the control draws pass at both levels, but the draws
+  over all modules miss (top 25 of 30, slice 22 of 30, against 85%). The
+  survivors and the cases they need are listed in `signoff/pending`.
+  signoff's bench check takes 58 s against the 40 s aim. Every run but
+  resets clocks the APB side at 2.2 ns rather than 10 ns.
 - The flat placement trial misses the slice output budget by up to 477 ps
-  and the input budget by 155 ps on `rst_n`, leaves 21 `scan_in`
-  endpoints unconstrained in func, and finds that the 4 ns shift budgets of
-  both levels leave no room for the wire between the top's scan ports and
-  the slice pins. The slice floorplan puts `scan_en` and `scan_in` east of
-  `clk`, where the specification has every input west of it, and the
-  top's scan pins lie east of the west column.
-- The sequence-wrap case (R8) is not reachable from the ports in a short
-  run and is covered only by the reference model's unit tests.
+  and the input budget by 155 ps on `rst_n`, and leaves 21 `scan_in`
+  endpoints unconstrained in func.
 - The four-state run reads the RTL, where Icarus takes an unknown `if`
-  condition as false and `scan_out` is tied low, and without traffic no
-  data output is checked; a gate-level four-state run is not done. The
-  scan simulations must be repeated on the routed databases. The
+  condition as false, and a gate-level four-state run is not done. The
+  top's scan simulation has not been repeated on a routed top. The
   testbench uses the kit's sequential cell models in Verilator, which the
   scan work found to update like blocking logic; whether that touches a
-  testbench run is not checked yet.
-- Clock trees, routing, GDS, hold, flat timing with parasitics, IR drop at
-  the top, and the full
-  sign-off of both levels are not done. The slice's clock tree, routing
-  and final-abstract targets are written (`make slice-final`,
-  `make slice-final-abstract`), but no routed slice stands at this commit.
+  testbench run is not checked.
 
 ## Building and testing
 
 The project needs these tools on the machine: the `signoff` command (the
-project's sign-off, read `signoff help`), OpenROAD with OpenROAD-flow-scripts
+project's sign-off, read `signoff help`; only its verdict SIGNOFF PASS
+counts as signed off), OpenROAD with OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 Python 3 with pytest, and Rumur (Debian package `rumur`) for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model unit tests, `signoff run --only lock,design,bench,mutants`, the slice flow through global placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off and floorplan check's bad case |
+| `make ci` | the test command: lock, model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the slice flow through global placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off and floorplan check's bad case |
 | `make bench` | every testbench run with Verilator, into build/tb |
 | `make model` | the Murphi models of the request protocol and the search pipeline (outside CI, about eight minutes) |
 | `make cases` | regenerates the vectors in tests/cases from the reference model |
 | `make slice-place`, `make slice-abstract` | the slice through placement, and its LEF and Liberty |
 | `make slice-final`, `make slice-final-abstract` | the slice through clock tree, routing and GDS, and its views from the routed database |
+| `make slice-eco` | hold, slew and clock slew repair on the routed slice (its routing step does not converge yet) |
 | `make top-place`, `make top-timing` | the top through placement on the slice abstract, and its timing at both corners |
+| `make top-final`, `make top-report` | the top through clock tree, routing and GDS, and a stage's report a corner at a time |
+| `make handoff`, `make signoff` | the hand-off views, and both levels from a clean checkout to sign-off |
+| `make bench-long` | the sequence-wrap run, about 90 minutes |
 | `make flat-timing`, `make flat-trial` | flat timing of both levels with every slice in context, with parasitics or as a placement trial |
 | `make top-targets` | the top's SLVT share and the slice pins of every instance |
 | `make scan-sim-slice`, `make scan-sim-top`, `make four-state` | scan shift through every chain, and the four-state reset run |

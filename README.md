@@ -26,7 +26,9 @@ sits in the channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The slice's figures are signoff's, from its full run on slice-route-4
-(commit bad8bfa, the routed slice of this pass). The top's are still from
+(commit bad8bfa, the routed slice of this pass), whose verdict is SIGNOFF
+OPEN: 24 checks pass, and mutants, slack, clocks and electrical stand in
+`signoff/pending`. The top's are still from
 placement (top-place-6, RTL of commit 163c6c4), because the top has not
 passed its clock tree stage. The testbench figures are those of commit
 c94f94f. The design is not signed off.
@@ -92,9 +94,10 @@ Closed:
   SLVT checks of both levels (`make slice-check`, `make top-check`,
   `make top-targets`). Each of these checks fails on its bad case.
 - Scan shift simulation through every chain of both levels at 10 ns in
-  shift mode (`make scan-sim-slice`, `make scan-sim-top`), and a four-state
-  reset run in Icarus on the RTL (`make four-state`), each with its bad
-  case.
+  shift mode (`make scan-sim-slice`, `make scan-sim-top`): the routed
+  slice's chains of 3,630 and 3,611 flops pass (slice-route-4), and the
+  top's 21 chains passed on the placed top-place-5. A four-state reset run
+  in Icarus on the RTL (`make four-state`). Each has its bad case.
 - CI (`make ci`, about 20 minutes): lock, model tests, `signoff run --only
   lock,design,bench,coverage,mutants`, the slice flow through global
   placement with `signoff run --early` and the floorplan check (with its

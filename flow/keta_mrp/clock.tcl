@@ -11,6 +11,11 @@ if {$::env(TOP_SETUP_REPAIR)} {
 }
 repair_timing_helper -hold
 source [file join [file dirname [info script]] legalize.tcl]
-detailed_placement
+
+# A failed legalization leaves its database behind for the placement check.
+if {[catch {detailed_placement} message]} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_legalize_failed.odb
+  error $message
+}
 check_placement -verbose
 global_connect

@@ -52,7 +52,9 @@ utl::info FLW 30 "moved $moved cells off the slice array"
 # The detailed placer keeps every cell outside a group out of the group's
 # region, and the west column region spans the whole column. Buffers that
 # the resizer adds join no group, so each one left in or across the column
-# failed to legalize (DPL-0036). Such cells join the column's group here.
+# failed to legalize (DPL-0036). Such cells join the column's group here,
+# and so do the hold buffers that repair leaves in the margin west of the
+# column, beside the transport pins.
 set region [$block findRegion west_column]
 set group [$block findGroup west_column]
 if {$region eq "NULL" || $group eq "NULL"} {
@@ -65,8 +67,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {[$box xMin] < [$column xMax] && [$box xMax] > [$column xMin]
-      && [$box yMin] < [$column yMax] && [$box yMax] > [$column yMin]} {
+  if {[$box xMin] < [$column xMax] && [$box yMin] < [$column yMax] && [$box yMax] > [$column yMin]} {
     $group addInst $inst
     incr joined
   }

@@ -24,6 +24,7 @@ slice-route-2            5732a30     detailed route   n/m     n/m          n/m  
 slice-route-3            b798253     GDS              +84     0            +5    0         0      31,569 cells, 54.1%
 slice-route-4            bad8bfa     GDS              +82     0            -8    0         0      31,855 cells, 54.3%
 top-route-1              7829868     clock tree       -3,530  n/m          -99   n/m       n/m    DPL-0036 after hold repair
+top-route-2              048e0e5     clock tree       -3,502  n/m          +11   n/m       n/m    91,621 cells, 76.8%
 =======================  ==========  ===============  ======  ===========  ====  ========  =====  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

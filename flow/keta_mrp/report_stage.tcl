@@ -4,8 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] ../lib/clock.tcl]
 
 set stage $::env(TOP_STAGE)
-set corner $::env(CORNERS)
-set report $::env(REPORTS_DIR)/${stage}_$corner.rpt
+set view $::env(CORNERS)
+set report $::env(REPORTS_DIR)/${stage}_$view.rpt
 
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -22,7 +22,7 @@ if {$stage eq "4_cts"} {
   read_guides $::env(RESULTS_DIR)/route.guide
   estimate_parasitics -global_routing
 } else {
-  set spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+  set spef $::env(RESULTS_DIR)/${stage}_$view.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef
@@ -37,7 +37,7 @@ group_path -name outputs -to [all_outputs]
 group_path -name slices -through [get_pins -of_objects [get_cells -filter "ref_name == mrp_slice" *]]
 
 set channel [open $report w]
-puts $channel "$stage at the $corner corner"
+puts $channel "$stage at the $view corner"
 close $channel
 report_tns >> $report
 report_tns -min >> $report
@@ -50,10 +50,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
 # clocks of the top's own registers, then each slice's registers through
 # its pin and its own insertion delay
-set clock_report_file $::env(REPORTS_DIR)/${stage}_${corner}_clock.rpt
+set clock_report_file $::env(REPORTS_DIR)/${stage}_${view}_clock.rpt
 source [file join [file dirname [info script]] ../flat/clock_report.tcl]
 
-set liberty [dict get {WC SLICE_LIB_SLOW BC SLICE_LIB_FAST} $corner]
+set liberty [dict get {WC SLICE_LIB_SLOW BC SLICE_LIB_FAST} $view]
 set insertion [block_insertion $::env($liberty) clk]
 set channel [open $clock_report_file a]
 puts $channel ""

@@ -81,10 +81,11 @@ Closed:
   bench, coverage, LVS, exceptions, constraints, SDC, routing, gate
   simulation, RTL, DRC, power and IR (runs slice-route-3 and -4), and its
   figures stand in `runs/signoff.csv`.
-- The top legally placed on the slice abstract (top-place-6), and its flow
-  written past placement: scan enable buffered, a clock trunk from the
-  south pin up the middle seam to both strips and every slice, balanced on
-  the slice's insertion delay, and targets to GDS (`make top-final`).
+- The top legally placed on the slice abstract (top-place-6), and through
+  its clock tree stage (top-route-2): scan enable buffered, a clock trunk
+  from the south pin up the middle seam to both strips and every slice,
+  balanced on the slice's insertion delay, and targets to GDS
+  (`make top-final`).
 - `make handoff` collects the hand-off views and fails while any is
   missing. `make signoff` builds both levels to GDS, runs signoff at each
   level and then the project's own checks.
@@ -117,11 +118,12 @@ Open:
   up to 200 um between small netlist changes. Regions for the merge and for
   the scheduler with its queues are the next step. RTL freeze is not
   declared.
-- The top has not passed its clock tree stage (run top-route-1). Hold is
-  met after the tree with 10,130 buffers, but the detailed placer then
-  fails on one hold buffer (DPL-0036). The top's routing, GDS, hand-off
-  views, full sign-off, IR drop and flat timing with parasitics are not
-  done. `clk` sits at the die's centre (308 um), as the top floorplan check
+- The top now passes its clock tree stage (run top-route-2): hold +11 ps
+  at SS after 10,130 hold buffers, setup -3,502 ps with setup repair off,
+  680 ps of insertion, and 52 of 778 port registers outside the 30 ps
+  window. Its global route was still removing overflow when the session
+  ended, so the top's routing, GDS, hand-off views, full sign-off, IR drop
+  and flat timing with parasitics are not done. `clk` sits at the die's centre (308 um), as the top floorplan check
   requires, while the specification puts it under the middle seam (344
   um). The trunk runs along the south strip between them.
 - The slice misses three sign-off checks (run slice-route-4): hold at FF

@@ -25,6 +25,8 @@ slice-route-3            b798253     GDS              +84     0            +5   
 slice-route-4            bad8bfa     GDS              +82     0            -8    0         0      31,855 cells, 54.3%
 top-route-1              7829868     clock tree       -3,530  n/m          -99   n/m       n/m    DPL-0036 after hold repair
 top-route-2              048e0e5     clock tree       -3,502  n/m          +11   n/m       n/m    91,621 cells, 76.8%
+top-place-10             163c6c4 +   placement        -1,496  -2,499,872   n/m   n/m       n/m    65,258 cells, 68%
+top-route-3              163c6c4 +   global route     -1,655  -2,926,123   +10   0         n/m    70,387 cells, 68.4%
 =======================  ==========  ===============  ======  ===========  ====  ========  =====  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -35,7 +37,10 @@ top-round-4 and was not merged, because it placed worse. Slice rows from
 slice-route-3 on are signoff's figures; hold is the worst of SS and FF.
 slice-route-2 ran on 5732a30 with the tree settings that b798253 kept
 (BUFx8 tree, BUFx6f leaves). top-route-1 gives setup and hold before
-repair finished and reached no clock tree database.
+repair finished and reached no clock tree database. Rows marked + ran the
+RTL of 163c6c4 with the flow of the commit that added their record.
+top-route-3 gives WNS, TNS and hold from its clock tree database; its
+first detailed route was killed for memory.
 
 Other runs that decided something: models-1 (Murphi, four rules changed),
 bench-1 (first testbench runs on the RTL, three design bugs) and bench-2

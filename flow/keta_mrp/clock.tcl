@@ -1,4 +1,6 @@
-# Keta-MRP top after the clock tree: budgets against the built tree, then repair
+# Keta-MRP top after the clock tree: chains by leaf net, budgets against the built tree, then repair
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # The port budgets name a reference register only once the tree exists, so
 # the constraints are read again before the timing repair.

@@ -40,11 +40,11 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_LIB_FAST)
 # The die follows the slice abstract and the top's own area. Two rows of four
 # slices sit between a north and a south strip, with a centre seam and seams
 # between the columns, and the west column takes whatever width makes the die
-# 1.6 times as wide as high. The strips are 30 um high because the top's
-# placed cells (about 11,800 um2) need about 21,500 um2 at the placement
-# density, which a 70 um west column gives. With 20 um strips the column was
-# 41 um wide and the top spread along both strips.
-export TOP_STRIP = 30
+# 1.6 times as wide as high. Each strip carries about 1,020 wires past the
+# west column's corner, which takes 40 um of M2, M4 and M6 at 70% use. With
+# 30 um strips global routing overflowed at both corners of the column
+# (top-route-2).
+export TOP_STRIP = 40
 export TOP_SEAM = 6
 export TOP_EDGE = 1.08
 export TOP_ASPECT = 1.6
@@ -66,10 +66,18 @@ export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_flops.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # placement
-# The west column region is about a third full. At a density of 0.55 its cells
-# spread over nearly the whole 385 um of the column, which stretches the
+# The west column region is about a quarter full. At a density of 0.55 its
+# cells spread over nearly the whole height of the column, which stretches the
 # one-cycle grant loop, so the target is raised to 0.70.
 export PLACE_DENSITY = 0.70
+
+# Buffers that timing-driven placement keeps from its first iteration, at an
+# overflow of 0.63, stay where the cells were then. In top-route-2 half the
+# logical nets that crossed a column corner crossed it twice. The placer's
+# repair is therefore kept virtual, and repair after placement buffers the
+# nets as placed.
+export GPL_KEEP_OVERFLOW = 0
+
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
@@ -99,8 +107,8 @@ export SKIP_REPORT_METRICS = 1
 
 ifdef RESULTS_DIR
 top_default_goal := $(.DEFAULT_GOAL)
-$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_trunk.tcl clock.tcl legalize.tcl) \
-  $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl)
+$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_trunk.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl scan.tcl)
 .DEFAULT_GOAL := $(top_default_goal)
 endif
 

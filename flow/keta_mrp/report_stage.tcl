@@ -19,8 +19,9 @@ if {$stage eq "4_cts"} {
   set_wire_rc -clock -layer M6
   estimate_parasitics -placement
 } elseif {[string match 5_1* $stage]} {
-  read_guides $::env(RESULTS_DIR)/route.guide
-  estimate_parasitics -global_routing
+  # read_guides gives no parasitics (GRT-0008), so the report would leave
+  # out every wire.
+  utl::error FLW 60 "global routing is not kept in the database, report 4_cts or a routed stage"
 } else {
   set spef $::env(RESULTS_DIR)/${stage}_$view.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -2,31 +2,6 @@
 
 source [file join [file dirname [info script]] ../lib/scan.tcl]
 
-# Walk back from a clock pin through buffers, inverters and clock gates to
-# the port that drives it.
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
 # Snake over bands 10 um high, so that neighbours in a chain are neighbours
 # on the die.
 proc order_by_bands {flops} {
@@ -41,16 +16,9 @@ proc order_by_bands {flops} {
 }
 
 # scan flops by clock domain
-set core_flops {}
-set register_flops {}
-foreach flop [scan_flops] {
-  set port [clock_port [$flop findITerm CLK]]
-  switch $port {
-    clk { lappend core_flops $flop }
-    apb_clk { lappend register_flops $flop }
-    default { error "scan_chains: [$flop getName] is clocked from '$port'" }
-  }
-}
+set domains [scan_flops_by_clock {clk apb_clk}]
+set core_flops [dict get $domains clk]
+set register_flops [dict get $domains apb_clk]
 
 # Chains 16 to 19 take the core flops in four bands of equal count from the
 # south edge, where their pins are. Chain 20 takes the APB domain.

@@ -9,10 +9,11 @@ registers. It is built in ASAP7 at 800 MHz.
 
 <img src="doc/images/keta_mrp_placed.png" width="600" alt="placed keta_mrp: eight slices in two rows, the top's logic in the west column and the two strips">
 
-The placed top of run top-place-6 (slices from the placed slice's
+The placed top of run top-place-10 (slices from the routed slice's
 abstract): the top row of slices is placed R0 and the bottom row MX, and
-the top's own logic fills the west column, with the strip merges in the
-north and south strips. The top is not routed yet.
+the top's own logic sits in the east half of the west column, next to the
+strips, with the strip merges in the north and south strips. The top is
+not routed yet.
 
 <img src="doc/images/mrp_slice_routed.png" width="300" alt="routed mrp_slice: four SRAMs along the south edge in two facing pairs, the logic above them and the pins on the north edge">
 
@@ -28,9 +29,9 @@ Figures come from the runs named, recorded in `runs/` with their commits.
 The slice's figures are signoff's, from its full run on slice-route-4
 (commit bad8bfa, the routed slice of this pass), whose verdict is SIGNOFF
 OPEN: 24 checks pass, and mutants, slack, clocks and electrical stand in
-`signoff/pending`. The top's are still from
-placement (top-place-6, RTL of commit 163c6c4), because the top has not
-passed its clock tree stage. The testbench figures are those of commit
+`signoff/pending`. The top's are from
+placement and its clock tree stage (top-place-10 and top-route-3, RTL of
+commit 163c6c4), because the top is not routed yet. The testbench figures are those of commit
 c94f94f. The design is not signed off.
 
 | target | specification | measured | run |
@@ -38,14 +39,14 @@ c94f94f. The design is not signed off.
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 (missed) | testbench run workload |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +82 ps; hold +8 ps at SS and -7.6 ps at FF on 31 endpoints (missed) | slice-route-4 |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -3,134 ps, TNS -7,514,030 ps (missed) | top-place-6 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1,496 ps, TNS -2,499,872 ps (missed); -1,655 ps after the clock tree | top-place-10, top-route-3 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,855 routed | slice-route-4 |
 | top size | sign-off ceiling of 42,000 logic cells | 59,410 mapped cells, 53,400 logic cells, Yosys with the slices boxed (missed) | top-place-5 |
 | slice starting utilization | 53% | 53.1% (54.3% routed) | slice-route-4 |
-| die outline and aspect ratio | 1.6 | 616.224 x 385.14 um, 1.60 | top-place-6 |
+| die outline and aspect ratio | 1.6 | 648.216 x 405.14 um, 1.60 | top-place-10 |
 | slice outline | | 130.896 x 158.49 um | slice-route-4 |
-| channels between slices | at most 12 um | 6 um | top-place-6 |
-| SLVT share | at most 28% a level | slice 16.1% routed, top 7.3% at placement | slice-route-4, top-place-6 |
+| channels between slices | at most 12 um | 6 um | top-place-10 |
+| SLVT share | at most 28% a level | slice 16.1% routed, top 9.1% at placement | slice-route-4, top-place-10 |
 | static IR drop | slice 0.9%, top 2.0% | slice 0.56%, top not measured | slice-route-4 |
 | clock slew | at most 60 ps | slice 68 ps at TT on 6 flops (missed) | slice-route-4 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice-route-4 |
@@ -81,8 +82,10 @@ Closed:
   bench, coverage, LVS, exceptions, constraints, SDC, routing, gate
   simulation, RTL, DRC, power and IR (runs slice-route-3 and -4), and its
   figures stand in `runs/signoff.csv`.
-- The top legally placed on the slice abstract (top-place-6), and through
-  its clock tree stage (top-route-2): scan enable buffered, a clock trunk
+- The top legally placed on the slice abstract (top-place-10), and through
+  its clock tree stage and global routing without overflow (top-route-3):
+  scan enable buffered, its own five chains stitched again by leaf clock
+  net after the tree, a clock trunk
   from the south pin up the middle seam to both strips and every slice,
   balanced on the slice's insertion delay, and targets to GDS
   (`make top-final`).
@@ -107,25 +110,27 @@ Closed:
 
 Open:
 
-- Top timing at placement misses by 3.13 ns (run top-place-6), and the top
-  is 27% over its logic ceiling. A fourth round of top RTL (runs
+- Top timing at placement misses by 1.50 ns (run top-place-10), and the top
+  is 27% over its logic ceiling. The worst paths are the core reset's fan-out
+  to every synchronous reset and to the slices' `rst_n`, the final merge
+  and the tenant state. Until top-place-9 the placer kept the buffers of
+  its first timing-driven iteration, which doubled the wires across the
+  column's corners and cost about 1.6 ns. A fourth round of top RTL (runs
   top-place-7 to -9) moved the merge to a landing stage, gave every unit
   its own reset release flop and split the grant loop. The reset and slice
   input paths came close to closing, but the grant loop and the final
   merge got worse and the top grew, so round 4 stands on branch
-  top-round-4 and is not merged. Its records show that the final merge
-  spreads over the whole column and that placement moves the grant loop by
-  up to 200 um between small netlist changes. Regions for the merge and for
-  the scheduler with its queues are the next step. RTL freeze is not
-  declared.
-- The top now passes its clock tree stage (run top-route-2): hold +11 ps
-  at SS after 10,130 hold buffers, setup -3,502 ps with setup repair off,
-  680 ps of insertion, and 52 of 778 port registers outside the 30 ps
-  window. Its global route was still removing overflow when the session
-  ended, so the top's routing, GDS, hand-off views, full sign-off, IR drop
-  and flat timing with parasitics are not done. `clk` sits at the die's centre (308 um), as the top floorplan check
-  requires, while the specification puts it under the middle seam (344
-  um). The trunk runs along the south strip between them.
+  top-round-4 and is not merged. Those runs also kept the placer's early
+  buffers, so round 4 is worth placing again with the current settings.
+  RTL freeze is not declared.
+- After the clock tree (top-route-3), hold is met at SS (+26 ps) and FF
+  (+10 ps) with 1,851 hold buffers, setup is -1,655 ps with setup repair
+  off, and the slices' registers are clocked 12 to 41 ps after the top's
+  mean. Global routing ends without overflow. The first detailed route was
+  killed by the kernel for memory at 30 GB, halfway through its first
+  pass, while a slice route ran beside it. The top's routing, GDS,
+  hand-off views, full sign-off, IR drop and flat timing with parasitics
+  are therefore not done.
 - The slice misses three sign-off checks (run slice-route-4): hold at FF
   by 7.6 ps on 31 endpoints, clock slew at TT (68 ps on 6 flops) and slew
   at SS on three nets (0.335 ns against 0.32 ns). The ring gates that

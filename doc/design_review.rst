@@ -137,7 +137,7 @@ of its section Test plan, where the case numbers (T) are listed.
      - serious
      - A move is two slots, a read and at least two cycles later a write,
        with no other slot of the list between them.
-     - long_list, workload (T21)
+     - long_list, workload, mixed (T21)
    * - S5
      - Forty entries with the second to fourth position of every slice
        matched leave spans of five and two live per slice, no move is asked

@@ -45,4 +45,6 @@ first detailed route was killed for memory.
 Other runs that decided something: models-1 (Murphi, four rules changed),
 bench-1 (first testbench runs on the RTL, three design bugs) and bench-2
 (the resets race of the APB master, signoff's mutants at 27 of 30), and
-bench-3 (control mutants, the sequence-wrap run, coverage in CI).
+bench-3 (control mutants, the sequence-wrap run, coverage in CI), and
+bench-4 (directed cases for the mutant survivors at both levels, and the
+bench check's time).

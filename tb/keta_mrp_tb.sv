@@ -437,6 +437,24 @@ module keta_mrp_tb;
       drain("tenant burst");
       bench.check_burst(group, $sformatf("burst of tenant %0d", in_order[i]));
     end
+
+    // A ring of 128 rows filled to 512 positions in every slice, and beside it
+    // a short list whose searches still take one slot.
+    power_on();
+    configure(10, 128, 128, 0, 0);
+    configure(11, 0, 1, 1, 1);
+    for (int seq = 0; seq < 512 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 10, make_key('h4D, 0, seq), 2'b00));
+    drain("large ring");
+    for (int seq = 0; seq < SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 11, make_key('h4E, 0, seq), 2'b00));
+    drain("beside the large ring");
+    bench.latency_on = 1;
+    for (int seq = 0; seq < SLICES; seq++) begin
+      tb_request request = bench.send(OP_SEARCH_POSTED, 11, make_key('h4E, 0, seq), 2'b00);
+      wait_results(request);
+    end
+    bench.latency_on = 0;
   endtask
 
   // bursts against the same receives
@@ -549,7 +567,49 @@ module keta_mrp_tb;
           void'(bench.send(search_op, tenant, make_key(11, 0, 0), 2'b00));
         drain("pair order");
       end
+
+    // Keys with every upper bit set, in every context. Back-to-back searches
+    // take the lowest free context and hold it for eleven cycles, so search j
+    // of a burst runs in context j mod 11, and each round puts the four
+    // entries of slice 0 under the next four contexts.
+    configure(6, 48, 1, 49, 1);
+    for (int round = 0; round < 3; round++) begin
+      int order[$];
+      for (int seq = 0; seq < 4 * SLICES; seq++)
+        if (seq % SLICES != 0)
+          order.push_back(seq);
+      for (int k = 0; k < 4; k++)
+        order.insert(4 * round + k, k * SLICES);
+      for (int seq = 0; seq < 4 * SLICES; seq++)
+        void'(bench.send(OP_APPEND_POSTED, 6, upper_key(seq), 2'b00));
+      drain("upper keys setup");
+      group.delete();
+      foreach (order[j])
+        group.push_back(bench.send(OP_SEARCH_POSTED, 6, upper_key(order[j]), 2'b00));
+      drain("upper keys");
+      bench.check_burst(group, "upper keys");
+    end
+
+    // The ninth search of a burst runs in context 8, and its match is the
+    // fifth position of slice 1, which only its second slot reads after the
+    // slots of four more searches.
+    configure(7, 56, 2, 58, 1);
+    for (int seq = 0; seq < 5 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 7, make_key('h7C, 0, seq), 2'b00));
+    for (int seq = 0; seq < 12; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 6, upper_key(seq), 2'b00));
+    drain("ninth context setup");
+    for (int seq = 0; seq < 12; seq++) begin
+      void'(bench.send(OP_SEARCH_POSTED, 6, upper_key(seq), 2'b00));
+      if (seq == SLICES - 1)
+        void'(bench.send(OP_SEARCH_POSTED, 7, make_key('h7C, 0, 4 * SLICES + 1), 2'b00));
+    end
+    drain("ninth context");
   endtask
+
+  function automatic logic [63:0] upper_key(int seq);
+    return {16'hFFFF, 16'hFFFF, 16'hFFFF, 16'(seq)};
+  endfunction
 
   // multi-slot lists, head walker and moves
   task automatic test_long_list();
@@ -779,7 +839,7 @@ module keta_mrp_tb;
     foreach (enabled[i])
       bench.fw_post_write(tenant_address(enabled[i], CONTROL), 0);
     for (int t = 0; t < TENANTS; t++)
-      bench.post_configure(t, 2 * t, 1, 2 * t + 1, 1);
+      bench.post_configure(t, 95 - 2 * t, 1, 94 - 2 * t, 1);
     fw_sync();
     bench.allow_busy(0, 15);
     for (int seq = 0; seq < 4 * SLICES; seq++)
@@ -799,6 +859,66 @@ module keta_mrp_tb;
     drain("unexpected ring full");
     for (int t = 0; t < TENANTS; t += 5)
       fw_check(tenant_address(t, STATUS));
+
+    // Matching every entry in order lets the walker pass the whole row and
+    // wrap each head to its ring's base, where one more entry a slice must be
+    // found. Ring r sits at row 95 - r here and at row 160 + r in the second
+    // round, so every bit of every base is 1 in one round. In the second round
+    // each retire in rings 0 to 15 also has a live entry 16 rows up, which
+    // differs from it only in the top four bits of the valid index.
+    for (int t = 0; t < TENANTS; t++)
+      bench.fw_post_write(tenant_address(t, SPILL_CLEAR), bench.model.tenants[t].spill_count);
+    fw_sync();
+    every_ring(OP_SEARCH_POSTED, 'hC0, 0, 4 * SLICES);
+    every_ring(OP_APPEND_POSTED, 'hC1, 0, SLICES);
+    every_ring(OP_SEARCH_POSTED, 'hC1, 0, SLICES);
+
+    for (int t = 0; t < TENANTS; t++) begin
+      bench.fw_post_write(tenant_address(t, CONTROL), 0);
+      bench.fw_post_write(tenant_address(t, RING_POSTED), ring_value(160 + 2 * t, 1));
+      bench.fw_post_write(tenant_address(t, RING_UNEXPECTED), ring_value(161 + 2 * t, 1));
+      bench.fw_post_write(tenant_address(t, CONTROL), 1);
+    end
+    fw_sync();
+    every_ring(OP_APPEND_POSTED, 'hC2, 0, 4 * SLICES);
+    every_ring(OP_SEARCH_POSTED, 'hC2, 0, 4 * SLICES);
+    every_ring(OP_APPEND_POSTED, 'hC3, 0, SLICES);
+    every_ring(OP_SEARCH_POSTED, 'hC3, 0, SLICES);
+
+    // Retires in slice 0 on consecutive cycles at the heads of rings 28 and
+    // 30, the next position of ring 28 and the head of the full ring 29. The
+    // walker then serves ring 28 first, so ring 29 must keep its mark until
+    // its turn, and its room then takes one more append in slice 0.
+    for (int t = 14; t < 16; t++) begin
+      bench.fw_post_write(tenant_address(t, CONTROL), 0);
+      bench.fw_post_write(tenant_address(t, CONTROL), 1);
+    end
+    fw_sync();
+    for (int seq = 0; seq < 4 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_UNEXPECTED, 14, make_key('hD0, 1, seq), 2'b00));
+    for (int seq = 0; seq < 2 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 14, make_key('hD0, 0, seq), 2'b00));
+    for (int seq = 0; seq < SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 15, make_key('hD1, 0, seq), 2'b00));
+    drain("walker marks setup");
+    void'(bench.send(OP_SEARCH_POSTED, 14, make_key('hD0, 0, 0), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, 15, make_key('hD1, 0, 0), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, 14, make_key('hD0, 0, SLICES), 2'b00));
+    void'(bench.send(OP_SEARCH_UNEXPECTED, 14, make_key('hD0, 1, 0), 2'b00));
+    drain("walker marks");
+    wait_cycles(50);
+    void'(bench.send(OP_APPEND_UNEXPECTED, 14, make_key('hD0, 1, 4 * SLICES), 2'b00));
+    drain("walker marks, room");
+    fw_check(tenant_address(14, SPILL));
+  endtask
+
+  // one request a list of every tenant for each sequence in [first, last)
+  task automatic every_ring(int opcode, int context_id, int first, int last);
+    for (int seq = first; seq < last; seq++)
+      for (int t = 0; t < TENANTS; t++)
+        for (int list = 0; list < 2; list++)
+          void'(bench.send(opcode + list, t, make_key(context_id, list, seq), 2'b00));
+    drain($sformatf("every ring, op %0d from %0d", opcode, first));
   endtask
 
   // one request a list of tenant 0 for each sequence in [first, last)
@@ -1064,7 +1184,7 @@ module keta_mrp_tb;
     fw_write(tenant_address(1, QUANTUM), 5);
     fw_check(tenant_address(1, QUANTUM));
     fw_write(tenant_address(2, STATUS), QUANTUM_REFUSED);
-    wait_cycles(500);
+    wait_cycles(200);
     drain("quantum");
 
     // the buffer filled to its limit while rsp_ready toggles
@@ -1316,26 +1436,25 @@ module keta_mrp_tb;
       case (kind)
         'h01: begin
           tb_request request = new(record[REQ_W-1:0]);
+          vector_registers(name);
           request.resend_on_busy = 0;
           bench.offer_queue.push_back(request);
           requests++;
         end
         'h02: begin
-          tb_apb_op op;
           wait_driver_idle();
-          op = bench.apb_post(1, record[43:32], record[31:0]);
-          apb_wait(op);
+          register_ops.push_back(bench.apb_post(1, record[43:32], record[31:0]));
+          register_records.push_back(record);
+          register_indices.push_back(index);
         end
         'h03: begin
-          tb_apb_op op;
           wait_driver_idle();
-          op = bench.apb_post(0, record[43:32], 0);
-          apb_wait(op);
-          if ((op.read_data ^ record[31:0]) & record[95:64])
-            bench.fail($sformatf("%s record %0d: read of %h gave %h, expected %h under mask %h", name,
-                           index + 1, record[43:32], op.read_data, record[31:0], record[95:64]));
+          register_ops.push_back(bench.apb_post(0, record[43:32], 0));
+          register_records.push_back(record);
+          register_indices.push_back(index);
         end
         'h04: begin
+          vector_registers(name);
           wait_driver_idle();
           wait_cycles(int'(record[31:0]));
         end
@@ -1350,8 +1469,12 @@ module keta_mrp_tb;
             bench.vector_expected[id] = record[63:0];
           end
         end
-        'h06: vector_drain(name, index + 1);
+        'h06: begin
+          vector_registers(name);
+          vector_drain(name, index + 1);
+        end
         'hFF: begin
+          vector_registers(name);
           vector_drain(name, index + 1);
           $display("vectors: %s, %0d records, %0d requests, done at cycle %0d", name, records, requests,
                    bench.cycle);
@@ -1364,6 +1487,25 @@ module keta_mrp_tb;
       endcase
     end
     bench.fail($sformatf("%s: no end record", name));
+  endtask
+
+  // Register records in a row go to the APB master together, which saves
+  // the idle apb_clk cycle between accesses, and are checked before the next
+  // record of another kind.
+  tb_apb_op register_ops[$];
+  logic [255:0] register_records[$];
+  int register_indices[$];
+
+  task automatic vector_registers(string name);
+    while (register_ops.size() != 0) begin
+      tb_apb_op op = register_ops.pop_front();
+      logic [255:0] record = register_records.pop_front();
+      int index = register_indices.pop_front();
+      apb_wait(op);
+      if (!op.write && ((op.read_data ^ record[31:0]) & record[95:64]))
+        bench.fail($sformatf("%s record %0d: read of %h gave %h, expected %h under mask %h", name,
+                       index + 1, record[43:32], op.read_data, record[31:0], record[95:64]));
+    end
   endtask
 
   task automatic wait_driver_idle();
@@ -1417,9 +1559,34 @@ module keta_mrp_tb;
 
   // random traffic with back-pressure everywhere and firmware between phases
   localparam int RING_TURNOVER_CYCLES = 5000;
-  // 32 lists of eight slices with four moves each, at two cycles of the one
-  // move register a move, and a quarter more
-  localparam int MOVE_SETTLE_CYCLES = 2600;
+  // Searches while half of the tenants move, 16 lists of eight slices with
+  // four moves each
+  localparam int MOVE_PROBES = 400;
+
+  task automatic fifth_searches(int first, int last);
+    for (int i = 4 * SLICES; i < 5 * SLICES; i++)
+      for (int t = first; t <= last; t++)
+        for (int list = 0; list < 2; list++)
+          repeat (2)
+            void'(bench.send(list ? OP_SEARCH_UNEXPECTED : OP_SEARCH_POSTED, t,
+                             make_key('h5A, list, i), 2'b00));
+  endtask
+
+  // Missing searches of tenants first to last, five to seven cycles apart,
+  // while the other tenants move. A search here can lose the grant to one move
+  // write and then to another tenant's move read, never more, because the read
+  // opens the move register. So the bound is one cycle above that of T2.
+  task automatic probe_during_moves(int first, int last);
+    int tenants = last - first + 1;
+    bench.latency_bound = LATENCY_BOUND + 1;
+    bench.latency_on = 1;
+    for (int i = 0; i < MOVE_PROBES; i++)
+      void'(bench.send(i % 2 ? OP_SEARCH_UNEXPECTED : OP_SEARCH_POSTED, first + (i / 2) % tenants,
+                       make_key('h5A, i % 2, 9000 + i), 2'b00, bench.random_range(5, 7)));
+    drain("searches during moves");
+    bench.latency_on = 0;
+    bench.latency_bound = LATENCY_BOUND;
+  endtask
 
   task automatic test_mixed();
     bench.cycle_limit = 40000;
@@ -1471,26 +1638,34 @@ module keta_mrp_tb;
     // Five entries in each slice before any match, so the first search of the
     // fifth one crosses from the first row to the second in its second slot.
     // Each such search is sent twice. The copy is squashed when the first needs
-    // its second slot, waits for it to complete and then misses.
+    // its second slot, waits for it to complete and then misses. Tenants 0 to 7
+    // get their fifth entries first and tenants 8 to 15 after them, so that
+    // each half moves while the other half is searched.
     bench.engine_limit = 4;
     for (int i = 0; i < 5 * SLICES; i++)
       for (int t = 0; t < TENANTS; t++)
         for (int list = 0; list < 2; list++)
-          void'(bench.send(list ? OP_APPEND_UNEXPECTED : OP_APPEND_POSTED, t,
-                           make_key('h5A, list, i), 2'b00));
-    for (int i = 4 * SLICES; i < 5 * SLICES; i++)
-      for (int t = 0; t < TENANTS; t++)
-        for (int list = 0; list < 2; list++)
-          repeat (2)
-            void'(bench.send(list ? OP_SEARCH_UNEXPECTED : OP_SEARCH_POSTED, t,
+          if (i < 4 * SLICES || t < TENANTS / 2)
+            void'(bench.send(list ? OP_APPEND_UNEXPECTED : OP_APPEND_POSTED, t,
                              make_key('h5A, list, i), 2'b00));
+    fifth_searches(0, TENANTS / 2 - 1);
     drain("every ring, second row");
 
-    // Each slice now holds five positions of every list with the last one
-    // matched, so every slice asks for moves (S5) until its span is four. After
-    // that a search of any list takes one slot, and a missing search, which
-    // reads every position, keeps the latency bound.
-    wait_cycles(MOVE_SETTLE_CYCLES);
+    // Each slice of the first half now holds five positions of every list with
+    // the last one matched, so it asks for moves (S5) until its span is four.
+    // Meanwhile the other half must keep its latency.
+    probe_during_moves(TENANTS / 2, TENANTS - 1);
+    for (int i = 4 * SLICES; i < 5 * SLICES; i++)
+      for (int t = TENANTS / 2; t < TENANTS; t++)
+        for (int list = 0; list < 2; list++)
+          void'(bench.send(list ? OP_APPEND_UNEXPECTED : OP_APPEND_POSTED, t,
+                           make_key('h5A, list, i), 2'b00));
+    fifth_searches(TENANTS / 2, TENANTS - 1);
+    drain("every ring, second row");
+    probe_during_moves(0, TENANTS / 2 - 1);
+
+    // After the moves a search of any list takes one slot, and a missing
+    // search, which reads every position, keeps the latency bound.
     bench.latency_on = 1;
     for (int t = 0; t < TENANTS; t++)
       for (int list = 0; list < 2; list++) begin
@@ -1584,7 +1759,7 @@ module keta_mrp_tb;
     $display("resets: core reset alone at cycle %0d", bench.cycle);
     for (int phase = 0; phase < 5; phase++) begin
       start_traffic(1);
-      wait_cycles(bench.random_range(100, 200));
+      wait_cycles(bench.random_range(30, 60));
       wait_transfer_edge();
       #(0.05 + phase * period_ns / 5.0);
       bench.generator_on = 0;
@@ -1624,11 +1799,10 @@ module keta_mrp_tb;
       read = bench.apb_post(0, tenant_address(12, QUOTA), 0);
       wait_apb(read, "QUOTA after an APB reset");
       bench.check_quota_after_apb_reset(read, 32'h100 + k, "APB reset alone");
-      for (int t = 0; t < 4; t++) begin
-        bench.fw_post_check(tenant_address(t, CONTROL));
-        bench.fw_post_check(tenant_address(t, QUOTA));
-        bench.fw_post_check(tenant_address(t, STATUS), POSTED_FULL | UNEXPECTED_FULL);
-      end
+      // one running tenant a round, because a read takes 45 clk cycles here
+      bench.fw_post_check(tenant_address(k, CONTROL));
+      bench.fw_post_check(tenant_address(k, QUOTA));
+      bench.fw_post_check(tenant_address(k, STATUS), POSTED_FULL | UNEXPECTED_FULL);
       bench.fw_post_check(tenant_address(13, QUOTA));
       fw_sync();
     end
@@ -1718,7 +1892,7 @@ module keta_mrp_tb;
       bench.allow_busy(0, 15, 0);
     end
     start_traffic();
-    wait_cycles(500);
+    wait_cycles(100);
     drain("resets end");
   endtask
 

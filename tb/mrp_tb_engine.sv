@@ -66,6 +66,7 @@ package mrp_tb_engine;
 
     // measurement
     bit latency_on;
+    int latency_bound;
     int max_latency;
     bit window_on;
     bit window_tenants[TENANTS];
@@ -132,6 +133,7 @@ package mrp_tb_engine;
       results_total = 0;
       vector_mode = 0;
       latency_on = 0;
+      latency_bound = LATENCY_BOUND;
       max_latency = 0;
       window_on = 0;
       window_results = 0;
@@ -370,7 +372,7 @@ package mrp_tb_engine;
         int latency = int'(request.present_cycle - request.accept_cycle) - 1;
         if (latency > max_latency)
           max_latency = latency;
-        if (latency > LATENCY_BOUND)
+        if (latency > latency_bound)
           fail($sformatf("latency %0d cycles for %s", latency, request.text()));
       end
 

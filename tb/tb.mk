@@ -1,7 +1,7 @@
 # Keta-MRP testbench: build with Verilator and run every test into build/tb
 
 TB_BUILD := build/tb
-TB_THREADS := 4
+TB_THREADS := 3
 TB_PERIOD := 1.25
 PLATFORM_VERILOG := /opt/orfs/flow/platforms/asap7/verilog
 

@@ -31,8 +31,9 @@ The slice's figures are signoff's, from its full run on slice-route-4
 OPEN: 24 checks pass, and mutants, slack, clocks and electrical stand in
 `signoff/pending`. The top's are from
 placement and its clock tree stage (top-place-10 and top-route-3, RTL of
-commit 163c6c4), because the top is not routed yet. The testbench figures are those of commit
-c94f94f. The design is not signed off.
+commit 163c6c4), because the top is not routed yet. The testbench figures
+are those of run bench-4, and coverage that of commit c94f94f. The design
+is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,7 +53,7 @@ c94f94f. The design is not signed off.
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice-route-4 |
 | slice power on the workload | | 23.4 mW at TT | slice-route-4 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | testbench of c94f94f |
-| mutants | 85% of all, 70% of control | top 25 of 30 and 19 of 20; slice 22 of 30 and 16 of 20 (all-module draws missed) | bench-3, f12b001 |
+| mutants | 85% of all, 70% of control | top 27 of 30 and 19 of 20; slice 26 of 30 and 16 of 20 | bench-4 |
 | flat timing, slice budgets in context | met at SS and FF in every mode | placement trial only: func SS WNS -293 ps, slice output budget missed by up to 477 ps (missed) | `make flat-trial`, see `signoff/pending` |
 
 ## Status
@@ -141,11 +142,15 @@ Open:
   Every move costs two slots (S4), and the workload's moves and
   continuation slots account for the missing results; no slot is lost to
   a bubble.
-- signoff's mutants: the control draws pass at both levels, but the draws
-  over all modules miss (top 25 of 30, slice 22 of 30, against 85%). The
-  survivors and the cases they need are listed in `signoff/pending`.
-  signoff's bench check takes 58 s against the 40 s aim. Every run but
-  resets clocks the APB side at 2.2 ns rather than 10 ns.
+- signoff's mutants pass at both levels (bench-4), the slice's draw
+  exactly at the bar of 85%. Of the survivors, six change results and have
+  no case yet (slice 95 and 96, top 18, 26, 30 and 104), and six are argued
+  in run bench-4 to be invisible at the ports. signoff's bench check takes
+  82 s, of which the twelve runs take about 36 s and the build of the
+  design the rest. Every run but resets clocks the APB side at 2.2 ns
+  rather than 10 ns. The walker case of ring 29 in the room run relies on
+  four searches being granted on consecutive cycles, so a change of the
+  scheduler's timing could leave it testing nothing.
 - The flat placement trial misses the slice output budget by up to 477 ps
   and the input budget by 155 ps on `rst_n`, and leaves 21 `scan_in`
   endpoints unconstrained in func.

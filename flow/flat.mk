@@ -7,10 +7,10 @@ FLAT_TRIAL ?= 0
 # sign-off's netlists and parasitics of both levels
 FLAT_TOP_NETLIST ?= build/signoff/keta_mrp/layout/final.v
 FLAT_SLICE_NETLIST ?= build/signoff/mrp_slice/layout/final.v
-FLAT_TOP_SPEF_SLOW ?= build/signoff/keta_mrp/parasitics/slow.spef
-FLAT_TOP_SPEF_FAST ?= build/signoff/keta_mrp/parasitics/fast.spef
-FLAT_SLICE_SPEF_SLOW ?= build/signoff/mrp_slice/parasitics/slow.spef
-FLAT_SLICE_SPEF_FAST ?= build/signoff/mrp_slice/parasitics/fast.spef
+FLAT_TOP_SPEF_SLOW ?= build/signoff/keta_mrp/parasitics/SS.spef
+FLAT_TOP_SPEF_FAST ?= build/signoff/keta_mrp/parasitics/FF.spef
+FLAT_SLICE_SPEF_SLOW ?= build/signoff/mrp_slice/parasitics/SS.spef
+FLAT_SLICE_SPEF_FAST ?= build/signoff/mrp_slice/parasitics/FF.spef
 
 # placed databases for a trial ahead of sign-off
 FLAT_TOP_DB ?= $(TOP_WORK)/3_place.odb

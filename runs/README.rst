@@ -6,28 +6,30 @@ One row per run that decided something. Slack is at SS with 5% derates and
 parasitics estimated from placement, so hold, routing overflow and DRC are
 not measured there ("n/m"). Each run has a record beside this file.
 
-=======================  ==========  ===============  ======  ===========  ====  ========  =====  ========================
-Run                      Commit      Stage reached    WNS     TNS          Hold  Overflow  DRC    Area
-=======================  ==========  ===============  ======  ===========  ====  ========  =====  ========================
-slice-place-1            1d85342     placement        0       0            n/m   n/m       n/m    10,791 um2 placed, 53%
-top-place-1              771bcc1     placement        -4,260  -9,537,458   n/m   n/m       n/m    173,672 um2 placed, 84%
-top-place-2              2f966e6     global place     -4,325  -13,755,950  n/m   n/m       n/m    182,288 um2, 78%
-top-place-3              round 3     global place     -2,740  -7,731,042   n/m   n/m       n/m    178,523 um2, 76%
-top-place-4              round 3     global place     -3,780  -9,186,840   n/m   n/m       n/m    179,103 um2, 76%
-top-place-5              163c6c4     global place     -2,597  -7,493,552   n/m   n/m       n/m    178,594 um2, 76%
-top-place-6              5cc88ac     placement        -3,134  -7,514,030   n/m   n/m       n/m    178,887 um2 placed, 76%
-top-place-7              a587af6 *   placement        -5,309  -11,071,918  n/m   n/m       n/m    180,481 um2, 77%
-top-place-8              a587af6 *   placement        -3,952  -7,599,758   n/m   n/m       n/m    180,028 um2, 77%
-top-place-9              a587af6 *   placement        -5,101  -10,700,695  n/m   n/m       n/m    180,635 um2, 77%
-slice-route-1            f1956f7     detailed route   n/m     n/m          n/m   0         67     stopped after 3.5 h
-slice-route-2            5732a30     detailed route   n/m     n/m          n/m   0         1,332  stopped after 2.5 h
-slice-route-3            b798253     GDS              +84     0            +5    0         0      31,569 cells, 54.1%
-slice-route-4            bad8bfa     GDS              +82     0            -8    0         0      31,855 cells, 54.3%
-top-route-1              7829868     clock tree       -3,530  n/m          -99   n/m       n/m    DPL-0036 after hold repair
-top-route-2              048e0e5     clock tree       -3,502  n/m          +11   n/m       n/m    91,621 cells, 76.8%
-top-place-10             163c6c4 +   placement        -1,496  -2,499,872   n/m   n/m       n/m    65,258 cells, 68%
-top-route-3              163c6c4 +   global route     -1,655  -2,926,123   +10   0         n/m    70,387 cells, 68.4%
-=======================  ==========  ===============  ======  ===========  ====  ========  =====  ========================
+=======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
+Run                      Commit      Stage reached    WNS     TNS          Hold  Overflow  DRC     Area
+=======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
+slice-place-1            1d85342     placement        0       0            n/m   n/m       n/m     10,791 um2 placed, 53%
+top-place-1              771bcc1     placement        -4,260  -9,537,458   n/m   n/m       n/m     173,672 um2 placed, 84%
+top-place-2              2f966e6     global place     -4,325  -13,755,950  n/m   n/m       n/m     182,288 um2, 78%
+top-place-3              round 3     global place     -2,740  -7,731,042   n/m   n/m       n/m     178,523 um2, 76%
+top-place-4              round 3     global place     -3,780  -9,186,840   n/m   n/m       n/m     179,103 um2, 76%
+top-place-5              163c6c4     global place     -2,597  -7,493,552   n/m   n/m       n/m     178,594 um2, 76%
+top-place-6              5cc88ac     placement        -3,134  -7,514,030   n/m   n/m       n/m     178,887 um2 placed, 76%
+top-place-7              a587af6 *   placement        -5,309  -11,071,918  n/m   n/m       n/m     180,481 um2, 77%
+top-place-8              a587af6 *   placement        -3,952  -7,599,758   n/m   n/m       n/m     180,028 um2, 77%
+top-place-9              a587af6 *   placement        -5,101  -10,700,695  n/m   n/m       n/m     180,635 um2, 77%
+slice-route-1            f1956f7     detailed route   n/m     n/m          n/m   0         67      stopped after 3.5 h
+slice-route-2            5732a30     detailed route   n/m     n/m          n/m   0         1,332   stopped after 2.5 h
+slice-route-3            b798253     GDS              +84     0            +5    0         0       31,569 cells, 54.1%
+slice-route-4            bad8bfa     GDS              +82     0            -8    0         0       31,855 cells, 54.3%
+slice-route-5            163c6c4 +   GDS              +72     0            +7    0         0       31,712 cells, 54.5%
+top-route-1              7829868     clock tree       -3,530  n/m          -99   n/m       n/m     DPL-0036 after hold repair
+top-route-2              048e0e5     clock tree       -3,502  n/m          +11   n/m       n/m     91,621 cells, 76.8%
+top-place-10             163c6c4 +   placement        -1,496  -2,499,872   n/m   n/m       n/m     65,258 cells, 68%
+top-route-3              163c6c4 +   global route     -1,655  -2,926,123   +10   0         n/m     70,387 cells, 68.4%
+top-route-4              163c6c4 +   detailed route   -1,674  -2,898,110   +10   0         37,975  69,714 cells, 68.2%
+=======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
 detailed placement failed (DPL-0036) until top-place-6; "round 3" marks
@@ -39,8 +41,9 @@ slice-route-2 ran on 5732a30 with the tree settings that b798253 kept
 (BUFx8 tree, BUFx6f leaves). top-route-1 gives setup and hold before
 repair finished and reached no clock tree database. Rows marked + ran the
 RTL of 163c6c4 with the flow of the commit that added their record.
-top-route-3 gives WNS, TNS and hold from its clock tree database; its
-first detailed route was killed for memory.
+top-route-3 and -4 give WNS, TNS and hold from their clock tree databases.
+top-route-3's detailed route was killed for memory, and top-route-4's DRC
+count is that of its first routing pass.
 
 Other runs that decided something: models-1 (Murphi, four rules changed),
 bench-1 (first testbench runs on the RTL, three design bugs) and bench-2

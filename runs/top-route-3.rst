@@ -1,5 +1,5 @@
-top-route-3: the top routed
-===========================
+top-route-3: the top through global routing, and a detailed route that ran out of memory
+========================================================================================
 
 The run continues from the placement of top-place-10 (40 um strips, no
 buffers kept from early placement) with the RTL of commit 163c6c4 and the
@@ -78,4 +78,8 @@ grew to 30 GB, and the kernel's out-of-memory killer ended it::
     Elapsed time: 51:49.10[h:]min:sec. ... Peak memory: 30425268KB.
 
 The top's detailed route must therefore run with the machine's memory to
-itself.
+itself. The clock tree of this run also held clusters of the tree
+builder's own cells, up to 52 dummy loads and 38 BUFx24 in single 20 um
+squares of the column, with double-spaced nets, as the slice's tree had
+before its detailed routes stalled. Run top-route-4 builds the tree again
+with the slice's smaller cells and no dummy loads.

@@ -92,6 +92,14 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # clock tree
 # The trunk to the slices is built by script around the tree builder's
 # register tree, and the whole stage is redone when its hooks change.
+
+# The tree builder's own choice, BUFx24 at every level and dummy loads, put
+# up to 50 clock cells with double-spaced nets in single 20 um squares of
+# the column (top-route-3), as it had in the slice before the slice's tree
+# was changed, and the top's first detailed route stalled as the slice's
+# had. The slice's smaller tree cells and no dummy loads serve here too.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -root_buf BUFx8_ASAP7_75t_L -tree_buf BUFx8_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl

@@ -1,4 +1,4 @@
-# Clock tree trim: gated branches up to the free-running flops, SRAMs onto the register tree
+# Clock tree trim: gated branches up to the free-running flops, SRAMs onto the register tree, far flops buffered
 
 source [file join [file dirname [info script]] ../lib/nets.tcl]
 
@@ -65,6 +65,12 @@ proc branch_offset {pins target} {
 # A branch with a deep tree of its own (the entry gate's 256 flops) comes
 # late instead. Its gate moves up one level of the gates' tree, at most
 # twice, and a tree buffer left without loads goes.
+#
+# A gate joins the upper net only while that net keeps at most
+# raise_fanout loads. Without that bound, slice-route-4 moved 52 gates onto
+# one delay buffer, whose routed net (146 fF) reached the far gates with a
+# 266 ps edge at FF and clocked their flops 120 ps late at SS.
+set raise_fanout 8
 set raised 0
 for {set round 1} {$round <= 2} {incr round} {
   set moved 0
@@ -76,6 +82,9 @@ for {set round 1} {$round <= 2} {incr round} {
     set net [$gate_pin getNet]
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      continue
+    }
+    if {[llength [net_loads [[[$driver getInst] findITerm A] getNet]]] >= $raise_fanout} {
       continue
     }
     $gate_pin disconnect
@@ -175,5 +184,55 @@ foreach entry $sram_sources {
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clksram_$name -net_name clksram_net_$name
   puts "$name clocked from [$net getName] through its own buffer"
+}
+estimate_parasitics -placement
+
+# The sink clustering leaves a few flops 30 to 50 um from their leaf buffer
+# (two hold_data flops 43 um off a BUFx8 that drives nine more). Placement
+# parasitics give them about 40 ps at SS, but after global routing they saw
+# 57 ps at TT against 60. Such flops get a buffer of their own beside them.
+set far_cell BUFx4f_ASAP7_75t_L
+set far_distance 30
+set far_nets {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set names {}
+  foreach load [net_loads $net] {
+    set inst [$load getInst]
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [[$load getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance * $dbu} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    lappend far_nets [list [$net getName] $names]
+  }
+}
+
+set far 0
+foreach entry $far_nets {
+  lassign $entry net_name names
+  set pins [lmap name $names { get_pins -quiet "$name/CLK" }]
+  if {[llength [concat {*}$pins]] != [llength $names]} {
+    error "clock_balance: clock pins of $net_name not found"
+  }
+  set x 0.0
+  set y 0.0
+  foreach name $names {
+    lassign [[$block findInst $name] getLocation] flop_x flop_y
+    set x [expr {$x + $flop_x / double($dbu) / [llength $names]}]
+    set y [expr {$y + $flop_y / double($dbu) / [llength $names]}]
+  }
+  insert_buffer -buffer_cell $far_cell -load_pins $pins \
+    -location [list $x $y] -buffer_name clkfar_$far -net_name clkfar_net_$far
+  puts "[llength $names] flops of $net_name more than $far_distance um from its buffer, buffered"
+  incr far
 }
 estimate_parasitics -placement

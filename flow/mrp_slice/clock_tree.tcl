@@ -12,12 +12,17 @@ set_wire_rc -clock -layer M5
 # The placer leaves a gate where its enable logic and the clock pin pull it,
 # up to 20 um from its flops. Each gate moves to the middle of its flops, and
 # the legalizer after the tree finds it a site. A gate of at most
-# small_branch flops (128 ring gates of 11 flops each) drives them itself as
-# an ICGx5, and the tree builder skips its net. Built by the tree builder,
-# those branches took about five buffers and three dummy loads each, which
-# packed the ring table to 80% and held detailed routing there for hours.
-# An ICGx2 left 121 ps of clock slew at TT against 60, and an ICGx5 still
-# left 62 ps on 17 flops, so the larger branches keep their trees.
+# small_branch flops (128 ring gates of 11 flops each) drives them itself,
+# and the tree builder skips its net. Built by the tree builder, those
+# branches took about five buffers and three dummy loads each, which packed
+# the ring table to 80% and held detailed routing there for hours. An ICGx2
+# left 121 ps of clock slew at TT against 60, and an ICGx5 still left 62 ps
+# on 17 flops, so the larger branches keep their trees.
+#
+# The ring gates are ICGx8DC. As ICGx5 their flops, spread over up to 58 um,
+# saw up to 62 ps at TT after global routing and 68 ps after detailed
+# routing. The x8 gate has 40% less output transition at that load, for
+# 1.4 um more width and 6.2 fF on its clock pin in place of 2.3 fF.
 source [file join [file dirname [info script]] ../lib/nets.tcl]
 set small_branch 11
 set block [ord::get_db_block]
@@ -42,7 +47,7 @@ foreach inst [$block getInsts] {
   set n [llength $loads]
   $inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
   if {$n <= $small_branch} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+    $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
     lappend skipped [get_full_name [get_nets -of_objects [get_pins "[$inst getName]/GCLK"]]]
     incr small
   } else {

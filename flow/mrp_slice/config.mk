@@ -70,6 +70,9 @@ export SLICE_SDC = $(SDC_FILE)
 # Hold inside a block reads a few ps worse in context than alone.
 export HOLD_SLACK_MARGIN = 10
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route_margins.tcl
+
 # The clock tree stage is redone when its hooks change. The rule must not
 # become ORFS's default goal.
 ifdef RESULTS_DIR

@@ -17,7 +17,8 @@ not routed yet.
 
 <img src="doc/images/mrp_slice_routed.png" width="300" alt="routed mrp_slice: four SRAMs along the south edge in two facing pairs, the logic above them and the pins on the north edge">
 
-The routed slice of run slice-route-4, without its power grid: the four
+The routed slice of run slice-route-4, without its power grid (slice-route-5
+changed only its clock tree): the four
 SRAMs stand in two facing pairs along the inner edge, the rings, contexts
 and report flops fill the band under the pin edge, and the compare logic
 sits in the channels between each pair. The placed slice is in
@@ -26,11 +27,10 @@ sits in the channels between each pair. The placed slice is in
 ## Targets and measured figures
 
 Figures come from the runs named, recorded in `runs/` with their commits.
-The slice's figures are signoff's, from its full run on slice-route-4
-(commit bad8bfa, the routed slice of this pass), whose verdict is SIGNOFF
-OPEN: 24 checks pass, and mutants, slack, clocks and electrical stand in
-`signoff/pending`. The top's are from
-placement and its clock tree stage (top-place-10 and top-route-3, RTL of
+The slice's figures are signoff's, from its full run on slice-route-5,
+whose verdict is SIGNOFF PASS: 27 checks pass and the rest have nothing to
+judge. The top's are from
+placement and its clock tree stage (top-place-10 and top-route-4, RTL of
 commit 163c6c4), because the top is not routed yet. The testbench figures
 are those of run bench-4, and coverage that of commit c94f94f. The design
 is not signed off.
@@ -39,19 +39,19 @@ is not signed off.
 |---|---|---|---|
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 (missed) | testbench run workload |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
-| slice timing at SS, 1.25 ns | met | setup +82 ps; hold +8 ps at SS and -7.6 ps at FF on 31 endpoints (missed) | slice-route-4 |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1,496 ps, TNS -2,499,872 ps (missed); -1,655 ps after the clock tree | top-place-10, top-route-3 |
-| slice size | about 22,000 cells | 30,948 at synthesis, 31,855 routed | slice-route-4 |
+| slice timing at SS, 1.25 ns | met | setup +72 ps; hold +6.5 ps at SS and +7.0 ps at FF | slice-route-5 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1,496 ps, TNS -2,499,872 ps (missed); -1,674 ps after the clock tree | top-place-10, top-route-4 |
+| slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-5 |
 | top size | sign-off ceiling of 42,000 logic cells | 59,410 mapped cells, 53,400 logic cells, Yosys with the slices boxed (missed) | top-place-5 |
-| slice starting utilization | 53% | 53.1% (54.3% routed) | slice-route-4 |
+| slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-5 |
 | die outline and aspect ratio | 1.6 | 648.216 x 405.14 um, 1.60 | top-place-10 |
-| slice outline | | 130.896 x 158.49 um | slice-route-4 |
+| slice outline | | 130.896 x 158.49 um | slice-route-5 |
 | channels between slices | at most 12 um | 6 um | top-place-10 |
-| SLVT share | at most 28% a level | slice 16.1% routed, top 9.1% at placement | slice-route-4, top-place-10 |
-| static IR drop | slice 0.9%, top 2.0% | slice 0.56%, top not measured | slice-route-4 |
-| clock slew | at most 60 ps | slice 68 ps at TT on 6 flops (missed) | slice-route-4 |
-| slice routing, DRC, LVS | M2 to M6, clean | clean | slice-route-4 |
-| slice power on the workload | | 23.4 mW at TT | slice-route-4 |
+| SLVT share | at most 28% a level | slice 16.2% routed, top 9.1% at placement | slice-route-5, top-place-10 |
+| static IR drop | slice 0.9%, top 2.0% | slice 0.33%, top not measured | slice-route-5 |
+| clock slew | at most 60 ps | slice 42.8 ps at TT | slice-route-5 |
+| slice routing, DRC, LVS | M2 to M6, clean | clean | slice-route-5 |
+| slice power on the workload | | 23.5 mW at TT | slice-route-5 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | testbench of c94f94f |
 | mutants | 85% of all, 70% of control | top 27 of 30 and 19 of 20; slice 26 of 30 and 16 of 20 | bench-4 |
 | flat timing, slice budgets in context | met at SS and FF in every mode | placement trial only: func SS WNS -293 ps, slice output budget missed by up to 477 ps (missed) | `make flat-trial`, see `signoff/pending` |
@@ -74,17 +74,15 @@ Closed:
 - Constraints for func and shift at both levels. The slice's port budgets
   are one set for all instances, and in shift they leave the top 1 ns of
   wire between its scan ports and the slice pins.
-- The slice from RTL to GDS (`make slice-final`, about 105 minutes on eight
-  threads), with its clock gates placed at their flops, the SRAMs on the
-  register tree, two restitched chains with buffered `scan_out`, and its
-  LEF and Liberty for SS, TT and FF, each written in a session of its own
-  (`make slice-final-abstract`). signoff's full run passes placement, size,
-  structure, grid, macros, crossings, equivalence, parasitics, corners,
-  bench, coverage, LVS, exceptions, constraints, SDC, routing, gate
-  simulation, RTL, DRC, power and IR (runs slice-route-3 and -4), and its
-  figures stand in `runs/signoff.csv`.
+- The slice from RTL to GDS (`make slice-final`, about 115 minutes on eight
+  threads), with its clock gates placed at their flops, strong ring gates,
+  the SRAMs on the register tree, two restitched chains with buffered
+  `scan_out`, and its LEF and Liberty for SS, TT and FF, each written in a
+  session of its own (`make slice-final-abstract`). signoff's full run on
+  slice-route-5 gives SIGNOFF PASS for `mrp_slice`, and its figures stand in
+  `runs/signoff.csv`.
 - The top legally placed on the slice abstract (top-place-10), and through
-  its clock tree stage and global routing without overflow (top-route-3):
+  its clock tree stage and global routing without overflow (top-route-4):
   scan enable buffered, its own five chains stitched again by leaf clock
   net after the tree, a clock trunk
   from the south pin up the middle seam to both strips and every slice,
@@ -100,7 +98,7 @@ Closed:
   `make top-targets`). Each of these checks fails on its bad case.
 - Scan shift simulation through every chain of both levels at 10 ns in
   shift mode (`make scan-sim-slice`, `make scan-sim-top`): the routed
-  slice's chains of 3,630 and 3,611 flops pass (slice-route-4), and the
+  slice's chains of 3,620 and 3,621 flops pass (slice-route-5), and the
   top's 21 chains passed on the placed top-place-5. A four-state reset run
   in Icarus on the RTL (`make four-state`). Each has its bad case.
 - CI (`make ci`, about 20 minutes): lock, model tests, `signoff run --only
@@ -124,20 +122,15 @@ Open:
   top-round-4 and is not merged. Those runs also kept the placer's early
   buffers, so round 4 is worth placing again with the current settings.
   RTL freeze is not declared.
-- After the clock tree (top-route-3), hold is met at SS (+26 ps) and FF
-  (+10 ps) with 1,851 hold buffers, setup is -1,655 ps with setup repair
-  off, and the slices' registers are clocked 12 to 41 ps after the top's
-  mean. Global routing ends without overflow. The first detailed route was
-  killed by the kernel for memory at 30 GB, halfway through its first
-  pass, while a slice route ran beside it. The top's routing, GDS,
-  hand-off views, full sign-off, IR drop and flat timing with parasitics
-  are therefore not done.
-- The slice misses three sign-off checks (run slice-route-4): hold at FF
-  by 7.6 ps on 31 endpoints, clock slew at TT (68 ps on 6 flops) and slew
-  at SS on three nets (0.335 ns against 0.32 ns). The ring gates that
-  drive their flops alone clock them up to 120 ps late. The scripted ECO
-  (`make slice-eco`) finds and repairs all three, but its detailed route
-  re-routes every net, so it is not part of `make slice-final` yet.
+- After the clock tree (top-route-4), hold is met at SS (+21 ps) and FF
+  (+10 ps) with 1,563 hold buffers, setup is -1,674 ps with setup repair
+  off, and the slices' registers are clocked within 11 ps of the top's
+  mean. Global routing ends without overflow. The first detailed route
+  (top-route-3) was killed by the kernel for memory at 30 GB while a slice
+  route ran beside it. The second (top-route-4) left 37,975 violations
+  after its first pass of 62 minutes and was still routing at this commit,
+  so the top's routed timing, GDS, hand-off views, full sign-off, IR drop
+  and flat timing with parasitics are not done.
 - Throughput is 996.5 results per 1,000 cycles against the goal of 1000.
   Every move costs two slots (S4), and the workload's moves and
   continuation slots account for the missing results; no slot is lost to

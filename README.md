@@ -17,16 +17,16 @@ not routed yet.
 
 <img src="doc/images/mrp_slice_routed.png" width="300" alt="routed mrp_slice: four SRAMs along the south edge in two facing pairs, the logic above them and the pins on the north edge">
 
-The routed slice of run slice-route-4, without its power grid (slice-route-5
-changed only its clock tree): the four
-SRAMs stand in two facing pairs along the inner edge, the rings, contexts
+The routed slice of run slice-route-4, without its power grid
+(slice-route-5 changed only its clock tree): the four SRAMs stand in two facing pairs along the inner edge, the rings, contexts
 and report flops fill the band under the pin edge, and the compare logic
 sits in the channels between each pair. The placed slice is in
 `doc/images/mrp_slice_placed.png` (run slice-place-1).
 
 ## Targets and measured figures
 
-Figures come from the runs named, recorded in `runs/` with their commits.
+Figures come from the runs named, recorded in `runs/` with their commits,
+and stand as of commit 9a0b664.
 The slice's figures are signoff's, from its full run on slice-route-5,
 whose verdict is SIGNOFF PASS: 27 checks pass and the rest have nothing to
 judge. The top's are from
@@ -146,7 +146,14 @@ Open:
   scheduler's timing could leave it testing nothing.
 - The flat placement trial misses the slice output budget by up to 477 ps
   and the input budget by 155 ps on `rst_n`, and leaves 21 `scan_in`
-  endpoints unconstrained in func.
+  endpoints unconstrained in func. It ran on top-place-5 and has not been
+  repeated on top-place-10.
+- The top is placed and routed against the views of slice-route-4. The
+  views of slice-route-5 keep the LEF's outline and pins, but their
+  insertion delay is 13 ps longer at SS, so the trunk's balance against
+  them is not checked. The balance itself has only been measured with
+  placement parasitics, and the trunk's wire up the middle seam was routed
+  on M5 in global routing, where the tree stage estimated M6.
 - The four-state run reads the RTL, where Icarus takes an unknown `if`
   condition as false, and a gate-level four-state run is not done. The
   top's scan simulation has not been repeated on a routed top. The

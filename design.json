@@ -6,6 +6,7 @@
     "rtl/mrp_clock_gate.sv",
     "rtl/mrp_sync.sv",
     "rtl/mrp_reset_sync.sv",
+    "rtl/mrp_reset_release.sv",
     "rtl/mrp_slice_valid.sv",
     "rtl/mrp_slice_pick.sv",
     "rtl/mrp_slice_rings.sv",

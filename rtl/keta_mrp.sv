@@ -69,6 +69,35 @@ module keta_mrp
     .rst_out_n (apb_core_rst_n)
   );
 
+  // Every unit of the core and every slice takes its reset from a release
+  // flop of its own, one clk edge after the synchronizer, so that no net
+  // carries the reset across the west column and along the strips within one
+  // cycle. The register block stays on the synchronizer's output, next to the
+  // APB crossing whose reset timing it shares, and so do the result port and
+  // the spill streamer, whose valid outputs fall at the first edge of a reset.
+  localparam int RST_REQUEST_PORT   = 0;
+  localparam int RST_REQUEST_BUFFER = 1;
+  localparam int RST_TENANT_STATE   = 2;
+  localparam int RST_RING_CONFIG    = 3;
+  localparam int RST_MOVE_CONTROL   = 4;
+  localparam int RST_CONTEXT_TABLE  = 5;
+  localparam int RST_SCHEDULER      = 6;
+  localparam int RST_SLOT_PIPELINE  = 7;
+  localparam int RST_STRIP_MERGE    = 8;
+  localparam int RST_FINAL_MERGE    = 12;
+  localparam int RST_SLICE          = 13;
+  localparam int RST_UNITS          = RST_SLICE + SLICES;
+
+  logic [RST_UNITS-1:0] unit_rst_n;
+
+  mrp_reset_release #(
+    .UNITS (RST_UNITS)
+  ) u_reset_release (
+    .clk       (clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (unit_rst_n)
+  );
+
   // registers
   logic [TENANTS-1:0]           tenant_enable;
   logic [TENANTS-1:0]           tenant_start;
@@ -136,7 +165,7 @@ module keta_mrp
     .PLACE_W (PLACE_W)
   ) u_request_port (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[RST_REQUEST_PORT]),
     .req_valid     (req_valid),
     .req_data      (req_data),
     .ready         (ready),
@@ -202,7 +231,7 @@ module keta_mrp
     .PLACE_W (PLACE_W)
   ) u_request_buffer (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n[RST_REQUEST_BUFFER]),
     .scan_en             (scan_en),
     .port_valid          (port_valid),
     .port_data           (port_data),
@@ -298,7 +327,7 @@ module keta_mrp
 
   mrp_tenant_state u_tenant_state (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n[RST_TENANT_STATE]),
     .scan_en             (scan_en),
     .tenant_start        (tenant_start),
     .tenant_quota        (tenant_quota),
@@ -338,7 +367,7 @@ module keta_mrp
 
   mrp_ring_config u_ring_config (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[RST_RING_CONFIG]),
     .tenant_start (tenant_start),
     .ring_base    (ring_base),
     .ring_rows    (ring_rows),
@@ -359,7 +388,7 @@ module keta_mrp
 
   mrp_move_control u_move_control (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_rst_n[RST_MOVE_CONTROL]),
     .tenant_enable    (tenant_enable),
     .tenant_start     (tenant_start),
     .room_move        (room_move),
@@ -382,7 +411,7 @@ module keta_mrp
 
   mrp_context_table u_context_table (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RST_CONTEXT_TABLE]),
     .free_any        (free_any),
     .free_context    (free_context),
     .alloc_valid     (grant_first),
@@ -406,7 +435,7 @@ module keta_mrp
     .PLACE_W (PLACE_W)
   ) u_scheduler (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (unit_rst_n[RST_SCHEDULER]),
     .wait_valid           (wait_valid),
     .wait_place           (wait_place),
     .wait_opcode          (wait_opcode),
@@ -491,7 +520,7 @@ module keta_mrp
     .PLACE_W (PLACE_W)
   ) u_slot_pipeline (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[RST_SLOT_PIPELINE]),
     .record_valid    (record_valid),
     .record_kind     (record_kind),
     .record_tenant   (record_tenant),
@@ -581,7 +610,7 @@ module keta_mrp
     .PAIR (2'd0)
   ) u_strip_merge0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_STRIP_MERGE + 0]),
     .search         (strip_search),
     .search_context (strip_context),
     .rpt_valid      (rpt_valid[0 +: 2]),
@@ -612,7 +641,7 @@ module keta_mrp
     .PAIR (2'd1)
   ) u_strip_merge1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_STRIP_MERGE + 1]),
     .search         (strip_search),
     .search_context (strip_context),
     .rpt_valid      (rpt_valid[2 +: 2]),
@@ -643,7 +672,7 @@ module keta_mrp
     .PAIR (2'd2)
   ) u_strip_merge2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_STRIP_MERGE + 2]),
     .search         (strip_search),
     .search_context (strip_context),
     .rpt_valid      (rpt_valid[4 +: 2]),
@@ -674,7 +703,7 @@ module keta_mrp
     .PAIR (2'd3)
   ) u_strip_merge3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_STRIP_MERGE + 3]),
     .search         (strip_search),
     .search_context (strip_context),
     .rpt_valid      (rpt_valid[6 +: 2]),
@@ -706,7 +735,7 @@ module keta_mrp
     .PLACE_W (PLACE_W)
   ) u_final_merge (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_rst_n[RST_FINAL_MERGE]),
     .pair_valid       (pair_valid),
     .pair_seq         (pair_seq),
     .pair_handle      (pair_handle),
@@ -767,7 +796,7 @@ module keta_mrp
   // match slices
   mrp_slice u_slice0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_SLICE + 0]),
     .slice_id       (3'd0),
     .slot_valid     (slot_valid),
     .slot_kind      (slot_kind),
@@ -804,7 +833,7 @@ module keta_mrp
 
   mrp_slice u_slice1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_SLICE + 1]),
     .slice_id       (3'd1),
     .slot_valid     (slot_valid),
     .slot_kind      (slot_kind),
@@ -841,7 +870,7 @@ module keta_mrp
 
   mrp_slice u_slice2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_SLICE + 2]),
     .slice_id       (3'd2),
     .slot_valid     (slot_valid),
     .slot_kind      (slot_kind),
@@ -878,7 +907,7 @@ module keta_mrp
 
   mrp_slice u_slice3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_SLICE + 3]),
     .slice_id       (3'd3),
     .slot_valid     (slot_valid),
     .slot_kind      (slot_kind),
@@ -915,7 +944,7 @@ module keta_mrp
 
   mrp_slice u_slice4 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_SLICE + 4]),
     .slice_id       (3'd4),
     .slot_valid     (slot_valid),
     .slot_kind      (slot_kind),
@@ -952,7 +981,7 @@ module keta_mrp
 
   mrp_slice u_slice5 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_SLICE + 5]),
     .slice_id       (3'd5),
     .slot_valid     (slot_valid),
     .slot_kind      (slot_kind),
@@ -989,7 +1018,7 @@ module keta_mrp
 
   mrp_slice u_slice6 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_SLICE + 6]),
     .slice_id       (3'd6),
     .slot_valid     (slot_valid),
     .slot_kind      (slot_kind),
@@ -1026,7 +1055,7 @@ module keta_mrp
 
   mrp_slice u_slice7 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_rst_n[RST_SLICE + 7]),
     .slice_id       (3'd7),
     .slot_valid     (slot_valid),
     .slot_kind      (slot_kind),

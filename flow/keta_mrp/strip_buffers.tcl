@@ -1,0 +1,71 @@
+# Keta-MRP top before repair: one buffer a row for nets that reach both rows of slices
+
+# A net from the west column to slice pins in both rows has its Steiner tree
+# joined over the slice array, where repair buffers have no rows. The
+# legalizer then moves them into the strips or the column, far from the wire
+# they were meant to drive, and such nets kept slews of several ns after
+# repair (verdict_index to u_slice7 at 7 ns in the first placement with
+# release flops). Each row's slice pins therefore get a buffer of their own
+# at the column's east edge, at the height of that row's strip, so that the
+# net's trunk stays in the column and each branch runs along one strip.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# slice rows
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mrp_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] $inst
+}
+if {[dict size $rows] != 2} {
+  utl::error FLW 70 "expected two rows of slices, found [dict size $rows]"
+}
+lassign [lsort -integer [dict keys $rows]] south_y north_y
+set south_box [[lindex [dict get $rows $south_y] 0] getBBox]
+set north_box [[lindex [dict get $rows $north_y] 0] getBBox]
+set array_west [tcl::mathfunc::min {*}[lmap inst [concat {*}[dict values $rows]] {[$inst getBBox] xMin}]]
+
+set buffer_x [expr {($array_west - 2 * $micron) / double($micron)}]
+set strip_y [dict create \
+  north [expr {([$north_box yMax] + [$core yMax]) / 2.0 / $micron}] \
+  south [expr {([$core yMin] + [$south_box yMin]) / 2.0 / $micron}]]
+
+set row_of [dict create]
+foreach inst [dict get $rows $north_y] {
+  dict set row_of [$inst getName] north
+}
+foreach inst [dict get $rows $south_y] {
+  dict set row_of [$inst getName] south
+}
+
+# nets with slice inputs in both rows
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if {[dict exists $row_of $name]} {
+      dict lappend loads [dict get $row_of $name] "$name/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[dict size $loads] != 2} {
+    continue
+  }
+  dict for {row pins} $loads {
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [get_pins $pins] \
+      -location [list $buffer_x [dict get $strip_y $row]] \
+      -buffer_name strip_${row}_$split -net_name strip_${row}_net_$split
+  }
+  incr split
+}
+utl::info FLW 71 "$split nets to both rows of slices split at the column's edge"

@@ -10,6 +10,11 @@ module keta_mrp_tb;
   localparam real APB_RESET_NS = 20.0;
   localparam int READY_EDGES = 6;
 
+  // Acceptance of the head search, in cycles after the search behind the
+  // head. On this RTL a move read that does not wait meets it in flight for
+  // gaps of 19 to 24 cycles.
+  localparam int HEAD_SEARCH_GAP = 21;
+
   localparam real APB_HALF_NS = 5.0;
   localparam real APB_FAST_HALF_NS = 1.1;
   localparam real APB_PHASE_NS = 3.7;
@@ -399,6 +404,8 @@ module keta_mrp_tb;
   // one request at a time
   task automatic test_latency();
     int in_order[$] = '{0, 1, 2, 4, 5, 6, 7, 8, 10, 11, 12, 13, 14, 15};
+    int gap_tenants[$] = '{2, 6, 10, 14};
+    int gap_tags[$] = '{9, 17, 1};
     bench.cycle_limit = 30000;
     power_on();
     configure(0, 0, 8, 8, 8);
@@ -455,6 +462,33 @@ module keta_mrp_tb;
       wait_results(request);
     end
     bench.latency_on = 0;
+
+    // Slice 1 of the posted rings 4, 12, 20 and 28 holds sequences 1, 9 and
+    // 17. Matching 9 and 17 behind the live head and then 1 leaves the ring
+    // empty there with no retired position, so no move is due. A miscounted
+    // gap asks for moves, which hold the list and break the burst of misses.
+    power_on();
+    foreach (gap_tenants[i])
+      configure(gap_tenants[i], 2 * i, 1, 2 * i + 1, 1);
+    foreach (gap_tenants[i])
+      for (int seq = 0; seq < 3 * SLICES; seq++)
+        void'(bench.send(OP_APPEND_POSTED, gap_tenants[i], make_key('h4F, 0, seq), 2'b00));
+    drain("gap setup");
+    foreach (gap_tenants[i])
+      foreach (gap_tags[k]) begin
+        tb_request request = bench.send(OP_SEARCH_POSTED, gap_tenants[i],
+                                        make_key('h4F, 0, gap_tags[k]), 2'b00);
+        wait_results(request);
+      end
+    wait_cycles(50);
+    foreach (gap_tenants[i]) begin
+      tb_request group[$];
+      for (int k = 0; k < 24; k++)
+        group.push_back(bench.send(OP_SEARCH_POSTED, gap_tenants[i], make_key('h4F, 0, 1000 + k),
+                                   2'b00));
+      drain("gap misses");
+      bench.check_burst(group, $sformatf("misses of tenant %0d", gap_tenants[i]));
+    end
   endtask
 
   // bursts against the same receives
@@ -750,11 +784,36 @@ module keta_mrp_tb;
     drain("moves under load");
     for (int t = 2; t < 8; t++)
       fw_check(tenant_address(t, STATUS));
+
+    // Every context busy: a three-slot search in context 0 and eleven
+    // two-slot misses of other lists behind it. Appends granted meanwhile
+    // carry context 0, so a slice that takes them for search slots moves that
+    // context's cursor, and the third slot misses position 8 of slice 0.
+    power_on();
+    for (int t = 0; t < 6; t++)
+      configure(t, 8 * t, 4, 8 * t + 4, 4);
+    configure(6, 48, 1, 49, 1);
+    bench.engine_limit = 0;
+    for (int ring = 0; ring < 12; ring++)
+      for (int seq = 0; seq < (ring == 0 ? 9 : 5) * SLICES; seq++)
+        void'(bench.send(OP_APPEND_POSTED + ring % 2, ring / 2, make_key('hE0 + ring, 0, seq),
+                         2'b00));
+    drain("busy contexts setup");
+    void'(bench.send(OP_SEARCH_POSTED, 0, make_key('hE0, 0, 8 * SLICES), 2'b00));
+    for (int ring = 1; ring < 12; ring++)
+      void'(bench.send(OP_SEARCH_POSTED + ring % 2, ring / 2, make_key('hE0 + ring, 0, 1000),
+                       2'b00));
+    for (int seq = 0; seq < 4; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 6, make_key('hE6, 0, seq), 2'b00));
+    drain("busy contexts");
   endtask
 
   // a ring with one free position
   task automatic test_room();
-    int enabled[$] = '{0, 7, 8, 9, 10};
+    int enabled[$] = '{0, 7, 8, 9, 10, 11};
+    tb_request retires[$];
+    tb_request behind;
+    tb_request head;
     bench.cycle_limit = 30000;
     power_on();
     configure(7, 0, 1, 1, 1);
@@ -802,6 +861,29 @@ module keta_mrp_tb;
     void'(bench.send(OP_SEARCH_POSTED, 10, make_key('hA0, 0, 32), 2'b00));
     drain("full ring after the move");
     fw_check(tenant_address(10, SPILL));
+
+    // Slice 0 of a two-row ring holds sequences 0 to 32 in steps of 8, so
+    // every search of the list takes two slots. The match of 8 behind the
+    // live head asks for a move, and the search of 0 is granted after that
+    // match completes and before the top sees room_move. The move read must
+    // wait for that search's context, or the move write copies the matched
+    // head entry to the tail and a later search finds it again.
+    configure(11, 20, 2, 22, 1);
+    for (int seq = 0; seq <= 4 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 11, make_key('hB1, 0, seq == 0 ? 999 : seq), 2'b00));
+    drain("head search setup");
+    behind = bench.send(OP_SEARCH_POSTED, 11, make_key('hB1, 0, SLICES), 2'b00);
+    head = bench.send(OP_SEARCH_POSTED, 11, make_key('hB1, 0, 999), 2'b00, HEAD_SEARCH_GAP);
+    drain("head search");
+    if (behind.present_cycle - behind.accept_cycle - 1 != PIPELINE_LATENCY + NEXT_SLOT_CYCLES ||
+        head.present_cycle - head.accept_cycle - 1 != PIPELINE_LATENCY + NEXT_SLOT_CYCLES)
+      bench.fail($sformatf("head search: latencies %0d and %0d, so the searches were not granted on time and the case tests nothing",
+                           behind.present_cycle - behind.accept_cycle - 1,
+                           head.present_cycle - head.accept_cycle - 1));
+    wait_cycles(100);
+    void'(bench.send(OP_SEARCH_POSTED, 11, make_key('hB1, 0, 999), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, 11, make_key('hB1, 0, 2 * SLICES), 2'b00));
+    drain("head search, after the move");
 
     // the unexpected list, and a quota of ten
     for (int i = 0; i < 40; i++) begin
@@ -888,7 +970,8 @@ module keta_mrp_tb;
     // Retires in slice 0 on consecutive cycles at the heads of rings 28 and
     // 30, the next position of ring 28 and the head of the full ring 29. The
     // walker then serves ring 28 first, so ring 29 must keep its mark until
-    // its turn, and its room then takes one more append in slice 0.
+    // its turn, and its room then takes one more append in slice 0. The
+    // latency of the four searches shows whether they were granted in a row.
     for (int t = 14; t < 16; t++) begin
       bench.fw_post_write(tenant_address(t, CONTROL), 0);
       bench.fw_post_write(tenant_address(t, CONTROL), 1);
@@ -901,15 +984,46 @@ module keta_mrp_tb;
     for (int seq = 0; seq < SLICES; seq++)
       void'(bench.send(OP_APPEND_POSTED, 15, make_key('hD1, 0, seq), 2'b00));
     drain("walker marks setup");
-    void'(bench.send(OP_SEARCH_POSTED, 14, make_key('hD0, 0, 0), 2'b00));
-    void'(bench.send(OP_SEARCH_POSTED, 15, make_key('hD1, 0, 0), 2'b00));
-    void'(bench.send(OP_SEARCH_POSTED, 14, make_key('hD0, 0, SLICES), 2'b00));
-    void'(bench.send(OP_SEARCH_UNEXPECTED, 14, make_key('hD0, 1, 0), 2'b00));
+    retires.push_back(bench.send(OP_SEARCH_POSTED, 14, make_key('hD0, 0, 0), 2'b00));
+    retires.push_back(bench.send(OP_SEARCH_POSTED, 15, make_key('hD1, 0, 0), 2'b00));
+    retires.push_back(bench.send(OP_SEARCH_POSTED, 14, make_key('hD0, 0, SLICES), 2'b00));
+    retires.push_back(bench.send(OP_SEARCH_UNEXPECTED, 14, make_key('hD0, 1, 0), 2'b00));
     drain("walker marks");
+    bench.check_granted_in_row(retires, "walker marks");
     wait_cycles(50);
     void'(bench.send(OP_APPEND_UNEXPECTED, 14, make_key('hD0, 1, 4 * SLICES), 2'b00));
     drain("walker marks, room");
     fw_check(tenant_address(14, SPILL));
+
+    // The same in slice 3, where the full ring 20 loses the pick to ring 18
+    // after the pointer passed ring 22. The heads of ring 20 in slices 0 to 2
+    // are matched first, so the four appends after the retires must all fit.
+    for (int t = 9; t < 12; t++) begin
+      bench.fw_post_write(tenant_address(t, CONTROL), 0);
+      bench.fw_post_write(tenant_address(t, CONTROL), 1);
+    end
+    fw_sync();
+    for (int seq = 0; seq < 4 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 10, make_key('hD2, 0, seq), 2'b00));
+    for (int seq = 0; seq < 2 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 9, make_key('hD3, 0, seq), 2'b00));
+    for (int seq = 0; seq < SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 11, make_key('hD4, 0, seq), 2'b00));
+    for (int seq = 0; seq < 3; seq++)
+      void'(bench.send(OP_SEARCH_POSTED, 10, make_key('hD2, 0, seq), 2'b00));
+    drain("walker marks in slice 3, setup");
+    retires.delete();
+    retires.push_back(bench.send(OP_SEARCH_POSTED, 9, make_key('hD3, 0, 3), 2'b00));
+    retires.push_back(bench.send(OP_SEARCH_POSTED, 11, make_key('hD4, 0, 3), 2'b00));
+    retires.push_back(bench.send(OP_SEARCH_POSTED, 9, make_key('hD3, 0, SLICES + 3), 2'b00));
+    retires.push_back(bench.send(OP_SEARCH_POSTED, 10, make_key('hD2, 0, 3), 2'b00));
+    drain("walker marks in slice 3");
+    bench.check_granted_in_row(retires, "walker marks in slice 3");
+    wait_cycles(50);
+    for (int seq = 4 * SLICES; seq < 4 * SLICES + 4; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 10, make_key('hD2, 0, seq), 2'b00));
+    drain("walker marks in slice 3, room");
+    fw_check(tenant_address(10, SPILL));
   endtask
 
   // one request a list of every tenant for each sequence in [first, last)
@@ -1364,6 +1478,24 @@ module keta_mrp_tb;
     void'(bench.send(OP_SEARCH_UNEXPECTED, 5, make_key('h55, 0, 0), 2'b11));
     void'(bench.send(OP_APPEND_POSTED, 5, make_key('h56, 0, 9), 2'b00));
     drain("enabled again");
+
+    // The enable also clears each ring's span. Tenant 12 leaves two entries
+    // in every slice, and after the enable a search must read only the one
+    // new entry there, or it meets the old second one, whose sequence lies
+    // beyond its bound, and marks the list full.
+    configure(12, 100, 1, 101, 1);
+    for (int seq = 0; seq < 2 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 12, make_key('h5C, 0, seq), 2'b00));
+    drain("span setup");
+    fw_write(tenant_address(12, CONTROL), 0);
+    fw_write(tenant_address(12, CONTROL), 1);
+    for (int seq = 0; seq < SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 12, make_key('h5D, 0, seq), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, 12, make_key('h5C, 0, SLICES + 1), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, 12, make_key('h5D, 0, 1), 2'b00));
+    void'(bench.send(OP_APPEND_POSTED, 12, make_key('h5D, 0, SLICES), 2'b00));
+    drain("span after the enable");
+    fw_check(tenant_address(12, STATUS));
 
     // disable while the tenant has traffic
     configure(7, 56, 4, 60, 4);

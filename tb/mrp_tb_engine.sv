@@ -5,6 +5,8 @@ package mrp_tb_engine;
   import mrp_tb_model::*;
 
   localparam int LATENCY_BOUND = 12;
+  localparam int PIPELINE_LATENCY = 11;
+  localparam int NEXT_SLOT_CYCLES = 9;
   localparam int SHARED_CONTEXT = 'h77;
 
   // generator profiles
@@ -779,6 +781,19 @@ package mrp_tb_engine;
       if (last_present - first > group.size() - 1 + LATENCY_BOUND)
         fail($sformatf("%s: last result %0d cycles after the first acceptance, one per cycle gives %0d",
                        what, last_present - first, group.size() - 1 + LATENCY_BOUND));
+    endfunction
+
+    // A result at the pipeline latency means a grant in cycle 2, so a group accepted in
+    // consecutive cycles and answered that way was granted in consecutive cycles.
+    function void check_granted_in_row(tb_request group[$], string what);
+      foreach (group[i]) begin
+        int latency = int'(group[i].present_cycle - group[i].accept_cycle) - 1;
+        if (!group[i].arrived || group[i].accept_cycle != group[0].accept_cycle + i ||
+            latency != PIPELINE_LATENCY)
+          fail($sformatf("%s: request %0d of %0d accepted %0d cycles after the first, latency %0d, so the grants were not in consecutive cycles and the case tests nothing",
+                         what, i + 1, group.size(), group[i].accept_cycle - group[0].accept_cycle,
+                         latency));
+      end
     endfunction
 
     function void append_run(int tenant, int opcode, int context_id, int first_tag,

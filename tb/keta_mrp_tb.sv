@@ -12,8 +12,8 @@ module keta_mrp_tb;
 
   // Acceptance of the head search, in cycles after the search behind the
   // head. On this RTL a move read that does not wait meets it in flight for
-  // gaps of 19 to 24 cycles.
-  localparam int HEAD_SEARCH_GAP = 21;
+  // gaps of 20 to 24 cycles.
+  localparam int HEAD_SEARCH_GAP = 22;
 
   localparam real APB_HALF_NS = 5.0;
   localparam real APB_FAST_HALF_NS = 1.1;
@@ -489,6 +489,33 @@ module keta_mrp_tb;
       drain("gap misses");
       bench.check_burst(group, $sformatf("misses of tenant %0d", gap_tenants[i]));
     end
+
+    // Slice 1 of ring 20 holds positions 0 to 18. Positions 10 to 18 are
+    // matched behind the live heads, one five-slot search at a time, and the
+    // moves asked for after the fourth carry heads to the tail, so the ninth
+    // retire finds a gap of eight. Matching the ten live entries then lets the
+    // walker pass all nine, after which no move is due, and single misses
+    // must take exactly their five slots.
+    fw_write(tenant_address(10, CONTROL), 0);
+    configure(10, 32, 8, 40, 1);
+    for (int seq = 0; seq < 19 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 10, make_key('h4A, 0, seq), 2'b00));
+    drain("wide gap setup");
+    for (int position = 10; position < 19; position++)
+      void'(bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1 + SLICES * position), 2'b00));
+    drain("wide gap");
+    for (int position = 0; position < 10; position++)
+      void'(bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1 + SLICES * position), 2'b00));
+    drain("wide gap, live entries");
+    wait_cycles(100);
+    for (int k = 0; k < 4; k++) begin
+      tb_request request = bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1000 + k), 2'b00);
+      wait_results(request);
+      if (request.present_cycle - request.accept_cycle - 1 != PIPELINE_LATENCY + 4 * NEXT_SLOT_CYCLES)
+        bench.fail($sformatf("wide gap: miss %0d answered after %0d cycles, five slots take %0d", k,
+                             request.present_cycle - request.accept_cycle - 1,
+                             PIPELINE_LATENCY + 4 * NEXT_SLOT_CYCLES));
+    end
   endtask
 
   // bursts against the same receives
@@ -810,8 +837,9 @@ module keta_mrp_tb;
 
   // a ring with one free position
   task automatic test_room();
-    int enabled[$] = '{0, 7, 8, 9, 10, 11};
+    int enabled[$] = '{0, 7, 8, 9, 10, 11, 12, 13};
     tb_request retires[$];
+    tb_request holders[$];
     tb_request behind;
     tb_request head;
     bench.cycle_limit = 30000;
@@ -867,22 +895,38 @@ module keta_mrp_tb;
     // live head asks for a move, and the search of 0 is granted after that
     // match completes and before the top sees room_move. The move read must
     // wait for that search's context, or the move write copies the matched
-    // head entry to the tail and a later search finds it again.
-    configure(11, 20, 2, 22, 1);
+    // head entry to the tail and a later search finds it again. Three misses
+    // of other lists, granted just before, hold contexts 0 to 2, so the
+    // search of 0 runs in context 3.
+    configure(11, 20, 2, 22, 2);
+    configure(12, 24, 2, 26, 2);
+    configure(13, 28, 2, 30, 2);
+    for (int seq = 0; seq < 5 * SLICES; seq++) begin
+      void'(bench.send(OP_APPEND_POSTED, 11, make_key('hB1, 0, seq), 2'b00));
+      void'(bench.send(OP_APPEND_UNEXPECTED, 11, make_key('hB2, 0, seq), 2'b00));
+      void'(bench.send(OP_APPEND_POSTED, 12, make_key('hB3, 0, seq), 2'b00));
+    end
     for (int seq = 0; seq <= 4 * SLICES; seq++)
-      void'(bench.send(OP_APPEND_POSTED, 11, make_key('hB1, 0, seq == 0 ? 999 : seq), 2'b00));
+      void'(bench.send(OP_APPEND_UNEXPECTED, 13, make_key('hB4, 0, seq == 0 ? 999 : seq), 2'b00));
     drain("head search setup");
-    behind = bench.send(OP_SEARCH_POSTED, 11, make_key('hB1, 0, SLICES), 2'b00);
-    head = bench.send(OP_SEARCH_POSTED, 11, make_key('hB1, 0, 999), 2'b00, HEAD_SEARCH_GAP);
+    behind = bench.send(OP_SEARCH_UNEXPECTED, 13, make_key('hB4, 0, SLICES), 2'b00);
+    holders.push_back(bench.send(OP_SEARCH_POSTED, 11, make_key('hB1, 0, 999), 2'b00,
+                                 HEAD_SEARCH_GAP - 3));
+    holders.push_back(bench.send(OP_SEARCH_UNEXPECTED, 11, make_key('hB2, 0, 999), 2'b00));
+    holders.push_back(bench.send(OP_SEARCH_POSTED, 12, make_key('hB3, 0, 999), 2'b00));
+    head = bench.send(OP_SEARCH_UNEXPECTED, 13, make_key('hB4, 0, 999), 2'b00);
     drain("head search");
     if (behind.present_cycle - behind.accept_cycle - 1 != PIPELINE_LATENCY + NEXT_SLOT_CYCLES ||
         head.present_cycle - head.accept_cycle - 1 != PIPELINE_LATENCY + NEXT_SLOT_CYCLES)
       bench.fail($sformatf("head search: latencies %0d and %0d, so the searches were not granted on time and the case tests nothing",
                            behind.present_cycle - behind.accept_cycle - 1,
                            head.present_cycle - head.accept_cycle - 1));
+    holders.push_back(head);
+    bench.check_granted_in_row(holders, "head search and the misses before it",
+                               PIPELINE_LATENCY + NEXT_SLOT_CYCLES);
     wait_cycles(100);
-    void'(bench.send(OP_SEARCH_POSTED, 11, make_key('hB1, 0, 999), 2'b00));
-    void'(bench.send(OP_SEARCH_POSTED, 11, make_key('hB1, 0, 2 * SLICES), 2'b00));
+    void'(bench.send(OP_SEARCH_UNEXPECTED, 13, make_key('hB4, 0, 999), 2'b00));
+    void'(bench.send(OP_SEARCH_UNEXPECTED, 13, make_key('hB4, 0, 2 * SLICES), 2'b00));
     drain("head search, after the move");
 
     // the unexpected list, and a quota of ten

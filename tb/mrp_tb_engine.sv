@@ -785,11 +785,12 @@ package mrp_tb_engine;
 
     // A result at the pipeline latency means a grant in cycle 2, so a group accepted in
     // consecutive cycles and answered that way was granted in consecutive cycles.
-    function void check_granted_in_row(tb_request group[$], string what);
+    function void check_granted_in_row(tb_request group[$], string what,
+                                       int expected = PIPELINE_LATENCY);
       foreach (group[i]) begin
         int latency = int'(group[i].present_cycle - group[i].accept_cycle) - 1;
         if (!group[i].arrived || group[i].accept_cycle != group[0].accept_cycle + i ||
-            latency != PIPELINE_LATENCY)
+            latency != expected)
           fail($sformatf("%s: request %0d of %0d accepted %0d cycles after the first, latency %0d, so the grants were not in consecutive cycles and the case tests nothing",
                          what, i + 1, group.size(), group[i].accept_cycle - group[0].accept_cycle,
                          latency));

@@ -50,4 +50,5 @@ bench-1 (first testbench runs on the RTL, three design bugs) and bench-2
 (the resets race of the APB master, signoff's mutants at 27 of 30), and
 bench-3 (control mutants, the sequence-wrap run, coverage in CI), and
 bench-4 (directed cases for the mutant survivors at both levels, and the
-bench check's time).
+bench check's time), and bench-5 (the survivors of the draw after the reset
+release flops).

@@ -135,17 +135,16 @@ Open:
   Every move costs two slots (S4), and the workload's moves and
   continuation slots account for the missing results; no slot is lost to
   a bubble.
-- signoff's mutants pass at both levels (bench-5), at the top 28 of 30
-  and 20 of 20, on the slice 26 of 30 and 18 of 20. The eight
-  survivors (top 25 and 27, slice 1, 14, 17, 28, 92 and 102) are argued in
-  runs bench-4 and bench-5 to be invisible at the ports. Several directed
-  cases depend on the scheduler's timing. The walker cases and the head
-  search case of the room run check from their latencies that their
-  searches were granted on time, but the wide-gap and busy-context cases
-  of bench-5 have no such check. signoff's bench check
-  takes 54 s with four cores, and the twelve runs take about 31 s one
-  after the other. Every run but resets clocks the APB side at 2.2 ns rather than
-  10 ns.
+- signoff's mutants pass at both levels (bench-5), at the top 28 of 30 and
+  20 of 20, on the slice 26 of 30 and 18 of 20. The eight survivors (top
+  25 and 27, slice 1, 14, 17, 28, 92 and 102) are argued in runs bench-4
+  and bench-5 to be invisible at the ports. Several directed cases depend
+  on the scheduler's timing. The walker cases and the head search case of
+  the room run check from their latencies that their searches were granted
+  on time, but the wide-gap and busy-context cases of bench-5 have no such
+  check. signoff's bench check takes 54 s with four cores, and the twelve
+  runs take about 31 s one after the other. Every run but resets clocks
+  the APB side at 2.2 ns rather than 10 ns.
 - The flat placement trial misses the slice output budget by up to 477 ps
   and the input budget by 155 ps on `rst_n`, and leaves 21 `scan_in`
   endpoints unconstrained in func. It ran on top-place-5 and has not been

@@ -29,21 +29,26 @@ top-route-2              048e0e5     clock tree       -3,502  n/m          +11  
 top-place-10             163c6c4 +   placement        -1,496  -2,499,872   n/m   n/m       n/m     65,258 cells, 68%
 top-route-3              163c6c4 +   global route     -1,655  -2,926,123   +10   0         n/m     70,387 cells, 68.4%
 top-route-4              163c6c4 +   detailed route   -1,674  -2,898,110   +10   0         37,975  69,714 cells, 68.2%
+slice-route-6            70d5916     GDS              +72     0            +7    0         0       31,712 cells, 54.5%
+top-route-5              70d5916 +   detailed route   -1,360  -1,450,367   +10   0         51,536  70,169 cells, 68.2%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
 detailed placement failed (DPL-0036) until top-place-6; "round 3" marks
 the RTL steps between 2f966e6 and 163c6c4, which the records describe.
-The RTL of top-place-7 to -9 (marked *) is round 4, which stands on branch
-top-round-4 and was not merged, because it placed worse. Slice rows from
+The RTL of top-place-7 to -9 (marked *) is round 4, which stood on branch
+top-round-4 and was not merged, because it placed worse. That branch was
+lost with the machine it was on, and only its records remain. Slice rows from
 slice-route-3 on are signoff's figures; hold is the worst of SS and FF.
 slice-route-2 ran on 5732a30 with the tree settings that b798253 kept
 (BUFx8 tree, BUFx6f leaves). top-route-1 gives setup and hold before
 repair finished and reached no clock tree database. Rows marked + ran the
 RTL of 163c6c4 with the flow of the commit that added their record.
 top-route-3 and -4 give WNS, TNS and hold from their clock tree databases.
-top-route-3's detailed route was killed for memory, and top-route-4's DRC
-count is that of its first routing pass.
+top-route-3's detailed route was killed for memory, and the DRC counts of
+top-route-4 and -5 are those of their first routing pass. slice-route-6
+built the slice of slice-route-5 again on a new machine and gave the same
+sign-off figures; its record is part of top-route-5.
 
 Other runs that decided something: models-1 (Murphi, four rules changed),
 bench-1 (first testbench runs on the RTL, three design bugs) and bench-2

@@ -1,9 +1,9 @@
 top-place-7: the pairs land before the merge, and copies that synthesis merged
 ===============================================================================
 
-The RTL of this run stands on branch top-round-4 (commit a587af6) and was
-not merged into main, because round 4 placed worse than round 3 in both
-timing and size (see top-place-9).
+The RTL of this run stood on branch top-round-4 (commit a587af6), which was
+lost with the machine it was on, and was not merged into main, because round
+4 placed worse than round 3 in both timing and size (see top-place-9).
 
 In top-place-6 the worst path left the final merge's winner record, ran out
 to the strips and back, and closed on the record again in one cycle. Three of

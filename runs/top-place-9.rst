@@ -1,9 +1,9 @@
 top-place-9: verdict-free result word, early winner lists, heads picked last
 ============================================================================
 
-The RTL of this run stands on branch top-round-4 (commit a587af6) and was
-not merged into main, because round 4 placed worse than round 3 in both
-timing and size (see top-place-9).
+The RTL of this run stood on branch top-round-4 (commit a587af6), which was
+lost with the machine it was on, and was not merged into main, because round
+4 placed worse than round 3 in both timing and size (see top-place-9).
 
 The RTL is that of top-place-8 with four changes aimed at the paths that
 top-place-8 left worst.

@@ -212,6 +212,8 @@ module keta_mrp
   logic                         release_valid;
   logic [PLACES-1:0]            release_select;
   logic [RSP_W-1:0]             release_word;
+  logic                         direct_open;
+  logic                         direct_release;
 
   // grant record, stage 3
   logic                         record_valid;
@@ -269,6 +271,8 @@ module keta_mrp
     .release_valid       (release_valid),
     .release_select      (release_select),
     .release_word        (release_word),
+    .direct_open         (direct_open),
+    .direct_release      (direct_release),
     .places_used         (places_used),
     .waiting_total       (waiting_total)
   );
@@ -283,7 +287,10 @@ module keta_mrp
     .release_valid  (release_valid),
     .release_select (release_select),
     .release_word   (release_word),
-    .rsp_valid     (rsp_valid),
+    .result_write   (result_write),
+    .direct_open    (direct_open),
+    .direct_release (direct_release),
+    .rsp_valid      (rsp_valid),
     .rsp_ready     (rsp_ready),
     .rsp_data      (rsp_data)
   );
@@ -485,7 +492,7 @@ module keta_mrp
     .record_ring_select   (record_ring_select)
   );
 
-  // slot launch and records, stages 3 to 10
+  // slot launch and records, stages 3 to 11
   logic                         spill_push;
   logic [SPILL_W-1:0]           spill_word;
   logic                         squash_now;
@@ -499,7 +506,7 @@ module keta_mrp
   logic [WILD_W-1:0]            slot_wild;
   logic [SEQ_W-1:0]             slot_seq;
   logic [HANDLE_W-1:0]          slot_handle;
-  logic [RING_W-1:0]            strip_ring;
+  logic [RING_W-1:0]            claim_ring;
   logic [CONTEXT_W-1:0]         strip_context;
   logic                         strip_search;
   logic [RING_W-1:0]            merge_ring;
@@ -554,7 +561,7 @@ module keta_mrp
     .slot_wild       (slot_wild),
     .slot_seq        (slot_seq),
     .slot_handle     (slot_handle),
-    .strip_ring      (strip_ring),
+    .claim_ring      (claim_ring),
     .strip_context   (strip_context),
     .strip_search    (strip_search),
     .merge_ring      (merge_ring),
@@ -585,26 +592,31 @@ module keta_mrp
     .spill_data  (spill_data)
   );
 
-  // retire launch
-  logic                         verdict_retire;
-  logic [SLICE_W-1:0]           verdict_slice;
-  logic [RING_W-1:0]            verdict_ring;
-  logic [INDEX_W-1:0]           verdict_index;
-
-  // pairwise merge in the strips, stage 8
-  logic [4:0]                   winner_here;
-  logic [5*SLICE_W-1:0]         winner_slice;
-  logic [5*INDEX_W-1:0]         winner_index;
+  // pairwise merge in the strips, stages 7 and 8
+  logic [2:0]                   winner_here;
+  logic [3*SLICE_W-1:0]         winner_slice;
+  logic [3*INDEX_W-1:0]         winner_index;
   logic [7:0]                   pair_valid;
   logic [8*SEQ_W-1:0]           pair_seq;
   logic [8*HANDLE_W-1:0]        pair_handle;
   logic [8*INDEX_W-1:0]         pair_index;
   logic [8*SLICE_W-1:0]         pair_slice;
-  logic [3:0]                   pair_last;
-  logic [3:0]                   unknown_valid;
-  logic [4*SEQ_W-1:0]           unknown_seq;
+  logic [7:0]                   pair_tail;
+  logic [3:0]                   bound_valid;
+  logic [4*SEQ_W-1:0]           bound_seq;
+  logic [7:0]                   bound_before;
   logic [3:0]                   pair_more;
   logic [3:0]                   pair_stale;
+
+  // retire, from the verdict flops to the strips and from each strip to its slices
+  logic                         retire_launch;
+  logic [SLICE_W-1:0]           retire_slice;
+  logic [RING_W-1:0]            retire_ring;
+  logic [INDEX_W-1:0]           retire_index;
+  logic [3:0]                   verdict_retire;
+  logic [4*SLICE_W-1:0]         verdict_slice;
+  logic [4*RING_W-1:0]          verdict_ring;
+  logic [4*INDEX_W-1:0]         verdict_index;
 
   mrp_strip_merge #(
     .PAIR (2'd0)
@@ -613,6 +625,9 @@ module keta_mrp
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 0]),
     .search         (strip_search),
     .search_context (strip_context),
+    .winner_here    (winner_here),
+    .winner_slice   (winner_slice),
+    .winner_index   (winner_index),
     .rpt_valid      (rpt_valid[0 +: 2]),
     .rpt_context    (rpt_context[0*CONTEXT_W +: 2*CONTEXT_W]),
     .rpt_hit        (rpt_hit[0 +: 4]),
@@ -622,19 +637,25 @@ module keta_mrp
     .rpt_excess     (rpt_excess[0 +: 2]),
     .rpt_more       (rpt_more[0 +: 2]),
     .rpt_stale      (rpt_stale[0 +: 2]),
-    .winner_here    (winner_here),
-    .winner_slice   (winner_slice),
-    .winner_index   (winner_index),
     .pair_valid     (pair_valid[0 +: 2]),
     .pair_seq       (pair_seq[0*SEQ_W +: 2*SEQ_W]),
     .pair_handle    (pair_handle[0*HANDLE_W +: 2*HANDLE_W]),
     .pair_index     (pair_index[0*INDEX_W +: 2*INDEX_W]),
     .pair_slice     (pair_slice[0*SLICE_W +: 2*SLICE_W]),
-    .pair_last      (pair_last[0]),
-    .unknown_valid  (unknown_valid[0]),
-    .unknown_seq    (unknown_seq[0*SEQ_W +: SEQ_W]),
+    .pair_tail      (pair_tail[0 +: 2]),
+    .bound_valid    (bound_valid[0]),
+    .bound_seq      (bound_seq[0*SEQ_W +: SEQ_W]),
+    .bound_before   (bound_before[0 +: 2]),
     .more           (pair_more[0]),
-    .stale          (pair_stale[0])
+    .stale          (pair_stale[0]),
+    .retire_valid   (retire_launch),
+    .retire_slice   (retire_slice),
+    .retire_ring    (retire_ring),
+    .retire_index   (retire_index),
+    .verdict_retire (verdict_retire[0]),
+    .verdict_slice  (verdict_slice[0*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[0*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[0*INDEX_W +: INDEX_W])
   );
 
   mrp_strip_merge #(
@@ -644,6 +665,9 @@ module keta_mrp
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 1]),
     .search         (strip_search),
     .search_context (strip_context),
+    .winner_here    (winner_here),
+    .winner_slice   (winner_slice),
+    .winner_index   (winner_index),
     .rpt_valid      (rpt_valid[2 +: 2]),
     .rpt_context    (rpt_context[2*CONTEXT_W +: 2*CONTEXT_W]),
     .rpt_hit        (rpt_hit[4 +: 4]),
@@ -653,19 +677,25 @@ module keta_mrp
     .rpt_excess     (rpt_excess[2 +: 2]),
     .rpt_more       (rpt_more[2 +: 2]),
     .rpt_stale      (rpt_stale[2 +: 2]),
-    .winner_here    (winner_here),
-    .winner_slice   (winner_slice),
-    .winner_index   (winner_index),
     .pair_valid     (pair_valid[2 +: 2]),
     .pair_seq       (pair_seq[2*SEQ_W +: 2*SEQ_W]),
     .pair_handle    (pair_handle[2*HANDLE_W +: 2*HANDLE_W]),
     .pair_index     (pair_index[2*INDEX_W +: 2*INDEX_W]),
     .pair_slice     (pair_slice[2*SLICE_W +: 2*SLICE_W]),
-    .pair_last      (pair_last[1]),
-    .unknown_valid  (unknown_valid[1]),
-    .unknown_seq    (unknown_seq[1*SEQ_W +: SEQ_W]),
+    .pair_tail      (pair_tail[2 +: 2]),
+    .bound_valid    (bound_valid[1]),
+    .bound_seq      (bound_seq[1*SEQ_W +: SEQ_W]),
+    .bound_before   (bound_before[2 +: 2]),
     .more           (pair_more[1]),
-    .stale          (pair_stale[1])
+    .stale          (pair_stale[1]),
+    .retire_valid   (retire_launch),
+    .retire_slice   (retire_slice),
+    .retire_ring    (retire_ring),
+    .retire_index   (retire_index),
+    .verdict_retire (verdict_retire[1]),
+    .verdict_slice  (verdict_slice[1*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[1*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[1*INDEX_W +: INDEX_W])
   );
 
   mrp_strip_merge #(
@@ -675,6 +705,9 @@ module keta_mrp
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 2]),
     .search         (strip_search),
     .search_context (strip_context),
+    .winner_here    (winner_here),
+    .winner_slice   (winner_slice),
+    .winner_index   (winner_index),
     .rpt_valid      (rpt_valid[4 +: 2]),
     .rpt_context    (rpt_context[4*CONTEXT_W +: 2*CONTEXT_W]),
     .rpt_hit        (rpt_hit[8 +: 4]),
@@ -684,19 +717,25 @@ module keta_mrp
     .rpt_excess     (rpt_excess[4 +: 2]),
     .rpt_more       (rpt_more[4 +: 2]),
     .rpt_stale      (rpt_stale[4 +: 2]),
-    .winner_here    (winner_here),
-    .winner_slice   (winner_slice),
-    .winner_index   (winner_index),
     .pair_valid     (pair_valid[4 +: 2]),
     .pair_seq       (pair_seq[4*SEQ_W +: 2*SEQ_W]),
     .pair_handle    (pair_handle[4*HANDLE_W +: 2*HANDLE_W]),
     .pair_index     (pair_index[4*INDEX_W +: 2*INDEX_W]),
     .pair_slice     (pair_slice[4*SLICE_W +: 2*SLICE_W]),
-    .pair_last      (pair_last[2]),
-    .unknown_valid  (unknown_valid[2]),
-    .unknown_seq    (unknown_seq[2*SEQ_W +: SEQ_W]),
+    .pair_tail      (pair_tail[4 +: 2]),
+    .bound_valid    (bound_valid[2]),
+    .bound_seq      (bound_seq[2*SEQ_W +: SEQ_W]),
+    .bound_before   (bound_before[4 +: 2]),
     .more           (pair_more[2]),
-    .stale          (pair_stale[2])
+    .stale          (pair_stale[2]),
+    .retire_valid   (retire_launch),
+    .retire_slice   (retire_slice),
+    .retire_ring    (retire_ring),
+    .retire_index   (retire_index),
+    .verdict_retire (verdict_retire[2]),
+    .verdict_slice  (verdict_slice[2*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[2*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[2*INDEX_W +: INDEX_W])
   );
 
   mrp_strip_merge #(
@@ -706,6 +745,9 @@ module keta_mrp
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 3]),
     .search         (strip_search),
     .search_context (strip_context),
+    .winner_here    (winner_here),
+    .winner_slice   (winner_slice),
+    .winner_index   (winner_index),
     .rpt_valid      (rpt_valid[6 +: 2]),
     .rpt_context    (rpt_context[6*CONTEXT_W +: 2*CONTEXT_W]),
     .rpt_hit        (rpt_hit[12 +: 4]),
@@ -715,22 +757,28 @@ module keta_mrp
     .rpt_excess     (rpt_excess[6 +: 2]),
     .rpt_more       (rpt_more[6 +: 2]),
     .rpt_stale      (rpt_stale[6 +: 2]),
-    .winner_here    (winner_here),
-    .winner_slice   (winner_slice),
-    .winner_index   (winner_index),
     .pair_valid     (pair_valid[6 +: 2]),
     .pair_seq       (pair_seq[6*SEQ_W +: 2*SEQ_W]),
     .pair_handle    (pair_handle[6*HANDLE_W +: 2*HANDLE_W]),
     .pair_index     (pair_index[6*INDEX_W +: 2*INDEX_W]),
     .pair_slice     (pair_slice[6*SLICE_W +: 2*SLICE_W]),
-    .pair_last      (pair_last[3]),
-    .unknown_valid  (unknown_valid[3]),
-    .unknown_seq    (unknown_seq[3*SEQ_W +: SEQ_W]),
+    .pair_tail      (pair_tail[6 +: 2]),
+    .bound_valid    (bound_valid[3]),
+    .bound_seq      (bound_seq[3*SEQ_W +: SEQ_W]),
+    .bound_before   (bound_before[6 +: 2]),
     .more           (pair_more[3]),
-    .stale          (pair_stale[3])
+    .stale          (pair_stale[3]),
+    .retire_valid   (retire_launch),
+    .retire_slice   (retire_slice),
+    .retire_ring    (retire_ring),
+    .retire_index   (retire_index),
+    .verdict_retire (verdict_retire[3]),
+    .verdict_slice  (verdict_slice[3*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[3*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[3*INDEX_W +: INDEX_W])
   );
 
-  // merge to one and verdict, stages 9 and 10
+  // landing, merge to one and verdict, stages 9 to 11
   mrp_final_merge #(
     .PLACE_W (PLACE_W)
   ) u_final_merge (
@@ -741,14 +789,15 @@ module keta_mrp
     .pair_handle      (pair_handle),
     .pair_index       (pair_index),
     .pair_slice       (pair_slice),
-    .pair_last        (pair_last),
-    .unknown_valid    (unknown_valid),
-    .unknown_seq      (unknown_seq),
+    .pair_tail        (pair_tail),
+    .bound_valid      (bound_valid),
+    .bound_seq        (bound_seq),
+    .bound_before     (bound_before),
     .pair_more        (pair_more),
     .pair_stale       (pair_stale),
     .search           (merge_search),
     .ring             (merge_ring),
-    .strip_ring       (strip_ring),
+    .claim_ring       (claim_ring),
     .winner_here      (winner_here),
     .winner_slice     (winner_slice),
     .winner_index     (winner_index),
@@ -787,10 +836,10 @@ module keta_mrp
     .release_valid    (context_release),
     .release_context  (context_release_index),
     .list_full_set    (list_full_set),
-    .verdict_retire   (verdict_retire),
-    .verdict_slice    (verdict_slice),
-    .verdict_ring     (verdict_ring),
-    .verdict_index    (verdict_index)
+    .retire_launch    (retire_launch),
+    .retire_slice     (retire_slice),
+    .retire_ring      (retire_ring),
+    .retire_index     (retire_index)
   );
 
   // match slices
@@ -807,10 +856,10 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire),
-    .verdict_slice  (verdict_slice),
-    .verdict_ring   (verdict_ring),
-    .verdict_index  (verdict_index),
+    .verdict_retire (verdict_retire[0]),
+    .verdict_slice  (verdict_slice[0*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[0*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[0*INDEX_W +: INDEX_W]),
     .cfg_valid      (cfg_valid),
     .cfg_ring       (cfg_ring),
     .cfg_base       (cfg_base),
@@ -844,10 +893,10 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire),
-    .verdict_slice  (verdict_slice),
-    .verdict_ring   (verdict_ring),
-    .verdict_index  (verdict_index),
+    .verdict_retire (verdict_retire[0]),
+    .verdict_slice  (verdict_slice[0*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[0*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[0*INDEX_W +: INDEX_W]),
     .cfg_valid      (cfg_valid),
     .cfg_ring       (cfg_ring),
     .cfg_base       (cfg_base),
@@ -881,10 +930,10 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire),
-    .verdict_slice  (verdict_slice),
-    .verdict_ring   (verdict_ring),
-    .verdict_index  (verdict_index),
+    .verdict_retire (verdict_retire[1]),
+    .verdict_slice  (verdict_slice[1*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[1*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[1*INDEX_W +: INDEX_W]),
     .cfg_valid      (cfg_valid),
     .cfg_ring       (cfg_ring),
     .cfg_base       (cfg_base),
@@ -918,10 +967,10 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire),
-    .verdict_slice  (verdict_slice),
-    .verdict_ring   (verdict_ring),
-    .verdict_index  (verdict_index),
+    .verdict_retire (verdict_retire[1]),
+    .verdict_slice  (verdict_slice[1*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[1*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[1*INDEX_W +: INDEX_W]),
     .cfg_valid      (cfg_valid),
     .cfg_ring       (cfg_ring),
     .cfg_base       (cfg_base),
@@ -955,10 +1004,10 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire),
-    .verdict_slice  (verdict_slice),
-    .verdict_ring   (verdict_ring),
-    .verdict_index  (verdict_index),
+    .verdict_retire (verdict_retire[2]),
+    .verdict_slice  (verdict_slice[2*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[2*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[2*INDEX_W +: INDEX_W]),
     .cfg_valid      (cfg_valid),
     .cfg_ring       (cfg_ring),
     .cfg_base       (cfg_base),
@@ -992,10 +1041,10 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire),
-    .verdict_slice  (verdict_slice),
-    .verdict_ring   (verdict_ring),
-    .verdict_index  (verdict_index),
+    .verdict_retire (verdict_retire[2]),
+    .verdict_slice  (verdict_slice[2*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[2*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[2*INDEX_W +: INDEX_W]),
     .cfg_valid      (cfg_valid),
     .cfg_ring       (cfg_ring),
     .cfg_base       (cfg_base),
@@ -1029,10 +1078,10 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire),
-    .verdict_slice  (verdict_slice),
-    .verdict_ring   (verdict_ring),
-    .verdict_index  (verdict_index),
+    .verdict_retire (verdict_retire[3]),
+    .verdict_slice  (verdict_slice[3*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[3*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[3*INDEX_W +: INDEX_W]),
     .cfg_valid      (cfg_valid),
     .cfg_ring       (cfg_ring),
     .cfg_base       (cfg_base),
@@ -1066,10 +1115,10 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire),
-    .verdict_slice  (verdict_slice),
-    .verdict_ring   (verdict_ring),
-    .verdict_index  (verdict_index),
+    .verdict_retire (verdict_retire[3]),
+    .verdict_slice  (verdict_slice[3*SLICE_W +: SLICE_W]),
+    .verdict_ring   (verdict_ring[3*RING_W +: RING_W]),
+    .verdict_index  (verdict_index[3*INDEX_W +: INDEX_W]),
     .cfg_valid      (cfg_valid),
     .cfg_ring       (cfg_ring),
     .cfg_base       (cfg_base),

@@ -1,11 +1,13 @@
-// Stage 9 merges the four pairs to one candidate, skipping a candidate that
-// the previous slot has just won, and keeps the winners of the last slots for
-// the strips. Stage 10 gives the verdict: complete with a hit or a miss,
-// continue with the next slot, or squash. A continue or squash also squashes
-// every younger search slot of the list in flight, and a search that needs
-// another slot while an older search of its list was in flight at its first
-// slot is squashed instead, because its running best may hold an entry that
-// the older search has taken since.
+// Stage 9 lands the four pairs in flops beside the merge, so stage 10 works on
+// local flops only. Stage 10 skips every candidate that one of the four
+// previous slots has won and merges the pairs to one, with the order of the
+// candidates compared beside the skip, and keeps the winners of the last
+// slots for itself and, in a copy of its own, for the strips. Stage 11 gives the verdict: complete
+// with a hit or a miss, continue with the next slot, or squash. A continue or
+// squash also squashes every younger search slot of the list in flight, and
+// a search that needs another slot while an older search of its list was in
+// flight at its first slot is squashed instead, because its running best may
+// hold an entry that the older search has taken since.
 module mrp_final_merge
   import mrp_pkg::*;
 #(
@@ -21,23 +23,24 @@ module mrp_final_merge
   input  logic [8*HANDLE_W-1:0]         pair_handle,
   input  logic [8*INDEX_W-1:0]          pair_index,
   input  logic [8*SLICE_W-1:0]          pair_slice,
-  input  logic [3:0]                    pair_last,
-  input  logic [3:0]                    unknown_valid,
-  input  logic [4*SEQ_W-1:0]            unknown_seq,
+  input  logic [7:0]                    pair_tail,
+  input  logic [3:0]                    bound_valid,
+  input  logic [4*SEQ_W-1:0]            bound_seq,
+  input  logic [7:0]                    bound_before,
   input  logic [3:0]                    pair_more,
   input  logic [3:0]                    pair_stale,
 
-  // the slot in stage 9
+  // the slot in stage 10
   input  logic                          search,
   input  logic [RING_W-1:0]             ring,
 
-  // recent winners of the list of the slot in stage 8, for the strips
-  input  logic [RING_W-1:0]             strip_ring,
-  output logic [4:0]                    winner_here,
-  output logic [5*SLICE_W-1:0]          winner_slice,
-  output logic [5*INDEX_W-1:0]          winner_index,
+  // winners 5 to 7 slots back, of the list of the slot in stage 7
+  input  logic [RING_W-1:0]             claim_ring,
+  output logic [2:0]                    winner_here,
+  output logic [3*SLICE_W-1:0]          winner_slice,
+  output logic [3*INDEX_W-1:0]          winner_index,
 
-  // the slot in stage 10
+  // the slot in stage 11
   input  logic                          verdict_valid,
   input  logic                          verdict_live,
   input  logic [2:0]                    verdict_kind,
@@ -79,23 +82,24 @@ module mrp_final_merge
   output logic [PLACE_W-1:0]            reissue_place,
   output logic                          reissue_list,
 
-  // context release, in the cycle that the slices apply the verdict
+  // context release, in the cycle that the slices see no more of the slot
   output logic                          release_valid,
   output logic [CONTEXT_W-1:0]          release_context,
 
   // stale entry seen
   output logic [RINGS-1:0]              list_full_set,
 
-  // verdict launch flops
-  output logic                          verdict_retire,
-  output logic [SLICE_W-1:0]            verdict_slice,
-  output logic [RING_W-1:0]             verdict_ring,
-  output logic [INDEX_W-1:0]            verdict_index
+  // retire to the strips, which launch it to the slices
+  output logic                          retire_launch,
+  output logic [SLICE_W-1:0]            retire_slice,
+  output logic [RING_W-1:0]             retire_ring,
+  output logic [INDEX_W-1:0]            retire_index
 );
 
   localparam logic [2:0] KIND_SPILL = 3'd5;
   localparam logic [2:0] KIND_ERROR = 3'd6;
-  localparam int UNKNOWN_SOURCES = 5;
+  localparam int RECORDS = 4;
+  localparam int COPIES = WINNER_SLOTS - RECORDS;
 
   function automatic logic older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
     logic [SEQ_W-1:0] difference;
@@ -103,174 +107,323 @@ module mrp_final_merge
     return !difference[SEQ_W-1] && (difference != '0);
   endfunction
 
-  // recent winners, entry 0 is the slot now in stage 10
-  logic                    record_valid [5];
-  logic [RING_W-1:0]       record_ring [5];
-  logic [SLICE_W-1:0]      record_slice [5];
-  logic [INDEX_W-1:0]      record_index [5];
+  // Recent winners. Entry 0 is the slot one ahead of the slot in stage 10,
+  // and the merge checks entries 0 to 3. When a slot is in stage 7, entries 1
+  // to 3 are five to seven slots ahead of it, and the strips take those from
+  // a copy. The copy keeps the record's flops beside the merge instead of
+  // halfway to the strips, and both are kept, or synthesis would merge them.
+  logic                    record_valid [RECORDS];
+  logic [RING_W-1:0]       record_ring [RECORDS];
+  logic [SLICE_W-1:0]      record_slice [RECORDS];
+  logic [INDEX_W-1:0]      record_index [RECORDS];
+  logic                    copy_valid [COPIES];
+  logic [RING_W-1:0]       copy_ring [COPIES];
+  logic [SLICE_W-1:0]      copy_slice [COPIES];
+  logic [INDEX_W-1:0]      copy_index [COPIES];
 
-  always_comb begin
-    for (int e = 0; e < 5; e++) begin
-      winner_here[e] = record_valid[e] && (record_ring[e] == strip_ring);
-      winner_slice[e*SLICE_W +: SLICE_W] = record_slice[e];
-      winner_index[e*INDEX_W +: INDEX_W] = record_index[e];
-    end
-  end
-
-  // stage 9: candidates c = 2p + rank
-  logic [SEQ_W-1:0]        seq [8];
-  logic [HANDLE_W-1:0]     handle [8];
-  logic [INDEX_W-1:0]      index [8];
-  logic [SLICE_W-1:0]      slice [8];
-  logic [7:0]              taken;
-  logic                    last_winner_here;
-
-  assign last_winner_here = record_valid[0] && (record_ring[0] == ring);
-
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      seq[c] = pair_seq[c*SEQ_W +: SEQ_W];
-      handle[c] = pair_handle[c*HANDLE_W +: HANDLE_W];
-      index[c] = pair_index[c*INDEX_W +: INDEX_W];
-      slice[c] = pair_slice[c*SLICE_W +: SLICE_W];
-      taken[c] = last_winner_here && (record_slice[0] == slice[c]) && (record_index[0] == index[c]);
-    end
-  end
-
-  // survivor of each pair; only one location is checked, so at most one is taken
-  logic [3:0]              has;
-  logic [3:0]              rank;
-  logic                    taken_last;
-
-  always_comb begin
-    taken_last = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      rank[p] = taken[2*p];
-      has[p] = taken[2*p] ? pair_valid[2*p + 1] : pair_valid[2*p];
-      if (pair_valid[2*p] && taken[2*p] && pair_last[p]) begin
-        taken_last = 1'b1;
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < COPIES; e++) begin
+        copy_valid[e] <= 1'b0;
+      end
+    end else begin
+      for (int e = 0; e < COPIES; e++) begin
+        copy_valid[e] <= record_valid[e];
       end
     end
   end
 
-  // first level of the tree with the order computed beside the check
-  logic                    low_older [2][2][2];
+  (* keep *) always_ff @(posedge clk) begin
+    for (int e = 0; e < COPIES; e++) begin
+      copy_ring[e] <= record_ring[e];
+      copy_slice[e] <= record_slice[e];
+      copy_index[e] <= record_index[e];
+    end
+  end
 
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      for (int i = 0; i < 2; i++) begin
-        for (int j = 0; j < 2; j++) begin
-          low_older[h][i][j] = older(seq[4*h + i], seq[4*h + 2 + j]);
+    for (int e = 0; e < COPIES; e++) begin
+      winner_here[e] = copy_valid[e] && (copy_ring[e] == claim_ring);
+      winner_slice[e*SLICE_W +: SLICE_W] = copy_slice[e];
+      winner_index[e*INDEX_W +: INDEX_W] = copy_index[e];
+    end
+  end
+
+  // stage 9: landing flops, candidates c = 2p + rank
+  logic [7:0]              land_valid;
+  logic [SEQ_W-1:0]        seq [8];
+  logic [HANDLE_W-1:0]     handle [8];
+  logic [INDEX_W-1:0]      index [8];
+  logic [SLICE_W-1:0]      slice [8];
+  logic [7:0]              tail;
+  logic [3:0]              hidden_valid;
+  logic [SEQ_W-1:0]        hidden [4];
+  logic [7:0]              hidden_before;
+  logic                    land_more;
+  logic                    land_stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_valid <= '0;
+      hidden_valid <= '0;
+      land_more <= 1'b0;
+      land_stale <= 1'b0;
+    end else begin
+      land_valid <= pair_valid;
+      hidden_valid <= bound_valid;
+      land_more <= |pair_more;
+      land_stale <= |pair_stale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      seq[c] <= pair_seq[c*SEQ_W +: SEQ_W];
+      handle[c] <= pair_handle[c*HANDLE_W +: HANDLE_W];
+      index[c] <= pair_index[c*INDEX_W +: INDEX_W];
+      slice[c] <= pair_slice[c*SLICE_W +: SLICE_W];
+    end
+    tail <= pair_tail;
+    hidden_before <= bound_before;
+    for (int p = 0; p < 4; p++) begin
+      hidden[p] <= bound_seq[p*SEQ_W +: SEQ_W];
+    end
+  end
+
+  // stage 10: skip the candidates won by the four previous slots
+  logic [RECORDS-1:0]      record_here;
+  logic [7:0]              taken;
+  logic [7:0]              open;
+  logic [3:0]              has;
+  logic [3:0]              rank;
+
+  always_comb begin
+    for (int e = 0; e < RECORDS; e++) begin
+      record_here[e] = record_valid[e] && (record_ring[e] == ring);
+    end
+    for (int c = 0; c < 8; c++) begin
+      taken[c] = 1'b0;
+      for (int e = 0; e < RECORDS; e++) begin
+        if (record_here[e] && (record_slice[e] == slice[c]) && (record_index[e] == index[c])) begin
+          taken[c] = 1'b1;
+        end
+      end
+      open[c] = land_valid[c] && !taken[c];
+    end
+    for (int p = 0; p < 4; p++) begin
+      has[p] = open[2*p] || open[2*p + 1];
+      rank[p] = !open[2*p];
+    end
+  end
+
+  // Order of every two candidates of different pairs, from the landing
+  // flops beside the skip. order[p][q][i][j] is candidate 2p+i older than 2q+j.
+  logic                    order [4][4][2][2];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        for (int i = 0; i < 2; i++) begin
+          for (int j = 0; j < 2; j++) begin
+            order[p][q][i][j] = 1'b0;
+          end
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int q = p + 1; q < 4; q++) begin
+        for (int i = 0; i < 2; i++) begin
+          for (int j = 0; j < 2; j++) begin
+            order[p][q][i][j] = older(seq[2*p + i], seq[2*q + j]);
+            order[q][p][j][i] = !order[p][q][i][j];
+          end
+        end
+      end
+    end
+    // within a pair the first candidate is the older
+    for (int p = 0; p < 4; p++) begin
+      order[p][p][0][1] = 1'b1;
+    end
+  end
+
+  // The flagged candidates older than each possible pick, formed beside the
+  // skip. A flagged candidate may hide a younger match of its slice, which
+  // matters only if the candidate is older than the pick, and that can only
+  // be the case once the candidate is taken.
+  logic [7:0]              tail_before;
+
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      tail_before[d] = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        if ((c != d) && land_valid[c] && tail[c] && order[c/2][d/2][c%2][d%2]) begin
+          tail_before[d] = 1'b1;
         end
       end
     end
   end
 
+  // The bound of each pair against every candidate, formed beside the skip
+  // like the orders. Its own candidates come ordered from the strip.
+  logic                    bound_before_pick [4][8];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int d = 0; d < 8; d++) begin
+        if (d/2 == p) begin
+          bound_before_pick[p][d] = hidden_before[d];
+        end else begin
+          bound_before_pick[p][d] = older(hidden[p], seq[d]);
+        end
+      end
+    end
+  end
+
+  // Merge tree over the pairs' survivors. Each half reads its survivor's
+  // fields while the two halves are compared, so the last select is two to one.
   logic [1:0]              half_has;
-  logic [2:0]              half_pick [2];
-  logic [2:0]              final_pick;
-  logic                    final_has;
-  logic                    left_wins;
+  logic [1:0]              half_pair [2];
+  logic [1:0]              half_rank;
+  logic [3:0]              half_select [2];
+  logic [HANDLE_W-1:0]     half_handle [2];
+  logic [RESULT_SEQ_W-1:0] half_seq [2];
+  logic [INDEX_W-1:0]      half_index [2];
+  logic [SLICE_W-1:0]      half_slice [2];
+  logic [1:0]              half_tail;
+  logic [3:0]              half_bound [2];
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       half_has[h] = has[2*h] || has[2*h + 1];
-      if (has[2*h] && (!has[2*h + 1] || low_older[h][rank[2*h]][rank[2*h + 1]])) begin
-        half_pick[h] = 3'(4*h + rank[2*h]);
+      if (has[2*h] && (!has[2*h + 1] || order[2*h][2*h + 1][rank[2*h]][rank[2*h + 1]])) begin
+        half_pair[h] = 2'(2*h);
+        half_rank[h] = rank[2*h];
       end else begin
-        half_pick[h] = 3'(4*h + 2 + rank[2*h + 1]);
+        half_pair[h] = 2'(2*h + 1);
+        half_rank[h] = rank[2*h + 1];
+      end
+      for (int i = 0; i < 4; i++) begin
+        half_select[h][i] = (half_pair[h][0] == i[1]) && (half_rank[h] == i[0]);
+      end
+      half_handle[h] = '0;
+      half_seq[h] = '0;
+      half_index[h] = '0;
+      half_slice[h] = '0;
+      half_tail[h] = 1'b0;
+      half_bound[h] = '0;
+      for (int i = 0; i < 4; i++) begin
+        half_handle[h] = half_handle[h] | (handle[4*h + i] & {HANDLE_W{half_select[h][i]}});
+        half_seq[h] = half_seq[h] | (seq[4*h + i][RESULT_SEQ_W-1:0] & {RESULT_SEQ_W{half_select[h][i]}});
+        half_index[h] = half_index[h] | (index[4*h + i] & {INDEX_W{half_select[h][i]}});
+        half_slice[h] = half_slice[h] | (slice[4*h + i] & {SLICE_W{half_select[h][i]}});
+        half_tail[h] = half_tail[h] | (tail_before[4*h + i] && half_select[h][i]);
+        for (int p = 0; p < 4; p++) begin
+          half_bound[h][p] = half_bound[h][p] | (bound_before_pick[p][4*h + i] && half_select[h][i]);
+        end
       end
     end
-    left_wins = half_has[0] && (!half_has[1] || older(seq[half_pick[0]], seq[half_pick[1]]));
-    final_pick = left_wins ? half_pick[0] : half_pick[1];
-    final_has = half_has[0] || half_has[1];
   end
 
-  // Each unknown slice's bound is compared here with both half winners, so
-  // stage 10 only picks the comparison of the half that won.
-  logic [SEQ_W-1:0]        bound [4];
-  logic [UNKNOWN_SOURCES-1:0] bound_left;
-  logic [UNKNOWN_SOURCES-1:0] bound_right;
+  logic                    left_wins;
+  logic                    final_has;
+  logic                    tail_older;
+  logic [INDEX_W-1:0]      pick_index;
+  logic [SLICE_W-1:0]      pick_slice;
 
-  // The candidate taken by the last winner is at most one, so its compare
-  // is formed for the first candidate of every pair and picked by the
-  // taken check rather than after it.
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      bound[p] = unknown_seq[p*SEQ_W +: SEQ_W];
-      bound_left[p] = older(bound[p], seq[half_pick[0]]);
-      bound_right[p] = older(bound[p], seq[half_pick[1]]);
-    end
-    bound_left[4] = 1'b0;
-    bound_right[4] = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      if (pair_valid[2*p] && taken[2*p] && pair_last[p]) begin
-        bound_left[4] = older(seq[2*p], seq[half_pick[0]]);
-        bound_right[4] = older(seq[2*p], seq[half_pick[1]]);
-      end
+    left_wins = half_has[0] && (!half_has[1] || order[half_pair[0]][half_pair[1]][half_rank[0]][half_rank[1]]);
+    final_has = half_has[0] || half_has[1];
+    pick_index = left_wins ? half_index[0] : half_index[1];
+    pick_slice = left_wins ? half_slice[0] : half_slice[1];
+    if (final_has) begin
+      tail_older = left_wins ? half_tail[0] : half_tail[1];
+    end else begin
+      tail_older = |(land_valid & tail);
     end
   end
 
-  // stage 10 flops
+  // stage 11 flops
   logic                    win_valid;
-  logic [SEQ_W-1:0]        win_seq;
+  logic [RESULT_SEQ_W-1:0] win_seq;
   logic [HANDLE_W-1:0]     win_handle;
   logic [INDEX_W-1:0]      win_index;
   logic [SLICE_W-1:0]      win_slice;
   logic                    more;
   logic                    stale;
-  logic [UNKNOWN_SOURCES-1:0] unknown_flag;
-  logic [UNKNOWN_SOURCES-1:0] unknown_left;
-  logic [UNKNOWN_SOURCES-1:0] unknown_right;
+  logic                    tail_flag;
+  logic [3:0]              bound_flag;
+  logic [3:0]              unknown_left;
+  logic [3:0]              unknown_right;
   logic                    left_won;
+  logic [RESULT_SEQ_W-1:0] half_win_seq [2];
+  logic [HANDLE_W-1:0]     half_win_handle [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
       more <= 1'b0;
       stale <= 1'b0;
-      unknown_flag <= '0;
-      for (int e = 0; e < 5; e++) begin
+      tail_flag <= 1'b0;
+      bound_flag <= '0;
+    end else begin
+      win_valid <= final_has;
+      more <= land_more;
+      stale <= land_stale;
+      tail_flag <= tail_older;
+      bound_flag <= hidden_valid;
+    end
+  end
+
+  // The sequence and handle are chosen in stage 11, which keeps them off
+  // the merge's last select.
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      half_win_seq[h] <= half_seq[h];
+      half_win_handle[h] <= half_handle[h];
+    end
+    unknown_left <= half_bound[0];
+    unknown_right <= half_bound[1];
+    left_won <= left_wins;
+  end
+
+  assign win_seq = left_won ? half_win_seq[0] : half_win_seq[1];
+  assign win_handle = left_won ? half_win_handle[0] : half_win_handle[1];
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < RECORDS; e++) begin
         record_valid[e] <= 1'b0;
       end
     end else begin
-      win_valid <= final_has;
-      more <= |pair_more;
-      stale <= |pair_stale;
-      unknown_flag <= {taken_last, unknown_valid};
-      record_valid[0] <= search && final_has && !(|pair_more);
-      for (int e = 1; e < 5; e++) begin
+      record_valid[0] <= search && final_has && !land_more;
+      for (int e = 1; e < RECORDS; e++) begin
         record_valid[e] <= record_valid[e-1];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    win_seq <= seq[final_pick];
-    win_handle <= handle[final_pick];
-    win_index <= index[final_pick];
-    win_slice <= slice[final_pick];
-    unknown_left <= bound_left;
-    unknown_right <= bound_right;
-    left_won <= left_wins;
+  (* keep *) always_ff @(posedge clk) begin
     record_ring[0] <= ring;
-    record_slice[0] <= slice[final_pick];
-    record_index[0] <= index[final_pick];
-    for (int e = 1; e < 5; e++) begin
+    record_slice[0] <= pick_slice;
+    record_index[0] <= pick_index;
+    for (int e = 1; e < RECORDS; e++) begin
       record_ring[e] <= record_ring[e-1];
       record_slice[e] <= record_slice[e-1];
       record_index[e] <= record_index[e-1];
     end
   end
 
-  // stage 10: a slice left unknown matters only if its unseen match could be
+  assign win_slice = record_slice[0];
+  assign win_index = record_index[0];
+
+  // stage 11: an entry held back by a pair matters only if it could be
   // older than the chosen candidate
   logic                    unknown_older;
 
   always_comb begin
-    unknown_older = 1'b0;
-    for (int u = 0; u < UNKNOWN_SOURCES; u++) begin
-      if (unknown_flag[u] && (!win_valid || (left_won ? unknown_left[u] : unknown_right[u]))) begin
+    unknown_older = tail_flag;
+    for (int p = 0; p < 4; p++) begin
+      if (bound_flag[p] && (!win_valid || (left_won ? unknown_left[p] : unknown_right[p]))) begin
         unknown_older = 1'b1;
       end
     end
@@ -301,7 +454,7 @@ module mrp_final_merge
   always_comb begin
     if (is_search) begin
       result_status = win_valid ? ST_HIT : (verdict_spilled ? ST_MISS_SPILLED : ST_MISS);
-      result_seq = win_seq[RESULT_SEQ_W-1:0];
+      result_seq = win_seq;
     end else if (verdict_kind == SLOT_APPEND) begin
       result_status = ST_APPENDED;
       result_seq = verdict_seq;
@@ -339,23 +492,17 @@ module mrp_final_merge
   assign reissue_place = verdict_place;
   assign reissue_list = verdict_list;
 
-  // context release two cycles after the verdict
-  logic                    release_early;
-  logic [CONTEXT_W-1:0]    release_early_context;
-
+  // context release one cycle after the verdict
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      release_early <= 1'b0;
       release_valid <= 1'b0;
     end else begin
-      release_early <= is_search && !go_on;
-      release_valid <= release_early;
+      release_valid <= is_search && !go_on;
     end
   end
 
   always_ff @(posedge clk) begin
-    release_early_context <= verdict_context;
-    release_context <= release_early_context;
+    release_context <= verdict_context;
   end
 
   // stale entries mark the list full
@@ -369,29 +516,19 @@ module mrp_final_merge
     end
   end
 
-  // retire: verdict flops at the end of stage 10, launch flops at the end of 11
-  logic                    retire_early;
-  logic [SLICE_W-1:0]      retire_early_slice;
-  logic [RING_W-1:0]       retire_early_ring;
-  logic [INDEX_W-1:0]      retire_early_index;
-
+  // retire flops at the end of stage 11, launched by the strips at the end of 12
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire_early <= 1'b0;
-      verdict_retire <= 1'b0;
+      retire_launch <= 1'b0;
     end else begin
-      retire_early <= hit;
-      verdict_retire <= retire_early;
+      retire_launch <= hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    retire_early_slice <= win_slice;
-    retire_early_ring <= {verdict_tenant, verdict_list};
-    retire_early_index <= win_index;
-    verdict_slice <= retire_early_slice;
-    verdict_ring <= retire_early_ring;
-    verdict_index <= retire_early_index;
+    retire_slice <= win_slice;
+    retire_ring <= {verdict_tenant, verdict_list};
+    retire_index <= win_index;
   end
 
 endmodule

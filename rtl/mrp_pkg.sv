@@ -11,7 +11,7 @@ package mrp_pkg;
   localparam int SEARCH_CONTEXTS = 12;
   localparam int WAITING_PER_TENANT = 4;
   localparam int BUFFER_PLACES = 16;
-  localparam int WINNER_SLOTS = 6;
+  localparam int WINNER_SLOTS = 7;
 
   // widths
   localparam int SLICE_W = 3;

@@ -51,7 +51,7 @@ module mrp_request_buffer
   input  logic [SEQ_W-1:0]              bound_value,
   input  logic                          bound_spilled,
 
-  // result of the verdict, stage 10
+  // result of the verdict, stage 11
   input  logic                          result_slot,
   input  logic                          result_write,
   input  logic [PLACE_W-1:0]            result_place,
@@ -65,6 +65,8 @@ module mrp_request_buffer
   input  logic                          release_valid,
   input  logic [PLACES-1:0]             release_select,
   output logic [RSP_W-1:0]              release_word,
+  input  logic                          direct_open,
+  input  logic                          direct_release,
 
   // occupancy for the request port
   output logic [PLACE_W:0]              places_used,
@@ -170,7 +172,7 @@ module mrp_request_buffer
       place_done <= '0;
     end else begin
       place_held <= (place_held & ~result_select) | (take & {PLACES{accept}});
-      place_done <= (place_done & ~(release_select & {PLACES{release_valid}})) | result_select
+      place_done <= (place_done & ~(release_select & {PLACES{release_valid}})) | (result_select & {PLACES{!direct_open}})
                   | (take & {PLACES{!accept}});
     end
   end
@@ -336,7 +338,7 @@ module mrp_request_buffer
       places_used <= '0;
       waiting_total <= '0;
     end else begin
-      places_used <= places_used + (PLACE_W+1)'(allocate) - (PLACE_W+1)'(release_valid);
+      places_used <= places_used + (PLACE_W+1)'(allocate) - (PLACE_W+1)'(release_valid || direct_release);
       waiting_total <= waiting_total + PLACE_W'(accept) - PLACE_W'(|wait_pop);
     end
   end
@@ -430,7 +432,15 @@ module mrp_request_buffer
     end
   end
 
-  // result word of the place the result port takes
+  // Result word of the place the result port takes. With no place finished
+  // the word is that of the verdict's place, with the verdict's status,
+  // sequence and handle, which its place takes only at the end of the cycle.
+  logic [PLACES-1:0]       word_select;
+  logic                    word_direct;
+
+  assign word_direct = (place_done == '0);
+  assign word_select = release_select | (slot_select & {PLACES{word_direct}});
+
   logic [ID_W-1:0]         release_id;
   logic [TENANT_W-1:0]     release_tenant;
   logic [OPCODE_W-1:0]     release_opcode;
@@ -438,6 +448,9 @@ module mrp_request_buffer
   logic [HANDLE_W-1:0]     release_handle;
   logic [STATUS_W-1:0]     release_status;
   logic [RESULT_SEQ_W-1:0] release_seq;
+  logic [HANDLE_W-1:0]     word_handle;
+  logic [STATUS_W-1:0]     word_status;
+  logic [RESULT_SEQ_W-1:0] word_seq;
 
   always_comb begin
     release_id = '0;
@@ -448,24 +461,37 @@ module mrp_request_buffer
     release_status = '0;
     release_seq = '0;
     for (int p = 0; p < PLACES; p++) begin
-      release_id = release_id | (place_id[p] & {ID_W{release_select[p]}});
-      release_tenant = release_tenant | (place_tenant[p] & {TENANT_W{release_select[p]}});
-      release_opcode = release_opcode | (place_opcode[p] & {OPCODE_W{release_select[p]}});
+      release_id = release_id | (place_id[p] & {ID_W{word_select[p]}});
+      release_tenant = release_tenant | (place_tenant[p] & {TENANT_W{word_select[p]}});
+      release_opcode = release_opcode | (place_opcode[p] & {OPCODE_W{word_select[p]}});
       release_busy = release_busy | (place_busy[p] & release_select[p]);
-      release_handle = release_handle | (place_handle[p] & {HANDLE_W{release_select[p]}});
+      release_handle = release_handle | (place_handle[p] & {HANDLE_W{word_select[p]}});
       release_status = release_status | (place_status[p] & {STATUS_W{release_select[p]}});
       release_seq = release_seq | (place_seq[p] & {RESULT_SEQ_W{release_select[p]}});
+    end
+  end
+
+  // a hit's handle is chosen by its status, which comes from flops
+  always_comb begin
+    if (word_direct) begin
+      word_status = result_status;
+      word_seq = result_seq;
+      word_handle = (result_status == ST_HIT) ? result_handle : release_handle;
+    end else begin
+      word_status = release_status;
+      word_seq = release_seq;
+      word_handle = release_handle;
     end
   end
 
   always_comb begin
     release_word = '0;
     release_word[RSP_ID_LSB +: ID_W] = release_id;
-    release_word[RSP_STATUS_LSB +: STATUS_W] = release_busy ? ST_BUSY : release_status;
+    release_word[RSP_STATUS_LSB +: STATUS_W] = release_busy ? ST_BUSY : word_status;
     release_word[RSP_TENANT_LSB +: TENANT_W] = release_tenant;
     release_word[RSP_OPCODE_LSB +: OPCODE_W] = release_opcode;
-    release_word[RSP_HANDLE_LSB +: HANDLE_W] = release_handle;
-    release_word[RSP_SEQ_LSB +: RESULT_SEQ_W] = (!release_busy && ((release_status == ST_HIT) || (release_status == ST_APPENDED) || (release_status == ST_SPILLED))) ? release_seq : '0;
+    release_word[RSP_HANDLE_LSB +: HANDLE_W] = word_handle;
+    release_word[RSP_SEQ_LSB +: RESULT_SEQ_W] = (!release_busy && ((word_status == ST_HIT) || (word_status == ST_APPENDED) || (word_status == ST_SPILLED))) ? word_seq : '0;
   end
 
 endmodule

@@ -1,4 +1,7 @@
-// result port: rotating one-hot pick among finished places, a skid word and the port flops
+// Result port: a rotating one-hot pick among finished places, a skid word and
+// the port flops. When no place is finished and the skid word is free, a
+// final verdict is released straight from the verdict cycle instead of
+// through its place, which keeps the latency at 11 cycles.
 module mrp_result_port
   import mrp_pkg::*;
 #(
@@ -12,6 +15,11 @@ module mrp_result_port
   output logic                        release_valid,
   output logic [PLACES-1:0]           release_select,
   input  logic [RSP_W-1:0]            release_word,
+
+  // direct release of the verdict's result
+  input  logic                        result_write,
+  output logic                        direct_open,
+  output logic                        direct_release,
 
   output logic                        rsp_valid,
   input  logic                        rsp_ready,
@@ -34,9 +42,17 @@ module mrp_result_port
   logic                skid_valid;
   logic [RSP_W-1:0]    skid_data;
   logic                take;
+  logic                go;
 
   assign release_valid = !skid_valid && (place_done != '0);
   assign take = !rsp_valid || rsp_ready;
+
+  // Only the valid flops and the place bookkeeping wait for the verdict.
+  // The word is chosen from flops, so the skid word loads whenever it is
+  // empty and the port stalls.
+  assign direct_open = !skid_valid && (place_done == '0);
+  assign direct_release = direct_open && result_write;
+  assign go = release_valid || direct_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,9 +67,9 @@ module mrp_result_port
       rsp_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (take) begin
-      rsp_valid <= skid_valid || release_valid;
+      rsp_valid <= skid_valid || go;
       skid_valid <= 1'b0;
-    end else if (release_valid) begin
+    end else if (go) begin
       skid_valid <= 1'b1;
     end
   end
@@ -65,7 +81,7 @@ module mrp_result_port
   end
 
   always_ff @(posedge clk) begin
-    if (!take && release_valid) begin
+    if (!take && !skid_valid) begin
       skid_data <= release_word;
     end
   end

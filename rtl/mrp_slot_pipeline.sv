@@ -1,7 +1,7 @@
 // Stage 3 and the slot records that follow each slot to its verdict. Stage 3
 // reads the request from its place and the list's counts, drives the slot
 // launch flops and the spill streamer, and marks a first search slot that has
-// an older search slot of its list among the six granted before it. A squash
+// an older search slot of its list among the seven granted before it. A squash
 // clears the live bit of every younger search slot of the list in flight.
 module mrp_slot_pipeline
   import mrp_pkg::*;
@@ -59,14 +59,14 @@ module mrp_slot_pipeline
   output logic [SEQ_W-1:0]              slot_seq,
   output logic [HANDLE_W-1:0]           slot_handle,
 
-  // stage 8 and 9 views
-  output logic [RING_W-1:0]             strip_ring,
+  // stage 7 and 10 views
+  output logic [RING_W-1:0]             claim_ring,
   output logic [CONTEXT_W-1:0]          strip_context,
   output logic                          strip_search,
   output logic [RING_W-1:0]             merge_ring,
   output logic                          merge_search,
 
-  // stage 10 record
+  // stage 11 record
   output logic                          verdict_valid,
   output logic                          verdict_live,
   output logic [2:0]                    verdict_kind,
@@ -82,9 +82,9 @@ module mrp_slot_pipeline
 
   localparam logic [2:0] KIND_SPILL = 3'd5;
   localparam int FIRST = 4;
-  localparam int LAST = 10;
+  localparam int LAST = 11;
 
-  // records of stages 4 to 10
+  // records of stages 4 to 11
   logic                    stage_valid [FIRST:LAST];
   logic                    stage_live [FIRST:LAST];
   logic [2:0]              stage_kind [FIRST:LAST];
@@ -125,7 +125,7 @@ module mrp_slot_pipeline
   assign bound = record_reissue ? place_bound : list_count;
   assign spilled = (record_reissue || !first) ? place_spilled : spilling;
 
-  // Retires of the six search slots granted just before this one are not
+  // Retires of the seven search slots granted just before this one are not
   // yet visible to its compare. Only the winner record covers them, and it
   // does not reach a later slot of the same search.
   always_comb begin
@@ -261,11 +261,11 @@ module mrp_slot_pipeline
   end
 
   // views for the merge
-  assign strip_ring = {stage_tenant[8], stage_list[8]};
-  assign strip_context = stage_context[8];
-  assign strip_search = stage_search[8];
-  assign merge_ring = {stage_tenant[9], stage_list[9]};
-  assign merge_search = stage_search[9];
+  assign claim_ring = {stage_tenant[7], stage_list[7]};
+  assign strip_context = stage_context[7];
+  assign strip_search = stage_search[7];
+  assign merge_ring = {stage_tenant[10], stage_list[10]};
+  assign merge_search = stage_search[10];
 
   assign verdict_valid = stage_valid[LAST];
   assign verdict_live = stage_live[LAST];

@@ -1,9 +1,13 @@
-// Stage 8 for two neighbouring slices. Each slice's two reported candidates
-// are first checked against five of the six recent winners (the sixth is
-// still being chosen and is checked in stage 9), and the two oldest survivors
-// of the pair are registered. A slice whose both candidates were taken while
-// it saw a third match is passed on as unknown, with the younger candidate's
-// sequence, because the third can only be younger than that one.
+// Stages 7 and 8 for two neighbouring slices. In stage 7 the strip registers
+// the slot and the three older recent winners of the slot's list that name
+// one of its two slices, so stage 8 checks each slice's two reported
+// candidates against local flops only, and the two oldest survivors of the
+// pair are registered. The final merge checks the four younger winners
+// itself and may take both
+// candidates of a pair, so the strip also passes what lies behind them: each
+// candidate that is the last one kept of a slice with a third match is
+// flagged, and the bound holds the oldest entry of the pair not passed on.
+// The strip also launches the retire to its two slices.
 module mrp_strip_merge
   import mrp_pkg::*;
 #(
@@ -13,9 +17,12 @@ module mrp_strip_merge
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // the slot in stage 8
+  // the slot in stage 7, and the winners 5 to 7 slots before it of its list
   input  logic                        search,
   input  logic [CONTEXT_W-1:0]        search_context,
+  input  logic [2:0]                  winner_here,
+  input  logic [3*SLICE_W-1:0]        winner_slice,
+  input  logic [3*INDEX_W-1:0]        winner_index,
 
   // reports of the even and odd slice
   input  logic [1:0]                  rpt_valid,
@@ -28,22 +35,28 @@ module mrp_strip_merge
   input  logic [1:0]                  rpt_more,
   input  logic [1:0]                  rpt_stale,
 
-  // winners of the five slots before the previous one, of this slot's list
-  input  logic [4:0]                  winner_here,
-  input  logic [5*SLICE_W-1:0]        winner_slice,
-  input  logic [5*INDEX_W-1:0]        winner_index,
-
-  // two oldest candidates of the pair
+  // two oldest candidates of the pair, and what lies behind them
   output logic [1:0]                  pair_valid,
   output logic [2*SEQ_W-1:0]          pair_seq,
   output logic [2*HANDLE_W-1:0]       pair_handle,
   output logic [2*INDEX_W-1:0]        pair_index,
   output logic [2*SLICE_W-1:0]        pair_slice,
-  output logic                        pair_last,
-  output logic                        unknown_valid,
-  output logic [SEQ_W-1:0]            unknown_seq,
+  output logic [1:0]                  pair_tail,
+  output logic                        bound_valid,
+  output logic [SEQ_W-1:0]            bound_seq,
+  output logic [1:0]                  bound_before,
   output logic                        more,
-  output logic                        stale
+  output logic                        stale,
+
+  // retire from the verdict flops, launched to the two slices
+  input  logic                        retire_valid,
+  input  logic [SLICE_W-1:0]          retire_slice,
+  input  logic [RING_W-1:0]           retire_ring,
+  input  logic [INDEX_W-1:0]          retire_index,
+  output logic                        verdict_retire,
+  output logic [SLICE_W-1:0]          verdict_slice,
+  output logic [RING_W-1:0]           verdict_ring,
+  output logic [INDEX_W-1:0]          verdict_index
 );
 
   function automatic logic older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
@@ -52,7 +65,34 @@ module mrp_strip_merge
     return !difference[SEQ_W-1] && (difference != '0);
   endfunction
 
-  // candidates: slice x, rank j at index 2x+j
+  // Stage 7: the slot's view and the winners of this pair. The four strips
+  // register the same slot view, so their flops are kept, or synthesis would
+  // merge them into one. A winner's index is loaded only for this pair. The
+  // claims need no reset, because no report counts while the slot view is
+  // in reset.
+  logic                    slot_search;
+  logic [CONTEXT_W-1:0]    slot_context;
+  logic [2:0]              claim [2];
+  logic [INDEX_W-1:0]      claim_index [3];
+
+  (* keep *) always_ff @(posedge clk) begin
+    slot_search <= rst_n && search;
+    if (search) begin
+      slot_context <= search_context;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 3; e++) begin
+      claim[0][e] <= winner_here[e] && (winner_slice[e*SLICE_W +: SLICE_W] == {PAIR, 1'b0});
+      claim[1][e] <= winner_here[e] && (winner_slice[e*SLICE_W +: SLICE_W] == {PAIR, 1'b1});
+      if (winner_here[e] && (winner_slice[e*SLICE_W + 1 +: 2] == PAIR)) begin
+        claim_index[e] <= winner_index[e*INDEX_W +: INDEX_W];
+      end
+    end
+  end
+
+  // stage 8 candidates: slice x, rank j at index 2x+j
   logic [1:0]              report_ok;
   logic [3:0]              present;
   logic [3:0]              taken;
@@ -60,14 +100,10 @@ module mrp_strip_merge
   logic [SEQ_W-1:0]        seq [4];
   logic [HANDLE_W-1:0]     handle [4];
   logic [INDEX_W-1:0]      index [4];
-  logic [4:0]              entry_here [2];
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      report_ok[x] = search && rpt_valid[x] && (rpt_context[x*CONTEXT_W +: CONTEXT_W] == search_context);
-      for (int e = 0; e < 5; e++) begin
-        entry_here[x][e] = winner_here[e] && (winner_slice[e*SLICE_W +: SLICE_W] == {PAIR, x[0]});
-      end
+      report_ok[x] = slot_search && rpt_valid[x] && (rpt_context[x*CONTEXT_W +: CONTEXT_W] == slot_context);
     end
     for (int c = 0; c < 4; c++) begin
       seq[c] = rpt_seq[c*SEQ_W +: SEQ_W];
@@ -75,8 +111,8 @@ module mrp_strip_merge
       index[c] = rpt_index[c*INDEX_W +: INDEX_W];
       present[c] = report_ok[c/2] && rpt_hit[c];
       taken[c] = 1'b0;
-      for (int e = 0; e < 5; e++) begin
-        if (entry_here[c/2][e] && (winner_index[e*INDEX_W +: INDEX_W] == index[c])) begin
+      for (int e = 0; e < 3; e++) begin
+        if (claim[c/2][e] && (claim_index[e] == index[c])) begin
           taken[c] = 1'b1;
         end
       end
@@ -84,11 +120,12 @@ module mrp_strip_merge
     end
   end
 
-  // first and second survivor of each slice
+  // first and second survivor of each slice, and the last one kept of a
+  // slice that saw a third match
   logic [1:0]              has_first;
   logic [1:0]              has_second;
   logic [1:0]              first_rank;
-  logic [1:0]              last;
+  logic [3:0]              tail;
   logic [1:0]              unknown;
 
   always_comb begin
@@ -96,7 +133,8 @@ module mrp_strip_merge
       has_first[x] = kept[2*x] || kept[2*x + 1];
       has_second[x] = kept[2*x] && kept[2*x + 1];
       first_rank[x] = !kept[2*x];
-      last[x] = report_ok[x] && rpt_excess[x] && (kept[2*x] != kept[2*x + 1]);
+      tail[2*x] = report_ok[x] && rpt_excess[x] && kept[2*x] && !kept[2*x + 1];
+      tail[2*x + 1] = report_ok[x] && rpt_excess[x] && kept[2*x + 1];
       unknown[x] = report_ok[x] && rpt_excess[x] && present[2*x] && present[2*x + 1] && !kept[2*x] && !kept[2*x + 1];
     end
   end
@@ -118,7 +156,6 @@ module mrp_strip_merge
   logic [1:0]              pick1;
   logic                    valid0;
   logic                    valid1;
-  logic                    last0;
 
   always_comb begin
     even_wins = has_first[0] && (!has_first[1] || even_older[first_rank[0]][first_rank[1]]);
@@ -126,10 +163,8 @@ module mrp_strip_merge
     pick1 = 2'd0;
     valid0 = has_first[0] || has_first[1];
     valid1 = 1'b0;
-    last0 = 1'b0;
     if (even_wins) begin
       pick0 = {1'b0, first_rank[0]};
-      last0 = last[0];
       if (has_second[0] && (!has_first[1] || even_older[1][first_rank[1]])) begin
         pick1 = 2'd1;
         valid1 = 1'b1;
@@ -139,7 +174,6 @@ module mrp_strip_merge
       end
     end else if (has_first[1]) begin
       pick0 = {1'b1, first_rank[1]};
-      last0 = last[1];
       if (has_first[0] && (!has_second[1] || even_older[first_rank[0]][1])) begin
         pick1 = {1'b0, first_rank[0]};
         valid1 = 1'b1;
@@ -150,15 +184,53 @@ module mrp_strip_merge
     end
   end
 
+  // The third kept candidate is the oldest entry that the pair holds back.
+  // It exists only when three are kept, so never beside an unknown slice,
+  // whose unseen match is younger than its second candidate.
+  logic [3:0]              rest;
+  logic                    rest_head [2];
+  logic                    rest_has [2];
+  logic                    third_even;
+  logic [SEQ_W-1:0]        hidden_seq;
+  logic                    unknown_even;
+  logic [1:0]              hidden_before;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      rest[c] = valid1 && kept[c] && (pick0 != 2'(c)) && (pick1 != 2'(c));
+    end
+    for (int x = 0; x < 2; x++) begin
+      rest_has[x] = rest[2*x] || rest[2*x + 1];
+      rest_head[x] = !rest[2*x];
+    end
+    third_even = rest_has[0] && (!rest_has[1] || even_older[rest_head[0]][rest_head[1]]);
+    if (rest_has[0] || rest_has[1]) begin
+      hidden_seq = third_even ? seq[{1'b0, rest_head[0]}] : seq[{1'b1, rest_head[1]}];
+    end else if (unknown[0] && (!unknown[1] || even_older[1][1])) begin
+      hidden_seq = seq[1];
+    end else begin
+      hidden_seq = seq[3];
+    end
+  end
+
+  // The bound's order against the pair's own candidates, from the compares
+  // above. A third kept candidate is younger than both, and an unknown
+  // slice's candidate is compared with those of the other slice.
+  always_comb begin
+    unknown_even = unknown[0] && (!unknown[1] || even_older[1][1]);
+    hidden_before[0] = !(|rest) && (unknown_even ? even_older[1][pick0[0]] : !even_older[pick0[0]][1]);
+    hidden_before[1] = !(|rest) && (unknown_even ? even_older[1][pick1[0]] : !even_older[pick1[0]][1]);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_valid <= '0;
-      unknown_valid <= 1'b0;
+      bound_valid <= 1'b0;
       more <= 1'b0;
       stale <= 1'b0;
     end else begin
       pair_valid <= {valid1, valid0};
-      unknown_valid <= |unknown;
+      bound_valid <= (|rest) || (|unknown);
       more <= (report_ok[0] && rpt_more[0]) || (report_ok[1] && rpt_more[1]);
       stale <= (report_ok[0] && rpt_stale[0]) || (report_ok[1] && rpt_stale[1]);
     end
@@ -194,11 +266,29 @@ module mrp_strip_merge
     pair_handle <= {handle1, handle0};
     pair_index <= {index1, index0};
     pair_slice <= {PAIR, pick1[1], PAIR, pick0[1]};
-    pair_last <= last0;
-    if (unknown[0] && (!unknown[1] || even_older[1][1])) begin
-      unknown_seq <= seq[1];
+    pair_tail <= {valid1 && tail[pick1], valid0 && tail[pick0]};
+    bound_seq <= hidden_seq;
+    bound_before <= hidden_before;
+  end
+
+  // retire launch for this pair's slices
+  logic                    retire_mine;
+
+  assign retire_mine = retire_valid && (retire_slice[SLICE_W-1:1] == PAIR);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_retire <= 1'b0;
     end else begin
-      unknown_seq <= seq[3];
+      verdict_retire <= retire_mine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_mine) begin
+      verdict_slice <= retire_slice;
+      verdict_ring <= retire_ring;
+      verdict_index <= retire_index;
     end
   end
 

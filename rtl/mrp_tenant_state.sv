@@ -28,7 +28,7 @@ module mrp_tenant_state
   input  logic [TENANTS-1:0]            grant_spill,
   input  logic [TENANTS-1:0]            grant_list,
 
-  // retire, stage 10
+  // retire, stage 11
   input  logic                          retire_valid,
   input  logic [TENANT_W-1:0]           retire_tenant,
 

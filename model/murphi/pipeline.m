@@ -4,7 +4,8 @@
 -- one position per slot a ring of two positions needs two slots; make also
 -- runs the model with two positions per slot, where one slot covers the
 -- ring and a slice can hold a match that it does not report. A slot's age
--- is its pipeline cycle less 2, so age 0 is the grant and age 10 the retire.
+-- is its pipeline cycle less 2, so age 0 is the grant, age 10 the context
+-- release and age 11 the retire.
 const
   SLICES: 2;
   POSITIONS: 2;
@@ -12,8 +13,8 @@ const
   CONTEXTS: 3;
   APPENDS: 3;
   SEARCHES: 3;
-  WINDOW: 6;
-  LAST_AGE: 10;
+  WINDOW: 7;
+  LAST_AGE: 11;
 
 type
   SliceId: 0..SLICES-1;
@@ -195,10 +196,11 @@ begin
   context_busy[c] := false;
 end;
 
+-- a slot of the search that has not yet passed the context release
 function slot_in_flight(r: SearchId): boolean;
 begin
   return exists a: Age do
-    (pipe[a].kind = SLOT_FIRST | pipe[a].kind = SLOT_NEXT) & pipe[a].search = r
+    a < LAST_AGE & (pipe[a].kind = SLOT_FIRST | pipe[a].kind = SLOT_NEXT) & pipe[a].search = r
   end;
 end;
 
@@ -355,7 +357,7 @@ begin
   undefine slot.raw;
 end;
 
--- cycle 9: merge with the claimed-winner skip and the conflict check
+-- cycle 10: merge with the claimed-winner skip and the conflict check
 procedure merge(var slot: Slot);
 var found: boolean; best: Seq; from: SliceId; conflict: boolean;
 begin
@@ -395,7 +397,7 @@ begin
   end;
 end;
 
--- cycle 10: verdict
+-- cycle 11: verdict
 procedure verdict(var slot: Slot);
 var r: SearchId; w: Word;
 begin
@@ -427,18 +429,21 @@ begin
   end;
 end;
 
--- cycle 12: retire applied in the slice, context released
+-- cycle 13: retire applied in the slice
 procedure retire(var slot: Slot);
+begin
+  assert slice[slot.win_slice].word[slot.win_pos].valid "entry retired twice";
+  slice[slot.win_slice].word[slot.win_pos].valid := false;
+  undefine slice[slot.win_slice].word[slot.win_pos].seq;
+  undefine slice[slot.win_slice].word[slot.win_pos].key;
+  slice[slot.win_slice].live := slice[slot.win_slice].live - 1;
+end;
+
+-- cycle 12: context released, the search complete
+procedure complete(var slot: Slot);
 var r: SearchId;
 begin
   r := slot.search;
-  if slot.outcome = OUT_HIT then
-    assert slice[slot.win_slice].word[slot.win_pos].valid "entry retired twice";
-    slice[slot.win_slice].word[slot.win_pos].valid := false;
-    undefine slice[slot.win_slice].word[slot.win_pos].seq;
-    undefine slice[slot.win_slice].word[slot.win_pos].key;
-    slice[slot.win_slice].live := slice[slot.win_slice].live - 1;
-  end;
   free_context(slot.ctx);
   search[r].state := SEARCH_DONE;
   search[r].blocking := false;
@@ -497,7 +502,7 @@ end;
 
 -- one clock cycle with the given grant
 procedure cycle(grant: Slot);
-var walk: array[SliceId] of boolean; pushed: Winner; searching: boolean;
+var walk: array[SliceId] of boolean; pushed: Winner; searching: boolean; release: Age;
 begin
   -- head walker decides on the state at the start of the cycle
   for s: SliceId do
@@ -524,30 +529,37 @@ begin
     lookup(pipe[3]);
   end;
 
-  -- merge (cycle 9)
+  -- merge (cycle 10)
   undefine pushed;
   pushed.valid := false;
-  if (pipe[7].kind = SLOT_FIRST | pipe[7].kind = SLOT_NEXT) & !pipe[7].squashed then
-    merge(pipe[7]);
-    if pipe[7].outcome = OUT_HIT then
+  if (pipe[8].kind = SLOT_FIRST | pipe[8].kind = SLOT_NEXT) & !pipe[8].squashed then
+    merge(pipe[8]);
+    if pipe[8].outcome = OUT_HIT then
       pushed.valid := true;
-      pushed.slice := pipe[7].win_slice;
-      pushed.pos := pipe[7].win_pos;
+      pushed.slice := pipe[8].win_slice;
+      pushed.pos := pipe[8].win_pos;
     end;
   end;
 
-  -- verdict (cycle 10)
-  if (pipe[8].kind = SLOT_FIRST | pipe[8].kind = SLOT_NEXT) & !pipe[8].squashed then
-    verdict(pipe[8]);
+  -- verdict (cycle 11)
+  if (pipe[9].kind = SLOT_FIRST | pipe[9].kind = SLOT_NEXT) & !pipe[9].squashed then
+    verdict(pipe[9]);
   end;
 
-  -- retire and context release (cycle 12)
+  -- context release (cycle 12)
+  release := LAST_AGE - 1;
+  searching := pipe[release].kind = SLOT_FIRST | pipe[release].kind = SLOT_NEXT;
+  if searching & !pipe[release].squashed &
+     (pipe[release].outcome = OUT_HIT | pipe[release].outcome = OUT_MISS) then
+    complete(pipe[release]);
+  elsif searching & (pipe[release].squashed | search[pipe[release].search].state = SEARCH_HELD) then
+    free_context(pipe[release].ctx);
+  end;
+
+  -- retire (cycle 13)
   searching := pipe[LAST_AGE].kind = SLOT_FIRST | pipe[LAST_AGE].kind = SLOT_NEXT;
-  if searching & !pipe[LAST_AGE].squashed &
-     (pipe[LAST_AGE].outcome = OUT_HIT | pipe[LAST_AGE].outcome = OUT_MISS) then
+  if searching & !pipe[LAST_AGE].squashed & pipe[LAST_AGE].outcome = OUT_HIT then
     retire(pipe[LAST_AGE]);
-  elsif searching & (pipe[LAST_AGE].squashed | search[pipe[LAST_AGE].search].state = SEARCH_HELD) then
-    free_context(pipe[LAST_AGE].ctx);
   end;
 
   -- writes at the end of cycle 5
@@ -565,7 +577,7 @@ begin
     end;
   end;
 
-  -- winners of the last six slots
+  -- winners of the last seven slots
   for i := WINDOW to 2 by -1 do
     winners[i] := winners[i - 1];
   end;
@@ -580,7 +592,7 @@ begin
     if (pipe[a].kind = SLOT_MOVE_READ | pipe[a].kind = SLOT_MOVE_WRITE) & a >= 4 then
       clear_slot(pipe[a]);
     end;
-    if (pipe[a].kind = SLOT_FIRST | pipe[a].kind = SLOT_NEXT) & a >= 7 then
+    if (pipe[a].kind = SLOT_FIRST | pipe[a].kind = SLOT_NEXT) & a >= 8 then
       undefine pipe[a].report;
       undefine pipe[a].more;
     end;

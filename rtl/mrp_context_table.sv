@@ -22,12 +22,26 @@ module mrp_context_table
 
   // lowest free context
   always_comb begin
-    free_any = 1'b0;
     free_context = '0;
     for (int c = SEARCH_CONTEXTS - 1; c >= 0; c--) begin
       if (!active[c]) begin
-        free_any = 1'b1;
         free_context = CONTEXT_W'(c);
+      end
+    end
+  end
+
+  // Whether any context is free is registered from the next state, so the
+  // grant starts from a flop instead of a reduction of all contexts.
+  logic [SEARCH_CONTEXTS-1:0]  active_next;
+
+  always_comb begin
+    for (int c = 0; c < SEARCH_CONTEXTS; c++) begin
+      if (alloc_valid && (free_context == CONTEXT_W'(c))) begin
+        active_next[c] = 1'b1;
+      end else if (release_valid && (release_context == CONTEXT_W'(c))) begin
+        active_next[c] = 1'b0;
+      end else begin
+        active_next[c] = active[c];
       end
     end
   end
@@ -35,14 +49,10 @@ module mrp_context_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= '0;
+      free_any <= 1'b1;
     end else begin
-      for (int c = 0; c < SEARCH_CONTEXTS; c++) begin
-        if (alloc_valid && (free_context == CONTEXT_W'(c))) begin
-          active[c] <= 1'b1;
-        end else if (release_valid && (release_context == CONTEXT_W'(c))) begin
-          active[c] <= 1'b0;
-        end
-      end
+      active <= active_next;
+      free_any <= !(&active_next);
     end
   end
 

@@ -145,8 +145,10 @@ module mrp_request_buffer
     end
   end
 
+  // The id is loaded without waiting for the place search, because it is
+  // read only once busy is set, which does wait for it.
   always_ff @(posedge clk) begin
-    if (refuse_start) begin
+    if (port_valid && queue_full && (!busy[port_tenant] || resend)) begin
       busy_id[port_tenant] <= port_id;
     end
   end
@@ -223,7 +225,9 @@ module mrp_request_buffer
       refused <= refuse;
     end
 
-    // a hit replaces the request's handle with the entry's
+    // A hit replaces the request's handle with the entry's. A held place
+    // takes no request and a free one no result, so the held bit picks the
+    // word and the place search reaches only the gate.
     mrp_clock_gate u_handle_gate (
       .clk         (clk),
       .enable      (take[p] || (result_select[p] && result_hit)),
@@ -232,7 +236,7 @@ module mrp_request_buffer
     );
 
     always_ff @(posedge handle_clk) begin
-      handle <= take[p] ? port_handle : result_handle;
+      handle <= place_held[p] ? result_handle : port_handle;
     end
 
     mrp_clock_gate u_bound_gate (

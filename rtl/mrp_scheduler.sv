@@ -98,12 +98,6 @@ module mrp_scheduler
     end
   end
 
-  always_comb begin
-    for (int r = 0; r < RINGS; r++) begin
-      just_granted[r] = record_valid && ((record_kind == SLOT_SEARCH_FIRST) || (record_kind == SLOT_SEARCH_NEXT)) && record_ring_select[r];
-    end
-  end
-
   // candidate of each tenant
   logic [TENANTS-1:0]      eligible;
   logic [2:0]              cand_kind [TENANTS];
@@ -271,6 +265,19 @@ module mrp_scheduler
   assign grant_list = cand_list;
   assign grant_first = |grant_first_by;
   assign grant_ring = {winner, winner_list};
+
+  // The context table's ring view misses the search granted in the cycle
+  // before, so that grant is kept by list in flops of its own, which keeps
+  // the record's kind decode out of the grant loop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      just_granted <= '0;
+    end else begin
+      for (int r = 0; r < RINGS; r++) begin
+        just_granted[r] <= (grant_first_by[r/2] || grant_next[r/2]) && (cand_list[r/2] == r[0]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -509,6 +509,7 @@ module keta_mrp
   logic [RING_W-1:0]            claim_ring;
   logic [CONTEXT_W-1:0]         strip_context;
   logic                         strip_search;
+  logic [RING_W-1:0]            land_ring;
   logic [RING_W-1:0]            merge_ring;
   logic                         merge_search;
   logic                         verdict_valid;
@@ -564,6 +565,7 @@ module keta_mrp
     .claim_ring      (claim_ring),
     .strip_context   (strip_context),
     .strip_search    (strip_search),
+    .land_ring       (land_ring),
     .merge_ring      (merge_ring),
     .merge_search    (merge_search),
     .verdict_valid   (verdict_valid),
@@ -797,6 +799,7 @@ module keta_mrp
     .pair_stale       (pair_stale),
     .search           (merge_search),
     .ring             (merge_ring),
+    .ring_next        (land_ring),
     .claim_ring       (claim_ring),
     .winner_here      (winner_here),
     .winner_slice     (winner_slice),

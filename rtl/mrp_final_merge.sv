@@ -30,9 +30,10 @@ module mrp_final_merge
   input  logic [3:0]                    pair_more,
   input  logic [3:0]                    pair_stale,
 
-  // the slot in stage 10
+  // the slots in stages 10 and 9
   input  logic                          search,
   input  logic [RING_W-1:0]             ring,
+  input  logic [RING_W-1:0]             ring_next,
 
   // winners 5 to 7 slots back, of the list of the slot in stage 7
   input  logic [RING_W-1:0]             claim_ring,
@@ -101,10 +102,13 @@ module mrp_final_merge
   localparam int RECORDS = 4;
   localparam int COPIES = WINNER_SLOTS - RECORDS;
 
+  // Candidates and bounds are distinct matching entries of one search, whose
+  // ages lie below 2^22, so the sign of their 23-bit difference orders them
+  // and no zero test is needed.
   function automatic logic older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
-    logic [SEQ_W-1:0] difference;
-    difference = b - a;
-    return !difference[SEQ_W-1] && (difference != '0);
+    logic [SEQ_W-2:0] difference;
+    difference = b[SEQ_W-2:0] - a[SEQ_W-2:0];
+    return !difference[SEQ_W-2];
   endfunction
 
   // Recent winners. Entry 0 is the slot one ahead of the slot in stage 10,
@@ -190,8 +194,19 @@ module mrp_final_merge
     end
   end
 
-  // stage 10: skip the candidates won by the four previous slots
+  // Stage 10: skip the candidates won by the four previous slots. Whether a
+  // record is of the slot's list is registered a cycle ahead, from the ring
+  // of the slot in stage 9.
+  logic [RECORDS-1:0]      same_ring;
   logic [RECORDS-1:0]      record_here;
+
+  always_ff @(posedge clk) begin
+    same_ring[0] <= (ring == ring_next);
+    for (int e = 1; e < RECORDS; e++) begin
+      same_ring[e] <= (record_ring[e-1] == ring_next);
+    end
+  end
+
   logic [7:0]              taken;
   logic [7:0]              open;
   logic [3:0]              has;
@@ -199,7 +214,7 @@ module mrp_final_merge
 
   always_comb begin
     for (int e = 0; e < RECORDS; e++) begin
-      record_here[e] = record_valid[e] && (record_ring[e] == ring);
+      record_here[e] = record_valid[e] && same_ring[e];
     end
     for (int c = 0; c < 8; c++) begin
       taken[c] = 1'b0;

@@ -59,10 +59,13 @@ module mrp_strip_merge
   output logic [INDEX_W-1:0]          verdict_index
 );
 
+  // Candidates and bounds are distinct matching entries of one search, whose
+  // ages lie below 2^22, so the sign of their 23-bit difference orders them
+  // and no zero test is needed.
   function automatic logic older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
-    logic [SEQ_W-1:0] difference;
-    difference = b - a;
-    return !difference[SEQ_W-1] && (difference != '0);
+    logic [SEQ_W-2:0] difference;
+    difference = b[SEQ_W-2:0] - a[SEQ_W-2:0];
+    return !difference[SEQ_W-2];
   endfunction
 
   // Stage 7: the slot's view and the winners of this pair. The four strips

@@ -29,13 +29,19 @@ top-route-2              048e0e5     clock tree       -3,502  n/m          +11  
 top-place-10             163c6c4 +   placement        -1,496  -2,499,872   n/m   n/m       n/m     65,258 cells, 68%
 top-route-3              163c6c4 +   global route     -1,655  -2,926,123   +10   0         n/m     70,387 cells, 68.4%
 top-route-4              163c6c4 +   detailed route   -1,674  -2,898,110   +10   0         37,975  69,714 cells, 68.2%
+top-place-11             round 5     placement        -1,253  -761,231     n/m   n/m       n/m     72,968 cells, 68%
+top-place-12             round 5     placement        -621    -359,141     n/m   n/m       n/m     69,018 cells, 68%
+top-place-13             81540dc     placement        -525    -67,281      n/m   n/m       n/m     73,459 cells, 68%
+top-place-14             cd8e541     placement        -548    -45,971      n/m   n/m       n/m     65,733 cells, 68%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
 detailed placement failed (DPL-0036) until top-place-6; "round 3" marks
 the RTL steps between 2f966e6 and 163c6c4, which the records describe.
 The RTL of top-place-7 to -9 (marked *) is round 4, which stands on branch
-top-round-4 and was not merged, because it placed worse. Slice rows from
+top-round-4 and was not merged, because it placed worse. "round 5" marks
+the uncommitted steps before 81540dc that the records of top-place-11 and
+-12 describe. Slice rows from
 slice-route-3 on are signoff's figures; hold is the worst of SS and FF.
 slice-route-2 ran on 5732a30 with the tree settings that b798253 kept
 (BUFx8 tree, BUFx6f leaves). top-route-1 gives setup and hold before

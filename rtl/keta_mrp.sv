@@ -316,8 +316,7 @@ module keta_mrp
   logic [TENANTS-1:0]           grant_list;
   logic                         grant_first;
   logic [RING_W-1:0]            grant_ring;
-  logic [TENANTS-1:0]           head_list;
-  logic [TENANTS-1:0]           would_spill;
+  logic [RINGS-1:0]             would_spill;
   logic                         retire_valid;
   logic [TENANT_W-1:0]          retire_tenant;
   logic [SEQ_W-1:0]             list_count;
@@ -325,12 +324,6 @@ module keta_mrp
   logic                         spilling;
   logic [TENANTS-1:0]           clear_hold;
   logic [TENANTS-1:0]           config_hold;
-
-  always_comb begin
-    for (int t = 0; t < TENANTS; t++) begin
-      head_list[t] = wait_opcode[t*OPCODE_W];
-    end
-  end
 
   mrp_tenant_state u_tenant_state (
     .clk                 (clk),
@@ -340,7 +333,6 @@ module keta_mrp
     .tenant_quota        (tenant_quota),
     .list_full           (list_full),
     .room_full           (room_full),
-    .head_list           (head_list),
     .would_spill         (would_spill),
     .grant_append        (grant_append),
     .grant_spill         (grant_spill),

@@ -31,7 +31,7 @@ module mrp_scheduler
   input  logic [TENANTS-1:0]            tenant_hold,
   input  logic [TENANTS*8-1:0]          tenant_quantum,
   input  logic [RINGS*RING_ROWS_W-1:0]  ring_rows,
-  input  logic [TENANTS-1:0]            would_spill,
+  input  logic [RINGS-1:0]              would_spill,
   input  logic                          spill_space,
 
   // contexts
@@ -110,30 +110,40 @@ module mrp_scheduler
 
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
-      logic [RING_W-1:0] wait_ring;
       logic [RING_W-1:0] reissue_ring;
       logic [RING_W-1:0] move_ring;
-      logic wait_search;
-      logic wait_error;
+      logic [3:0] head_ok;
+      logic [2:0] head_kind [4];
       logic wait_ok;
+      logic [2:0] wait_kind;
       logic reissue_ok;
       logic move_read_ok;
 
-      wait_ring = {TENANT_W'(t), wait_opcode[t*OPCODE_W]};
       reissue_ring = {TENANT_W'(t), reissue_list[t]};
       move_ring = {TENANT_W'(t), move_list[t]};
 
-      // waiting head
-      wait_search = (wait_opcode[t*OPCODE_W +: OPCODE_W] == OP_SEARCH_POSTED) || (wait_opcode[t*OPCODE_W +: OPCODE_W] == OP_SEARCH_UNEXPECTED);
-      wait_error = !tenant_enable[t] || rows_zero[wait_ring];
-      if (wait_error) begin
-        wait_ok = 1'b1;
-      end else if (wait_search) begin
-        wait_ok = !list_block[wait_ring] && !reissue_valid[t] && !move_hold_search[wait_ring] && free_any;
-      end else begin
-        wait_ok = !move_hold_all[wait_ring] && (!would_spill[t] || spill_space);
+      // The waiting head's outcome is formed for each of the four opcodes,
+      // and the head's opcode, which comes from the far side of the
+      // buffer, picks one of them last.
+      for (int o = 0; o < 4; o++) begin
+        logic [RING_W-1:0] ring;
+        logic error;
+
+        ring = {TENANT_W'(t), o[0]};
+        error = !tenant_enable[t] || rows_zero[ring];
+        if (error) begin
+          head_ok[o] = 1'b1;
+          head_kind[o] = KIND_ERROR;
+        end else if (!o[1]) begin
+          head_ok[o] = !list_block[ring] && !reissue_valid[t] && !move_hold_search[ring] && free_any;
+          head_kind[o] = SLOT_SEARCH_FIRST;
+        end else begin
+          head_ok[o] = !move_hold_all[ring] && (!would_spill[ring] || spill_space);
+          head_kind[o] = would_spill[ring] ? KIND_SPILL : SLOT_APPEND;
+        end
       end
-      wait_ok = wait_ok && wait_valid[t];
+      wait_ok = wait_valid[t] && head_ok[wait_opcode[t*OPCODE_W +: OPCODE_W]];
+      wait_kind = head_kind[wait_opcode[t*OPCODE_W +: OPCODE_W]];
 
       // reissue and move read need a list with no search in flight
       reissue_ok = reissue_valid[t] && !ring_busy[reissue_ring] && !just_granted[reissue_ring] && !move_hold_search[reissue_ring] && free_any;
@@ -169,15 +179,7 @@ module mrp_scheduler
       end else if (wait_ok) begin
         cand_list[t] = wait_opcode[t*OPCODE_W];
         cand_wait[t] = 1'b1;
-        if (wait_error) begin
-          cand_kind[t] = KIND_ERROR;
-        end else if (wait_search) begin
-          cand_kind[t] = SLOT_SEARCH_FIRST;
-        end else if (would_spill[t]) begin
-          cand_kind[t] = KIND_SPILL;
-        end else begin
-          cand_kind[t] = SLOT_APPEND;
-        end
+        cand_kind[t] = wait_kind;
       end else begin
         eligible[t] = 1'b0;
       end

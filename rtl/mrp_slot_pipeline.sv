@@ -59,7 +59,7 @@ module mrp_slot_pipeline
   output logic [SEQ_W-1:0]              slot_seq,
   output logic [HANDLE_W-1:0]           slot_handle,
 
-  // stage 7, 9 and 10 views
+  // stage 6, 7, 9 and 10 views
   output logic [RING_W-1:0]             claim_ring,
   output logic [CONTEXT_W-1:0]          strip_context,
   output logic                          strip_search,
@@ -263,8 +263,8 @@ module mrp_slot_pipeline
 
   // views for the merge
   assign claim_ring = {stage_tenant[7], stage_list[7]};
-  assign strip_context = stage_context[7];
-  assign strip_search = stage_search[7];
+  assign strip_context = stage_context[6];
+  assign strip_search = stage_search[6];
   assign land_ring = {stage_tenant[9], stage_list[9]};
   assign merge_ring = {stage_tenant[10], stage_list[10]};
   assign merge_search = stage_search[10];

@@ -1,6 +1,6 @@
-// Stages 7 and 8 for two neighbouring slices. In stage 7 the strip registers
-// the slot and the three older recent winners of the slot's list that name
-// one of its two slices, so stage 8 checks each slice's two reported
+// Stages 6 to 8 for two neighbouring slices. In stages 6 and 7 the strip
+// registers the slot, and in stage 7 the three older recent winners of the
+// slot's list that name one of its two slices, so stage 8 checks each slice's two reported
 // candidates against local flops only, and the two oldest survivors of the
 // pair are registered. The final merge checks the four younger winners
 // itself and may take both
@@ -17,7 +17,8 @@ module mrp_strip_merge
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // the slot in stage 7, and the winners 5 to 7 slots before it of its list
+  // the slot in stage 6, and the winners 5 to 7 slots before the slot in
+  // stage 7 of that slot's list
   input  logic                        search,
   input  logic [CONTEXT_W-1:0]        search_context,
   input  logic [2:0]                  winner_here,
@@ -68,20 +69,26 @@ module mrp_strip_merge
     return !difference[SEQ_W-2];
   endfunction
 
-  // Stage 7: the slot's view and the winners of this pair. The four strips
-  // register the same slot view, so their flops are kept, or synthesis would
-  // merge them into one. A winner's index is loaded only for this pair. The
-  // claims need no reset, because no report counts while the slot view is
-  // in reset.
+  // Stages 6 and 7: the slot's view, registered twice on its way along the
+  // strip, and the winners of this pair. The four strips register the same
+  // slot view, so their flops are kept, or synthesis would merge them into
+  // one. A winner's index is loaded only for this pair. The claims need no
+  // reset, because no report counts while the slot view is in reset.
+  logic                    early_search;
+  logic [CONTEXT_W-1:0]    early_context;
   logic                    slot_search;
   logic [CONTEXT_W-1:0]    slot_context;
   logic [2:0]              claim [2];
   logic [INDEX_W-1:0]      claim_index [3];
 
   (* keep *) always_ff @(posedge clk) begin
-    slot_search <= rst_n && search;
+    early_search <= rst_n && search;
     if (search) begin
-      slot_context <= search_context;
+      early_context <= search_context;
+    end
+    slot_search <= rst_n && early_search;
+    if (early_search) begin
+      slot_context <= early_context;
     end
   end
 

@@ -20,8 +20,7 @@ module mrp_tenant_state
   input  logic [SLICES*RINGS-1:0]       room_full,
 
   // spill decision for each tenant's waiting head
-  input  logic [TENANTS-1:0]            head_list,
-  output logic [TENANTS-1:0]            would_spill,
+  output logic [RINGS-1:0]              would_spill,
 
   // grant, stage 2, by tenant
   input  logic [TENANTS-1:0]            grant_append,
@@ -297,10 +296,10 @@ module mrp_tenant_state
     end
   end
 
-  // spill decision of each waiting head
+  // spill decision of an append to each list
   always_comb begin
-    for (int t = 0; t < TENANTS; t++) begin
-      would_spill[t] = spilling[t] || at_quota[t] || list_full[2*t + int'(head_list[t])] || next_full[2*t + int'(head_list[t])];
+    for (int r = 0; r < RINGS; r++) begin
+      would_spill[r] = spilling[r/2] || at_quota[r/2] || list_full[r] || next_full[r];
     end
   end
 

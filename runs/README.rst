@@ -32,7 +32,7 @@ top-route-4              163c6c4 +   detailed route   -1,674  -2,898,110   +10  
 top-place-11             round 5     placement        -1,253  -761,231     n/m   n/m       n/m     72,968 cells, 68%
 top-place-12             round 5     placement        -621    -359,141     n/m   n/m       n/m     69,018 cells, 68%
 top-place-13             81540dc     placement        -525    -67,281      n/m   n/m       n/m     73,459 cells, 68%
-top-place-14             cd8e541     placement        -548    -45,971      n/m   n/m       n/m     65,733 cells, 68%
+top-place-14             1e0bc1b     placement        -548    -45,971      n/m   n/m       n/m     65,733 cells, 68%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

@@ -1,8 +1,8 @@
-top-place-14: 23-bit order compares, and the record's list match registered
-============================================================================
+top-place-14: 23-bit order compares, the record's list match registered, the head's opcode picked last
+=======================================================================================================
 
-The RTL of this run is commit cd8e541, that of top-place-13 with two
-changes in the merge.
+The RTL of this run is commit 1e0bc1b, that of top-place-13 with four
+changes. The first two are commit cd8e541, which was not placed alone.
 
 * Every candidate and bound that the strips and the final merge order is a
   match of one search, so its age behind the search's bound lies between 1
@@ -12,6 +12,12 @@ changes in the merge.
 * Whether each of the four records belongs to the slot's list is registered
   one cycle ahead from the ring of the slot in stage 9, which takes the
   ring compare off the start of the merge loop.
+* The scheduler forms each waiting head's outcome and kind for all four
+  opcodes, from the tenant state's spill decision per list, and the head's
+  opcode, which comes from the far side of the buffer, picks one of them
+  last.
+* The strips register their slot view twice on its way from the column,
+  from stage 6 on.
 
 The bench passes every run (996.5 requests per 1,000 cycles, latency 11).
 Synthesis gave 60,211 cells, 12,284 of them flops, against 68,102 in

@@ -115,11 +115,16 @@ module mrp_final_merge
   // and the merge checks entries 0 to 3. When a slot is in stage 7, entries 1
   // to 3 are five to seven slots ahead of it, and the strips take those from
   // a copy. The copy keeps the record's flops beside the merge instead of
-  // halfway to the strips, and both are kept, or synthesis would merge them.
+  // halfway to the strips. The south pairs' half of the merge checks a second
+  // copy, so each half can sit beside its own landing flops. Every copy is
+  // kept, or synthesis would merge them.
   logic                    record_valid [RECORDS];
   logic [RING_W-1:0]       record_ring [RECORDS];
   logic [SLICE_W-1:0]      record_slice [RECORDS];
   logic [INDEX_W-1:0]      record_index [RECORDS];
+  logic                    south_valid [RECORDS];
+  logic [SLICE_W-1:0]      south_slice [RECORDS];
+  logic [INDEX_W-1:0]      south_index [RECORDS];
   logic                    copy_valid [COPIES];
   logic [RING_W-1:0]       copy_ring [COPIES];
   logic [SLICE_W-1:0]      copy_slice [COPIES];
@@ -198,12 +203,21 @@ module mrp_final_merge
   // record is of the slot's list is registered a cycle ahead, from the ring
   // of the slot in stage 9.
   logic [RECORDS-1:0]      same_ring;
+  logic [RECORDS-1:0]      south_same;
   logic [RECORDS-1:0]      record_here;
+  logic [RECORDS-1:0]      south_here;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     same_ring[0] <= (ring == ring_next);
     for (int e = 1; e < RECORDS; e++) begin
       same_ring[e] <= (record_ring[e-1] == ring_next);
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    south_same[0] <= (ring == ring_next);
+    for (int e = 1; e < RECORDS; e++) begin
+      south_same[e] <= (record_ring[e-1] == ring_next);
     end
   end
 
@@ -215,11 +229,15 @@ module mrp_final_merge
   always_comb begin
     for (int e = 0; e < RECORDS; e++) begin
       record_here[e] = record_valid[e] && same_ring[e];
+      south_here[e] = south_valid[e] && south_same[e];
     end
     for (int c = 0; c < 8; c++) begin
       taken[c] = 1'b0;
       for (int e = 0; e < RECORDS; e++) begin
-        if (record_here[e] && (record_slice[e] == slice[c]) && (record_index[e] == index[c])) begin
+        if ((c < 4) && record_here[e] && (record_slice[e] == slice[c]) && (record_index[e] == index[c])) begin
+          taken[c] = 1'b1;
+        end
+        if ((c >= 4) && south_here[e] && (south_slice[e] == slice[c]) && (south_index[e] == index[c])) begin
           taken[c] = 1'b1;
         end
       end
@@ -425,6 +443,28 @@ module mrp_final_merge
       record_ring[e] <= record_ring[e-1];
       record_slice[e] <= record_slice[e-1];
       record_index[e] <= record_index[e-1];
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < RECORDS; e++) begin
+        south_valid[e] <= 1'b0;
+      end
+    end else begin
+      south_valid[0] <= search && final_has && !land_more;
+      for (int e = 1; e < RECORDS; e++) begin
+        south_valid[e] <= south_valid[e-1];
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    south_slice[0] <= pick_slice;
+    south_index[0] <= pick_index;
+    for (int e = 1; e < RECORDS; e++) begin
+      south_slice[e] <= south_slice[e-1];
+      south_index[e] <= south_index[e-1];
     end
   end
 

@@ -194,42 +194,57 @@ module mrp_strip_merge
     end
   end
 
-  // The third kept candidate is the oldest entry that the pair holds back.
-  // It exists only when three are kept, so never beside an unknown slice,
-  // whose unseen match is younger than its second candidate.
-  logic [3:0]              rest;
-  logic                    rest_head [2];
-  logic                    rest_has [2];
-  logic                    third_even;
+  // The pair holds back every kept candidate that two older kept ones pass,
+  // and the bound is the oldest of them, the one with exactly two older. It
+  // is found from the kept bits and the orders beside the picks, and it
+  // exists only when three are kept, so never beside an unknown slice, whose
+  // unseen match is younger than its second candidate.
+  logic                    behind [4][4];
+  logic [3:0]              third;
   logic [SEQ_W-1:0]        hidden_seq;
   logic                    unknown_even;
   logic [1:0]              hidden_before;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      rest[c] = valid1 && kept[c] && (pick0 != 2'(c)) && (pick1 != 2'(c));
+      for (int d = 0; d < 4; d++) begin
+        if (c/2 == d/2) begin
+          behind[c][d] = (d < c);
+        end else if (d < 2) begin
+          behind[c][d] = even_older[d][c - 2];
+        end else begin
+          behind[c][d] = !even_older[c][d - 2];
+        end
+      end
     end
-    for (int x = 0; x < 2; x++) begin
-      rest_has[x] = rest[2*x] || rest[2*x + 1];
-      rest_head[x] = !rest[2*x];
+    for (int c = 0; c < 4; c++) begin
+      logic [2:0] count;
+      count = '0;
+      for (int d = 0; d < 4; d++) begin
+        if ((d != c) && kept[d] && behind[c][d]) begin
+          count = count + 3'd1;
+        end
+      end
+      third[c] = kept[c] && (count == 3'd2);
     end
-    third_even = rest_has[0] && (!rest_has[1] || even_older[rest_head[0]][rest_head[1]]);
-    if (rest_has[0] || rest_has[1]) begin
-      hidden_seq = third_even ? seq[{1'b0, rest_head[0]}] : seq[{1'b1, rest_head[1]}];
-    end else if (unknown[0] && (!unknown[1] || even_older[1][1])) begin
-      hidden_seq = seq[1];
+    unknown_even = unknown[0] && (!unknown[1] || even_older[1][1]);
+    if (|third) begin
+      hidden_seq = '0;
+      for (int c = 0; c < 4; c++) begin
+        hidden_seq = hidden_seq | (seq[c] & {SEQ_W{third[c]}});
+      end
     end else begin
-      hidden_seq = seq[3];
+      hidden_seq = unknown_even ? seq[1] : seq[3];
     end
   end
 
   // The bound's order against the pair's own candidates, from the compares
   // above. A third kept candidate is younger than both, and an unknown
-  // slice's candidate is compared with those of the other slice.
+  // slice's candidate is compared with the first and second kept ones of the
+  // other slice.
   always_comb begin
-    unknown_even = unknown[0] && (!unknown[1] || even_older[1][1]);
-    hidden_before[0] = !(|rest) && (unknown_even ? even_older[1][pick0[0]] : !even_older[pick0[0]][1]);
-    hidden_before[1] = !(|rest) && (unknown_even ? even_older[1][pick1[0]] : !even_older[pick1[0]][1]);
+    hidden_before[0] = !(|third) && (unknown_even ? even_older[1][first_rank[1]] : !even_older[first_rank[0]][1]);
+    hidden_before[1] = !(|third) && (unknown_even ? even_older[1][1] : !even_older[1][1]);
   end
 
   always_ff @(posedge clk) begin
@@ -240,7 +255,7 @@ module mrp_strip_merge
       stale <= 1'b0;
     end else begin
       pair_valid <= {valid1, valid0};
-      bound_valid <= (|rest) || (|unknown);
+      bound_valid <= (|third) || (|unknown);
       more <= (report_ok[0] && rpt_more[0]) || (report_ok[1] && rpt_more[1]);
       stale <= (report_ok[0] && rpt_stale[0]) || (report_ok[1] && rpt_stale[1]);
     end

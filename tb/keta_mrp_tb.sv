@@ -553,15 +553,24 @@ module keta_mrp_tb;
     drain("burst receives");
     bench.check_burst(group, "unexpected burst");
 
-    // six and seven slots after the winner
-    for (int fillers = 5; fillers <= 6; fillers++) begin
+    // seven and eight slots after the winner
+    for (int fillers = 6; fillers <= 7; fillers++) begin
+      tb_request winner;
+      tb_request later;
       bench.append_run(1, OP_APPEND_POSTED, 7, 0, 8, 2'b11);
       drain("window setup");
-      void'(bench.send(OP_SEARCH_POSTED, 1, make_key(7, 1, 1), 2'b00));
+      winner = bench.send(OP_SEARCH_POSTED, 1, make_key(7, 1, 1), 2'b00);
       for (int i = 0; i < fillers; i++)
         void'(bench.send(OP_APPEND_UNEXPECTED, 2 + i % 4, make_key(8, 0, i), 2'b00));
-      void'(bench.send(OP_SEARCH_POSTED, 1, make_key(7, 2, 2), 2'b00));
+      later = bench.send(OP_SEARCH_POSTED, 1, make_key(7, 2, 2), 2'b00);
       drain("window");
+      if (later.accept_cycle - winner.accept_cycle != fillers + 1 ||
+          winner.present_cycle - winner.accept_cycle - 1 != PIPELINE_LATENCY ||
+          later.present_cycle - later.accept_cycle - 1 != PIPELINE_LATENCY)
+        bench.fail($sformatf("window: searches accepted %0d cycles apart with latencies %0d and %0d, so the later one was not granted %0d slots after the winner and the case tests nothing",
+                             later.accept_cycle - winner.accept_cycle,
+                             winner.present_cycle - winner.accept_cycle - 1,
+                             later.present_cycle - later.accept_cycle - 1, fillers + 1));
       for (int i = 0; i < 6; i++)
         void'(bench.send(OP_SEARCH_POSTED, 1, make_key(7, 3, 3), 2'b00));
       for (int t = 2; t < 6; t++)

@@ -6,7 +6,9 @@ package mrp_tb_engine;
 
   localparam int LATENCY_BOUND = 12;
   localparam int PIPELINE_LATENCY = 11;
-  localparam int NEXT_SLOT_CYCLES = 9;
+  // A continuing search is eligible from cycle 12 of its slot and granted in that
+  // cycle, which is cycle 2 of the next slot.
+  localparam int NEXT_SLOT_CYCLES = 10;
   localparam int SHARED_CONTEXT = 'h77;
 
   // generator profiles

@@ -638,6 +638,58 @@ module keta_mrp_tb;
         drain("pair order");
       end
 
+    // The pair's bound. Matches at appends 0, 1, 8, 9 and 10 leave the third
+    // of three back-to-back searches with slices 0 and 1 both skipped in the
+    // final merge and 8 held back as their bound behind 10 of slice 2, so it
+    // must squash and take 8 on its reissue.
+    configure(12, 96, 4, 100, 4);
+    for (int seq = 0; seq < 11; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 12, make_key('h1B, 0, seq % 8 < 2 || seq == 10 ? 0 : 100 + seq),
+                       2'b00));
+    drain("pair bound setup");
+    group.delete();
+    for (int i = 0; i < 3; i++)
+      group.push_back(bench.send(OP_SEARCH_POSTED, 12, make_key('h1B, 0, 0), 2'b00));
+    drain("pair bound");
+    if (!hit_of(group[2], 8))
+      bench.fail($sformatf("pair bound: third search answered %s, not a hit of 8",
+                           result_text(group[2].result)));
+
+    // Matches at appends 0, 8, 16 and 20. A search granted five or six slots
+    // after the second of two back-to-back searches skips both winners of
+    // slice 0 in the strip, where 8 becomes the bound behind 20 of slice 4,
+    // so it must squash and take 16. At seven slots the first retire has
+    // landed and 16 is reported directly.
+    for (int gap = 5; gap <= 7; gap++) begin
+      // each gap on a list of its own
+      int tenant = gap == 6 ? 12 : 13;
+      int append_op = gap == 5 ? OP_APPEND_POSTED : OP_APPEND_UNEXPECTED;
+      int search_op = gap == 5 ? OP_SEARCH_POSTED : OP_SEARCH_UNEXPECTED;
+      if (gap == 5)
+        configure(13, 104, 4, 108, 4);
+      for (int seq = 0; seq <= 20; seq++)
+        void'(bench.send(append_op, tenant,
+                         make_key('h1C, 0, seq % 8 == 0 || seq == 20 ? 0 : 100 + seq), 2'b00));
+      drain("slice bound setup");
+      group.delete();
+      for (int i = 0; i < 2; i++)
+        group.push_back(bench.send(search_op, tenant, make_key('h1C, 0, 0), 2'b00));
+      for (int i = 0; i < gap - 1; i++)
+        void'(bench.send(OP_SEARCH_POSTED, 2 + i % 4, make_key('h1D, 0, i), 2'b00));
+      group.push_back(bench.send(search_op, tenant, make_key('h1C, 0, 0), 2'b00));
+      drain("slice bound");
+      if (group[2].accept_cycle - group[1].accept_cycle != gap ||
+          group[1].accept_cycle - group[0].accept_cycle != 1 ||
+          group[0].present_cycle - group[0].accept_cycle - 1 != PIPELINE_LATENCY ||
+          group[1].present_cycle - group[1].accept_cycle - 1 != PIPELINE_LATENCY)
+        bench.fail($sformatf("slice bound, %0d slots: searches accepted %0d and %0d cycles apart, so they were not granted as planned and the case tests nothing",
+                             gap, group[1].accept_cycle - group[0].accept_cycle,
+                             group[2].accept_cycle - group[1].accept_cycle));
+      if (!hit_of(group[2], 16))
+        bench.fail($sformatf("slice bound, %0d slots: third search answered %s, not a hit of 16", gap,
+                             result_text(group[2].result)));
+    end
+
     // Keys with every upper bit set, in every context. Back-to-back searches
     // take the lowest free context and hold it for eleven cycles, so search j
     // of a burst runs in context j mod 11, and each round puts the four
@@ -676,6 +728,11 @@ module keta_mrp_tb;
     end
     drain("ninth context");
   endtask
+
+  function automatic bit hit_of(tb_request request, int seq);
+    return request.arrived && request.result[RSP_STATUS_LSB +: 3] == 0 &&
+           request.result[RSP_HANDLE_LSB-1:RSP_SEQ_LSB] == 15'(seq);
+  endfunction
 
   function automatic logic [63:0] upper_key(int seq);
     return {16'hFFFF, 16'hFFFF, 16'hFFFF, 16'(seq)};

@@ -12,8 +12,8 @@ module keta_mrp_tb;
 
   // Acceptance of the head search, in cycles after the search behind the
   // head. On this RTL a move read that does not wait meets it in flight for
-  // gaps of 20 to 24 cycles.
-  localparam int HEAD_SEARCH_GAP = 22;
+  // gaps of 23 to 26 cycles.
+  localparam int HEAD_SEARCH_GAP = 24;
 
   localparam real APB_HALF_NS = 5.0;
   localparam real APB_FAST_HALF_NS = 1.1;

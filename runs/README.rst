@@ -54,7 +54,8 @@ repair finished and reached no clock tree database. Rows marked + ran the
 RTL of 163c6c4 with the flow of the commit that added their record.
 top-route-3 and -4 give WNS, TNS and hold from their clock tree databases.
 top-route-3's detailed route was killed for memory, and the DRC counts of
-top-route-4 and -5 are those of their first routing pass. slice-route-6
+top-route-4 and -5 are those of their first routing pass (42,053 for
+top-route-5 with padded cells). slice-route-6
 built the slice of slice-route-5 again on a new machine and gave the same
 sign-off figures; its record is part of top-route-5.
 
@@ -63,5 +64,6 @@ bench-1 (first testbench runs on the RTL, three design bugs) and bench-2
 (the resets race of the APB master, signoff's mutants at 27 of 30), and
 bench-3 (control mutants, the sequence-wrap run, coverage in CI), and
 bench-4 (directed cases for the mutant survivors at both levels, and the
-bench check's time), and bench-5 (the survivors of the draw after the reset
-release flops).
+bench check's time), bench-5 (the survivors of the draw after the reset
+release flops) and bench-6 (the directed cases moved to the pipeline of
+round 5, and cases for the pairs' bound).

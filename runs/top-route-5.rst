@@ -136,3 +136,49 @@ to the target density of 0.70 against the east edge, next to the strips,
 and the repair, tree and hold buffers then fill the rest. The next run
 keeps the density target and pads every cell by one site on each side in
 global and detailed placement.
+
+Padded placement
+----------------
+
+Placement, the tree and global routing were run again with
+``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1``. The same padding in detailed
+placement failed its padding check on 11 cells against the column region's
+east edge (DPL-0033), so the detailed placer takes none. The dense end of
+the bins shrank, at a cost in timing, because the column's logic spreads::
+
+    10 um bins at 70% or more of cells    unpadded 44, padded 14
+    densest bin                           unpadded 94.6%, padded 87.8%
+
+==================================  ==============  ==============
+Figure                              unpadded        padded
+==================================  ==============  ==============
+Placed WNS, TNS at SS               -1,299 ps,      -1,621 ps,
+                                    -1,221,805 ps   -1,475,653 ps
+Final merge to strip merge 3        -992 ps         -1,428 ps
+Scheduler to tenant state           -558 ps         -672 ps
+After the tree, WNS at SS, FF       -1,360, -334    -1,648, -500
+After the tree, TNS at SS           -1,450,367 ps   -1,684,778 ps
+Hold at SS, FF                      +10, +10 ps     +17.5, +9.9 ps
+Hold buffers                        1,377           1,318
+Cells after the tree                70,169          70,307
+Top's mean clock arrival at SS      719 ps          753 ps
+Global routing                      no overflow,    no overflow,
+                                    9 iterations    12 iterations
+==================================  ==============  ==============
+
+The placement and flat trial figures in the README come from the padded
+placement (``make flat-trial``, without parasitics).
+
+The first detailed pass on the padded placement took 39 minutes and left
+42,053 violations, against 51,536, with the same mix of layers and types::
+
+    [INFO DRT-0199]   Number of violations = 42053.
+    Short                0   3743    226   1750     44    681 ...
+    eolKeepOut           0  11082      0   2616      0   1665 ...
+
+Padding took about a fifth of the violations away for 320 ps of placed WNS,
+so it is not enough on its own. Both routes were stopped in their second
+pass, and no GDS, routed timing or sign-off of the top came from this run.
+The round of top RTL merged in the meantime (top-place-11 to -16) was not
+routed. Where the violations lie is still read only from the placement,
+because the router reports them only after its second pass.

@@ -71,13 +71,15 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # one-cycle grant loop, so the target is raised to 0.70.
 export PLACE_DENSITY = 0.70
 
-# Cells get one site of padding on each side. Without it the column's east
-# half was packed to 90% to 100% in 10 um bins, with up to 2,600 signal pins
-# each, after repair, the tree and hold buffers, and the first detailed
-# routing pass left 51,536 violations, most of them on M2 and M3
-# (top-route-5).
+# Global placement pads every cell by one site on each side. Without it the
+# column's east half was packed to 90% to 100% in 10 um bins, with up to
+# 2,600 signal pins each, after repair, the tree and hold buffers, and the
+# first detailed routing pass left 51,536 violations, most of them on M2 and
+# M3 (top-route-5). The detailed placer takes no padding, because cells
+# against the column region's east edge then fail its padding check
+# (DPL-0033).
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # Buffers that timing-driven placement keeps from its first iteration, at an
 # overflow of 0.63, stay where the cells were then. In top-route-2 half the

@@ -9,11 +9,11 @@ registers. It is built in ASAP7 at 800 MHz.
 
 <img src="doc/images/keta_mrp_placed.png" width="600" alt="placed keta_mrp: eight slices in two rows, the top's logic in the west column and the two strips">
 
-The placed top of run top-place-10 (slices from the routed slice's
-abstract): the top row of slices is placed R0 and the bottom row MX, and
-the top's own logic sits in the east half of the west column, next to the
-strips, with the strip merges in the north and south strips. The top is
-not routed yet.
+The placed top of run top-route-5, with one site of padding round every
+cell (slices from the placed slice's abstract): the top row of slices is
+placed R0 and the bottom row MX, and the top's own logic sits in the east
+half of the west column, next to the strips, with the strip merges in the
+north and south strips. The top is not routed yet.
 
 <img src="doc/images/mrp_slice_routed.png" width="300" alt="routed mrp_slice: four SRAMs along the south edge in two facing pairs, the logic above them and the pins on the north edge">
 
@@ -26,35 +26,37 @@ sits in the channels between each pair. The placed slice is in
 ## Targets and measured figures
 
 Figures come from the runs named, recorded in `runs/` with their commits,
-and stand as of commit 9a0b664.
-The slice's figures are signoff's, from its full run on slice-route-5,
-whose verdict is SIGNOFF PASS: 27 checks pass and the rest have nothing to
-judge. The top's are from
-placement and its clock tree stage (top-place-10 and top-route-4, RTL of
-commit 163c6c4), because the top is not routed yet. The testbench figures
-are those of run bench-4, and coverage that of commit c94f94f. The design
-is not signed off.
+and stand as of commit FIGCOMMIT.
+The slice's figures are signoff's, from its full run on slice-route-6 (the
+slice of slice-route-5 built again on a new machine, with the same
+figures), whose verdict is SIGNOFF PASS: 27 checks pass and the rest have
+nothing to judge. The top's are from placement, with the merged fifth
+round of its RTL (top-place-15 and -16), and from the clock tree stage and
+routing of the RTL before that round (top-route-5, commit 70d5916),
+because the top is not routed yet.
+The testbench figures are those of run bench-5, and coverage and mutants
+those of CI on commit 233fa7c. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 (missed) | testbench run workload |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
-| slice timing at SS, 1.25 ns | met | setup +72 ps; hold +6.5 ps at SS and +7.0 ps at FF | slice-route-5 |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1,496 ps, TNS -2,499,872 ps (missed); -1,674 ps after the clock tree | top-place-10, top-route-4 |
-| slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-5 |
-| top size | sign-off ceiling of 42,000 logic cells | 59,410 mapped cells, 53,400 logic cells, Yosys with the slices boxed (missed) | top-place-5 |
-| slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-5 |
-| die outline and aspect ratio | 1.6 | 648.216 x 405.14 um, 1.60 | top-place-10 |
-| slice outline | | 130.896 x 158.49 um | slice-route-5 |
-| channels between slices | at most 12 um | 6 um | top-place-10 |
-| SLVT share | at most 28% a level | slice 16.2% routed, top 9.1% at placement | slice-route-5, top-place-10 |
-| static IR drop | slice 0.9%, top 2.0% | slice 0.33%, top not measured | slice-route-5 |
-| clock slew | at most 60 ps | slice 42.8 ps at TT | slice-route-5 |
-| slice routing, DRC, LVS | M2 to M6, clean | clean | slice-route-5 |
-| slice power on the workload | | 23.5 mW at TT | slice-route-5 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | testbench of c94f94f |
-| mutants | 85% of all, 70% of control | top 27 of 30 and 19 of 20; slice 26 of 30 and 16 of 20 | bench-4 |
-| flat timing, slice budgets in context | met at SS and FF in every mode | placement trial only: func SS WNS -293 ps, slice output budget missed by up to 477 ps (missed) | `make flat-trial`, see `signoff/pending` |
+| slice timing at SS, 1.25 ns | met | setup +72 ps; hold +6.5 ps at SS and +7.0 ps at FF | slice-route-6 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -967 ps, TNS -69,480 ps (missed); -424 ps and -45,664 ps one commit earlier | top-place-16, top-place-15 |
+| slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
+| top size | sign-off ceiling of 42,000 logic cells | 59,518 mapped cells, 53,791 logic cells, Yosys with the slices boxed (missed) | top-place-16 |
+| slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-6 |
+| die outline and aspect ratio | 1.6 | 648.216 x 405.14 um, 1.60 | top-route-5 |
+| slice outline | | 130.896 x 158.49 um | slice-route-6 |
+| channels between slices | at most 12 um | 6 um | top-route-5 |
+| SLVT share | at most 28% a level | slice 16.2% routed, top 7.4% after the clock tree (RTL before round 5) | slice-route-6, top-route-5 |
+| static IR drop | slice 0.9%, top 2.0% | slice 0.33%, top not measured | slice-route-6 |
+| clock slew | at most 60 ps | slice 42.8 ps at TT | slice-route-6 |
+| slice routing, DRC, LVS | M2 to M6, clean | clean | slice-route-6 |
+| slice power on the workload | | 23.5 mW at TT | slice-route-6 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | CI on 233fa7c |
+| mutants | 85% of all, 70% of control | top 28 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | bench-5 |
+| flat timing, slice budgets in context | met at SS and FF in every mode | placement trial only, without parasitics: func SS WNS -436 ps, slice output budget missed by up to 531 ps, hold -7.0 ps at FF and -10.5 ps in shift (missed) | `make flat-trial` on top-route-5, see `signoff/pending` |
 
 ## Status
 
@@ -79,14 +81,16 @@ Closed:
   the SRAMs on the register tree, two restitched chains with buffered
   `scan_out`, and its LEF and Liberty for SS, TT and FF, each written in a
   session of its own (`make slice-final-abstract`). signoff's full run on
-  slice-route-5 gives SIGNOFF PASS for `mrp_slice`, and its figures stand in
-  `runs/signoff.csv`.
-- The top legally placed on the slice abstract (top-place-10), and through
-  its clock tree stage and global routing without overflow (top-route-4):
-  scan enable buffered, its own five chains stitched again by leaf clock
-  net after the tree, a clock trunk
+  slice-route-5 gives SIGNOFF PASS for `mrp_slice`, and so does the same
+  slice built again on a new machine (slice-route-6), with the same figures,
+  which stand in `runs/signoff.csv`.
+- The top legally placed on the slice abstract, and through its clock tree
+  stage and global routing without overflow (top-route-5): a reset release
+  flop for every core unit and slice, one buffer a row at the column's edge
+  for the buses to both rows of slices, scan enable buffered, its own five
+  chains stitched again by leaf clock net after the tree, a clock trunk
   from the south pin up the middle seam to both strips and every slice,
-  balanced on the slice's insertion delay, and targets to GDS
+  balanced on the routed slice's insertion delay, and targets to GDS
   (`make top-final`).
 - `make handoff` collects the hand-off views and fails while any is
   missing. `make signoff` builds both levels to GDS, runs signoff at each
@@ -109,28 +113,30 @@ Closed:
 
 Open:
 
-- Top timing at placement misses by 1.50 ns (run top-place-10), and the top
-  is 27% over its logic ceiling. The worst paths are the core reset's fan-out
-  to every synchronous reset and to the slices' `rst_n`, the final merge
-  and the tenant state. Until top-place-9 the placer kept the buffers of
-  its first timing-driven iteration, which doubled the wires across the
-  column's corners and cost about 1.6 ns. A fourth round of top RTL (runs
-  top-place-7 to -9) moved the merge to a landing stage, gave every unit
-  its own reset release flop and split the grant loop. The reset and slice
-  input paths came close to closing, but the grant loop and the final
-  merge got worse and the top grew, so round 4 stands on branch
-  top-round-4 and is not merged. Those runs also kept the placer's early
-  buffers, so round 4 is worth placing again with the current settings.
-  RTL freeze is not declared.
-- After the clock tree (top-route-4), hold is met at SS (+21 ps) and FF
-  (+10 ps) with 1,563 hold buffers, setup is -1,674 ps with setup repair
-  off, and the slices' registers are clocked within 11 ps of the top's
-  mean. Global routing ends without overflow. The first detailed route
-  (top-route-3) was killed by the kernel for memory at 30 GB while a slice
-  route ran beside it. The second (top-route-4) left 37,975 violations
-  after its first pass of 62 minutes and was still routing at this commit,
-  so the top's routed timing, GDS, hand-off views, full sign-off, IR drop
-  and flat timing with parasitics are not done.
+- Top timing at placement misses by 0.97 ns (run top-place-16), and the top
+  is 28% over its logic ceiling. The fifth round of top RTL (runs
+  top-place-11 to -16) lands the strips' pairs in flops beside the final
+  merge, lets the strips skip the three older recent winners from a copy of
+  the record, grows the claimed-winner window to seven slots and wins the
+  cycle back at the result port, so latency stays at 11. It also trims the
+  grant loop. Before it, with the reset release flops and the strip buffers,
+  WNS was -1,299 ps. The round's last change improved the strips, but the
+  final merge, whose RTL did not change, then placed 726 ps worse (-967
+  against -241 ps), because its cells spread along the column's east edge.
+  It needs a placement region at the middle of the column. With the merge
+  at -241 ps, WNS was -424 ps, set in a strip merge (top-place-15). RTL
+  freeze is not declared.
+- The top is not routed. After the clock tree (top-route-5, RTL before round
+  5), hold is met at SS and FF with about 1,350 hold buffers, setup repair
+  is off, and global routing ends without overflow. The first pass of
+  detailed routing left 51,536 violations, nearly all on M2 to M4, where
+  the column's east half was packed to 90% to 100% in 10 um bins. With one
+  site of padding round every cell in global placement the first pass left
+  42,053, at a cost of 320 ps of placed WNS, so padding alone does not
+  make the top routable. Passes at these counts take hours each, and no
+  route was finished. The top's routed timing, GDS, hand-off views, full
+  sign-off, IR drop, scan simulation on a routed top and flat timing with
+  parasitics are therefore not done.
 - Throughput is 996.5 results per 1,000 cycles against the goal of 1000.
   Every move costs two slots (S4), and the workload's moves and
   continuation slots account for the missing results; no slot is lost to
@@ -145,16 +151,16 @@ Open:
   check. signoff's bench check takes 54 s with four cores, and the twelve
   runs take about 31 s one after the other. Every run but resets clocks
   the APB side at 2.2 ns rather than 10 ns.
-- The flat placement trial misses the slice output budget by up to 477 ps
-  and the input budget by 155 ps on `rst_n`, and leaves 21 `scan_in`
-  endpoints unconstrained in func. It ran on top-place-5 and has not been
-  repeated on top-place-10.
-- The top is placed and routed against the views of slice-route-4. The
-  views of slice-route-5 keep the LEF's outline and pins, but their
-  insertion delay is 13 ps longer at SS, so the trunk's balance against
-  them is not checked. The balance itself has only been measured with
-  placement parasitics, and the trunk's wire up the middle seam was routed
-  on M5 in global routing, where the tree stage estimated M6.
+- The flat placement trial (on top-route-5, without parasitics) misses the
+  slice output budget by up to 531 ps, and hold by 7.0 ps at FF in func and
+  10.5 ps in shift, and leaves 21 `scan_in` endpoints unconstrained in every
+  session.
+- The trunk's balance against the slices (within 25 ps after the tree) has
+  only been measured with placement parasitics. After the tree 135 port
+  registers lie outside the window of 30 ps around the top's mean: the
+  slices' clock pins, which the report reads without the slice's own
+  insertion delay, and 127 flops of the spill streamer's words, 52 to 55 ps
+  early behind their clock gates.
 - The four-state run reads the RTL, where Icarus takes an unknown `if`
   condition as false, and a gate-level four-state run is not done. The
   top's scan simulation has not been repeated on a routed top. The

@@ -37,6 +37,7 @@ top-place-13             81540dc     placement        -525    -67,281      n/m  
 top-place-14             1e0bc1b     placement        -548    -45,971      n/m   n/m       n/m     65,733 cells, 68%
 top-place-15             e8f7b2d     placement        -424    -45,664      n/m   n/m       n/m     65,986 cells, 68%
 top-place-16             aa2d38c     placement        -967    -69,480      n/m   n/m       n/m     64,924 cells, 68%
+top-place-17             c212fa9     placement        -640    -123,226     n/m   n/m       n/m     65,242 cells, 68%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

@@ -26,23 +26,23 @@ sits in the channels between each pair. The placed slice is in
 ## Targets and measured figures
 
 Figures come from the runs named, recorded in `runs/` with their commits,
-and stand as of commit FIGCOMMIT.
+and stand as of commit c212fa9 (the commits after it change only documents).
 The slice's figures are signoff's, from its full run on slice-route-6 (the
 slice of slice-route-5 built again on a new machine, with the same
 figures), whose verdict is SIGNOFF PASS: 27 checks pass and the rest have
 nothing to judge. The top's are from placement, with the merged fifth
-round of its RTL (top-place-15 and -16), and from the clock tree stage and
+round of its RTL (top-place-15 to -17), and from the clock tree stage and
 routing of the RTL before that round (top-route-5, commit 70d5916),
 because the top is not routed yet.
-The testbench figures are those of run bench-5, and coverage and mutants
-those of CI on commit 233fa7c. The design is not signed off.
+The testbench figures are those of run bench-6, and coverage and the top's
+mutants those of CI on commit c212fa9. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 (missed) | testbench run workload |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +72 ps; hold +6.5 ps at SS and +7.0 ps at FF | slice-route-6 |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -967 ps, TNS -69,480 ps (missed); -424 ps and -45,664 ps one commit earlier | top-place-16, top-place-15 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -640 ps, TNS -123,226 ps (missed); -424 ps and -45,664 ps without padding, one RTL commit earlier | top-place-17, top-place-15 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
 | top size | sign-off ceiling of 42,000 logic cells | 59,518 mapped cells, 53,791 logic cells, Yosys with the slices boxed (missed) | top-place-16 |
 | slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-6 |
@@ -54,8 +54,8 @@ those of CI on commit 233fa7c. The design is not signed off.
 | clock slew | at most 60 ps | slice 42.8 ps at TT | slice-route-6 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice-route-6 |
 | slice power on the workload | | 23.5 mW at TT | slice-route-6 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | CI on 233fa7c |
-| mutants | 85% of all, 70% of control | top 28 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | bench-5 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | CI on c212fa9 |
+| mutants | 85% of all, 70% of control | top 27 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | top: CI on c212fa9; slice: bench-5 |
 | flat timing, slice budgets in context | met at SS and FF in every mode | placement trial only, without parasitics: func SS WNS -436 ps, slice output budget missed by up to 531 ps, hold -7.0 ps at FF and -10.5 ps in shift (missed) | `make flat-trial` on top-route-5, see `signoff/pending` |
 
 ## Status
@@ -113,19 +113,18 @@ Closed:
 
 Open:
 
-- Top timing at placement misses by 0.97 ns (run top-place-16), and the top
-  is 28% over its logic ceiling. The fifth round of top RTL (runs
-  top-place-11 to -16) lands the strips' pairs in flops beside the final
-  merge, lets the strips skip the three older recent winners from a copy of
-  the record, grows the claimed-winner window to seven slots and wins the
-  cycle back at the result port, so latency stays at 11. It also trims the
-  grant loop. Before it, with the reset release flops and the strip buffers,
-  WNS was -1,299 ps. The round's last change improved the strips, but the
-  final merge, whose RTL did not change, then placed 726 ps worse (-967
-  against -241 ps), because its cells spread along the column's east edge.
-  It needs a placement region at the middle of the column. With the merge
-  at -241 ps, WNS was -424 ps, set in a strip merge (top-place-15). RTL
-  freeze is not declared.
+- Top timing at placement misses by 0.64 ns (run top-place-17, the flow and
+  RTL of this commit), and the top is 28% over its logic ceiling. The fifth
+  round of top RTL (runs top-place-11 to -16) lands the strips' pairs in
+  flops beside the final merge, lets the strips skip the three older recent
+  winners from a copy of the record, grows the claimed-winner window to
+  seven slots and wins the cycle back at the result port, so latency stays
+  at 11. It also trims the grant loop. Before it, with the reset release
+  flops and the strip buffers, WNS was -1,299 ps. The final merge sets WNS.
+  Its cells spread along the column's east edge, and with no change to its
+  RTL it placed at -241 ps (top-place-15, WNS -424 ps), -967 ps
+  (top-place-16) and, with padded cells, -640 ps. It needs a placement
+  region at the middle of the column. RTL freeze is not declared.
 - The top is not routed. After the clock tree (top-route-5, RTL before round
   5), hold is met at SS and FF with about 1,350 hold buffers, setup repair
   is off, and global routing ends without overflow. The first pass of
@@ -141,10 +140,12 @@ Open:
   Every move costs two slots (S4), and the workload's moves and
   continuation slots account for the missing results; no slot is lost to
   a bubble.
-- signoff's mutants pass at both levels (bench-5), at the top 28 of 30 and
-  20 of 20, on the slice 26 of 30 and 18 of 20. The eight survivors (top
-  25 and 27, slice 1, 14, 17, 28, 92 and 102) are argued in runs bench-4
-  and bench-5 to be invisible at the ports. Several directed cases depend
+- signoff's mutants pass at both levels, at the top 27 of 30 and 20 of 20
+  on the merged round 5 (CI on c212fa9), on the slice 26 of 30 and 18 of 20
+  (bench-5). The top's new survivor 12 (strip 2's first-rank pick with one
+  kept bit held at 1) has no case yet. The other survivors (top 25 and 27,
+  slice 1, 14, 17, 28, 92 and 102) are argued in runs bench-4 and bench-5 to
+  be invisible at the ports. Several directed cases depend
   on the scheduler's timing. The walker cases and the head search case of
   the room run check from their latencies that their searches were granted
   on time, but the wide-gap and busy-context cases of bench-5 have no such

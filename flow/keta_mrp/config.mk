@@ -131,6 +131,9 @@ $(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_trunk.
 .DEFAULT_GOAL := $(top_default_goal)
 endif
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
 

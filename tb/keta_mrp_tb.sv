@@ -690,6 +690,79 @@ module keta_mrp_tb;
                              result_text(group[2].result)));
     end
 
+    // An older winner skipped in the strip. Each of four lists holds its only
+    // two matches in one slice, eight appends apart, the even or the odd
+    // slice of every pair. A search granted five to seven slots after the one
+    // that won the older match still reads it as valid, so the strip must
+    // skip it and pass on the younger one.
+    configure(14, 112, 4, 116, 4);
+    configure(15, 120, 4, 124, 4);
+    for (int side = 0; side < 2; side++)
+      for (int gap = 5; gap <= 7; gap++) begin
+        int first = 2 * SLICES * (3 * side + gap - 5);
+        tb_request winners[$];
+        tb_request later[$];
+        for (int pair = 0; pair < SLICES / 2; pair++)
+          for (int position = 0; position < 2 * SLICES; position++)
+            if (position % SLICES == 2 * pair + side)
+              void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2, make_key('h1E, 0, 0),
+                               2'b00));
+            else
+              void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2,
+                               make_key('h1F, 0, position), 2'b11));
+        drain("strip skip setup");
+        for (int pair = 0; pair < SLICES / 2; pair++)
+          winners.push_back(bench.send(OP_SEARCH_POSTED + pair % 2, 14 + pair / 2,
+                                       make_key('h1E, 0, 0), 2'b00));
+        for (int i = 0; i < gap - SLICES / 2; i++)
+          void'(bench.send(OP_SEARCH_POSTED, 2 + i, make_key('h1D, 0, i), 2'b00));
+        for (int pair = 0; pair < SLICES / 2; pair++)
+          later.push_back(bench.send(OP_SEARCH_POSTED + pair % 2, 14 + pair / 2,
+                                     make_key('h1E, 0, 0), 2'b00));
+        drain("strip skip");
+        for (int pair = 0; pair < SLICES / 2; pair++) begin
+          int slice = 2 * pair + side;
+          if (later[pair].accept_cycle - winners[pair].accept_cycle != gap ||
+              winners[pair].present_cycle - winners[pair].accept_cycle - 1 != PIPELINE_LATENCY ||
+              later[pair].present_cycle - later[pair].accept_cycle - 1 != PIPELINE_LATENCY)
+            bench.fail($sformatf("strip skip, slice %0d, %0d slots: searches accepted %0d cycles apart with latencies %0d and %0d, so they were not granted as planned and the case tests nothing",
+                                 slice, gap, later[pair].accept_cycle - winners[pair].accept_cycle,
+                                 winners[pair].present_cycle - winners[pair].accept_cycle - 1,
+                                 later[pair].present_cycle - later[pair].accept_cycle - 1));
+          if (!hit_of(later[pair], first + SLICES + slice))
+            bench.fail($sformatf("strip skip, slice %0d, %0d slots: later search answered %s, not a hit of %0d",
+                                 slice, gap, result_text(later[pair].result),
+                                 first + SLICES + slice));
+        end
+
+        // The other entries, taken in turn from the four lists, so that the
+        // searches of one list are four slots apart and none is skipped in the strip.
+        for (int i = 0; i < 2 * SLICES - 2; i++)
+          for (int pair = 0; pair < SLICES / 2; pair++)
+            void'(bench.send(OP_SEARCH_POSTED + pair % 2, 14 + pair / 2, make_key('h1F, 0, 0),
+                             2'b11));
+        drain("strip skip rest");
+      end
+
+    // Fourteen matches searched back to back, none of them in slice 0. For
+    // pairs 1 to 3 the odd slice reads its older match as valid seven slots
+    // after it was won, and the even slice's first candidate was won one
+    // slot before, so the pair's second candidate is the one taken.
+    group.delete();
+    for (int position = 0; position < 2 * SLICES; position++)
+      if (position % SLICES != 0)
+        void'(bench.send(OP_APPEND_POSTED, 14, make_key('h1F, 0, position), 2'b11));
+      else
+        void'(bench.send(OP_APPEND_POSTED, 14, make_key('h1C, 0, position), 2'b00));
+    drain("slice 0 without match setup");
+    for (int i = 0; i < 2 * SLICES - 2; i++)
+      group.push_back(bench.send(OP_SEARCH_POSTED, 14, make_key('h1F, 0, 0), 2'b00));
+    drain("slice 0 without match");
+    bench.check_burst(group, "slice 0 without match");
+    for (int i = 0; i < 2; i++)
+      void'(bench.send(OP_SEARCH_POSTED, 14, make_key('h1C, 0, 8 * i), 2'b00));
+    drain("slice 0 without match rest");
+
     // Keys with every upper bit set, in every context. Back-to-back searches
     // take the lowest free context and hold it for eleven cycles, so search j
     // of a burst runs in context j mod 11, and each round puts the four
@@ -741,6 +814,8 @@ module keta_mrp_tb;
   // multi-slot lists, head walker and moves
   task automatic test_long_list();
     tb_request group[$];
+    tb_request appends[$];
+    tb_request late;
     int order_list[$];
     int two_slots[3];
     bench.cycle_limit = 40000;
@@ -881,24 +956,66 @@ module keta_mrp_tb;
     // Every context busy: a three-slot search in context 0 and eleven
     // two-slot misses of other lists behind it. Appends granted meanwhile
     // carry context 0, so a slice that takes them for search slots moves that
-    // context's cursor, and the third slot misses position 8 of slice 0.
+    // context's cursor, and the third slot misses position 8 of slice 0. A
+    // search of tenant 7 accepted behind the appends must wait for the first
+    // context to be released.
     power_on();
     for (int t = 0; t < 6; t++)
       configure(t, 8 * t, 4, 8 * t + 4, 4);
     configure(6, 48, 1, 49, 1);
+    configure(7, 50, 1, 51, 1);
     bench.engine_limit = 0;
     for (int ring = 0; ring < 12; ring++)
       for (int seq = 0; seq < (ring == 0 ? 9 : 5) * SLICES; seq++)
         void'(bench.send(OP_APPEND_POSTED + ring % 2, ring / 2, make_key('hE0 + ring, 0, seq),
                          2'b00));
+    void'(bench.send(OP_APPEND_POSTED, 7, make_key('hE7, 0, 0), 2'b00));
     drain("busy contexts setup");
-    void'(bench.send(OP_SEARCH_POSTED, 0, make_key('hE0, 0, 8 * SLICES), 2'b00));
-    for (int ring = 1; ring < 12; ring++)
-      void'(bench.send(OP_SEARCH_POSTED + ring % 2, ring / 2, make_key('hE0 + ring, 0, 1000),
-                       2'b00));
+    group.delete();
+    appends.delete();
+    for (int ring = 0; ring < 12; ring++)
+      group.push_back(bench.send(OP_SEARCH_POSTED + ring % 2, ring / 2,
+                                 make_key('hE0 + ring, 0, ring == 0 ? 8 * SLICES : 1000), 2'b00));
     for (int seq = 0; seq < 4; seq++)
-      void'(bench.send(OP_APPEND_POSTED, 6, make_key('hE6, 0, seq), 2'b00));
+      appends.push_back(bench.send(OP_APPEND_POSTED, 6, make_key('hE6, 0, seq), 2'b00));
+    late = bench.send(OP_SEARCH_POSTED, 7, make_key('hE7, 0, 0), 2'b00, 1);
     drain("busy contexts");
+    check_busy_contexts(group, appends, late);
+  endtask
+
+  // A context is held from its search's first grant to cycle 12 of the last
+  // slot. A slot is granted ten cycles before its result is presented, and
+  // the slots of one search are at least ten cycles apart, so every context
+  // held at a grant can be proved from the result times alone.
+  function automatic bit all_held(tb_request group[$], longint grant);
+    foreach (group[s]) begin
+      int slots = s == 0 ? 3 : 2;
+      if (group[s].present_cycle - 10 * slots > grant || group[s].present_cycle <= grant)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic check_busy_contexts(tb_request group[$], tb_request appends[$],
+                                     tb_request late);
+    longint first_release = group[0].present_cycle;
+    int held = 0;
+    foreach (group[s])
+      if (group[s].present_cycle < first_release)
+        first_release = group[s].present_cycle;
+    foreach (appends[a])
+      if (all_held(group, appends[a].present_cycle - 10))
+        held++;
+    if (held == 0)
+      bench.fail("busy contexts: no append was granted while every context was held, so the case tests nothing");
+    if (!all_held(group, late.accept_cycle + 2))
+      bench.fail("busy contexts: a context was free when the late search could first be granted, so the case tests nothing");
+    if (late.present_cycle - 10 <= first_release)
+      bench.fail($sformatf("busy contexts: the late search was granted in cycle %0d, while every context was held until cycle %0d",
+                           late.present_cycle - 10, first_release));
+    if (!hit_of(late, 0))
+      bench.fail($sformatf("busy contexts: the late search answered %s, not a hit of 0",
+                           result_text(late.result)));
   endtask
 
   // a ring with one free position

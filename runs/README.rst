@@ -66,5 +66,7 @@ bench-1 (first testbench runs on the RTL, three design bugs) and bench-2
 bench-3 (control mutants, the sequence-wrap run, coverage in CI), and
 bench-4 (directed cases for the mutant survivors at both levels, and the
 bench check's time), bench-5 (the survivors of the draw after the reset
-release flops) and bench-6 (the directed cases moved to the pipeline of
-round 5, and cases for the pairs' bound).
+release flops), bench-6 (the directed cases moved to the pipeline of
+round 5, and cases for the pairs' bound) and bench-7 (the strip's
+claimed-winner skip for top mutant 12, which took the top's draw to 28 of
+30, and a timing check for the busy-context case).

@@ -5,6 +5,8 @@
 # end-of-line, spacing and short markers on M2 and M3, where the column's
 # cells are packed (top-route-5). M2 and M3 carry the pin access of ASAP7's
 # cells, so they keep more of their tracks free, and the long wires go up.
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
+# With 0.6 and 0.45 the router still had overflow after 30 extra passes and
+# began to drop the clock nets' spacing rule (top-route-6).
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.25

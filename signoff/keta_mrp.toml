@@ -3,6 +3,10 @@
 include = "signoff/keta_mrp.limits.toml"
 design = "design.json"
 
+# The top's flat layout holds eight slices and about 70,000 cells of its own,
+# so every tool gets four times its time-out.
+patience = 4
+
 [vars]
 build = "build/keta_mrp"
 slice = "build/mrp_slice"

@@ -93,6 +93,7 @@ module mrp_request_buffer
 
   // place state: held from acceptance, done once the result is in
   logic [PLACES-1:0]       place_held;
+  logic [PLACES-1:0]       place_open;
 
   // lowest free place, one-hot and encoded
   logic [PLACES-1:0]       free;
@@ -171,9 +172,11 @@ module mrp_request_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       place_held <= '0;
+      place_open <= '1;
       place_done <= '0;
     end else begin
       place_held <= (place_held & ~result_select) | (take & {PLACES{accept}});
+      place_open <= ~((place_held & ~result_select) | (take & {PLACES{accept}}));
       place_done <= (place_done & ~(release_select & {PLACES{release_valid}})) | (result_select & {PLACES{!direct_open}})
                   | (take & {PLACES{!accept}});
     end
@@ -197,17 +200,17 @@ module mrp_request_buffer
     logic                    handle_clk;
     logic                    bound_clk;
     logic                    result_clk;
-    logic [OPCODE_W-1:0]     opcode;
-    logic [TENANT_W-1:0]     tenant;
-    logic [ID_W-1:0]         id;
-    logic [KEY_W-1:0]        key;
-    logic [WILD_W-1:0]       wild;
-    logic                    refused;
-    logic [HANDLE_W-1:0]     handle;
-    logic [SEQ_W-1:0]        bound;
-    logic                    spilled;
-    logic [STATUS_W-1:0]     status;
-    logic [RESULT_SEQ_W-1:0] seq;
+    logic [OPCODE_W-1:0]     opcode_n;
+    logic [TENANT_W-1:0]     tenant_n;
+    logic [ID_W-1:0]         id_n;
+    logic [KEY_W-1:0]        key_n;
+    logic [WILD_W-1:0]       wild_n;
+    logic                    refused_n;
+    logic [HANDLE_W-1:0]     handle_n;
+    logic [SEQ_W-1:0]        bound_n;
+    logic                    spilled_n;
+    logic [STATUS_W-1:0]     status_n;
+    logic [RESULT_SEQ_W-1:0] seq_n;
 
     mrp_clock_gate u_request_gate (
       .clk         (clk),
@@ -216,18 +219,22 @@ module mrp_request_buffer
       .gated_clk   (request_clk)
     );
 
+    // Every field is stored inverted. The kit's flops drive QN only, so the
+    // read trees take QN as it is and no bit needs an inverter of its own.
     always_ff @(posedge request_clk) begin
-      opcode <= port_opcode;
-      tenant <= port_tenant;
-      id <= port_id;
-      key <= port_key;
-      wild <= port_wild;
-      refused <= refuse;
+      opcode_n <= ~port_opcode;
+      tenant_n <= ~port_tenant;
+      id_n <= ~port_id;
+      key_n <= ~port_key;
+      wild_n <= ~port_wild;
+      refused_n <= !refuse;
     end
 
     // A hit replaces the request's handle with the entry's. A held place
     // takes no request and a free one no result, so the held bit picks the
-    // word and the place search reaches only the gate.
+    // word and the place search reaches only the gate. The held bit is also
+    // kept inverted in a flop of its own, which makes each bit one AND-OR
+    // gate instead of a multiplexer.
     mrp_clock_gate u_handle_gate (
       .clk         (clk),
       .enable      (take[p] || (result_select[p] && result_hit)),
@@ -236,7 +243,7 @@ module mrp_request_buffer
     );
 
     always_ff @(posedge handle_clk) begin
-      handle <= place_held[p] ? result_handle : port_handle;
+      handle_n <= ~((result_handle & {HANDLE_W{place_held[p]}}) | (port_handle & {HANDLE_W{place_open[p]}}));
     end
 
     mrp_clock_gate u_bound_gate (
@@ -247,8 +254,8 @@ module mrp_request_buffer
     );
 
     always_ff @(posedge bound_clk) begin
-      bound <= bound_value;
-      spilled <= bound_spilled;
+      bound_n <= ~bound_value;
+      spilled_n <= !bound_spilled;
     end
 
     // Status and sequence are written by every slot that reaches the
@@ -262,21 +269,21 @@ module mrp_request_buffer
     );
 
     always_ff @(posedge result_clk) begin
-      status <= result_status;
-      seq <= result_seq;
+      status_n <= ~result_status;
+      seq_n <= ~result_seq;
     end
 
-    assign place_opcode[p] = opcode;
-    assign place_tenant[p] = tenant;
-    assign place_id[p] = id;
-    assign place_key[p] = key;
-    assign place_wild[p] = wild;
-    assign place_busy[p] = refused;
-    assign place_handle[p] = handle;
-    assign place_bound[p] = bound;
-    assign place_spilled[p] = spilled;
-    assign place_status[p] = status;
-    assign place_seq[p] = seq;
+    assign place_opcode[p] = ~opcode_n;
+    assign place_tenant[p] = ~tenant_n;
+    assign place_id[p] = ~id_n;
+    assign place_key[p] = ~key_n;
+    assign place_wild[p] = ~wild_n;
+    assign place_busy[p] = !refused_n;
+    assign place_handle[p] = ~handle_n;
+    assign place_bound[p] = ~bound_n;
+    assign place_spilled[p] = !spilled_n;
+    assign place_status[p] = ~status_n;
+    assign place_seq[p] = ~seq_n;
   end
 
   // waiting queues, head in entry 0

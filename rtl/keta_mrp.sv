@@ -106,7 +106,7 @@ module keta_mrp
   logic [RINGS*ROW_W-1:0]       ring_base;
   logic [RINGS*RING_ROWS_W-1:0] ring_rows;
   logic                         spill_clear_valid;
-  logic [TENANT_W-1:0]          spill_clear_tenant;
+  logic [TENANTS-1:0]           spill_clear_select;
   logic [SEQ_W-1:0]             spill_clear_count;
   logic                         spill_clear_done;
   logic                         spill_clear_refused;
@@ -125,6 +125,7 @@ module keta_mrp
     .apb_rst_n           (apb_core_rst_n),
     .apb_rst_pin_n       (apb_rst_n),
     .scan_mode           (scan_mode),
+    .scan_en             (scan_en),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),
@@ -141,7 +142,7 @@ module keta_mrp
     .ring_base           (ring_base),
     .ring_rows           (ring_rows),
     .spill_clear_valid   (spill_clear_valid),
-    .spill_clear_tenant  (spill_clear_tenant),
+    .spill_clear_select  (spill_clear_select),
     .spill_clear_count   (spill_clear_count),
     .spill_clear_done    (spill_clear_done),
     .spill_clear_refused (spill_clear_refused),
@@ -347,7 +348,7 @@ module keta_mrp
     .read_spill_count    (spill_count),
     .read_spilling       (spilling),
     .spill_clear_valid   (spill_clear_valid),
-    .spill_clear_tenant  (spill_clear_tenant),
+    .spill_clear_select  (spill_clear_select),
     .spill_clear_count   (spill_clear_count),
     .spill_clear_done    (spill_clear_done),
     .spill_clear_refused (spill_clear_refused),

@@ -15,6 +15,7 @@ module mrp_regs
   input  logic                         apb_rst_n,
   input  logic                         apb_rst_pin_n,
   input  logic                         scan_mode,
+  input  logic                         scan_en,
 
   // APB slave
   input  logic                         apb_psel,
@@ -37,7 +38,7 @@ module mrp_regs
 
   // spill clear, held until done
   output logic                         spill_clear_valid,
-  output logic [TENANT_W-1:0]          spill_clear_tenant,
+  output logic [TENANTS-1:0]           spill_clear_select,
   output logic [SEQ_W-1:0]             spill_clear_count,
   input  logic                         spill_clear_done,
   input  logic                         spill_clear_refused,
@@ -107,6 +108,7 @@ module mrp_regs
     .clk                 (clk),
     .rst_n               (rst_n),
     .apb_rst_on_core_n   (apb_rst_on_core_n),
+    .scan_en             (scan_en),
     .request             (request),
     .address_hold        (address_hold),
     .write_data_hold     (write_data_hold),
@@ -122,7 +124,7 @@ module mrp_regs
     .ring_base           (ring_base),
     .ring_rows           (ring_rows),
     .spill_clear_valid   (spill_clear_valid),
-    .spill_clear_tenant  (spill_clear_tenant),
+    .spill_clear_select  (spill_clear_select),
     .spill_clear_count   (spill_clear_count),
     .spill_clear_done    (spill_clear_done),
     .spill_clear_refused (spill_clear_refused),

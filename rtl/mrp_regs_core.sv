@@ -11,6 +11,7 @@ module mrp_regs_core
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         apb_rst_on_core_n,
+  input  logic                         scan_en,
 
   // crossing
   input  logic                         request,
@@ -32,7 +33,7 @@ module mrp_regs_core
 
   // spill clear
   output logic                         spill_clear_valid,
-  output logic [TENANT_W-1:0]          spill_clear_tenant,
+  output logic [TENANTS-1:0]           spill_clear_select,
   output logic [SEQ_W-1:0]             spill_clear_count,
   input  logic                         spill_clear_done,
   input  logic                         spill_clear_refused,
@@ -336,36 +337,71 @@ module mrp_regs_core
     end
   end
 
-  // quota and quantum
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quota <= {TENANTS{QUOTA_RESET}};
-      quantum <= {TENANTS{QUANTUM_RESET}};
-    end else begin
-      for (int t = 0; t < TENANTS; t++) begin
-        if (write_quota && tenant_select[t]) begin
-          quota[t] <= write_data[QUOTA_W-1:0];
-        end
-        if (write_quantum && !quantum_refused && tenant_select[t]) begin
-          quantum[t] <= write_data[QUANTUM_W-1:0];
-        end
-      end
+  // Quota, quantum and ring bounds are gated banks loaded from one shared
+  // word, which carries the reset value while rst_n is low. They are stored
+  // inverted, because the kit's flops drive QN only and every reader of
+  // them is an AND-OR tree or a compare.
+  logic [QUOTA_W-1:0]                  quota_word;
+  logic [QUANTUM_W-1:0]                quantum_word;
+  logic [ROW_W-1:0]                    base_word;
+  logic [RING_ROWS_W-1:0]              rows_word;
+
+  assign quota_word = rst_n ? write_data[QUOTA_W-1:0] : QUOTA_RESET;
+  assign quantum_word = rst_n ? write_data[QUANTUM_W-1:0] : QUANTUM_RESET;
+  assign base_word = rst_n ? write_data[ROW_W-1:0] : '0;
+  assign rows_word = rst_n ? write_data[ROW_W +: RING_ROWS_W] : '0;
+
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_tenant_bank
+    logic                  quota_clk;
+    logic                  quantum_clk;
+    logic [QUOTA_W-1:0]    quota_n;
+    logic [QUANTUM_W-1:0]  quantum_n;
+
+    mrp_clock_gate u_quota_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write_quota && tenant_select[t])),
+      .test_enable (scan_en),
+      .gated_clk   (quota_clk)
+    );
+
+    always_ff @(posedge quota_clk) begin
+      quota_n <= ~quota_word;
     end
+
+    mrp_clock_gate u_quantum_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write_quantum && !quantum_refused && tenant_select[t])),
+      .test_enable (scan_en),
+      .gated_clk   (quantum_clk)
+    );
+
+    always_ff @(posedge quantum_clk) begin
+      quantum_n <= ~quantum_word;
+    end
+
+    assign quota[t] = ~quota_n;
+    assign quantum[t] = ~quantum_n;
   end
 
-  // ring bounds
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      base <= '0;
-      rows <= '0;
-    end else if (write_ring && !ring_refused) begin
-      for (int t = 0; t < TENANTS; t++) begin
-        if (tenant_select[t]) begin
-          base[2 * t + ring_list] <= write_data[ROW_W-1:0];
-          rows[2 * t + ring_list] <= write_data[ROW_W +: RING_ROWS_W];
-        end
-      end
+  for (genvar r = 0; r < RINGS; r++) begin : gen_ring_bank
+    logic                   ring_clk;
+    logic [ROW_W-1:0]       base_n;
+    logic [RING_ROWS_W-1:0] rows_n;
+
+    mrp_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write_ring && !ring_refused && tenant_select[r/2] && (ring_list == r[0]))),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      base_n <= ~base_word;
+      rows_n <= ~rows_word;
     end
+
+    assign base[r] = ~base_n;
+    assign rows[r] = ~rows_n;
   end
 
   assign tenant_quota = quota;
@@ -436,7 +472,7 @@ module mrp_regs_core
     end
   end
 
-  assign spill_clear_tenant = tenant;
+  assign spill_clear_select = tenant_select;
   assign spill_clear_count = write_data;
 
   // read data

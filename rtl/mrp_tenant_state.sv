@@ -42,7 +42,7 @@ module mrp_tenant_state
 
   // spill clear
   input  logic                          spill_clear_valid,
-  input  logic [TENANT_W-1:0]           spill_clear_tenant,
+  input  logic [TENANTS-1:0]            spill_clear_select,
   input  logic [SEQ_W-1:0]              spill_clear_count,
   output logic                          spill_clear_done,
   output logic                          spill_clear_refused,
@@ -62,7 +62,7 @@ module mrp_tenant_state
   logic [TENANTS-1:0]  spilling;
   logic [SEQ_W-1:0]    spill_count [TENANTS];
   logic [SEQ_W-1:0]    append_count [RINGS];
-  logic [SLICE_W-1:0]  target [RINGS];
+  logic [SLICES-1:0]   target [RINGS];
   logic [RINGS-1:0]    room_by_slice [SLICES];
   logic [RINGS-1:0]    next_full;
 
@@ -75,7 +75,18 @@ module mrp_tenant_state
   logic [1:0]          clear_state;
   logic                clear_match;
 
-  assign clear_match = (spill_clear_count == spill_count[spill_clear_tenant]);
+  // The clear's tenant comes one-hot from the register block, so its count
+  // is read through an AND-OR tree.
+  logic [SEQ_W-1:0]    clear_count_read;
+
+  always_comb begin
+    clear_count_read = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      clear_count_read = clear_count_read | (spill_count[t] & {SEQ_W{spill_clear_select[t]}});
+    end
+  end
+
+  assign clear_match = (spill_clear_count == clear_count_read);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +100,7 @@ module mrp_tenant_state
         CLEAR_IDLE: begin
           if (spill_clear_valid) begin
             clear_state <= CLEAR_WAIT;
-            clear_hold[spill_clear_tenant] <= 1'b1;
+            clear_hold <= spill_clear_select;
           end
         end
         // a spill granted just before the hold is counted in this cycle
@@ -122,8 +133,10 @@ module mrp_tenant_state
     end
   end
 
-  // Both neighbours of each count and their quota compares are formed from
-  // the flops, so the grant and the retire only pick one of three.
+  // The quota compares of both neighbours of each count are formed from the
+  // flops, so the grant and the retire only pick one of three. One
+  // subtraction gives all three: live + 1 reaches the quota when live does
+  // or is one below it, and live - 1 when live exceeds it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < TENANTS; t++) begin
@@ -133,23 +146,27 @@ module mrp_tenant_state
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
         logic [LIVE_W-1:0] quota;
-        logic [LIVE_W-1:0] up;
-        logic [LIVE_W-1:0] down;
+        logic [LIVE_W:0]   excess;
+        logic              reached;
+        logic              equal;
+        logic              below;
 
         quota = tenant_quota[t*LIVE_W +: LIVE_W];
-        up = live[t] + LIVE_W'(1);
-        down = live[t] - LIVE_W'(1);
+        excess = {1'b0, live[t]} - {1'b0, quota};
+        reached = !excess[LIVE_W];
+        equal = (excess == '0);
+        below = (excess == '1);
         if (tenant_start[t]) begin
           live[t] <= '0;
           at_quota[t] <= (quota == '0);
         end else if (live_up[t] && !live_down[t]) begin
-          live[t] <= up;
-          at_quota[t] <= (up >= quota);
+          live[t] <= live[t] + LIVE_W'(1);
+          at_quota[t] <= reached || below;
         end else if (live_down[t] && !live_up[t]) begin
-          live[t] <= down;
-          at_quota[t] <= (down >= quota);
+          live[t] <= live[t] - LIVE_W'(1);
+          at_quota[t] <= reached && !equal;
         end else begin
-          at_quota[t] <= (live[t] >= quota);
+          at_quota[t] <= reached;
         end
       end
     end
@@ -168,7 +185,7 @@ module mrp_tenant_state
         end else if (grant_spill[t]) begin
           spilling[t] <= 1'b1;
           spill_entered[t] <= !spilling[t];
-        end else if ((clear_state == CLEAR_APPLY) && (spill_clear_tenant == TENANT_W'(t)) && clear_match) begin
+        end else if ((clear_state == CLEAR_APPLY) && spill_clear_select[t] && clear_match) begin
           spilling[t] <= 1'b0;
         end
       end
@@ -186,9 +203,11 @@ module mrp_tenant_state
     end
   end
 
+  // Both count banks are stored inverted, because the kit's flops drive QN
+  // only and each bank is read through an AND-OR tree.
   for (genvar t = 0; t < TENANTS; t++) begin : gen_spill_count
     logic             count_clk;
-    logic [SEQ_W-1:0] count;
+    logic [SEQ_W-1:0] count_n;
 
     mrp_clock_gate u_count_gate (
       .clk         (clk),
@@ -199,13 +218,13 @@ module mrp_tenant_state
 
     always_ff @(posedge count_clk) begin
       if (!rst_n || tenant_start[t]) begin
-        count <= '0;
+        count_n <= '1;
       end else begin
-        count <= spill_count_read + SEQ_W'(1);
+        count_n <= ~(spill_count_read + SEQ_W'(1));
       end
     end
 
-    assign spill_count[t] = count;
+    assign spill_count[t] = ~count_n;
   end
 
   // Append counts, stage 3. A start only marks the list's count as cleared,
@@ -236,7 +255,7 @@ module mrp_tenant_state
 
   for (genvar r = 0; r < RINGS; r++) begin : gen_append_count
     logic             count_clk;
-    logic [SEQ_W-1:0] count;
+    logic [SEQ_W-1:0] count_n;
 
     mrp_clock_gate u_count_gate (
       .clk         (clk),
@@ -246,24 +265,25 @@ module mrp_tenant_state
     );
 
     always_ff @(posedge count_clk) begin
-      count <= append_count_read + SEQ_W'(1);
+      count_n <= ~(append_count_read + SEQ_W'(1));
     end
 
-    assign append_count[r] = count;
+    assign append_count[r] = ~count_n;
   end
 
-  // next target slice of each list, at the grant
+  // Next target slice of each list, at the grant, kept one-hot so that the
+  // room bits of the target and the slice after it are AND-OR reads.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int r = 0; r < RINGS; r++) begin
-        target[r] <= '0;
+        target[r] <= SLICES'(1);
       end
     end else begin
       for (int r = 0; r < RINGS; r++) begin
         if (tenant_start[r/2]) begin
-          target[r] <= '0;
+          target[r] <= SLICES'(1);
         end else if (grant_append[r/2] && (grant_list[r/2] == r[0])) begin
-          target[r] <= target[r] + SLICE_W'(1);
+          target[r] <= {target[r][SLICES-2:0], target[r][SLICES-1]};
         end
       end
     end
@@ -284,13 +304,15 @@ module mrp_tenant_state
       next_full <= '0;
     end else begin
       for (int r = 0; r < RINGS; r++) begin
-        logic [SLICE_W-1:0] following;
-        logic               here;
-        logic               after;
+        logic here;
+        logic after;
 
-        following = target[r] + SLICE_W'(1);
-        here = room_by_slice[target[r]][r];
-        after = room_by_slice[following][r];
+        here = 1'b0;
+        after = 1'b0;
+        for (int s = 0; s < SLICES; s++) begin
+          here = here | (target[r][s] & room_by_slice[s][r]);
+          after = after | (target[r][(s + SLICES - 1) % SLICES] & room_by_slice[s][r]);
+        end
         next_full[r] <= !tenant_start[r/2] && ((grant_append[r/2] && (grant_list[r/2] == r[0])) ? after : here);
       end
     end

@@ -22,17 +22,21 @@ module mrp_ring_config
   logic                 sending;
   logic                 second;
   logic [TENANT_W-1:0]  tenant;
+  logic [TENANTS-1:0]   tenant_select;
   logic                 found;
   logic [TENANT_W-1:0]  next_tenant;
+  logic [TENANTS-1:0]   next_select;
   logic [RING_W-1:0]    ring;
 
   always_comb begin
     found = 1'b0;
     next_tenant = '0;
+    next_select = '0;
     for (int t = TENANTS - 1; t >= 0; t--) begin
       if (pending[t]) begin
         found = 1'b1;
         next_tenant = TENANT_W'(t);
+        next_select = TENANTS'(1) << t;
       end
     end
   end
@@ -61,9 +65,12 @@ module mrp_ring_config
     end
   end
 
+  // The tenant is also kept one-hot, so the ring read is an AND-OR tree
+  // rather than a 32-way multiplexer.
   always_ff @(posedge clk) begin
     if (!sending && found) begin
       tenant <= next_tenant;
+      tenant_select <= next_select;
     end
   end
 
@@ -77,10 +84,24 @@ module mrp_ring_config
     end
   end
 
+  logic [ROW_W-1:0]       base_read;
+  logic [RING_ROWS_W-1:0] rows_read;
+
+  always_comb begin
+    base_read = '0;
+    rows_read = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      if (tenant_select[r/2] && (second == r[0])) begin
+        base_read = base_read | ring_base[r*ROW_W +: ROW_W];
+        rows_read = rows_read | ring_rows[r*RING_ROWS_W +: RING_ROWS_W];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     cfg_ring <= ring;
-    cfg_base <= ring_base[ring*ROW_W +: ROW_W];
-    cfg_rows <= ring_rows[ring*RING_ROWS_W +: RING_ROWS_W];
+    cfg_base <= base_read;
+    cfg_rows <= rows_read;
   end
 
   assign config_hold = tenant_start | pending;

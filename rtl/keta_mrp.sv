@@ -284,6 +284,7 @@ module keta_mrp
   ) u_result_port (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .place_done     (place_done),
     .release_valid  (release_valid),
     .release_select (release_select),
@@ -436,6 +437,7 @@ module keta_mrp
   ) u_scheduler (
     .clk                  (clk),
     .rst_n                (unit_rst_n[RST_SCHEDULER]),
+    .scan_en              (scan_en),
     .wait_valid           (wait_valid),
     .wait_place           (wait_place),
     .wait_opcode          (wait_opcode),

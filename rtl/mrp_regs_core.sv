@@ -498,44 +498,25 @@ module mrp_regs_core
     end
   end
 
-  // tenant register word, SPILL_CLEAR reads 0
+  // Tenant register word, SPILL_CLEAR reads 0. The offset and the hits are
+  // one-hot, so the fields are ORed rather than chained by priority.
   always_comb begin
     tenant_word = '0;
-    if (offset_select[OFFSET_CONTROL]) begin
-      tenant_word[0] = enable_read;
-    end
-    if (offset_select[OFFSET_QUOTA]) begin
-      tenant_word[QUOTA_W-1:0] = quota_read;
-    end
-    if (offset_select[OFFSET_QUANTUM]) begin
-      tenant_word[QUANTUM_W-1:0] = quantum_read;
-    end
-    if (offset_select[OFFSET_RING_POSTED] || offset_select[OFFSET_RING_UNEXPECTED]) begin
-      tenant_word[ROW_W-1:0] = pair_base[ring_list];
-      tenant_word[ROW_W +: RING_ROWS_W] = pair_rows[ring_list];
-    end
-    if (offset_select[OFFSET_SPILL]) begin
-      tenant_word[SEQ_W-1:0] = spill_count_read;
-      tenant_word[31] = spilling_read;
-    end
-    if (offset_select[OFFSET_STATUS]) begin
-      tenant_word[QUOTA_W-1:0] = live_read;
-      tenant_word[16 +: REFUSED_W] = refused_read;
-      tenant_word[21:20] = full_read;
-    end
+    tenant_word[0] = enable_read & offset_select[OFFSET_CONTROL];
+    tenant_word[QUOTA_W-1:0] |= quota_read & {QUOTA_W{offset_select[OFFSET_QUOTA]}};
+    tenant_word[QUANTUM_W-1:0] |= quantum_read & {QUANTUM_W{offset_select[OFFSET_QUANTUM]}};
+    tenant_word[ROW_W-1:0] |= pair_base[ring_list] & {ROW_W{offset_select[OFFSET_RING_POSTED] | ring_list}};
+    tenant_word[ROW_W +: RING_ROWS_W] |= pair_rows[ring_list] & {RING_ROWS_W{offset_select[OFFSET_RING_POSTED] | ring_list}};
+    tenant_word[SEQ_W-1:0] |= spill_count_read & {SEQ_W{offset_select[OFFSET_SPILL]}};
+    tenant_word[31] = spilling_read & offset_select[OFFSET_SPILL];
+    tenant_word[QUOTA_W-1:0] |= live_read & {QUOTA_W{offset_select[OFFSET_STATUS]}};
+    tenant_word[16 +: REFUSED_W] |= refused_read & {REFUSED_W{offset_select[OFFSET_STATUS]}};
+    tenant_word[21:20] |= full_read & {2{offset_select[OFFSET_STATUS]}};
   end
 
   always_comb begin
-    read_word = '0;
-    if (hit_id) begin
-      read_word = ID_VALUE;
-    end else if (hit_irq_status) begin
-      read_word[IRQ_W-1:0] = irq_status;
-    end else if (hit_irq_enable) begin
-      read_word[IRQ_W-1:0] = irq_enable;
-    end else if (hit_tenant) begin
-      read_word = tenant_word;
-    end
+    read_word = (ID_VALUE & {32{hit_id}}) | (tenant_word & {32{hit_tenant}});
+    read_word[IRQ_W-1:0] |= (irq_status & {IRQ_W{hit_irq_status}}) | (irq_enable & {IRQ_W{hit_irq_enable}});
   end
 
   // answer for the APB side

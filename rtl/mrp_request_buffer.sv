@@ -147,11 +147,24 @@ module mrp_request_buffer
   end
 
   // The id is loaded without waiting for the place search, because it is
-  // read only once busy is set, which does wait for it.
-  always_ff @(posedge clk) begin
-    if (port_valid && queue_full && (!busy[port_tenant] || resend)) begin
-      busy_id[port_tenant] <= port_id;
+  // read only once busy is set, which does wait for it. Each tenant's id is
+  // a gated bank stored inverted.
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_busy_id
+    logic            id_clk;
+    logic [ID_W-1:0] id_n;
+
+    mrp_clock_gate u_id_gate (
+      .clk         (clk),
+      .enable      (port_valid && queue_full && (!busy[port_tenant] || resend) && (port_tenant == TENANT_W'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (id_clk)
+    );
+
+    always_ff @(posedge id_clk) begin
+      id_n <= ~port_id;
     end
+
+    assign busy_id[t] = ~id_n;
   end
 
   // place selects

@@ -10,6 +10,7 @@ module mrp_result_port
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic [PLACES-1:0]           place_done,
   output logic                        release_valid,
@@ -74,16 +75,37 @@ module mrp_result_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      rsp_data <= skid_valid ? skid_data : release_word;
-    end
+  // Both words are gated banks stored inverted, so rsp_data comes straight
+  // from QN, the only output of the kit's flops, and no bit needs a hold
+  // multiplexer.
+  logic                port_clk;
+  logic                skid_clk;
+  logic [RSP_W-1:0]    port_data_n;
+  logic [RSP_W-1:0]    skid_data_n;
+
+  mrp_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data_n <= ~(skid_valid ? skid_data : release_word);
   end
 
-  always_ff @(posedge clk) begin
-    if (!take && !skid_valid) begin
-      skid_data <= release_word;
-    end
+  mrp_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!take && !skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_n <= ~release_word;
   end
+
+  assign rsp_data = ~port_data_n;
+  assign skid_data = ~skid_data_n;
 
 endmodule

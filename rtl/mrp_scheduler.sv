@@ -13,6 +13,7 @@ module mrp_scheduler
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // waiting heads
   input  logic [TENANTS-1:0]            wait_valid,
@@ -358,13 +359,26 @@ module mrp_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RINGS; r++) begin
-      if (continue_valid && (continue_ring == RING_W'(r))) begin
-        next_context[r] <= continue_context;
-        next_place[r] <= continue_place;
-      end
+  // each list's next slot in a gated bank, stored inverted
+  for (genvar r = 0; r < RINGS; r++) begin : gen_next
+    logic                 next_clk;
+    logic [CONTEXT_W-1:0] context_n;
+    logic [PLACE_W-1:0]   place_n;
+
+    mrp_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (continue_valid && (continue_ring == RING_W'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      context_n <= ~continue_context;
+      place_n <= ~continue_place;
     end
+
+    assign next_context[r] = ~context_n;
+    assign next_place[r] = ~place_n;
   end
 
 endmodule

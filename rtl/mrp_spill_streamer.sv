@@ -49,9 +49,11 @@ module mrp_spill_streamer
     end
   end
 
+  // Words are stored inverted, so the read tree takes QN, the only output of
+  // the kit's flops, without an inverter a bit.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_word
     logic               word_clk;
-    logic [SPILL_W-1:0] data;
+    logic [SPILL_W-1:0] data_n;
 
     mrp_clock_gate u_word_gate (
       .clk         (clk),
@@ -61,10 +63,10 @@ module mrp_spill_streamer
     );
 
     always_ff @(posedge word_clk) begin
-      data <= push_word;
+      data_n <= ~push_word;
     end
 
-    assign word[i] = data;
+    assign word[i] = ~data_n;
   end
 
   always_comb begin

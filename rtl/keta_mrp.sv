@@ -102,6 +102,7 @@ module keta_mrp
   logic [TENANTS-1:0]           tenant_enable;
   logic [TENANTS-1:0]           tenant_start;
   logic [TENANTS*14-1:0]        tenant_quota;
+  logic [TENANTS-1:0]           quota_loaded;
   logic [TENANTS*8-1:0]         tenant_quantum;
   logic [RINGS*ROW_W-1:0]       ring_base;
   logic [RINGS*RING_ROWS_W-1:0] ring_rows;
@@ -138,6 +139,7 @@ module keta_mrp
     .tenant_enable       (tenant_enable),
     .tenant_start        (tenant_start),
     .tenant_quota        (tenant_quota),
+    .quota_loaded        (quota_loaded),
     .tenant_quantum      (tenant_quantum),
     .ring_base           (ring_base),
     .ring_rows           (ring_rows),
@@ -333,6 +335,7 @@ module keta_mrp
     .scan_en             (scan_en),
     .tenant_start        (tenant_start),
     .tenant_quota        (tenant_quota),
+    .quota_loaded        (quota_loaded),
     .list_full           (list_full),
     .room_full           (room_full),
     .would_spill         (would_spill),
@@ -524,6 +527,7 @@ module keta_mrp
   ) u_slot_pipeline (
     .clk             (clk),
     .rst_n           (unit_rst_n[RST_SLOT_PIPELINE]),
+    .scan_en         (scan_en),
     .record_valid    (record_valid),
     .record_kind     (record_kind),
     .record_tenant   (record_tenant),

@@ -27,6 +27,7 @@ module mrp_regs_core
   output logic [TENANTS-1:0]           tenant_enable,
   output logic [TENANTS-1:0]           tenant_start,
   output logic [TENANTS*14-1:0]        tenant_quota,
+  output logic [TENANTS-1:0]           quota_loaded,
   output logic [TENANTS*8-1:0]         tenant_quantum,
   output logic [RINGS*ROW_W-1:0]       ring_base,
   output logic [RINGS*RING_ROWS_W-1:0] ring_rows,
@@ -350,6 +351,15 @@ module mrp_regs_core
   assign quantum_word = rst_n ? write_data[QUANTUM_W-1:0] : QUANTUM_RESET;
   assign base_word = rst_n ? write_data[ROW_W-1:0] : '0;
   assign rows_word = rst_n ? write_data[ROW_W +: RING_ROWS_W] : '0;
+
+  // marks the cycle in which a tenant's new quota is first seen
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quota_loaded <= '0;
+    end else begin
+      quota_loaded <= tenant_select & {TENANTS{write_quota}};
+    end
+  end
 
   for (genvar t = 0; t < TENANTS; t++) begin : gen_tenant_bank
     logic                  quota_clk;

@@ -11,6 +11,7 @@ module mrp_slot_pipeline
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // grant record
   input  logic                          record_valid,
@@ -98,6 +99,23 @@ module mrp_slot_pipeline
   logic                    stage_spilled [FIRST:LAST];
   logic [RESULT_SEQ_W-1:0] stage_seq [FIRST:LAST];
   logic                    stage_search [FIRST:LAST];
+
+  // The fields that only move along are one word a stage. Odd stages hold
+  // theirs inverted: the kit's flops drive QN only, so a word moves on with
+  // no inverter between stages, and stage 11 gives the verdict its fields
+  // straight from QN.
+  localparam int WORD_W = 3 + TENANT_W + 1 + PLACE_W + CONTEXT_W + 3 + RESULT_SEQ_W;
+
+  logic [WORD_W-1:0]       stage_bits [FIRST:LAST];
+  logic [WORD_W-1:0]       stage_word [FIRST:LAST];
+
+  always_comb begin
+    for (int k = FIRST; k <= LAST; k++) begin
+      stage_word[k] = (k % 2 == 1) ? ~stage_bits[k] : stage_bits[k];
+      {stage_kind[k], stage_tenant[k], stage_list[k], stage_place[k], stage_context[k],
+       stage_older[k], stage_newer[k], stage_spilled[k], stage_seq[k]} = stage_word[k];
+    end
+  end
 
   always_comb begin
     for (int k = FIRST; k <= LAST; k++) begin
@@ -209,18 +227,29 @@ module mrp_slot_pipeline
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_valid) begin
-      slot_kind <= record_kind;
-      slot_context <= record_context;
-      slot_ring <= ring;
-      slot_target <= (record_kind == SLOT_APPEND) ? append_seq[SLICE_W-1:0] : record_slice;
-      slot_key <= place_key;
-      slot_wild <= stored_wild;
-      slot_seq <= (record_kind == SLOT_APPEND) ? append_seq : bound;
-      slot_handle <= place_handle;
-    end
+  // The launch word is a gated bank stored inverted, so QN drives the slice
+  // inputs directly and no bit needs a hold multiplexer.
+  localparam int LAUNCH_W = 3 + CONTEXT_W + RING_W + SLICE_W + KEY_W + WILD_W + SEQ_W + HANDLE_W;
+
+  logic                    launch_clk;
+  logic [LAUNCH_W-1:0]     launch_n;
+
+  mrp_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (record_valid),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    launch_n <= ~{record_kind, record_context, ring,
+                  (record_kind == SLOT_APPEND) ? append_seq[SLICE_W-1:0] : record_slice,
+                  place_key, stored_wild,
+                  (record_kind == SLOT_APPEND) ? append_seq : bound,
+                  place_handle};
   end
+
+  assign {slot_kind, slot_context, slot_ring, slot_target, slot_key, slot_wild, slot_seq, slot_handle} = ~launch_n;
 
   // records
   always_ff @(posedge clk) begin
@@ -238,26 +267,12 @@ module mrp_slot_pipeline
 
   always_ff @(posedge clk) begin
     stage_live[FIRST] <= !killed;
-    stage_kind[FIRST] <= record_kind;
-    stage_tenant[FIRST] <= record_tenant;
-    stage_list[FIRST] <= record_list;
-    stage_place[FIRST] <= record_place;
-    stage_context[FIRST] <= record_context;
-    stage_older[FIRST] <= first && older;
-    stage_newer[FIRST] <= newer;
-    stage_spilled[FIRST] <= spilled;
-    stage_seq[FIRST] <= (record_kind == KIND_SPILL) ? spill_seq[RESULT_SEQ_W-1:0] : append_seq[RESULT_SEQ_W-1:0];
+    stage_bits[FIRST] <= {record_kind, record_tenant, record_list, record_place, record_context,
+                          first && older, newer, spilled,
+                          (record_kind == KIND_SPILL) ? spill_seq[RESULT_SEQ_W-1:0] : append_seq[RESULT_SEQ_W-1:0]};
     for (int k = FIRST + 1; k <= LAST; k++) begin
       stage_live[k] <= stage_live[k-1] && !(squash_now && stage_search[k-1] && ({stage_tenant[k-1], stage_list[k-1]} == squash_ring));
-      stage_kind[k] <= stage_kind[k-1];
-      stage_tenant[k] <= stage_tenant[k-1];
-      stage_list[k] <= stage_list[k-1];
-      stage_place[k] <= stage_place[k-1];
-      stage_context[k] <= stage_context[k-1];
-      stage_older[k] <= stage_older[k-1];
-      stage_newer[k] <= stage_newer[k-1];
-      stage_spilled[k] <= stage_spilled[k-1];
-      stage_seq[k] <= stage_seq[k-1];
+      stage_bits[k] <= (k % 2 == 1) ? ~stage_word[k-1] : stage_word[k-1];
     end
   end
 

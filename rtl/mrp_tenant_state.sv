@@ -14,6 +14,7 @@ module mrp_tenant_state
   // configuration
   input  logic [TENANTS-1:0]            tenant_start,
   input  logic [TENANTS*14-1:0]         tenant_quota,
+  input  logic [TENANTS-1:0]            quota_loaded,
   input  logic [RINGS-1:0]              list_full,
 
   // room reports of every slice
@@ -133,10 +134,25 @@ module mrp_tenant_state
     end
   end
 
-  // The quota compares of both neighbours of each count are formed from the
-  // flops, so the grant and the retire only pick one of three. One
-  // subtraction gives all three: live + 1 reaches the quota when live does
-  // or is one below it, and live - 1 when live exceeds it.
+  // At-quota flag of each count. It is kept up to date by equalities alone:
+  // live + 1 reaches the quota when live does or is one below it, and live - 1
+  // when live does and is not equal to it. A new quota is compared once, in
+  // the cycle after its write, by one compare shared by all tenants. Both
+  // equalities are formed from flops, so the grant and the retire only pick.
+  logic [LIVE_W-1:0]   loaded_live;
+  logic [LIVE_W-1:0]   loaded_quota;
+  logic                loaded_reached;
+
+  always_comb begin
+    loaded_live = '0;
+    loaded_quota = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      loaded_live = loaded_live | (live[t] & {LIVE_W{quota_loaded[t]}});
+      loaded_quota = loaded_quota | (tenant_quota[t*LIVE_W +: LIVE_W] & {LIVE_W{quota_loaded[t]}});
+    end
+    loaded_reached = (loaded_live >= loaded_quota);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < TENANTS; t++) begin
@@ -146,21 +162,21 @@ module mrp_tenant_state
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
         logic [LIVE_W-1:0] quota;
-        logic [LIVE_W:0]   excess;
+        logic [LIVE_W-1:0] up;
         logic              reached;
         logic              equal;
         logic              below;
 
         quota = tenant_quota[t*LIVE_W +: LIVE_W];
-        excess = {1'b0, live[t]} - {1'b0, quota};
-        reached = !excess[LIVE_W];
-        equal = (excess == '0);
-        below = (excess == '1);
+        up = live[t] + LIVE_W'(1);
+        reached = quota_loaded[t] ? loaded_reached : at_quota[t];
+        equal = (live[t] == quota);
+        below = (up == quota);
         if (tenant_start[t]) begin
           live[t] <= '0;
           at_quota[t] <= (quota == '0);
         end else if (live_up[t] && !live_down[t]) begin
-          live[t] <= live[t] + LIVE_W'(1);
+          live[t] <= up;
           at_quota[t] <= reached || below;
         end else if (live_down[t] && !live_up[t]) begin
           live[t] <= live[t] - LIVE_W'(1);

@@ -185,17 +185,42 @@ module mrp_final_merge
     end
   end
 
+  // The landing flops hold the pairs inverted. The kit's flops drive QN
+  // only, so the strips' flops feed them without an inverter on the long
+  // wire, and stage 10 takes every field straight from QN.
+  logic [SEQ_W-1:0]        seq_n [8];
+  logic [HANDLE_W-1:0]     handle_n [8];
+  logic [INDEX_W-1:0]      index_n [8];
+  logic [SLICE_W-1:0]      slice_n [8];
+  logic [7:0]              tail_n;
+  logic [SEQ_W-1:0]        hidden_n [4];
+  logic [7:0]              hidden_before_n;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      seq[c] <= pair_seq[c*SEQ_W +: SEQ_W];
-      handle[c] <= pair_handle[c*HANDLE_W +: HANDLE_W];
-      index[c] <= pair_index[c*INDEX_W +: INDEX_W];
-      slice[c] <= pair_slice[c*SLICE_W +: SLICE_W];
+      seq_n[c] <= ~pair_seq[c*SEQ_W +: SEQ_W];
+      handle_n[c] <= ~pair_handle[c*HANDLE_W +: HANDLE_W];
+      index_n[c] <= ~pair_index[c*INDEX_W +: INDEX_W];
+      slice_n[c] <= ~pair_slice[c*SLICE_W +: SLICE_W];
     end
-    tail <= pair_tail;
-    hidden_before <= bound_before;
+    tail_n <= ~pair_tail;
+    hidden_before_n <= ~bound_before;
     for (int p = 0; p < 4; p++) begin
-      hidden[p] <= bound_seq[p*SEQ_W +: SEQ_W];
+      hidden_n[p] <= ~bound_seq[p*SEQ_W +: SEQ_W];
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      seq[c] = ~seq_n[c];
+      handle[c] = ~handle_n[c];
+      index[c] = ~index_n[c];
+      slice[c] = ~slice_n[c];
+    end
+    tail = ~tail_n;
+    hidden_before = ~hidden_before_n;
+    for (int p = 0; p < 4; p++) begin
+      hidden[p] = ~hidden_n[p];
     end
   end
 

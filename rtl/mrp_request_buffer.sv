@@ -315,12 +315,19 @@ module mrp_request_buffer
     end
   end
 
+  // Even entries hold their words inverted. The kit's flops drive QN only,
+  // so a word shifts on with no inverter between entries and the head
+  // reaches the scheduler straight from QN.
   for (genvar t = 0; t < TENANTS; t++) begin : gen_queue
     for (genvar i = 0; i < QUEUE; i++) begin : gen_entry
+      localparam logic FLIP = (i % 2 == 0);
+
       logic                load;
       logic                entry_clk;
-      logic [PLACE_W-1:0]  place;
-      logic [OPCODE_W-1:0] opcode;
+      logic [PLACE_W-1:0]  place_next;
+      logic [OPCODE_W-1:0] opcode_next;
+      logic [PLACE_W-1:0]  place_bits;
+      logic [OPCODE_W-1:0] opcode_bits;
 
       assign load = accept && (port_tenant == TENANT_W'(t)) && ((queue_count[t] - COUNT_W'(wait_pop[t])) == COUNT_W'(i));
 
@@ -332,19 +339,20 @@ module mrp_request_buffer
       );
 
       if (i < QUEUE - 1) begin : gen_shift
-        always_ff @(posedge entry_clk) begin
-          place <= load ? alloc_place : queue_place[t][i+1];
-          opcode <= load ? port_opcode : queue_opcode[t][i+1];
-        end
+        assign place_next = load ? alloc_place : queue_place[t][i+1];
+        assign opcode_next = load ? port_opcode : queue_opcode[t][i+1];
       end else begin : gen_last
-        always_ff @(posedge entry_clk) begin
-          place <= alloc_place;
-          opcode <= port_opcode;
-        end
+        assign place_next = alloc_place;
+        assign opcode_next = port_opcode;
       end
 
-      assign queue_place[t][i] = place;
-      assign queue_opcode[t][i] = opcode;
+      always_ff @(posedge entry_clk) begin
+        place_bits <= FLIP ? ~place_next : place_next;
+        opcode_bits <= FLIP ? ~opcode_next : opcode_next;
+      end
+
+      assign queue_place[t][i] = FLIP ? ~place_bits : place_bits;
+      assign queue_opcode[t][i] = FLIP ? ~opcode_bits : opcode_bits;
     end
   end
 

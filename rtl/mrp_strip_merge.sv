@@ -286,34 +286,15 @@ module mrp_strip_merge
     end
   end
 
-  // The pair is stored inverted. The kit's flops drive QN only, and the
-  // final merge lands these bits in flops with no logic between, so QN runs
-  // straight into the landing flops without an inverter on the long wire.
-  logic [2*SEQ_W-1:0]      pair_seq_n;
-  logic [2*HANDLE_W-1:0]   pair_handle_n;
-  logic [2*INDEX_W-1:0]    pair_index_n;
-  logic [2*SLICE_W-1:0]    pair_slice_n;
-  logic [1:0]              pair_tail_n;
-  logic [SEQ_W-1:0]        bound_seq_n;
-  logic [1:0]              bound_before_n;
-
   always_ff @(posedge clk) begin
-    pair_seq_n <= ~{seq1, seq0};
-    pair_handle_n <= ~{handle1, handle0};
-    pair_index_n <= ~{index1, index0};
-    pair_slice_n <= ~{PAIR, pick1[1], PAIR, pick0[1]};
-    pair_tail_n <= ~{valid1 && tail[pick1], valid0 && tail[pick0]};
-    bound_seq_n <= ~hidden_seq;
-    bound_before_n <= ~hidden_before;
+    pair_seq <= {seq1, seq0};
+    pair_handle <= {handle1, handle0};
+    pair_index <= {index1, index0};
+    pair_slice <= {PAIR, pick1[1], PAIR, pick0[1]};
+    pair_tail <= {valid1 && tail[pick1], valid0 && tail[pick0]};
+    bound_seq <= hidden_seq;
+    bound_before <= hidden_before;
   end
-
-  assign pair_seq = ~pair_seq_n;
-  assign pair_handle = ~pair_handle_n;
-  assign pair_index = ~pair_index_n;
-  assign pair_slice = ~pair_slice_n;
-  assign pair_tail = ~pair_tail_n;
-  assign bound_seq = ~bound_seq_n;
-  assign bound_before = ~bound_before_n;
 
   // retire launch for this pair's slices
   logic                    retire_mine;

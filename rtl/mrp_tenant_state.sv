@@ -59,11 +59,13 @@ module mrp_tenant_state
   localparam int LIVE_W = 14;
 
   logic [LIVE_W-1:0]   live [TENANTS];
+  logic [LIVE_W-1:0]   live_n [TENANTS];
   logic [TENANTS-1:0]  at_quota;
   logic [TENANTS-1:0]  spilling;
   logic [SEQ_W-1:0]    spill_count [TENANTS];
   logic [SEQ_W-1:0]    append_count [RINGS];
   logic [SLICES-1:0]   target [RINGS];
+  logic [SLICES-1:0]   target_n [RINGS];
   logic [RINGS-1:0]    room_by_slice [SLICES];
   logic [RINGS-1:0]    next_full;
 
@@ -156,7 +158,7 @@ module mrp_tenant_state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < TENANTS; t++) begin
-        live[t] <= '0;
+        live_n[t] <= '1;
       end
       at_quota <= '0;
     end else begin
@@ -173,13 +175,13 @@ module mrp_tenant_state
         equal = (live[t] == quota);
         below = (up == quota);
         if (tenant_start[t]) begin
-          live[t] <= '0;
+          live_n[t] <= '1;
           at_quota[t] <= (quota == '0);
         end else if (live_up[t] && !live_down[t]) begin
-          live[t] <= up;
+          live_n[t] <= ~up;
           at_quota[t] <= reached || below;
         end else if (live_down[t] && !live_up[t]) begin
-          live[t] <= live[t] - LIVE_W'(1);
+          live_n[t] <= ~(live[t] - LIVE_W'(1));
           at_quota[t] <= reached && !equal;
         end else begin
           at_quota[t] <= reached;
@@ -288,20 +290,31 @@ module mrp_tenant_state
   end
 
   // Next target slice of each list, at the grant, kept one-hot so that the
-  // room bits of the target and the slice after it are AND-OR reads.
+  // room bits of the target and the slice after it are AND-OR reads. The
+  // target and the live counts are stored inverted, because the kit's flops
+  // drive QN only.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int r = 0; r < RINGS; r++) begin
-        target[r] <= SLICES'(1);
+        target_n[r] <= ~SLICES'(1);
       end
     end else begin
       for (int r = 0; r < RINGS; r++) begin
         if (tenant_start[r/2]) begin
-          target[r] <= SLICES'(1);
+          target_n[r] <= ~SLICES'(1);
         end else if (grant_append[r/2] && (grant_list[r/2] == r[0])) begin
-          target[r] <= {target[r][SLICES-2:0], target[r][SLICES-1]};
+          target_n[r] <= {target_n[r][SLICES-2:0], target_n[r][SLICES-1]};
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      target[r] = ~target_n[r];
+    end
+    for (int t = 0; t < TENANTS; t++) begin
+      live[t] = ~live_n[t];
     end
   end
 

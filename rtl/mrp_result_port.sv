@@ -55,13 +55,18 @@ module mrp_result_port
   assign direct_release = direct_open && result_write;
   assign go = release_valid || direct_release;
 
+  // stored inverted, because the kit's flops drive QN only
+  logic [PLACES-1:0]   upper_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      upper <= '1;
+      upper_n <= '0;
     end else if (release_valid) begin
-      upper <= ~((release_select << 1) - 1'b1);
+      upper_n <= (release_select << 1) - 1'b1;
     end
   end
+
+  assign upper = ~upper_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -324,17 +324,27 @@ module mrp_scheduler
   end
 
   // The stage 3 reads take the record one-hot, decoded here after the grant.
+  // The selects are stored inverted, so the read trees take them from QN,
+  // the only output of the kit's flops.
+  logic [PLACES-1:0]       place_select_n;
+  logic [TENANTS-1:0]      tenant_select_n;
+  logic [RINGS-1:0]        ring_select_n;
+
   always_ff @(posedge clk) begin
     if (grant_valid) begin
       for (int p = 0; p < PLACES; p++) begin
-        record_place_select[p] <= (winner_place == PLACE_W'(p));
+        place_select_n[p] <= (winner_place != PLACE_W'(p));
       end
-      record_tenant_select <= winner_select;
+      tenant_select_n <= ~winner_select;
       for (int r = 0; r < RINGS; r++) begin
-        record_ring_select[r] <= winner_select[r/2] && (cand_list[r/2] == r[0]);
+        ring_select_n[r] <= !(winner_select[r/2] && (cand_list[r/2] == r[0]));
       end
     end
   end
+
+  assign record_place_select = ~place_select_n;
+  assign record_tenant_select = ~tenant_select_n;
+  assign record_ring_select = ~ring_select_n;
 
   assign reissue_pop = record_valid && record_reissue;
 

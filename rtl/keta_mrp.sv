@@ -416,6 +416,7 @@ module keta_mrp
   mrp_context_table u_context_table (
     .clk             (clk),
     .rst_n           (unit_rst_n[RST_CONTEXT_TABLE]),
+    .scan_en         (scan_en),
     .free_any        (free_any),
     .free_context    (free_context),
     .alloc_valid     (grant_first),
@@ -624,6 +625,7 @@ module keta_mrp
   ) u_strip_merge0 (
     .clk            (clk),
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 0]),
+    .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
     .winner_here    (winner_here),
@@ -664,6 +666,7 @@ module keta_mrp
   ) u_strip_merge1 (
     .clk            (clk),
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 1]),
+    .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
     .winner_here    (winner_here),
@@ -704,6 +707,7 @@ module keta_mrp
   ) u_strip_merge2 (
     .clk            (clk),
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 2]),
+    .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
     .winner_here    (winner_here),
@@ -744,6 +748,7 @@ module keta_mrp
   ) u_strip_merge3 (
     .clk            (clk),
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 3]),
+    .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
     .winner_here    (winner_here),

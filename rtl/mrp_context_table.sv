@@ -4,6 +4,7 @@ module mrp_context_table
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   output logic                        free_any,
   output logic [CONTEXT_W-1:0]        free_context,
@@ -56,12 +57,22 @@ module mrp_context_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < SEARCH_CONTEXTS; c++) begin
-      if (alloc_valid && (free_context == CONTEXT_W'(c))) begin
-        ring[c] <= alloc_ring;
-      end
+  for (genvar c = 0; c < SEARCH_CONTEXTS; c++) begin : gen_ring
+    logic              ring_clk;
+    logic [RING_W-1:0] held_ring;
+
+    mrp_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (alloc_valid && (free_context == CONTEXT_W'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      held_ring <= alloc_ring;
     end
+
+    assign ring[c] = held_ring;
   end
 
   // Registered, so it misses the grant of the cycle before. The scheduler

@@ -193,13 +193,20 @@ module mrp_regs_core
     end
   end
 
-  // copy of the APB holding flops
-  always_ff @(posedge clk) begin
-    if (start) begin
-      address <= address_hold;
-      write_data <= write_data_hold;
-      write <= write_hold;
-    end
+  // copy of the APB holding flops, a gated bank
+  logic                                copy_clk;
+
+  mrp_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    address <= address_hold;
+    write_data <= write_data_hold;
+    write <= write_hold;
   end
 
   // address decode, registered one-hot to keep the register selects shallow
@@ -299,6 +306,7 @@ module mrp_regs_core
   mrp_regs_ring_check u_ring_check (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .select_load   (state == DECODE),
     .select_value  (tenant_decoded),
     .check_start   (enable_request),
@@ -419,19 +427,37 @@ module mrp_regs_core
   assign ring_base = base;
   assign ring_rows = rows;
 
-  // STATUS refusal bits
-  always_ff @(posedge clk) begin
+  // STATUS refusal bits. Only the addressed tenant's bits change, so each
+  // tenant's are a gated bank loaded from one word formed from the read of
+  // the addressed tenant's bits.
+  logic [REFUSED_W-1:0]                refused_word;
+
+  always_comb begin
     if (!rst_n) begin
-      refused <= '0;
+      refused_word = '0;
+    end else if (write_status) begin
+      refused_word = refused_read & ~write_data[16 +: REFUSED_W];
     end else begin
-      for (int t = 0; t < TENANTS; t++) begin
-        if (write_status && tenant_select[t]) begin
-          refused[t] <= refused[t] & ~write_data[16 +: REFUSED_W];
-        end else if (refused_any && tenant_select[t]) begin
-          refused[t] <= refused[t] | refused_now;
-        end
-      end
+      refused_word = refused_read | refused_now;
     end
+  end
+
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_refused
+    logic                  refused_clk;
+    logic [REFUSED_W-1:0]  refused_n;
+
+    mrp_clock_gate u_refused_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (tenant_select[t] && (write_status || refused_any))),
+      .test_enable (scan_en),
+      .gated_clk   (refused_clk)
+    );
+
+    always_ff @(posedge refused_clk) begin
+      refused_n <= ~refused_word;
+    end
+
+    assign refused[t] = ~refused_n;
   end
 
   // List-full flags: a flag from a search wins over a write of 1 in the same

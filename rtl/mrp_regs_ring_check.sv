@@ -10,6 +10,7 @@ module mrp_regs_ring_check
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              select_load,
   input  logic [TENANTS-1:0]                select_value,
   input  logic                              check_start,
@@ -72,11 +73,19 @@ module mrp_regs_ring_check
   assign pair_select = scan[TENANTS-1:0];
 
   // own rings, in the cycle after the start
-  always_ff @(posedge clk) begin
-    if (loading_own) begin
-      own_base <= pair_base;
-      own_rows <= pair_rows;
-    end
+  logic                        own_clk;
+  logic                        other_clk;
+
+  mrp_clock_gate u_own_gate (
+    .clk         (clk),
+    .enable      (loading_own),
+    .test_enable (scan_en),
+    .gated_clk   (own_clk)
+  );
+
+  always_ff @(posedge own_clk) begin
+    own_base <= pair_base;
+    own_rows <= pair_rows;
   end
 
   always_comb begin
@@ -87,11 +96,16 @@ module mrp_regs_ring_check
   end
 
   // load one tenant, compare the one loaded before
-  always_ff @(posedge clk) begin
-    if (scanning) begin
-      other_base <= pair_base;
-      other_rows <= pair_rows;
-    end
+  mrp_clock_gate u_other_gate (
+    .clk         (clk),
+    .enable      (scanning),
+    .test_enable (scan_en),
+    .gated_clk   (other_clk)
+  );
+
+  always_ff @(posedge other_clk) begin
+    other_base <= pair_base;
+    other_rows <= pair_rows;
   end
 
   always_ff @(posedge clk) begin

@@ -403,11 +403,27 @@ module mrp_request_buffer
     end
   end
 
+  // Each tail is a gated bank loaded from the pushed place.
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_tail
+    logic               tail_clk;
+    logic [PLACE_W-1:0] tail;
+
+    mrp_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (reissue_push && (reissue_push_tenant == TENANT_W'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail <= reissue_push_place;
+    end
+
+    assign reissue_tail[t] = tail;
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < TENANTS; t++) begin
-      if (reissue_push && (reissue_push_tenant == TENANT_W'(t))) begin
-        reissue_tail[t] <= reissue_push_place;
-      end
       if (reissue_push && (reissue_push_tenant == TENANT_W'(t)) && (!reissue_valid[t] || (reissue_pop && (reissue_pop_tenant == TENANT_W'(t)) && pop_single))) begin
         reissue_head[t] <= reissue_push_place;
         reissue_head_list[t] <= reissue_push_list;

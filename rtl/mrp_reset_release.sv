@@ -6,7 +6,8 @@
 // Every flop is loaded from the same net, so all units enter and leave reset
 // at the same edge, one clk edge after the synchronizer. The flops are kept
 // apart in synthesis by the keep attribute on their process, without which
-// Yosys merges them into one.
+// Yosys merges them into one. They hold the reset asserted high, so the
+// kit's QN-only flops drive each unit's rst_n without an inverter.
 module mrp_reset_release #(
   parameter int UNITS = 1
 ) (
@@ -16,13 +17,13 @@ module mrp_reset_release #(
 );
 
   for (genvar u = 0; u < UNITS; u++) begin : g_unit
-    logic release_q;
+    logic reset_q;
 
     (* keep *) always_ff @(posedge clk) begin
-      release_q <= rst_in_n;
+      reset_q <= !rst_in_n;
     end
 
-    assign rst_out_n[u] = release_q;
+    assign rst_out_n[u] = !reset_q;
   end
 
 endmodule

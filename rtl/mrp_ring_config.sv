@@ -98,11 +98,20 @@ module mrp_ring_config
     end
   end
 
+  // stored inverted, so QN drives the slice pins without an inverter
+  logic [RING_W-1:0]      cfg_ring_n;
+  logic [ROW_W-1:0]       cfg_base_n;
+  logic [RING_ROWS_W-1:0] cfg_rows_n;
+
   always_ff @(posedge clk) begin
-    cfg_ring <= ring;
-    cfg_base <= base_read;
-    cfg_rows <= rows_read;
+    cfg_ring_n <= ~ring;
+    cfg_base_n <= ~base_read;
+    cfg_rows_n <= ~rows_read;
   end
+
+  assign cfg_ring = ~cfg_ring_n;
+  assign cfg_base = ~cfg_base_n;
+  assign cfg_rows = ~cfg_rows_n;
 
   assign config_hold = tenant_start | pending;
 

@@ -16,6 +16,7 @@ module mrp_strip_merge
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // the slot in stage 6, and the winners 5 to 7 slots before the slot in
   // stage 7 of that slot's list
@@ -96,10 +97,25 @@ module mrp_strip_merge
     for (int e = 0; e < 3; e++) begin
       claim[0][e] <= winner_here[e] && (winner_slice[e*SLICE_W +: SLICE_W] == {PAIR, 1'b0});
       claim[1][e] <= winner_here[e] && (winner_slice[e*SLICE_W +: SLICE_W] == {PAIR, 1'b1});
-      if (winner_here[e] && (winner_slice[e*SLICE_W + 1 +: 2] == PAIR)) begin
-        claim_index[e] <= winner_index[e*INDEX_W +: INDEX_W];
-      end
     end
+  end
+
+  for (genvar e = 0; e < 3; e++) begin : gen_claim
+    logic               claim_clk;
+    logic [INDEX_W-1:0] held_index;
+
+    mrp_clock_gate u_claim_gate (
+      .clk         (clk),
+      .enable      (winner_here[e] && (winner_slice[e*SLICE_W + 1 +: 2] == PAIR)),
+      .test_enable (scan_en),
+      .gated_clk   (claim_clk)
+    );
+
+    always_ff @(posedge claim_clk) begin
+      held_index <= winner_index[e*INDEX_W +: INDEX_W];
+    end
+
+    assign claim_index[e] = held_index;
   end
 
   // stage 8 candidates: slice x, rank j at index 2x+j
@@ -309,12 +325,29 @@ module mrp_strip_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (retire_mine) begin
-      verdict_slice <= retire_slice;
-      verdict_ring <= retire_ring;
-      verdict_index <= retire_index;
-    end
+  logic                    retire_clk;
+
+  mrp_clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (retire_mine),
+    .test_enable (scan_en),
+    .gated_clk   (retire_clk)
+  );
+
+  // Stored inverted: the verdict flops feed these straight from QN, and QN
+  // then drives the slice pins without an inverter.
+  logic [SLICE_W-1:0]      verdict_slice_n;
+  logic [RING_W-1:0]       verdict_ring_n;
+  logic [INDEX_W-1:0]      verdict_index_n;
+
+  always_ff @(posedge retire_clk) begin
+    verdict_slice_n <= ~retire_slice;
+    verdict_ring_n <= ~retire_ring;
+    verdict_index_n <= ~retire_index;
   end
+
+  assign verdict_slice = ~verdict_slice_n;
+  assign verdict_ring = ~verdict_ring_n;
+  assign verdict_index = ~verdict_index_n;
 
 endmodule

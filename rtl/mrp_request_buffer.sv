@@ -422,16 +422,32 @@ module mrp_request_buffer
     assign reissue_tail[t] = tail;
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TENANTS; t++) begin
-      if (reissue_push && (reissue_push_tenant == TENANT_W'(t)) && (!reissue_valid[t] || (reissue_pop && (reissue_pop_tenant == TENANT_W'(t)) && pop_single))) begin
-        reissue_head[t] <= reissue_push_place;
-        reissue_head_list[t] <= reissue_push_list;
-      end else if (reissue_pop && (reissue_pop_tenant == TENANT_W'(t))) begin
-        reissue_head[t] <= reissue_next[pop_head];
-        reissue_head_list[t] <= reissue_next_list[pop_head];
-      end
+  // Each head is a gated bank that takes the pushed place into an empty
+  // list and the next link at a pop.
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_head
+    logic               head_clk;
+    logic               head_push;
+    logic               head_pop;
+    logic [PLACE_W-1:0] head;
+    logic               head_list;
+
+    assign head_push = reissue_push && (reissue_push_tenant == TENANT_W'(t)) && (!reissue_valid[t] || (reissue_pop && (reissue_pop_tenant == TENANT_W'(t)) && pop_single));
+    assign head_pop = reissue_pop && (reissue_pop_tenant == TENANT_W'(t));
+
+    mrp_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_push || head_pop),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= head_push ? reissue_push_place : reissue_next[pop_head];
+      head_list <= head_push ? reissue_push_list : reissue_next_list[pop_head];
     end
+
+    assign reissue_head[t] = head;
+    assign reissue_head_list[t] = head_list;
   end
 
   for (genvar p = 0; p < PLACES; p++) begin : gen_link

@@ -58,10 +58,19 @@ module mrp_result_port
   // stored inverted, because the kit's flops drive QN only
   logic [PLACES-1:0]   upper_n;
 
-  always_ff @(posedge clk) begin
+  logic                upper_clk;
+
+  mrp_clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (!rst_n || release_valid),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
     if (!rst_n) begin
       upper_n <= '0;
-    end else if (release_valid) begin
+    end else begin
       upper_n <= (release_select << 1) - 1'b1;
     end
   end

@@ -311,16 +311,25 @@ module mrp_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_valid) begin
-      record_kind <= winner_kind;
-      record_tenant <= winner;
-      record_list <= winner_list;
-      record_place <= winner_place;
-      record_context <= winner_context;
-      record_reissue <= winner_reissue;
-      record_slice <= winner_slice;
-    end
+  // The record's fields are a gated bank, which keeps a hold multiplexer off
+  // the end of the grant loop.
+  logic                    record_clk;
+
+  mrp_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_kind <= winner_kind;
+    record_tenant <= winner;
+    record_list <= winner_list;
+    record_place <= winner_place;
+    record_context <= winner_context;
+    record_reissue <= winner_reissue;
+    record_slice <= winner_slice;
   end
 
   // The stage 3 reads take the record one-hot, decoded here after the grant.
@@ -330,15 +339,13 @@ module mrp_scheduler
   logic [TENANTS-1:0]      tenant_select_n;
   logic [RINGS-1:0]        ring_select_n;
 
-  always_ff @(posedge clk) begin
-    if (grant_valid) begin
-      for (int p = 0; p < PLACES; p++) begin
-        place_select_n[p] <= (winner_place != PLACE_W'(p));
-      end
-      tenant_select_n <= ~winner_select;
-      for (int r = 0; r < RINGS; r++) begin
-        ring_select_n[r] <= !(winner_select[r/2] && (cand_list[r/2] == r[0]));
-      end
+  always_ff @(posedge record_clk) begin
+    for (int p = 0; p < PLACES; p++) begin
+      place_select_n[p] <= (winner_place != PLACE_W'(p));
+    end
+    tenant_select_n <= ~winner_select;
+    for (int r = 0; r < RINGS; r++) begin
+      ring_select_n[r] <= !(winner_select[r/2] && (cand_list[r/2] == r[0]));
     end
   end
 

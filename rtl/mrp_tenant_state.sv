@@ -157,37 +157,54 @@ module mrp_tenant_state
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int t = 0; t < TENANTS; t++) begin
-        live_n[t] <= '1;
-      end
       at_quota <= '0;
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
         logic [LIVE_W-1:0] quota;
-        logic [LIVE_W-1:0] up;
         logic              reached;
         logic              equal;
         logic              below;
 
         quota = tenant_quota[t*LIVE_W +: LIVE_W];
-        up = live[t] + LIVE_W'(1);
         reached = quota_loaded[t] ? loaded_reached : at_quota[t];
         equal = (live[t] == quota);
-        below = (up == quota);
+        below = (live[t] + LIVE_W'(1) == quota);
         if (tenant_start[t]) begin
-          live_n[t] <= '1;
           at_quota[t] <= (quota == '0);
         end else if (live_up[t] && !live_down[t]) begin
-          live_n[t] <= ~up;
           at_quota[t] <= reached || below;
         end else if (live_down[t] && !live_up[t]) begin
-          live_n[t] <= ~(live[t] - LIVE_W'(1));
           at_quota[t] <= reached && !equal;
         end else begin
           at_quota[t] <= reached;
         end
       end
     end
+  end
+
+  // Each count is a gated bank, loaded only when it starts or moves.
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_live
+    logic              live_clk;
+    logic [LIVE_W-1:0] count_n;
+
+    mrp_clock_gate u_live_gate (
+      .clk         (clk),
+      .enable      (!rst_n || tenant_start[t] || (live_up[t] != live_down[t])),
+      .test_enable (scan_en),
+      .gated_clk   (live_clk)
+    );
+
+    always_ff @(posedge live_clk) begin
+      if (!rst_n || tenant_start[t]) begin
+        count_n <= '1;
+      end else if (live_up[t]) begin
+        count_n <= ~(live[t] + LIVE_W'(1));
+      end else begin
+        count_n <= ~(live[t] - LIVE_W'(1));
+      end
+    end
+
+    assign live_n[t] = count_n;
   end
 
   // spill state
@@ -292,21 +309,28 @@ module mrp_tenant_state
   // Next target slice of each list, at the grant, kept one-hot so that the
   // room bits of the target and the slice after it are AND-OR reads. The
   // target and the live counts are stored inverted, because the kit's flops
-  // drive QN only.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int r = 0; r < RINGS; r++) begin
-        target_n[r] <= ~SLICES'(1);
-      end
-    end else begin
-      for (int r = 0; r < RINGS; r++) begin
-        if (tenant_start[r/2]) begin
-          target_n[r] <= ~SLICES'(1);
-        end else if (grant_append[r/2] && (grant_list[r/2] == r[0])) begin
-          target_n[r] <= {target_n[r][SLICES-2:0], target_n[r][SLICES-1]};
-        end
+  // drive QN only. Each target is a gated bank, loaded when it starts or
+  // when its list is granted an append.
+  for (genvar r = 0; r < RINGS; r++) begin : gen_target
+    logic              target_clk;
+    logic [SLICES-1:0] slice_n;
+
+    mrp_clock_gate u_target_gate (
+      .clk         (clk),
+      .enable      (!rst_n || tenant_start[r/2] || (grant_append[r/2] && (grant_list[r/2] == r[0]))),
+      .test_enable (scan_en),
+      .gated_clk   (target_clk)
+    );
+
+    always_ff @(posedge target_clk) begin
+      if (!rst_n || tenant_start[r/2]) begin
+        slice_n <= ~SLICES'(1);
+      end else begin
+        slice_n <= {slice_n[SLICES-2:0], slice_n[SLICES-1]};
       end
     end
+
+    assign target_n[r] = slice_n;
   end
 
   always_comb begin

@@ -103,6 +103,7 @@ module keta_mrp
   logic [TENANTS-1:0]           tenant_start;
   logic [TENANTS*14-1:0]        tenant_quota;
   logic [TENANTS-1:0]           quota_loaded;
+  logic                         loaded_reached;
   logic [TENANTS*8-1:0]         tenant_quantum;
   logic [RINGS*ROW_W-1:0]       ring_base;
   logic [RINGS*RING_ROWS_W-1:0] ring_rows;
@@ -113,6 +114,7 @@ module keta_mrp
   logic                         spill_clear_refused;
   logic [TENANTS*14-1:0]        tenant_live;
   logic [TENANTS*SEQ_W-1:0]     tenant_spill_count;
+  logic [TENANTS-1:0]           tenant_spill_cleared;
   logic [TENANTS-1:0]           tenant_spilling;
   logic [TENANTS-1:0]           spill_entered;
   logic [RINGS-1:0]             list_full_set;
@@ -140,6 +142,7 @@ module keta_mrp
     .tenant_start        (tenant_start),
     .tenant_quota        (tenant_quota),
     .quota_loaded        (quota_loaded),
+    .loaded_reached      (loaded_reached),
     .tenant_quantum      (tenant_quantum),
     .ring_base           (ring_base),
     .ring_rows           (ring_rows),
@@ -150,6 +153,7 @@ module keta_mrp
     .spill_clear_refused (spill_clear_refused),
     .tenant_live         (tenant_live),
     .tenant_spill_count  (tenant_spill_count),
+    .tenant_spill_cleared (tenant_spill_cleared),
     .tenant_spilling     (tenant_spilling),
     .spill_entered       (spill_entered),
     .list_full_set       (list_full_set),
@@ -248,7 +252,7 @@ module keta_mrp
     .reissue_place       (reissue_place),
     .reissue_list        (reissue_list),
     .reissue_pop         (reissue_pop),
-    .reissue_pop_tenant  (record_tenant),
+    .reissue_pop_select  (record_tenant_select),
     .reissue_push        (reissue_push),
     .reissue_push_tenant (reissue_push_tenant),
     .reissue_push_place  (reissue_push_place),
@@ -336,6 +340,7 @@ module keta_mrp
     .tenant_start        (tenant_start),
     .tenant_quota        (tenant_quota),
     .quota_loaded        (quota_loaded),
+    .loaded_reached      (loaded_reached),
     .list_full           (list_full),
     .room_full           (room_full),
     .would_spill         (would_spill),
@@ -359,6 +364,7 @@ module keta_mrp
     .clear_hold          (clear_hold),
     .tenant_live         (tenant_live),
     .tenant_spill_count  (tenant_spill_count),
+    .tenant_spill_cleared (tenant_spill_cleared),
     .tenant_spilling     (tenant_spilling),
     .spill_entered       (spill_entered)
   );

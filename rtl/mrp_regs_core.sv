@@ -28,6 +28,7 @@ module mrp_regs_core
   output logic [TENANTS-1:0]           tenant_start,
   output logic [TENANTS*14-1:0]        tenant_quota,
   output logic [TENANTS-1:0]           quota_loaded,
+  output logic                         loaded_reached,
   output logic [TENANTS*8-1:0]         tenant_quantum,
   output logic [RINGS*ROW_W-1:0]       ring_base,
   output logic [RINGS*RING_ROWS_W-1:0] ring_rows,
@@ -42,6 +43,7 @@ module mrp_regs_core
   // tenant status
   input  logic [TENANTS*14-1:0]        tenant_live,
   input  logic [TENANTS*SEQ_W-1:0]     tenant_spill_count,
+  input  logic [TENANTS-1:0]           tenant_spill_cleared,
   input  logic [TENANTS-1:0]           tenant_spilling,
   input  logic [TENANTS-1:0]           spill_entered,
   input  logic [RINGS-1:0]             list_full_set,
@@ -360,7 +362,11 @@ module mrp_regs_core
   assign base_word = rst_n ? write_data[ROW_W-1:0] : '0;
   assign rows_word = rst_n ? write_data[ROW_W +: RING_ROWS_W] : '0;
 
-  // marks the cycle in which a tenant's new quota is first seen
+  // Marks the cycle in which a tenant's new quota is first seen, and compares
+  // that tenant's live count with it then. The access copy still holds the
+  // written quota in that cycle, and the tenant select still names the tenant.
+  assign loaded_reached = (live_read >= write_data[QUOTA_W-1:0]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quota_loaded <= '0;
@@ -527,7 +533,7 @@ module mrp_regs_core
     for (int t = 0; t < TENANTS; t++) begin
       quota_read |= quota[t] & {QUOTA_W{tenant_select[t]}};
       quantum_read |= quantum[t] & {QUANTUM_W{tenant_select[t]}};
-      spill_count_read |= spill_count[t] & {SEQ_W{tenant_select[t]}};
+      spill_count_read |= spill_count[t] & {SEQ_W{tenant_select[t] && !tenant_spill_cleared[t]}};
       live_read |= live[t] & {QUOTA_W{tenant_select[t]}};
       refused_read |= refused[t] & {REFUSED_W{tenant_select[t]}};
       full_read |= full[t] & {2{tenant_select[t]}};

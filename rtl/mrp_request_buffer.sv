@@ -31,7 +31,7 @@ module mrp_request_buffer
   output logic [TENANTS*PLACE_W-1:0]    reissue_place,
   output logic [TENANTS-1:0]            reissue_list,
   input  logic                          reissue_pop,
-  input  logic [TENANT_W-1:0]           reissue_pop_tenant,
+  input  logic [TENANTS-1:0]            reissue_pop_select,
   input  logic                          reissue_push,
   input  logic [TENANT_W-1:0]           reissue_push_tenant,
   input  logic [PLACE_W-1:0]            reissue_push_place,
@@ -383,10 +383,31 @@ module mrp_request_buffer
   logic [TENANTS-1:0]      reissue_head_list;
   logic                    pop_single;
   logic [PLACE_W-1:0]      pop_head;
+  logic [PLACE_W-1:0]      pop_tail;
+  logic [PLACE_W-1:0]      pop_next;
+  logic                    pop_next_list;
   logic [PLACE_W-1:0]      push_tail;
 
-  assign pop_head = reissue_head[reissue_pop_tenant];
-  assign pop_single = pop_head == reissue_tail[reissue_pop_tenant];
+  // The popped list comes one-hot with the grant record, and its head picks
+  // the next link one-hot, so both reads are AND-OR trees.
+  always_comb begin
+    pop_head = '0;
+    pop_tail = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      pop_head = pop_head | (reissue_head[t] & {PLACE_W{reissue_pop_select[t]}});
+      pop_tail = pop_tail | (reissue_tail[t] & {PLACE_W{reissue_pop_select[t]}});
+    end
+    pop_next = '0;
+    pop_next_list = 1'b0;
+    for (int p = 0; p < PLACES; p++) begin
+      if (pop_head == PLACE_W'(p)) begin
+        pop_next = pop_next | reissue_next[p];
+        pop_next_list = pop_next_list | reissue_next_list[p];
+      end
+    end
+  end
+
+  assign pop_single = pop_head == pop_tail;
   assign push_tail = reissue_tail[reissue_push_tenant];
 
   always_ff @(posedge clk) begin
@@ -396,7 +417,7 @@ module mrp_request_buffer
       for (int t = 0; t < TENANTS; t++) begin
         if (reissue_push && (reissue_push_tenant == TENANT_W'(t))) begin
           reissue_valid[t] <= 1'b1;
-        end else if (reissue_pop && (reissue_pop_tenant == TENANT_W'(t)) && pop_single) begin
+        end else if (reissue_pop && reissue_pop_select[t] && pop_single) begin
           reissue_valid[t] <= 1'b0;
         end
       end
@@ -431,8 +452,8 @@ module mrp_request_buffer
     logic [PLACE_W-1:0] head;
     logic               head_list;
 
-    assign head_push = reissue_push && (reissue_push_tenant == TENANT_W'(t)) && (!reissue_valid[t] || (reissue_pop && (reissue_pop_tenant == TENANT_W'(t)) && pop_single));
-    assign head_pop = reissue_pop && (reissue_pop_tenant == TENANT_W'(t));
+    assign head_push = reissue_push && (reissue_push_tenant == TENANT_W'(t)) && (!reissue_valid[t] || (reissue_pop && reissue_pop_select[t] && pop_single));
+    assign head_pop = reissue_pop && reissue_pop_select[t];
 
     mrp_clock_gate u_head_gate (
       .clk         (clk),
@@ -442,8 +463,8 @@ module mrp_request_buffer
     );
 
     always_ff @(posedge head_clk) begin
-      head <= head_push ? reissue_push_place : reissue_next[pop_head];
-      head_list <= head_push ? reissue_push_list : reissue_next_list[pop_head];
+      head <= head_push ? reissue_push_place : pop_next;
+      head_list <= head_push ? reissue_push_list : pop_next_list;
     end
 
     assign reissue_head[t] = head;

@@ -15,6 +15,7 @@ module mrp_tenant_state
   input  logic [TENANTS-1:0]            tenant_start,
   input  logic [TENANTS*14-1:0]         tenant_quota,
   input  logic [TENANTS-1:0]            quota_loaded,
+  input  logic                          loaded_reached,
   input  logic [RINGS-1:0]              list_full,
 
   // room reports of every slice
@@ -52,6 +53,7 @@ module mrp_tenant_state
   // status
   output logic [TENANTS*14-1:0]         tenant_live,
   output logic [TENANTS*SEQ_W-1:0]      tenant_spill_count,
+  output logic [TENANTS-1:0]            tenant_spill_cleared,
   output logic [TENANTS-1:0]            tenant_spilling,
   output logic [TENANTS-1:0]            spill_entered
 );
@@ -62,6 +64,7 @@ module mrp_tenant_state
   logic [LIVE_W-1:0]   live_n [TENANTS];
   logic [TENANTS-1:0]  at_quota;
   logic [TENANTS-1:0]  spilling;
+  logic [TENANTS-1:0]  spill_cleared;
   logic [SEQ_W-1:0]    spill_count [TENANTS];
   logic [SEQ_W-1:0]    append_count [RINGS];
   logic [SLICES-1:0]   target [RINGS];
@@ -85,7 +88,7 @@ module mrp_tenant_state
   always_comb begin
     clear_count_read = '0;
     for (int t = 0; t < TENANTS; t++) begin
-      clear_count_read = clear_count_read | (spill_count[t] & {SEQ_W{spill_clear_select[t]}});
+      clear_count_read = clear_count_read | (spill_count[t] & {SEQ_W{spill_clear_select[t] && !spill_cleared[t]}});
     end
   end
 
@@ -139,22 +142,8 @@ module mrp_tenant_state
   // At-quota flag of each count. It is kept up to date by equalities alone:
   // live + 1 reaches the quota when live does or is one below it, and live - 1
   // when live does and is not equal to it. A new quota is compared once, in
-  // the cycle after its write, by one compare shared by all tenants. Both
+  // the cycle after its write, by the register block (loaded_reached). Both
   // equalities are formed from flops, so the grant and the retire only pick.
-  logic [LIVE_W-1:0]   loaded_live;
-  logic [LIVE_W-1:0]   loaded_quota;
-  logic                loaded_reached;
-
-  always_comb begin
-    loaded_live = '0;
-    loaded_quota = '0;
-    for (int t = 0; t < TENANTS; t++) begin
-      loaded_live = loaded_live | (live[t] & {LIVE_W{quota_loaded[t]}});
-      loaded_quota = loaded_quota | (tenant_quota[t*LIVE_W +: LIVE_W] & {LIVE_W{quota_loaded[t]}});
-    end
-    loaded_reached = (loaded_live >= loaded_quota);
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       at_quota <= '0;
@@ -228,13 +217,29 @@ module mrp_tenant_state
   end
 
   // Spill counts, stage 3. Every count is its own gated bank written from
-  // one shared incrementer, and a start clears it through the data.
+  // one shared incrementer. Like the append counts, a start or reset only
+  // marks the count as cleared, and every read returns zero until the next
+  // spill writes it.
   logic [SEQ_W-1:0]    spill_count_read;
 
   always_comb begin
     spill_count_read = '0;
     for (int t = 0; t < TENANTS; t++) begin
-      spill_count_read = spill_count_read | (spill_count[t] & {SEQ_W{read_tenant_select[t]}});
+      spill_count_read = spill_count_read | (spill_count[t] & {SEQ_W{read_tenant_select[t] && !spill_cleared[t]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_cleared <= '1;
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (tenant_start[t]) begin
+          spill_cleared[t] <= 1'b1;
+        end else if (record_spill && read_tenant_select[t]) begin
+          spill_cleared[t] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -246,17 +251,13 @@ module mrp_tenant_state
 
     mrp_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (!rst_n || tenant_start[t] || (record_spill && read_tenant_select[t])),
+      .enable      (record_spill && read_tenant_select[t]),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
 
     always_ff @(posedge count_clk) begin
-      if (!rst_n || tenant_start[t]) begin
-        count_n <= '1;
-      end else begin
-        count_n <= ~(spill_count_read + SEQ_W'(1));
-      end
+      count_n <= ~(spill_count_read + SEQ_W'(1));
     end
 
     assign spill_count[t] = ~count_n;
@@ -392,5 +393,6 @@ module mrp_tenant_state
   end
 
   assign tenant_spilling = spilling;
+  assign tenant_spill_cleared = spill_cleared;
 
 endmodule

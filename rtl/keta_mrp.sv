@@ -107,6 +107,7 @@ module keta_mrp
   logic [TENANTS*8-1:0]         tenant_quantum;
   logic [RINGS*ROW_W-1:0]       ring_base;
   logic [RINGS*RING_ROWS_W-1:0] ring_rows;
+  logic [RINGS-1:0]             ring_empty;
   logic                         spill_clear_valid;
   logic [TENANTS-1:0]           spill_clear_select;
   logic [SEQ_W-1:0]             spill_clear_count;
@@ -146,6 +147,7 @@ module keta_mrp
     .tenant_quantum      (tenant_quantum),
     .ring_base           (ring_base),
     .ring_rows           (ring_rows),
+    .ring_empty          (ring_empty),
     .spill_clear_valid   (spill_clear_valid),
     .spill_clear_select  (spill_clear_select),
     .spill_clear_count   (spill_clear_count),
@@ -399,6 +401,7 @@ module keta_mrp
   mrp_move_control u_move_control (
     .clk              (clk),
     .rst_n            (unit_rst_n[RST_MOVE_CONTROL]),
+    .scan_en          (scan_en),
     .tenant_enable    (tenant_enable),
     .tenant_start     (tenant_start),
     .room_move        (room_move),
@@ -459,7 +462,7 @@ module keta_mrp
     .tenant_enable        (tenant_enable),
     .tenant_hold          (clear_hold | config_hold),
     .tenant_quantum       (tenant_quantum),
-    .ring_rows            (ring_rows),
+    .ring_empty           (ring_empty),
     .would_spill          (would_spill),
     .spill_space          (spill_space),
     .free_any             (free_any),

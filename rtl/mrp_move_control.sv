@@ -8,6 +8,7 @@ module mrp_move_control
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic [TENANTS-1:0]            tenant_enable,
   input  logic [TENANTS-1:0]            tenant_start,
@@ -113,13 +114,26 @@ module mrp_move_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TENANTS; t++) begin
-      if (state[t] == MOVE_IDLE) begin
-        list[t] <= request_list[t];
-        slice[t] <= request_slice[t];
-      end
+  // the request taken, a gated bank for each tenant
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_request
+    logic               request_clk;
+    logic               held_list;
+    logic [SLICE_W-1:0] held_slice;
+
+    mrp_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (state[t] == MOVE_IDLE),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      held_list <= request_list[t];
+      held_slice <= request_slice[t];
     end
+
+    assign list[t] = held_list;
+    assign slice[t] = held_slice;
   end
 
   // Every slice has one holding register, so a move read waits until no

@@ -37,6 +37,7 @@ module mrp_regs
   output logic [TENANTS*8-1:0]         tenant_quantum,
   output logic [RINGS*ROW_W-1:0]       ring_base,
   output logic [RINGS*RING_ROWS_W-1:0] ring_rows,
+  output logic [RINGS-1:0]             ring_empty,
 
   // spill clear, held until done
   output logic                         spill_clear_valid,
@@ -128,6 +129,7 @@ module mrp_regs
     .tenant_quantum      (tenant_quantum),
     .ring_base           (ring_base),
     .ring_rows           (ring_rows),
+    .ring_empty          (ring_empty),
     .spill_clear_valid   (spill_clear_valid),
     .spill_clear_select  (spill_clear_select),
     .spill_clear_count   (spill_clear_count),

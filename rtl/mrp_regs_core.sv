@@ -32,6 +32,7 @@ module mrp_regs_core
   output logic [TENANTS*8-1:0]         tenant_quantum,
   output logic [RINGS*ROW_W-1:0]       ring_base,
   output logic [RINGS*RING_ROWS_W-1:0] ring_rows,
+  output logic [RINGS-1:0]             ring_empty,
 
   // spill clear
   output logic                         spill_clear_valid,
@@ -411,6 +412,7 @@ module mrp_regs_core
     logic                   ring_clk;
     logic [ROW_W-1:0]       base_n;
     logic [RING_ROWS_W-1:0] rows_n;
+    logic                   empty;
 
     mrp_clock_gate u_ring_gate (
       .clk         (clk),
@@ -419,10 +421,16 @@ module mrp_regs_core
       .gated_clk   (ring_clk)
     );
 
+    // A ring of zero rows is marked in its bank for the scheduler's error
+    // check. A ring is written only while its tenant is disabled, when every
+    // request of the tenant is answered error anyway.
     always_ff @(posedge ring_clk) begin
       base_n <= ~base_word;
       rows_n <= ~rows_word;
+      empty <= (rows_word == '0);
     end
+
+    assign ring_empty[r] = empty;
 
     assign base[r] = ~base_n;
     assign rows[r] = ~rows_n;

@@ -31,7 +31,7 @@ module mrp_scheduler
   input  logic [TENANTS-1:0]            tenant_enable,
   input  logic [TENANTS-1:0]            tenant_hold,
   input  logic [TENANTS*8-1:0]          tenant_quantum,
-  input  logic [RINGS*RING_ROWS_W-1:0]  ring_rows,
+  input  logic [RINGS-1:0]              ring_empty,
   input  logic [RINGS-1:0]              would_spill,
   input  logic                          spill_space,
 
@@ -88,16 +88,7 @@ module mrp_scheduler
   logic [CONTEXT_W-1:0]    next_context [RINGS];
   logic [PLACE_W-1:0]      next_place [RINGS];
   logic [RINGS-1:0]        list_block;
-  logic [RINGS-1:0]        rows_zero;
   logic [RINGS-1:0]        just_granted;
-
-  // A ring is written only while its tenant is disabled, when every request
-  // of the tenant is answered error anyway, so the registered view is safe.
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RINGS; r++) begin
-      rows_zero[r] <= (ring_rows[r*RING_ROWS_W +: RING_ROWS_W] == '0);
-    end
-  end
 
   // candidate of each tenant
   logic [TENANTS-1:0]      eligible;
@@ -131,7 +122,7 @@ module mrp_scheduler
         logic error;
 
         ring = {TENANT_W'(t), o[0]};
-        error = !tenant_enable[t] || rows_zero[ring];
+        error = !tenant_enable[t] || ring_empty[ring];
         if (error) begin
           head_ok[o] = 1'b1;
           head_kind[o] = KIND_ERROR;

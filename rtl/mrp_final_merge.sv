@@ -117,9 +117,12 @@ module mrp_final_merge
   // a copy. The copy keeps the record's flops beside the merge instead of
   // halfway to the strips. The south pairs' half of the merge checks a second
   // copy, so each half can sit beside its own landing flops. Every copy is
-  // stored inverted: the keep attribute alone did not stop synthesis from
-  // merging a copy with the record entry that has the same input, and QN
-  // then gives each copy's readers the true value.
+  // kept, or synthesis would merge them. The strips' copy is also stored
+  // inverted, because the keep attribute alone did not stop synthesis from
+  // merging it with the record entry of the same input, which sits beside
+  // the merge. The south copy is left to that merge, because a separate one
+  // beside the south landing flops puts a second, distant load on the merge's
+  // own pick.
   logic                    record_valid [RECORDS];
   logic [RING_W-1:0]       record_ring [RECORDS];
   logic [SLICE_W-1:0]      record_slice [RECORDS];
@@ -255,16 +258,12 @@ module mrp_final_merge
     end
   end
 
-  logic [RECORDS-1:0]      south_same_n;
-
   (* keep *) always_ff @(posedge clk) begin
-    south_same_n[0] <= (ring != ring_next);
+    south_same[0] <= (ring == ring_next);
     for (int e = 1; e < RECORDS; e++) begin
-      south_same_n[e] <= (record_ring[e-1] != ring_next);
+      south_same[e] <= (record_ring[e-1] == ring_next);
     end
   end
-
-  assign south_same = ~south_same_n;
 
   logic [7:0]              taken;
   logic [7:0]              open;
@@ -491,37 +490,25 @@ module mrp_final_merge
     end
   end
 
-  logic                    south_valid_n [RECORDS];
-  logic [SLICE_W-1:0]      south_slice_n [RECORDS];
-  logic [INDEX_W-1:0]      south_index_n [RECORDS];
-
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < RECORDS; e++) begin
-        south_valid_n[e] <= 1'b1;
+        south_valid[e] <= 1'b0;
       end
     end else begin
-      south_valid_n[0] <= !(search && final_has && !land_more);
+      south_valid[0] <= search && final_has && !land_more;
       for (int e = 1; e < RECORDS; e++) begin
-        south_valid_n[e] <= south_valid_n[e-1];
+        south_valid[e] <= south_valid[e-1];
       end
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    south_slice_n[0] <= ~pick_slice;
-    south_index_n[0] <= ~pick_index;
+    south_slice[0] <= pick_slice;
+    south_index[0] <= pick_index;
     for (int e = 1; e < RECORDS; e++) begin
-      south_slice_n[e] <= south_slice_n[e-1];
-      south_index_n[e] <= south_index_n[e-1];
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < RECORDS; e++) begin
-      south_valid[e] = !south_valid_n[e];
-      south_slice[e] = ~south_slice_n[e];
-      south_index[e] = ~south_index_n[e];
+      south_slice[e] <= south_slice[e-1];
+      south_index[e] <= south_index[e-1];
     end
   end
 

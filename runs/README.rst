@@ -38,6 +38,9 @@ top-place-14             1e0bc1b     placement        -548    -45,971      n/m  
 top-place-15             e8f7b2d     placement        -424    -45,664      n/m   n/m       n/m     65,986 cells, 68%
 top-place-16             aa2d38c     placement        -967    -69,480      n/m   n/m       n/m     64,924 cells, 68%
 top-place-17             c212fa9     placement        -640    -123,226     n/m   n/m       n/m     65,242 cells, 68%
+top-size-1               f216682     placement        -353    -22,240      n/m   n/m       n/m     54,590 cells, 68%
+top-size-1               9f095e6     placement        -700    -47,986      n/m   n/m       n/m     54,606 cells, 68%
+top-size-1               e8f0c21     placement        -324    -79,730      n/m   n/m       n/m     55,234 cells, 68%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -67,4 +70,6 @@ bench-3 (control mutants, the sequence-wrap run, coverage in CI), and
 bench-4 (directed cases for the mutant survivors at both levels, and the
 bench check's time), bench-5 (the survivors of the draw after the reset
 release flops) and bench-6 (the directed cases moved to the pipeline of
-round 5, and cases for the pairs' bound).
+round 5, and cases for the pairs' bound). top-size-1 cut the top from
+53,791 to 43,574 logic cells in signoff's size check (ceiling 42,000) and
+placed three steps of that work, the last at e8f0c21.

@@ -102,16 +102,20 @@ module keta_mrp
   logic [TENANTS-1:0]           tenant_enable;
   logic [TENANTS-1:0]           tenant_start;
   logic [TENANTS*14-1:0]        tenant_quota;
+  logic [TENANTS-1:0]           quota_loaded;
+  logic                         loaded_reached;
   logic [TENANTS*8-1:0]         tenant_quantum;
   logic [RINGS*ROW_W-1:0]       ring_base;
   logic [RINGS*RING_ROWS_W-1:0] ring_rows;
+  logic [RINGS-1:0]             ring_empty;
   logic                         spill_clear_valid;
-  logic [TENANT_W-1:0]          spill_clear_tenant;
+  logic [TENANTS-1:0]           spill_clear_select;
   logic [SEQ_W-1:0]             spill_clear_count;
   logic                         spill_clear_done;
   logic                         spill_clear_refused;
   logic [TENANTS*14-1:0]        tenant_live;
   logic [TENANTS*SEQ_W-1:0]     tenant_spill_count;
+  logic [TENANTS-1:0]           tenant_spill_cleared;
   logic [TENANTS-1:0]           tenant_spilling;
   logic [TENANTS-1:0]           spill_entered;
   logic [RINGS-1:0]             list_full_set;
@@ -125,6 +129,7 @@ module keta_mrp
     .apb_rst_n           (apb_core_rst_n),
     .apb_rst_pin_n       (apb_rst_n),
     .scan_mode           (scan_mode),
+    .scan_en             (scan_en),
     .apb_psel            (apb_psel),
     .apb_penable         (apb_penable),
     .apb_pwrite          (apb_pwrite),
@@ -137,16 +142,20 @@ module keta_mrp
     .tenant_enable       (tenant_enable),
     .tenant_start        (tenant_start),
     .tenant_quota        (tenant_quota),
+    .quota_loaded        (quota_loaded),
+    .loaded_reached      (loaded_reached),
     .tenant_quantum      (tenant_quantum),
     .ring_base           (ring_base),
     .ring_rows           (ring_rows),
+    .ring_empty          (ring_empty),
     .spill_clear_valid   (spill_clear_valid),
-    .spill_clear_tenant  (spill_clear_tenant),
+    .spill_clear_select  (spill_clear_select),
     .spill_clear_count   (spill_clear_count),
     .spill_clear_done    (spill_clear_done),
     .spill_clear_refused (spill_clear_refused),
     .tenant_live         (tenant_live),
     .tenant_spill_count  (tenant_spill_count),
+    .tenant_spill_cleared (tenant_spill_cleared),
     .tenant_spilling     (tenant_spilling),
     .spill_entered       (spill_entered),
     .list_full_set       (list_full_set),
@@ -245,7 +254,7 @@ module keta_mrp
     .reissue_place       (reissue_place),
     .reissue_list        (reissue_list),
     .reissue_pop         (reissue_pop),
-    .reissue_pop_tenant  (record_tenant),
+    .reissue_pop_select  (record_tenant_select),
     .reissue_push        (reissue_push),
     .reissue_push_tenant (reissue_push_tenant),
     .reissue_push_place  (reissue_push_place),
@@ -283,6 +292,7 @@ module keta_mrp
   ) u_result_port (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .place_done     (place_done),
     .release_valid  (release_valid),
     .release_select (release_select),
@@ -331,6 +341,8 @@ module keta_mrp
     .scan_en             (scan_en),
     .tenant_start        (tenant_start),
     .tenant_quota        (tenant_quota),
+    .quota_loaded        (quota_loaded),
+    .loaded_reached      (loaded_reached),
     .list_full           (list_full),
     .room_full           (room_full),
     .would_spill         (would_spill),
@@ -347,13 +359,14 @@ module keta_mrp
     .read_spill_count    (spill_count),
     .read_spilling       (spilling),
     .spill_clear_valid   (spill_clear_valid),
-    .spill_clear_tenant  (spill_clear_tenant),
+    .spill_clear_select  (spill_clear_select),
     .spill_clear_count   (spill_clear_count),
     .spill_clear_done    (spill_clear_done),
     .spill_clear_refused (spill_clear_refused),
     .clear_hold          (clear_hold),
     .tenant_live         (tenant_live),
     .tenant_spill_count  (tenant_spill_count),
+    .tenant_spill_cleared (tenant_spill_cleared),
     .tenant_spilling     (tenant_spilling),
     .spill_entered       (spill_entered)
   );
@@ -388,6 +401,7 @@ module keta_mrp
   mrp_move_control u_move_control (
     .clk              (clk),
     .rst_n            (unit_rst_n[RST_MOVE_CONTROL]),
+    .scan_en          (scan_en),
     .tenant_enable    (tenant_enable),
     .tenant_start     (tenant_start),
     .room_move        (room_move),
@@ -411,6 +425,7 @@ module keta_mrp
   mrp_context_table u_context_table (
     .clk             (clk),
     .rst_n           (unit_rst_n[RST_CONTEXT_TABLE]),
+    .scan_en         (scan_en),
     .free_any        (free_any),
     .free_context    (free_context),
     .alloc_valid     (grant_first),
@@ -435,6 +450,7 @@ module keta_mrp
   ) u_scheduler (
     .clk                  (clk),
     .rst_n                (unit_rst_n[RST_SCHEDULER]),
+    .scan_en              (scan_en),
     .wait_valid           (wait_valid),
     .wait_place           (wait_place),
     .wait_opcode          (wait_opcode),
@@ -446,7 +462,7 @@ module keta_mrp
     .tenant_enable        (tenant_enable),
     .tenant_hold          (clear_hold | config_hold),
     .tenant_quantum       (tenant_quantum),
-    .ring_rows            (ring_rows),
+    .ring_empty           (ring_empty),
     .would_spill          (would_spill),
     .spill_space          (spill_space),
     .free_any             (free_any),
@@ -521,6 +537,7 @@ module keta_mrp
   ) u_slot_pipeline (
     .clk             (clk),
     .rst_n           (unit_rst_n[RST_SLOT_PIPELINE]),
+    .scan_en         (scan_en),
     .record_valid    (record_valid),
     .record_kind     (record_kind),
     .record_tenant   (record_tenant),
@@ -617,6 +634,7 @@ module keta_mrp
   ) u_strip_merge0 (
     .clk            (clk),
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 0]),
+    .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
     .winner_here    (winner_here),
@@ -657,6 +675,7 @@ module keta_mrp
   ) u_strip_merge1 (
     .clk            (clk),
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 1]),
+    .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
     .winner_here    (winner_here),
@@ -697,6 +716,7 @@ module keta_mrp
   ) u_strip_merge2 (
     .clk            (clk),
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 2]),
+    .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
     .winner_here    (winner_here),
@@ -737,6 +757,7 @@ module keta_mrp
   ) u_strip_merge3 (
     .clk            (clk),
     .rst_n          (unit_rst_n[RST_STRIP_MERGE + 3]),
+    .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
     .winner_here    (winner_here),

@@ -117,7 +117,12 @@ module mrp_final_merge
   // a copy. The copy keeps the record's flops beside the merge instead of
   // halfway to the strips. The south pairs' half of the merge checks a second
   // copy, so each half can sit beside its own landing flops. Every copy is
-  // kept, or synthesis would merge them.
+  // kept, or synthesis would merge them. The strips' copy is also stored
+  // inverted, because the keep attribute alone did not stop synthesis from
+  // merging it with the record entry of the same input, which sits beside
+  // the merge. The south copy is left to that merge, because a separate one
+  // beside the south landing flops puts a second, distant load on the merge's
+  // own pick.
   logic                    record_valid [RECORDS];
   logic [RING_W-1:0]       record_ring [RECORDS];
   logic [SLICE_W-1:0]      record_slice [RECORDS];
@@ -130,23 +135,37 @@ module mrp_final_merge
   logic [SLICE_W-1:0]      copy_slice [COPIES];
   logic [INDEX_W-1:0]      copy_index [COPIES];
 
+  logic                    copy_valid_n [COPIES];
+  logic [RING_W-1:0]       copy_ring_n [COPIES];
+  logic [SLICE_W-1:0]      copy_slice_n [COPIES];
+  logic [INDEX_W-1:0]      copy_index_n [COPIES];
+
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < COPIES; e++) begin
-        copy_valid[e] <= 1'b0;
+        copy_valid_n[e] <= 1'b1;
       end
     end else begin
       for (int e = 0; e < COPIES; e++) begin
-        copy_valid[e] <= record_valid[e];
+        copy_valid_n[e] <= !record_valid[e];
       end
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
     for (int e = 0; e < COPIES; e++) begin
-      copy_ring[e] <= record_ring[e];
-      copy_slice[e] <= record_slice[e];
-      copy_index[e] <= record_index[e];
+      copy_ring_n[e] <= ~record_ring[e];
+      copy_slice_n[e] <= ~record_slice[e];
+      copy_index_n[e] <= ~record_index[e];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < COPIES; e++) begin
+      copy_valid[e] = !copy_valid_n[e];
+      copy_ring[e] = ~copy_ring_n[e];
+      copy_slice[e] = ~copy_slice_n[e];
+      copy_index[e] = ~copy_index_n[e];
     end
   end
 
@@ -185,17 +204,42 @@ module mrp_final_merge
     end
   end
 
+  // The landing flops hold the pairs inverted. The kit's flops drive QN
+  // only, so the strips' flops feed them without an inverter on the long
+  // wire, and stage 10 takes every field straight from QN.
+  logic [SEQ_W-1:0]        seq_n [8];
+  logic [HANDLE_W-1:0]     handle_n [8];
+  logic [INDEX_W-1:0]      index_n [8];
+  logic [SLICE_W-1:0]      slice_n [8];
+  logic [7:0]              tail_n;
+  logic [SEQ_W-1:0]        hidden_n [4];
+  logic [7:0]              hidden_before_n;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      seq[c] <= pair_seq[c*SEQ_W +: SEQ_W];
-      handle[c] <= pair_handle[c*HANDLE_W +: HANDLE_W];
-      index[c] <= pair_index[c*INDEX_W +: INDEX_W];
-      slice[c] <= pair_slice[c*SLICE_W +: SLICE_W];
+      seq_n[c] <= ~pair_seq[c*SEQ_W +: SEQ_W];
+      handle_n[c] <= ~pair_handle[c*HANDLE_W +: HANDLE_W];
+      index_n[c] <= ~pair_index[c*INDEX_W +: INDEX_W];
+      slice_n[c] <= ~pair_slice[c*SLICE_W +: SLICE_W];
     end
-    tail <= pair_tail;
-    hidden_before <= bound_before;
+    tail_n <= ~pair_tail;
+    hidden_before_n <= ~bound_before;
     for (int p = 0; p < 4; p++) begin
-      hidden[p] <= bound_seq[p*SEQ_W +: SEQ_W];
+      hidden_n[p] <= ~bound_seq[p*SEQ_W +: SEQ_W];
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      seq[c] = ~seq_n[c];
+      handle[c] = ~handle_n[c];
+      index[c] = ~index_n[c];
+      slice[c] = ~slice_n[c];
+    end
+    tail = ~tail_n;
+    hidden_before = ~hidden_before_n;
+    for (int p = 0; p < 4; p++) begin
+      hidden[p] = ~hidden_n[p];
     end
   end
 

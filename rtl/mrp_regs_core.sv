@@ -11,6 +11,7 @@ module mrp_regs_core
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         apb_rst_on_core_n,
+  input  logic                         scan_en,
 
   // crossing
   input  logic                         request,
@@ -26,13 +27,16 @@ module mrp_regs_core
   output logic [TENANTS-1:0]           tenant_enable,
   output logic [TENANTS-1:0]           tenant_start,
   output logic [TENANTS*14-1:0]        tenant_quota,
+  output logic [TENANTS-1:0]           quota_loaded,
+  output logic                         loaded_reached,
   output logic [TENANTS*8-1:0]         tenant_quantum,
   output logic [RINGS*ROW_W-1:0]       ring_base,
   output logic [RINGS*RING_ROWS_W-1:0] ring_rows,
+  output logic [RINGS-1:0]             ring_empty,
 
   // spill clear
   output logic                         spill_clear_valid,
-  output logic [TENANT_W-1:0]          spill_clear_tenant,
+  output logic [TENANTS-1:0]           spill_clear_select,
   output logic [SEQ_W-1:0]             spill_clear_count,
   input  logic                         spill_clear_done,
   input  logic                         spill_clear_refused,
@@ -40,6 +44,7 @@ module mrp_regs_core
   // tenant status
   input  logic [TENANTS*14-1:0]        tenant_live,
   input  logic [TENANTS*SEQ_W-1:0]     tenant_spill_count,
+  input  logic [TENANTS-1:0]           tenant_spill_cleared,
   input  logic [TENANTS-1:0]           tenant_spilling,
   input  logic [TENANTS-1:0]           spill_entered,
   input  logic [RINGS-1:0]             list_full_set,
@@ -191,13 +196,20 @@ module mrp_regs_core
     end
   end
 
-  // copy of the APB holding flops
-  always_ff @(posedge clk) begin
-    if (start) begin
-      address <= address_hold;
-      write_data <= write_data_hold;
-      write <= write_hold;
-    end
+  // copy of the APB holding flops, a gated bank
+  logic                                copy_clk;
+
+  mrp_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    address <= address_hold;
+    write_data <= write_data_hold;
+    write <= write_hold;
   end
 
   // address decode, registered one-hot to keep the register selects shallow
@@ -297,6 +309,7 @@ module mrp_regs_core
   mrp_regs_ring_check u_ring_check (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .select_load   (state == DECODE),
     .select_value  (tenant_decoded),
     .check_start   (enable_request),
@@ -336,36 +349,91 @@ module mrp_regs_core
     end
   end
 
-  // quota and quantum
+  // Quota, quantum and ring bounds are gated banks loaded from one shared
+  // word, which carries the reset value while rst_n is low. They are stored
+  // inverted, because the kit's flops drive QN only and every reader of
+  // them is an AND-OR tree or a compare.
+  logic [QUOTA_W-1:0]                  quota_word;
+  logic [QUANTUM_W-1:0]                quantum_word;
+  logic [ROW_W-1:0]                    base_word;
+  logic [RING_ROWS_W-1:0]              rows_word;
+
+  assign quota_word = rst_n ? write_data[QUOTA_W-1:0] : QUOTA_RESET;
+  assign quantum_word = rst_n ? write_data[QUANTUM_W-1:0] : QUANTUM_RESET;
+  assign base_word = rst_n ? write_data[ROW_W-1:0] : '0;
+  assign rows_word = rst_n ? write_data[ROW_W +: RING_ROWS_W] : '0;
+
+  // Marks the cycle in which a tenant's new quota is first seen, and compares
+  // that tenant's live count with it then. The access copy still holds the
+  // written quota in that cycle, and the tenant select still names the tenant.
+  assign loaded_reached = (live_read >= write_data[QUOTA_W-1:0]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quota <= {TENANTS{QUOTA_RESET}};
-      quantum <= {TENANTS{QUANTUM_RESET}};
+      quota_loaded <= '0;
     end else begin
-      for (int t = 0; t < TENANTS; t++) begin
-        if (write_quota && tenant_select[t]) begin
-          quota[t] <= write_data[QUOTA_W-1:0];
-        end
-        if (write_quantum && !quantum_refused && tenant_select[t]) begin
-          quantum[t] <= write_data[QUANTUM_W-1:0];
-        end
-      end
+      quota_loaded <= tenant_select & {TENANTS{write_quota}};
     end
   end
 
-  // ring bounds
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      base <= '0;
-      rows <= '0;
-    end else if (write_ring && !ring_refused) begin
-      for (int t = 0; t < TENANTS; t++) begin
-        if (tenant_select[t]) begin
-          base[2 * t + ring_list] <= write_data[ROW_W-1:0];
-          rows[2 * t + ring_list] <= write_data[ROW_W +: RING_ROWS_W];
-        end
-      end
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_tenant_bank
+    logic                  quota_clk;
+    logic                  quantum_clk;
+    logic [QUOTA_W-1:0]    quota_n;
+    logic [QUANTUM_W-1:0]  quantum_n;
+
+    mrp_clock_gate u_quota_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write_quota && tenant_select[t])),
+      .test_enable (scan_en),
+      .gated_clk   (quota_clk)
+    );
+
+    always_ff @(posedge quota_clk) begin
+      quota_n <= ~quota_word;
     end
+
+    mrp_clock_gate u_quantum_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write_quantum && !quantum_refused && tenant_select[t])),
+      .test_enable (scan_en),
+      .gated_clk   (quantum_clk)
+    );
+
+    always_ff @(posedge quantum_clk) begin
+      quantum_n <= ~quantum_word;
+    end
+
+    assign quota[t] = ~quota_n;
+    assign quantum[t] = ~quantum_n;
+  end
+
+  for (genvar r = 0; r < RINGS; r++) begin : gen_ring_bank
+    logic                   ring_clk;
+    logic [ROW_W-1:0]       base_n;
+    logic [RING_ROWS_W-1:0] rows_n;
+    logic                   empty;
+
+    mrp_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write_ring && !ring_refused && tenant_select[r/2] && (ring_list == r[0]))),
+      .test_enable (scan_en),
+      .gated_clk   (ring_clk)
+    );
+
+    // A ring of zero rows is marked in its bank for the scheduler's error
+    // check. A ring is written only while its tenant is disabled, when every
+    // request of the tenant is answered error anyway.
+    always_ff @(posedge ring_clk) begin
+      base_n <= ~base_word;
+      rows_n <= ~rows_word;
+      empty <= (rows_word == '0);
+    end
+
+    assign ring_empty[r] = empty;
+
+    assign base[r] = ~base_n;
+    assign rows[r] = ~rows_n;
   end
 
   assign tenant_quota = quota;
@@ -373,19 +441,37 @@ module mrp_regs_core
   assign ring_base = base;
   assign ring_rows = rows;
 
-  // STATUS refusal bits
-  always_ff @(posedge clk) begin
+  // STATUS refusal bits. Only the addressed tenant's bits change, so each
+  // tenant's are a gated bank loaded from one word formed from the read of
+  // the addressed tenant's bits.
+  logic [REFUSED_W-1:0]                refused_word;
+
+  always_comb begin
     if (!rst_n) begin
-      refused <= '0;
+      refused_word = '0;
+    end else if (write_status) begin
+      refused_word = refused_read & ~write_data[16 +: REFUSED_W];
     end else begin
-      for (int t = 0; t < TENANTS; t++) begin
-        if (write_status && tenant_select[t]) begin
-          refused[t] <= refused[t] & ~write_data[16 +: REFUSED_W];
-        end else if (refused_any && tenant_select[t]) begin
-          refused[t] <= refused[t] | refused_now;
-        end
-      end
+      refused_word = refused_read | refused_now;
     end
+  end
+
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_refused
+    logic                  refused_clk;
+    logic [REFUSED_W-1:0]  refused_n;
+
+    mrp_clock_gate u_refused_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (tenant_select[t] && (write_status || refused_any))),
+      .test_enable (scan_en),
+      .gated_clk   (refused_clk)
+    );
+
+    always_ff @(posedge refused_clk) begin
+      refused_n <= ~refused_word;
+    end
+
+    assign refused[t] = ~refused_n;
   end
 
   // List-full flags: a flag from a search wins over a write of 1 in the same
@@ -436,7 +522,7 @@ module mrp_regs_core
     end
   end
 
-  assign spill_clear_tenant = tenant;
+  assign spill_clear_select = tenant_select;
   assign spill_clear_count = write_data;
 
   // read data
@@ -455,51 +541,32 @@ module mrp_regs_core
     for (int t = 0; t < TENANTS; t++) begin
       quota_read |= quota[t] & {QUOTA_W{tenant_select[t]}};
       quantum_read |= quantum[t] & {QUANTUM_W{tenant_select[t]}};
-      spill_count_read |= spill_count[t] & {SEQ_W{tenant_select[t]}};
+      spill_count_read |= spill_count[t] & {SEQ_W{tenant_select[t] && !tenant_spill_cleared[t]}};
       live_read |= live[t] & {QUOTA_W{tenant_select[t]}};
       refused_read |= refused[t] & {REFUSED_W{tenant_select[t]}};
       full_read |= full[t] & {2{tenant_select[t]}};
     end
   end
 
-  // tenant register word, SPILL_CLEAR reads 0
+  // Tenant register word, SPILL_CLEAR reads 0. The offset and the hits are
+  // one-hot, so the fields are ORed rather than chained by priority.
   always_comb begin
     tenant_word = '0;
-    if (offset_select[OFFSET_CONTROL]) begin
-      tenant_word[0] = enable_read;
-    end
-    if (offset_select[OFFSET_QUOTA]) begin
-      tenant_word[QUOTA_W-1:0] = quota_read;
-    end
-    if (offset_select[OFFSET_QUANTUM]) begin
-      tenant_word[QUANTUM_W-1:0] = quantum_read;
-    end
-    if (offset_select[OFFSET_RING_POSTED] || offset_select[OFFSET_RING_UNEXPECTED]) begin
-      tenant_word[ROW_W-1:0] = pair_base[ring_list];
-      tenant_word[ROW_W +: RING_ROWS_W] = pair_rows[ring_list];
-    end
-    if (offset_select[OFFSET_SPILL]) begin
-      tenant_word[SEQ_W-1:0] = spill_count_read;
-      tenant_word[31] = spilling_read;
-    end
-    if (offset_select[OFFSET_STATUS]) begin
-      tenant_word[QUOTA_W-1:0] = live_read;
-      tenant_word[16 +: REFUSED_W] = refused_read;
-      tenant_word[21:20] = full_read;
-    end
+    tenant_word[0] = enable_read & offset_select[OFFSET_CONTROL];
+    tenant_word[QUOTA_W-1:0] |= quota_read & {QUOTA_W{offset_select[OFFSET_QUOTA]}};
+    tenant_word[QUANTUM_W-1:0] |= quantum_read & {QUANTUM_W{offset_select[OFFSET_QUANTUM]}};
+    tenant_word[ROW_W-1:0] |= pair_base[ring_list] & {ROW_W{offset_select[OFFSET_RING_POSTED] | ring_list}};
+    tenant_word[ROW_W +: RING_ROWS_W] |= pair_rows[ring_list] & {RING_ROWS_W{offset_select[OFFSET_RING_POSTED] | ring_list}};
+    tenant_word[SEQ_W-1:0] |= spill_count_read & {SEQ_W{offset_select[OFFSET_SPILL]}};
+    tenant_word[31] = spilling_read & offset_select[OFFSET_SPILL];
+    tenant_word[QUOTA_W-1:0] |= live_read & {QUOTA_W{offset_select[OFFSET_STATUS]}};
+    tenant_word[16 +: REFUSED_W] |= refused_read & {REFUSED_W{offset_select[OFFSET_STATUS]}};
+    tenant_word[21:20] |= full_read & {2{offset_select[OFFSET_STATUS]}};
   end
 
   always_comb begin
-    read_word = '0;
-    if (hit_id) begin
-      read_word = ID_VALUE;
-    end else if (hit_irq_status) begin
-      read_word[IRQ_W-1:0] = irq_status;
-    end else if (hit_irq_enable) begin
-      read_word[IRQ_W-1:0] = irq_enable;
-    end else if (hit_tenant) begin
-      read_word = tenant_word;
-    end
+    read_word = (ID_VALUE & {32{hit_id}}) | (tenant_word & {32{hit_tenant}});
+    read_word[IRQ_W-1:0] |= (irq_status & {IRQ_W{hit_irq_status}}) | (irq_enable & {IRQ_W{hit_irq_enable}});
   end
 
   // answer for the APB side

@@ -31,7 +31,7 @@ module mrp_request_buffer
   output logic [TENANTS*PLACE_W-1:0]    reissue_place,
   output logic [TENANTS-1:0]            reissue_list,
   input  logic                          reissue_pop,
-  input  logic [TENANT_W-1:0]           reissue_pop_tenant,
+  input  logic [TENANTS-1:0]            reissue_pop_select,
   input  logic                          reissue_push,
   input  logic [TENANT_W-1:0]           reissue_push_tenant,
   input  logic [PLACE_W-1:0]            reissue_push_place,
@@ -93,6 +93,7 @@ module mrp_request_buffer
 
   // place state: held from acceptance, done once the result is in
   logic [PLACES-1:0]       place_held;
+  logic [PLACES-1:0]       place_open;
 
   // lowest free place, one-hot and encoded
   logic [PLACES-1:0]       free;
@@ -146,11 +147,24 @@ module mrp_request_buffer
   end
 
   // The id is loaded without waiting for the place search, because it is
-  // read only once busy is set, which does wait for it.
-  always_ff @(posedge clk) begin
-    if (port_valid && queue_full && (!busy[port_tenant] || resend)) begin
-      busy_id[port_tenant] <= port_id;
+  // read only once busy is set, which does wait for it. Each tenant's id is
+  // a gated bank stored inverted.
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_busy_id
+    logic            id_clk;
+    logic [ID_W-1:0] id_n;
+
+    mrp_clock_gate u_id_gate (
+      .clk         (clk),
+      .enable      (port_valid && queue_full && (!busy[port_tenant] || resend) && (port_tenant == TENANT_W'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (id_clk)
+    );
+
+    always_ff @(posedge id_clk) begin
+      id_n <= ~port_id;
     end
+
+    assign busy_id[t] = ~id_n;
   end
 
   // place selects
@@ -171,9 +185,11 @@ module mrp_request_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       place_held <= '0;
+      place_open <= '1;
       place_done <= '0;
     end else begin
       place_held <= (place_held & ~result_select) | (take & {PLACES{accept}});
+      place_open <= ~((place_held & ~result_select) | (take & {PLACES{accept}}));
       place_done <= (place_done & ~(release_select & {PLACES{release_valid}})) | (result_select & {PLACES{!direct_open}})
                   | (take & {PLACES{!accept}});
     end
@@ -197,17 +213,17 @@ module mrp_request_buffer
     logic                    handle_clk;
     logic                    bound_clk;
     logic                    result_clk;
-    logic [OPCODE_W-1:0]     opcode;
-    logic [TENANT_W-1:0]     tenant;
-    logic [ID_W-1:0]         id;
-    logic [KEY_W-1:0]        key;
-    logic [WILD_W-1:0]       wild;
-    logic                    refused;
-    logic [HANDLE_W-1:0]     handle;
-    logic [SEQ_W-1:0]        bound;
-    logic                    spilled;
-    logic [STATUS_W-1:0]     status;
-    logic [RESULT_SEQ_W-1:0] seq;
+    logic [OPCODE_W-1:0]     opcode_n;
+    logic [TENANT_W-1:0]     tenant_n;
+    logic [ID_W-1:0]         id_n;
+    logic [KEY_W-1:0]        key_n;
+    logic [WILD_W-1:0]       wild_n;
+    logic                    refused_n;
+    logic [HANDLE_W-1:0]     handle_n;
+    logic [SEQ_W-1:0]        bound_n;
+    logic                    spilled_n;
+    logic [STATUS_W-1:0]     status_n;
+    logic [RESULT_SEQ_W-1:0] seq_n;
 
     mrp_clock_gate u_request_gate (
       .clk         (clk),
@@ -216,18 +232,22 @@ module mrp_request_buffer
       .gated_clk   (request_clk)
     );
 
+    // Every field is stored inverted. The kit's flops drive QN only, so the
+    // read trees take QN as it is and no bit needs an inverter of its own.
     always_ff @(posedge request_clk) begin
-      opcode <= port_opcode;
-      tenant <= port_tenant;
-      id <= port_id;
-      key <= port_key;
-      wild <= port_wild;
-      refused <= refuse;
+      opcode_n <= ~port_opcode;
+      tenant_n <= ~port_tenant;
+      id_n <= ~port_id;
+      key_n <= ~port_key;
+      wild_n <= ~port_wild;
+      refused_n <= !refuse;
     end
 
     // A hit replaces the request's handle with the entry's. A held place
     // takes no request and a free one no result, so the held bit picks the
-    // word and the place search reaches only the gate.
+    // word and the place search reaches only the gate. The held bit is also
+    // kept inverted in a flop of its own, which makes each bit one AND-OR
+    // gate instead of a multiplexer.
     mrp_clock_gate u_handle_gate (
       .clk         (clk),
       .enable      (take[p] || (result_select[p] && result_hit)),
@@ -236,7 +256,7 @@ module mrp_request_buffer
     );
 
     always_ff @(posedge handle_clk) begin
-      handle <= place_held[p] ? result_handle : port_handle;
+      handle_n <= ~((result_handle & {HANDLE_W{place_held[p]}}) | (port_handle & {HANDLE_W{place_open[p]}}));
     end
 
     mrp_clock_gate u_bound_gate (
@@ -247,8 +267,8 @@ module mrp_request_buffer
     );
 
     always_ff @(posedge bound_clk) begin
-      bound <= bound_value;
-      spilled <= bound_spilled;
+      bound_n <= ~bound_value;
+      spilled_n <= !bound_spilled;
     end
 
     // Status and sequence are written by every slot that reaches the
@@ -262,21 +282,21 @@ module mrp_request_buffer
     );
 
     always_ff @(posedge result_clk) begin
-      status <= result_status;
-      seq <= result_seq;
+      status_n <= ~result_status;
+      seq_n <= ~result_seq;
     end
 
-    assign place_opcode[p] = opcode;
-    assign place_tenant[p] = tenant;
-    assign place_id[p] = id;
-    assign place_key[p] = key;
-    assign place_wild[p] = wild;
-    assign place_busy[p] = refused;
-    assign place_handle[p] = handle;
-    assign place_bound[p] = bound;
-    assign place_spilled[p] = spilled;
-    assign place_status[p] = status;
-    assign place_seq[p] = seq;
+    assign place_opcode[p] = ~opcode_n;
+    assign place_tenant[p] = ~tenant_n;
+    assign place_id[p] = ~id_n;
+    assign place_key[p] = ~key_n;
+    assign place_wild[p] = ~wild_n;
+    assign place_busy[p] = !refused_n;
+    assign place_handle[p] = ~handle_n;
+    assign place_bound[p] = ~bound_n;
+    assign place_spilled[p] = !spilled_n;
+    assign place_status[p] = ~status_n;
+    assign place_seq[p] = ~seq_n;
   end
 
   // waiting queues, head in entry 0
@@ -295,12 +315,19 @@ module mrp_request_buffer
     end
   end
 
+  // Even entries hold their words inverted. The kit's flops drive QN only,
+  // so a word shifts on with no inverter between entries and the head
+  // reaches the scheduler straight from QN.
   for (genvar t = 0; t < TENANTS; t++) begin : gen_queue
     for (genvar i = 0; i < QUEUE; i++) begin : gen_entry
+      localparam logic FLIP = (i % 2 == 0);
+
       logic                load;
       logic                entry_clk;
-      logic [PLACE_W-1:0]  place;
-      logic [OPCODE_W-1:0] opcode;
+      logic [PLACE_W-1:0]  place_next;
+      logic [OPCODE_W-1:0] opcode_next;
+      logic [PLACE_W-1:0]  place_bits;
+      logic [OPCODE_W-1:0] opcode_bits;
 
       assign load = accept && (port_tenant == TENANT_W'(t)) && ((queue_count[t] - COUNT_W'(wait_pop[t])) == COUNT_W'(i));
 
@@ -312,19 +339,20 @@ module mrp_request_buffer
       );
 
       if (i < QUEUE - 1) begin : gen_shift
-        always_ff @(posedge entry_clk) begin
-          place <= load ? alloc_place : queue_place[t][i+1];
-          opcode <= load ? port_opcode : queue_opcode[t][i+1];
-        end
+        assign place_next = load ? alloc_place : queue_place[t][i+1];
+        assign opcode_next = load ? port_opcode : queue_opcode[t][i+1];
       end else begin : gen_last
-        always_ff @(posedge entry_clk) begin
-          place <= alloc_place;
-          opcode <= port_opcode;
-        end
+        assign place_next = alloc_place;
+        assign opcode_next = port_opcode;
       end
 
-      assign queue_place[t][i] = place;
-      assign queue_opcode[t][i] = opcode;
+      always_ff @(posedge entry_clk) begin
+        place_bits <= FLIP ? ~place_next : place_next;
+        opcode_bits <= FLIP ? ~opcode_next : opcode_next;
+      end
+
+      assign queue_place[t][i] = FLIP ? ~place_bits : place_bits;
+      assign queue_opcode[t][i] = FLIP ? ~opcode_bits : opcode_bits;
     end
   end
 
@@ -355,10 +383,31 @@ module mrp_request_buffer
   logic [TENANTS-1:0]      reissue_head_list;
   logic                    pop_single;
   logic [PLACE_W-1:0]      pop_head;
+  logic [PLACE_W-1:0]      pop_tail;
+  logic [PLACE_W-1:0]      pop_next;
+  logic                    pop_next_list;
   logic [PLACE_W-1:0]      push_tail;
 
-  assign pop_head = reissue_head[reissue_pop_tenant];
-  assign pop_single = pop_head == reissue_tail[reissue_pop_tenant];
+  // The popped list comes one-hot with the grant record, and its head picks
+  // the next link one-hot, so both reads are AND-OR trees.
+  always_comb begin
+    pop_head = '0;
+    pop_tail = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      pop_head = pop_head | (reissue_head[t] & {PLACE_W{reissue_pop_select[t]}});
+      pop_tail = pop_tail | (reissue_tail[t] & {PLACE_W{reissue_pop_select[t]}});
+    end
+    pop_next = '0;
+    pop_next_list = 1'b0;
+    for (int p = 0; p < PLACES; p++) begin
+      if (pop_head == PLACE_W'(p)) begin
+        pop_next = pop_next | reissue_next[p];
+        pop_next_list = pop_next_list | reissue_next_list[p];
+      end
+    end
+  end
+
+  assign pop_single = pop_head == pop_tail;
   assign push_tail = reissue_tail[reissue_push_tenant];
 
   always_ff @(posedge clk) begin
@@ -368,26 +417,58 @@ module mrp_request_buffer
       for (int t = 0; t < TENANTS; t++) begin
         if (reissue_push && (reissue_push_tenant == TENANT_W'(t))) begin
           reissue_valid[t] <= 1'b1;
-        end else if (reissue_pop && (reissue_pop_tenant == TENANT_W'(t)) && pop_single) begin
+        end else if (reissue_pop && reissue_pop_select[t] && pop_single) begin
           reissue_valid[t] <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TENANTS; t++) begin
-      if (reissue_push && (reissue_push_tenant == TENANT_W'(t))) begin
-        reissue_tail[t] <= reissue_push_place;
-      end
-      if (reissue_push && (reissue_push_tenant == TENANT_W'(t)) && (!reissue_valid[t] || (reissue_pop && (reissue_pop_tenant == TENANT_W'(t)) && pop_single))) begin
-        reissue_head[t] <= reissue_push_place;
-        reissue_head_list[t] <= reissue_push_list;
-      end else if (reissue_pop && (reissue_pop_tenant == TENANT_W'(t))) begin
-        reissue_head[t] <= reissue_next[pop_head];
-        reissue_head_list[t] <= reissue_next_list[pop_head];
-      end
+  // Each tail is a gated bank loaded from the pushed place.
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_tail
+    logic               tail_clk;
+    logic [PLACE_W-1:0] tail;
+
+    mrp_clock_gate u_tail_gate (
+      .clk         (clk),
+      .enable      (reissue_push && (reissue_push_tenant == TENANT_W'(t))),
+      .test_enable (scan_en),
+      .gated_clk   (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail <= reissue_push_place;
     end
+
+    assign reissue_tail[t] = tail;
+  end
+
+  // Each head is a gated bank that takes the pushed place into an empty
+  // list and the next link at a pop.
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_head
+    logic               head_clk;
+    logic               head_push;
+    logic               head_pop;
+    logic [PLACE_W-1:0] head;
+    logic               head_list;
+
+    assign head_push = reissue_push && (reissue_push_tenant == TENANT_W'(t)) && (!reissue_valid[t] || (reissue_pop && reissue_pop_select[t] && pop_single));
+    assign head_pop = reissue_pop && reissue_pop_select[t];
+
+    mrp_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_push || head_pop),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= head_push ? reissue_push_place : pop_next;
+      head_list <= head_push ? reissue_push_list : pop_next_list;
+    end
+
+    assign reissue_head[t] = head;
+    assign reissue_head_list[t] = head_list;
   end
 
   for (genvar p = 0; p < PLACES; p++) begin : gen_link

@@ -13,6 +13,7 @@ module mrp_scheduler
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // waiting heads
   input  logic [TENANTS-1:0]            wait_valid,
@@ -30,7 +31,7 @@ module mrp_scheduler
   input  logic [TENANTS-1:0]            tenant_enable,
   input  logic [TENANTS-1:0]            tenant_hold,
   input  logic [TENANTS*8-1:0]          tenant_quantum,
-  input  logic [RINGS*RING_ROWS_W-1:0]  ring_rows,
+  input  logic [RINGS-1:0]              ring_empty,
   input  logic [RINGS-1:0]              would_spill,
   input  logic                          spill_space,
 
@@ -87,16 +88,7 @@ module mrp_scheduler
   logic [CONTEXT_W-1:0]    next_context [RINGS];
   logic [PLACE_W-1:0]      next_place [RINGS];
   logic [RINGS-1:0]        list_block;
-  logic [RINGS-1:0]        rows_zero;
   logic [RINGS-1:0]        just_granted;
-
-  // A ring is written only while its tenant is disabled, when every request
-  // of the tenant is answered error anyway, so the registered view is safe.
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RINGS; r++) begin
-      rows_zero[r] <= (ring_rows[r*RING_ROWS_W +: RING_ROWS_W] == '0);
-    end
-  end
 
   // candidate of each tenant
   logic [TENANTS-1:0]      eligible;
@@ -130,7 +122,7 @@ module mrp_scheduler
         logic error;
 
         ring = {TENANT_W'(t), o[0]};
-        error = !tenant_enable[t] || rows_zero[ring];
+        error = !tenant_enable[t] || ring_empty[ring];
         if (error) begin
           head_ok[o] = 1'b1;
           head_kind[o] = KIND_ERROR;
@@ -310,30 +302,47 @@ module mrp_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_valid) begin
-      record_kind <= winner_kind;
-      record_tenant <= winner;
-      record_list <= winner_list;
-      record_place <= winner_place;
-      record_context <= winner_context;
-      record_reissue <= winner_reissue;
-      record_slice <= winner_slice;
-    end
+  // The record's fields are a gated bank, which keeps a hold multiplexer off
+  // the end of the grant loop.
+  logic                    record_clk;
+
+  mrp_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (grant_valid),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_kind <= winner_kind;
+    record_tenant <= winner;
+    record_list <= winner_list;
+    record_place <= winner_place;
+    record_context <= winner_context;
+    record_reissue <= winner_reissue;
+    record_slice <= winner_slice;
   end
 
   // The stage 3 reads take the record one-hot, decoded here after the grant.
-  always_ff @(posedge clk) begin
-    if (grant_valid) begin
-      for (int p = 0; p < PLACES; p++) begin
-        record_place_select[p] <= (winner_place == PLACE_W'(p));
-      end
-      record_tenant_select <= winner_select;
-      for (int r = 0; r < RINGS; r++) begin
-        record_ring_select[r] <= winner_select[r/2] && (cand_list[r/2] == r[0]);
-      end
+  // The selects are stored inverted, so the read trees take them from QN,
+  // the only output of the kit's flops.
+  logic [PLACES-1:0]       place_select_n;
+  logic [TENANTS-1:0]      tenant_select_n;
+  logic [RINGS-1:0]        ring_select_n;
+
+  always_ff @(posedge record_clk) begin
+    for (int p = 0; p < PLACES; p++) begin
+      place_select_n[p] <= (winner_place != PLACE_W'(p));
+    end
+    tenant_select_n <= ~winner_select;
+    for (int r = 0; r < RINGS; r++) begin
+      ring_select_n[r] <= !(winner_select[r/2] && (cand_list[r/2] == r[0]));
     end
   end
+
+  assign record_place_select = ~place_select_n;
+  assign record_tenant_select = ~tenant_select_n;
+  assign record_ring_select = ~ring_select_n;
 
   assign reissue_pop = record_valid && record_reissue;
 
@@ -358,13 +367,26 @@ module mrp_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RINGS; r++) begin
-      if (continue_valid && (continue_ring == RING_W'(r))) begin
-        next_context[r] <= continue_context;
-        next_place[r] <= continue_place;
-      end
+  // each list's next slot in a gated bank, stored inverted
+  for (genvar r = 0; r < RINGS; r++) begin : gen_next
+    logic                 next_clk;
+    logic [CONTEXT_W-1:0] context_n;
+    logic [PLACE_W-1:0]   place_n;
+
+    mrp_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (continue_valid && (continue_ring == RING_W'(r))),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      context_n <= ~continue_context;
+      place_n <= ~continue_place;
     end
+
+    assign next_context[r] = ~context_n;
+    assign next_place[r] = ~place_n;
   end
 
 endmodule

@@ -14,6 +14,8 @@ module mrp_tenant_state
   // configuration
   input  logic [TENANTS-1:0]            tenant_start,
   input  logic [TENANTS*14-1:0]         tenant_quota,
+  input  logic [TENANTS-1:0]            quota_loaded,
+  input  logic                          loaded_reached,
   input  logic [RINGS-1:0]              list_full,
 
   // room reports of every slice
@@ -42,7 +44,7 @@ module mrp_tenant_state
 
   // spill clear
   input  logic                          spill_clear_valid,
-  input  logic [TENANT_W-1:0]           spill_clear_tenant,
+  input  logic [TENANTS-1:0]            spill_clear_select,
   input  logic [SEQ_W-1:0]              spill_clear_count,
   output logic                          spill_clear_done,
   output logic                          spill_clear_refused,
@@ -51,6 +53,7 @@ module mrp_tenant_state
   // status
   output logic [TENANTS*14-1:0]         tenant_live,
   output logic [TENANTS*SEQ_W-1:0]      tenant_spill_count,
+  output logic [TENANTS-1:0]            tenant_spill_cleared,
   output logic [TENANTS-1:0]            tenant_spilling,
   output logic [TENANTS-1:0]            spill_entered
 );
@@ -58,11 +61,14 @@ module mrp_tenant_state
   localparam int LIVE_W = 14;
 
   logic [LIVE_W-1:0]   live [TENANTS];
+  logic [LIVE_W-1:0]   live_n [TENANTS];
   logic [TENANTS-1:0]  at_quota;
   logic [TENANTS-1:0]  spilling;
+  logic [TENANTS-1:0]  spill_cleared;
   logic [SEQ_W-1:0]    spill_count [TENANTS];
   logic [SEQ_W-1:0]    append_count [RINGS];
-  logic [SLICE_W-1:0]  target [RINGS];
+  logic [SLICES-1:0]   target [RINGS];
+  logic [SLICES-1:0]   target_n [RINGS];
   logic [RINGS-1:0]    room_by_slice [SLICES];
   logic [RINGS-1:0]    next_full;
 
@@ -75,7 +81,18 @@ module mrp_tenant_state
   logic [1:0]          clear_state;
   logic                clear_match;
 
-  assign clear_match = (spill_clear_count == spill_count[spill_clear_tenant]);
+  // The clear's tenant comes one-hot from the register block, so its count
+  // is read through an AND-OR tree.
+  logic [SEQ_W-1:0]    clear_count_read;
+
+  always_comb begin
+    clear_count_read = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      clear_count_read = clear_count_read | (spill_count[t] & {SEQ_W{spill_clear_select[t] && !spill_cleared[t]}});
+    end
+  end
+
+  assign clear_match = (spill_clear_count == clear_count_read);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +106,7 @@ module mrp_tenant_state
         CLEAR_IDLE: begin
           if (spill_clear_valid) begin
             clear_state <= CLEAR_WAIT;
-            clear_hold[spill_clear_tenant] <= 1'b1;
+            clear_hold <= spill_clear_select;
           end
         end
         // a spill granted just before the hold is counted in this cycle
@@ -122,37 +139,61 @@ module mrp_tenant_state
     end
   end
 
-  // Both neighbours of each count and their quota compares are formed from
-  // the flops, so the grant and the retire only pick one of three.
+  // At-quota flag of each count. It is kept up to date by equalities alone:
+  // live + 1 reaches the quota when live does or is one below it, and live - 1
+  // when live does and is not equal to it. A new quota is compared once, in
+  // the cycle after its write, by the register block (loaded_reached). Both
+  // equalities are formed from flops, so the grant and the retire only pick.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int t = 0; t < TENANTS; t++) begin
-        live[t] <= '0;
-      end
       at_quota <= '0;
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
         logic [LIVE_W-1:0] quota;
-        logic [LIVE_W-1:0] up;
-        logic [LIVE_W-1:0] down;
+        logic              reached;
+        logic              equal;
+        logic              below;
 
         quota = tenant_quota[t*LIVE_W +: LIVE_W];
-        up = live[t] + LIVE_W'(1);
-        down = live[t] - LIVE_W'(1);
+        reached = quota_loaded[t] ? loaded_reached : at_quota[t];
+        equal = (live[t] == quota);
+        below = (live[t] + LIVE_W'(1) == quota);
         if (tenant_start[t]) begin
-          live[t] <= '0;
           at_quota[t] <= (quota == '0);
         end else if (live_up[t] && !live_down[t]) begin
-          live[t] <= up;
-          at_quota[t] <= (up >= quota);
+          at_quota[t] <= reached || below;
         end else if (live_down[t] && !live_up[t]) begin
-          live[t] <= down;
-          at_quota[t] <= (down >= quota);
+          at_quota[t] <= reached && !equal;
         end else begin
-          at_quota[t] <= (live[t] >= quota);
+          at_quota[t] <= reached;
         end
       end
     end
+  end
+
+  // Each count is a gated bank, loaded only when it starts or moves.
+  for (genvar t = 0; t < TENANTS; t++) begin : gen_live
+    logic              live_clk;
+    logic [LIVE_W-1:0] count_n;
+
+    mrp_clock_gate u_live_gate (
+      .clk         (clk),
+      .enable      (!rst_n || tenant_start[t] || (live_up[t] != live_down[t])),
+      .test_enable (scan_en),
+      .gated_clk   (live_clk)
+    );
+
+    always_ff @(posedge live_clk) begin
+      if (!rst_n || tenant_start[t]) begin
+        count_n <= '1;
+      end else if (live_up[t]) begin
+        count_n <= ~(live[t] + LIVE_W'(1));
+      end else begin
+        count_n <= ~(live[t] - LIVE_W'(1));
+      end
+    end
+
+    assign live_n[t] = count_n;
   end
 
   // spill state
@@ -168,7 +209,7 @@ module mrp_tenant_state
         end else if (grant_spill[t]) begin
           spilling[t] <= 1'b1;
           spill_entered[t] <= !spilling[t];
-        end else if ((clear_state == CLEAR_APPLY) && (spill_clear_tenant == TENANT_W'(t)) && clear_match) begin
+        end else if ((clear_state == CLEAR_APPLY) && spill_clear_select[t] && clear_match) begin
           spilling[t] <= 1'b0;
         end
       end
@@ -176,36 +217,50 @@ module mrp_tenant_state
   end
 
   // Spill counts, stage 3. Every count is its own gated bank written from
-  // one shared incrementer, and a start clears it through the data.
+  // one shared incrementer. Like the append counts, a start or reset only
+  // marks the count as cleared, and every read returns zero until the next
+  // spill writes it.
   logic [SEQ_W-1:0]    spill_count_read;
 
   always_comb begin
     spill_count_read = '0;
     for (int t = 0; t < TENANTS; t++) begin
-      spill_count_read = spill_count_read | (spill_count[t] & {SEQ_W{read_tenant_select[t]}});
+      spill_count_read = spill_count_read | (spill_count[t] & {SEQ_W{read_tenant_select[t] && !spill_cleared[t]}});
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_cleared <= '1;
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (tenant_start[t]) begin
+          spill_cleared[t] <= 1'b1;
+        end else if (record_spill && read_tenant_select[t]) begin
+          spill_cleared[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Both count banks are stored inverted, because the kit's flops drive QN
+  // only and each bank is read through an AND-OR tree.
   for (genvar t = 0; t < TENANTS; t++) begin : gen_spill_count
     logic             count_clk;
-    logic [SEQ_W-1:0] count;
+    logic [SEQ_W-1:0] count_n;
 
     mrp_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (!rst_n || tenant_start[t] || (record_spill && read_tenant_select[t])),
+      .enable      (record_spill && read_tenant_select[t]),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
 
     always_ff @(posedge count_clk) begin
-      if (!rst_n || tenant_start[t]) begin
-        count <= '0;
-      end else begin
-        count <= spill_count_read + SEQ_W'(1);
-      end
+      count_n <= ~(spill_count_read + SEQ_W'(1));
     end
 
-    assign spill_count[t] = count;
+    assign spill_count[t] = ~count_n;
   end
 
   // Append counts, stage 3. A start only marks the list's count as cleared,
@@ -236,7 +291,7 @@ module mrp_tenant_state
 
   for (genvar r = 0; r < RINGS; r++) begin : gen_append_count
     logic             count_clk;
-    logic [SEQ_W-1:0] count;
+    logic [SEQ_W-1:0] count_n;
 
     mrp_clock_gate u_count_gate (
       .clk         (clk),
@@ -246,26 +301,45 @@ module mrp_tenant_state
     );
 
     always_ff @(posedge count_clk) begin
-      count <= append_count_read + SEQ_W'(1);
+      count_n <= ~(append_count_read + SEQ_W'(1));
     end
 
-    assign append_count[r] = count;
+    assign append_count[r] = ~count_n;
   end
 
-  // next target slice of each list, at the grant
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int r = 0; r < RINGS; r++) begin
-        target[r] <= '0;
+  // Next target slice of each list, at the grant, kept one-hot so that the
+  // room bits of the target and the slice after it are AND-OR reads. The
+  // target and the live counts are stored inverted, because the kit's flops
+  // drive QN only. Each target is a gated bank, loaded when it starts or
+  // when its list is granted an append.
+  for (genvar r = 0; r < RINGS; r++) begin : gen_target
+    logic              target_clk;
+    logic [SLICES-1:0] slice_n;
+
+    mrp_clock_gate u_target_gate (
+      .clk         (clk),
+      .enable      (!rst_n || tenant_start[r/2] || (grant_append[r/2] && (grant_list[r/2] == r[0]))),
+      .test_enable (scan_en),
+      .gated_clk   (target_clk)
+    );
+
+    always_ff @(posedge target_clk) begin
+      if (!rst_n || tenant_start[r/2]) begin
+        slice_n <= ~SLICES'(1);
+      end else begin
+        slice_n <= {slice_n[SLICES-2:0], slice_n[SLICES-1]};
       end
-    end else begin
-      for (int r = 0; r < RINGS; r++) begin
-        if (tenant_start[r/2]) begin
-          target[r] <= '0;
-        end else if (grant_append[r/2] && (grant_list[r/2] == r[0])) begin
-          target[r] <= target[r] + SLICE_W'(1);
-        end
-      end
+    end
+
+    assign target_n[r] = slice_n;
+  end
+
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      target[r] = ~target_n[r];
+    end
+    for (int t = 0; t < TENANTS; t++) begin
+      live[t] = ~live_n[t];
     end
   end
 
@@ -284,13 +358,15 @@ module mrp_tenant_state
       next_full <= '0;
     end else begin
       for (int r = 0; r < RINGS; r++) begin
-        logic [SLICE_W-1:0] following;
-        logic               here;
-        logic               after;
+        logic here;
+        logic after;
 
-        following = target[r] + SLICE_W'(1);
-        here = room_by_slice[target[r]][r];
-        after = room_by_slice[following][r];
+        here = 1'b0;
+        after = 1'b0;
+        for (int s = 0; s < SLICES; s++) begin
+          here = here | (target[r][s] & room_by_slice[s][r]);
+          after = after | (target[r][(s + SLICES - 1) % SLICES] & room_by_slice[s][r]);
+        end
         next_full[r] <= !tenant_start[r/2] && ((grant_append[r/2] && (grant_list[r/2] == r[0])) ? after : here);
       end
     end
@@ -317,5 +393,6 @@ module mrp_tenant_state
   end
 
   assign tenant_spilling = spilling;
+  assign tenant_spill_cleared = spill_cleared;
 
 endmodule

@@ -42,9 +42,9 @@ mutants those of CI on commit c212fa9. The design is not signed off.
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 (missed) | testbench run workload |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +72 ps; hold +6.5 ps at SS and +7.0 ps at FF | slice-route-6 |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -640 ps, TNS -123,226 ps (missed); -424 ps and -45,664 ps without padding, one RTL commit earlier | top-place-17, top-place-15 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -324 ps, TNS -79,730 ps, before any setup repair (missed); -640 ps and -123,226 ps before the size work | top-size-1 (e8f0c21), top-place-17 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
-| top size | sign-off ceiling of 42,000 logic cells | 59,518 mapped cells, 53,791 logic cells, Yosys with the slices boxed (missed) | top-place-16 |
+| top size | sign-off ceiling of 42,000 logic cells | 47,025 mapped cells, 43,574 logic cells, Yosys with the slices boxed (missed); 53,791 before run top-size-1 | top-size-1 |
 | slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-6 |
 | die outline and aspect ratio | 1.6 | 648.216 x 405.14 um, 1.60 | top-route-5 |
 | slice outline | | 130.896 x 158.49 um | slice-route-6 |
@@ -55,7 +55,7 @@ mutants those of CI on commit c212fa9. The design is not signed off.
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice-route-6 |
 | slice power on the workload | | 23.5 mW at TT | slice-route-6 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | CI on c212fa9 |
-| mutants | 85% of all, 70% of control | top 27 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | top: CI on c212fa9; slice: bench-5 |
+| mutants | 85% of all, 70% of control | top 28 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | top: signoff on 2dca3b0; slice: bench-5 |
 | flat timing, slice budgets in context | met at SS and FF in every mode | placement trial only, without parasitics: func SS WNS -436 ps, slice output budget missed by up to 531 ps, hold -7.0 ps at FF and -10.5 ps in shift (missed) | `make flat-trial` on top-route-5, see `signoff/pending` |
 
 ## Status
@@ -140,18 +140,21 @@ Open:
   Every move costs two slots (S4), and the workload's moves and
   continuation slots account for the missing results; no slot is lost to
   a bubble.
-- signoff's mutants pass at both levels, at the top 27 of 30 and 20 of 20
-  on the merged round 5 (CI on c212fa9), on the slice 26 of 30 and 18 of 20
-  (bench-5). The top's new survivor 12 (strip 2's first-rank pick with one
-  kept bit held at 1) has no case yet. The other survivors (top 25 and 27,
-  slice 1, 14, 17, 28, 92 and 102) are argued in runs bench-4 and bench-5 to
-  be invisible at the ports. Several directed cases depend
-  on the scheduler's timing. The walker cases and the head search case of
-  the room run check from their latencies that their searches were granted
-  on time, but the wide-gap and busy-context cases of bench-5 have no such
-  check. signoff's bench check takes 54 s with four cores, and the twelve
-  runs take about 31 s one after the other. Every run but resets clocks
-  the APB side at 2.2 ns rather than 10 ns.
+- signoff's mutants pass at both levels, at the top 28 of 30 and 20 of 20
+  (signoff's function checks on commit 2dca3b0), on the slice 26 of 30 and
+  18 of 20 (bench-5). Survivor 12 (strip 2's first-rank pick with one kept
+  bit held at 1) is caught by the strip-skip cases of run bench-7. The
+  other survivors (top 25 and 27, slice 1, 14, 17, 28, 92 and 102) are
+  argued in runs bench-4 and bench-5 to be invisible at the ports. Several
+  directed cases depend on the scheduler's timing. The walker cases, the
+  head search case of the room run and the busy-context case check from
+  their latencies that their searches were granted on time, but the
+  wide-gap case of bench-5 has no such check. The slice's mutants were not
+  run again on the changed busy-context case. signoff's bench check takes
+  74 s with four cores, and the twelve runs take about 33 s one after the
+  other, but 43 s on a fresh build on a loaded machine, over the 40 s that
+  the bench is held to. Every run but resets clocks the APB side at 2.2 ns
+  rather than 10 ns.
 - The flat placement trial (on top-route-5, without parasitics) misses the
   slice output budget by up to 531 ps, and hold by 7.0 ps at FF in func and
   10.5 ps in shift, and leaves 21 `scan_in` endpoints unconstrained in every

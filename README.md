@@ -26,16 +26,16 @@ sits in the channels between each pair. The placed slice is in
 ## Targets and measured figures
 
 Figures come from the runs named, recorded in `runs/` with their commits,
-and stand as of commit c212fa9 (the commits after it change only documents).
+and stand as of commit cea1dfa (the commits after it change only documents).
 The slice's figures are signoff's, from its full run on slice-route-6 (the
 slice of slice-route-5 built again on a new machine, with the same
 figures), whose verdict is SIGNOFF PASS: 27 checks pass and the rest have
-nothing to judge. The top's are from placement, with the merged fifth
-round of its RTL (top-place-15 to -17), and from the clock tree stage and
-routing of the RTL before that round (top-route-5, commit 70d5916),
-because the top is not routed yet.
-The testbench figures are those of run bench-6, and coverage and the top's
-mutants those of CI on commit c212fa9. The design is not signed off.
+nothing to judge. The top's size and placed timing are those of the RTL of
+this commit (run top-size-1). Its clock tree and routing figures come from
+top-route-6, which took the placement of top-place-17 (RTL of commit
+c212fa9, before the size work) through one pass of detailed routing.
+The testbench figures are those of run bench-7, and coverage and the top's
+mutants those of CI on commit cea1dfa. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -43,19 +43,21 @@ mutants those of CI on commit c212fa9. The design is not signed off.
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +72 ps; hold +6.5 ps at SS and +7.0 ps at FF | slice-route-6 |
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -324 ps, TNS -79,730 ps, before any setup repair (missed); -640 ps and -123,226 ps before the size work | top-size-1 (e8f0c21), top-place-17 |
+| top timing after the clock tree at SS | met | WNS -658 ps, TNS -239,423 ps with no setup repair; -229 ps and -77,665 ps after a setup repair trial; hold +10.3 ps at SS and +9.8 ps at FF (missed) | top-route-6 |
+| top routing | M2 to M7, clean | one pass of detailed routing, 35,450 violations (missed) | top-route-6 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
 | top size | sign-off ceiling of 42,000 logic cells | 47,025 mapped cells, 43,574 logic cells, Yosys with the slices boxed (missed); 53,791 before run top-size-1 | top-size-1 |
 | slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-6 |
-| die outline and aspect ratio | 1.6 | 648.216 x 405.14 um, 1.60 | top-route-5 |
+| die outline and aspect ratio | 1.6 | 648.216 x 405.14 um, 1.60 | top-route-6 |
 | slice outline | | 130.896 x 158.49 um | slice-route-6 |
-| channels between slices | at most 12 um | 6 um | top-route-5 |
-| SLVT share | at most 28% a level | slice 16.2% routed, top 7.4% after the clock tree (RTL before round 5) | slice-route-6, top-route-5 |
+| channels between slices | at most 12 um | 6 um | top-route-6 |
+| SLVT share | at most 28% a level | slice 16.2% routed; top 12.2% placed, 8.7% after the clock tree on the RTL before the size work | slice-route-6, top-size-1, top-route-6 |
 | static IR drop | slice 0.9%, top 2.0% | slice 0.33%, top not measured | slice-route-6 |
 | clock slew | at most 60 ps | slice 42.8 ps at TT | slice-route-6 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice-route-6 |
 | slice power on the workload | | 23.5 mW at TT | slice-route-6 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | CI on c212fa9 |
-| mutants | 85% of all, 70% of control | top 28 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | top: signoff on 2dca3b0; slice: bench-5 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.4% of branches | CI on cea1dfa |
+| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | top: CI on cea1dfa; slice: bench-5 |
 | flat timing, slice budgets in context | met at SS and FF in every mode | placement trial only, without parasitics: func SS WNS -436 ps, slice output budget missed by up to 531 ps, hold -7.0 ps at FF and -10.5 ps in shift (missed) | `make flat-trial` on top-route-5, see `signoff/pending` |
 
 ## Status
@@ -113,48 +115,58 @@ Closed:
 
 Open:
 
-- Top timing at placement misses by 0.64 ns (run top-place-17, the flow and
-  RTL of this commit), and the top is 28% over its logic ceiling. The fifth
-  round of top RTL (runs top-place-11 to -16) lands the strips' pairs in
-  flops beside the final merge, lets the strips skip the three older recent
-  winners from a copy of the record, grows the claimed-winner window to
-  seven slots and wins the cycle back at the result port, so latency stays
-  at 11. It also trims the grant loop. Before it, with the reset release
-  flops and the strip buffers, WNS was -1,299 ps. The final merge sets WNS.
-  Its cells spread along the column's east edge, and with no change to its
-  RTL it placed at -241 ps (top-place-15, WNS -424 ps), -967 ps
-  (top-place-16) and, with padded cells, -640 ps. It needs a placement
-  region at the middle of the column. RTL freeze is not declared.
-- The top is not routed. After the clock tree (top-route-5, RTL before round
-  5), hold is met at SS and FF with about 1,350 hold buffers, setup repair
-  is off, and global routing ends without overflow. The first pass of
-  detailed routing left 51,536 violations, nearly all on M2 to M4, where
-  the column's east half was packed to 90% to 100% in 10 um bins. With one
-  site of padding round every cell in global placement the first pass left
-  42,053, at a cost of 320 ps of placed WNS, so padding alone does not
-  make the top routable. Passes at these counts take hours each, and no
-  route was finished. The top's routed timing, GDS, hand-off views, full
-  sign-off, IR drop, scan simulation on a routed top and flat timing with
-  parasitics are therefore not done.
+- Top timing misses. At placement, before any setup repair, WNS is
+  -324 ps and TNS -79,730 ps (top-size-1, the RTL of this commit). The
+  paths from the final merge to the strips' claim flops (-257 ps) and from
+  the request port into the waiting queue's gate enables (-262 ps) lead,
+  and the final merge's own slack moved by about 500 ps between
+  placements, so it still needs a placement region. A first region for it
+  (top-place-18) met its paths to the tenant state and request buffer but
+  pulled those units away from the request buffer, and was taken out.
+  After the clock tree of top-route-6 (RTL before the size work) WNS is
+  -658 ps, and a setup repair trial on that database reached -229 ps, with
+  the slice boundary (strip merge 3 into `u_slice7`, slice reports into
+  the strips) and the spill streamer's paths into the request buffer
+  worst. The flow's quick pass to GDS leaves setup repair out, and the next
+  route must keep it. RTL freeze is not declared.
+- The top is 1,574 logic cells over its ceiling of 42,000 after run
+  top-size-1 (43,574). Cutting four of the 28 request places would save
+  about 1,000 cells, but changes the buffer's sizing in the specification
+  and the cases built on it.
+- The top's detailed route is not clean. In top-route-6 global routing kept
+  40% of M2 and 30% of M3 free and ended without overflow, and the first
+  detailed pass left 35,450 violations (42,053 and 51,536 in top-route-5),
+  25,000 of them on M2 and M3 in the packed column. The route needs about
+  39 GB, and was killed for memory twice when other jobs shared the
+  machine. Later passes take hours at these counts, so the run stops after
+  the first pass and goes on to GDS with its violations. The
+  placement must be made less dense at the column's east edge before a
+  clean route is possible.
+- The size work added 287 flops and 260 clock gates to the top (12,579
+  flops and 516 gates in the synthesis of e8f0c21). Its chains have not
+  been stitched, placed through the clock tree or simulated since, and the
+  chain lengths in the specification are those of the earlier RTL.
 - Throughput is 996.5 results per 1,000 cycles against the goal of 1000.
   Every move costs two slots (S4), and the workload's moves and
   continuation slots account for the missing results; no slot is lost to
   a bubble.
-- signoff's mutants pass at both levels, at the top 28 of 30 and 20 of 20
-  (signoff's function checks on commit 2dca3b0), on the slice 26 of 30 and
-  18 of 20 (bench-5). Survivor 12 (strip 2's first-rank pick with one kept
-  bit held at 1) is caught by the strip-skip cases of run bench-7. The
-  other survivors (top 25 and 27, slice 1, 14, 17, 28, 92 and 102) are
-  argued in runs bench-4 and bench-5 to be invisible at the ports. Several
-  directed cases depend on the scheduler's timing. The walker cases, the
-  head search case of the room run and the busy-context case check from
-  their latencies that their searches were granted on time, but the
-  wide-gap case of bench-5 has no such check. The slice's mutants were not
-  run again on the changed busy-context case. signoff's bench check takes
-  74 s with four cores, and the twelve runs take about 33 s one after the
-  other, but 43 s on a fresh build on a loaded machine, over the 40 s that
-  the bench is held to. Every run but resets clocks the APB side at 2.2 ns
-  rather than 10 ns.
+- signoff's mutants pass at both levels, at the top 29 of 30 and 20 of 20
+  (CI on cea1dfa, the RTL after run top-size-1), on the slice 26 of 30 and
+  18 of 20 (bench-5). Survivor 12 of the earlier draw (strip 2's
+  first-rank pick with one kept bit held at 1) is caught by the strip-skip
+  cases of run bench-7. The survivor of this draw, 24, holds the release
+  flop output of one slice's reset (`u_reset_release.rst_out_n[15]`) at 1,
+  and no case has been written for it yet. The earlier survivors (top 25
+  and 27, slice 1, 14, 17, 28, 92 and 102) are argued in runs bench-4 and
+  bench-5 to be invisible at the ports. Several directed cases depend on
+  the scheduler's timing. The walker cases, the head search case of the
+  room run and the busy-context case check from their latencies that their
+  searches were granted on time, but the wide-gap case of bench-5 has no
+  such check. The slice's mutants were not run again on the changed
+  busy-context case. The twelve runs took 44 s together in CI on cea1dfa,
+  over the 40 s that the bench is held to, since the burst run grew from 4
+  to 6 us of simulated time in bench-7. Every run but resets clocks the APB
+  side at 2.2 ns rather than 10 ns.
 - The flat placement trial (on top-route-5, without parasitics) misses the
   slice output budget by up to 531 ps, and hold by 7.0 ps at FF in func and
   10.5 ps in shift, and leaves 21 `scan_in` endpoints unconstrained in every

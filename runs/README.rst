@@ -41,6 +41,8 @@ top-place-17             c212fa9     placement        -640    -123,226     n/m  
 top-size-1               f216682     placement        -353    -22,240      n/m   n/m       n/m     54,590 cells, 68%
 top-size-1               9f095e6     placement        -700    -47,986      n/m   n/m       n/m     54,606 cells, 68%
 top-size-1               e8f0c21     placement        -324    -79,730      n/m   n/m       n/m     55,234 cells, 68%
+top-place-18             c212fa9 +   placement        -785    -579,157     n/m   n/m       n/m     66,425 cells, 68%
+top-route-6              c212fa9 +   detailed route   -658    -239,423     +10   0         35,450  69,904 cells, 68.3%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -55,12 +57,14 @@ slice-route-3 on are signoff's figures; hold is the worst of SS and FF.
 slice-route-2 ran on 5732a30 with the tree settings that b798253 kept
 (BUFx8 tree, BUFx6f leaves). top-route-1 gives setup and hold before
 repair finished and reached no clock tree database. Rows marked + ran the
-RTL of 163c6c4 with the flow of the commit that added their record.
-top-route-3 and -4 give WNS, TNS and hold from their clock tree databases.
+RTL of the commit given with the flow of the commit that added their
+record.
+top-route-3 to -6 give WNS, TNS and hold from their clock tree databases.
 top-route-3's detailed route was killed for memory, and the DRC counts of
 top-route-4 and -5 are those of their first routing pass (42,053 for
-top-route-5 with padded cells). slice-route-6
-built the slice of slice-route-5 again on a new machine and gave the same
+top-route-5 with padded cells), and top-route-6's that of its only pass.
+top-place-18 ran with a region for the final merge that was not committed.
+slice-route-6 built the slice of slice-route-5 again on a new machine and gave the same
 sign-off figures; its record is part of top-route-5.
 
 Other runs that decided something: models-1 (Murphi, four rules changed),

@@ -104,3 +104,13 @@ top-route-4 had taken 30 minutes for a fifth of its work, so this run was
 stopped at the start of that pass, and the route was run once more with
 ``DETAILED_ROUTE_END_ITERATION=0``, which ends after the first pass and
 writes the database with its violations.
+
+The first pass ended at 07:44 with the same 35,450 violations and wrote
+its database. The script then called ``make top-final`` in the main
+checkout, where the RTL of top-size-1 had been merged in the meantime, so
+make saw newer sources and began the flow again from synthesis. It was
+stopped in placement. The routed database was kept, and the final stage
+and GDS were started from a checkout of the routed commit with ORFS's own
+``do-`` steps, which check no dependencies. Those steps and sign-off of the
+routed top had not ended when this record was written, so no GDS, routed
+timing, DRC, LVS, IR drop or flat timing comes from this run yet.

@@ -139,7 +139,10 @@ Open:
   25,000 of them on M2 and M3 in the packed column. The route needs about
   39 GB, and was killed for memory twice when other jobs shared the
   machine. Later passes take hours at these counts, so the run stops after
-  the first pass and goes on to GDS with its violations. The
+  the first pass and goes on to GDS with its violations. That final stage
+  had not ended when these figures were written, so the top's GDS, routed
+  timing, hand-off views, full sign-off, IR drop, scan simulation on a
+  routed top and flat timing with parasitics are still not done. The
   placement must be made less dense at the column's east edge before a
   clean route is possible.
 - The size work added 287 flops and 260 clock gates to the top (12,579

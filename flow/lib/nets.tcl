@@ -18,6 +18,11 @@ proc net_loads {net} {
   return $loads
 }
 
+# The net has a single load, an input pin or a port.
+proc only_load {net} {
+  return [expr {[llength [net_loads $net]] + [llength [$net getBTerms]] == 1}]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

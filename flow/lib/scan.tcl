@@ -138,18 +138,29 @@ proc port_input_net {port_name} {
 }
 
 # Drive an output port from a net in place of its tie cell, keeping the
-# port's buffers.
+# port's buffers. Only the port's own branch moves: a tie or buffer that
+# also feeds other constant inputs keeps them.
 proc drive_port_from {port_name source} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm $port_name] getNet]
+  set load [$block findBTerm $port_name]
+  set net [$load getNet]
+  set branch $load
+  set own 1
   while 1 {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       error "drive_port_from: $port_name has no driver"
     }
     set inst [$driver getInst]
+    if {$own && ![only_load $net]} {
+      set own 0
+    }
     if {[is_buffer $inst]} {
-      set net [[$inst findITerm A] getNet]
+      set load [$inst findITerm A]
+      if {$own} {
+        set branch $load
+      }
+      set net [$load getNet]
       continue
     }
     if {![is_tie $inst]} {
@@ -158,15 +169,31 @@ proc drive_port_from {port_name source} {
     break
   }
 
-  set loads [net_loads $net]
-  foreach bterm [$net getBTerms] {
-    $bterm connect $source
+  set net [$branch getNet]
+  $branch disconnect
+  $branch connect $source
+
+  # buffers and tie cell left driving nothing
+  while {[llength [net_loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      set next [[$inst findITerm A] getNet]
+    } elseif {[is_tie $inst]} {
+      set next ""
+    } else {
+      break
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$next eq ""} {
+      break
+    }
+    set net $next
   }
-  foreach iterm $loads {
-    $iterm connect $source
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
 }
 
 # A flop may end a chain if its output reaches no port and it is not the
@@ -274,12 +301,16 @@ proc nearest_first {flops x y} {
 }
 
 # The bterm or buffer input that hangs on the net of the chain's last flop.
+# The walk stops below a buffer that drives anything besides the way to the
+# port. Repair can put such a buffer between the last flop and its logic,
+# and moving its input to the new last flop fed that logic from the wrong
+# register (99 registers of top-route-6 differed from synthesis).
 proc chain_tail {port_name} {
   set load [[ord::get_db_block] findBTerm $port_name]
   set net [$load getNet]
   while 1 {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || ![only_load $net]} {
       return $load
     }
     set load [[$driver getInst] findITerm A]

@@ -334,8 +334,16 @@ proc restitch_chain {flops scan_in scan_out} {
     $pin connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  lappend old_nets [$tail getNet]
+  set tail_net [$tail getNet]
+  lappend old_nets $tail_net
   $tail disconnect
+
+  # A port's old net that keeps logic loads would still carry the port's
+  # name, and the written netlist would then join those loads to the port
+  # (u_slice4 to u_slice7 took scan_out[18] for slot_seq[1] in top-route-7).
+  if {[string match *dbBTerm* $tail] && [llength [net_loads $tail_net]] > 0} {
+    $tail_net rename "[regsub -all {\W} $scan_out _]logic"
+  }
 
   # The last flop's output also feeds logic, so a port without a buffer of
   # its own gets one.

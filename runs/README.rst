@@ -42,7 +42,7 @@ top-size-1               f216682     placement        -353    -22,240      n/m  
 top-size-1               9f095e6     placement        -700    -47,986      n/m   n/m       n/m     54,606 cells, 68%
 top-size-1               e8f0c21     placement        -324    -79,730      n/m   n/m       n/m     55,234 cells, 68%
 top-place-18             c212fa9 +   placement        -785    -579,157     n/m   n/m       n/m     66,425 cells, 68%
-top-route-6              c212fa9 +   detailed route   -658    -239,423     +10   0         35,450  69,904 cells, 68.3%
+top-route-6              c212fa9 +   GDS              -658    -239,423     +10   0         35,450  69,904 cells, 68.3%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -63,6 +63,8 @@ top-route-3 to -6 give WNS, TNS and hold from their clock tree databases.
 top-route-3's detailed route was killed for memory, and the DRC counts of
 top-route-4 and -5 are those of their first routing pass (42,053 for
 top-route-5 with padded cells), and top-route-6's that of its only pass.
+top-route-6's routed timing (WNS -1,563 ps after one detailed pass) and
+its sign-off and flat timing are in its record.
 top-place-18 ran with a region for the final merge that was not committed.
 slice-route-6 built the slice of slice-route-5 again on a new machine and gave the same
 sign-off figures; its record is part of top-route-5.

@@ -110,7 +110,103 @@ its database. The script then called ``make top-final`` in the main
 checkout, where the RTL of top-size-1 had been merged in the meantime, so
 make saw newer sources and began the flow again from synthesis. It was
 stopped in placement. The routed database was kept, and the final stage
-and GDS were started from a checkout of the routed commit with ORFS's own
-``do-`` steps, which check no dependencies. Those steps and sign-off of the
-routed top had not ended when this record was written, so no GDS, routed
-timing, DRC, LVS, IR drop or flat timing comes from this run yet.
+and GDS were run from a checkout of commit 14be0f0, whose RTL, constraints
+and flow are those of the route, with ORFS's own ``do-`` steps, which check
+no dependencies. The netlist for sign-off was synthesized again there from
+the same RTL.
+
+Final stage and sign-off
+------------------------
+
+The final stage wrote ``6_final.odb`` and the GDS merge took 16 s. The
+routed timing of ``make top-report TOP_STAGE=6_final`` (one corner a
+session, with its own extraction) is far worse than after the tree,
+because the first pass left detours that nothing repaired. The worst path
+runs from ``u_slice7/room_full[22]`` to the tenant state through one
+buffer that drives 113 fF of detoured wire in 1.57 ns::
+
+    6_final at the WC corner
+    wns max -1563.49
+    tns max -615985.12
+    worst slack min -42.93
+
+signoff's full run (``signoff run signoff/keta_mrp.toml``, 36 minutes)
+ended in SIGNOFF FAIL. 12 checks passed, among them bench, coverage,
+mutants, design, crossings, placement, grid, parasitics, corners, sdc,
+constrained and exceptions. Size, slack and goals failed as listed in the
+pending list. These failed:
+
+===========  ==============================================================
+Check        First failure
+===========  ==============================================================
+equiv        99 of 12,300 registers differ from the synthesized netlist
+             (``u_final_merge.half_win_handle``, the request places'
+             ``handle[5]``)
+rtl          3 outputs (``apb_prdata[24]``, ``[26]``, ``[27]``) and 3,668
+             registers differ from the RTL
+gatesim      every run fails on the final netlist (``handle`` bit 5 lost),
+             and every run passes on the synthesized one
+power, ir    not measured, because the workload fails on the final netlist
+structure    constant outputs ``apb_prdata[25]``, ``[28]``, ``[29]`` and
+             ``spill_data[0]``, and 8 unread ``apb_pwdata`` inputs, none
+             listed under ``[[allow]]``
+macros       the slice's LEF differs from the one the layout was placed
+             with (the placed slice's abstract), in its obstructions
+electrical   2,428 pins over the slew limit at SS, 5 over capacitance
+clocks       clock slew 201.7 ps at TT (limit 60), 80 pins over, on strip
+             merge 3's claim flops
+routing      25,036 router violations in signoff's own count
+drc          2,308 violations, most of them M4 spacing and bends in the
+             column
+lvs          1,968 shorts
+levels       the slice's sign-off report predates the RTL of this checkout
+record       ``runs/signoff.csv`` has no row for keta_mrp
+===========  ==============================================================
+
+The equiv failure is a flow bug. The check passes on the placed database
+(``3_4_place_resized``) and fails on the clock tree database, so we walked
+back from each of the top's five ``scan_out`` ports through the buffers to
+the chain's last flop::
+
+    placed    scan_out[16] <- wire48258 <- load_slew48259 (net of 4 loads) <- u_move_control.slice[0][7]
+    tree      scan_out[16] <- wire48258 <- load_slew48259 (net of 4 loads) <- u_ring_config.cfg_valid
+
+The restitch after the tree looked for the first pin on the last flop's
+net by walking back through every buffer. Repair had put a buffer there
+that also fed the flop's own logic, so moving that buffer's input to the
+new last flop fed three of ``u_move_control.slice[0][7]``'s loads from
+``u_ring_config.cfg_valid``. Chains 17 and 18 had the same shape. Commit
+e87616a stops the walk below any buffer that drives more than the way to
+the port, and the tie-cell swap of the first stitch moves only the port's
+own branch as well. The slice's chains end on buffered ports of their own
+and passed both checks.
+
+So the routed top of this run is functionally wrong from the tree on, and
+its gate simulation, power and IR drop cannot be judged. It cannot be
+mended by an ECO worth having, since its RTL is older than the size work
+and its route is dirty. The next route starts from the fixed flow.
+
+Flat timing
+-----------
+
+``make flat-timing`` (sta, both levels' final netlists, each instance
+with the slice's SPEF, the top's SPEF from sign-off) ran all four
+sessions in about 4 minutes each, and every session failed::
+
+    session     setup WNS    setup TNS       hold WNS   slice budgets
+    func SS     -1547.7 ps   -2,728,032 ps   -42.9 ps   21 violated
+    func FF     -929.8 ps    -300,516 ps     -79.5 ps   22 violated
+    shift SS    +940.0 ps    0               -124.3 ps  10 violated
+    shift FF    +1076.5 ps   0               -85.5 ps   12 violated
+
+The slice input budget is missed by 347 to 1,100 ps at SS and the output
+budget by 388 to 1,932 ps, worst at ``u_slice7``, the farthest from the
+column. 21 ``scan_in`` endpoints stay unconstrained in every session, as in
+the trial. The flat figures stand for this dirty route only.
+
+Hand-off
+--------
+
+``make handoff SLICE_ABSTRACT=build/mrp_slice`` collected all thirteen
+views from the routed databases. They are views of the netlist above, so
+none of them is fit to hand on.

@@ -83,6 +83,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the top's plain flops before placement, and its five chains are stitched after global placement"
 
+# structure
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[25]", "apb_prdata[28]", "apb_prdata[29]", "spill_data[0]"]
+reason = "no register defines read data bits 25, 28 and 29 but ID, where they are 0, and bit 0 of a spilled entry is its spare bit, which is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 23, and writes to reserved bits are ignored"
+
 # bump feed points, one per rail every 40 um on the M9 straps (make top-feed-points)
 [power]
 sources.VDD = [

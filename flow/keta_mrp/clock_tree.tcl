@@ -88,12 +88,14 @@ dict for {side pins} $strip_pins {
 }
 
 # ORFS runs the detailed placer straight after the tree builder, with no hook
-# in between. The tree builder is therefore wrapped so that the trunk and its
-# balance go in first and every new buffer in the west column joins the
-# column's group before legalization (see legalize.tcl).
+# in between. The tree builder is therefore wrapped so that the trunk, its
+# balance and the delays of the output registers' gates go in first, and
+# every new buffer in the west column joins the column's group before
+# legalization (see legalize.tcl).
 rename ::clock_tree_synthesis ::keta_tree_builder
 proc ::clock_tree_synthesis {args} {
   ::keta_tree_builder {*}$args
   source [file join $::top_flow clock_trunk.tcl]
+  source [file join $::top_flow clock_ports.tcl]
   source [file join $::top_flow legalize.tcl]
 }

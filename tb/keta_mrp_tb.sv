@@ -2253,6 +2253,88 @@ module keta_mrp_tb;
     start_traffic();
     wait_cycles(100);
     drain("resets end");
+
+    core_reset_during_moves();
+  endtask
+
+  // A core reset empties every slice, so a slice that kept a ring asking for
+  // moves would have the top move it as soon as its tenant is enabled again.
+  // Tenant 5's posted ring is full in every slice, and in slice 2 its last
+  // position is matched, so that slice asks for 15 moves, each at least 11
+  // cycles apart, and the reset comes 30 cycles after the match. After the
+  // reset no ring holds an entry, so tenant 5's enable takes no slot, and a
+  // burst of misses of tenant 6 across it must keep the pipeline latency.
+  localparam int MOVES_TENANT = 5;
+  localparam int BURST_TENANT = 6;
+  localparam int ENABLE_BURST = 96;
+  localparam int ENABLE_MARGIN = 16;
+
+  // every request of a burst accepted in a row and answered at the pipeline latency
+  function automatic void check_burst_latency(tb_request group[$], string what);
+    int late = 0;
+    int first_late = -1;
+    foreach (group[i]) begin
+      int latency = int'(group[i].present_cycle - group[i].accept_cycle) - 1;
+      if (!group[i].arrived || group[i].accept_cycle != group[0].accept_cycle + i ||
+          latency != PIPELINE_LATENCY) begin
+        if (late == 0)
+          first_late = i;
+        late++;
+      end
+    end
+    if (late != 0)
+      bench.fail($sformatf("%s: %0d of %0d requests were not accepted in a row and answered at %0d cycles, the first request %0d, accepted %0d cycles after the first with latency %0d",
+                           what, late, group.size(), PIPELINE_LATENCY, first_late + 1,
+                           group[first_late].accept_cycle - group[0].accept_cycle,
+                           group[first_late].present_cycle - group[first_late].accept_cycle - 1));
+  endfunction
+
+  task automatic core_reset_during_moves();
+    tb_request group[$];
+    tb_request last;
+    tb_apb_op enable;
+    longint enabled_cycle;
+
+    $display("resets: core reset during moves at cycle %0d", bench.cycle);
+    configure(MOVES_TENANT, 96, 4, 100, 1);
+    bench.engine_limit = 0;
+    for (int tag = 0; tag < 16 * SLICES; tag++)
+      void'(bench.send(OP_APPEND_POSTED, MOVES_TENANT, make_key('h25, 0, tag), 2'b00));
+    drain("full ring before the reset");
+    last = bench.send(OP_SEARCH_POSTED, MOVES_TENANT, make_key('h25, 0, 15 * SLICES + 2), 2'b00);
+    wait_results(last);
+    if (!hit_of(last, 15 * SLICES + 2))
+      bench.fail($sformatf("core reset during moves: the search of slice 2's last position answered %s",
+                           result_text(last.result)));
+    wait_cycles(30);
+    pulse_core_reset(CORE_RESET_NS);
+    wait_ready("core reset during moves");
+    wait_core_on_apb();
+
+    // rings written while the tenant is disabled, enable during the burst
+    configure(BURST_TENANT, 0, 1, 1, 1);
+    fw_write(tenant_address(MOVES_TENANT, RING_POSTED), ring_value(96, 4));
+    fw_write(tenant_address(MOVES_TENANT, RING_UNEXPECTED), ring_value(100, 1));
+    for (int k = 0; k < ENABLE_BURST; k++)
+      group.push_back(bench.send(OP_SEARCH_POSTED, BURST_TENANT, make_key('h26, 0, k), 2'b00));
+    wait_cycles(4);
+    enable = bench.apb_post(1, tenant_address(MOVES_TENANT, CONTROL), 1, APB_MIRROR);
+    apb_wait(enable);
+    enabled_cycle = bench.cycle;
+    drain("burst across an enable");
+    if (group[ENABLE_BURST - 1].accept_cycle < enabled_cycle + ENABLE_MARGIN)
+      bench.fail($sformatf("core reset during moves: the burst ended %0d cycles after the enable completed, so the case tests nothing",
+                           group[ENABLE_BURST - 1].accept_cycle - enabled_cycle));
+    check_burst_latency(group, "core reset during moves");
+
+    // nothing of the old list is left, and the emptied ring takes new entries
+    void'(bench.send(OP_SEARCH_POSTED, MOVES_TENANT, make_key('h25, 0, 2), 2'b00));
+    for (int tag = 0; tag < 2 * SLICES; tag++)
+      void'(bench.send(OP_APPEND_POSTED, MOVES_TENANT, make_key('h27, 0, tag), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, MOVES_TENANT, make_key('h27, 0, SLICES + 2), 2'b00));
+    drain("after the reset during moves");
+    fw_check(tenant_address(MOVES_TENANT, STATUS));
+    bench.engine_limit = 4;
   endtask
 
   // Sequence wrap (R8). One receive stays in slice 0 while appends and

@@ -401,11 +401,42 @@ module keta_mrp_tb;
     $display("FIGURE requests_per_kcycle %.1f", rate);
   endtask
 
+  // The wide-gap case needs the ninth retire in slice 1 to find a gap of
+  // eight, so the walker must not have passed a retired position before it.
+  // It passes one only after ten moves have carried heads 0 to 9 to the tail.
+  // Moves are due from the fourth retire on, and one can run only while no
+  // search of the list holds a context. Every search reads 19 positions a
+  // slice in five slots, at least 10 cycles apart, and its result comes 10
+  // cycles after its last grant, which frees its context. The next search's
+  // first slot then comes at most 50 cycles before its result, and a move
+  // read follows the release at the earliest, its write at least 2 cycles
+  // later, and the next read at least 9 cycles after that write. The gaps
+  // after the fourth to eighth searches must therefore hold fewer than ten
+  // moves in all.
+  localparam int MOVE_CYCLES = 11;
+
+  function automatic void check_wide_gap(tb_request behind[$]);
+    int moves = 0;
+    for (int k = 3; k < 8; k++) begin
+      longint released = behind[k].present_cycle;
+      longint next_first = behind[k + 1].present_cycle - PIPELINE_LATENCY + 1 - 4 * NEXT_SLOT_CYCLES;
+      longint room = next_first - 3 - released;
+      if (room >= 0)
+        moves += int'(room / MOVE_CYCLES) + 1;
+    end
+    $display("wide gap: at most %0d moves before the ninth retire, results at %0d to %0d", moves,
+             behind[0].present_cycle, behind[8].present_cycle);
+    if (moves >= 10)
+      bench.fail($sformatf("wide gap: the searches left room for %0d moves before the ninth retire, so the walker may have passed the gap and the case tests nothing",
+                           moves));
+  endfunction
+
   // one request at a time
   task automatic test_latency();
     int in_order[$] = '{0, 1, 2, 4, 5, 6, 7, 8, 10, 11, 12, 13, 14, 15};
     int gap_tenants[$] = '{2, 6, 10, 14};
     int gap_tags[$] = '{9, 17, 1};
+    tb_request behind[$];
     bench.cycle_limit = 30000;
     power_on();
     configure(0, 0, 8, 8, 8);
@@ -502,8 +533,10 @@ module keta_mrp_tb;
       void'(bench.send(OP_APPEND_POSTED, 10, make_key('h4A, 0, seq), 2'b00));
     drain("wide gap setup");
     for (int position = 10; position < 19; position++)
-      void'(bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1 + SLICES * position), 2'b00));
+      behind.push_back(bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1 + SLICES * position),
+                                  2'b00));
     drain("wide gap");
+    check_wide_gap(behind);
     for (int position = 0; position < 10; position++)
       void'(bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1 + SLICES * position), 2'b00));
     drain("wide gap, live entries");

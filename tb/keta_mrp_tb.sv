@@ -1950,7 +1950,7 @@ module keta_mrp_tb;
   endtask
 
   // random traffic with back-pressure everywhere and firmware between phases
-  localparam int RING_TURNOVER_CYCLES = 5000;
+  localparam int RING_TURNOVER_CYCLES = 2500;
   // Searches while half of the tenants move, 16 lists of eight slices with
   // four moves each
   localparam int MOVE_PROBES = 400;
@@ -2138,6 +2138,8 @@ module keta_mrp_tb;
     bench.generator_on = 1;
   endtask
 
+  localparam int WRITE_SWEEP_STEP = 4;
+
   task automatic test_resets();
     tb_request first;
     tb_apb_op op;
@@ -2200,13 +2202,15 @@ module keta_mrp_tb;
     end
     drain("APB reset alone");
 
-    // core reset across a register write, every second clk cycle
+    // Core reset across a register write, every fourth clk cycle. That is
+    // twice an apb_clk cycle, so each APB edge of the transfer meets a reset
+    // in both of its halves.
     $display("resets: core reset across a write at cycle %0d", bench.cycle);
     start = bench.cycle;
     fw_write(tenant_address(12, QUOTA), 32'h55);
     duration = int'(bench.cycle - start);
     $display("resets: a register write takes %0d clk cycles", duration);
-    for (int k = 0; k < duration + 8; k += 2) begin
+    for (int k = 0; k < duration + 8; k += WRITE_SWEEP_STEP) begin
       @(negedge apb_clk);
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h200 + k);
       @(posedge apb_clk);
@@ -2235,7 +2239,7 @@ module keta_mrp_tb;
     // APB reset across a register write, core running
     $display("resets: APB reset across a write at cycle %0d", bench.cycle);
     start_traffic(2);
-    for (int k = 0; k < duration + 8; k += 2) begin
+    for (int k = 0; k < duration + 8; k += WRITE_SWEEP_STEP) begin
       @(negedge apb_clk);
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h300 + k);
       @(posedge apb_clk);

@@ -401,11 +401,42 @@ module keta_mrp_tb;
     $display("FIGURE requests_per_kcycle %.1f", rate);
   endtask
 
+  // The wide-gap case needs the ninth retire in slice 1 to find a gap of
+  // eight, so the walker must not have passed a retired position before it.
+  // It passes one only after ten moves have carried heads 0 to 9 to the tail.
+  // Moves are due from the fourth retire on, and one can run only while no
+  // search of the list holds a context. Every search reads 19 positions a
+  // slice in five slots, at least 10 cycles apart, and its result comes 10
+  // cycles after its last grant, which frees its context. The next search's
+  // first slot then comes at most 50 cycles before its result, and a move
+  // read follows the release at the earliest, its write at least 2 cycles
+  // later, and the next read at least 9 cycles after that write. The gaps
+  // after the fourth to eighth searches must therefore hold fewer than ten
+  // moves in all.
+  localparam int MOVE_CYCLES = 11;
+
+  function automatic void check_wide_gap(tb_request behind[$]);
+    int moves = 0;
+    for (int k = 3; k < 8; k++) begin
+      longint released = behind[k].present_cycle;
+      longint next_first = behind[k + 1].present_cycle - PIPELINE_LATENCY + 1 - 4 * NEXT_SLOT_CYCLES;
+      longint room = next_first - 3 - released;
+      if (room >= 0)
+        moves += int'(room / MOVE_CYCLES) + 1;
+    end
+    $display("wide gap: at most %0d moves before the ninth retire, results at %0d to %0d", moves,
+             behind[0].present_cycle, behind[8].present_cycle);
+    if (moves >= 10)
+      bench.fail($sformatf("wide gap: the searches left room for %0d moves before the ninth retire, so the walker may have passed the gap and the case tests nothing",
+                           moves));
+  endfunction
+
   // one request at a time
   task automatic test_latency();
     int in_order[$] = '{0, 1, 2, 4, 5, 6, 7, 8, 10, 11, 12, 13, 14, 15};
     int gap_tenants[$] = '{2, 6, 10, 14};
     int gap_tags[$] = '{9, 17, 1};
+    tb_request behind[$];
     bench.cycle_limit = 30000;
     power_on();
     configure(0, 0, 8, 8, 8);
@@ -502,8 +533,10 @@ module keta_mrp_tb;
       void'(bench.send(OP_APPEND_POSTED, 10, make_key('h4A, 0, seq), 2'b00));
     drain("wide gap setup");
     for (int position = 10; position < 19; position++)
-      void'(bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1 + SLICES * position), 2'b00));
+      behind.push_back(bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1 + SLICES * position),
+                                  2'b00));
     drain("wide gap");
+    check_wide_gap(behind);
     for (int position = 0; position < 10; position++)
       void'(bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1 + SLICES * position), 2'b00));
     drain("wide gap, live entries");
@@ -1917,7 +1950,7 @@ module keta_mrp_tb;
   endtask
 
   // random traffic with back-pressure everywhere and firmware between phases
-  localparam int RING_TURNOVER_CYCLES = 5000;
+  localparam int RING_TURNOVER_CYCLES = 2500;
   // Searches while half of the tenants move, 16 lists of eight slices with
   // four moves each
   localparam int MOVE_PROBES = 400;
@@ -2105,6 +2138,8 @@ module keta_mrp_tb;
     bench.generator_on = 1;
   endtask
 
+  localparam int WRITE_SWEEP_STEP = 4;
+
   task automatic test_resets();
     tb_request first;
     tb_apb_op op;
@@ -2167,13 +2202,15 @@ module keta_mrp_tb;
     end
     drain("APB reset alone");
 
-    // core reset across a register write, every second clk cycle
+    // Core reset across a register write, every fourth clk cycle. That is
+    // twice an apb_clk cycle, so each APB edge of the transfer meets a reset
+    // in both of its halves.
     $display("resets: core reset across a write at cycle %0d", bench.cycle);
     start = bench.cycle;
     fw_write(tenant_address(12, QUOTA), 32'h55);
     duration = int'(bench.cycle - start);
     $display("resets: a register write takes %0d clk cycles", duration);
-    for (int k = 0; k < duration + 8; k += 2) begin
+    for (int k = 0; k < duration + 8; k += WRITE_SWEEP_STEP) begin
       @(negedge apb_clk);
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h200 + k);
       @(posedge apb_clk);
@@ -2202,7 +2239,7 @@ module keta_mrp_tb;
     // APB reset across a register write, core running
     $display("resets: APB reset across a write at cycle %0d", bench.cycle);
     start_traffic(2);
-    for (int k = 0; k < duration + 8; k += 2) begin
+    for (int k = 0; k < duration + 8; k += WRITE_SWEEP_STEP) begin
       @(negedge apb_clk);
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h300 + k);
       @(posedge apb_clk);
@@ -2253,6 +2290,88 @@ module keta_mrp_tb;
     start_traffic();
     wait_cycles(100);
     drain("resets end");
+
+    core_reset_during_moves();
+  endtask
+
+  // A core reset empties every slice, so a slice that kept a ring asking for
+  // moves would have the top move it as soon as its tenant is enabled again.
+  // Tenant 5's posted ring is full in every slice, and in slice 2 its last
+  // position is matched, so that slice asks for 15 moves, each at least 11
+  // cycles apart, and the reset comes 30 cycles after the match. After the
+  // reset no ring holds an entry, so tenant 5's enable takes no slot, and a
+  // burst of misses of tenant 6 across it must keep the pipeline latency.
+  localparam int MOVES_TENANT = 5;
+  localparam int BURST_TENANT = 6;
+  localparam int ENABLE_BURST = 96;
+  localparam int ENABLE_MARGIN = 16;
+
+  // every request of a burst accepted in a row and answered at the pipeline latency
+  function automatic void check_burst_latency(tb_request group[$], string what);
+    int late = 0;
+    int first_late = -1;
+    foreach (group[i]) begin
+      int latency = int'(group[i].present_cycle - group[i].accept_cycle) - 1;
+      if (!group[i].arrived || group[i].accept_cycle != group[0].accept_cycle + i ||
+          latency != PIPELINE_LATENCY) begin
+        if (late == 0)
+          first_late = i;
+        late++;
+      end
+    end
+    if (late != 0)
+      bench.fail($sformatf("%s: %0d of %0d requests were not accepted in a row and answered at %0d cycles, the first request %0d, accepted %0d cycles after the first with latency %0d",
+                           what, late, group.size(), PIPELINE_LATENCY, first_late + 1,
+                           group[first_late].accept_cycle - group[0].accept_cycle,
+                           group[first_late].present_cycle - group[first_late].accept_cycle - 1));
+  endfunction
+
+  task automatic core_reset_during_moves();
+    tb_request group[$];
+    tb_request last;
+    tb_apb_op enable;
+    longint enabled_cycle;
+
+    $display("resets: core reset during moves at cycle %0d", bench.cycle);
+    configure(MOVES_TENANT, 96, 4, 100, 1);
+    bench.engine_limit = 0;
+    for (int tag = 0; tag < 16 * SLICES; tag++)
+      void'(bench.send(OP_APPEND_POSTED, MOVES_TENANT, make_key('h25, 0, tag), 2'b00));
+    drain("full ring before the reset");
+    last = bench.send(OP_SEARCH_POSTED, MOVES_TENANT, make_key('h25, 0, 15 * SLICES + 2), 2'b00);
+    wait_results(last);
+    if (!hit_of(last, 15 * SLICES + 2))
+      bench.fail($sformatf("core reset during moves: the search of slice 2's last position answered %s",
+                           result_text(last.result)));
+    wait_cycles(30);
+    pulse_core_reset(CORE_RESET_NS);
+    wait_ready("core reset during moves");
+    wait_core_on_apb();
+
+    // rings written while the tenant is disabled, enable during the burst
+    configure(BURST_TENANT, 0, 1, 1, 1);
+    fw_write(tenant_address(MOVES_TENANT, RING_POSTED), ring_value(96, 4));
+    fw_write(tenant_address(MOVES_TENANT, RING_UNEXPECTED), ring_value(100, 1));
+    for (int k = 0; k < ENABLE_BURST; k++)
+      group.push_back(bench.send(OP_SEARCH_POSTED, BURST_TENANT, make_key('h26, 0, k), 2'b00));
+    wait_cycles(4);
+    enable = bench.apb_post(1, tenant_address(MOVES_TENANT, CONTROL), 1, APB_MIRROR);
+    apb_wait(enable);
+    enabled_cycle = bench.cycle;
+    drain("burst across an enable");
+    if (group[ENABLE_BURST - 1].accept_cycle < enabled_cycle + ENABLE_MARGIN)
+      bench.fail($sformatf("core reset during moves: the burst ended %0d cycles after the enable completed, so the case tests nothing",
+                           group[ENABLE_BURST - 1].accept_cycle - enabled_cycle));
+    check_burst_latency(group, "core reset during moves");
+
+    // nothing of the old list is left, and the emptied ring takes new entries
+    void'(bench.send(OP_SEARCH_POSTED, MOVES_TENANT, make_key('h25, 0, 2), 2'b00));
+    for (int tag = 0; tag < 2 * SLICES; tag++)
+      void'(bench.send(OP_APPEND_POSTED, MOVES_TENANT, make_key('h27, 0, tag), 2'b00));
+    void'(bench.send(OP_SEARCH_POSTED, MOVES_TENANT, make_key('h27, 0, SLICES + 2), 2'b00));
+    drain("after the reset during moves");
+    fw_check(tenant_address(MOVES_TENANT, STATUS));
+    bench.engine_limit = 4;
   endtask
 
   // Sequence wrap (R8). One receive stays in slice 0 while appends and

@@ -43,6 +43,7 @@ top-size-1               9f095e6     placement        -700    -47,986      n/m  
 top-size-1               e8f0c21     placement        -324    -79,730      n/m   n/m       n/m     55,234 cells, 68%
 top-place-18             c212fa9 +   placement        -785    -579,157     n/m   n/m       n/m     66,425 cells, 68%
 top-route-6              c212fa9 +   GDS              -658    -239,423     +10   0         35,450  69,904 cells, 68.3%
+top-route-7              e87616a +   GDS              -149    -697         +3    0         47,999  62,165 cells, 68.1%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

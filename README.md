@@ -7,13 +7,13 @@ copies of one hardened match slice (`mrp_slice`, 1,024 entries in four
 merges the searches, spills over-quota appends to host memory and holds the
 registers. It is built in ASAP7 at 800 MHz.
 
-<img src="doc/images/keta_mrp_placed.png" width="600" alt="placed keta_mrp: eight slices in two rows, the top's logic in the west column and the two strips">
+<img src="doc/images/keta_mrp_routed.png" width="600" alt="routed keta_mrp after one detailed pass: eight slices in two rows, the top's wiring packed at the west column's east edge and in both strips">
 
-The placed top of run top-route-5, with one site of padding round every
-cell (slices from the placed slice's abstract): the top row of slices is
-placed R0 and the bottom row MX, and the top's own logic sits in the east
-half of the west column, next to the strips, with the strip merges in the
-north and south strips. The top is not routed yet.
+The top of run top-route-7 after one detailed routing pass, without its
+power grid (`flow/keta_mrp/picture.tcl`, scaled to 1,200 pixels): the
+slices stand in two rows, and the top's logic and wiring crowd the west
+column's east half, next to the strips, which is where the router's
+violations lie. The placed top is in `doc/images/keta_mrp_placed.png`.
 
 <img src="doc/images/mrp_slice_routed.png" width="300" alt="routed mrp_slice: four SRAMs along the south edge in two facing pairs, the logic above them and the pins on the north edge">
 
@@ -26,7 +26,7 @@ sits in the channels between each pair. The placed slice is in
 ## Targets and measured figures
 
 Figures come from the runs named, recorded in `runs/` with their commits,
-and stand as of commit cea1dfa (the commits after it change only documents).
+and stand as of commit 75e0cbb, where CI passed (the commits after it change only documents).
 The slice's figures are signoff's, from its full run on slice-route-6 (the
 slice of slice-route-5 built again on a new machine, with the same
 figures), whose verdict is SIGNOFF PASS: 27 checks pass and the rest have
@@ -43,8 +43,10 @@ mutants those of CI on commit cea1dfa. The design is not signed off.
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +72 ps; hold +6.5 ps at SS and +7.0 ps at FF | slice-route-6 |
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -324 ps, TNS -79,730 ps, before any setup repair (missed); -640 ps and -123,226 ps before the size work | top-size-1 (e8f0c21), top-place-17 |
-| top timing after the clock tree at SS | met | WNS -658 ps, TNS -239,423 ps with no setup repair; -229 ps and -77,665 ps after a setup repair trial; hold +10.3 ps at SS and +9.8 ps at FF (missed) | top-route-6 |
-| top routing | M2 to M7, clean | one pass of detailed routing, 35,450 violations (missed) | top-route-6 |
+| top timing after the clock tree at SS | met | WNS -148.9 ps, TNS -697 ps after setup repair; hold +3.4 ps at SS and +8.2 ps at FF (missed) | top-route-7 |
+| top routed timing | met | WNS -933 ps at SS, hold -27 ps at FF, after one unrepaired detailed pass (missed) | top-route-7 |
+| top routing | M2 to M7, clean | one pass of detailed routing, 47,999 violations (missed) | top-route-7 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 14 checks pass, among them equiv and gate simulation; rtl, routing, drc, lvs, electrical, clocks, power and IR fail (see `signoff/pending`) | top-route-7 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
 | top size | sign-off ceiling of 42,000 logic cells | 47,025 mapped cells, 43,574 logic cells, Yosys with the slices boxed (missed); 53,791 before run top-size-1 | top-size-1 |
 | slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-6 |
@@ -115,6 +117,21 @@ Closed:
 
 Open:
 
+- The top has been routed to GDS twice with one detailed pass each and
+  signed off however dirty (runs/top-route-6.rst, top-route-7.rst). The
+  first run's sign-off showed that the scan restitch after the tree fed
+  logic from the wrong flops (equiv failed); the flow was fixed twice
+  (e87616a, d6192bc), and in top-route-7 equiv and gate simulation pass.
+  Its first pass left 47,999 router violations at the west column's east
+  edge (58 minutes, 32.8 GB), and the column's west half stays nearly
+  empty, so the column must be spread before a clean route. The next run
+  must also place on the routed slice's views, give the power workload the
+  sign-off period of apb_clk, and look into signoff's rtl check, which
+  finds outputs and registers not equal to the RTL although equiv and gate
+  simulation pass. Flat timing with parasitics exists only for the faulty
+  netlist of top-route-6. Output registers behind small clock gates now get
+  delay buffers in the tree (b429754), which no routed run has used yet.
+  No run of the slice's sign-off covers the current top RTL.
 - Top timing misses. At placement, before any setup repair, WNS is
   -324 ps and TNS -79,730 ps (top-size-1, the RTL of this commit). The
   paths from the final merge to the strips' claim flops (-257 ps) and from

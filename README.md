@@ -174,9 +174,7 @@ Open:
   (CI on cea1dfa, the RTL after run top-size-1), on the slice 26 of 30 and
   18 of 20 (bench-5). Survivor 12 of the earlier draw (strip 2's
   first-rank pick with one kept bit held at 1) is caught by the strip-skip
-  cases of run bench-7. The survivor of this draw, 24, holds the release
-  flop output of one slice's reset (`u_reset_release.rst_out_n[15]`) at 1,
-  and no case has been written for it yet. The earlier survivors (top 25
+  cases of run bench-7. The survivor of this draw, 24, holds the release flop output of one slice's reset at 1. A case in the resets run (T36, bench-8, in the tree of 75e0cbb) fails on a hand-made copy of that mutant, but signoff's mutant draw has not been run on it yet. The earlier survivors (top 25
   and 27, slice 1, 14, 17, 28, 92 and 102) are argued in runs bench-4 and
   bench-5 to be invisible at the ports. Several directed cases depend on
   the scheduler's timing. The walker cases, the head search case of the

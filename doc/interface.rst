@@ -341,7 +341,8 @@ The top never sends an append to a ring whose room_full it last saw set.
 
 Retire. The verdict is registered at the end of cycle 11 and launched at the
 end of cycle 12 by flops in the strip of the slice's pair, each pair with its
-own copy of the verdict inputs. The slice named by verdict_slice clears the
+own copy of the verdict inputs and each slice with its own verdict_retire
+flop. The slice named by verdict_slice clears the
 valid bit of verdict_index at the end of cycle 13, with no input flop of its
 own. A search slot whose compare cycle (6) is cycle 14 of that search or
 later sees the cleared bit, so a search can miss the retires of the seven

@@ -604,9 +604,10 @@ module keta_mrp
   );
 
   // pairwise merge in the strips, stages 7 and 8
-  logic [2:0]                   winner_here;
-  logic [3*SLICE_W-1:0]         winner_slice;
-  logic [3*INDEX_W-1:0]         winner_index;
+  logic                         winner_valid;
+  logic [RING_W-1:0]            winner_ring;
+  logic [SLICE_W-1:0]           winner_slice;
+  logic [INDEX_W-1:0]           winner_index;
   logic [7:0]                   pair_valid;
   logic [8*SEQ_W-1:0]           pair_seq;
   logic [8*HANDLE_W-1:0]        pair_handle;
@@ -624,7 +625,7 @@ module keta_mrp
   logic [SLICE_W-1:0]           retire_slice;
   logic [RING_W-1:0]            retire_ring;
   logic [INDEX_W-1:0]           retire_index;
-  logic [3:0]                   verdict_retire;
+  logic [7:0]                   verdict_retire;
   logic [4*SLICE_W-1:0]         verdict_slice;
   logic [4*RING_W-1:0]          verdict_ring;
   logic [4*INDEX_W-1:0]         verdict_index;
@@ -637,7 +638,9 @@ module keta_mrp
     .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
-    .winner_here    (winner_here),
+    .search_ring    (claim_ring),
+    .winner_valid   (winner_valid),
+    .winner_ring    (winner_ring),
     .winner_slice   (winner_slice),
     .winner_index   (winner_index),
     .rpt_valid      (rpt_valid[0 +: 2]),
@@ -664,7 +667,7 @@ module keta_mrp
     .retire_slice   (retire_slice),
     .retire_ring    (retire_ring),
     .retire_index   (retire_index),
-    .verdict_retire (verdict_retire[0]),
+    .verdict_retire (verdict_retire[0 +: 2]),
     .verdict_slice  (verdict_slice[0*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[0*RING_W +: RING_W]),
     .verdict_index  (verdict_index[0*INDEX_W +: INDEX_W])
@@ -678,7 +681,9 @@ module keta_mrp
     .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
-    .winner_here    (winner_here),
+    .search_ring    (claim_ring),
+    .winner_valid   (winner_valid),
+    .winner_ring    (winner_ring),
     .winner_slice   (winner_slice),
     .winner_index   (winner_index),
     .rpt_valid      (rpt_valid[2 +: 2]),
@@ -705,7 +710,7 @@ module keta_mrp
     .retire_slice   (retire_slice),
     .retire_ring    (retire_ring),
     .retire_index   (retire_index),
-    .verdict_retire (verdict_retire[1]),
+    .verdict_retire (verdict_retire[2 +: 2]),
     .verdict_slice  (verdict_slice[1*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[1*RING_W +: RING_W]),
     .verdict_index  (verdict_index[1*INDEX_W +: INDEX_W])
@@ -719,7 +724,9 @@ module keta_mrp
     .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
-    .winner_here    (winner_here),
+    .search_ring    (claim_ring),
+    .winner_valid   (winner_valid),
+    .winner_ring    (winner_ring),
     .winner_slice   (winner_slice),
     .winner_index   (winner_index),
     .rpt_valid      (rpt_valid[4 +: 2]),
@@ -746,7 +753,7 @@ module keta_mrp
     .retire_slice   (retire_slice),
     .retire_ring    (retire_ring),
     .retire_index   (retire_index),
-    .verdict_retire (verdict_retire[2]),
+    .verdict_retire (verdict_retire[4 +: 2]),
     .verdict_slice  (verdict_slice[2*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[2*RING_W +: RING_W]),
     .verdict_index  (verdict_index[2*INDEX_W +: INDEX_W])
@@ -760,7 +767,9 @@ module keta_mrp
     .scan_en        (scan_en),
     .search         (strip_search),
     .search_context (strip_context),
-    .winner_here    (winner_here),
+    .search_ring    (claim_ring),
+    .winner_valid   (winner_valid),
+    .winner_ring    (winner_ring),
     .winner_slice   (winner_slice),
     .winner_index   (winner_index),
     .rpt_valid      (rpt_valid[6 +: 2]),
@@ -787,7 +796,7 @@ module keta_mrp
     .retire_slice   (retire_slice),
     .retire_ring    (retire_ring),
     .retire_index   (retire_index),
-    .verdict_retire (verdict_retire[3]),
+    .verdict_retire (verdict_retire[6 +: 2]),
     .verdict_slice  (verdict_slice[3*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[3*RING_W +: RING_W]),
     .verdict_index  (verdict_index[3*INDEX_W +: INDEX_W])
@@ -813,8 +822,8 @@ module keta_mrp
     .search           (merge_search),
     .ring             (merge_ring),
     .ring_next        (land_ring),
-    .claim_ring       (claim_ring),
-    .winner_here      (winner_here),
+    .winner_valid     (winner_valid),
+    .winner_ring      (winner_ring),
     .winner_slice     (winner_slice),
     .winner_index     (winner_index),
     .verdict_valid    (verdict_valid),
@@ -909,7 +918,7 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire[0]),
+    .verdict_retire (verdict_retire[1]),
     .verdict_slice  (verdict_slice[0*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[0*RING_W +: RING_W]),
     .verdict_index  (verdict_index[0*INDEX_W +: INDEX_W]),
@@ -946,7 +955,7 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire[1]),
+    .verdict_retire (verdict_retire[2]),
     .verdict_slice  (verdict_slice[1*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[1*RING_W +: RING_W]),
     .verdict_index  (verdict_index[1*INDEX_W +: INDEX_W]),
@@ -983,7 +992,7 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire[1]),
+    .verdict_retire (verdict_retire[3]),
     .verdict_slice  (verdict_slice[1*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[1*RING_W +: RING_W]),
     .verdict_index  (verdict_index[1*INDEX_W +: INDEX_W]),
@@ -1020,7 +1029,7 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire[2]),
+    .verdict_retire (verdict_retire[4]),
     .verdict_slice  (verdict_slice[2*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[2*RING_W +: RING_W]),
     .verdict_index  (verdict_index[2*INDEX_W +: INDEX_W]),
@@ -1057,7 +1066,7 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire[2]),
+    .verdict_retire (verdict_retire[5]),
     .verdict_slice  (verdict_slice[2*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[2*RING_W +: RING_W]),
     .verdict_index  (verdict_index[2*INDEX_W +: INDEX_W]),
@@ -1094,7 +1103,7 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire[3]),
+    .verdict_retire (verdict_retire[6]),
     .verdict_slice  (verdict_slice[3*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[3*RING_W +: RING_W]),
     .verdict_index  (verdict_index[3*INDEX_W +: INDEX_W]),
@@ -1131,7 +1140,7 @@ module keta_mrp
     .slot_wild      (slot_wild),
     .slot_seq       (slot_seq),
     .slot_handle    (slot_handle),
-    .verdict_retire (verdict_retire[3]),
+    .verdict_retire (verdict_retire[7]),
     .verdict_slice  (verdict_slice[3*SLICE_W +: SLICE_W]),
     .verdict_ring   (verdict_ring[3*RING_W +: RING_W]),
     .verdict_index  (verdict_index[3*INDEX_W +: INDEX_W]),

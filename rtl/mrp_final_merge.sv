@@ -1,13 +1,14 @@
-// Stage 9 lands the four pairs in flops beside the merge, so stage 10 works on
-// local flops only. Stage 10 skips every candidate that one of the four
-// previous slots has won and merges the pairs to one, with the order of the
-// candidates compared beside the skip, and keeps the winners of the last
-// slots for itself and, in a copy of its own, for the strips. Stage 11 gives the verdict: complete
-// with a hit or a miss, continue with the next slot, or squash. A continue or
-// squash also squashes every younger search slot of the list in flight, and
-// a search that needs another slot while an older search of its list was in
-// flight at its first slot is squashed instead, because its running best may
-// hold an entry that the older search has taken since.
+// Stage 9 lands the four pairs in flops beside the merge, and at the end of
+// the wire from the strips it checks them against the older recent winners,
+// so stage 10 works on local flops only. Stage 10 skips the candidate that
+// the slot just ahead has won, takes the oldest candidate left, and keeps the
+// winners of the last slots for itself and, in a copy, for the strips. Stage
+// 11 gives the verdict: complete with a hit or a miss, continue with the next
+// slot, or squash. A continue or squash also squashes every younger search
+// slot of the list in flight, and a search that needs another slot while an
+// older search of its list was in flight at its first slot is squashed
+// instead, because its running best may hold an entry that the older search
+// has taken since.
 module mrp_final_merge
   import mrp_pkg::*;
 #(
@@ -35,11 +36,11 @@ module mrp_final_merge
   input  logic [RING_W-1:0]             ring,
   input  logic [RING_W-1:0]             ring_next,
 
-  // winners 5 to 7 slots back, of the list of the slot in stage 7
-  input  logic [RING_W-1:0]             claim_ring,
-  output logic [2:0]                    winner_here,
-  output logic [3*SLICE_W-1:0]          winner_slice,
-  output logic [3*INDEX_W-1:0]          winner_index,
+  // copy of the last winner for the strips
+  output logic                          winner_valid,
+  output logic [RING_W-1:0]             winner_ring,
+  output logic [SLICE_W-1:0]            winner_slice,
+  output logic [INDEX_W-1:0]            winner_index,
 
   // the slot in stage 11
   input  logic                          verdict_valid,
@@ -100,7 +101,6 @@ module mrp_final_merge
   localparam logic [2:0] KIND_SPILL = 3'd5;
   localparam logic [2:0] KIND_ERROR = 3'd6;
   localparam int RECORDS = 4;
-  localparam int COPIES = WINNER_SLOTS - RECORDS;
 
   // Candidates and bounds are distinct matching entries of one search, whose
   // ages lie below 2^22, so the sign of their 23-bit difference orders them
@@ -111,71 +111,43 @@ module mrp_final_merge
     return !difference[SEQ_W-2];
   endfunction
 
-  // Recent winners. Entry 0 is the slot one ahead of the slot in stage 10,
-  // and the merge checks entries 0 to 3. When a slot is in stage 7, entries 1
-  // to 3 are five to seven slots ahead of it, and the strips take those from
-  // a copy. The copy keeps the record's flops beside the merge instead of
-  // halfway to the strips. The south pairs' half of the merge checks a second
-  // copy, so each half can sit beside its own landing flops. Every copy is
-  // kept, or synthesis would merge them. The strips' copy is also stored
+  // Recent winners. Entry 0 is the slot one ahead of the slot in stage 10.
+  // Entries 1 to 3 are checked against the pairs on their way in, in stage
+  // 9, and only entry 0 closes the loop from one slot's pick to the next one
+  // in stage 10. The strips check the winners five to seven slots ahead of
+  // their slot in stage 8 from flops of their own, fed from a copy of entry
+  // 1. The copy is loaded from entry 0, so the long wire to the strips hangs
+  // on neither the merge's pick nor the record. It is kept and stored
   // inverted, because the keep attribute alone did not stop synthesis from
-  // merging it with the record entry of the same input, which sits beside
-  // the merge. The south copy is left to that merge, because a separate one
-  // beside the south landing flops puts a second, distant load on the merge's
-  // own pick.
+  // merging it with the record entry of the same input.
   logic                    record_valid [RECORDS];
   logic [RING_W-1:0]       record_ring [RECORDS];
   logic [SLICE_W-1:0]      record_slice [RECORDS];
   logic [INDEX_W-1:0]      record_index [RECORDS];
-  logic                    south_valid [RECORDS];
-  logic [SLICE_W-1:0]      south_slice [RECORDS];
-  logic [INDEX_W-1:0]      south_index [RECORDS];
-  logic                    copy_valid [COPIES];
-  logic [RING_W-1:0]       copy_ring [COPIES];
-  logic [SLICE_W-1:0]      copy_slice [COPIES];
-  logic [INDEX_W-1:0]      copy_index [COPIES];
 
-  logic                    copy_valid_n [COPIES];
-  logic [RING_W-1:0]       copy_ring_n [COPIES];
-  logic [SLICE_W-1:0]      copy_slice_n [COPIES];
-  logic [INDEX_W-1:0]      copy_index_n [COPIES];
+  logic                    copy_valid_n;
+  logic [RING_W-1:0]       copy_ring_n;
+  logic [SLICE_W-1:0]      copy_slice_n;
+  logic [INDEX_W-1:0]      copy_index_n;
 
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int e = 0; e < COPIES; e++) begin
-        copy_valid_n[e] <= 1'b1;
-      end
+      copy_valid_n <= 1'b1;
     end else begin
-      for (int e = 0; e < COPIES; e++) begin
-        copy_valid_n[e] <= !record_valid[e];
-      end
+      copy_valid_n <= !record_valid[0];
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    for (int e = 0; e < COPIES; e++) begin
-      copy_ring_n[e] <= ~record_ring[e];
-      copy_slice_n[e] <= ~record_slice[e];
-      copy_index_n[e] <= ~record_index[e];
-    end
+    copy_ring_n <= ~record_ring[0];
+    copy_slice_n <= ~record_slice[0];
+    copy_index_n <= ~record_index[0];
   end
 
-  always_comb begin
-    for (int e = 0; e < COPIES; e++) begin
-      copy_valid[e] = !copy_valid_n[e];
-      copy_ring[e] = ~copy_ring_n[e];
-      copy_slice[e] = ~copy_slice_n[e];
-      copy_index[e] = ~copy_index_n[e];
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < COPIES; e++) begin
-      winner_here[e] = copy_valid[e] && (copy_ring[e] == claim_ring);
-      winner_slice[e*SLICE_W +: SLICE_W] = copy_slice[e];
-      winner_index[e*INDEX_W +: INDEX_W] = copy_index[e];
-    end
-  end
+  assign winner_valid = !copy_valid_n;
+  assign winner_ring = ~copy_ring_n;
+  assign winner_slice = ~copy_slice_n;
+  assign winner_index = ~copy_index_n;
 
   // stage 9: landing flops, candidates c = 2p + rank
   logic [7:0]              land_valid;
@@ -243,180 +215,128 @@ module mrp_final_merge
     end
   end
 
-  // Stage 10: skip the candidates won by the four previous slots. Whether a
-  // record is of the slot's list is registered a cycle ahead, from the ring
-  // of the slot in stage 9.
-  logic [RECORDS-1:0]      same_ring;
-  logic [RECORDS-1:0]      south_same;
-  logic [RECORDS-1:0]      record_here;
-  logic [RECORDS-1:0]      south_here;
+  // Stage 9 also checks every candidate against record entries 0 to 2,
+  // which are entries 1 to 3 in stage 10. The compares sit at the end of the
+  // wire from the strips, so stage 10 takes one flop for each candidate.
+  logic [7:0]              early_taken;
 
-  (* keep *) always_ff @(posedge clk) begin
-    same_ring[0] <= (ring == ring_next);
-    for (int e = 1; e < RECORDS; e++) begin
-      same_ring[e] <= (record_ring[e-1] == ring_next);
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      early_taken[c] <= 1'b0;
+      for (int e = 0; e < RECORDS - 1; e++) begin
+        if (record_valid[e] && (record_ring[e] == ring_next) &&
+            (record_slice[e] == pair_slice[c*SLICE_W +: SLICE_W]) && (record_index[e] == pair_index[c*INDEX_W +: INDEX_W])) begin
+          early_taken[c] <= 1'b1;
+        end
+      end
     end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    south_same[0] <= (ring == ring_next);
-    for (int e = 1; e < RECORDS; e++) begin
-      south_same[e] <= (record_ring[e-1] == ring_next);
-    end
-  end
-
+  // Stage 10: skip the candidate won by the slot just ahead. Whether it is
+  // of the slot's list is registered a cycle ahead.
+  logic                    same_ring;
+  logic                    record_here;
   logic [7:0]              taken;
   logic [7:0]              open;
-  logic [3:0]              has;
-  logic [3:0]              rank;
+
+  always_ff @(posedge clk) begin
+    same_ring <= (ring == ring_next);
+  end
 
   always_comb begin
-    for (int e = 0; e < RECORDS; e++) begin
-      record_here[e] = record_valid[e] && same_ring[e];
-      south_here[e] = south_valid[e] && south_same[e];
-    end
+    record_here = record_valid[0] && same_ring;
     for (int c = 0; c < 8; c++) begin
-      taken[c] = 1'b0;
-      for (int e = 0; e < RECORDS; e++) begin
-        if ((c < 4) && record_here[e] && (record_slice[e] == slice[c]) && (record_index[e] == index[c])) begin
-          taken[c] = 1'b1;
-        end
-        if ((c >= 4) && south_here[e] && (south_slice[e] == slice[c]) && (south_index[e] == index[c])) begin
-          taken[c] = 1'b1;
-        end
-      end
+      taken[c] = early_taken[c] || (record_here && (record_slice[0] == slice[c]) && (record_index[0] == index[c]));
       open[c] = land_valid[c] && !taken[c];
     end
-    for (int p = 0; p < 4; p++) begin
-      has[p] = open[2*p] || open[2*p + 1];
-      rank[p] = !open[2*p];
-    end
   end
 
-  // Order of every two candidates of different pairs, from the landing
-  // flops beside the skip. order[p][q][i][j] is candidate 2p+i older than 2q+j.
-  logic                    order [4][4][2][2];
+  // Order of every two candidates, compared from the landing flops beside
+  // the skip. Within a pair the first is the older.
+  logic                    order [8][8];
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int q = 0; q < 4; q++) begin
-        for (int i = 0; i < 2; i++) begin
-          for (int j = 0; j < 2; j++) begin
-            order[p][q][i][j] = 1'b0;
-          end
+    for (int c = 0; c < 8; c++) begin
+      for (int d = 0; d < 8; d++) begin
+        if (c/2 == d/2) begin
+          order[c][d] = (c < d);
+        end else if (c/2 < d/2) begin
+          order[c][d] = older(seq[c], seq[d]);
+        end else begin
+          order[c][d] = !older(seq[d], seq[c]);
         end
       end
-    end
-    for (int p = 0; p < 4; p++) begin
-      for (int q = p + 1; q < 4; q++) begin
-        for (int i = 0; i < 2; i++) begin
-          for (int j = 0; j < 2; j++) begin
-            order[p][q][i][j] = older(seq[2*p + i], seq[2*q + j]);
-            order[q][p][j][i] = !order[p][q][i][j];
-          end
-        end
-      end
-    end
-    // within a pair the first candidate is the older
-    for (int p = 0; p < 4; p++) begin
-      order[p][p][0][1] = 1'b1;
     end
   end
 
-  // The flagged candidates older than each possible pick, formed beside the
-  // skip. A flagged candidate may hide a younger match of its slice, which
-  // matters only if the candidate is older than the pick, and that can only
-  // be the case once the candidate is taken.
+  // The pick is the open candidate that is older than every other open one,
+  // formed for all eight at once, so the loop holds no tree of selects.
+  logic [7:0]              pick;
+  logic                    final_has;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      pick[c] = open[c];
+      for (int d = 0; d < 8; d++) begin
+        if ((d != c) && open[d] && !order[c][d]) begin
+          pick[c] = 1'b0;
+        end
+      end
+    end
+    final_has = |open;
+  end
+
+  // The flagged candidates older than each possible pick. A flagged
+  // candidate may hide a younger match of its slice, which matters only if
+  // the candidate is older than the pick, and that can only be the case once
+  // the candidate is taken. Each bound is ordered against every candidate,
+  // its own two coming ordered from the strip.
   logic [7:0]              tail_before;
+  logic                    bound_before_pick [4][8];
 
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       tail_before[d] = 1'b0;
       for (int c = 0; c < 8; c++) begin
-        if ((c != d) && land_valid[c] && tail[c] && order[c/2][d/2][c%2][d%2]) begin
+        if ((c != d) && land_valid[c] && tail[c] && order[c][d]) begin
           tail_before[d] = 1'b1;
         end
       end
     end
-  end
-
-  // The bound of each pair against every candidate, formed beside the skip
-  // like the orders. Its own candidates come ordered from the strip.
-  logic                    bound_before_pick [4][8];
-
-  always_comb begin
     for (int p = 0; p < 4; p++) begin
       for (int d = 0; d < 8; d++) begin
-        if (d/2 == p) begin
-          bound_before_pick[p][d] = hidden_before[d];
-        end else begin
-          bound_before_pick[p][d] = older(hidden[p], seq[d]);
-        end
+        bound_before_pick[p][d] = (d/2 == p) ? hidden_before[d] : older(hidden[p], seq[d]);
       end
     end
   end
 
-  // Merge tree over the pairs' survivors. Each half reads its survivor's
-  // fields while the two halves are compared, so the last select is two to one.
-  logic [1:0]              half_has;
-  logic [1:0]              half_pair [2];
-  logic [1:0]              half_rank;
-  logic [3:0]              half_select [2];
-  logic [HANDLE_W-1:0]     half_handle [2];
-  logic [RESULT_SEQ_W-1:0] half_seq [2];
-  logic [INDEX_W-1:0]      half_index [2];
-  logic [SLICE_W-1:0]      half_slice [2];
-  logic [1:0]              half_tail;
-  logic [3:0]              half_bound [2];
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_has[h] = has[2*h] || has[2*h + 1];
-      if (has[2*h] && (!has[2*h + 1] || order[2*h][2*h + 1][rank[2*h]][rank[2*h + 1]])) begin
-        half_pair[h] = 2'(2*h);
-        half_rank[h] = rank[2*h];
-      end else begin
-        half_pair[h] = 2'(2*h + 1);
-        half_rank[h] = rank[2*h + 1];
-      end
-      for (int i = 0; i < 4; i++) begin
-        half_select[h][i] = (half_pair[h][0] == i[1]) && (half_rank[h] == i[0]);
-      end
-      half_handle[h] = '0;
-      half_seq[h] = '0;
-      half_index[h] = '0;
-      half_slice[h] = '0;
-      half_tail[h] = 1'b0;
-      half_bound[h] = '0;
-      for (int i = 0; i < 4; i++) begin
-        half_handle[h] = half_handle[h] | (handle[4*h + i] & {HANDLE_W{half_select[h][i]}});
-        half_seq[h] = half_seq[h] | (seq[4*h + i][RESULT_SEQ_W-1:0] & {RESULT_SEQ_W{half_select[h][i]}});
-        half_index[h] = half_index[h] | (index[4*h + i] & {INDEX_W{half_select[h][i]}});
-        half_slice[h] = half_slice[h] | (slice[4*h + i] & {SLICE_W{half_select[h][i]}});
-        half_tail[h] = half_tail[h] | (tail_before[4*h + i] && half_select[h][i]);
-        for (int p = 0; p < 4; p++) begin
-          half_bound[h][p] = half_bound[h][p] | (bound_before_pick[p][4*h + i] && half_select[h][i]);
-        end
-      end
-    end
-  end
-
-  logic                    left_wins;
-  logic                    final_has;
-  logic                    tail_older;
+  // one-hot reads of the pick
+  logic [HANDLE_W-1:0]     pick_handle;
+  logic [RESULT_SEQ_W-1:0] pick_seq;
   logic [INDEX_W-1:0]      pick_index;
   logic [SLICE_W-1:0]      pick_slice;
+  logic                    pick_tail;
+  logic [3:0]              pick_bound;
+  logic                    tail_older;
 
   always_comb begin
-    left_wins = half_has[0] && (!half_has[1] || order[half_pair[0]][half_pair[1]][half_rank[0]][half_rank[1]]);
-    final_has = half_has[0] || half_has[1];
-    pick_index = left_wins ? half_index[0] : half_index[1];
-    pick_slice = left_wins ? half_slice[0] : half_slice[1];
-    if (final_has) begin
-      tail_older = left_wins ? half_tail[0] : half_tail[1];
-    end else begin
-      tail_older = |(land_valid & tail);
+    pick_handle = '0;
+    pick_seq = '0;
+    pick_index = '0;
+    pick_slice = '0;
+    pick_tail = 1'b0;
+    pick_bound = '0;
+    for (int c = 0; c < 8; c++) begin
+      pick_handle = pick_handle | (handle[c] & {HANDLE_W{pick[c]}});
+      pick_seq = pick_seq | (seq[c][RESULT_SEQ_W-1:0] & {RESULT_SEQ_W{pick[c]}});
+      pick_index = pick_index | (index[c] & {INDEX_W{pick[c]}});
+      pick_slice = pick_slice | (slice[c] & {SLICE_W{pick[c]}});
+      pick_tail = pick_tail | (tail_before[c] && pick[c]);
+      for (int p = 0; p < 4; p++) begin
+        pick_bound[p] = pick_bound[p] | (bound_before_pick[p][c] && pick[c]);
+      end
     end
+    tail_older = final_has ? pick_tail : |(land_valid & tail);
   end
 
   // stage 11 flops
@@ -429,11 +349,7 @@ module mrp_final_merge
   logic                    stale;
   logic                    tail_flag;
   logic [3:0]              bound_flag;
-  logic [3:0]              unknown_left;
-  logic [3:0]              unknown_right;
-  logic                    left_won;
-  logic [RESULT_SEQ_W-1:0] half_win_seq [2];
-  logic [HANDLE_W-1:0]     half_win_handle [2];
+  logic [3:0]              unknown;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -451,20 +367,11 @@ module mrp_final_merge
     end
   end
 
-  // The sequence and handle are chosen in stage 11, which keeps them off
-  // the merge's last select.
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      half_win_seq[h] <= half_seq[h];
-      half_win_handle[h] <= half_handle[h];
-    end
-    unknown_left <= half_bound[0];
-    unknown_right <= half_bound[1];
-    left_won <= left_wins;
+    win_seq <= pick_seq;
+    win_handle <= pick_handle;
+    unknown <= pick_bound;
   end
-
-  assign win_seq = left_won ? half_win_seq[0] : half_win_seq[1];
-  assign win_handle = left_won ? half_win_handle[0] : half_win_handle[1];
 
   (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -490,28 +397,6 @@ module mrp_final_merge
     end
   end
 
-  (* keep *) always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int e = 0; e < RECORDS; e++) begin
-        south_valid[e] <= 1'b0;
-      end
-    end else begin
-      south_valid[0] <= search && final_has && !land_more;
-      for (int e = 1; e < RECORDS; e++) begin
-        south_valid[e] <= south_valid[e-1];
-      end
-    end
-  end
-
-  (* keep *) always_ff @(posedge clk) begin
-    south_slice[0] <= pick_slice;
-    south_index[0] <= pick_index;
-    for (int e = 1; e < RECORDS; e++) begin
-      south_slice[e] <= south_slice[e-1];
-      south_index[e] <= south_index[e-1];
-    end
-  end
-
   assign win_slice = record_slice[0];
   assign win_index = record_index[0];
 
@@ -522,7 +407,7 @@ module mrp_final_merge
   always_comb begin
     unknown_older = tail_flag;
     for (int p = 0; p < 4; p++) begin
-      if (bound_flag[p] && (!win_valid || (left_won ? unknown_left[p] : unknown_right[p]))) begin
+      if (bound_flag[p] && (!win_valid || unknown[p])) begin
         unknown_older = 1'b1;
       end
     end

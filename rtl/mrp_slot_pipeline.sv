@@ -276,10 +276,22 @@ module mrp_slot_pipeline
     end
   end
 
+  // The strips' search bit is a flop of its own, formed from stage 5 as the
+  // record moves on, so the wire along the strips starts at a flop.
+  logic                    strip_search_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strip_search_q <= 1'b0;
+    end else begin
+      strip_search_q <= stage_search[5] && !(squash_now && ({stage_tenant[5], stage_list[5]} == squash_ring));
+    end
+  end
+
   // views for the merge
   assign claim_ring = {stage_tenant[7], stage_list[7]};
   assign strip_context = stage_context[6];
-  assign strip_search = stage_search[6];
+  assign strip_search = strip_search_q;
   assign land_ring = {stage_tenant[9], stage_list[9]};
   assign merge_ring = {stage_tenant[10], stage_list[10]};
   assign merge_search = stage_search[10];

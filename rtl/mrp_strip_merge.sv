@@ -1,13 +1,13 @@
-// Stages 6 to 8 for two neighbouring slices. In stages 6 and 7 the strip
-// registers the slot, and in stage 7 the three older recent winners of the
-// slot's list that name one of its two slices, so stage 8 checks each slice's two reported
-// candidates against local flops only, and the two oldest survivors of the
-// pair are registered. The final merge checks the four younger winners
-// itself and may take both
-// candidates of a pair, so the strip also passes what lies behind them: each
-// candidate that is the last one kept of a slice with a third match is
-// flagged, and the bound holds the oldest entry of the pair not passed on.
-// The strip also launches the retire to its two slices.
+// Stages 6 to 8 for two neighbouring slices. The strip keeps its own copy of
+// the final merge's record of recent winners, shifted along beside the
+// compare, and registers the slot on its way along the strip, so stage 8
+// skips the candidates won five to seven slots earlier against local flops
+// only, and the two oldest survivors of the pair are registered. The final
+// merge checks the four younger winners itself and may take both candidates
+// of a pair, so the strip also passes what lies behind them: each candidate
+// that is the last one kept of a slice with a third match is flagged, and the
+// bound holds the oldest entry of the pair not passed on. The strip also
+// launches the retire to its two slices.
 module mrp_strip_merge
   import mrp_pkg::*;
 #(
@@ -18,13 +18,15 @@ module mrp_strip_merge
   input  logic                        rst_n,
   input  logic                        scan_en,
 
-  // the slot in stage 6, and the winners 5 to 7 slots before the slot in
-  // stage 7 of that slot's list
+  // the slot in stages 6 and 7, and the final merge's copy of the winner
+  // of the slot four ahead of the slot in stage 6
   input  logic                        search,
   input  logic [CONTEXT_W-1:0]        search_context,
-  input  logic [2:0]                  winner_here,
-  input  logic [3*SLICE_W-1:0]        winner_slice,
-  input  logic [3*INDEX_W-1:0]        winner_index,
+  input  logic [RING_W-1:0]           search_ring,
+  input  logic                        winner_valid,
+  input  logic [RING_W-1:0]           winner_ring,
+  input  logic [SLICE_W-1:0]          winner_slice,
+  input  logic [INDEX_W-1:0]          winner_index,
 
   // reports of the even and odd slice
   input  logic [1:0]                  rpt_valid,
@@ -55,7 +57,7 @@ module mrp_strip_merge
   input  logic [SLICE_W-1:0]          retire_slice,
   input  logic [RING_W-1:0]           retire_ring,
   input  logic [INDEX_W-1:0]          retire_index,
-  output logic                        verdict_retire,
+  output logic [1:0]                  verdict_retire,
   output logic [SLICE_W-1:0]          verdict_slice,
   output logic [RING_W-1:0]           verdict_ring,
   output logic [INDEX_W-1:0]          verdict_index
@@ -71,51 +73,77 @@ module mrp_strip_merge
   endfunction
 
   // Stages 6 and 7: the slot's view, registered twice on its way along the
-  // strip, and the winners of this pair. The four strips register the same
-  // slot view, so their flops are kept, or synthesis would merge them into
-  // one. A winner's index is loaded only for this pair. The claims need no
-  // reset, because no report counts while the slot view is in reset.
+  // strip. The four strips register the same slot view, so their flops are
+  // kept, or synthesis would merge them into one. The view needs no reset or
+  // hold of its own, because the search bit comes from a flop that is reset.
   logic                    early_search;
   logic [CONTEXT_W-1:0]    early_context;
   logic                    slot_search;
   logic [CONTEXT_W-1:0]    slot_context;
-  logic [2:0]              claim [2];
-  logic [INDEX_W-1:0]      claim_index [3];
+  logic [RING_W-1:0]       slot_ring;
 
   (* keep *) always_ff @(posedge clk) begin
-    early_search <= rst_n && search;
-    if (search) begin
-      early_context <= search_context;
-    end
-    slot_search <= rst_n && early_search;
-    if (early_search) begin
-      slot_context <= early_context;
-    end
+    early_search <= search;
+    early_context <= search_context;
+    slot_search <= early_search;
+    slot_context <= early_context;
+    slot_ring <= search_ring;
   end
 
-  always_ff @(posedge clk) begin
+  // Winners of the three slots five to seven ahead of the slot in stage 8,
+  // shifted along from the final merge's copy. Entry e holds the winner of the
+  // slot 5 + e ahead. Of the slice only whether the winner lies in this pair
+  // and which of its two slices is kept, and no entry needs a reset, because
+  // no report counts while the slot view is in reset. Entry 0 loads its ring,
+  // slice and index only for a winner of this pair. Its clock gate keeps the
+  // four strips' shifts apart, because synthesis merged them in spite of the
+  // keep attribute.
+  logic [2:0]                  winner_mine;
+  logic [2:0]                  winner_odd;
+  logic [2:0][RING_W-1:0]      winner_ring_q;
+  logic [2:0][INDEX_W-1:0]     winner_index_q;
+  logic                        winner_load;
+  logic                        winner_clk;
+  logic                        first_odd;
+  logic [RING_W-1:0]           first_ring;
+  logic [INDEX_W-1:0]          first_index;
+  logic [1:0]                  later_odd;
+  logic [1:0][RING_W-1:0]      later_ring;
+  logic [1:0][INDEX_W-1:0]     later_index;
+
+  assign winner_load = winner_valid && (winner_slice[SLICE_W-1:1] == PAIR);
+
+  mrp_clock_gate u_winner_gate (
+    .clk         (clk),
+    .enable      (winner_load),
+    .test_enable (scan_en),
+    .gated_clk   (winner_clk)
+  );
+
+  always_ff @(posedge winner_clk) begin
+    first_odd <= winner_slice[0];
+    first_ring <= winner_ring;
+    first_index <= winner_index;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    winner_mine <= {winner_mine[1:0], winner_load};
+    later_odd <= {later_odd[0], first_odd};
+    later_ring <= {later_ring[0], first_ring};
+    later_index <= {later_index[0], first_index};
+  end
+
+  assign winner_odd = {later_odd, first_odd};
+  assign winner_ring_q = {later_ring, first_ring};
+  assign winner_index_q = {later_index, first_index};
+
+  logic [2:0]              claim [2];
+
+  always_comb begin
     for (int e = 0; e < 3; e++) begin
-      claim[0][e] <= winner_here[e] && (winner_slice[e*SLICE_W +: SLICE_W] == {PAIR, 1'b0});
-      claim[1][e] <= winner_here[e] && (winner_slice[e*SLICE_W +: SLICE_W] == {PAIR, 1'b1});
+      claim[0][e] = winner_mine[e] && !winner_odd[e] && (winner_ring_q[e] == slot_ring);
+      claim[1][e] = winner_mine[e] && winner_odd[e] && (winner_ring_q[e] == slot_ring);
     end
-  end
-
-  for (genvar e = 0; e < 3; e++) begin : gen_claim
-    logic               claim_clk;
-    logic [INDEX_W-1:0] held_index;
-
-    mrp_clock_gate u_claim_gate (
-      .clk         (clk),
-      .enable      (winner_here[e] && (winner_slice[e*SLICE_W + 1 +: 2] == PAIR)),
-      .test_enable (scan_en),
-      .gated_clk   (claim_clk)
-    );
-
-    always_ff @(posedge claim_clk) begin
-      held_index <= winner_index[e*INDEX_W +: INDEX_W];
-    end
-
-    assign claim_index[e] = held_index;
   end
 
   // stage 8 candidates: slice x, rank j at index 2x+j
@@ -138,7 +166,7 @@ module mrp_strip_merge
       present[c] = report_ok[c/2] && rpt_hit[c];
       taken[c] = 1'b0;
       for (int e = 0; e < 3; e++) begin
-        if (claim[c/2][e] && (claim_index[e] == index[c])) begin
+        if (claim[c/2][e] && (winner_index_q[e] == index[c])) begin
           taken[c] = 1'b1;
         end
       end
@@ -146,18 +174,14 @@ module mrp_strip_merge
     end
   end
 
-  // first and second survivor of each slice, and the last one kept of a
-  // slice that saw a third match
-  logic [1:0]              has_first;
-  logic [1:0]              has_second;
+  // first survivor of each slice, and the last one kept of a slice that saw
+  // a third match
   logic [1:0]              first_rank;
   logic [3:0]              tail;
   logic [1:0]              unknown;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      has_first[x] = kept[2*x] || kept[2*x + 1];
-      has_second[x] = kept[2*x] && kept[2*x + 1];
       first_rank[x] = !kept[2*x];
       tail[2*x] = report_ok[x] && rpt_excess[x] && kept[2*x] && !kept[2*x + 1];
       tail[2*x + 1] = report_ok[x] && rpt_excess[x] && kept[2*x + 1];
@@ -176,47 +200,19 @@ module mrp_strip_merge
     end
   end
 
-  // two oldest of the pair
-  logic                    even_wins;
-  logic [1:0]              pick0;
-  logic [1:0]              pick1;
-  logic                    valid0;
-  logic                    valid1;
-
-  always_comb begin
-    even_wins = has_first[0] && (!has_first[1] || even_older[first_rank[0]][first_rank[1]]);
-    pick0 = 2'd0;
-    pick1 = 2'd0;
-    valid0 = has_first[0] || has_first[1];
-    valid1 = 1'b0;
-    if (even_wins) begin
-      pick0 = {1'b0, first_rank[0]};
-      if (has_second[0] && (!has_first[1] || even_older[1][first_rank[1]])) begin
-        pick1 = 2'd1;
-        valid1 = 1'b1;
-      end else if (has_first[1]) begin
-        pick1 = {1'b1, first_rank[1]};
-        valid1 = 1'b1;
-      end
-    end else if (has_first[1]) begin
-      pick0 = {1'b1, first_rank[1]};
-      if (has_first[0] && (!has_second[1] || even_older[first_rank[0]][1])) begin
-        pick1 = {1'b0, first_rank[0]};
-        valid1 = 1'b1;
-      end else if (has_second[1]) begin
-        pick1 = 2'd3;
-        valid1 = 1'b1;
-      end
-    end
-  end
-
-  // The pair holds back every kept candidate that two older kept ones pass,
-  // and the bound is the oldest of them, the one with exactly two older. It
-  // is found from the kept bits and the orders beside the picks, and it
+  // The two oldest kept candidates of the pair, and the bound, are found by
+  // counting for each kept candidate the kept ones older than it, so each
+  // pick is a one-hot select straight from the kept bits and the orders. The
+  // pair holds back every kept candidate that two older kept ones pass, and
+  // the bound is the oldest of them, the one with exactly two older. It
   // exists only when three are kept, so never beside an unknown slice, whose
   // unseen match is younger than its second candidate.
   logic                    behind [4][4];
+  logic [3:0]              first;
+  logic [3:0]              second;
   logic [3:0]              third;
+  logic                    valid0;
+  logic                    valid1;
   logic [SEQ_W-1:0]        hidden_seq;
   logic                    unknown_even;
   logic [1:0]              hidden_before;
@@ -241,8 +237,12 @@ module mrp_strip_merge
           count = count + 3'd1;
         end
       end
+      first[c] = kept[c] && (count == 3'd0);
+      second[c] = kept[c] && (count == 3'd1);
       third[c] = kept[c] && (count == 3'd2);
     end
+    valid0 = |kept;
+    valid1 = |second;
     unknown_even = unknown[0] && (!unknown[1] || even_older[1][1]);
     if (|third) begin
       hidden_seq = '0;
@@ -293,12 +293,12 @@ module mrp_strip_merge
     index0 = '0;
     index1 = '0;
     for (int c = 0; c < 4; c++) begin
-      seq0 = seq0 | (seq[c] & {SEQ_W{pick0 == 2'(c)}});
-      seq1 = seq1 | (seq[c] & {SEQ_W{pick1 == 2'(c)}});
-      handle0 = handle0 | (handle[c] & {HANDLE_W{pick0 == 2'(c)}});
-      handle1 = handle1 | (handle[c] & {HANDLE_W{pick1 == 2'(c)}});
-      index0 = index0 | (index[c] & {INDEX_W{pick0 == 2'(c)}});
-      index1 = index1 | (index[c] & {INDEX_W{pick1 == 2'(c)}});
+      seq0 = seq0 | (seq[c] & {SEQ_W{first[c]}});
+      seq1 = seq1 | (seq[c] & {SEQ_W{second[c]}});
+      handle0 = handle0 | (handle[c] & {HANDLE_W{first[c]}});
+      handle1 = handle1 | (handle[c] & {HANDLE_W{second[c]}});
+      index0 = index0 | (index[c] & {INDEX_W{first[c]}});
+      index1 = index1 | (index[c] & {INDEX_W{second[c]}});
     end
   end
 
@@ -306,8 +306,8 @@ module mrp_strip_merge
     pair_seq <= {seq1, seq0};
     pair_handle <= {handle1, handle0};
     pair_index <= {index1, index0};
-    pair_slice <= {PAIR, pick1[1], PAIR, pick0[1]};
-    pair_tail <= {valid1 && tail[pick1], valid0 && tail[pick0]};
+    pair_slice <= {PAIR, second[2] || second[3], PAIR, first[2] || first[3]};
+    pair_tail <= {|(second & tail), |(first & tail)};
     bound_seq <= hidden_seq;
     bound_before <= hidden_before;
   end
@@ -317,11 +317,14 @@ module mrp_strip_merge
 
   assign retire_mine = retire_valid && (retire_slice[SLICE_W-1:1] == PAIR);
 
+  // Each slice has a retire flop of its own, so each can sit at its own
+  // slice's pin, whose setup takes about 500 ps of the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      verdict_retire <= 1'b0;
+      verdict_retire <= '0;
     end else begin
-      verdict_retire <= retire_mine;
+      verdict_retire[0] <= retire_valid && (retire_slice == {PAIR, 1'b0});
+      verdict_retire[1] <= retire_valid && (retire_slice == {PAIR, 1'b1});
     end
   end
 

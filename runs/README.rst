@@ -43,6 +43,7 @@ top-size-1               9f095e6     placement        -700    -47,986      n/m  
 top-size-1               e8f0c21     placement        -324    -79,730      n/m   n/m       n/m     55,234 cells, 68%
 top-place-18             c212fa9 +   placement        -785    -579,157     n/m   n/m       n/m     66,425 cells, 68%
 top-route-6              c212fa9 +   detailed route   -658    -239,423     +10   0         35,450  69,904 cells, 68.3%
+top-timing-1             this        placement        -425    -75,089      n/m   n/m       n/m     53,111 cells, 68%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -78,4 +79,6 @@ round 5, and cases for the pairs' bound) and bench-7 (the strip's
 claimed-winner skip for top mutant 12, which took the top's draw to 28 of
 30, and a timing check for the busy-context case). top-size-1 cut the top
 from 53,791 to 43,574 logic cells in signoff's size check (ceiling 42,000)
-and placed three steps of that work, the last at e8f0c21.
+and placed three steps of that work, the last at e8f0c21. top-timing-1
+met the claims, slot view and retire pins, but the strips' stage 8 set a
+worse WNS.

@@ -146,16 +146,17 @@ module mrp_request_buffer
     end
   end
 
-  // The id is loaded without waiting for the place search, because it is
-  // read only once busy is set, which does wait for it. Each tenant's id is
-  // a gated bank stored inverted.
+  // Every request of a tenant that is not busy loads the id, because the id
+  // is read only once busy is set, and busy is set by a request whose id is
+  // loaded at the same edge. This keeps the queue-full and resend decisions
+  // off the gate enables. Each tenant's id is a gated bank stored inverted.
   for (genvar t = 0; t < TENANTS; t++) begin : gen_busy_id
     logic            id_clk;
     logic [ID_W-1:0] id_n;
 
     mrp_clock_gate u_id_gate (
       .clk         (clk),
-      .enable      (port_valid && queue_full && (!busy[port_tenant] || resend) && (port_tenant == TENANT_W'(t))),
+      .enable      (port_valid && !busy[t] && (port_tenant == TENANT_W'(t))),
       .test_enable (scan_en),
       .gated_clk   (id_clk)
     );
@@ -195,6 +196,24 @@ module mrp_request_buffer
     end
   end
 
+  // A place keeps its status as a two-bit outcome, which the opcode turns
+  // back into the status when the place is released.
+  localparam logic [1:0] OUTCOME_FOUND = 2'd0;
+  localparam logic [1:0] OUTCOME_NONE = 2'd1;
+  localparam logic [1:0] OUTCOME_NONE_SPILLED = 2'd2;
+  localparam logic [1:0] OUTCOME_ERROR = 2'd3;
+
+  logic [1:0]              result_outcome;
+
+  always_comb begin
+    case (result_status)
+      ST_HIT, ST_APPENDED: result_outcome = OUTCOME_FOUND;
+      ST_MISS, ST_SPILLED: result_outcome = OUTCOME_NONE;
+      ST_MISS_SPILLED: result_outcome = OUTCOME_NONE_SPILLED;
+      default: result_outcome = OUTCOME_ERROR;
+    endcase
+  end
+
   // place contents
   logic [OPCODE_W-1:0]     place_opcode [PLACES];
   logic [TENANT_W-1:0]     place_tenant [PLACES];
@@ -205,7 +224,7 @@ module mrp_request_buffer
   logic [HANDLE_W-1:0]     place_handle [PLACES];
   logic [SEQ_W-1:0]        place_bound [PLACES];
   logic                    place_spilled [PLACES];
-  logic [STATUS_W-1:0]     place_status [PLACES];
+  logic [1:0]              place_outcome [PLACES];
   logic [RESULT_SEQ_W-1:0] place_seq [PLACES];
 
   for (genvar p = 0; p < PLACES; p++) begin : gen_place
@@ -222,7 +241,7 @@ module mrp_request_buffer
     logic [HANDLE_W-1:0]     handle_n;
     logic [SEQ_W-1:0]        bound_n;
     logic                    spilled_n;
-    logic [STATUS_W-1:0]     status_n;
+    logic [1:0]              outcome_n;
     logic [RESULT_SEQ_W-1:0] seq_n;
 
     mrp_clock_gate u_request_gate (
@@ -282,7 +301,7 @@ module mrp_request_buffer
     );
 
     always_ff @(posedge result_clk) begin
-      status_n <= ~result_status;
+      outcome_n <= ~result_outcome;
       seq_n <= ~result_seq;
     end
 
@@ -295,7 +314,7 @@ module mrp_request_buffer
     assign place_handle[p] = ~handle_n;
     assign place_bound[p] = ~bound_n;
     assign place_spilled[p] = !spilled_n;
-    assign place_status[p] = ~status_n;
+    assign place_outcome[p] = ~outcome_n;
     assign place_seq[p] = ~seq_n;
   end
 
@@ -329,7 +348,10 @@ module mrp_request_buffer
       logic [PLACE_W-1:0]  place_bits;
       logic [OPCODE_W-1:0] opcode_bits;
 
-      assign load = accept && (port_tenant == TENANT_W'(t)) && ((queue_count[t] - COUNT_W'(wait_pop[t])) == COUNT_W'(i));
+      // A refused request is written as well, into the entry just past the
+      // last waiting one, which the count never covers. The busy and
+      // queue-full decisions then stay off the gate enables.
+      assign load = port_valid && (port_tenant == TENANT_W'(t)) && ((queue_count[t] - COUNT_W'(wait_pop[t])) == COUNT_W'(i));
 
       mrp_clock_gate u_entry_gate (
         .clk         (clk),
@@ -531,6 +553,7 @@ module mrp_request_buffer
   logic [OPCODE_W-1:0]     release_opcode;
   logic                    release_busy;
   logic [HANDLE_W-1:0]     release_handle;
+  logic [1:0]              release_outcome;
   logic [STATUS_W-1:0]     release_status;
   logic [RESULT_SEQ_W-1:0] release_seq;
   logic [HANDLE_W-1:0]     word_handle;
@@ -543,7 +566,7 @@ module mrp_request_buffer
     release_opcode = '0;
     release_busy = 1'b0;
     release_handle = '0;
-    release_status = '0;
+    release_outcome = '0;
     release_seq = '0;
     for (int p = 0; p < PLACES; p++) begin
       release_id = release_id | (place_id[p] & {ID_W{word_select[p]}});
@@ -551,9 +574,18 @@ module mrp_request_buffer
       release_opcode = release_opcode | (place_opcode[p] & {OPCODE_W{word_select[p]}});
       release_busy = release_busy | (place_busy[p] & release_select[p]);
       release_handle = release_handle | (place_handle[p] & {HANDLE_W{word_select[p]}});
-      release_status = release_status | (place_status[p] & {STATUS_W{release_select[p]}});
+      release_outcome = release_outcome | (place_outcome[p] & {2{release_select[p]}});
       release_seq = release_seq | (place_seq[p] & {RESULT_SEQ_W{release_select[p]}});
     end
+  end
+
+  always_comb begin
+    case (release_outcome)
+      OUTCOME_FOUND: release_status = release_opcode[1] ? ST_APPENDED : ST_HIT;
+      OUTCOME_NONE: release_status = release_opcode[1] ? ST_SPILLED : ST_MISS;
+      OUTCOME_NONE_SPILLED: release_status = ST_MISS_SPILLED;
+      default: release_status = ST_ERROR;
+    endcase
   end
 
   // a hit's handle is chosen by its status, which comes from flops

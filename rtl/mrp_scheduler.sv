@@ -198,7 +198,9 @@ module mrp_scheduler
   logic [TENANT_W-1:0]     winner;
   logic [QUANTUM_W-1:0]    winner_quantum;
 
-  assign stay = ((eligible & pointer) != '0) && (credit != '0);
+  // The credit counts the slots left in the quantum including the one
+  // granted, so a new quantum loads without a decrement.
+  assign stay = ((eligible & pointer) != '0) && (credit > QUANTUM_W'(1));
   assign above_eligible = eligible & above;
   assign first_above = above_eligible & (~above_eligible + 1'b1);
   assign first_any = eligible & (~eligible + 1'b1);
@@ -283,7 +285,7 @@ module mrp_scheduler
     end else if (grant_valid) begin
       pointer <= next_select;
       above <= ~((next_select << 1) - 1'b1);
-      credit <= (winner_quantum == '0) ? '0 : winner_quantum - QUANTUM_W'(1);
+      credit <= winner_quantum;
     end
   end
 

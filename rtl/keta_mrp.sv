@@ -105,8 +105,9 @@ module keta_mrp
   logic [TENANTS-1:0]           quota_loaded;
   logic                         loaded_reached;
   logic [TENANTS*8-1:0]         tenant_quantum;
-  logic [RINGS*ROW_W-1:0]       ring_base;
-  logic [RINGS*RING_ROWS_W-1:0] ring_rows;
+  logic                         config_busy;
+  logic [2*ROW_W-1:0]           config_base;
+  logic [2*RING_ROWS_W-1:0]     config_rows;
   logic [RINGS-1:0]             ring_empty;
   logic                         spill_clear_valid;
   logic [TENANTS-1:0]           spill_clear_select;
@@ -145,9 +146,10 @@ module keta_mrp
     .quota_loaded        (quota_loaded),
     .loaded_reached      (loaded_reached),
     .tenant_quantum      (tenant_quantum),
-    .ring_base           (ring_base),
-    .ring_rows           (ring_rows),
     .ring_empty          (ring_empty),
+    .config_busy         (config_busy),
+    .config_base         (config_base),
+    .config_rows         (config_rows),
     .spill_clear_valid   (spill_clear_valid),
     .spill_clear_select  (spill_clear_select),
     .spill_clear_count   (spill_clear_count),
@@ -255,6 +257,7 @@ module keta_mrp
     .reissue_list        (reissue_list),
     .reissue_pop         (reissue_pop),
     .reissue_pop_select  (record_tenant_select),
+    .reissue_pop_place   (record_place),
     .reissue_push        (reissue_push),
     .reissue_push_tenant (reissue_push_tenant),
     .reissue_push_place  (reissue_push_place),
@@ -381,14 +384,16 @@ module keta_mrp
     .clk          (clk),
     .rst_n        (unit_rst_n[RST_RING_CONFIG]),
     .tenant_start (tenant_start),
-    .ring_base    (ring_base),
-    .ring_rows    (ring_rows),
+    .pair_base    (config_base),
+    .pair_rows    (config_rows),
     .config_hold  (config_hold),
     .cfg_valid    (cfg_valid),
     .cfg_ring     (cfg_ring),
     .cfg_base     (cfg_base),
     .cfg_rows     (cfg_rows)
   );
+
+  assign config_busy = |config_hold;
 
   // moves
   logic [TENANTS-1:0]           move_read_wanted;

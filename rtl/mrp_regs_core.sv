@@ -30,9 +30,12 @@ module mrp_regs_core
   output logic [TENANTS-1:0]           quota_loaded,
   output logic                         loaded_reached,
   output logic [TENANTS*8-1:0]         tenant_quantum,
-  output logic [RINGS*ROW_W-1:0]       ring_base,
-  output logic [RINGS*RING_ROWS_W-1:0] ring_rows,
   output logic [RINGS-1:0]             ring_empty,
+
+  // ring pair of the selected tenant, for the ring configuration
+  input  logic                         config_busy,
+  output logic [2*ROW_W-1:0]           config_base,
+  output logic [2*RING_ROWS_W-1:0]     config_rows,
 
   // spill clear
   output logic                         spill_clear_valid,
@@ -179,8 +182,10 @@ module mrp_regs_core
 
   // The APB reset arrives here asserted without synchronization and may
   // clear the request flops on different edges, so no access starts while it
-  // is seen.
-  assign start = (state == IDLE) & (request_sync != request_seen) & apb_rst_on_core_n;
+  // is seen. No access starts either while a ring configuration is sent,
+  // because the configuration reads the enabled tenant's rings through the
+  // pair select, which the next decode would move.
+  assign start = (state == IDLE) & (request_sync != request_seen) & apb_rst_on_core_n & !config_busy;
 
   always_ff @(posedge clk) begin
     if (!crossing_rst_n) begin
@@ -438,8 +443,8 @@ module mrp_regs_core
 
   assign tenant_quota = quota;
   assign tenant_quantum = quantum;
-  assign ring_base = base;
-  assign ring_rows = rows;
+  assign config_base = pair_base;
+  assign config_rows = pair_rows;
 
   // STATUS refusal bits. Only the addressed tenant's bits change, so each
   // tenant's are a gated bank loaded from one word formed from the read of

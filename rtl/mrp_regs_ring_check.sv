@@ -59,12 +59,16 @@ module mrp_regs_ring_check
 
   assign scanning = running & !loading_own;
 
-  // selected tenant: the addressed one, then each in turn
+  // Selected tenant: the addressed one, then each in turn, and the addressed
+  // one again at the end, for the ring configuration that follows an
+  // accepted enable.
   always_ff @(posedge clk) begin
     if (select_load) begin
       scan <= {1'b0, select_value};
     end else if (loading_own) begin
       scan <= (TENANTS + 1)'(1);
+    end else if (scanning && scan[TENANTS]) begin
+      scan <= {1'b0, select_value};
     end else if (scanning) begin
       scan <= scan << 1;
     end

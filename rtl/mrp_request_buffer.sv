@@ -32,6 +32,7 @@ module mrp_request_buffer
   output logic [TENANTS-1:0]            reissue_list,
   input  logic                          reissue_pop,
   input  logic [TENANTS-1:0]            reissue_pop_select,
+  input  logic [PLACE_W-1:0]            reissue_pop_place,
   input  logic                          reissue_push,
   input  logic [TENANT_W-1:0]           reissue_push_tenant,
   input  logic [PLACE_W-1:0]            reissue_push_place,
@@ -404,32 +405,28 @@ module mrp_request_buffer
   logic [PLACE_W-1:0]      reissue_tail [TENANTS];
   logic [TENANTS-1:0]      reissue_head_list;
   logic                    pop_single;
-  logic [PLACE_W-1:0]      pop_head;
   logic [PLACE_W-1:0]      pop_tail;
   logic [PLACE_W-1:0]      pop_next;
   logic                    pop_next_list;
   logic [PLACE_W-1:0]      push_tail;
 
-  // The popped list comes one-hot with the grant record, and its head picks
-  // the next link one-hot, so both reads are AND-OR trees.
+  // A reissue is granted from its list's head, so the grant record's place
+  // is the popped head, and its one-hot place select, which also drives the
+  // stage 3 read, picks the next link.
   always_comb begin
-    pop_head = '0;
     pop_tail = '0;
     for (int t = 0; t < TENANTS; t++) begin
-      pop_head = pop_head | (reissue_head[t] & {PLACE_W{reissue_pop_select[t]}});
       pop_tail = pop_tail | (reissue_tail[t] & {PLACE_W{reissue_pop_select[t]}});
     end
     pop_next = '0;
     pop_next_list = 1'b0;
     for (int p = 0; p < PLACES; p++) begin
-      if (pop_head == PLACE_W'(p)) begin
-        pop_next = pop_next | reissue_next[p];
-        pop_next_list = pop_next_list | reissue_next_list[p];
-      end
+      pop_next = pop_next | (reissue_next[p] & {PLACE_W{read_select[p]}});
+      pop_next_list = pop_next_list | (reissue_next_list[p] & read_select[p]);
     end
   end
 
-  assign pop_single = pop_head == pop_tail;
+  assign pop_single = reissue_pop_place == pop_tail;
   assign push_tail = reissue_tail[reissue_push_tenant];
 
   always_ff @(posedge clk) begin

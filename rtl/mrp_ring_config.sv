@@ -1,4 +1,5 @@
-// ring configuration broadcast after an accepted enable, both rings of the tenant
+// ring configuration broadcast after an accepted enable, both rings of the tenant,
+// read through the register block's pair select, which still names the tenant
 module mrp_ring_config
   import mrp_pkg::*;
 (
@@ -6,8 +7,8 @@ module mrp_ring_config
   input  logic                          rst_n,
 
   input  logic [TENANTS-1:0]            tenant_start,
-  input  logic [RINGS*ROW_W-1:0]        ring_base,
-  input  logic [RINGS*RING_ROWS_W-1:0]  ring_rows,
+  input  logic [2*ROW_W-1:0]            pair_base,
+  input  logic [2*RING_ROWS_W-1:0]      pair_rows,
 
   // held out of the grant until both rings have been sent
   output logic [TENANTS-1:0]            config_hold,
@@ -22,21 +23,17 @@ module mrp_ring_config
   logic                 sending;
   logic                 second;
   logic [TENANT_W-1:0]  tenant;
-  logic [TENANTS-1:0]   tenant_select;
   logic                 found;
   logic [TENANT_W-1:0]  next_tenant;
-  logic [TENANTS-1:0]   next_select;
   logic [RING_W-1:0]    ring;
 
   always_comb begin
     found = 1'b0;
     next_tenant = '0;
-    next_select = '0;
     for (int t = TENANTS - 1; t >= 0; t--) begin
       if (pending[t]) begin
         found = 1'b1;
         next_tenant = TENANT_W'(t);
-        next_select = TENANTS'(1) << t;
       end
     end
   end
@@ -65,12 +62,9 @@ module mrp_ring_config
     end
   end
 
-  // The tenant is also kept one-hot, so the ring read is an AND-OR tree
-  // rather than a 32-way multiplexer.
   always_ff @(posedge clk) begin
     if (!sending && found) begin
       tenant <= next_tenant;
-      tenant_select <= next_select;
     end
   end
 
@@ -87,16 +81,8 @@ module mrp_ring_config
   logic [ROW_W-1:0]       base_read;
   logic [RING_ROWS_W-1:0] rows_read;
 
-  always_comb begin
-    base_read = '0;
-    rows_read = '0;
-    for (int r = 0; r < RINGS; r++) begin
-      if (tenant_select[r/2] && (second == r[0])) begin
-        base_read = base_read | ring_base[r*ROW_W +: ROW_W];
-        rows_read = rows_read | ring_rows[r*RING_ROWS_W +: RING_ROWS_W];
-      end
-    end
-  end
+  assign base_read = second ? pair_base[ROW_W +: ROW_W] : pair_base[0 +: ROW_W];
+  assign rows_read = second ? pair_rows[RING_ROWS_W +: RING_ROWS_W] : pair_rows[0 +: RING_ROWS_W];
 
   // stored inverted, so QN drives the slice pins without an inverter
   logic [RING_W-1:0]      cfg_ring_n;

@@ -2,9 +2,9 @@
 // The one-hot pair_select, loaded with the addressed tenant at every decode
 // and shared with the read path, picks one tenant's ring pair outside this
 // module. The check takes the new tenant's own pair first, then loads one
-// tenant per cycle and compares it in the next, 19 cycles in all. A ring of
-// zero rows overlaps nothing, and the new tenant is never compared with
-// itself because it is not enabled yet.
+// ring per cycle, both rings of each tenant in turn, and compares it in the
+// next, 35 cycles in all. A ring of zero rows overlaps nothing, and the new
+// tenant is never compared with itself because it is not enabled yet.
 module mrp_regs_ring_check
   import mrp_pkg::*;
 (
@@ -29,10 +29,11 @@ module mrp_regs_ring_check
   logic [1:0][RING_ROWS_W-1:0] own_rows;
   logic [1:0][END_W-1:0]       own_end;
   logic [1:0]                  own_used;
-  logic [1:0][ROW_W-1:0]       other_base;
-  logic [1:0][RING_ROWS_W-1:0] other_rows;
-  logic [1:0][END_W-1:0]       other_end;
+  logic [ROW_W-1:0]            other_base;
+  logic [RING_ROWS_W-1:0]      other_rows;
+  logic [END_W-1:0]            other_end;
   logic                        other_valid;
+  logic                        other_list;
   logic [TENANTS:0]            scan;
   logic                        scanning;
   logic                        running;
@@ -69,8 +70,16 @@ module mrp_regs_ring_check
       scan <= (TENANTS + 1)'(1);
     end else if (scanning && scan[TENANTS]) begin
       scan <= {1'b0, select_value};
-    end else if (scanning) begin
+    end else if (scanning && other_list) begin
       scan <= scan << 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (loading_own) begin
+      other_list <= 1'b0;
+    end else if (scanning) begin
+      other_list <= !other_list;
     end
   end
 
@@ -108,8 +117,8 @@ module mrp_regs_ring_check
   );
 
   always_ff @(posedge other_clk) begin
-    other_base <= pair_base;
-    other_rows <= pair_rows;
+    other_base <= pair_base[other_list];
+    other_rows <= pair_rows[other_list];
   end
 
   always_ff @(posedge clk) begin
@@ -129,20 +138,17 @@ module mrp_regs_ring_check
                       & (END_W'(own_base[0]) < own_end[1])
                       & (END_W'(own_base[1]) < own_end[0]));
 
-  // against both rings of an enabled tenant
+  // against one ring of an enabled tenant
+  assign other_end = END_W'(other_base) + END_W'(other_rows);
+
   always_comb begin
     pair_fault = 1'b0;
-    for (int list = 0; list < 2; list++) begin
-      other_end[list] = END_W'(other_base[list]) + END_W'(other_rows[list]);
-    end
     for (int mine = 0; mine < 2; mine++) begin
-      for (int theirs = 0; theirs < 2; theirs++) begin
-        if (own_used[mine]
-            && (other_rows[theirs] != '0)
-            && (END_W'(own_base[mine]) < other_end[theirs])
-            && (END_W'(other_base[theirs]) < own_end[mine])) begin
-          pair_fault = 1'b1;
-        end
+      if (own_used[mine]
+          && (other_rows != '0)
+          && (END_W'(own_base[mine]) < other_end)
+          && (END_W'(other_base) < own_end[mine])) begin
+        pair_fault = 1'b1;
       end
     end
   end

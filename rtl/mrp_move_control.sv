@@ -69,6 +69,50 @@ module mrp_move_control
     end
   end
 
+  // next state of each tenant
+  logic [2:0]          state_next [TENANTS];
+  logic [2:0]          timer_next [TENANTS];
+
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      state_next[t] = state[t];
+      timer_next[t] = timer[t];
+      if (tenant_start[t]) begin
+        state_next[t] = MOVE_IDLE;
+      end else begin
+        case (state[t])
+          MOVE_IDLE: begin
+            if (tenant_enable[t] && request_found[t]) begin
+              state_next[t] = MOVE_PENDING;
+            end
+          end
+          MOVE_PENDING: begin
+            if (grant_move_read[t]) begin
+              state_next[t] = MOVE_GAP;
+            end else if (!request_held[t]) begin
+              state_next[t] = MOVE_IDLE;
+            end
+          end
+          MOVE_GAP: begin
+            state_next[t] = MOVE_WRITE;
+          end
+          MOVE_WRITE: begin
+            if (grant_move_write[t]) begin
+              state_next[t] = MOVE_COOL;
+              timer_next[t] = 3'(COOL_CYCLES - 1);
+            end
+          end
+          default: begin
+            timer_next[t] = timer[t] - 3'd1;
+            if (timer[t] == '0) begin
+              state_next[t] = MOVE_IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 0; t < TENANTS; t++) begin
@@ -77,39 +121,8 @@ module mrp_move_control
       end
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
-        if (tenant_start[t]) begin
-          state[t] <= MOVE_IDLE;
-        end else begin
-          case (state[t])
-            MOVE_IDLE: begin
-              if (tenant_enable[t] && request_found[t]) begin
-                state[t] <= MOVE_PENDING;
-              end
-            end
-            MOVE_PENDING: begin
-              if (grant_move_read[t]) begin
-                state[t] <= MOVE_GAP;
-              end else if (!request_held[t]) begin
-                state[t] <= MOVE_IDLE;
-              end
-            end
-            MOVE_GAP: begin
-              state[t] <= MOVE_WRITE;
-            end
-            MOVE_WRITE: begin
-              if (grant_move_write[t]) begin
-                state[t] <= MOVE_COOL;
-                timer[t] <= 3'(COOL_CYCLES - 1);
-              end
-            end
-            default: begin
-              timer[t] <= timer[t] - 3'd1;
-              if (timer[t] == '0) begin
-                state[t] <= MOVE_IDLE;
-              end
-            end
-          endcase
-        end
+        state[t] <= state_next[t];
+        timer[t] <= timer_next[t];
       end
     end
   end
@@ -137,15 +150,26 @@ module mrp_move_control
   end
 
   // Every slice has one holding register, so a move read waits until no
-  // other move sits between its read and its write.
+  // other move sits between its read and its write. The flag is registered
+  // from the next states, which keeps the 16-way OR out of the start of the
+  // grant loop.
   logic                move_open;
+  logic                move_open_next;
 
   always_comb begin
-    move_open = 1'b0;
+    move_open_next = 1'b0;
     for (int t = 0; t < TENANTS; t++) begin
-      if ((state[t] == MOVE_GAP) || (state[t] == MOVE_WRITE)) begin
-        move_open = 1'b1;
+      if ((state_next[t] == MOVE_GAP) || (state_next[t] == MOVE_WRITE)) begin
+        move_open_next = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      move_open <= 1'b0;
+    end else begin
+      move_open <= move_open_next;
     end
   end
 

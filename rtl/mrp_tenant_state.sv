@@ -158,14 +158,14 @@ module mrp_tenant_state
         reached = quota_loaded[t] ? loaded_reached : at_quota[t];
         equal = (live[t] == quota);
         below = (live[t] + LIVE_W'(1) == quota);
+        // The retire comes last from the verdict, so it picks between the
+        // two outcomes of the grant.
         if (tenant_start[t]) begin
           at_quota[t] <= (quota == '0);
-        end else if (live_up[t] && !live_down[t]) begin
-          at_quota[t] <= reached || below;
-        end else if (live_down[t] && !live_up[t]) begin
-          at_quota[t] <= reached && !equal;
+        end else if (live_down[t]) begin
+          at_quota[t] <= live_up[t] ? reached : (reached && !equal);
         end else begin
-          at_quota[t] <= reached;
+          at_quota[t] <= live_up[t] ? (reached || below) : reached;
         end
       end
     end

@@ -45,7 +45,7 @@ module keta_mrp
 );
 
   // places hold every request from acceptance to its result
-  localparam int PLACES = BUFFER_PLACES + SEARCH_CONTEXTS;
+  localparam int PLACES = 28;
   localparam int PLACE_W = 5;
 
   // spilled append, a grant that sends no slot to the slices

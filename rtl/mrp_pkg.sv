@@ -10,7 +10,7 @@ package mrp_pkg;
   localparam int RINGS = 2 * TENANTS;
   localparam int SEARCH_CONTEXTS = 12;
   localparam int WAITING_PER_TENANT = 4;
-  localparam int BUFFER_PLACES = 12;
+  localparam int BUFFER_PLACES = 16;
   localparam int WINNER_SLOTS = 7;
 
   // widths

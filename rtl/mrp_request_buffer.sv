@@ -32,6 +32,7 @@ module mrp_request_buffer
   output logic [TENANTS-1:0]            reissue_list,
   input  logic                          reissue_pop,
   input  logic [TENANTS-1:0]            reissue_pop_select,
+  input  logic [PLACE_W-1:0]            reissue_pop_place,
   input  logic                          reissue_push,
   input  logic [TENANT_W-1:0]           reissue_push_tenant,
   input  logic [PLACE_W-1:0]            reissue_push_place,
@@ -146,16 +147,17 @@ module mrp_request_buffer
     end
   end
 
-  // The id is loaded without waiting for the place search, because it is
-  // read only once busy is set, which does wait for it. Each tenant's id is
-  // a gated bank stored inverted.
+  // Every request of a tenant that is not busy loads the id, because the id
+  // is read only once busy is set, and busy is set by a request whose id is
+  // loaded at the same edge. This keeps the queue-full and resend decisions
+  // off the gate enables. Each tenant's id is a gated bank stored inverted.
   for (genvar t = 0; t < TENANTS; t++) begin : gen_busy_id
     logic            id_clk;
     logic [ID_W-1:0] id_n;
 
     mrp_clock_gate u_id_gate (
       .clk         (clk),
-      .enable      (port_valid && queue_full && (!busy[port_tenant] || resend) && (port_tenant == TENANT_W'(t))),
+      .enable      (port_valid && !busy[t] && (port_tenant == TENANT_W'(t))),
       .test_enable (scan_en),
       .gated_clk   (id_clk)
     );
@@ -195,6 +197,24 @@ module mrp_request_buffer
     end
   end
 
+  // A place keeps its status as a two-bit outcome, which the opcode turns
+  // back into the status when the place is released.
+  localparam logic [1:0] OUTCOME_FOUND = 2'd0;
+  localparam logic [1:0] OUTCOME_NONE = 2'd1;
+  localparam logic [1:0] OUTCOME_NONE_SPILLED = 2'd2;
+  localparam logic [1:0] OUTCOME_ERROR = 2'd3;
+
+  logic [1:0]              result_outcome;
+
+  always_comb begin
+    case (result_status)
+      ST_HIT, ST_APPENDED: result_outcome = OUTCOME_FOUND;
+      ST_MISS, ST_SPILLED: result_outcome = OUTCOME_NONE;
+      ST_MISS_SPILLED: result_outcome = OUTCOME_NONE_SPILLED;
+      default: result_outcome = OUTCOME_ERROR;
+    endcase
+  end
+
   // place contents
   logic [OPCODE_W-1:0]     place_opcode [PLACES];
   logic [TENANT_W-1:0]     place_tenant [PLACES];
@@ -205,7 +225,7 @@ module mrp_request_buffer
   logic [HANDLE_W-1:0]     place_handle [PLACES];
   logic [SEQ_W-1:0]        place_bound [PLACES];
   logic                    place_spilled [PLACES];
-  logic [STATUS_W-1:0]     place_status [PLACES];
+  logic [1:0]              place_outcome [PLACES];
   logic [RESULT_SEQ_W-1:0] place_seq [PLACES];
 
   for (genvar p = 0; p < PLACES; p++) begin : gen_place
@@ -222,7 +242,7 @@ module mrp_request_buffer
     logic [HANDLE_W-1:0]     handle_n;
     logic [SEQ_W-1:0]        bound_n;
     logic                    spilled_n;
-    logic [STATUS_W-1:0]     status_n;
+    logic [1:0]              outcome_n;
     logic [RESULT_SEQ_W-1:0] seq_n;
 
     mrp_clock_gate u_request_gate (
@@ -282,7 +302,7 @@ module mrp_request_buffer
     );
 
     always_ff @(posedge result_clk) begin
-      status_n <= ~result_status;
+      outcome_n <= ~result_outcome;
       seq_n <= ~result_seq;
     end
 
@@ -295,7 +315,7 @@ module mrp_request_buffer
     assign place_handle[p] = ~handle_n;
     assign place_bound[p] = ~bound_n;
     assign place_spilled[p] = !spilled_n;
-    assign place_status[p] = ~status_n;
+    assign place_outcome[p] = ~outcome_n;
     assign place_seq[p] = ~seq_n;
   end
 
@@ -329,7 +349,10 @@ module mrp_request_buffer
       logic [PLACE_W-1:0]  place_bits;
       logic [OPCODE_W-1:0] opcode_bits;
 
-      assign load = accept && (port_tenant == TENANT_W'(t)) && ((queue_count[t] - COUNT_W'(wait_pop[t])) == COUNT_W'(i));
+      // A refused request is written as well, into the entry just past the
+      // last waiting one, which the count never covers. The busy and
+      // queue-full decisions then stay off the gate enables.
+      assign load = port_valid && (port_tenant == TENANT_W'(t)) && ((queue_count[t] - COUNT_W'(wait_pop[t])) == COUNT_W'(i));
 
       mrp_clock_gate u_entry_gate (
         .clk         (clk),
@@ -382,32 +405,28 @@ module mrp_request_buffer
   logic [PLACE_W-1:0]      reissue_tail [TENANTS];
   logic [TENANTS-1:0]      reissue_head_list;
   logic                    pop_single;
-  logic [PLACE_W-1:0]      pop_head;
   logic [PLACE_W-1:0]      pop_tail;
   logic [PLACE_W-1:0]      pop_next;
   logic                    pop_next_list;
   logic [PLACE_W-1:0]      push_tail;
 
-  // The popped list comes one-hot with the grant record, and its head picks
-  // the next link one-hot, so both reads are AND-OR trees.
+  // A reissue is granted from its list's head, so the grant record's place
+  // is the popped head, and its one-hot place select, which also drives the
+  // stage 3 read, picks the next link.
   always_comb begin
-    pop_head = '0;
     pop_tail = '0;
     for (int t = 0; t < TENANTS; t++) begin
-      pop_head = pop_head | (reissue_head[t] & {PLACE_W{reissue_pop_select[t]}});
       pop_tail = pop_tail | (reissue_tail[t] & {PLACE_W{reissue_pop_select[t]}});
     end
     pop_next = '0;
     pop_next_list = 1'b0;
     for (int p = 0; p < PLACES; p++) begin
-      if (pop_head == PLACE_W'(p)) begin
-        pop_next = pop_next | reissue_next[p];
-        pop_next_list = pop_next_list | reissue_next_list[p];
-      end
+      pop_next = pop_next | (reissue_next[p] & {PLACE_W{read_select[p]}});
+      pop_next_list = pop_next_list | (reissue_next_list[p] & read_select[p]);
     end
   end
 
-  assign pop_single = pop_head == pop_tail;
+  assign pop_single = reissue_pop_place == pop_tail;
   assign push_tail = reissue_tail[reissue_push_tenant];
 
   always_ff @(posedge clk) begin
@@ -531,6 +550,7 @@ module mrp_request_buffer
   logic [OPCODE_W-1:0]     release_opcode;
   logic                    release_busy;
   logic [HANDLE_W-1:0]     release_handle;
+  logic [1:0]              release_outcome;
   logic [STATUS_W-1:0]     release_status;
   logic [RESULT_SEQ_W-1:0] release_seq;
   logic [HANDLE_W-1:0]     word_handle;
@@ -543,7 +563,7 @@ module mrp_request_buffer
     release_opcode = '0;
     release_busy = 1'b0;
     release_handle = '0;
-    release_status = '0;
+    release_outcome = '0;
     release_seq = '0;
     for (int p = 0; p < PLACES; p++) begin
       release_id = release_id | (place_id[p] & {ID_W{word_select[p]}});
@@ -551,9 +571,18 @@ module mrp_request_buffer
       release_opcode = release_opcode | (place_opcode[p] & {OPCODE_W{word_select[p]}});
       release_busy = release_busy | (place_busy[p] & release_select[p]);
       release_handle = release_handle | (place_handle[p] & {HANDLE_W{word_select[p]}});
-      release_status = release_status | (place_status[p] & {STATUS_W{release_select[p]}});
+      release_outcome = release_outcome | (place_outcome[p] & {2{release_select[p]}});
       release_seq = release_seq | (place_seq[p] & {RESULT_SEQ_W{release_select[p]}});
     end
+  end
+
+  always_comb begin
+    case (release_outcome)
+      OUTCOME_FOUND: release_status = release_opcode[1] ? ST_APPENDED : ST_HIT;
+      OUTCOME_NONE: release_status = release_opcode[1] ? ST_SPILLED : ST_MISS;
+      OUTCOME_NONE_SPILLED: release_status = ST_MISS_SPILLED;
+      default: release_status = ST_ERROR;
+    endcase
   end
 
   // a hit's handle is chosen by its status, which comes from flops

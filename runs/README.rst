@@ -85,3 +85,5 @@ from 53,791 to 43,574 logic cells in signoff's size check (ceiling 42,000)
 and placed three steps of that work, the last at e8f0c21. top-timing-1
 met the claims, slot view and retire pins, but the strips' stage 8 set a
 worse WNS.
+top-size-2 took the merged RTL of 80e4089 to 41,164 logic cells, under the
+ceiling, at the specification's 28 request places.

@@ -55,3 +55,27 @@ The first detailed pass took 58 minutes at 32.8 GB and left more
 violations than top-route-6 (47,999 against 35,450), again packed at the
 column's east edge, where the layout picture shows the column's west half
 nearly empty. The next run must spread the column.
+
+Flat timing
+-----------
+
+``make flat-timing`` ran on this run's sign-off netlist and parasitics
+with the slices of slice-route-6, so it is the first flat timing on a
+netlist that equiv passes. Every session fails, and the figures are those
+of one unrepaired detailed pass:
+
+===========  ==========  ===========  ==================================
+Session      Setup WNS   Hold WNS     Slice budgets missed
+===========  ==========  ===========  ==================================
+func SS      -932.7 ps   -13.4 ps     inputs by 296 to 846 ps, outputs
+                                      by 283 to 508 ps
+func FF      -589.3 ps   -21.7 ps     inputs by 74 to 631 ps
+shift SS     +940.7 ps   -31.2 ps     inputs of slices 2 and 3, hold
+shift FF     +1,104 ps   -21.3 ps     input of slice 3, hold
+===========  ==========  ===========  ==================================
+
+At SS the top's registers see the clock between 736.9 and 908.5 ps
+(mean 816.9 ps), and the slices' own trees put their means 4.5 to 44.4 ps
+before the top's, so 10,365 slice registers on port paths lie outside the
+window of 30 ps. The 21 ``scan_in`` endpoints stay unconstrained in every
+session, as in top-route-6.

@@ -85,16 +85,37 @@ module keta_mrp_tb;
     .scan_out    (scan_out)
   );
 
+  // Every delay in the bench is a constant, and other lengths are built from
+  // constant steps here. A single delay that depends on a variable makes the
+  // simulator evaluate the flops behind every clock gate in its active region,
+  // which adds about 15% to the compile of the whole bench.
+  task automatic wait_ns(real length);
+    longint ps = longint'(length * 1000.0);
+    repeat (ps / 1000000) #1000.0;
+    repeat (ps / 100000 % 10) #100.0;
+    repeat (ps / 10000 % 10) #10.0;
+    repeat (ps / 1000 % 10) #1.0;
+    repeat (ps / 100 % 10) #0.1;
+    repeat (ps / 10 % 10) #0.01;
+    repeat (ps % 10) #0.001;
+  endtask
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    if (period_ns == 1.25)
+      forever #0.625 clk = ~clk;
+    forever begin
+      wait_ns(period_ns / 2.0);
+      clk = ~clk;
+    end
   end
 
   // apb_clk runs at an odd phase against clk
   // It keeps its specified 10 ns only in the resets run, whose checks count its
   // cycles. The other runs use register accesses only to set up and inspect
   // traffic, and at 2.2 ns an access takes about 15 clk cycles instead of 45.
+  // +apb_half_ns=5 gives any run the specified clock, as the power run needs.
   real apb_half_ns = APB_HALF_NS;
   int apb_timeout;
 
@@ -103,9 +124,18 @@ module keta_mrp_tb;
     void'($value$plusargs("test=%s", name));
     if (name != "resets")
       apb_half_ns = APB_FAST_HALF_NS;
+    void'($value$plusargs("apb_half_ns=%f", apb_half_ns));
     apb_timeout = int'(APB_TIMEOUT_NS / (2.0 * apb_half_ns));
+    $display("keta_mrp_tb: apb_clk period %.3f ns", 2.0 * apb_half_ns);
     #(APB_PHASE_NS);
-    forever #(apb_half_ns) apb_clk = ~apb_clk;
+    if (apb_half_ns == APB_FAST_HALF_NS)
+      forever #(APB_FAST_HALF_NS) apb_clk = ~apb_clk;
+    if (apb_half_ns == APB_HALF_NS)
+      forever #(APB_HALF_NS) apb_clk = ~apb_clk;
+    forever begin
+      wait_ns(apb_half_ns);
+      apb_clk = ~apb_clk;
+    end
   end
 
   task automatic finish_run();
@@ -1017,9 +1047,10 @@ module keta_mrp_tb;
   endtask
 
   // A context is held from its search's first grant to cycle 12 of the last
-  // slot. A slot is granted ten cycles before its result is presented, and
-  // the slots of one search are at least ten cycles apart, so every context
-  // held at a grant can be proved from the result times alone.
+  // slot. A slot is granted one cycle less than the pipeline latency before
+  // its result is presented, and the slots of one search are at least that
+  // far apart, so every context held at a grant can be proved from the result
+  // times alone.
   function automatic bit all_held(tb_request group[$], longint grant);
     foreach (group[s]) begin
       int slots = s == 0 ? 3 : 2;
@@ -2084,13 +2115,13 @@ module keta_mrp_tb;
   task automatic pulse_core_reset(real length_ns);
     core_reset_time = $realtime;
     rst_n = 1'b0;
-    #(length_ns);
+    wait_ns(length_ns);
     rst_n = 1'b1;
   endtask
 
   task automatic pulse_apb_reset(real length_ns);
     apb_rst_n = 1'b0;
-    #(length_ns);
+    wait_ns(length_ns);
     apb_rst_n = 1'b1;
   endtask
 
@@ -2155,7 +2186,7 @@ module keta_mrp_tb;
       start_traffic(1);
       wait_cycles(bench.random_range(30, 60));
       wait_transfer_edge();
-      #(0.05 + phase * period_ns / 5.0);
+      wait_ns(0.05 + phase * period_ns / 5.0);
       bench.generator_on = 0;
       first = bench.offer_through_reset();
       fork
@@ -2179,7 +2210,7 @@ module keta_mrp_tb;
     for (int k = 0; k < 4; k++) begin
       wait_cycles(bench.random_range(20, 60));
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h100 + k);
-      #(bench.random_range(0, 40) * 1.0 + 0.3);
+      wait_ns(bench.random_range(0, 40) * 1.0 + 0.3);
       apb_rst_n = 1'b0;
       #(APB_RESET_NS);
       read = bench.apb_post(0, REG_ID, 0);
@@ -2214,7 +2245,7 @@ module keta_mrp_tb;
       @(negedge apb_clk);
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h200 + k);
       @(posedge apb_clk);
-      #(k * period_ns + 0.3);
+      wait_ns(k * period_ns + 0.3);
       pulse_core_reset(CORE_RESET_NS);
       wait_apb(op, "write across a core reset");
       if (op.completed && core_reset_time + 2.0 * apb_half_ns < op.done_time) begin
@@ -2243,7 +2274,7 @@ module keta_mrp_tb;
       @(negedge apb_clk);
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h300 + k);
       @(posedge apb_clk);
-      #(k * period_ns + 0.3);
+      wait_ns(k * period_ns + 0.3);
       pulse_apb_reset(APB_RESET_NS);
       wait_apb(op, "write across an APB reset");
       read = bench.apb_post(0, tenant_address(12, QUOTA), 0);
@@ -2270,13 +2301,13 @@ module keta_mrp_tb;
       bench.engine_limit = 0;
       wait_cycles(bench.random_range(50, 300));
       op = bench.apb_post(1, tenant_address(1, QUOTA), $urandom);
-      #($urandom_range(10000, 0) / 1000.0);
+      wait_ns($urandom_range(10000, 0) / 1000.0);
       bench.generator_on = 0;
       first = bench.offer_through_reset();
       fork
         pulse_core_reset(CORE_RESET_NS);
         begin
-          #(apb_at);
+          wait_ns(apb_at);
           pulse_apb_reset(APB_RESET_NS);
         end
       join
@@ -2475,7 +2506,7 @@ module keta_mrp_tb;
     void'($value$plusargs("pairs=%d", pairs));
     if (name == "sequence")
       limit_us += 10.0 * period * real'(pairs) / 1000.0;
-    #(limit_us * 1000.0);
+    wait_ns(limit_us * 1000.0);
     bench.fail("watchdog: simulated time limit reached");
     finish_run();
   end

@@ -1,13 +1,14 @@
 # Keta-MRP testbench: build with Verilator and run every test into build/tb
 
 TB_BUILD := build/tb
-TB_THREADS := 3
+TB_THREADS := 4
 TB_PERIOD := 1.25
 PLATFORM_VERILOG := /opt/orfs/flow/platforms/asap7/verilog
 
 TB_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TB_FILES := tb/mrp_tb_model.sv tb/mrp_tb_engine.sv tb/keta_mrp_tb.sv
 TB_TESTS := workload latency burst long_list room results_stall spill busy registers resets vectors mixed
+TB_ARGS :=
 
 # The kit's fakeram ORs new data into the old word, so the bench runs on a copy that overwrites.
 $(TB_BUILD)/fakeram_256x128.v: $(PLATFORM_VERILOG)/fakeram_256x128.v
@@ -30,7 +31,7 @@ bench-build: $(TB_BUILD)/obj/keta_mrp_tb
 bench: bench-build
 	@status=0; for test in $(TB_TESTS); do \
 	  start=$$(date +%s.%N); \
-	  $(TB_BUILD)/obj/keta_mrp_tb +verilator+seed+1 +test=$$test +period_ns=$(TB_PERIOD) > $(TB_BUILD)/$$test.log 2>&1; \
+	  $(TB_BUILD)/obj/keta_mrp_tb +verilator+seed+1 +test=$$test $(TB_ARGS) +period_ns=$(TB_PERIOD) > $(TB_BUILD)/$$test.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/$$test.log | tail -1); \
 	  [ -n "$$verdict" ] || verdict="no verdict"; \

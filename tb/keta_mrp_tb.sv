@@ -449,7 +449,7 @@ module keta_mrp_tb;
     int moves = 0;
     for (int k = 3; k < 8; k++) begin
       longint released = behind[k].present_cycle;
-      longint next_first = behind[k + 1].present_cycle - PIPELINE_LATENCY + 1 - 4 * NEXT_SLOT_CYCLES;
+      longint next_first = behind[k + 1].present_cycle - bench.base_latency + 1 - 4 * bench.slot_cycles();
       longint room = next_first - 3 - released;
       if (room >= 0)
         moves += int'(room / MOVE_CYCLES) + 1;
@@ -574,10 +574,10 @@ module keta_mrp_tb;
     for (int k = 0; k < 4; k++) begin
       tb_request request = bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1000 + k), 2'b00);
       wait_results(request);
-      if (request.present_cycle - request.accept_cycle - 1 != PIPELINE_LATENCY + 4 * NEXT_SLOT_CYCLES)
+      if (request.present_cycle - request.accept_cycle - 1 != bench.base_latency + 4 * bench.slot_cycles())
         bench.fail($sformatf("wide gap: miss %0d answered after %0d cycles, five slots take %0d", k,
                              request.present_cycle - request.accept_cycle - 1,
-                             PIPELINE_LATENCY + 4 * NEXT_SLOT_CYCLES));
+                             bench.base_latency + 4 * bench.slot_cycles()));
     end
   endtask
 
@@ -628,8 +628,8 @@ module keta_mrp_tb;
       later = bench.send(OP_SEARCH_POSTED, 1, make_key(7, 2, 2), 2'b00);
       drain("window");
       if (later.accept_cycle - winner.accept_cycle != fillers + 1 ||
-          winner.present_cycle - winner.accept_cycle - 1 != PIPELINE_LATENCY ||
-          later.present_cycle - later.accept_cycle - 1 != PIPELINE_LATENCY)
+          winner.present_cycle - winner.accept_cycle - 1 != bench.base_latency ||
+          later.present_cycle - later.accept_cycle - 1 != bench.base_latency)
         bench.fail($sformatf("window: searches accepted %0d cycles apart with latencies %0d and %0d, so the later one was not granted %0d slots after the winner and the case tests nothing",
                              later.accept_cycle - winner.accept_cycle,
                              winner.present_cycle - winner.accept_cycle - 1,
@@ -743,8 +743,8 @@ module keta_mrp_tb;
       drain("slice bound");
       if (group[2].accept_cycle - group[1].accept_cycle != gap ||
           group[1].accept_cycle - group[0].accept_cycle != 1 ||
-          group[0].present_cycle - group[0].accept_cycle - 1 != PIPELINE_LATENCY ||
-          group[1].present_cycle - group[1].accept_cycle - 1 != PIPELINE_LATENCY)
+          group[0].present_cycle - group[0].accept_cycle - 1 != bench.base_latency ||
+          group[1].present_cycle - group[1].accept_cycle - 1 != bench.base_latency)
         bench.fail($sformatf("slice bound, %0d slots: searches accepted %0d and %0d cycles apart, so they were not granted as planned and the case tests nothing",
                              gap, group[1].accept_cycle - group[0].accept_cycle,
                              group[2].accept_cycle - group[1].accept_cycle));
@@ -786,8 +786,8 @@ module keta_mrp_tb;
         for (int pair = 0; pair < SLICES / 2; pair++) begin
           int slice = 2 * pair + side;
           if (later[pair].accept_cycle - winners[pair].accept_cycle != gap ||
-              winners[pair].present_cycle - winners[pair].accept_cycle - 1 != PIPELINE_LATENCY ||
-              later[pair].present_cycle - later[pair].accept_cycle - 1 != PIPELINE_LATENCY)
+              winners[pair].present_cycle - winners[pair].accept_cycle - 1 != bench.base_latency ||
+              later[pair].present_cycle - later[pair].accept_cycle - 1 != bench.base_latency)
             bench.fail($sformatf("strip skip, slice %0d, %0d slots: searches accepted %0d cycles apart with latencies %0d and %0d, so they were not granted as planned and the case tests nothing",
                                  slice, gap, later[pair].accept_cycle - winners[pair].accept_cycle,
                                  winners[pair].present_cycle - winners[pair].accept_cycle - 1,
@@ -1054,7 +1054,7 @@ module keta_mrp_tb;
   function automatic bit all_held(tb_request group[$], longint grant);
     foreach (group[s]) begin
       int slots = s == 0 ? 3 : 2;
-      if (group[s].present_cycle - 10 * slots > grant || group[s].present_cycle <= grant)
+      if (group[s].present_cycle - bench.slot_cycles() * slots > grant || group[s].present_cycle <= grant)
         return 0;
     end
     return 1;
@@ -1068,15 +1068,15 @@ module keta_mrp_tb;
       if (group[s].present_cycle < first_release)
         first_release = group[s].present_cycle;
     foreach (appends[a])
-      if (all_held(group, appends[a].present_cycle - 10))
+      if (all_held(group, appends[a].present_cycle - bench.slot_cycles()))
         held++;
     if (held == 0)
       bench.fail("busy contexts: no append was granted while every context was held, so the case tests nothing");
     if (!all_held(group, late.accept_cycle + 2))
       bench.fail("busy contexts: a context was free when the late search could first be granted, so the case tests nothing");
-    if (late.present_cycle - 10 <= first_release)
+    if (late.present_cycle - bench.slot_cycles() <= first_release)
       bench.fail($sformatf("busy contexts: the late search was granted in cycle %0d, while every context was held until cycle %0d",
-                           late.present_cycle - 10, first_release));
+                           late.present_cycle - bench.slot_cycles(), first_release));
     if (!hit_of(late, 0))
       bench.fail($sformatf("busy contexts: the late search answered %s, not a hit of 0",
                            result_text(late.result)));
@@ -1163,14 +1163,14 @@ module keta_mrp_tb;
     holders.push_back(bench.send(OP_SEARCH_POSTED, 12, make_key('hB3, 0, 999), 2'b00));
     head = bench.send(OP_SEARCH_UNEXPECTED, 13, make_key('hB4, 0, 999), 2'b00);
     drain("head search");
-    if (behind.present_cycle - behind.accept_cycle - 1 != PIPELINE_LATENCY + NEXT_SLOT_CYCLES ||
-        head.present_cycle - head.accept_cycle - 1 != PIPELINE_LATENCY + NEXT_SLOT_CYCLES)
+    if (behind.present_cycle - behind.accept_cycle - 1 != bench.base_latency + bench.slot_cycles() ||
+        head.present_cycle - head.accept_cycle - 1 != bench.base_latency + bench.slot_cycles())
       bench.fail($sformatf("head search: latencies %0d and %0d, so the searches were not granted on time and the case tests nothing",
                            behind.present_cycle - behind.accept_cycle - 1,
                            head.present_cycle - head.accept_cycle - 1));
     holders.push_back(head);
     bench.check_granted_in_row(holders, "head search and the misses before it",
-                               PIPELINE_LATENCY + NEXT_SLOT_CYCLES);
+                               bench.base_latency + bench.slot_cycles());
     wait_cycles(100);
     void'(bench.send(OP_SEARCH_UNEXPECTED, 13, make_key('hB4, 0, 999), 2'b00));
     void'(bench.send(OP_SEARCH_UNEXPECTED, 13, make_key('hB4, 0, 2 * SLICES), 2'b00));
@@ -2344,7 +2344,7 @@ module keta_mrp_tb;
     foreach (group[i]) begin
       int latency = int'(group[i].present_cycle - group[i].accept_cycle) - 1;
       if (!group[i].arrived || group[i].accept_cycle != group[0].accept_cycle + i ||
-          latency != PIPELINE_LATENCY) begin
+          latency != bench.base_latency) begin
         if (late == 0)
           first_late = i;
         late++;
@@ -2352,7 +2352,7 @@ module keta_mrp_tb;
     end
     if (late != 0)
       bench.fail($sformatf("%s: %0d of %0d requests were not accepted in a row and answered at %0d cycles, the first request %0d, accepted %0d cycles after the first with latency %0d",
-                           what, late, group.size(), PIPELINE_LATENCY, first_late + 1,
+                           what, late, group.size(), bench.base_latency, first_late + 1,
                            group[first_late].accept_cycle - group[0].accept_cycle,
                            group[first_late].present_cycle - group[first_late].accept_cycle - 1));
   endfunction

@@ -78,10 +78,13 @@ bench-3 (control mutants, the sequence-wrap run, coverage in CI), and
 bench-4 (directed cases for the mutant survivors at both levels, and the
 bench check's time), bench-5 (the survivors of the draw after the reset
 release flops), bench-6 (the directed cases moved to the pipeline of
-round 5, and cases for the pairs' bound) and bench-7 (the strip's
+round 5, and cases for the pairs' bound), bench-7 (the strip's
 claimed-winner skip for top mutant 12, which took the top's draw to 28 of
-30, and a timing check for the busy-context case). top-size-1 cut the top
-from 53,791 to 43,574 logic cells in signoff's size check (ceiling 42,000)
-and placed three steps of that work, the last at e8f0c21. top-timing-1
-met the claims, slot view and retire pins, but the strips' stage 8 set a
-worse WNS.
+30, and a timing check for the busy-context case) and bench-9 (rtl-9 at 29
+of 30 and 20 of 20, survivor 24 argued, the bench's build and time against
+the design's own 40 s, the power run's APB clock, and the workload's
+missing results: 69% move slots and 26% continuing slots over six seeds).
+top-size-1 cut the top from 53,791 to 43,574 logic cells in signoff's size
+check (ceiling 42,000) and placed three steps of that work, the last at
+e8f0c21. top-timing-1 met the claims, slot view and retire pins, but the
+strips' stage 8 set a worse WNS.

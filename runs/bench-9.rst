@@ -43,8 +43,13 @@ delay is now a constant, and other lengths are built from constant steps by
 ``wait_ns``, which brings the count back to 46. The generated C++ shrank by
 2.5 MB, and a separate build with the system compiler took 15% less CPU
 time (146 s instead of 172 s), but in signoff's item the gain is within the
-noise (56 s for both trees in back-to-back runs). ``make bench`` now builds with four threads
-and takes ``TB_ARGS``. No simulated time was cut, and coverage is unchanged.
+noise (56 s for both trees in back-to-back runs).
+
+Most of what is left of the bench's compile is its two class packages,
+about 250 kB of C++ that compiles slowly. They land in one of the four
+compile groups, which then takes 16 s against 11 to 12 s for the others and
+the design alone. ``make bench`` now builds with four threads and takes
+``TB_ARGS``. No simulated time was cut, and coverage is unchanged.
 
 Timing cases
 ------------
@@ -55,8 +60,10 @@ marks, the wide gap and the burst across an enable) compared with fixed
 latencies of 11 and slot spacings of 10 cycles. They now take the latency
 as the smallest latency of any slot result in the run, and the spacing as
 one cycle less, as bench-6 found when the verdict moved from cycle 10 to 11.
-On rtl-9 these are 11 and 10, and every run passes as before. A pipeline
-deepened within the bound of 12 was not tried.
+On rtl-9 these are 11 and 10, and every run passes as before. The spacing
+rule holds for a stage added before the verdict, as in the merges, but not
+for one added after it, in the result port, which leaves the spacing at 10.
+A pipeline deepened within the bound of 12 was not tried.
 
 Power run
 ---------

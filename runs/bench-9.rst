@@ -135,7 +135,8 @@ value. A scratch case on rtl-9 gives::
     the same after a disable and enable without reset: appended
 
 The Keta-MRP interface has no row for an enable under traffic, so the bench
-does not check this.
+does not check this. Holding the tenant for two more cycles, until the room
+reports of the new rings are back, would close the window.
 
 Missing results
 ---------------

@@ -26,9 +26,9 @@ generated C++                    49.3 MB       46.8 MB       43.7 MB
 ===============================  ============  ============  ================
 
 The last column is a scratch copy whose bench only instantiates the design,
-toggles ``req_valid`` and passes every run. So the build of the RTL alone
-takes the 40 s at 4 threads on this machine, and no change to the bench can
-bring the item under 40 s. The bench's own share is about 4 s of verilate,
+toggles ``req_valid`` and passes every run. With a bench that does nothing
+the item still takes 40 s at 4 threads on this machine, so no change to the
+bench can bring it under 40 s. The bench's own share is about 4 s of verilate,
 8 s of compile and the runs. The item varies a lot on this shared machine:
 80e4089 gave 56 to 80 s in four runs within an hour, and this bench 56 to
 65 s in three. Signoff's own rule is that the runs take under 40 s

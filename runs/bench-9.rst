@@ -112,8 +112,8 @@ flops are still reset. What the mutant keeps from reset are the terms that
 synthesis wrote as ``rst_n & x``: every ring's ``ring_has_rows``, which the
 bounds gate then loads from the configuration bus instead of clearing, and
 45 flops that load at every ``clk`` edge and so keep nothing of their own
-through the reset. The flop's own output is read in 261 places and
-the mutated net in 77.
+through the reset. The flop's own output is read in 260 places and the
+mutated net in 77.
 
 That leaves ``room_full`` of slice 2's rings low after a core reset instead
 of high, until each ring is configured. We found no way to see it at the
@@ -171,9 +171,9 @@ and what would remove them:
   append or move of another slice uses only its own slice's SRAMs) would
   need no grant, and would remove about 70% of the loss.
 * Continuing slots of lists that span more than four positions in a slice
-  (section Search). Reading eight positions per slot, with eight SRAMs of
-  128 rows per slice instead of four of 256, would let every list of the
-  workload fit one slot. This also removes the killed slots, which are
+  (section Search). Reading eight positions per slot, for example with two
+  entries in each SRAM word, would let every list of the workload fit one
+  slot. This also removes the killed slots, which are
   younger searches of a list squashed when an older one continues.
 
 Without both, the figure stays below 1,000 for any seed whose workload asks

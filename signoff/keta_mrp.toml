@@ -95,8 +95,12 @@ what = "unread_input"
 names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no writable register field lies above bit 23, and writes to reserved bits are ignored"
 
-# bump feed points, one per rail every 40 um on the M9 straps (make top-feed-points)
 [power]
+# The workload clocks apb_clk at its signed-off 10 ns period here, since every
+# run but resets uses a faster APB clock to shorten register set-up.
+workload = "test=workload +apb_half_ns=5"
+
+# bump feed points, one per rail every 40 um on the M9 straps (make top-feed-points)
 sources.VDD = [
   ["M9", 14.080, 10.000], ["M9", 14.080, 50.000], ["M9", 14.080, 90.000], ["M9", 14.080, 130.000], ["M9", 14.080, 170.000], ["M9", 14.080, 210.000], ["M9", 14.080, 250.000], ["M9", 14.080, 290.000], ["M9", 14.080, 330.000], ["M9", 14.080, 370.000],
   ["M9", 54.080, 10.000], ["M9", 54.080, 50.000], ["M9", 54.080, 90.000], ["M9", 54.080, 130.000], ["M9", 54.080, 170.000], ["M9", 54.080, 210.000], ["M9", 54.080, 250.000], ["M9", 54.080, 290.000], ["M9", 54.080, 330.000], ["M9", 54.080, 370.000],

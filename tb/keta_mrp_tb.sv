@@ -85,16 +85,37 @@ module keta_mrp_tb;
     .scan_out    (scan_out)
   );
 
+  // Every delay in the bench is a constant, and other lengths are built from
+  // constant steps here. A single delay that depends on a variable makes the
+  // simulator evaluate the flops behind every clock gate in its active region,
+  // which adds about 15% to the compile of the whole bench.
+  task automatic wait_ns(real length);
+    longint ps = longint'(length * 1000.0);
+    repeat (ps / 1000000) #1000.0;
+    repeat (ps / 100000 % 10) #100.0;
+    repeat (ps / 10000 % 10) #10.0;
+    repeat (ps / 1000 % 10) #1.0;
+    repeat (ps / 100 % 10) #0.1;
+    repeat (ps / 10 % 10) #0.01;
+    repeat (ps % 10) #0.001;
+  endtask
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    if (period_ns == 1.25)
+      forever #0.625 clk = ~clk;
+    forever begin
+      wait_ns(period_ns / 2.0);
+      clk = ~clk;
+    end
   end
 
   // apb_clk runs at an odd phase against clk
   // It keeps its specified 10 ns only in the resets run, whose checks count its
   // cycles. The other runs use register accesses only to set up and inspect
   // traffic, and at 2.2 ns an access takes about 15 clk cycles instead of 45.
+  // +apb_half_ns=5 gives any run the specified clock, as the power run needs.
   real apb_half_ns = APB_HALF_NS;
   int apb_timeout;
 
@@ -103,9 +124,18 @@ module keta_mrp_tb;
     void'($value$plusargs("test=%s", name));
     if (name != "resets")
       apb_half_ns = APB_FAST_HALF_NS;
+    void'($value$plusargs("apb_half_ns=%f", apb_half_ns));
     apb_timeout = int'(APB_TIMEOUT_NS / (2.0 * apb_half_ns));
+    $display("keta_mrp_tb: apb_clk period %.3f ns", 2.0 * apb_half_ns);
     #(APB_PHASE_NS);
-    forever #(apb_half_ns) apb_clk = ~apb_clk;
+    if (apb_half_ns == APB_FAST_HALF_NS)
+      forever #(APB_FAST_HALF_NS) apb_clk = ~apb_clk;
+    if (apb_half_ns == APB_HALF_NS)
+      forever #(APB_HALF_NS) apb_clk = ~apb_clk;
+    forever begin
+      wait_ns(apb_half_ns);
+      apb_clk = ~apb_clk;
+    end
   end
 
   task automatic finish_run();
@@ -419,7 +449,7 @@ module keta_mrp_tb;
     int moves = 0;
     for (int k = 3; k < 8; k++) begin
       longint released = behind[k].present_cycle;
-      longint next_first = behind[k + 1].present_cycle - PIPELINE_LATENCY + 1 - 4 * NEXT_SLOT_CYCLES;
+      longint next_first = behind[k + 1].present_cycle - bench.base_latency + 1 - 4 * bench.slot_cycles();
       longint room = next_first - 3 - released;
       if (room >= 0)
         moves += int'(room / MOVE_CYCLES) + 1;
@@ -544,10 +574,10 @@ module keta_mrp_tb;
     for (int k = 0; k < 4; k++) begin
       tb_request request = bench.send(OP_SEARCH_POSTED, 10, make_key('h4A, 0, 1000 + k), 2'b00);
       wait_results(request);
-      if (request.present_cycle - request.accept_cycle - 1 != PIPELINE_LATENCY + 4 * NEXT_SLOT_CYCLES)
+      if (request.present_cycle - request.accept_cycle - 1 != bench.base_latency + 4 * bench.slot_cycles())
         bench.fail($sformatf("wide gap: miss %0d answered after %0d cycles, five slots take %0d", k,
                              request.present_cycle - request.accept_cycle - 1,
-                             PIPELINE_LATENCY + 4 * NEXT_SLOT_CYCLES));
+                             bench.base_latency + 4 * bench.slot_cycles()));
     end
   endtask
 
@@ -598,8 +628,8 @@ module keta_mrp_tb;
       later = bench.send(OP_SEARCH_POSTED, 1, make_key(7, 2, 2), 2'b00);
       drain("window");
       if (later.accept_cycle - winner.accept_cycle != fillers + 1 ||
-          winner.present_cycle - winner.accept_cycle - 1 != PIPELINE_LATENCY ||
-          later.present_cycle - later.accept_cycle - 1 != PIPELINE_LATENCY)
+          winner.present_cycle - winner.accept_cycle - 1 != bench.base_latency ||
+          later.present_cycle - later.accept_cycle - 1 != bench.base_latency)
         bench.fail($sformatf("window: searches accepted %0d cycles apart with latencies %0d and %0d, so the later one was not granted %0d slots after the winner and the case tests nothing",
                              later.accept_cycle - winner.accept_cycle,
                              winner.present_cycle - winner.accept_cycle - 1,
@@ -713,8 +743,8 @@ module keta_mrp_tb;
       drain("slice bound");
       if (group[2].accept_cycle - group[1].accept_cycle != gap ||
           group[1].accept_cycle - group[0].accept_cycle != 1 ||
-          group[0].present_cycle - group[0].accept_cycle - 1 != PIPELINE_LATENCY ||
-          group[1].present_cycle - group[1].accept_cycle - 1 != PIPELINE_LATENCY)
+          group[0].present_cycle - group[0].accept_cycle - 1 != bench.base_latency ||
+          group[1].present_cycle - group[1].accept_cycle - 1 != bench.base_latency)
         bench.fail($sformatf("slice bound, %0d slots: searches accepted %0d and %0d cycles apart, so they were not granted as planned and the case tests nothing",
                              gap, group[1].accept_cycle - group[0].accept_cycle,
                              group[2].accept_cycle - group[1].accept_cycle));
@@ -756,8 +786,8 @@ module keta_mrp_tb;
         for (int pair = 0; pair < SLICES / 2; pair++) begin
           int slice = 2 * pair + side;
           if (later[pair].accept_cycle - winners[pair].accept_cycle != gap ||
-              winners[pair].present_cycle - winners[pair].accept_cycle - 1 != PIPELINE_LATENCY ||
-              later[pair].present_cycle - later[pair].accept_cycle - 1 != PIPELINE_LATENCY)
+              winners[pair].present_cycle - winners[pair].accept_cycle - 1 != bench.base_latency ||
+              later[pair].present_cycle - later[pair].accept_cycle - 1 != bench.base_latency)
             bench.fail($sformatf("strip skip, slice %0d, %0d slots: searches accepted %0d cycles apart with latencies %0d and %0d, so they were not granted as planned and the case tests nothing",
                                  slice, gap, later[pair].accept_cycle - winners[pair].accept_cycle,
                                  winners[pair].present_cycle - winners[pair].accept_cycle - 1,
@@ -1017,13 +1047,14 @@ module keta_mrp_tb;
   endtask
 
   // A context is held from its search's first grant to cycle 12 of the last
-  // slot. A slot is granted ten cycles before its result is presented, and
-  // the slots of one search are at least ten cycles apart, so every context
-  // held at a grant can be proved from the result times alone.
+  // slot. A slot is granted one cycle less than the pipeline latency before
+  // its result is presented, and the slots of one search are at least that
+  // far apart, so every context held at a grant can be proved from the result
+  // times alone.
   function automatic bit all_held(tb_request group[$], longint grant);
     foreach (group[s]) begin
       int slots = s == 0 ? 3 : 2;
-      if (group[s].present_cycle - 10 * slots > grant || group[s].present_cycle <= grant)
+      if (group[s].present_cycle - bench.slot_cycles() * slots > grant || group[s].present_cycle <= grant)
         return 0;
     end
     return 1;
@@ -1037,15 +1068,15 @@ module keta_mrp_tb;
       if (group[s].present_cycle < first_release)
         first_release = group[s].present_cycle;
     foreach (appends[a])
-      if (all_held(group, appends[a].present_cycle - 10))
+      if (all_held(group, appends[a].present_cycle - bench.slot_cycles()))
         held++;
     if (held == 0)
       bench.fail("busy contexts: no append was granted while every context was held, so the case tests nothing");
     if (!all_held(group, late.accept_cycle + 2))
       bench.fail("busy contexts: a context was free when the late search could first be granted, so the case tests nothing");
-    if (late.present_cycle - 10 <= first_release)
+    if (late.present_cycle - bench.slot_cycles() <= first_release)
       bench.fail($sformatf("busy contexts: the late search was granted in cycle %0d, while every context was held until cycle %0d",
-                           late.present_cycle - 10, first_release));
+                           late.present_cycle - bench.slot_cycles(), first_release));
     if (!hit_of(late, 0))
       bench.fail($sformatf("busy contexts: the late search answered %s, not a hit of 0",
                            result_text(late.result)));
@@ -1132,14 +1163,14 @@ module keta_mrp_tb;
     holders.push_back(bench.send(OP_SEARCH_POSTED, 12, make_key('hB3, 0, 999), 2'b00));
     head = bench.send(OP_SEARCH_UNEXPECTED, 13, make_key('hB4, 0, 999), 2'b00);
     drain("head search");
-    if (behind.present_cycle - behind.accept_cycle - 1 != PIPELINE_LATENCY + NEXT_SLOT_CYCLES ||
-        head.present_cycle - head.accept_cycle - 1 != PIPELINE_LATENCY + NEXT_SLOT_CYCLES)
+    if (behind.present_cycle - behind.accept_cycle - 1 != bench.base_latency + bench.slot_cycles() ||
+        head.present_cycle - head.accept_cycle - 1 != bench.base_latency + bench.slot_cycles())
       bench.fail($sformatf("head search: latencies %0d and %0d, so the searches were not granted on time and the case tests nothing",
                            behind.present_cycle - behind.accept_cycle - 1,
                            head.present_cycle - head.accept_cycle - 1));
     holders.push_back(head);
     bench.check_granted_in_row(holders, "head search and the misses before it",
-                               PIPELINE_LATENCY + NEXT_SLOT_CYCLES);
+                               bench.base_latency + bench.slot_cycles());
     wait_cycles(100);
     void'(bench.send(OP_SEARCH_UNEXPECTED, 13, make_key('hB4, 0, 999), 2'b00));
     void'(bench.send(OP_SEARCH_UNEXPECTED, 13, make_key('hB4, 0, 2 * SLICES), 2'b00));
@@ -2084,13 +2115,13 @@ module keta_mrp_tb;
   task automatic pulse_core_reset(real length_ns);
     core_reset_time = $realtime;
     rst_n = 1'b0;
-    #(length_ns);
+    wait_ns(length_ns);
     rst_n = 1'b1;
   endtask
 
   task automatic pulse_apb_reset(real length_ns);
     apb_rst_n = 1'b0;
-    #(length_ns);
+    wait_ns(length_ns);
     apb_rst_n = 1'b1;
   endtask
 
@@ -2155,7 +2186,7 @@ module keta_mrp_tb;
       start_traffic(1);
       wait_cycles(bench.random_range(30, 60));
       wait_transfer_edge();
-      #(0.05 + phase * period_ns / 5.0);
+      wait_ns(0.05 + phase * period_ns / 5.0);
       bench.generator_on = 0;
       first = bench.offer_through_reset();
       fork
@@ -2179,7 +2210,7 @@ module keta_mrp_tb;
     for (int k = 0; k < 4; k++) begin
       wait_cycles(bench.random_range(20, 60));
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h100 + k);
-      #(bench.random_range(0, 40) * 1.0 + 0.3);
+      wait_ns(bench.random_range(0, 40) * 1.0 + 0.3);
       apb_rst_n = 1'b0;
       #(APB_RESET_NS);
       read = bench.apb_post(0, REG_ID, 0);
@@ -2214,7 +2245,7 @@ module keta_mrp_tb;
       @(negedge apb_clk);
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h200 + k);
       @(posedge apb_clk);
-      #(k * period_ns + 0.3);
+      wait_ns(k * period_ns + 0.3);
       pulse_core_reset(CORE_RESET_NS);
       wait_apb(op, "write across a core reset");
       if (op.completed && core_reset_time + 2.0 * apb_half_ns < op.done_time) begin
@@ -2243,7 +2274,7 @@ module keta_mrp_tb;
       @(negedge apb_clk);
       op = bench.apb_post(1, tenant_address(12, QUOTA), 32'h300 + k);
       @(posedge apb_clk);
-      #(k * period_ns + 0.3);
+      wait_ns(k * period_ns + 0.3);
       pulse_apb_reset(APB_RESET_NS);
       wait_apb(op, "write across an APB reset");
       read = bench.apb_post(0, tenant_address(12, QUOTA), 0);
@@ -2270,13 +2301,13 @@ module keta_mrp_tb;
       bench.engine_limit = 0;
       wait_cycles(bench.random_range(50, 300));
       op = bench.apb_post(1, tenant_address(1, QUOTA), $urandom);
-      #($urandom_range(10000, 0) / 1000.0);
+      wait_ns($urandom_range(10000, 0) / 1000.0);
       bench.generator_on = 0;
       first = bench.offer_through_reset();
       fork
         pulse_core_reset(CORE_RESET_NS);
         begin
-          #(apb_at);
+          wait_ns(apb_at);
           pulse_apb_reset(APB_RESET_NS);
         end
       join
@@ -2313,7 +2344,7 @@ module keta_mrp_tb;
     foreach (group[i]) begin
       int latency = int'(group[i].present_cycle - group[i].accept_cycle) - 1;
       if (!group[i].arrived || group[i].accept_cycle != group[0].accept_cycle + i ||
-          latency != PIPELINE_LATENCY) begin
+          latency != bench.base_latency) begin
         if (late == 0)
           first_late = i;
         late++;
@@ -2321,7 +2352,7 @@ module keta_mrp_tb;
     end
     if (late != 0)
       bench.fail($sformatf("%s: %0d of %0d requests were not accepted in a row and answered at %0d cycles, the first request %0d, accepted %0d cycles after the first with latency %0d",
-                           what, late, group.size(), PIPELINE_LATENCY, first_late + 1,
+                           what, late, group.size(), bench.base_latency, first_late + 1,
                            group[first_late].accept_cycle - group[0].accept_cycle,
                            group[first_late].present_cycle - group[first_late].accept_cycle - 1));
   endfunction
@@ -2475,7 +2506,7 @@ module keta_mrp_tb;
     void'($value$plusargs("pairs=%d", pairs));
     if (name == "sequence")
       limit_us += 10.0 * period * real'(pairs) / 1000.0;
-    #(limit_us * 1000.0);
+    wait_ns(limit_us * 1000.0);
     bench.fail("watchdog: simulated time limit reached");
     finish_run();
   end

@@ -89,7 +89,6 @@ top-size-2 took the merged RTL of 80e4089 to 41,164 logic cells, under the
 ceiling, at the specification's 28 request places.
 rtl-check-1 traced signoff's rtl check failures on the synthesized top to
 the flop names of unpacked arrays, which the synthesis hook now keeps (at
-41,036 logic cells), and to twin and constant flops that the check leaves
-unpaired. With those flops taken out of a scratch copy of the RTL, 1,368
-registers around the scheduler's grant still differ for a reason not yet
-found.
+41,036 logic cells), and to twin and constant flops that the check does not
+pair. With those flops taken out of a scratch copy of the RTL, every output,
+register and macro input passed.

@@ -48,11 +48,23 @@ Merged and constant flops
 -------------------------
 
 Synthesis merges flops that load the same value on the same clock and
-reset. The RTL holds several such twins, and the check keeps the survivor
-but leaves the other twin "only in the RTL", although its help says that
-merged registers are handled. Everything the twin feeds then fails. A reset
-on both twins of the read data did not change this in a scratch run, so we
-take it as the check's weakness. The RTL can avoid the twins.
+reset. The RTL holds several such twins, and although the check's help says
+that merged registers are handled, it does not pair the lost twin with the
+survivor. Mostly it leaves the lost twin "only in the RTL", and everything
+the twin feeds fails. A reset on both twins of the read data did not change
+this in a scratch run, so we take it as the check's weakness. The RTL can
+avoid the twins.
+
+The scheduler's pointer[0] and above[1] fail more quietly. Both reset to 1
+and load next_select[0] on a grant (above is the inverted mask
+(next_select << 1) - 1), so the netlist keeps one flop, above[1], and
+pointer has only bits 1 to 15. The check lists no register without a
+partner here, but every register that loads from the grant in the cycle it
+is made differs: the scheduler's pointer, credit and record, the request
+buffer's waiting queues, the tenant state's live counts and targets, the
+move control's states and the context table's active flags, 1,368 in all
+once the other twins were gone. With above stored inverted, so that the two
+no longer merge, all of them pass.
 
 Which twin survives depends on the order of the synthesis passes. With the
 hook's memory pass, retire_index survives in place of record_index[1], and
@@ -69,6 +81,7 @@ removed the same way, pass.
 ===============  =====================  ===================================  ======================
 Unit             Register               Twin or value                        Change that cured it
 ===============  =====================  ===================================  ======================
+scheduler        above[1]               pointer[0]                           above stored inverted
 final merge      retire_slice and       record_slice[1] and record_index[1]  taken from record
                  retire_index                                                entry 1
 slot pipeline    squash_late_ring       final merge's retire_ring            stored inverted
@@ -82,8 +95,7 @@ spill streamer   data_n[0] of each      constant 1 (spare bit)               bit
 These changes were made on a scratch copy of the RTL only. The retire twins
 feed the strips' verdict_retire and so the slices' verdict_retire pins, and
 the slot pipeline and strip twins sit in the pipeline ahead of the verdict.
-The scheduler's pointer[0] and above[1] are twins too, but the check pairs
-them and they need no change.
+Together they add 11 flops and 84 logic cells to the top.
 
 Results
 -------
@@ -92,25 +104,19 @@ Results
 Item                                       618f773          4114182          4114182, RTL changes
 =========================================  ===============  ===============  ====================
 outputs that differ                        4 of 230         4 of 230         0 of 230
-registers that differ or cannot be paired  3,250 of 12,265  1,462 of 12,462  1,368 of 12,483
+registers that differ or cannot be paired  3,250 of 12,265  1,462 of 12,462  0 of 12,487
 macro inputs that differ                   8 of 1,520       8 of 1,520       0 of 1,520
 RTL and netlist registers with no partner  313 and 236      49 and 16        0 and 0
-logic cells in signoff's size check        41,164           41,036           not run
+logic cells in signoff's size check        41,164           41,036           41,120
 =========================================  ===============  ===============  ====================
 
-The 1,368 registers that still differ lie in the loop around the
-scheduler's grant. All of them but two load from the grant in the cycle it
-is made: the scheduler's pointer, credit and record, the request buffer's
-waiting queues, the tenant state's live counts and targets, the move
-control's states and the context table's active flags. The other two are
-the request port's ready and bit 0 of the interrupt status. The register
-block, the request buffer's places, the scheduler's continue records and
-the pipeline from the slot record to the verdict pass. With FSM extraction
-turned off in a further scratch run, 1,367 registers differed, so the
-recoded state machines are not the cause. We have not found it. Equiv and
-gate simulation pass, which points to the check rather than the netlist,
-but we have no direct evidence for either.
+With every change in place the check's only failure is the pending row for
+rtl that top-route-7 left, which it asks to remove because nothing fails
+under it. Gate simulation passes 24 of 24 runs on the netlist of 4114182.
+Before the scheduler's twins were found, a scratch run with FSM extraction
+turned off still had 1,367 registers differing, so the recoded state
+machines play no part.
 
 The RTL changes are not part of this run, and top-route-7's layout still
 carries the old flop names, so its rtl check can pass only after the top is
-synthesized and placed again.
+synthesized and placed again with the changes.

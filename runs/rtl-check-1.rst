@@ -97,6 +97,12 @@ feed the strips' verdict_retire and so the slices' verdict_retire pins, and
 the slot pipeline and strip twins sit in the pipeline ahead of the verdict.
 Together they add 11 flops and 84 logic cells to the top.
 
+The twins can also be kept apart in synthesis, by setting keep on every
+flop in the hook, because Yosys never merges two kept cells. On the current
+RTL that left only spill_data[0] failing (with eight registers undecided
+because of it), but it kept 34 more flops and cost 379 logic cells (41,415,
+against a ceiling of 42,000), so the hook does not do it.
+
 Results
 -------
 

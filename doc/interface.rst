@@ -249,6 +249,9 @@ quota register written under traffic               taken at each append's grant;
                                                    before the write use the old quota
 tenant disabled under traffic                      requests granted before the write complete;
                                                    later grants return error
+tenant enabled under traffic, after a reset or     requests granted after the write completes see
+after a disable                                    both rings empty: an append goes on chip unless
+                                                   the quota refuses it
 searches of different tenants                      independent; their order is free
 register access while the core is in reset         completes with apb_pslverr within two apb_clk
                                                    cycles

@@ -112,14 +112,15 @@ module mrp_final_merge
   endfunction
 
   // Recent winners. Entry 0 is the slot one ahead of the slot in stage 10.
-  // Entries 1 to 3 are checked against the pairs on their way in, in stage
-  // 9, and only entry 0 closes the loop from one slot's pick to the next one
-  // in stage 10. The strips check the winners five to seven slots ahead of
-  // their slot in stage 8 from flops of their own, fed from a copy of entry
-  // 1. The copy is loaded from entry 0, so the long wire to the strips hangs
-  // on neither the merge's pick nor the record. It is kept and stored
-  // inverted, because the keep attribute alone did not stop synthesis from
-  // merging it with the record entry of the same input.
+  // During stage 9 the four entries hold the winners two to five slots
+  // ahead, and the pairs are checked against all of them on their way in, so
+  // only entry 0 closes the loop from one slot's pick to the next one in
+  // stage 10. The strips check the winners six and seven slots ahead of
+  // their slot from flops of their own, fed from a copy. The copy is loaded
+  // from entry 0, so the long wire to the strips hangs on neither the merge's
+  // pick nor the record. It is kept and stored inverted, because the keep
+  // attribute alone did not stop synthesis from merging it with the record
+  // entry of the same input.
   logic                    record_valid [RECORDS];
   logic [RING_W-1:0]       record_ring [RECORDS];
   logic [SLICE_W-1:0]      record_slice [RECORDS];
@@ -215,15 +216,15 @@ module mrp_final_merge
     end
   end
 
-  // Stage 9 also checks every candidate against record entries 0 to 2,
-  // which are entries 1 to 3 in stage 10. The compares sit at the end of the
-  // wire from the strips, so stage 10 takes one flop for each candidate.
+  // Stage 9 also checks every candidate against the four record entries.
+  // The compares sit at the end of the wire from the strips, so stage 10
+  // takes one flop for each candidate.
   logic [7:0]              early_taken;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       early_taken[c] <= 1'b0;
-      for (int e = 0; e < RECORDS - 1; e++) begin
+      for (int e = 0; e < RECORDS; e++) begin
         if (record_valid[e] && (record_ring[e] == ring_next) &&
             (record_slice[e] == pair_slice[c*SLICE_W +: SLICE_W]) && (record_index[e] == pair_index[c*INDEX_W +: INDEX_W])) begin
           early_taken[c] <= 1'b1;

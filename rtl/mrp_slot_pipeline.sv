@@ -60,7 +60,7 @@ module mrp_slot_pipeline
   output logic [SEQ_W-1:0]              slot_seq,
   output logic [HANDLE_W-1:0]           slot_handle,
 
-  // stage 6, 7, 9 and 10 views
+  // stage 6, 9 and 10 views
   output logic [RING_W-1:0]             claim_ring,
   output logic [CONTEXT_W-1:0]          strip_context,
   output logic                          strip_search,
@@ -289,7 +289,7 @@ module mrp_slot_pipeline
   end
 
   // views for the merge
-  assign claim_ring = {stage_tenant[7], stage_list[7]};
+  assign claim_ring = {stage_tenant[6], stage_list[6]};
   assign strip_context = stage_context[6];
   assign strip_search = strip_search_q;
   assign land_ring = {stage_tenant[9], stage_list[9]};

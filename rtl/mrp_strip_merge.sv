@@ -1,13 +1,14 @@
 // Stages 6 to 8 for two neighbouring slices. The strip keeps its own copy of
 // the final merge's record of recent winners, shifted along beside the
-// compare, and registers the slot on its way along the strip, so stage 8
-// skips the candidates won five to seven slots earlier against local flops
-// only, and the two oldest survivors of the pair are registered. The final
-// merge checks the four younger winners itself and may take both candidates
-// of a pair, so the strip also passes what lies behind them: each candidate
-// that is the last one kept of a slice with a third match is flagged, and the
-// bound holds the oldest entry of the pair not passed on. The strip also
-// launches the retire to its two slices.
+// compare, and registers the slot on its way along the strip. Stage 7
+// compares the slot's list with the winners six and seven slots ahead and
+// registers a claim for each, so stage 8 only matches the claimed words
+// against the reports before the two oldest survivors of the pair are
+// registered. The final merge checks the five younger winners itself and may
+// take both candidates of a pair, so the strip also passes what lies behind
+// them: each candidate that is the last one kept of a slice with a third
+// match is flagged, and the bound holds the oldest entry of the pair not
+// passed on. The strip also launches the retire to its two slices.
 module mrp_strip_merge
   import mrp_pkg::*;
 #(
@@ -18,8 +19,8 @@ module mrp_strip_merge
   input  logic                        rst_n,
   input  logic                        scan_en,
 
-  // the slot in stages 6 and 7, and the final merge's copy of the winner
-  // of the slot four ahead of the slot in stage 6
+  // the slot in stage 6, and the final merge's copy of the winner of the
+  // slot four ahead of the slot in stage 6
   input  logic                        search,
   input  logic [CONTEXT_W-1:0]        search_context,
   input  logic [RING_W-1:0]           search_ring,
@@ -78,38 +79,35 @@ module mrp_strip_merge
   // hold of its own, because the search bit comes from a flop that is reset.
   logic                    early_search;
   logic [CONTEXT_W-1:0]    early_context;
+  logic [RING_W-1:0]       early_ring;
   logic                    slot_search;
   logic [CONTEXT_W-1:0]    slot_context;
-  logic [RING_W-1:0]       slot_ring;
 
   (* keep *) always_ff @(posedge clk) begin
     early_search <= search;
     early_context <= search_context;
+    early_ring <= search_ring;
     slot_search <= early_search;
     slot_context <= early_context;
-    slot_ring <= search_ring;
   end
 
-  // Winners of the three slots five to seven ahead of the slot in stage 8,
-  // shifted along from the final merge's copy. Entry e holds the winner of the
-  // slot 5 + e ahead. Of the slice only whether the winner lies in this pair
-  // and which of its two slices is kept, and no entry needs a reset, because
-  // no report counts while the slot view is in reset. Entry 0 loads its ring,
-  // slice and index only for a winner of this pair. Its clock gate keeps the
-  // four strips' shifts apart, because synthesis merged them in spite of the
-  // keep attribute.
-  logic [2:0]                  winner_mine;
-  logic [2:0]                  winner_odd;
-  logic [2:0][RING_W-1:0]      winner_ring_q;
-  logic [2:0][INDEX_W-1:0]     winner_index_q;
+  // Recent winners, shifted along from the final merge's copy. In stage 7
+  // the first entry holds the winner of the slot six ahead and the second
+  // that of the slot seven ahead. Of the slice only whether the winner lies
+  // in this pair and which of its two slices is kept, and no entry needs a
+  // reset, because no report counts while the slot view is in reset. The
+  // first entry loads its ring, slice and index only for a winner of this
+  // pair. Its clock gate keeps the four strips' shifts apart, because
+  // synthesis merged them in spite of the keep attribute.
+  logic [1:0]                  winner_mine;
   logic                        winner_load;
   logic                        winner_clk;
   logic                        first_odd;
   logic [RING_W-1:0]           first_ring;
   logic [INDEX_W-1:0]          first_index;
-  logic [1:0]                  later_odd;
-  logic [1:0][RING_W-1:0]      later_ring;
-  logic [1:0][INDEX_W-1:0]     later_index;
+  logic                        second_odd;
+  logic [RING_W-1:0]           second_ring;
+  logic [1:0][INDEX_W-1:0]     held_index;
 
   assign winner_load = winner_valid && (winner_slice[SLICE_W-1:1] == PAIR);
 
@@ -127,23 +125,22 @@ module mrp_strip_merge
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    winner_mine <= {winner_mine[1:0], winner_load};
-    later_odd <= {later_odd[0], first_odd};
-    later_ring <= {later_ring[0], first_ring};
-    later_index <= {later_index[0], first_index};
+    winner_mine <= {winner_mine[0], winner_load};
+    second_odd <= first_odd;
+    second_ring <= first_ring;
   end
 
-  assign winner_odd = {later_odd, first_odd};
-  assign winner_ring_q = {later_ring, first_ring};
-  assign winner_index_q = {later_index, first_index};
+  // Stage 7 registers a claim for each slice and winner, and the winners'
+  // words move on with them into stage 8. These flops belong beside the
+  // slice pins, where the reports arrive.
+  logic [1:0]              claim [2];
 
-  logic [2:0]              claim [2];
-
-  always_comb begin
-    for (int e = 0; e < 3; e++) begin
-      claim[0][e] = winner_mine[e] && !winner_odd[e] && (winner_ring_q[e] == slot_ring);
-      claim[1][e] = winner_mine[e] && winner_odd[e] && (winner_ring_q[e] == slot_ring);
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 2; x++) begin
+      claim[x][0] <= winner_mine[0] && (first_odd == (x == 1)) && (first_ring == early_ring);
+      claim[x][1] <= winner_mine[1] && (second_odd == (x == 1)) && (second_ring == early_ring);
     end
+    held_index <= {held_index[0], first_index};
   end
 
   // stage 8 candidates: slice x, rank j at index 2x+j
@@ -165,8 +162,8 @@ module mrp_strip_merge
       index[c] = rpt_index[c*INDEX_W +: INDEX_W];
       present[c] = report_ok[c/2] && rpt_hit[c];
       taken[c] = 1'b0;
-      for (int e = 0; e < 3; e++) begin
-        if (claim[c/2][e] && (winner_index_q[e] == index[c])) begin
+      for (int e = 0; e < 2; e++) begin
+        if (claim[c/2][e] && (held_index[e] == index[c])) begin
           taken[c] = 1'b1;
         end
       end

@@ -233,10 +233,27 @@ module mrp_final_merge
     end
   end
 
+  // The slot just ahead picks its winner from its own landed candidates
+  // while this slot's pairs arrive, and a winner can only name a candidate of
+  // its own pair. So stage 9 matches each arriving candidate against the two
+  // landed ones of its pair, and stage 10 reads the skip through the
+  // registered pick, which keeps the compare of the newest record entry out
+  // of the loop from one pick to the next.
+  logic [1:0]              same_word [8];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      for (int j = 0; j < 2; j++) begin
+        same_word[c][j] <= (pair_slice[c*SLICE_W] == slice[2*(c/2) + j][0]) &&
+                           (pair_index[c*INDEX_W +: INDEX_W] == index[2*(c/2) + j]);
+      end
+    end
+  end
+
   // Stage 10: skip the candidate won by the slot just ahead. Whether it is
   // of the slot's list is registered a cycle ahead.
   logic                    same_ring;
-  logic                    record_here;
+  logic [7:0]              won;
   logic [7:0]              taken;
   logic [7:0]              open;
 
@@ -245,26 +262,43 @@ module mrp_final_merge
   end
 
   always_comb begin
-    record_here = record_valid[0] && same_ring;
     for (int c = 0; c < 8; c++) begin
-      taken[c] = early_taken[c] || (record_here && (record_slice[0] == slice[c]) && (record_index[0] == index[c]));
+      taken[c] = early_taken[c] ||
+                 (same_ring && ((same_word[c][0] && won[2*(c/2)]) || (same_word[c][1] && won[2*(c/2) + 1])));
       open[c] = land_valid[c] && !taken[c];
     end
   end
 
   // Order of every two candidates, compared from the landing flops beside
-  // the skip. Within a pair the first is the older.
+  // the skip. Within a pair the first is the older. Each compare takes the
+  // candidate of the lower pair from a second landing flop held the other
+  // way round, because the kit's flops drive QN only: each side then comes
+  // straight from a QN pin, and no inverter with a dozen loads sits ahead
+  // of the subtract.
+  logic [SEQ_W-2:0]        lower_seq [6];
+  logic [SEQ_W-1:0]        order_seq [8];
   logic                    order [8][8];
 
+  (* keep *) always_ff @(posedge clk) begin
+    for (int c = 0; c < 6; c++) begin
+      lower_seq[c] <= pair_seq[c*SEQ_W +: SEQ_W-1];
+    end
+  end
+
   always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      order_seq[c] = {1'b0, lower_seq[c]};
+    end
+    order_seq[6] = seq[6];
+    order_seq[7] = seq[7];
     for (int c = 0; c < 8; c++) begin
       for (int d = 0; d < 8; d++) begin
         if (c/2 == d/2) begin
           order[c][d] = (c < d);
         end else if (c/2 < d/2) begin
-          order[c][d] = older(seq[c], seq[d]);
+          order[c][d] = older(order_seq[c], seq[d]);
         end else begin
-          order[c][d] = !older(seq[d], seq[c]);
+          order[c][d] = !older(order_seq[d], seq[c]);
         end
       end
     end
@@ -384,6 +418,14 @@ module mrp_final_merge
       for (int e = 1; e < RECORDS; e++) begin
         record_valid[e] <= record_valid[e-1];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      won <= '0;
+    end else begin
+      won <= (search && !land_more) ? pick : '0;
     end
   end
 

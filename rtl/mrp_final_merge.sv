@@ -104,11 +104,43 @@ module mrp_final_merge
 
   // Candidates and bounds are distinct matching entries of one search, whose
   // ages lie below 2^22, so the sign of their 23-bit difference orders them
-  // and no zero test is needed.
+  // and no zero test is needed. That sign is bit 22 of both sides and the
+  // borrow of the 22 bits below, which is written as a tree of greater and
+  // equal halves. Left as a subtract at the end of the wire from the strips,
+  // the borrow was mapped as a ripple chain.
   function automatic logic older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
-    logic [SEQ_W-2:0] difference;
-    difference = b[SEQ_W-2:0] - a[SEQ_W-2:0];
-    return !difference[SEQ_W-2];
+    logic [21:0] greater0;
+    logic [21:0] equal0;
+    logic [10:0] greater1;
+    logic [10:0] equal1;
+    logic [5:0]  greater2;
+    logic [5:0]  equal2;
+    logic [2:0]  greater3;
+    logic [2:0]  equal3;
+    logic        greater4;
+    logic        equal4;
+    logic        borrow;
+
+    greater0 = a[21:0] & ~b[21:0];
+    equal0 = ~(a[21:0] ^ b[21:0]);
+    for (int i = 0; i < 11; i++) begin
+      greater1[i] = greater0[2*i + 1] | (equal0[2*i + 1] & greater0[2*i]);
+      equal1[i] = equal0[2*i + 1] & equal0[2*i];
+    end
+    for (int i = 0; i < 5; i++) begin
+      greater2[i] = greater1[2*i + 1] | (equal1[2*i + 1] & greater1[2*i]);
+      equal2[i] = equal1[2*i + 1] & equal1[2*i];
+    end
+    greater2[5] = greater1[10];
+    equal2[5] = equal1[10];
+    for (int i = 0; i < 3; i++) begin
+      greater3[i] = greater2[2*i + 1] | (equal2[2*i + 1] & greater2[2*i]);
+      equal3[i] = equal2[2*i + 1] & equal2[2*i];
+    end
+    greater4 = greater3[1] | (equal3[1] & greater3[0]);
+    equal4 = equal3[1] & equal3[0];
+    borrow = greater3[2] | (equal3[2] & greater4);
+    return !(a[22] ^ b[22] ^ borrow);
   endfunction
 
   // Recent winners. Entry 0 is the slot one ahead of the slot in stage 10.
@@ -152,13 +184,12 @@ module mrp_final_merge
 
   // stage 9: landing flops, candidates c = 2p + rank
   logic [7:0]              land_valid;
-  logic [SEQ_W-1:0]        seq [8];
+  logic [RESULT_SEQ_W-1:0] seq [8];
   logic [HANDLE_W-1:0]     handle [8];
   logic [INDEX_W-1:0]      index [8];
   logic [SLICE_W-1:0]      slice [8];
   logic [7:0]              tail;
   logic [3:0]              hidden_valid;
-  logic [SEQ_W-1:0]        hidden [4];
   logic [7:0]              hidden_before;
   logic                    land_more;
   logic                    land_stale;
@@ -180,26 +211,22 @@ module mrp_final_merge
   // The landing flops hold the pairs inverted. The kit's flops drive QN
   // only, so the strips' flops feed them without an inverter on the long
   // wire, and stage 10 takes every field straight from QN.
-  logic [SEQ_W-1:0]        seq_n [8];
+  logic [RESULT_SEQ_W-1:0] seq_n [8];
   logic [HANDLE_W-1:0]     handle_n [8];
   logic [INDEX_W-1:0]      index_n [8];
   logic [SLICE_W-1:0]      slice_n [8];
   logic [7:0]              tail_n;
-  logic [SEQ_W-1:0]        hidden_n [4];
   logic [7:0]              hidden_before_n;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      seq_n[c] <= ~pair_seq[c*SEQ_W +: SEQ_W];
+      seq_n[c] <= ~pair_seq[c*SEQ_W +: RESULT_SEQ_W];
       handle_n[c] <= ~pair_handle[c*HANDLE_W +: HANDLE_W];
       index_n[c] <= ~pair_index[c*INDEX_W +: INDEX_W];
       slice_n[c] <= ~pair_slice[c*SLICE_W +: SLICE_W];
     end
     tail_n <= ~pair_tail;
     hidden_before_n <= ~bound_before;
-    for (int p = 0; p < 4; p++) begin
-      hidden_n[p] <= ~bound_seq[p*SEQ_W +: SEQ_W];
-    end
   end
 
   always_comb begin
@@ -211,9 +238,6 @@ module mrp_final_merge
     end
     tail = ~tail_n;
     hidden_before = ~hidden_before_n;
-    for (int p = 0; p < 4; p++) begin
-      hidden[p] = ~hidden_n[p];
-    end
   end
 
   // Stage 9 also checks every candidate against the four record entries.
@@ -269,36 +293,40 @@ module mrp_final_merge
     end
   end
 
-  // Order of every two candidates, compared from the landing flops beside
-  // the skip. Within a pair the first is the older. Each compare takes the
-  // candidate of the lower pair from a second landing flop held the other
-  // way round, because the kit's flops drive QN only: each side then comes
-  // straight from a QN pin, and no inverter with a dozen loads sits ahead
-  // of the subtract.
-  logic [SEQ_W-2:0]        lower_seq [6];
-  logic [SEQ_W-1:0]        order_seq [8];
+  // Stage 9 also orders every two candidates of different pairs, and every
+  // bound against the candidates of the other pairs, as they arrive. The
+  // landing flops of the pairs have about 650 ps to spare, and stage 10 then
+  // takes each order from a flop. Within a pair the first is the older.
+  logic                    order_early [8][8];
+  logic                    bound_early [4][8];
   logic                    order [8][8];
 
-  (* keep *) always_ff @(posedge clk) begin
-    for (int c = 0; c < 6; c++) begin
-      lower_seq[c] <= pair_seq[c*SEQ_W +: SEQ_W-1];
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      for (int d = 0; d < 8; d++) begin
+        if (c/2 < d/2) begin
+          order_early[c][d] <= older(pair_seq[c*SEQ_W +: SEQ_W], pair_seq[d*SEQ_W +: SEQ_W]);
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int d = 0; d < 8; d++) begin
+        if (d/2 != p) begin
+          bound_early[p][d] <= older(bound_seq[p*SEQ_W +: SEQ_W], pair_seq[d*SEQ_W +: SEQ_W]);
+        end
+      end
     end
   end
 
   always_comb begin
-    for (int c = 0; c < 6; c++) begin
-      order_seq[c] = {1'b0, lower_seq[c]};
-    end
-    order_seq[6] = seq[6];
-    order_seq[7] = seq[7];
     for (int c = 0; c < 8; c++) begin
       for (int d = 0; d < 8; d++) begin
         if (c/2 == d/2) begin
           order[c][d] = (c < d);
         end else if (c/2 < d/2) begin
-          order[c][d] = older(order_seq[c], seq[d]);
+          order[c][d] = order_early[c][d];
         end else begin
-          order[c][d] = !older(order_seq[d], seq[c]);
+          order[c][d] = !order_early[d][c];
         end
       end
     end
@@ -340,7 +368,7 @@ module mrp_final_merge
     end
     for (int p = 0; p < 4; p++) begin
       for (int d = 0; d < 8; d++) begin
-        bound_before_pick[p][d] = (d/2 == p) ? hidden_before[d] : older(hidden[p], seq[d]);
+        bound_before_pick[p][d] = (d/2 == p) ? hidden_before[d] : bound_early[p][d];
       end
     end
   end
@@ -363,7 +391,7 @@ module mrp_final_merge
     pick_bound = '0;
     for (int c = 0; c < 8; c++) begin
       pick_handle = pick_handle | (handle[c] & {HANDLE_W{pick[c]}});
-      pick_seq = pick_seq | (seq[c][RESULT_SEQ_W-1:0] & {RESULT_SEQ_W{pick[c]}});
+      pick_seq = pick_seq | (seq[c] & {RESULT_SEQ_W{pick[c]}});
       pick_index = pick_index | (index[c] & {INDEX_W{pick[c]}});
       pick_slice = pick_slice | (slice[c] & {SLICE_W{pick[c]}});
       pick_tail = pick_tail | (tail_before[c] && pick[c]);

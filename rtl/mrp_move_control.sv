@@ -173,20 +173,38 @@ module mrp_move_control
     end
   end
 
+  // The hold flags are registered from the next states and the next list,
+  // so the grant loop starts at their flops instead of a decode of the
+  // held list.
+  logic [TENANTS-1:0]  list_next;
+
   always_comb begin
-    hold_search = '0;
-    hold_all = '0;
+    for (int t = 0; t < TENANTS; t++) begin
+      list_next[t] = (state[t] == MOVE_IDLE) ? request_list[t] : list[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_search <= '0;
+      hold_all <= '0;
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        for (int l = 0; l < 2; l++) begin
+          hold_search[2*t + l] <= ((state_next[t] == MOVE_PENDING) || (state_next[t] == MOVE_GAP) || (state_next[t] == MOVE_WRITE)) &&
+                                  (list_next[t] == l[0]);
+          hold_all[2*t + l] <= ((state_next[t] == MOVE_GAP) || (state_next[t] == MOVE_WRITE)) && (list_next[t] == l[0]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
       read_wanted[t] = (state[t] == MOVE_PENDING) && !move_open;
       write_ready[t] = (state[t] == MOVE_WRITE);
       move_list[t] = list[t];
       move_slice[t*SLICE_W +: SLICE_W] = slice[t];
-      if ((state[t] == MOVE_PENDING) || (state[t] == MOVE_GAP) || (state[t] == MOVE_WRITE)) begin
-        hold_search[2*t + int'(list[t])] = 1'b1;
-      end
-      if ((state[t] == MOVE_GAP) || (state[t] == MOVE_WRITE)) begin
-        hold_all[2*t + int'(list[t])] = 1'b1;
-      end
     end
   end
 

@@ -396,7 +396,7 @@ module keta_mrp
   assign config_busy = |config_hold;
 
   // moves
-  logic [TENANTS-1:0]           move_read_wanted;
+  logic [RINGS-1:0]             move_read_wanted;
   logic [TENANTS-1:0]           move_write_ready;
   logic [TENANTS-1:0]           move_list;
   logic [TENANTS*SLICE_W-1:0]   move_slice;

@@ -105,42 +105,24 @@ module mrp_final_merge
   // Candidates and bounds are distinct matching entries of one search, whose
   // ages lie below 2^22, so the sign of their 23-bit difference orders them
   // and no zero test is needed. That sign is bit 22 of both sides and the
-  // borrow of the 22 bits below, which is written as a tree of greater and
-  // equal halves. Left as a subtract at the end of the wire from the strips,
-  // the borrow was mapped as a ripple chain.
-  function automatic logic older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
-    logic [21:0] greater0;
-    logic [21:0] equal0;
-    logic [10:0] greater1;
-    logic [10:0] equal1;
-    logic [5:0]  greater2;
-    logic [5:0]  equal2;
-    logic [2:0]  greater3;
-    logic [2:0]  equal3;
-    logic        greater4;
-    logic        equal4;
-    logic        borrow;
+  // borrow of the 22 bits below. The compare is split between stages 9 and
+  // 10: stage 9 compares bits 6 to 22 as the pairs arrive and registers
+  // whether bits 6 to 21 are equal and the sign that holds when they are not
+  // (or bit 22's part of it when they are), and stage 10 finishes with bits 0
+  // to 5 from the landing flops. Each stage then holds about half of a
+  // compare that, whole in either stage, missed timing.
+  localparam int LOW_W = 6;
 
-    greater0 = a[21:0] & ~b[21:0];
-    equal0 = ~(a[21:0] ^ b[21:0]);
-    for (int i = 0; i < 11; i++) begin
-      greater1[i] = greater0[2*i + 1] | (equal0[2*i + 1] & greater0[2*i]);
-      equal1[i] = equal0[2*i + 1] & equal0[2*i];
-    end
-    for (int i = 0; i < 5; i++) begin
-      greater2[i] = greater1[2*i + 1] | (equal1[2*i + 1] & greater1[2*i]);
-      equal2[i] = equal1[2*i + 1] & equal1[2*i];
-    end
-    greater2[5] = greater1[10];
-    equal2[5] = equal1[10];
-    for (int i = 0; i < 3; i++) begin
-      greater3[i] = greater2[2*i + 1] | (equal2[2*i + 1] & greater2[2*i]);
-      equal3[i] = equal2[2*i + 1] & equal2[2*i];
-    end
-    greater4 = greater3[1] | (equal3[1] & greater3[0]);
-    equal4 = equal3[1] & equal3[0];
-    borrow = greater3[2] | (equal3[2] & greater4);
-    return !(a[22] ^ b[22] ^ borrow);
+  function automatic logic [1:0] order_high(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
+    logic equal;
+    logic sign_bit;
+    equal = (a[SEQ_W-3:LOW_W] == b[SEQ_W-3:LOW_W]);
+    sign_bit = a[SEQ_W-2] ^ b[SEQ_W-2];
+    return {equal, equal ? sign_bit : !(sign_bit ^ (a[SEQ_W-3:LOW_W] > b[SEQ_W-3:LOW_W]))};
+  endfunction
+
+  function automatic logic order_low(input logic [1:0] high, input logic [LOW_W-1:0] a, input logic [LOW_W-1:0] b);
+    return high[0] ^ (high[1] && !(a > b));
   endfunction
 
   // Recent winners. Entry 0 is the slot one ahead of the slot in stage 10.
@@ -190,6 +172,7 @@ module mrp_final_merge
   logic [SLICE_W-1:0]      slice [8];
   logic [7:0]              tail;
   logic [3:0]              hidden_valid;
+  logic [LOW_W-1:0]        hidden [4];
   logic [7:0]              hidden_before;
   logic                    land_more;
   logic                    land_stale;
@@ -216,6 +199,7 @@ module mrp_final_merge
   logic [INDEX_W-1:0]      index_n [8];
   logic [SLICE_W-1:0]      slice_n [8];
   logic [7:0]              tail_n;
+  logic [LOW_W-1:0]        hidden_n [4];
   logic [7:0]              hidden_before_n;
 
   always_ff @(posedge clk) begin
@@ -227,6 +211,9 @@ module mrp_final_merge
     end
     tail_n <= ~pair_tail;
     hidden_before_n <= ~bound_before;
+    for (int p = 0; p < 4; p++) begin
+      hidden_n[p] <= ~bound_seq[p*SEQ_W +: LOW_W];
+    end
   end
 
   always_comb begin
@@ -238,6 +225,9 @@ module mrp_final_merge
     end
     tail = ~tail_n;
     hidden_before = ~hidden_before_n;
+    for (int p = 0; p < 4; p++) begin
+      hidden[p] = ~hidden_n[p];
+    end
   end
 
   // Stage 9 also checks every candidate against the four record entries.
@@ -293,26 +283,26 @@ module mrp_final_merge
     end
   end
 
-  // Stage 9 also orders every two candidates of different pairs, and every
-  // bound against the candidates of the other pairs, as they arrive. The
-  // landing flops of the pairs have about 650 ps to spare, and stage 10 then
-  // takes each order from a flop. Within a pair the first is the older.
-  logic                    order_early [8][8];
-  logic                    bound_early [4][8];
+  // Stage 9 also compares the high bits of every two candidates of
+  // different pairs, and of every bound against the candidates of the other
+  // pairs, as they arrive, and stage 10 finishes the orders. Within a pair
+  // the first is the older.
+  logic [1:0]              order_early [8][8];
+  logic [1:0]              bound_early [4][8];
   logic                    order [8][8];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       for (int d = 0; d < 8; d++) begin
         if (c/2 < d/2) begin
-          order_early[c][d] <= older(pair_seq[c*SEQ_W +: SEQ_W], pair_seq[d*SEQ_W +: SEQ_W]);
+          order_early[c][d] <= order_high(pair_seq[c*SEQ_W +: SEQ_W], pair_seq[d*SEQ_W +: SEQ_W]);
         end
       end
     end
     for (int p = 0; p < 4; p++) begin
       for (int d = 0; d < 8; d++) begin
         if (d/2 != p) begin
-          bound_early[p][d] <= older(bound_seq[p*SEQ_W +: SEQ_W], pair_seq[d*SEQ_W +: SEQ_W]);
+          bound_early[p][d] <= order_high(bound_seq[p*SEQ_W +: SEQ_W], pair_seq[d*SEQ_W +: SEQ_W]);
         end
       end
     end
@@ -324,9 +314,9 @@ module mrp_final_merge
         if (c/2 == d/2) begin
           order[c][d] = (c < d);
         end else if (c/2 < d/2) begin
-          order[c][d] = order_early[c][d];
+          order[c][d] = order_low(order_early[c][d], seq[c][LOW_W-1:0], seq[d][LOW_W-1:0]);
         end else begin
-          order[c][d] = !order_early[d][c];
+          order[c][d] = !order_low(order_early[d][c], seq[d][LOW_W-1:0], seq[c][LOW_W-1:0]);
         end
       end
     end
@@ -368,7 +358,7 @@ module mrp_final_merge
     end
     for (int p = 0; p < 4; p++) begin
       for (int d = 0; d < 8; d++) begin
-        bound_before_pick[p][d] = (d/2 == p) ? hidden_before[d] : bound_early[p][d];
+        bound_before_pick[p][d] = (d/2 == p) ? hidden_before[d] : order_low(bound_early[p][d], hidden[p], seq[d][LOW_W-1:0]);
       end
     end
   end

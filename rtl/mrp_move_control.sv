@@ -17,7 +17,7 @@ module mrp_move_control
   input  logic [TENANTS-1:0]            grant_move_read,
   input  logic [TENANTS-1:0]            grant_move_write,
 
-  output logic [TENANTS-1:0]            read_wanted,
+  output logic [RINGS-1:0]              read_wanted,
   output logic [TENANTS-1:0]            write_ready,
   output logic [TENANTS-1:0]            move_list,
   output logic [TENANTS*SLICE_W-1:0]    move_slice,
@@ -173,10 +173,11 @@ module mrp_move_control
     end
   end
 
-  // The hold flags are registered from the next states and the next list,
-  // so the grant loop starts at their flops instead of a decode of the
-  // held list.
+  // The hold and read flags are kept for each list, registered from the
+  // next states and the next list, so the grant loop starts at their flops
+  // instead of a decode of the held list.
   logic [TENANTS-1:0]  list_next;
+  logic [RINGS-1:0]    read_pending;
 
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
@@ -186,11 +187,13 @@ module mrp_move_control
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_pending <= '0;
       hold_search <= '0;
       hold_all <= '0;
     end else begin
       for (int t = 0; t < TENANTS; t++) begin
         for (int l = 0; l < 2; l++) begin
+          read_pending[2*t + l] <= (state_next[t] == MOVE_PENDING) && (list_next[t] == l[0]);
           hold_search[2*t + l] <= ((state_next[t] == MOVE_PENDING) || (state_next[t] == MOVE_GAP) || (state_next[t] == MOVE_WRITE)) &&
                                   (list_next[t] == l[0]);
           hold_all[2*t + l] <= ((state_next[t] == MOVE_GAP) || (state_next[t] == MOVE_WRITE)) && (list_next[t] == l[0]);
@@ -201,11 +204,11 @@ module mrp_move_control
 
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
-      read_wanted[t] = (state[t] == MOVE_PENDING) && !move_open;
       write_ready[t] = (state[t] == MOVE_WRITE);
       move_list[t] = list[t];
       move_slice[t*SLICE_W +: SLICE_W] = slice[t];
     end
+    read_wanted = move_open ? '0 : read_pending;
   end
 
 endmodule

@@ -41,7 +41,7 @@ module mrp_scheduler
   input  logic [RINGS-1:0]              ring_busy,
 
   // moves
-  input  logic [TENANTS-1:0]            move_read_wanted,
+  input  logic [RINGS-1:0]              move_read_wanted,
   input  logic [TENANTS-1:0]            move_write_ready,
   input  logic [TENANTS-1:0]            move_list,
   input  logic [TENANTS*SLICE_W-1:0]    move_slice,
@@ -103,7 +103,6 @@ module mrp_scheduler
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
       logic [RING_W-1:0] reissue_ring;
-      logic [RING_W-1:0] move_ring;
       logic [3:0] head_ok;
       logic [2:0] head_kind [4];
       logic wait_ok;
@@ -112,7 +111,6 @@ module mrp_scheduler
       logic move_read_ok;
 
       reissue_ring = {TENANT_W'(t), reissue_list[t]};
-      move_ring = {TENANT_W'(t), move_list[t]};
 
       // The waiting head's outcome is formed for each of the four opcodes,
       // and the head's opcode, which comes from the far side of the
@@ -139,7 +137,7 @@ module mrp_scheduler
 
       // reissue and move read need a list with no search in flight
       reissue_ok = reissue_valid[t] && !ring_busy[reissue_ring] && !just_granted[reissue_ring] && !move_hold_search[reissue_ring] && free_any;
-      move_read_ok = move_read_wanted[t] && !ring_busy[move_ring] && !just_granted[move_ring];
+      move_read_ok = |(move_read_wanted[2*t +: 2] & ~ring_busy[2*t +: 2] & ~just_granted[2*t +: 2]);
 
       eligible[t] = 1'b1;
       cand_kind[t] = SLOT_MOVE_WRITE;

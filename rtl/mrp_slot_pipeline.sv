@@ -60,7 +60,7 @@ module mrp_slot_pipeline
   output logic [SEQ_W-1:0]              slot_seq,
   output logic [HANDLE_W-1:0]           slot_handle,
 
-  // stage 6, 9 and 10 views
+  // stage 5, 9 and 10 views
   output logic [RING_W-1:0]             claim_ring,
   output logic [CONTEXT_W-1:0]          strip_context,
   output logic                          strip_search,
@@ -276,7 +276,7 @@ module mrp_slot_pipeline
     end
   end
 
-  // The strips' search bit is a flop of its own, formed from stage 5 as the
+  // The strips' search bit is a flop of its own, formed from stage 4 as the
   // record moves on, so the wire along the strips starts at a flop.
   logic                    strip_search_q;
 
@@ -284,13 +284,13 @@ module mrp_slot_pipeline
     if (!rst_n) begin
       strip_search_q <= 1'b0;
     end else begin
-      strip_search_q <= stage_search[5] && !(squash_now && ({stage_tenant[5], stage_list[5]} == squash_ring));
+      strip_search_q <= stage_search[4] && !(squash_now && ({stage_tenant[4], stage_list[4]} == squash_ring));
     end
   end
 
   // views for the merge
-  assign claim_ring = {stage_tenant[6], stage_list[6]};
-  assign strip_context = stage_context[6];
+  assign claim_ring = {stage_tenant[5], stage_list[5]};
+  assign strip_context = stage_context[5];
   assign strip_search = strip_search_q;
   assign land_ring = {stage_tenant[9], stage_list[9]};
   assign merge_ring = {stage_tenant[10], stage_list[10]};

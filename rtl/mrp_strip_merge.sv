@@ -19,8 +19,8 @@ module mrp_strip_merge
   input  logic                        rst_n,
   input  logic                        scan_en,
 
-  // the slot in stage 6, and the final merge's copy of the winner of the
-  // slot four ahead of the slot in stage 6
+  // the slot in stage 5, and the final merge's copy of the winner of the
+  // slot four ahead of the slot in stage 8
   input  logic                        search,
   input  logic [CONTEXT_W-1:0]        search_context,
   input  logic [RING_W-1:0]           search_ring,
@@ -73,10 +73,15 @@ module mrp_strip_merge
     return !difference[SEQ_W-2];
   endfunction
 
-  // Stages 6 and 7: the slot's view, registered twice on its way along the
-  // strip. The four strips register the same slot view, so their flops are
-  // kept, or synthesis would merge them into one. The view needs no reset or
-  // hold of its own, because the search bit comes from a flop that is reset.
+  // Stages 6 to 8: the slot's view, registered three times on its way
+  // along the strip. The first flops split the wire from the west column to
+  // the far strips, which took most of a cycle. The four strips register the
+  // same slot view, so their flops are kept, or synthesis would merge them
+  // into one. The view needs no reset or hold of its own, because the search
+  // bit comes from a flop that is reset.
+  logic                    far_search;
+  logic [CONTEXT_W-1:0]    far_context;
+  logic [RING_W-1:0]       far_ring;
   logic                    early_search;
   logic [CONTEXT_W-1:0]    early_context;
   logic [RING_W-1:0]       early_ring;
@@ -84,9 +89,12 @@ module mrp_strip_merge
   logic [CONTEXT_W-1:0]    slot_context;
 
   (* keep *) always_ff @(posedge clk) begin
-    early_search <= search;
-    early_context <= search_context;
-    early_ring <= search_ring;
+    far_search <= search;
+    far_context <= search_context;
+    far_ring <= search_ring;
+    early_search <= far_search;
+    early_context <= far_context;
+    early_ring <= far_ring;
     slot_search <= early_search;
     slot_context <= early_context;
   end

@@ -110,8 +110,16 @@ module mrp_final_merge
   // whether bits 6 to 21 are equal and the sign that holds when they are not
   // (or bit 22's part of it when they are), and stage 10 finishes with bits 0
   // to 5 from the landing flops. Each stage then holds about half of a
-  // compare that, whole in either stage, missed timing.
+  // compare that, whole in either stage, missed timing. The bounds have
+  // time to spare in stage 10, so they are compared there whole, and the
+  // strips' bound flops drive nothing but the landing flops.
   localparam int LOW_W = 6;
+
+  function automatic logic older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
+    logic [SEQ_W-2:0] difference;
+    difference = b[SEQ_W-2:0] - a[SEQ_W-2:0];
+    return !difference[SEQ_W-2];
+  endfunction
 
   function automatic logic [1:0] order_high(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
     logic equal;
@@ -166,13 +174,13 @@ module mrp_final_merge
 
   // stage 9: landing flops, candidates c = 2p + rank
   logic [7:0]              land_valid;
-  logic [RESULT_SEQ_W-1:0] seq [8];
+  logic [SEQ_W-1:0]        seq [8];
   logic [HANDLE_W-1:0]     handle [8];
   logic [INDEX_W-1:0]      index [8];
   logic [SLICE_W-1:0]      slice [8];
   logic [7:0]              tail;
   logic [3:0]              hidden_valid;
-  logic [LOW_W-1:0]        hidden [4];
+  logic [SEQ_W-1:0]        hidden [4];
   logic [7:0]              hidden_before;
   logic                    land_more;
   logic                    land_stale;
@@ -194,17 +202,17 @@ module mrp_final_merge
   // The landing flops hold the pairs inverted. The kit's flops drive QN
   // only, so the strips' flops feed them without an inverter on the long
   // wire, and stage 10 takes every field straight from QN.
-  logic [RESULT_SEQ_W-1:0] seq_n [8];
+  logic [SEQ_W-1:0]        seq_n [8];
   logic [HANDLE_W-1:0]     handle_n [8];
   logic [INDEX_W-1:0]      index_n [8];
   logic [SLICE_W-1:0]      slice_n [8];
   logic [7:0]              tail_n;
-  logic [LOW_W-1:0]        hidden_n [4];
+  logic [SEQ_W-1:0]        hidden_n [4];
   logic [7:0]              hidden_before_n;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      seq_n[c] <= ~pair_seq[c*SEQ_W +: RESULT_SEQ_W];
+      seq_n[c] <= ~pair_seq[c*SEQ_W +: SEQ_W];
       handle_n[c] <= ~pair_handle[c*HANDLE_W +: HANDLE_W];
       index_n[c] <= ~pair_index[c*INDEX_W +: INDEX_W];
       slice_n[c] <= ~pair_slice[c*SLICE_W +: SLICE_W];
@@ -212,7 +220,7 @@ module mrp_final_merge
     tail_n <= ~pair_tail;
     hidden_before_n <= ~bound_before;
     for (int p = 0; p < 4; p++) begin
-      hidden_n[p] <= ~bound_seq[p*SEQ_W +: LOW_W];
+      hidden_n[p] <= ~bound_seq[p*SEQ_W +: SEQ_W];
     end
   end
 
@@ -284,11 +292,9 @@ module mrp_final_merge
   end
 
   // Stage 9 also compares the high bits of every two candidates of
-  // different pairs, and of every bound against the candidates of the other
-  // pairs, as they arrive, and stage 10 finishes the orders. Within a pair
-  // the first is the older.
+  // different pairs as they arrive, and stage 10 finishes the orders. Within
+  // a pair the first is the older.
   logic [1:0]              order_early [8][8];
-  logic [1:0]              bound_early [4][8];
   logic                    order [8][8];
 
   always_ff @(posedge clk) begin
@@ -296,13 +302,6 @@ module mrp_final_merge
       for (int d = 0; d < 8; d++) begin
         if (c/2 < d/2) begin
           order_early[c][d] <= order_high(pair_seq[c*SEQ_W +: SEQ_W], pair_seq[d*SEQ_W +: SEQ_W]);
-        end
-      end
-    end
-    for (int p = 0; p < 4; p++) begin
-      for (int d = 0; d < 8; d++) begin
-        if (d/2 != p) begin
-          bound_early[p][d] <= order_high(bound_seq[p*SEQ_W +: SEQ_W], pair_seq[d*SEQ_W +: SEQ_W]);
         end
       end
     end
@@ -358,7 +357,7 @@ module mrp_final_merge
     end
     for (int p = 0; p < 4; p++) begin
       for (int d = 0; d < 8; d++) begin
-        bound_before_pick[p][d] = (d/2 == p) ? hidden_before[d] : order_low(bound_early[p][d], hidden[p], seq[d][LOW_W-1:0]);
+        bound_before_pick[p][d] = (d/2 == p) ? hidden_before[d] : older(hidden[p], seq[d]);
       end
     end
   end
@@ -381,7 +380,7 @@ module mrp_final_merge
     pick_bound = '0;
     for (int c = 0; c < 8; c++) begin
       pick_handle = pick_handle | (handle[c] & {HANDLE_W{pick[c]}});
-      pick_seq = pick_seq | (seq[c] & {RESULT_SEQ_W{pick[c]}});
+      pick_seq = pick_seq | (seq[c][RESULT_SEQ_W-1:0] & {RESULT_SEQ_W{pick[c]}});
       pick_index = pick_index | (index[c] & {INDEX_W{pick[c]}});
       pick_slice = pick_slice | (slice[c] & {SLICE_W{pick[c]}});
       pick_tail = pick_tail | (tail_before[c] && pick[c]);

@@ -75,18 +75,24 @@ module mrp_strip_merge
 
   // Stages 6 to 8: the slot's view, registered three times on its way
   // along the strip. The first flops split the wire from the west column to
-  // the far strips, which took most of a cycle. The four strips register the
-  // same slot view, so their flops are kept, or synthesis would merge them
-  // into one. The view needs no reset or hold of its own, because the search
-  // bit comes from a flop that is reset.
+  // the far strips, which took most of a cycle. In stage 8 each slice has a
+  // view of its own beside its report pins, the odd slice's held inverted so
+  // that synthesis keeps the two apart. The four strips register the same
+  // slot view, so their flops are kept, or synthesis would merge them into
+  // one. The view needs no reset or hold of its own, because the search bit
+  // comes from a flop that is reset.
   logic                    far_search;
   logic [CONTEXT_W-1:0]    far_context;
   logic [RING_W-1:0]       far_ring;
   logic                    early_search;
   logic [CONTEXT_W-1:0]    early_context;
   logic [RING_W-1:0]       early_ring;
-  logic                    slot_search;
-  logic [CONTEXT_W-1:0]    slot_context;
+  logic                    even_search;
+  logic [CONTEXT_W-1:0]    even_context;
+  logic                    odd_search_n;
+  logic [CONTEXT_W-1:0]    odd_context_n;
+  logic [1:0]              slot_search;
+  logic [CONTEXT_W-1:0]    slot_context [2];
 
   (* keep *) always_ff @(posedge clk) begin
     far_search <= search;
@@ -95,9 +101,15 @@ module mrp_strip_merge
     early_search <= far_search;
     early_context <= far_context;
     early_ring <= far_ring;
-    slot_search <= early_search;
-    slot_context <= early_context;
+    even_search <= early_search;
+    even_context <= early_context;
+    odd_search_n <= !early_search;
+    odd_context_n <= ~early_context;
   end
+
+  assign slot_search = {!odd_search_n, even_search};
+  assign slot_context[0] = even_context;
+  assign slot_context[1] = ~odd_context_n;
 
   // Recent winners, shifted along from the final merge's copy. In stage 7
   // the first entry holds the winner of the slot six ahead and the second
@@ -162,7 +174,7 @@ module mrp_strip_merge
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      report_ok[x] = slot_search && rpt_valid[x] && (rpt_context[x*CONTEXT_W +: CONTEXT_W] == slot_context);
+      report_ok[x] = slot_search[x] && rpt_valid[x] && (rpt_context[x*CONTEXT_W +: CONTEXT_W] == slot_context[x]);
     end
     for (int c = 0; c < 4; c++) begin
       seq[c] = rpt_seq[c*SEQ_W +: SEQ_W];

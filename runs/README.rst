@@ -45,6 +45,7 @@ top-place-18             c212fa9 +   placement        -785    -579,157     n/m  
 top-route-6              c212fa9 +   GDS              -658    -239,423     +10   0         35,450  69,904 cells, 68.3%
 top-route-7              e87616a +   GDS              -149    -697         +3    0         47,999  62,165 cells, 68.1%
 top-timing-1             8cdb791     placement        -425    -75,089      n/m   n/m       n/m     53,111 cells, 68%
+top-timing-2             b23d509     placement        -73     -1,314       n/m   n/m       n/m     53,112 cells, 68%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -84,4 +85,6 @@ claimed-winner skip for top mutant 12, which took the top's draw to 28 of
 from 53,791 to 43,574 logic cells in signoff's size check (ceiling 42,000)
 and placed three steps of that work, the last at e8f0c21. top-timing-1
 met the claims, slot view and retire pins, but the strips' stage 8 set a
-worse WNS.
+worse WNS. top-timing-2 placed 80e4089 (-690 ps) and moved the claims
+to stage 7 and the orders to stages 9 and 10, which met the strips and the
+final merge and left the grant loop worst.

@@ -104,22 +104,45 @@ module mrp_final_merge
 
   // Candidates and bounds are distinct matching entries of one search, whose
   // ages lie below 2^22, so the sign of their 23-bit difference orders them
-  // and no zero test is needed.
+  // and no zero test is needed. That sign is bit 22 of both sides and the
+  // borrow of the 22 bits below. The compare is split between stages 9 and
+  // 10: stage 9 compares bits 6 to 22 as the pairs arrive and registers
+  // whether bits 6 to 21 are equal and the sign that holds when they are not
+  // (or bit 22's part of it when they are), and stage 10 finishes with bits 0
+  // to 5 from the landing flops. Each stage then holds about half of a
+  // compare that, whole in either stage, missed timing. The bounds have
+  // time to spare in stage 10, so they are compared there whole, and the
+  // strips' bound flops drive nothing but the landing flops.
+  localparam int LOW_W = 6;
+
   function automatic logic older(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
     logic [SEQ_W-2:0] difference;
     difference = b[SEQ_W-2:0] - a[SEQ_W-2:0];
     return !difference[SEQ_W-2];
   endfunction
 
+  function automatic logic [1:0] order_high(input logic [SEQ_W-1:0] a, input logic [SEQ_W-1:0] b);
+    logic equal;
+    logic sign_bit;
+    equal = (a[SEQ_W-3:LOW_W] == b[SEQ_W-3:LOW_W]);
+    sign_bit = a[SEQ_W-2] ^ b[SEQ_W-2];
+    return {equal, equal ? sign_bit : !(sign_bit ^ (a[SEQ_W-3:LOW_W] > b[SEQ_W-3:LOW_W]))};
+  endfunction
+
+  function automatic logic order_low(input logic [1:0] high, input logic [LOW_W-1:0] a, input logic [LOW_W-1:0] b);
+    return high[0] ^ (high[1] && !(a > b));
+  endfunction
+
   // Recent winners. Entry 0 is the slot one ahead of the slot in stage 10.
-  // Entries 1 to 3 are checked against the pairs on their way in, in stage
-  // 9, and only entry 0 closes the loop from one slot's pick to the next one
-  // in stage 10. The strips check the winners five to seven slots ahead of
-  // their slot in stage 8 from flops of their own, fed from a copy of entry
-  // 1. The copy is loaded from entry 0, so the long wire to the strips hangs
-  // on neither the merge's pick nor the record. It is kept and stored
-  // inverted, because the keep attribute alone did not stop synthesis from
-  // merging it with the record entry of the same input.
+  // During stage 9 the four entries hold the winners two to five slots
+  // ahead, and the pairs are checked against all of them on their way in, so
+  // only entry 0 closes the loop from one slot's pick to the next one in
+  // stage 10. The strips check the winners six and seven slots ahead of
+  // their slot from flops of their own, fed from a copy. The copy is loaded
+  // from entry 0, so the long wire to the strips hangs on neither the merge's
+  // pick nor the record. It is kept and stored inverted, because the keep
+  // attribute alone did not stop synthesis from merging it with the record
+  // entry of the same input.
   logic                    record_valid [RECORDS];
   logic [RING_W-1:0]       record_ring [RECORDS];
   logic [SLICE_W-1:0]      record_slice [RECORDS];
@@ -215,15 +238,15 @@ module mrp_final_merge
     end
   end
 
-  // Stage 9 also checks every candidate against record entries 0 to 2,
-  // which are entries 1 to 3 in stage 10. The compares sit at the end of the
-  // wire from the strips, so stage 10 takes one flop for each candidate.
+  // Stage 9 also checks every candidate against the four record entries.
+  // The compares sit at the end of the wire from the strips, so stage 10
+  // takes one flop for each candidate.
   logic [7:0]              early_taken;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       early_taken[c] <= 1'b0;
-      for (int e = 0; e < RECORDS - 1; e++) begin
+      for (int e = 0; e < RECORDS; e++) begin
         if (record_valid[e] && (record_ring[e] == ring_next) &&
             (record_slice[e] == pair_slice[c*SLICE_W +: SLICE_W]) && (record_index[e] == pair_index[c*INDEX_W +: INDEX_W])) begin
           early_taken[c] <= 1'b1;
@@ -232,10 +255,27 @@ module mrp_final_merge
     end
   end
 
+  // The slot just ahead picks its winner from its own landed candidates
+  // while this slot's pairs arrive, and a winner can only name a candidate of
+  // its own pair. So stage 9 matches each arriving candidate against the two
+  // landed ones of its pair, and stage 10 reads the skip through the
+  // registered pick, which keeps the compare of the newest record entry out
+  // of the loop from one pick to the next.
+  logic [1:0]              same_word [8];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      for (int j = 0; j < 2; j++) begin
+        same_word[c][j] <= (pair_slice[c*SLICE_W] == slice[2*(c/2) + j][0]) &&
+                           (pair_index[c*INDEX_W +: INDEX_W] == index[2*(c/2) + j]);
+      end
+    end
+  end
+
   // Stage 10: skip the candidate won by the slot just ahead. Whether it is
   // of the slot's list is registered a cycle ahead.
   logic                    same_ring;
-  logic                    record_here;
+  logic [7:0]              won;
   logic [7:0]              taken;
   logic [7:0]              open;
 
@@ -244,16 +284,28 @@ module mrp_final_merge
   end
 
   always_comb begin
-    record_here = record_valid[0] && same_ring;
     for (int c = 0; c < 8; c++) begin
-      taken[c] = early_taken[c] || (record_here && (record_slice[0] == slice[c]) && (record_index[0] == index[c]));
+      taken[c] = early_taken[c] ||
+                 (same_ring && ((same_word[c][0] && won[2*(c/2)]) || (same_word[c][1] && won[2*(c/2) + 1])));
       open[c] = land_valid[c] && !taken[c];
     end
   end
 
-  // Order of every two candidates, compared from the landing flops beside
-  // the skip. Within a pair the first is the older.
+  // Stage 9 also compares the high bits of every two candidates of
+  // different pairs as they arrive, and stage 10 finishes the orders. Within
+  // a pair the first is the older.
+  logic [1:0]              order_early [8][8];
   logic                    order [8][8];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      for (int d = 0; d < 8; d++) begin
+        if (c/2 < d/2) begin
+          order_early[c][d] <= order_high(pair_seq[c*SEQ_W +: SEQ_W], pair_seq[d*SEQ_W +: SEQ_W]);
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -261,9 +313,9 @@ module mrp_final_merge
         if (c/2 == d/2) begin
           order[c][d] = (c < d);
         end else if (c/2 < d/2) begin
-          order[c][d] = older(seq[c], seq[d]);
+          order[c][d] = order_low(order_early[c][d], seq[c][LOW_W-1:0], seq[d][LOW_W-1:0]);
         end else begin
-          order[c][d] = !older(seq[d], seq[c]);
+          order[c][d] = !order_low(order_early[d][c], seq[d][LOW_W-1:0], seq[c][LOW_W-1:0]);
         end
       end
     end
@@ -383,6 +435,14 @@ module mrp_final_merge
       for (int e = 1; e < RECORDS; e++) begin
         record_valid[e] <= record_valid[e-1];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      won <= '0;
+    end else begin
+      won <= (search && !land_more) ? pick : '0;
     end
   end
 

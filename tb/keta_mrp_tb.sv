@@ -1618,6 +1618,112 @@ module keta_mrp_tb;
       fw_check(tenant_address(t, STATUS));
   endtask
 
+  // Appends of one tenant are offered in every cycle while its enable is
+  // written and for ENABLE_TAIL cycles after the write completes. Those granted
+  // before the enable takes effect return error. The four that wait in the
+  // tenant's places through the enable's hold are the tenant's first grants,
+  // and the appends behind them are answered busy and resent. Every append
+  // that is neither error nor busy must go on chip, because the enable empties
+  // both rings and the quota is far off.
+  localparam int ENABLE_TENANT = 11;
+  localparam int ENABLE_TAIL = 24;
+  localparam int ENABLE_QUOTA = 100;
+
+  task automatic top_up_appends(int tenant, int context_id, ref tb_request group[$]);
+    while (bench.offer_queue.size() < 2) begin
+      int tag = group.size();
+      group.push_back(bench.send(tag % 2 ? OP_APPEND_UNEXPECTED : OP_APPEND_POSTED, tenant,
+                                 make_key(context_id, 0, tag), 2'b00));
+    end
+  endtask
+
+  task automatic enable_under_appends(int tenant, int context_id, string what);
+    tb_request group[$];
+    tb_request searches[$];
+    tb_request first_missed;
+    tb_apb_op enable;
+    longint done_cycle;
+    int count[8];
+    int after = 0;
+
+    bench.engine_limit = 0;
+    bench.allow_busy(tenant, tenant);
+    bench.enable_stage[tenant] = 1;
+    bench.enable_seen[tenant] = 0;
+    bench.watched.delete();
+    bench.watch_tenant = tenant;
+    void'(bench.planner.write(tenant_address(tenant, CONTROL), 1));
+    top_up_appends(tenant, context_id, group);
+    wait_cycles(2);
+
+    // write open
+    enable = bench.apb_post(1, tenant_address(tenant, CONTROL), 1);
+    while (!enable.done) begin
+      top_up_appends(tenant, context_id, group);
+      @(negedge clk);
+    end
+    done_cycle = bench.cycle;
+    bench.enable_stage[tenant] = 0;
+    if (!enable.completed || enable.slverr)
+      bench.fail($sformatf("%s: the enable of tenant %0d completed %0d with apb_pslverr %0d", what,
+                           tenant, enable.completed, enable.slverr));
+    if (!bench.model.tenants[tenant].enabled)
+      void'(bench.model.write(tenant_address(tenant, CONTROL), 1));
+
+    // write completed
+    while (bench.cycle < done_cycle + ENABLE_TAIL) begin
+      top_up_appends(tenant, context_id, group);
+      @(negedge clk);
+    end
+    drain(what);
+    bench.watch_tenant = -1;
+
+    // outcome of every acceptance, resends included
+    foreach (bench.watched[i]) begin
+      tb_request request = bench.watched[i];
+      int status = int'(request.result[RSP_STATUS_LSB +: 3]);
+      count[status]++;
+      if (request.accept_cycle > done_cycle)
+        after++;
+      if (!(status inside {ST_ERROR, ST_BUSY, ST_APPENDED})) begin
+        if (first_missed == null)
+          first_missed = request;
+      end else if (status == ST_APPENDED) begin
+        searches.push_back(request);
+      end
+    end
+    $display("%s: write completed at cycle %0d, %0d acceptances (%0d after it): %0d error, %0d busy, %0d appended, %0d spilled",
+             what, done_cycle, bench.watched.size(), after, count[ST_ERROR], count[ST_BUSY],
+             count[ST_APPENDED], count[ST_SPILLED]);
+    if (after < ENABLE_TAIL / 2)
+      bench.fail($sformatf("%s: only %0d appends were accepted after the write completed, so the case tests nothing",
+                           what, after));
+    if (count[ST_APPENDED] < WAITING_PER_TENANT)
+      bench.fail($sformatf("%s: %0d appends went on chip, fewer than the %0d that wait through the hold",
+                           what, count[ST_APPENDED], WAITING_PER_TENANT));
+    if (first_missed != null)
+      bench.fail($sformatf("%s: the first append not on chip was accepted at cycle %0d (%0d from the write's completion), granted about cycle %0d (%0d), and returned %s",
+                           what, first_missed.accept_cycle, first_missed.accept_cycle - done_cycle,
+                           first_missed.present_cycle - bench.base_latency,
+                           first_missed.present_cycle - bench.base_latency - done_cycle,
+                           result_text(first_missed.result)));
+
+    // every entry on chip is found
+    foreach (searches[i])
+      searches[i] = bench.send(searches[i].opcode - 2, tenant, searches[i].key, 2'b00);
+    drain(what);
+    foreach (searches[i])
+      if (int'(searches[i].result[RSP_STATUS_LSB +: 3]) != ST_HIT) begin
+        bench.fail($sformatf("%s: search for %s answered %s", what, searches[i].text(),
+                             result_text(searches[i].result)));
+        break;
+      end
+    fw_check(tenant_address(tenant, SPILL));
+    fw_check(tenant_address(tenant, STATUS));
+    bench.allow_busy(tenant, tenant, 0);
+    bench.engine_limit = 4;
+  endtask
+
   // every register, refusals, errors and isolation
   task automatic test_registers();
     logic [11:0] unlisted[$] = '{12'h004, 12'h010, 12'h0FC, 12'h300, 12'h7FC, 12'hFFC, 12'h101,
@@ -1833,6 +1939,21 @@ module keta_mrp_tb;
     fw_write(tenant_address(10, STATUS), POSTED_FULL | UNEXPECTED_FULL);
     fw_check(tenant_address(10, STATUS));
     fw_check(REG_IRQ_STATUS);
+
+    // enable under appends, first after power-on, then after a disable with both rings full
+    fw_write(tenant_address(ENABLE_TENANT, RING_POSTED), ring_value(104, 1));
+    fw_write(tenant_address(ENABLE_TENANT, RING_UNEXPECTED), ring_value(105, 1));
+    fw_write(tenant_address(ENABLE_TENANT, QUOTA), ENABLE_QUOTA);
+    enable_under_appends(ENABLE_TENANT, 'hE1, "enable after power-on");
+    fw_write(tenant_address(ENABLE_TENANT, CONTROL), 0);
+    fw_write(tenant_address(ENABLE_TENANT, CONTROL), 1);
+    for (int tag = 0; tag < 4 * SLICES; tag++) begin
+      void'(bench.send(OP_APPEND_POSTED, ENABLE_TENANT, make_key('hE2, 0, tag), 2'b00));
+      void'(bench.send(OP_APPEND_UNEXPECTED, ENABLE_TENANT, make_key('hE2, 0, tag), 2'b00));
+    end
+    drain("full rings before the disable");
+    fw_write(tenant_address(ENABLE_TENANT, CONTROL), 0);
+    enable_under_appends(ENABLE_TENANT, 'hE3, "enable after a disable");
   endtask
 
   // vector files of the reference model

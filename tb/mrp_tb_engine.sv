@@ -49,6 +49,10 @@ package mrp_tb_engine;
     int busy_count[TENANTS];
     int busy_seen[TENANTS];
     int disable_stage[TENANTS];
+    int enable_stage[TENANTS];
+    bit enable_seen[TENANTS];
+    int watch_tenant;
+    tb_request watched[$];
     tb_request refused_request[TENANTS];
     logic [ENTRY_W-1:0] spill_seen[TENANTS][$];
     int spill_delivered[TENANTS];
@@ -160,6 +164,7 @@ package mrp_tb_engine;
       powered = 0;
       first_ready_valid = 0;
       apb_busy = 0;
+      watch_tenant = -1;
     endfunction
 
     // one clk edge: sample the ports, then choose what to drive
@@ -324,6 +329,9 @@ package mrp_tb_engine;
       request.accept_cycle = cycle;
       request.outstanding_before = outstanding[request.tenant];
       request.disable_stage = disable_stage[request.tenant];
+      request.enable_stage = enable_stage[request.tenant];
+      if (request.tenant == watch_tenant)
+        watched.push_back(request);
       if (pending[request.id] != null)
         fail($sformatf("bench: id %0d offered while outstanding", request.id));
       pending[request.id] = request;
@@ -442,6 +450,23 @@ package mrp_tb_engine;
         tenant.busy = 0;
       end
 
+      // An enable written under traffic also takes effect at some grant while the
+      // write is open. Requests granted before it return error, and the reference
+      // is enabled at the first result that is not an error.
+      if (request.enable_stage == 1) begin
+        if (status == ST_ERROR) begin
+          expected = result_word(request.id, ST_ERROR, request.tenant, request.opcode,
+                                 request.handle, 0);
+          if (enable_seen[request.tenant] || request.result !== expected)
+            fail($sformatf("result for %s accepted at cycle %0d during an enable: got %s, after an earlier request of the tenant saw the enable",
+                           request.text(), request.accept_cycle, result_text(request.result)));
+          return;
+        end
+        enable_seen[request.tenant] = 1;
+        if (!tenant.enabled)
+          void'(model.write(tenant_address(request.tenant, CONTROL), 1));
+      end
+
       // a disable written under traffic takes effect at some grant while the write is open
       if (request.disable_stage == 2)
         tenant.enabled = 0;
@@ -526,6 +551,8 @@ package mrp_tb_engine;
         hold[t] = 0;
         resend_waiting[t] = 0;
         disable_stage[t] = 0;
+        enable_stage[t] = 0;
+        enable_seen[t] = 0;
         spill_seen[t].delete();
         hits_presented[t].delete();
       end

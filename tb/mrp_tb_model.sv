@@ -112,6 +112,7 @@ package mrp_tb_model;
     longint result_cycle;
     int outstanding_before;
     int disable_stage;
+    int enable_stage;
     bit arrived;
     logic [RSP_W-1:0] result;
 
@@ -133,6 +134,7 @@ package mrp_tb_model;
       result_cycle = -1;
       outstanding_before = 0;
       disable_stage = 0;
+      enable_stage = 0;
       arrived = 0;
       result = '0;
     endfunction

@@ -83,7 +83,10 @@ claimed-winner skip for top mutant 12, which took the top's draw to 28 of
 30, and a timing check for the busy-context case) and bench-9 (rtl-9 at 29
 of 30 and 20 of 20, survivor 24 argued, the bench's build and time against
 the design's own 40 s, the power run's APB clock, and the workload's
-missing results: 69% move slots and 26% continuing slots over six seeds).
+missing results: 69% move slots and 26% continuing slots over six seeds),
+and bench-10 (appends across an enable after power-on and after a disable
+of full rings, which spill on the current RTL and go on chip in every APB
+phase tried with a ring configuration hold of 4 more cycles).
 top-size-1 cut the top from 53,791 to 43,574 logic cells in signoff's size
 check (ceiling 42,000) and placed three steps of that work, the last at
 e8f0c21. top-timing-1 met the claims, slot view and retire pins, but the

@@ -87,7 +87,10 @@ APB half period   RTL        3 cycles    4 cycles
 A dot marks a run that was not made. The RTL should therefore hold the
 tenant for at least 4 more cycles. Every phase tried passed with 4, and so
 did all twelve runs. The case itself runs at the bench's APB clock, where 3
-would pass.
+would pass. A scratch copy of the run that enabled four tenants after
+power-on, starting each write two to five cycles after the first append,
+passed with 3 in all four, so shifting the write by whole ``clk`` cycles
+did not reach a failing phase, and that copy was not kept.
 
 The second half fails only because its rings were full at the disable. A
 scratch copy of the bench without the appends that fill them passes that

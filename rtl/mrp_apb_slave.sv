@@ -121,6 +121,7 @@ module mrp_apb_slave (
   // APB outputs
   assign apb_pready = (done | error) & apb_rst_pin_n;
   assign apb_pslverr = error | (done & read_error);
-  assign apb_prdata = (done && !error) ? read_data : '0;
+  // bits 27, 26 and 24 follow bit 30, as in the register block's answer
+  assign apb_prdata = (done && !error) ? {read_data[31:28], read_data[30], read_data[30], read_data[25], read_data[30], read_data[23:0]} : '0;
 
 endmodule

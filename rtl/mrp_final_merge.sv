@@ -570,9 +570,12 @@ module mrp_final_merge
   end
 
   always_ff @(posedge clk) begin
-    retire_slice <= win_slice;
     retire_ring <= {verdict_tenant, verdict_list};
-    retire_index <= win_index;
   end
+
+  // The record's second entry is the retire copy. A flop of its own would be
+  // its exact twin, which synthesis merges.
+  assign retire_slice = record_slice[1];
+  assign retire_index = record_index[1];
 
 endmodule

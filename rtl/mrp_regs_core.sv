@@ -575,11 +575,18 @@ module mrp_regs_core
   end
 
   // answer for the APB side
+  // Bits 27, 26 and 24 are set only by the ID word, always with bit 30, so
+  // they are read from bit 30's flop. Flops of their own would be twins that
+  // synthesis merges.
+  logic [31:0] read_data_flop;
+
   always_ff @(posedge clk) begin
     if (execute) begin
-      read_data_hold <= (hit && !write) ? read_word : '0;
+      read_data_flop <= (hit && !write) ? read_word : '0;
       error_hold <= !hit;
     end
   end
+
+  assign read_data_hold = {read_data_flop[31:28], read_data_flop[30], read_data_flop[30], read_data_flop[25], read_data_flop[30], read_data_flop[23:0]};
 
 endmodule

@@ -186,6 +186,7 @@ module mrp_scheduler
   // record reads are AND-OR trees rather than binary multiplexers.
   logic [TENANTS-1:0]      pointer;
   logic [TENANTS-1:0]      above;
+  logic [TENANTS-1:0]      above_n;
   logic [QUANTUM_W-1:0]    credit;
   logic                    stay;
   logic [TENANTS-1:0]      above_eligible;
@@ -199,6 +200,9 @@ module mrp_scheduler
   // The credit counts the slots left in the quantum including the one
   // granted, so a new quantum loads without a decrement.
   assign stay = ((eligible & pointer) != '0) && (credit > QUANTUM_W'(1));
+  // above is stored inverted because its bit 1 and pointer[0] load the same
+  // value, and synthesis would merge the two flops.
+  assign above = ~above_n;
   assign above_eligible = eligible & above;
   assign first_above = above_eligible & (~above_eligible + 1'b1);
   assign first_any = eligible & (~eligible + 1'b1);
@@ -276,13 +280,13 @@ module mrp_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= TENANTS'(1);
-      above <= ~TENANTS'(1);
+      above_n <= TENANTS'(1);
       credit <= '0;
     end else if (stay) begin
       credit <= credit - QUANTUM_W'(1);
     end else if (grant_valid) begin
       pointer <= next_select;
-      above <= ~((next_select << 1) - 1'b1);
+      above_n <= (next_select << 1) - 1'b1;
       credit <= winner_quantum;
     end
   end

@@ -172,7 +172,7 @@ module mrp_slot_pipeline
 
   // a slot granted in the cycle of a squash is caught here one cycle later
   logic                    squash_late;
-  logic [RING_W-1:0]       squash_late_ring;
+  logic [RING_W-1:0]       squash_late_ring_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,11 +182,12 @@ module mrp_slot_pipeline
     end
   end
 
+  // stored inverted, so that it stays apart from its twin, the final merge's retire ring
   always_ff @(posedge clk) begin
-    squash_late_ring <= squash_ring;
+    squash_late_ring_n <= ~squash_ring;
   end
 
-  assign killed = search && ((squash_now && (squash_ring == ring)) || (squash_late && (squash_late_ring == ring)));
+  assign killed = search && ((squash_now && (squash_ring == ring)) || (squash_late && (~squash_late_ring_n == ring)));
 
   assign slice_work = (record_kind == SLOT_SEARCH_FIRST) || (record_kind == SLOT_SEARCH_NEXT) || (record_kind == SLOT_APPEND) || (record_kind == SLOT_MOVE_READ) || (record_kind == SLOT_MOVE_WRITE);
 

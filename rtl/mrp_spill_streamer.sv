@@ -50,10 +50,11 @@ module mrp_spill_streamer
   end
 
   // Words are stored inverted, so the read tree takes QN, the only output of
-  // the kit's flops, without an inverter a bit.
+  // the kit's flops, without an inverter a bit. The spare bit 0 is always 0
+  // and has no flop.
   for (genvar i = 0; i < DEPTH; i++) begin : gen_word
     logic               word_clk;
-    logic [SPILL_W-1:0] data_n;
+    logic [SPILL_W-1:1] data_n;
 
     mrp_clock_gate u_word_gate (
       .clk         (clk),
@@ -63,10 +64,10 @@ module mrp_spill_streamer
     );
 
     always_ff @(posedge word_clk) begin
-      data_n <= ~push_word;
+      data_n <= ~push_word[SPILL_W-1:1];
     end
 
-    assign word[i] = ~data_n;
+    assign word[i] = {~data_n, 1'b0};
   end
 
   always_comb begin

@@ -337,6 +337,7 @@ module keta_mrp
   logic                         spilling;
   logic [TENANTS-1:0]           clear_hold;
   logic [TENANTS-1:0]           config_hold;
+  logic [TENANTS-1:0]           config_settle;
 
   mrp_tenant_state u_tenant_state (
     .clk                 (clk),
@@ -387,6 +388,7 @@ module keta_mrp
     .pair_base    (config_base),
     .pair_rows    (config_rows),
     .config_hold  (config_hold),
+    .config_settle (config_settle),
     .cfg_valid    (cfg_valid),
     .cfg_ring     (cfg_ring),
     .cfg_base     (cfg_base),
@@ -465,7 +467,7 @@ module keta_mrp
     .reissue_list         (reissue_list),
     .reissue_pop          (reissue_pop),
     .tenant_enable        (tenant_enable),
-    .tenant_hold          (clear_hold | config_hold),
+    .tenant_hold          (clear_hold | config_hold | config_settle),
     .tenant_quantum       (tenant_quantum),
     .ring_empty           (ring_empty),
     .would_spill          (would_spill),

@@ -10,8 +10,10 @@ module mrp_ring_config
   input  logic [2*ROW_W-1:0]            pair_base,
   input  logic [2*RING_ROWS_W-1:0]      pair_rows,
 
-  // held out of the grant until both rings have been sent
+  // held out of the grant until both rings have been sent, and held for
+  // SETTLE_CYCLES more until the slices report the empty rings
   output logic [TENANTS-1:0]            config_hold,
+  output logic [TENANTS-1:0]            config_settle,
 
   output logic                          cfg_valid,
   output logic [RING_W-1:0]             cfg_ring,
@@ -100,5 +102,45 @@ module mrp_ring_config
   assign cfg_rows = ~cfg_rows_n;
 
   assign config_hold = tenant_start | pending;
+
+  // settle window after the second ring
+  // The slices' room reports still show the rings as they were before the
+  // configuration for a few cycles, so an append granted at once would be
+  // spilled as if its ring were full.
+  localparam int SETTLE_CYCLES = 4;
+
+  logic                settle_valid [SETTLE_CYCLES];
+  logic [TENANT_W-1:0] settle_tenant [SETTLE_CYCLES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < SETTLE_CYCLES; s++) begin
+        settle_valid[s] <= 1'b0;
+      end
+    end else begin
+      settle_valid[0] <= sending && second;
+      for (int s = 1; s < SETTLE_CYCLES; s++) begin
+        settle_valid[s] <= settle_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settle_tenant[0] <= tenant;
+    for (int s = 1; s < SETTLE_CYCLES; s++) begin
+      settle_tenant[s] <= settle_tenant[s-1];
+    end
+  end
+
+  always_comb begin
+    config_settle = '0;
+    for (int s = 0; s < SETTLE_CYCLES; s++) begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if (settle_valid[s] && (settle_tenant[s] == TENANT_W'(t))) begin
+          config_settle[t] = 1'b1;
+        end
+      end
+    end
+  end
 
 endmodule

@@ -102,39 +102,39 @@ workload = "test=workload +apb_half_ns=5"
 
 # bump feed points, one per rail every 40 um on the M9 straps (make top-feed-points)
 sources.VDD = [
-  ["M9", 14.080, 10.000], ["M9", 14.080, 50.000], ["M9", 14.080, 90.000], ["M9", 14.080, 130.000], ["M9", 14.080, 170.000], ["M9", 14.080, 210.000], ["M9", 14.080, 250.000], ["M9", 14.080, 290.000], ["M9", 14.080, 330.000], ["M9", 14.080, 370.000],
-  ["M9", 54.080, 10.000], ["M9", 54.080, 50.000], ["M9", 54.080, 90.000], ["M9", 54.080, 130.000], ["M9", 54.080, 170.000], ["M9", 54.080, 210.000], ["M9", 54.080, 250.000], ["M9", 54.080, 290.000], ["M9", 54.080, 330.000], ["M9", 54.080, 370.000],
-  ["M9", 94.080, 10.000], ["M9", 94.080, 50.000], ["M9", 94.080, 90.000], ["M9", 94.080, 130.000], ["M9", 94.080, 170.000], ["M9", 94.080, 210.000], ["M9", 94.080, 250.000], ["M9", 94.080, 290.000], ["M9", 94.080, 330.000], ["M9", 94.080, 370.000],
-  ["M9", 134.080, 10.000], ["M9", 134.080, 50.000], ["M9", 134.080, 90.000], ["M9", 134.080, 130.000], ["M9", 134.080, 170.000], ["M9", 134.080, 210.000], ["M9", 134.080, 250.000], ["M9", 134.080, 290.000], ["M9", 134.080, 330.000], ["M9", 134.080, 370.000],
-  ["M9", 174.080, 10.000], ["M9", 174.080, 50.000], ["M9", 174.080, 90.000], ["M9", 174.080, 130.000], ["M9", 174.080, 170.000], ["M9", 174.080, 210.000], ["M9", 174.080, 250.000], ["M9", 174.080, 290.000], ["M9", 174.080, 330.000], ["M9", 174.080, 370.000],
-  ["M9", 214.080, 10.000], ["M9", 214.080, 50.000], ["M9", 214.080, 90.000], ["M9", 214.080, 130.000], ["M9", 214.080, 170.000], ["M9", 214.080, 210.000], ["M9", 214.080, 250.000], ["M9", 214.080, 290.000], ["M9", 214.080, 330.000], ["M9", 214.080, 370.000],
-  ["M9", 254.080, 10.000], ["M9", 254.080, 50.000], ["M9", 254.080, 90.000], ["M9", 254.080, 130.000], ["M9", 254.080, 170.000], ["M9", 254.080, 210.000], ["M9", 254.080, 250.000], ["M9", 254.080, 290.000], ["M9", 254.080, 330.000], ["M9", 254.080, 370.000],
-  ["M9", 294.080, 10.000], ["M9", 294.080, 50.000], ["M9", 294.080, 90.000], ["M9", 294.080, 130.000], ["M9", 294.080, 170.000], ["M9", 294.080, 210.000], ["M9", 294.080, 250.000], ["M9", 294.080, 290.000], ["M9", 294.080, 330.000], ["M9", 294.080, 370.000],
-  ["M9", 334.080, 10.000], ["M9", 334.080, 50.000], ["M9", 334.080, 90.000], ["M9", 334.080, 130.000], ["M9", 334.080, 170.000], ["M9", 334.080, 210.000], ["M9", 334.080, 250.000], ["M9", 334.080, 290.000], ["M9", 334.080, 330.000], ["M9", 334.080, 370.000],
-  ["M9", 374.080, 10.000], ["M9", 374.080, 50.000], ["M9", 374.080, 90.000], ["M9", 374.080, 130.000], ["M9", 374.080, 170.000], ["M9", 374.080, 210.000], ["M9", 374.080, 250.000], ["M9", 374.080, 290.000], ["M9", 374.080, 330.000], ["M9", 374.080, 370.000],
-  ["M9", 414.080, 10.000], ["M9", 414.080, 50.000], ["M9", 414.080, 90.000], ["M9", 414.080, 130.000], ["M9", 414.080, 170.000], ["M9", 414.080, 210.000], ["M9", 414.080, 250.000], ["M9", 414.080, 290.000], ["M9", 414.080, 330.000], ["M9", 414.080, 370.000],
-  ["M9", 454.080, 10.000], ["M9", 454.080, 50.000], ["M9", 454.080, 90.000], ["M9", 454.080, 130.000], ["M9", 454.080, 170.000], ["M9", 454.080, 210.000], ["M9", 454.080, 250.000], ["M9", 454.080, 290.000], ["M9", 454.080, 330.000], ["M9", 454.080, 370.000],
-  ["M9", 494.080, 10.000], ["M9", 494.080, 50.000], ["M9", 494.080, 90.000], ["M9", 494.080, 130.000], ["M9", 494.080, 170.000], ["M9", 494.080, 210.000], ["M9", 494.080, 250.000], ["M9", 494.080, 290.000], ["M9", 494.080, 330.000], ["M9", 494.080, 370.000],
-  ["M9", 534.080, 10.000], ["M9", 534.080, 50.000], ["M9", 534.080, 90.000], ["M9", 534.080, 130.000], ["M9", 534.080, 170.000], ["M9", 534.080, 210.000], ["M9", 534.080, 250.000], ["M9", 534.080, 290.000], ["M9", 534.080, 330.000], ["M9", 534.080, 370.000],
-  ["M9", 574.080, 10.000], ["M9", 574.080, 50.000], ["M9", 574.080, 90.000], ["M9", 574.080, 130.000], ["M9", 574.080, 170.000], ["M9", 574.080, 210.000], ["M9", 574.080, 250.000], ["M9", 574.080, 290.000], ["M9", 574.080, 330.000], ["M9", 574.080, 370.000],
-  ["M9", 614.080, 10.000], ["M9", 614.080, 50.000], ["M9", 614.080, 90.000], ["M9", 614.080, 130.000], ["M9", 614.080, 170.000], ["M9", 614.080, 210.000], ["M9", 614.080, 250.000], ["M9", 614.080, 290.000], ["M9", 614.080, 330.000], ["M9", 614.080, 370.000],
+  ["M9", 14.080, 50.000], ["M9", 14.080, 90.000], ["M9", 14.080, 130.000], ["M9", 14.080, 170.000], ["M9", 14.080, 210.000], ["M9", 14.080, 250.000], ["M9", 14.080, 290.000], ["M9", 14.080, 330.000], ["M9", 14.080, 370.000],
+  ["M9", 54.080, 50.000], ["M9", 54.080, 90.000], ["M9", 54.080, 130.000], ["M9", 54.080, 170.000], ["M9", 54.080, 210.000], ["M9", 54.080, 250.000], ["M9", 54.080, 290.000], ["M9", 54.080, 330.000], ["M9", 54.080, 370.000],
+  ["M9", 94.080, 50.000], ["M9", 94.080, 90.000], ["M9", 94.080, 130.000], ["M9", 94.080, 170.000], ["M9", 94.080, 210.000], ["M9", 94.080, 250.000], ["M9", 94.080, 290.000], ["M9", 94.080, 330.000], ["M9", 94.080, 370.000],
+  ["M9", 134.080, 50.000], ["M9", 134.080, 90.000], ["M9", 134.080, 130.000], ["M9", 134.080, 170.000], ["M9", 134.080, 210.000], ["M9", 134.080, 250.000], ["M9", 134.080, 290.000], ["M9", 134.080, 330.000], ["M9", 134.080, 370.000],
+  ["M9", 174.080, 50.000], ["M9", 174.080, 90.000], ["M9", 174.080, 130.000], ["M9", 174.080, 170.000], ["M9", 174.080, 210.000], ["M9", 174.080, 250.000], ["M9", 174.080, 290.000], ["M9", 174.080, 330.000], ["M9", 174.080, 370.000],
+  ["M9", 214.080, 50.000], ["M9", 214.080, 90.000], ["M9", 214.080, 130.000], ["M9", 214.080, 170.000], ["M9", 214.080, 210.000], ["M9", 214.080, 250.000], ["M9", 214.080, 290.000], ["M9", 214.080, 330.000], ["M9", 214.080, 370.000],
+  ["M9", 254.080, 50.000], ["M9", 254.080, 90.000], ["M9", 254.080, 130.000], ["M9", 254.080, 170.000], ["M9", 254.080, 210.000], ["M9", 254.080, 250.000], ["M9", 254.080, 290.000], ["M9", 254.080, 330.000], ["M9", 254.080, 370.000],
+  ["M9", 294.080, 50.000], ["M9", 294.080, 90.000], ["M9", 294.080, 130.000], ["M9", 294.080, 170.000], ["M9", 294.080, 210.000], ["M9", 294.080, 250.000], ["M9", 294.080, 290.000], ["M9", 294.080, 330.000], ["M9", 294.080, 370.000],
+  ["M9", 334.080, 50.000], ["M9", 334.080, 90.000], ["M9", 334.080, 130.000], ["M9", 334.080, 170.000], ["M9", 334.080, 210.000], ["M9", 334.080, 250.000], ["M9", 334.080, 290.000], ["M9", 334.080, 330.000], ["M9", 334.080, 370.000],
+  ["M9", 374.080, 50.000], ["M9", 374.080, 90.000], ["M9", 374.080, 130.000], ["M9", 374.080, 170.000], ["M9", 374.080, 210.000], ["M9", 374.080, 250.000], ["M9", 374.080, 290.000], ["M9", 374.080, 330.000], ["M9", 374.080, 370.000],
+  ["M9", 414.080, 50.000], ["M9", 414.080, 90.000], ["M9", 414.080, 130.000], ["M9", 414.080, 170.000], ["M9", 414.080, 210.000], ["M9", 414.080, 250.000], ["M9", 414.080, 290.000], ["M9", 414.080, 330.000], ["M9", 414.080, 370.000],
+  ["M9", 454.080, 50.000], ["M9", 454.080, 90.000], ["M9", 454.080, 130.000], ["M9", 454.080, 170.000], ["M9", 454.080, 210.000], ["M9", 454.080, 250.000], ["M9", 454.080, 290.000], ["M9", 454.080, 330.000], ["M9", 454.080, 370.000],
+  ["M9", 494.080, 50.000], ["M9", 494.080, 90.000], ["M9", 494.080, 130.000], ["M9", 494.080, 170.000], ["M9", 494.080, 210.000], ["M9", 494.080, 250.000], ["M9", 494.080, 290.000], ["M9", 494.080, 330.000], ["M9", 494.080, 370.000],
+  ["M9", 534.080, 50.000], ["M9", 534.080, 90.000], ["M9", 534.080, 130.000], ["M9", 534.080, 170.000], ["M9", 534.080, 210.000], ["M9", 534.080, 250.000], ["M9", 534.080, 290.000], ["M9", 534.080, 330.000], ["M9", 534.080, 370.000],
+  ["M9", 574.080, 50.000], ["M9", 574.080, 90.000], ["M9", 574.080, 130.000], ["M9", 574.080, 170.000], ["M9", 574.080, 210.000], ["M9", 574.080, 250.000], ["M9", 574.080, 290.000], ["M9", 574.080, 330.000], ["M9", 574.080, 370.000],
+  ["M9", 614.080, 50.000], ["M9", 614.080, 90.000], ["M9", 614.080, 130.000], ["M9", 614.080, 170.000], ["M9", 614.080, 210.000], ["M9", 614.080, 250.000], ["M9", 614.080, 290.000], ["M9", 614.080, 330.000], ["M9", 614.080, 370.000],
 ]
 sources.VSS = [
-  ["M9", 4.080, 30.000], ["M9", 4.080, 70.000], ["M9", 4.080, 110.000], ["M9", 4.080, 150.000], ["M9", 4.080, 190.000], ["M9", 4.080, 230.000], ["M9", 4.080, 270.000], ["M9", 4.080, 310.000], ["M9", 4.080, 350.000], ["M9", 4.080, 390.000],
-  ["M9", 44.080, 30.000], ["M9", 44.080, 70.000], ["M9", 44.080, 110.000], ["M9", 44.080, 150.000], ["M9", 44.080, 190.000], ["M9", 44.080, 230.000], ["M9", 44.080, 270.000], ["M9", 44.080, 310.000], ["M9", 44.080, 350.000], ["M9", 44.080, 390.000],
-  ["M9", 84.080, 30.000], ["M9", 84.080, 70.000], ["M9", 84.080, 110.000], ["M9", 84.080, 150.000], ["M9", 84.080, 190.000], ["M9", 84.080, 230.000], ["M9", 84.080, 270.000], ["M9", 84.080, 310.000], ["M9", 84.080, 350.000], ["M9", 84.080, 390.000],
-  ["M9", 124.080, 30.000], ["M9", 124.080, 70.000], ["M9", 124.080, 110.000], ["M9", 124.080, 150.000], ["M9", 124.080, 190.000], ["M9", 124.080, 230.000], ["M9", 124.080, 270.000], ["M9", 124.080, 310.000], ["M9", 124.080, 350.000], ["M9", 124.080, 390.000],
-  ["M9", 164.080, 30.000], ["M9", 164.080, 70.000], ["M9", 164.080, 110.000], ["M9", 164.080, 150.000], ["M9", 164.080, 190.000], ["M9", 164.080, 230.000], ["M9", 164.080, 270.000], ["M9", 164.080, 310.000], ["M9", 164.080, 350.000], ["M9", 164.080, 390.000],
-  ["M9", 204.080, 30.000], ["M9", 204.080, 70.000], ["M9", 204.080, 110.000], ["M9", 204.080, 150.000], ["M9", 204.080, 190.000], ["M9", 204.080, 230.000], ["M9", 204.080, 270.000], ["M9", 204.080, 310.000], ["M9", 204.080, 350.000], ["M9", 204.080, 390.000],
-  ["M9", 244.080, 30.000], ["M9", 244.080, 70.000], ["M9", 244.080, 110.000], ["M9", 244.080, 150.000], ["M9", 244.080, 190.000], ["M9", 244.080, 230.000], ["M9", 244.080, 270.000], ["M9", 244.080, 310.000], ["M9", 244.080, 350.000], ["M9", 244.080, 390.000],
-  ["M9", 284.080, 30.000], ["M9", 284.080, 70.000], ["M9", 284.080, 110.000], ["M9", 284.080, 150.000], ["M9", 284.080, 190.000], ["M9", 284.080, 230.000], ["M9", 284.080, 270.000], ["M9", 284.080, 310.000], ["M9", 284.080, 350.000], ["M9", 284.080, 390.000],
-  ["M9", 324.080, 30.000], ["M9", 324.080, 70.000], ["M9", 324.080, 110.000], ["M9", 324.080, 150.000], ["M9", 324.080, 190.000], ["M9", 324.080, 230.000], ["M9", 324.080, 270.000], ["M9", 324.080, 310.000], ["M9", 324.080, 350.000], ["M9", 324.080, 390.000],
-  ["M9", 364.080, 30.000], ["M9", 364.080, 70.000], ["M9", 364.080, 110.000], ["M9", 364.080, 150.000], ["M9", 364.080, 190.000], ["M9", 364.080, 230.000], ["M9", 364.080, 270.000], ["M9", 364.080, 310.000], ["M9", 364.080, 350.000], ["M9", 364.080, 390.000],
-  ["M9", 404.080, 30.000], ["M9", 404.080, 70.000], ["M9", 404.080, 110.000], ["M9", 404.080, 150.000], ["M9", 404.080, 190.000], ["M9", 404.080, 230.000], ["M9", 404.080, 270.000], ["M9", 404.080, 310.000], ["M9", 404.080, 350.000], ["M9", 404.080, 390.000],
-  ["M9", 444.080, 30.000], ["M9", 444.080, 70.000], ["M9", 444.080, 110.000], ["M9", 444.080, 150.000], ["M9", 444.080, 190.000], ["M9", 444.080, 230.000], ["M9", 444.080, 270.000], ["M9", 444.080, 310.000], ["M9", 444.080, 350.000], ["M9", 444.080, 390.000],
-  ["M9", 484.080, 30.000], ["M9", 484.080, 70.000], ["M9", 484.080, 110.000], ["M9", 484.080, 150.000], ["M9", 484.080, 190.000], ["M9", 484.080, 230.000], ["M9", 484.080, 270.000], ["M9", 484.080, 310.000], ["M9", 484.080, 350.000], ["M9", 484.080, 390.000],
-  ["M9", 524.080, 30.000], ["M9", 524.080, 70.000], ["M9", 524.080, 110.000], ["M9", 524.080, 150.000], ["M9", 524.080, 190.000], ["M9", 524.080, 230.000], ["M9", 524.080, 270.000], ["M9", 524.080, 310.000], ["M9", 524.080, 350.000], ["M9", 524.080, 390.000],
-  ["M9", 564.080, 30.000], ["M9", 564.080, 70.000], ["M9", 564.080, 110.000], ["M9", 564.080, 150.000], ["M9", 564.080, 190.000], ["M9", 564.080, 230.000], ["M9", 564.080, 270.000], ["M9", 564.080, 310.000], ["M9", 564.080, 350.000], ["M9", 564.080, 390.000],
-  ["M9", 604.080, 30.000], ["M9", 604.080, 70.000], ["M9", 604.080, 110.000], ["M9", 604.080, 150.000], ["M9", 604.080, 190.000], ["M9", 604.080, 230.000], ["M9", 604.080, 270.000], ["M9", 604.080, 310.000], ["M9", 604.080, 350.000], ["M9", 604.080, 390.000],
-  ["M9", 644.080, 30.000], ["M9", 644.080, 70.000], ["M9", 644.080, 110.000], ["M9", 644.080, 150.000], ["M9", 644.080, 190.000], ["M9", 644.080, 230.000], ["M9", 644.080, 270.000], ["M9", 644.080, 310.000], ["M9", 644.080, 350.000], ["M9", 644.080, 390.000],
+  ["M9", 4.080, 30.000], ["M9", 4.080, 70.000], ["M9", 4.080, 110.000], ["M9", 4.080, 150.000], ["M9", 4.080, 190.000], ["M9", 4.080, 230.000], ["M9", 4.080, 270.000], ["M9", 4.080, 310.000], ["M9", 4.080, 350.000],
+  ["M9", 44.080, 30.000], ["M9", 44.080, 70.000], ["M9", 44.080, 110.000], ["M9", 44.080, 150.000], ["M9", 44.080, 190.000], ["M9", 44.080, 230.000], ["M9", 44.080, 270.000], ["M9", 44.080, 310.000], ["M9", 44.080, 350.000],
+  ["M9", 84.080, 30.000], ["M9", 84.080, 70.000], ["M9", 84.080, 110.000], ["M9", 84.080, 150.000], ["M9", 84.080, 190.000], ["M9", 84.080, 230.000], ["M9", 84.080, 270.000], ["M9", 84.080, 310.000], ["M9", 84.080, 350.000],
+  ["M9", 124.080, 30.000], ["M9", 124.080, 70.000], ["M9", 124.080, 110.000], ["M9", 124.080, 150.000], ["M9", 124.080, 190.000], ["M9", 124.080, 230.000], ["M9", 124.080, 270.000], ["M9", 124.080, 310.000], ["M9", 124.080, 350.000],
+  ["M9", 164.080, 30.000], ["M9", 164.080, 70.000], ["M9", 164.080, 110.000], ["M9", 164.080, 150.000], ["M9", 164.080, 190.000], ["M9", 164.080, 230.000], ["M9", 164.080, 270.000], ["M9", 164.080, 310.000], ["M9", 164.080, 350.000],
+  ["M9", 204.080, 30.000], ["M9", 204.080, 70.000], ["M9", 204.080, 110.000], ["M9", 204.080, 150.000], ["M9", 204.080, 190.000], ["M9", 204.080, 230.000], ["M9", 204.080, 270.000], ["M9", 204.080, 310.000], ["M9", 204.080, 350.000],
+  ["M9", 244.080, 30.000], ["M9", 244.080, 70.000], ["M9", 244.080, 110.000], ["M9", 244.080, 150.000], ["M9", 244.080, 190.000], ["M9", 244.080, 230.000], ["M9", 244.080, 270.000], ["M9", 244.080, 310.000], ["M9", 244.080, 350.000],
+  ["M9", 284.080, 30.000], ["M9", 284.080, 70.000], ["M9", 284.080, 110.000], ["M9", 284.080, 150.000], ["M9", 284.080, 190.000], ["M9", 284.080, 230.000], ["M9", 284.080, 270.000], ["M9", 284.080, 310.000], ["M9", 284.080, 350.000],
+  ["M9", 324.080, 30.000], ["M9", 324.080, 70.000], ["M9", 324.080, 110.000], ["M9", 324.080, 150.000], ["M9", 324.080, 190.000], ["M9", 324.080, 230.000], ["M9", 324.080, 270.000], ["M9", 324.080, 310.000], ["M9", 324.080, 350.000],
+  ["M9", 364.080, 30.000], ["M9", 364.080, 70.000], ["M9", 364.080, 110.000], ["M9", 364.080, 150.000], ["M9", 364.080, 190.000], ["M9", 364.080, 230.000], ["M9", 364.080, 270.000], ["M9", 364.080, 310.000], ["M9", 364.080, 350.000],
+  ["M9", 404.080, 30.000], ["M9", 404.080, 70.000], ["M9", 404.080, 110.000], ["M9", 404.080, 150.000], ["M9", 404.080, 190.000], ["M9", 404.080, 230.000], ["M9", 404.080, 270.000], ["M9", 404.080, 310.000], ["M9", 404.080, 350.000],
+  ["M9", 444.080, 30.000], ["M9", 444.080, 70.000], ["M9", 444.080, 110.000], ["M9", 444.080, 150.000], ["M9", 444.080, 190.000], ["M9", 444.080, 230.000], ["M9", 444.080, 270.000], ["M9", 444.080, 310.000], ["M9", 444.080, 350.000],
+  ["M9", 484.080, 30.000], ["M9", 484.080, 70.000], ["M9", 484.080, 110.000], ["M9", 484.080, 150.000], ["M9", 484.080, 190.000], ["M9", 484.080, 230.000], ["M9", 484.080, 270.000], ["M9", 484.080, 310.000], ["M9", 484.080, 350.000],
+  ["M9", 524.080, 30.000], ["M9", 524.080, 70.000], ["M9", 524.080, 110.000], ["M9", 524.080, 150.000], ["M9", 524.080, 190.000], ["M9", 524.080, 230.000], ["M9", 524.080, 270.000], ["M9", 524.080, 310.000], ["M9", 524.080, 350.000],
+  ["M9", 564.080, 30.000], ["M9", 564.080, 70.000], ["M9", 564.080, 110.000], ["M9", 564.080, 150.000], ["M9", 564.080, 190.000], ["M9", 564.080, 230.000], ["M9", 564.080, 270.000], ["M9", 564.080, 310.000], ["M9", 564.080, 350.000],
+  ["M9", 604.080, 30.000], ["M9", 604.080, 70.000], ["M9", 604.080, 110.000], ["M9", 604.080, 150.000], ["M9", 604.080, 190.000], ["M9", 604.080, 230.000], ["M9", 604.080, 270.000], ["M9", 604.080, 310.000], ["M9", 604.080, 350.000],
+  ["M9", 644.080, 30.000], ["M9", 644.080, 70.000], ["M9", 644.080, 110.000], ["M9", 644.080, 150.000], ["M9", 644.080, 190.000], ["M9", 644.080, 230.000], ["M9", 644.080, 270.000], ["M9", 644.080, 310.000], ["M9", 644.080, 350.000],
 ]

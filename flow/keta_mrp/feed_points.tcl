@@ -12,10 +12,13 @@ set top [expr {double([$die yMax]) / $micron}]
 set lines {}
 foreach {name start} {VDD 10.0 VSS 30.0} {
   set straps {}
+  set ends {}
   foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
-        lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $micron}]
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $micron}]
+        lappend straps $x
+        dict set ends $x [list [expr {double([$wire yMin]) / $micron}] [expr {double([$wire yMax]) / $micron}]]
       }
     }
   }
@@ -24,8 +27,12 @@ foreach {name start} {VDD 10.0 VSS 30.0} {
   foreach x [lsort -real -unique $straps] {
     if {$index % 2 == 0} {
       set points {}
+      # The straps stop short of the die edge, so end points that miss them are dropped.
+      lassign [dict get $ends $x] low high
       for {set y [expr {$bottom + $start}]} {$y < $top} {set y [expr {$y + $pitch}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        if {$y >= $low && $y <= $high} {
+          lappend points [format {["M9", %.3f, %.3f]} $x $y]
+        }
       }
       lappend columns "  [join $points {, }],"
     }

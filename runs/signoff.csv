@@ -9,7 +9,7 @@ mrp_slice,exceptions,6
 mrp_slice,hold_slack_ns,0.006538
 mrp_slice,max_delays_ns,1.25
 mrp_slice,period_ns,1.25
-mrp_slice,power_mw,23.5313
+mrp_slice,power_mw,23.3207
 mrp_slice,setup_slack_ns,0.071941
 mrp_slice,synth_cells,30948
 mrp_slice,timed_endpoints,30884

@@ -46,6 +46,7 @@ top-route-6              c212fa9 +   GDS              -658    -239,423     +10  
 top-route-7              e87616a +   GDS              -149    -697         +3    0         47,999  62,165 cells, 68.1%
 top-timing-1             8cdb791     placement        -425    -75,089      n/m   n/m       n/m     53,111 cells, 68%
 top-timing-2             b23d509     placement        -73     -1,314       n/m   n/m       n/m     53,112 cells, 68%
+top-route-8              caafc29 +   GDS              -498    -249,180     +6    0         35,034  62,139 cells, 68.1%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -102,3 +103,7 @@ register and macro input passed.
 top-timing-2 placed 80e4089 (-690 ps) and moved the claims to stage 7 and
 the orders to stages 9 and 10, which met the strips and the final merge and
 left the grant loop worst.
+top-route-8 placed the column at a target density of 0.50, built the tree
+without setup repair, and cut the first pass's violations from 47,999 to
+35,034, most of them still under the buses at the column's east edge; its
+power and IR checks passed (200.3 mW at TT, 1.79% drop).

@@ -153,7 +153,12 @@ Open:
   check: 25 of 30, against 85%. Survivors 1, 14, 17 and 28 are argued in
   runs bench-4 and bench-5 to be invisible at the ports. Survivor 27 (the
   head walker's span update with bit 3 of the column held at 0) is new in
-  this draw and has no case yet.
+  this draw and has no case yet. A first attempt at one (two positions
+  passed by the walker on a full three-row ring, then three appends a
+  slice) saw its first append spilled on the unchanged RTL where the
+  reference model expected it on chip. Whether that is a move the case did
+  not allow for or a gap between the RTL and the room rules of the
+  specification is not known, so the attempt was not committed.
 - At the top, signoff's draw in CI on 5a24036 leaves survivors 8 (bit 1 of
   the late squash ring's compare held at 1, in the inverted storage that
   rtl-check-1 called for) and 24 (one slice's reset release held inactive,

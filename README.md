@@ -31,7 +31,7 @@ channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL and testbench are those of commit 4f561a5, and CI passed on
-5a24036, which changes only records after it. The slice's layout figures
+f9db0df (10 minutes), which changes only records and documents after it. The slice's layout figures
 are signoff's, from its full run on the slice of slice-route-6 with the
 top RTL and bench of 4f561a5 (`runs/signoff.csv`): SIGNOFF FAIL, because
 its mutants check catches 25 of 30, while the other 26 checks pass. The
@@ -61,8 +61,8 @@ top-size-1). The design is not signed off.
 | clock slew | at most 60 ps | slice 42.8 ps at TT; top 69.6 ps at TT (missed) | slice-route-6, top-route-7 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 4f561a5 |
 | power on the workload at TT | | slice 23.3 mW; top 200.3 mW with the eight slices | slice sign-off on 4f561a5, top-route-8 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on 5a24036 |
-| mutants | 85% of all, 70% of control | top 28 of 30 and 20 of 20; slice 25 of 30 (missed) and 20 of 20 | CI on 5a24036; slice sign-off on 4f561a5 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on f9db0df |
+| mutants | 85% of all, 70% of control | top 28 of 30 and 20 of 20; slice 25 of 30 (missed) and 20 of 20 | CI on f9db0df; slice sign-off on 4f561a5 |
 | flat timing, slice budgets in context | met at SS and FF in every mode | func SS WNS -932.7 ps, hold -31.2 ps worst (shift SS), slice input budgets missed by up to 846 ps (missed) | `make flat-timing` on top-route-7 |
 
 ## Status
@@ -159,7 +159,7 @@ Open:
   reference model expected it on chip. Whether that is a move the case did
   not allow for or a gap between the RTL and the room rules of the
   specification is not known, so the attempt was not committed.
-- At the top, signoff's draw in CI on 5a24036 leaves survivors 8 (bit 1 of
+- At the top, signoff's draw in CI on f9db0df leaves survivors 8 (bit 1 of
   the late squash ring's compare held at 1, in the inverted storage that
   rtl-check-1 called for) and 24 (one slice's reset release held inactive,
   argued in bench-9). Survivor 8 has no case yet.

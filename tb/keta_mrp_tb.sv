@@ -584,6 +584,7 @@ module keta_mrp_tb;
   // bursts against the same receives
   task automatic test_burst();
     tb_request group[$];
+    int late_slots;
     bench.cycle_limit = 30000;
     power_on();
     configure(1, 0, 2, 2, 2);
@@ -717,6 +718,38 @@ module keta_mrp_tb;
     if (!hit_of(group[2], 8))
       bench.fail($sformatf("pair bound: third search answered %s, not a hit of 8",
                            result_text(group[2].result)));
+
+    // The same squash on ring 0, whose number has bit 1 clear, with a fourth
+    // search granted nine slots after the third, in the cycle of its verdict.
+    // The scheduler sees the squash only in the next cycle, so the slot
+    // pipeline must kill that slot, and the fourth search is reissued after
+    // the third and takes 9. A slot that escapes takes 8 ahead of it.
+    configure(0, 128, 4, 132, 4);
+    for (int seq = 0; seq < 11; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 0, make_key('h1A, 0, seq % 8 < 2 || seq == 10 ? 0 : 100 + seq),
+                       2'b00));
+    drain("late squash setup");
+    group.delete();
+    for (int i = 0; i < 3; i++)
+      group.push_back(bench.send(OP_SEARCH_POSTED, 0, make_key('h1A, 0, 0), 2'b00));
+    // the gap counts from the edge after an acceptance
+    late_slots = bench.base_latency - 2;
+    group.push_back(bench.send(OP_SEARCH_POSTED, 0, make_key('h1A, 0, 0), 2'b00, late_slots - 1));
+    drain("late squash");
+    if (group[1].accept_cycle - group[0].accept_cycle != 1 ||
+        group[2].accept_cycle - group[1].accept_cycle != 1 ||
+        group[3].accept_cycle - group[2].accept_cycle != late_slots ||
+        group[0].present_cycle - group[0].accept_cycle - 1 != bench.base_latency ||
+        group[1].present_cycle - group[1].accept_cycle - 1 != bench.base_latency ||
+        group[2].present_cycle - group[2].accept_cycle - 1 == bench.base_latency)
+      bench.fail($sformatf("late squash: searches accepted %0d, %0d and %0d cycles apart, third answered after %0d cycles, so they were not granted as planned and the case tests nothing",
+                           group[1].accept_cycle - group[0].accept_cycle,
+                           group[2].accept_cycle - group[1].accept_cycle,
+                           group[3].accept_cycle - group[2].accept_cycle,
+                           group[2].present_cycle - group[2].accept_cycle - 1));
+    if (!hit_of(group[2], 8) || !hit_of(group[3], 9))
+      bench.fail($sformatf("late squash: third and fourth searches answered %s and %s, not hits of 8 and 9",
+                           result_text(group[2].result), result_text(group[3].result)));
 
     // Matches at appends 0, 8, 16 and 20. A search granted five or six slots
     // after the second of two back-to-back searches skips both winners of

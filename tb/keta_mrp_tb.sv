@@ -1348,6 +1348,30 @@ module keta_mrp_tb;
       void'(bench.send(OP_APPEND_POSTED, 10, make_key('hD2, 0, seq), 2'b00));
     drain("walker marks in slice 3, room");
     fw_check(tenant_address(10, SPILL));
+
+    // The walker passes two positions at once on a wide span. Slice 0 of a
+    // 65-row ring holds positions 0 to 256, and position 1 was matched behind
+    // the live head while the span was nine, so no move is due. Matching the
+    // head then lets the walker pass 0 and 1 together, which leaves a span of
+    // 255 with every low bit set, and the newest entry at position 256 must
+    // still be read.
+    fw_write(tenant_address(1, CONTROL), 0);
+    fw_write(tenant_address(1, RING_POSTED), ring_value(0, 65));
+    fw_write(tenant_address(1, CONTROL), 1);
+    for (int seq = 0; seq < 9 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 1, make_key('hE0, 0, seq), 2'b00));
+    drain("wide walk setup");
+    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, SLICES), 2'b00));
+    drain("wide walk, behind the head");
+    for (int seq = 9 * SLICES; seq <= 256 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 1, make_key('hE0, 0, seq), 2'b00));
+    drain("wide walk fill");
+    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, 0), 2'b00));
+    drain("wide walk, head");
+    // the first slot of the next search reads the span after the walker's pass
+    wait_cycles(20);
+    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, 256 * SLICES), 2'b00));
+    drain("wide walk, newest entry");
   endtask
 
   // one request a list of every tenant for each sequence in [first, last)

@@ -751,11 +751,13 @@ module keta_mrp_tb;
       bench.fail($sformatf("late squash: third and fourth searches answered %s and %s, not hits of 8 and 9",
                            result_text(group[2].result), result_text(group[3].result)));
 
-    // Matches at appends 0, 8, 16 and 20. A search granted five or six slots
-    // after the second of two back-to-back searches skips both winners of
-    // slice 0 in the strip, where 8 becomes the bound behind 20 of slice 4,
-    // so it must squash and take 16. At seven slots the first retire has
-    // landed and 16 is reported directly.
+    // Matches at appends 0, 8, 16 and 20, and a third search granted five to
+    // seven slots after the second of two back-to-back searches. At five slots
+    // the strip skips 0 and the final merge skips 8 as it lands, but 8 is
+    // flagged by slice 0's third match and older than 20 of slice 4, so the
+    // search must squash and take 16. At six the strip skips both, and 8 is
+    // passed on as the bound behind 20, with the same outcome. At seven the
+    // first retire has landed and 16 is reported directly.
     for (int gap = 5; gap <= 7; gap++) begin
       // each gap on a list of its own
       int tenant = gap == 6 ? 12 : 13;
@@ -786,11 +788,12 @@ module keta_mrp_tb;
                              result_text(group[2].result)));
     end
 
-    // An older winner skipped in the strip. Each of four lists holds its only
-    // two matches in one slice, eight appends apart, the even or the odd
-    // slice of every pair. A search granted five to seven slots after the one
-    // that won the older match still reads it as valid, so the strip must
-    // skip it and pass on the younger one.
+    // An older winner that the slice still reports. Each of four lists holds
+    // its only two matches in one slice, eight appends apart, the even or the
+    // odd slice of every pair. A search granted five to seven slots after the
+    // one that won the older match still reads it as valid and must take the
+    // younger one. At five slots the final merge skips the winner as it
+    // lands, at six and seven the strip skips it before the pairwise merge.
     configure(14, 112, 4, 116, 4);
     configure(15, 120, 4, 124, 4);
     for (int side = 0; side < 2; side++)
@@ -839,6 +842,77 @@ module keta_mrp_tb;
                              2'b11));
         drain("strip skip rest");
       end
+
+    // The strip's two claims of one winner, at the end of the window. Each of
+    // four lists holds three matches in one slice. The search granted six
+    // slots after the one that won the oldest must take the second. The one
+    // granted seven slots after it reads all three, meets the strip's claim
+    // and the winner one slot back together, and is left with no candidate
+    // but the flag of the third, so it must squash and take the third.
+    for (int side = 0; side < 2; side++) begin
+      int first[SLICES / 2];
+      tb_request winners[$];
+      tb_request six[$];
+      tb_request seven[$];
+      for (int pair = 0; pair < SLICES / 2; pair++) begin
+        first[pair] = bench.model.tenants[14 + pair / 2].lists[pair % 2].append_count;
+        if (first[pair] % SLICES != 0)
+          bench.fail($sformatf("window end: list %0d starts at append %0d, not in slice 0, so the case tests nothing",
+                               pair, first[pair]));
+        for (int position = 0; position < 3 * SLICES; position++)
+          if (position % SLICES == 2 * pair + side)
+            void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2, make_key('h1E, 0, 0),
+                             2'b00));
+          else
+            void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2,
+                             make_key('h1F, 0, position), 2'b11));
+      end
+      drain("window end setup");
+
+      // Two lists at a time, winners in slots 0 and 2 and later searches in 6
+      // to 9. The reissues of one tenant's squashed searches would take the
+      // grants of the other tenant's later searches, so the two drain apart.
+      for (int pair = 0; pair < SLICES / 2; pair += 2) begin
+        winners.push_back(bench.send(OP_SEARCH_POSTED + pair % 2, 14 + pair / 2,
+                                     make_key('h1E, 0, 0), 2'b00));
+        void'(bench.send(OP_SEARCH_POSTED, 2, make_key('h1D, 0, 0), 2'b00));
+        winners.push_back(bench.send(OP_SEARCH_POSTED + (pair + 1) % 2, 14 + (pair + 1) / 2,
+                                     make_key('h1E, 0, 0), 2'b00));
+        for (int i = 0; i < 3; i++)
+          void'(bench.send(OP_SEARCH_POSTED, 3 + i, make_key('h1D, 0, i), 2'b00));
+        for (int k = 0; k < 2; k++) begin
+          six.push_back(bench.send(OP_SEARCH_POSTED + (pair + k) % 2, 14 + (pair + k) / 2,
+                                   make_key('h1E, 0, 0), 2'b00));
+          seven.push_back(bench.send(OP_SEARCH_POSTED + (pair + k) % 2, 14 + (pair + k) / 2,
+                                     make_key('h1E, 0, 0), 2'b00));
+        end
+        drain("window end");
+      end
+      for (int pair = 0; pair < SLICES / 2; pair++) begin
+        int slice = 2 * pair + side;
+        if (six[pair].accept_cycle - winners[pair].accept_cycle != 6 ||
+            seven[pair].accept_cycle - winners[pair].accept_cycle != 7 ||
+            winners[pair].present_cycle - winners[pair].accept_cycle - 1 != bench.base_latency ||
+            six[pair].present_cycle - six[pair].accept_cycle - 1 != bench.base_latency ||
+            seven[pair].present_cycle - seven[pair].accept_cycle - 1 <= bench.base_latency + 1)
+          bench.fail($sformatf("window end, slice %0d: searches accepted %0d and %0d cycles after the winner with latencies %0d and %0d, and the later one answered after %0d cycles without a squash, so they were not granted as planned and the case tests nothing",
+                               slice, six[pair].accept_cycle - winners[pair].accept_cycle,
+                               seven[pair].accept_cycle - winners[pair].accept_cycle,
+                               winners[pair].present_cycle - winners[pair].accept_cycle - 1,
+                               six[pair].present_cycle - six[pair].accept_cycle - 1,
+                               seven[pair].present_cycle - seven[pair].accept_cycle - 1));
+        if (!hit_of(six[pair], first[pair] + SLICES + slice) ||
+            !hit_of(seven[pair], first[pair] + 2 * SLICES + slice))
+          bench.fail($sformatf("window end, slice %0d: searches six and seven slots after the winner answered %s and %s, not hits of %0d and %0d",
+                               slice, result_text(six[pair].result), result_text(seven[pair].result),
+                               first[pair] + SLICES + slice, first[pair] + 2 * SLICES + slice));
+      end
+      for (int i = 0; i < 3 * SLICES - 3; i++)
+        for (int pair = 0; pair < SLICES / 2; pair++)
+          void'(bench.send(OP_SEARCH_POSTED + pair % 2, 14 + pair / 2, make_key('h1F, 0, 0),
+                           2'b11));
+      drain("window end rest");
+    end
 
     // Fourteen matches searched back to back, none of them in slice 0. For
     // pairs 1 to 3 the odd slice reads its older match as valid seven slots

@@ -86,9 +86,12 @@ claimed-winner skip for top mutant 12, which took the top's draw to 28 of
 of 30 and 20 of 20, survivor 24 argued, the bench's build and time against
 the design's own 40 s, the power run's APB clock, and the workload's
 missing results: 69% move slots and 26% continuing slots over six seeds),
-and bench-10 (appends across an enable after power-on and after a disable
+bench-10 (appends across an enable after power-on and after a disable
 of full rings, which spill on the current RTL and go on chip in every APB
-phase tried with a ring configuration hold of 4 more cycles).
+phase tried with a ring configuration hold of 4 more cycles) and bench-12
+(cases for top survivor 8 and slice survivor 27, which the slice's draw
+now catches, the strip's two claims, and the spill of a first attempt at
+the slice case, which the room rules allow).
 top-size-1 cut the top from 53,791 to 43,574 logic cells in signoff's size
 check (ceiling 42,000) and placed three steps of that work, the last at
 e8f0c21. top-timing-1 met the claims, slot view and retire pins, but the

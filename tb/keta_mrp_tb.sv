@@ -15,6 +15,10 @@ module keta_mrp_tb;
   // gaps of 23 to 26 cycles.
   localparam int HEAD_SEARCH_GAP = 24;
 
+  // Cycles for 160 moves, ten in each of sixteen full rings, with one move in
+  // flight at a time. They take about 850 cycles on this RTL.
+  localparam int TURNOVER_CYCLES = 1100;
+
   localparam real APB_HALF_NS = 5.0;
   localparam real APB_FAST_HALF_NS = 1.1;
   localparam real APB_PHASE_NS = 3.7;
@@ -1311,6 +1315,23 @@ module keta_mrp_tb;
     wait_cycles(50);
     walk_lists(OP_APPEND_POSTED, 88, 144);
     fw_check(tenant_address(0, STATUS));
+    fw_check(tenant_address(0, SPILL));
+
+    // Position 7 and then the head at 6 are matched in the full rings. The
+    // match of 7 asks for a move, which carries the head entry to the tail, so
+    // the search of 6 can retire it at the newest end of the span, and then
+    // only one append a slice fits. The ring is then full with a retired
+    // position, and ten moves a ring carry that position to the head before
+    // the walker frees it. The second append a slice waits for those moves,
+    // because an append that comes earlier spills, and the third must spill.
+    walk_lists(OP_SEARCH_POSTED, 56, 64);
+    walk_lists(OP_SEARCH_POSTED, 48, 56);
+    walk_lists(OP_APPEND_POSTED, 144, 152);
+    wait_cycles(TURNOVER_CYCLES);
+    walk_lists(OP_APPEND_POSTED, 152, 168);
+    fw_check(tenant_address(0, STATUS));
+    fw_check(tenant_address(0, SPILL));
+    fw_write(tenant_address(0, SPILL_CLEAR), bench.spill_delivered[0]);
     fw_check(tenant_address(0, SPILL));
 
     // Every ring of every slice is filled, and one append more must spill.

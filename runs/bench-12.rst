@@ -142,21 +142,23 @@ all twelve      145 us       153 us
 ==============  ===========  ==========
 
 The wide walk takes 5 us of the room run's increase and the turnover
-2 us. In the top's check below, signoff's bench item reported the runs at
-41 s in all, above its 40 s mark, on a machine with a load average of
-about 7 (CI gave 28 s for the bench of 876c5fe).
+2 us. Signoff's bench item gave ``rtl_simulation_s`` 32.0 s for the final
+bench. An earlier check, before T41 and with a load average of about 7 on
+the machine, gave 41 s and noted that this is over its 40 s mark (CI gave
+28 s for the bench of 876c5fe).
 
 Mutants
 -------
 
-Signoff's checks were run on the bench of T38 and T39 (the slice) and of
-T38 to T40 (the top), and the slice's on a copy of 876c5fe for comparison::
+Signoff's checks were run on the final bench (build/signoff/mut_final and
+build/signoff/slice_final), and the slice's also on a copy of 876c5fe for
+comparison::
 
     slice, 876c5fe:  OPEN  mutants  1 of 2 items passed, 378 s
         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
-    slice, T39:      FAIL  mutants  2 of 3 items passed, 298 s
+    slice, final:    FAIL  mutants  2 of 3 items passed, 380 s
         fail pending/*: nothing fails under the pending row mrp_slice:mutants: remove the row
-    top, T38 to T40: PASS  mutants  2 of 2 items passed, 821 s
+    top, final:      PASS  mutants  2 of 2 items passed, 782 s
         note: survivor 24 (all): rtl/mrp_reset_release.sv:26: u_reset_release.rst_out_n[15] stuck at 1
 
 ==================  ============  ============  =====
@@ -184,7 +186,6 @@ points as in bench-9.
 Not checked
 -----------
 
-Bits 8 and 9 of the walker's span have no case. The top's check ran
-before T41 was added, and neither signoff check was repeated with it. The
-sequence run, gate simulation and the slice's other checks were not run.
+Bits 8 and 9 of the walker's span have no case. The sequence run, gate
+simulation and the slice's other checks were not run.
 The scratch mutant copies and probes live in the build folder only.

@@ -15,6 +15,10 @@ module keta_mrp_tb;
   // gaps of 23 to 26 cycles.
   localparam int HEAD_SEARCH_GAP = 24;
 
+  // Cycles for 160 moves, ten in each of sixteen full rings, with one move in
+  // flight at a time. They take about 850 cycles on this RTL.
+  localparam int TURNOVER_CYCLES = 1100;
+
   localparam real APB_HALF_NS = 5.0;
   localparam real APB_FAST_HALF_NS = 1.1;
   localparam real APB_PHASE_NS = 3.7;
@@ -584,6 +588,7 @@ module keta_mrp_tb;
   // bursts against the same receives
   task automatic test_burst();
     tb_request group[$];
+    int late_slots;
     bench.cycle_limit = 30000;
     power_on();
     configure(1, 0, 2, 2, 2);
@@ -718,11 +723,45 @@ module keta_mrp_tb;
       bench.fail($sformatf("pair bound: third search answered %s, not a hit of 8",
                            result_text(group[2].result)));
 
-    // Matches at appends 0, 8, 16 and 20. A search granted five or six slots
-    // after the second of two back-to-back searches skips both winners of
-    // slice 0 in the strip, where 8 becomes the bound behind 20 of slice 4,
-    // so it must squash and take 16. At seven slots the first retire has
-    // landed and 16 is reported directly.
+    // The same squash on ring 0, whose number has bit 1 clear, with a fourth
+    // search granted nine slots after the third, in the cycle of its verdict.
+    // The scheduler sees the squash only in the next cycle, so the slot
+    // pipeline must kill that slot, and the fourth search is reissued after
+    // the third and takes 9. A slot that escapes takes 8 ahead of it.
+    configure(0, 128, 4, 132, 4);
+    for (int seq = 0; seq < 11; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 0, make_key('h1A, 0, seq % 8 < 2 || seq == 10 ? 0 : 100 + seq),
+                       2'b00));
+    drain("late squash setup");
+    group.delete();
+    for (int i = 0; i < 3; i++)
+      group.push_back(bench.send(OP_SEARCH_POSTED, 0, make_key('h1A, 0, 0), 2'b00));
+    // the gap counts from the edge after an acceptance
+    late_slots = bench.base_latency - 2;
+    group.push_back(bench.send(OP_SEARCH_POSTED, 0, make_key('h1A, 0, 0), 2'b00, late_slots - 1));
+    drain("late squash");
+    if (group[1].accept_cycle - group[0].accept_cycle != 1 ||
+        group[2].accept_cycle - group[1].accept_cycle != 1 ||
+        group[3].accept_cycle - group[2].accept_cycle != late_slots ||
+        group[0].present_cycle - group[0].accept_cycle - 1 != bench.base_latency ||
+        group[1].present_cycle - group[1].accept_cycle - 1 != bench.base_latency ||
+        group[2].present_cycle - group[2].accept_cycle - 1 == bench.base_latency)
+      bench.fail($sformatf("late squash: searches accepted %0d, %0d and %0d cycles apart, third answered after %0d cycles, so they were not granted as planned and the case tests nothing",
+                           group[1].accept_cycle - group[0].accept_cycle,
+                           group[2].accept_cycle - group[1].accept_cycle,
+                           group[3].accept_cycle - group[2].accept_cycle,
+                           group[2].present_cycle - group[2].accept_cycle - 1));
+    if (!hit_of(group[2], 8) || !hit_of(group[3], 9))
+      bench.fail($sformatf("late squash: third and fourth searches answered %s and %s, not hits of 8 and 9",
+                           result_text(group[2].result), result_text(group[3].result)));
+
+    // Matches at appends 0, 8, 16 and 20, and a third search granted five to
+    // seven slots after the second of two back-to-back searches. At five slots
+    // the strip skips 0 and the final merge skips 8 as it lands, but 8 is
+    // flagged by slice 0's third match and older than 20 of slice 4, so the
+    // search must squash and take 16. At six the strip skips both, and 8 is
+    // passed on as the bound behind 20, with the same outcome. At seven the
+    // first retire has landed and 16 is reported directly.
     for (int gap = 5; gap <= 7; gap++) begin
       // each gap on a list of its own
       int tenant = gap == 6 ? 12 : 13;
@@ -753,11 +792,12 @@ module keta_mrp_tb;
                              result_text(group[2].result)));
     end
 
-    // An older winner skipped in the strip. Each of four lists holds its only
-    // two matches in one slice, eight appends apart, the even or the odd
-    // slice of every pair. A search granted five to seven slots after the one
-    // that won the older match still reads it as valid, so the strip must
-    // skip it and pass on the younger one.
+    // An older winner that the slice still reports. Each of four lists holds
+    // its only two matches in one slice, eight appends apart, the even or the
+    // odd slice of every pair. A search granted five to seven slots after the
+    // one that won the older match still reads it as valid and must take the
+    // younger one. At five slots the final merge skips the winner as it
+    // lands, at six and seven the strip skips it before the pairwise merge.
     configure(14, 112, 4, 116, 4);
     configure(15, 120, 4, 124, 4);
     for (int side = 0; side < 2; side++)
@@ -806,6 +846,77 @@ module keta_mrp_tb;
                              2'b11));
         drain("strip skip rest");
       end
+
+    // The strip's two claims of one winner, at the end of the window. Each of
+    // four lists holds three matches in one slice. The search granted six
+    // slots after the one that won the oldest must take the second. The one
+    // granted seven slots after it reads all three, meets the strip's claim
+    // and the winner one slot back together, and is left with no candidate
+    // but the flag of the third, so it must squash and take the third.
+    for (int side = 0; side < 2; side++) begin
+      int first[SLICES / 2];
+      tb_request winners[$];
+      tb_request six[$];
+      tb_request seven[$];
+      for (int pair = 0; pair < SLICES / 2; pair++) begin
+        first[pair] = bench.model.tenants[14 + pair / 2].lists[pair % 2].append_count;
+        if (first[pair] % SLICES != 0)
+          bench.fail($sformatf("window end: list %0d starts at append %0d, not in slice 0, so the case tests nothing",
+                               pair, first[pair]));
+        for (int position = 0; position < 3 * SLICES; position++)
+          if (position % SLICES == 2 * pair + side)
+            void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2, make_key('h1E, 0, 0),
+                             2'b00));
+          else
+            void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2,
+                             make_key('h1F, 0, position), 2'b11));
+      end
+      drain("window end setup");
+
+      // Two lists at a time, winners in slots 0 and 2 and later searches in 6
+      // to 9. The reissues of one tenant's squashed searches would take the
+      // grants of the other tenant's later searches, so the two drain apart.
+      for (int pair = 0; pair < SLICES / 2; pair += 2) begin
+        winners.push_back(bench.send(OP_SEARCH_POSTED + pair % 2, 14 + pair / 2,
+                                     make_key('h1E, 0, 0), 2'b00));
+        void'(bench.send(OP_SEARCH_POSTED, 2, make_key('h1D, 0, 0), 2'b00));
+        winners.push_back(bench.send(OP_SEARCH_POSTED + (pair + 1) % 2, 14 + (pair + 1) / 2,
+                                     make_key('h1E, 0, 0), 2'b00));
+        for (int i = 0; i < 3; i++)
+          void'(bench.send(OP_SEARCH_POSTED, 3 + i, make_key('h1D, 0, i), 2'b00));
+        for (int k = 0; k < 2; k++) begin
+          six.push_back(bench.send(OP_SEARCH_POSTED + (pair + k) % 2, 14 + (pair + k) / 2,
+                                   make_key('h1E, 0, 0), 2'b00));
+          seven.push_back(bench.send(OP_SEARCH_POSTED + (pair + k) % 2, 14 + (pair + k) / 2,
+                                     make_key('h1E, 0, 0), 2'b00));
+        end
+        drain("window end");
+      end
+      for (int pair = 0; pair < SLICES / 2; pair++) begin
+        int slice = 2 * pair + side;
+        if (six[pair].accept_cycle - winners[pair].accept_cycle != 6 ||
+            seven[pair].accept_cycle - winners[pair].accept_cycle != 7 ||
+            winners[pair].present_cycle - winners[pair].accept_cycle - 1 != bench.base_latency ||
+            six[pair].present_cycle - six[pair].accept_cycle - 1 != bench.base_latency ||
+            seven[pair].present_cycle - seven[pair].accept_cycle - 1 <= bench.base_latency + 1)
+          bench.fail($sformatf("window end, slice %0d: searches accepted %0d and %0d cycles after the winner with latencies %0d and %0d, and the later one answered after %0d cycles without a squash, so they were not granted as planned and the case tests nothing",
+                               slice, six[pair].accept_cycle - winners[pair].accept_cycle,
+                               seven[pair].accept_cycle - winners[pair].accept_cycle,
+                               winners[pair].present_cycle - winners[pair].accept_cycle - 1,
+                               six[pair].present_cycle - six[pair].accept_cycle - 1,
+                               seven[pair].present_cycle - seven[pair].accept_cycle - 1));
+        if (!hit_of(six[pair], first[pair] + SLICES + slice) ||
+            !hit_of(seven[pair], first[pair] + 2 * SLICES + slice))
+          bench.fail($sformatf("window end, slice %0d: searches six and seven slots after the winner answered %s and %s, not hits of %0d and %0d",
+                               slice, result_text(six[pair].result), result_text(seven[pair].result),
+                               first[pair] + SLICES + slice, first[pair] + 2 * SLICES + slice));
+      end
+      for (int i = 0; i < 3 * SLICES - 3; i++)
+        for (int pair = 0; pair < SLICES / 2; pair++)
+          void'(bench.send(OP_SEARCH_POSTED + pair % 2, 14 + pair / 2, make_key('h1F, 0, 0),
+                           2'b11));
+      drain("window end rest");
+    end
 
     // Fourteen matches searched back to back, none of them in slice 0. For
     // pairs 1 to 3 the odd slice reads its older match as valid seven slots
@@ -1206,6 +1317,23 @@ module keta_mrp_tb;
     fw_check(tenant_address(0, STATUS));
     fw_check(tenant_address(0, SPILL));
 
+    // Position 7 and then the head at 6 are matched in the full rings. The
+    // match of 7 asks for a move, which carries the head entry to the tail, so
+    // the search of 6 can retire it at the newest end of the span, and then
+    // only one append a slice fits. The ring is then full with a retired
+    // position, and ten moves a ring carry that position to the head before
+    // the walker frees it. The second append a slice waits for those moves,
+    // because an append that comes earlier spills, and the third must spill.
+    walk_lists(OP_SEARCH_POSTED, 56, 64);
+    walk_lists(OP_SEARCH_POSTED, 48, 56);
+    walk_lists(OP_APPEND_POSTED, 144, 152);
+    wait_cycles(TURNOVER_CYCLES);
+    walk_lists(OP_APPEND_POSTED, 152, 168);
+    fw_check(tenant_address(0, STATUS));
+    fw_check(tenant_address(0, SPILL));
+    fw_write(tenant_address(0, SPILL_CLEAR), bench.spill_delivered[0]);
+    fw_check(tenant_address(0, SPILL));
+
     // Every ring of every slice is filled, and one append more must spill.
     // The posted lists go first, so spill state does not hide a full ring of
     // the unexpected list.
@@ -1315,6 +1443,30 @@ module keta_mrp_tb;
       void'(bench.send(OP_APPEND_POSTED, 10, make_key('hD2, 0, seq), 2'b00));
     drain("walker marks in slice 3, room");
     fw_check(tenant_address(10, SPILL));
+
+    // The walker passes two positions at once on a wide span. Slice 0 of a
+    // 65-row ring holds positions 0 to 256, and position 1 was matched behind
+    // the live head while the span was nine, so no move is due. Matching the
+    // head then lets the walker pass 0 and 1 together, which leaves a span of
+    // 255 with every low bit set, and the newest entry at position 256 must
+    // still be read.
+    fw_write(tenant_address(1, CONTROL), 0);
+    fw_write(tenant_address(1, RING_POSTED), ring_value(0, 65));
+    fw_write(tenant_address(1, CONTROL), 1);
+    for (int seq = 0; seq < 9 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 1, make_key('hE0, 0, seq), 2'b00));
+    drain("wide walk setup");
+    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, SLICES), 2'b00));
+    drain("wide walk, behind the head");
+    for (int seq = 9 * SLICES; seq <= 256 * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 1, make_key('hE0, 0, seq), 2'b00));
+    drain("wide walk fill");
+    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, 0), 2'b00));
+    drain("wide walk, head");
+    // the first slot of the next search reads the span after the walker's pass
+    wait_cycles(20);
+    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, 256 * SLICES), 2'b00));
+    drain("wide walk, newest entry");
   endtask
 
   // one request a list of every tenant for each sequence in [first, last)

@@ -42,6 +42,42 @@ foreach inst [dict get $rows $south_y] {
   dict set row_of [$inst getName] south
 }
 
+# Slice outputs into the column have the same trouble, with a Steiner tree
+# over the slices from the pin on the slice's strip edge to the column. Their
+# column loads therefore get a buffer at the corner of the column and the
+# driver's strip. Before this, u_slice7's room_move reached the move control
+# through 350 um of unbuffered wire, whose buffers the legalizer had moved
+# off the array (-133 ps in route-9's first placement).
+set array_west_um [expr {$array_west / double($micron)}]
+set corner 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set row ""
+  set column_pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [dict exists $row_of [$inst getName]]} {
+      set row [dict get $row_of [$inst getName]]
+    } elseif {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && [lindex [$inst getLocation] 0] < $array_west} {
+      lappend column_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {$row eq "" || ![llength $column_pins]} {
+    continue
+  }
+  set pins [get_pins $column_pins]
+  if {[llength $pins] != [llength $column_pins]} {
+    utl::error FLW 73 "[$net getName]: [llength $column_pins] column loads, [llength $pins] found"
+  }
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins \
+    -location [list $buffer_x [dict get $strip_y $row]] \
+    -buffer_name corner_${row}_$corner -net_name corner_${row}_net_$corner
+  incr corner
+}
+utl::info FLW 72 "$corner slice outputs buffered at the column's corners"
+
 # nets with slice inputs in both rows
 set split 0
 foreach net [$block getNets] {

@@ -66,10 +66,11 @@ export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_flops.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # placement
-# The west column region is about a quarter full. At a density of 0.55 its
-# cells spread over nearly the whole height of the column, which stretches the
-# one-cycle grant loop, so the target is raised to 0.70.
-export PLACE_DENSITY = 0.70
+# The west column region is about a quarter full. At 0.70 global placement
+# packed the column's east 60 um to 89% in 10 um bins, and the first detailed
+# pass left 47,999 violations there (top-route-7). At 0.50 the densest bin
+# was 65% and the pass left 35,034, for 4 ps more placed WNS (top-route-8).
+export PLACE_DENSITY = 0.50
 
 # Global placement pads every cell by one site on each side. Without it the
 # column's east half was packed to 90% to 100% in 10 um bins, with up to

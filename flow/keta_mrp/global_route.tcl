@@ -10,3 +10,18 @@
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.25
+
+# In the west column the first detailed pass of top-route-8 still left
+# 25,400 markers, M2 end-of-line and M3 spacing first. Its guides put 94% of
+# the column's M2 and 82% of its M3 on nets shorter than 40 um, at up to 67%
+# of the M3 tracks in its densest 10 um, on top of the pin access of
+# the densest cells. The column keeps a further share of both layers free,
+# which sends those nets up to M4 and M5.
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set region [$block findRegion west_column]
+set column [lindex [$region getBoundaries] 0]
+set column_box [list [expr {[$column xMin] / $micron}] [expr {[$column yMin] / $micron}] \
+  [expr {[$column xMax] / $micron}] [expr {[$column yMax] / $micron}]]
+set_global_routing_region_adjustment $column_box -layer M2 -adjustment 0.25
+set_global_routing_region_adjustment $column_box -layer M3 -adjustment 0.35

@@ -66,7 +66,7 @@ reason = "toggled acknowledge of a register access and the interrupt level, into
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_core.read_data_hold", "u_regs.u_core.error_hold"]
+from = ["u_regs.u_core.read_data_flop", "u_regs.u_core.error_hold"]
 reason = "answer held on clk until the synchronized acknowledge is seen on apb_clk"
 
 # scan

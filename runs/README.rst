@@ -47,6 +47,7 @@ top-route-7              e87616a +   GDS              -149    -697         +3   
 top-timing-1             8cdb791     placement        -425    -75,089      n/m   n/m       n/m     53,111 cells, 68%
 top-timing-2             b23d509     placement        -73     -1,314       n/m   n/m       n/m     53,112 cells, 68%
 top-route-8              caafc29 +   GDS              -498    -249,180     +6    0         35,034  62,139 cells, 68.1%
+top-route-9              c027876     GDS              -19     -80          +5    0         30,341  60,811 cells, 68.0%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -110,3 +111,9 @@ top-route-8 placed the column at a target density of 0.50, built the tree
 without setup repair, and cut the first pass's violations from 47,999 to
 35,034, most of them still under the buses at the column's east edge; its
 power and IR checks passed (200.3 mW at TT, 1.79% drop).
+top-route-9 took the RTL of 4f561a5 to GDS with corner buffers for the
+slice outputs into the column and M2 and M3 reserved in the column at
+global routing. Setup repair after the tree converged (-19.3 ps), and the
+first pass left 30,341 violations, most of them M2 end-of-line markers
+over the column's cells. The slice's full sign-off on 5657ddc (the bench
+of bench-12) gives SIGNOFF PASS.

@@ -586,6 +586,26 @@ module keta_mrp_tb;
   endtask
 
   // bursts against the same receives
+  // matches at appends 0, 1, 8, 9 and 10, then three searches back to back
+  task automatic pair_bound_searches(int tenant, int context_id, string what, ref tb_request group[$]);
+    for (int seq = 0; seq < 11; seq++)
+      void'(bench.send(OP_APPEND_POSTED, tenant,
+                       make_key(context_id, 0, seq % 8 < 2 || seq == 10 ? 0 : 100 + seq), 2'b00));
+    drain({what, " setup"});
+    group.delete();
+    for (int i = 0; i < 3; i++)
+      group.push_back(bench.send(OP_SEARCH_POSTED, tenant, make_key(context_id, 0, 0), 2'b00));
+  endtask
+
+  // one list of tenants 14 and 15 with its winner in one slice and wildcard fill elsewhere
+  task automatic strip_skip_list(int pair, int side, int positions);
+    for (int position = 0; position < positions; position++)
+      if (position % SLICES == 2 * pair + side)
+        void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2, make_key('h1E, 0, 0), 2'b00));
+      else
+        void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2, make_key('h1F, 0, position), 2'b11));
+  endtask
+
   task automatic test_burst();
     tb_request group[$];
     int late_slots;
@@ -711,13 +731,7 @@ module keta_mrp_tb;
     // final merge and 8 held back as their bound behind 10 of slice 2, so it
     // must squash and take 8 on its reissue.
     configure(12, 96, 4, 100, 4);
-    for (int seq = 0; seq < 11; seq++)
-      void'(bench.send(OP_APPEND_POSTED, 12, make_key('h1B, 0, seq % 8 < 2 || seq == 10 ? 0 : 100 + seq),
-                       2'b00));
-    drain("pair bound setup");
-    group.delete();
-    for (int i = 0; i < 3; i++)
-      group.push_back(bench.send(OP_SEARCH_POSTED, 12, make_key('h1B, 0, 0), 2'b00));
+    pair_bound_searches(12, 'h1B, "pair bound", group);
     drain("pair bound");
     if (!hit_of(group[2], 8))
       bench.fail($sformatf("pair bound: third search answered %s, not a hit of 8",
@@ -729,13 +743,7 @@ module keta_mrp_tb;
     // pipeline must kill that slot, and the fourth search is reissued after
     // the third and takes 9. A slot that escapes takes 8 ahead of it.
     configure(0, 128, 4, 132, 4);
-    for (int seq = 0; seq < 11; seq++)
-      void'(bench.send(OP_APPEND_POSTED, 0, make_key('h1A, 0, seq % 8 < 2 || seq == 10 ? 0 : 100 + seq),
-                       2'b00));
-    drain("late squash setup");
-    group.delete();
-    for (int i = 0; i < 3; i++)
-      group.push_back(bench.send(OP_SEARCH_POSTED, 0, make_key('h1A, 0, 0), 2'b00));
+    pair_bound_searches(0, 'h1A, "late squash", group);
     // the gap counts from the edge after an acceptance
     late_slots = bench.base_latency - 2;
     group.push_back(bench.send(OP_SEARCH_POSTED, 0, make_key('h1A, 0, 0), 2'b00, late_slots - 1));
@@ -806,13 +814,7 @@ module keta_mrp_tb;
         tb_request winners[$];
         tb_request later[$];
         for (int pair = 0; pair < SLICES / 2; pair++)
-          for (int position = 0; position < 2 * SLICES; position++)
-            if (position % SLICES == 2 * pair + side)
-              void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2, make_key('h1E, 0, 0),
-                               2'b00));
-            else
-              void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2,
-                               make_key('h1F, 0, position), 2'b11));
+          strip_skip_list(pair, side, 2 * SLICES);
         drain("strip skip setup");
         for (int pair = 0; pair < SLICES / 2; pair++)
           winners.push_back(bench.send(OP_SEARCH_POSTED + pair % 2, 14 + pair / 2,
@@ -863,13 +865,7 @@ module keta_mrp_tb;
         if (first[pair] % SLICES != 0)
           bench.fail($sformatf("window end: list %0d starts at append %0d, not in slice 0, so the case tests nothing",
                                pair, first[pair]));
-        for (int position = 0; position < 3 * SLICES; position++)
-          if (position % SLICES == 2 * pair + side)
-            void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2, make_key('h1E, 0, 0),
-                             2'b00));
-          else
-            void'(bench.send(OP_APPEND_POSTED + pair % 2, 14 + pair / 2,
-                             make_key('h1F, 0, position), 2'b11));
+        strip_skip_list(pair, side, 3 * SLICES);
       end
       drain("window end setup");
 

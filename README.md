@@ -30,8 +30,9 @@ channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of 4f561a5, frozen there (specification, section RTL
-freeze), and the testbench that of bench-12. CI passed on c027876 (18
-minutes, beside an eight-thread detailed route). The slice's layout
+freeze), and the testbench that of bench-12 with its setups shared as
+tasks (05afa38). CI passed on 05afa38 in 12 minutes; later commits change
+only documents and records. The slice's layout
 figures are signoff's, from its full run on the slice of slice-route-6
 with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 (`runs/signoff.csv`). The top's figures come from top-route-9, the first
@@ -59,8 +60,8 @@ fails. The design is not signed off.
 | clock slew | at most 60 ps | slice 42.8 ps at TT; top 196.9 ps at TT after one unrepaired pass (missed) | slice-route-6, top-route-9 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 5657ddc |
 | power on the workload at TT | | slice 23.3 mW; top 200.6 mW with the eight slices | slice sign-off on 5657ddc, top-route-9 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on c027876 |
-| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | CI on c027876; slice sign-off on 5657ddc |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on 05afa38 |
+| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | CI on 05afa38; slice sign-off on 5657ddc |
 | flat timing, slice budgets in context | met at SS and FF in every mode | func SS WNS -543.8 ps, hold -187.5 ps worst (shift SS), slice input budgets missed by up to 776 ps and 18,168 slice registers outside the 30 ps window (missed) | `make flat-timing` on top-route-9 |
 
 ## Status
@@ -165,10 +166,10 @@ Open:
   rows 26% (bench-9). Moves in SRAM cycles that other slots leave idle, or
   eight positions a slot, would be needed; both change the slice, and this
   is the one RTL change known to be due after the freeze.
-- signoff's bench runs take 32 s alone and took 43 s in CI on c027876
-  beside an eight-thread detailed route, against 40 s; the item itself
-  takes about 50 s, most of it the design's own Verilator build (bench-9,
-  bench-12).
+- signoff's bench runs took 30 s in CI on 05afa38, but 43 s in CI on
+  c027876 beside an eight-thread detailed route, against 40 s; the item
+  itself takes about 50 s, most of it the design's own Verilator build
+  (bench-9, bench-12).
 - The top's size margin is small: 41,806 logic cells against 42,000, and
   ABC's mapping of the merge logic has moved by up to 300 cells between
   syntheses.

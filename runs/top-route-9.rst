@@ -202,6 +202,20 @@ budgets by up to 460 ps, both on the wires that the one pass detoured.
 21 ``scan_in`` endpoints are unconstrained in func and 22 in shift, as
 before.
 
+Padding trial
+-------------
+
+After landing, one more placement of the same netlist ran with two sites of
+padding a side in global placement instead of one, to see whether it
+spreads the column west. It does not. The densest 10 um bin went from 55%
+to 56%, the bins between x = 40 and 90 um lost a few points of mean use,
+and the west 30 um stayed below 8% in every bin. Placed WNS fell to
+-598.9 ps (TNS -97,102 ps), with strip merge 1's own pair logic and the
+tenant state's next_full flags worst. The configuration keeps one site.
+The cells cluster by connection at the column's east edge, and neither a
+lower target nor padding moves them into the empty west part, so that
+part must be taken away or given logic of its own.
+
 Not run
 -------
 

@@ -212,9 +212,9 @@ to 56%, the bins between x = 40 and 90 um lost a few points of mean use,
 and the west 30 um stayed below 8% in every bin. Placed WNS fell to
 -598.9 ps (TNS -97,102 ps), with strip merge 1's own pair logic and the
 tenant state's next_full flags worst. The configuration keeps one site.
-The cells cluster by connection at the column's east edge, and neither a
-lower target nor padding moves them into the empty west part, so that
-part must be taken away or given logic of its own.
+The cells cluster by connection at the column's east edge, and padding
+does not move them into the empty west part. A narrower column, or logic
+placed there on purpose, is the next thing to judge at placement.
 
 Not run
 -------

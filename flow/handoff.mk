@@ -6,6 +6,8 @@ HANDOFF_SLICE ?= $(SLICE_ABSTRACT)
 SLICE_NETLIST ?= $(firstword $(wildcard $(HANDOFF_SLICE)/mrp_slice.v $(HANDOFF_SLICE)/6_final.v) $(HANDOFF_SLICE)/mrp_slice.v)
 
 # destination:source, one pair a view
+# The kit has one set of extraction rules, so the two SPEF of the top differ
+# only in their header.
 handoff_views = \
   keta_mrp.gds:$(TOP_WORK)/6_final.gds \
   keta_mrp.v:$(TOP_WORK)/6_final.v \
@@ -18,6 +20,7 @@ handoff_views = \
   mrp_slice_typ.lib:$(HANDOFF_SLICE)/mrp_slice_typ.lib \
   mrp_slice_fast.lib:$(HANDOFF_SLICE)/mrp_slice_fast.lib \
   mrp_slice.v:$(SLICE_NETLIST) \
+  mrp_slice.spef:$(HANDOFF_SLICE)/6_final.spef \
   mrp_slice_func.sdc:constraints/mrp_slice_func.sdc \
   mrp_slice_shift.sdc:constraints/mrp_slice_shift.sdc
 

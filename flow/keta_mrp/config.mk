@@ -127,7 +127,7 @@ export SKIP_REPORT_METRICS = 1
 
 ifdef RESULTS_DIR
 top_default_goal := $(.DEFAULT_GOAL)
-$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_trunk.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
+$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
   $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl scan.tcl)
 .DEFAULT_GOAL := $(top_default_goal)
 endif

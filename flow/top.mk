@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	$(if $(SLICE_ABSTRACT),SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)))
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-timing top-picture top-cts top-grt top-route top-final top-report top-early top-check top-check-bad top-feed-points top-clean
+.PHONY: top-netlist top-synth top-floorplan top-place top-timing top-picture top-cts top-grt top-route top-final top-report top-route-repair top-early top-check top-check-bad top-feed-points top-clean
 
 # The netlist alone needs no slice abstract, which the database does.
 top-netlist:
@@ -57,6 +57,15 @@ TOP_STAGE ?= 6_final
 top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/report_stage.tcl RUN_LOG_NAME_STEM=report_$(TOP_STAGE)_WC CORNERS=WC TOP_STAGE=$(TOP_STAGE)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/report_stage.tcl RUN_LOG_NAME_STEM=report_$(TOP_STAGE)_BC CORNERS=BC TOP_STAGE=$(TOP_STAGE)
+
+# A repair round on a routed database: the clock balanced again and timing
+# repaired on extracted parasitics, then the changed nets routed again. The
+# detailed router's own database is kept as 5_2_route_unrepaired.odb, and
+# the round writes 5_2_route.odb, so the flow's last steps follow it.
+top-route-repair:
+	test -f $(TOP_WORK)/5_2_route_unrepaired.odb || cp $(TOP_WORK)/5_2_route.odb $(TOP_WORK)/5_2_route_unrepaired.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_run.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
+	  TOP_REPAIR_INPUT=5_2_route_unrepaired.odb
 
 # One flow step again without its dependencies, for example
 # top-step-3_5_place_dp after a change to the detailed placement settings.

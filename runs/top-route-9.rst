@@ -216,10 +216,23 @@ The cells cluster by connection at the column's east edge, and padding
 does not move them into the empty west part. A narrower column, or logic
 placed there on purpose, is the next thing to judge at placement.
 
+Hand-off views and scan shift
+-----------------------------
+
+In a later session ``make handoff`` collected this run's views with those
+of the routed slice (14 files, the slice's SPEF among them). The kit has
+one set of extraction rules, so the top's SS and FF SPEF differ only in
+their header. ``make scan-sim-top`` on this run's routed database, with
+the routed slice's netlist in each instance, shifted all 21 chains at
+10 ns in shift mode::
+
+    SCAN chains 21, longest 3621, cycles 10928
+    SCAN port checks 158827, tap checks 70682, errors 0
+    SCAN PASS
+
 Not run
 -------
 
-No second detailed pass, ECO or repair after routing ran, so the routed
-timing and electrical figures are those of one unrepaired pass. The top's
-scan shift simulation was not repeated on this layout, and the hand-off
-views were not collected.
+No second detailed pass, ECO or repair after routing ran on this database,
+so the routed timing and electrical figures are those of one unrepaired
+pass.

@@ -115,7 +115,9 @@ Closed:
   with the workload clocking `apb_clk` at its signed-off 10 ns and bump
   feed points that all land on an M9 strap (top-route-9).
 - `make handoff` collects the hand-off views and fails while any is
-  missing. `make signoff` builds both levels to GDS, runs signoff at each
+  missing. It collected those of top-route-9 and its routed slice (GDS,
+  netlists, SPEF of both levels, slice LEF and Liberty, SDC by mode), which
+  are not signed off. `make signoff` builds both levels to GDS, runs signoff at each
   level and then the project's own checks.
 - Flat timing across both levels with the in-context check of the slice
   budgets (`make flat-timing`, or `make flat-trial` on placed netlists
@@ -123,7 +125,8 @@ Closed:
   SLVT checks of both levels (`make slice-check`, `make top-check`,
   `make top-targets`). Each of these checks fails on its bad case.
 - Scan shift simulation through every chain of both levels at 10 ns in
-  shift mode (`make scan-sim-slice`, `make scan-sim-top`), and a
+  shift mode (`make scan-sim-slice`, `make scan-sim-top`, which passes on
+  the routed top of top-route-9 with its 21 chains), and a
   four-state reset run in Icarus on the RTL (`make four-state`). Each has
   its bad case.
 - CI (`make ci`, about 11 minutes on this machine): lock, model tests,
@@ -175,7 +178,6 @@ Open:
   syntheses.
 - The four-state run reads the RTL, where Icarus takes an unknown `if`
   condition as false, and a gate-level four-state run is not done. The
-  top's scan simulation has not been repeated on a routed top. The
   testbench uses the kit's sequential cell models in Verilator, which the
   scan work found to update like blocking logic; whether that touches a
   testbench run is not checked.

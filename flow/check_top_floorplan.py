@@ -121,15 +121,19 @@ def clock_port(iterm):
 def trace_chain(block, index):
     """Follow scan_in[index] through scan inputs and buffers to a port or a slice."""
 
+    # A flop's QN also drives its functional loads, slice pins among them, so
+    # only scan ports and slice scan inputs end a chain.
     def reached(net):
-        flops, ends = [], [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        flops = []
+        ends = [bterm.getName() for bterm in net.getBTerms()
+                if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out")]
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
             if iterm.getMTerm().getName() == "SI":
                 flops.append(inst)
-            elif inst.getMaster().getName() == SLICE:
+            elif inst.getMaster().getName() == SLICE and iterm.getMTerm().getName().startswith("scan_in"):
                 ends.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
             elif inst.getMaster().getName().startswith("BUF"):
                 more_flops, more_ends = reached(inst.findITerm("Y").getNet())

@@ -94,6 +94,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/strip_buffers.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/legalize.tcl
 
 # The slices cover most of the die and block M1 to M6, which makes the

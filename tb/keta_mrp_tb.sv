@@ -1189,6 +1189,21 @@ module keta_mrp_tb;
                            result_text(late.result)));
   endtask
 
+  // two-position walk in slice 0 of tenant 1's posted ring
+  task automatic wide_walk(int head, int first, int newest, string what);
+    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, (head + 1) * SLICES), 2'b00));
+    drain({what, ", behind the head"});
+    for (int seq = first; seq <= newest * SLICES; seq++)
+      void'(bench.send(OP_APPEND_POSTED, 1, make_key('hE0, 0, seq), 2'b00));
+    drain({what, ", fill"});
+    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, head * SLICES), 2'b00));
+    drain({what, ", head"});
+    // the first slot of the next search reads the span after the walker's pass
+    wait_cycles(20);
+    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, newest * SLICES), 2'b00));
+    drain({what, ", newest entry"});
+  endtask
+
   // a ring with one free position
   task automatic test_room();
     int enabled[$] = '{0, 7, 8, 9, 10, 11, 12, 13};
@@ -1441,28 +1456,26 @@ module keta_mrp_tb;
     fw_check(tenant_address(10, SPILL));
 
     // The walker passes two positions at once on a wide span. Slice 0 of a
-    // 65-row ring holds positions 0 to 256, and position 1 was matched behind
+    // 130-row ring holds positions 0 to 256, and position 1 was matched behind
     // the live head while the span was nine, so no move is due. Matching the
     // head then lets the walker pass 0 and 1 together, which leaves a span of
     // 255 with every low bit set, and the newest entry at position 256 must
     // still be read.
     fw_write(tenant_address(1, CONTROL), 0);
-    fw_write(tenant_address(1, RING_POSTED), ring_value(0, 65));
+    fw_write(tenant_address(1, RING_POSTED), ring_value(0, 130));
     fw_write(tenant_address(1, CONTROL), 1);
     for (int seq = 0; seq < 9 * SLICES; seq++)
       void'(bench.send(OP_APPEND_POSTED, 1, make_key('hE0, 0, seq), 2'b00));
     drain("wide walk setup");
-    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, SLICES), 2'b00));
-    drain("wide walk, behind the head");
-    for (int seq = 9 * SLICES; seq <= 256 * SLICES; seq++)
-      void'(bench.send(OP_APPEND_POSTED, 1, make_key('hE0, 0, seq), 2'b00));
-    drain("wide walk fill");
-    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, 0), 2'b00));
-    drain("wide walk, head");
-    // the first slot of the next search reads the span after the walker's pass
-    wait_cycles(20);
-    void'(bench.send(OP_SEARCH_POSTED, 1, make_key('hE0, 0, 256 * SLICES), 2'b00));
-    drain("wide walk, newest entry");
+    wide_walk(0, 9 * SLICES, 256, "wide walk");
+
+    // The same two-position pass on spans of 258 and 514, which leave 256 and
+    // 512 and so set bits 8 and 9 of the new span alone. The span of 514 behind
+    // a head at 4 needs the 130 rows. Each newest entry found is retired at the
+    // tail end, and the ring keeps fewer than four retired positions, so no move
+    // is asked for.
+    wide_walk(2, 256 * SLICES + 1, 259, "wide walk to 256");
+    wide_walk(4, 259 * SLICES + 1, 517, "wide walk to 512");
   endtask
 
   // one request a list of every tenant for each sequence in [first, last)

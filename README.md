@@ -84,7 +84,8 @@ Closed:
   minutes; it passed in run bench-3). A tenant enabled under traffic has
   its own case (T37, bench-10), and the late squash, the walker passing
   two positions, the strip's two claims and the turnover of full rings
-  have theirs (T38 to T41, bench-12).
+  have theirs (T38 to T41, bench-12). T42 covers bits 8 and 9 of the
+  walker's new span (bench-13).
 - The slice's full sign-off on the frozen RTL and the bench of bench-12
   gives SIGNOFF PASS (5657ddc, `runs/signoff.csv`).
 - Constraints for func and shift at both levels. The slice's port budgets
@@ -157,9 +158,8 @@ Open:
 - Mutants that survive: at the top, 24 (one slice's reset release held
   inactive, argued in bench-9); in the slice, 1, 14, 17 and 28 (argued in
   bench-4 and bench-5 to be invisible at the ports) and the control
-  mutants 92 (``rpt_more`` inverted, not yet analysed) and 102
-  (``rpt_stale`` held at 0, which only the sequence run reaches). Bits 8
-  and 9 of the head walker's span update have no case (bench-12).
+  mutants 92 and 102, which change ``rpt_more`` and ``rpt_stale`` only
+  between reports, where the strip merge does not read them (bench-13).
 - Throughput is 996.5 results per 1,000 cycles on the workload's seed and
   976.6 over six seeds, against the goal of 1000. Move slots (two a move)
   take 69% of the missing results and continuing slots of lists that span
@@ -169,7 +169,8 @@ Open:
 - signoff's bench runs took 30 s in CI on 05afa38, but 43 s in CI on
   c027876 beside an eight-thread detailed route, against 40 s; the item
   itself takes about 50 s, most of it the design's own Verilator build
-  (bench-9, bench-12).
+  (bench-9, bench-12). T42 adds 9 us to the runs' 153 us of simulated
+  time (bench-13).
 - The top's size margin is small: 41,806 logic cells against 42,000, and
   ABC's mapping of the merge logic has moved by up to 300 cells between
   syntheses.

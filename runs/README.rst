@@ -48,6 +48,7 @@ top-timing-1             8cdb791     placement        -425    -75,089      n/m  
 top-timing-2             b23d509     placement        -73     -1,314       n/m   n/m       n/m     53,112 cells, 68%
 top-route-8              caafc29 +   GDS              -498    -249,180     +6    0         35,034  62,139 cells, 68.1%
 top-route-9              c027876     GDS              -19     -80          +5    0         30,341  60,811 cells, 68.0%
+top-route-10             68f41d4     global route     -22     -33          +4    0         n/m     60,829 cells, 68.0%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

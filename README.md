@@ -30,21 +30,22 @@ channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of 4f561a5, frozen there (specification, section RTL
-freeze), and the testbench that of bench-12 with its setups shared as
-tasks (05afa38). CI passed on 05afa38 in 12 minutes; later commits change
-only documents and records. The slice's layout
+freeze), and the testbench that of bench-13. CI passed on 2b29e1f in 17
+minutes beside a detailed route. The slice's layout
 figures are signoff's, from its full run on the slice of slice-route-6
 with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
-(`runs/signoff.csv`). The top's figures come from top-route-9, the first
-routed top of the frozen RTL, and from signoff's full run on it, which
-fails. The design is not signed off.
+(`runs/signoff.csv`); the bench of bench-13 adds case T42 and passes the
+slice's bench and mutants checks. The top's routed figures come from
+top-route-9, the first routed top of the frozen RTL, and from signoff's
+full run on it, which fails. Its placed figure comes from top-route-10,
+which repairs setup at placement. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 on the workload's seed, 976.6 over six seeds (missed) | testbench run workload, bench-9 |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -418.8 ps, TNS -12,792 ps, ideal clocks, on the routed slice's views (missed) | top-route-9 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS +8.35 ps, TNS 0, ideal clocks, on the routed slice's views (-418.8 ps without setup repair at placement, top-route-9) | top-route-10 |
 | top timing after the clock tree at SS | met | WNS -19.3 ps, TNS -79.8 ps after setup repair (missed); hold +4.7 ps at SS, +7.3 ps at FF | top-route-9 |
 | top routed timing | met | WNS -543.8 ps at SS, hold -134.4 ps at SS and -163.0 ps at FF, after one unrepaired detailed pass (missed) | top-route-9 |
 | top routing | M2 to M7, clean | one pass of detailed routing, 30,341 violations (missed) | top-route-9 |
@@ -60,8 +61,8 @@ fails. The design is not signed off.
 | clock slew | at most 60 ps | slice 42.8 ps at TT; top 196.9 ps at TT after one unrepaired pass (missed) | slice-route-6, top-route-9 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 5657ddc |
 | power on the workload at TT | | slice 23.3 mW; top 200.6 mW with the eight slices | slice sign-off on 5657ddc, top-route-9 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on 05afa38 |
-| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | CI on 05afa38; slice sign-off on 5657ddc |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on 2b29e1f |
+| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | CI on 2b29e1f; bench-13 |
 | flat timing, slice budgets in context | met at SS and FF in every mode | func SS WNS -543.8 ps, hold -187.5 ps worst (shift SS), slice input budgets missed by up to 776 ps and 18,168 slice registers outside the 30 ps window (missed) | `make flat-timing` on top-route-9 |
 
 ## Status
@@ -150,8 +151,7 @@ Open:
   (TNS -79.8 ps), but after the one unrepaired pass setup is -543.8 ps at
   SS, in the grant loop and the slot launch to the far slices, and hold is
   -134.4 ps at SS and -163.0 ps at FF on the request port's input flops
-  (top-route-9). Placed WNS on the routed slice's views is -418.8 ps, in
-  the final merge, whose pair flops sit next to their strips.
+  (top-route-9).
 - The clock trunk is balanced on placement parasitics. On the routed top
   the slices' registers run 37 to 118 ps ahead of the top's mean, so 18,168
   slice registers on port paths lie outside the 30 ps window in flat
@@ -169,8 +169,8 @@ Open:
   rows 26% (bench-9). Moves in SRAM cycles that other slots leave idle, or
   eight positions a slot, would be needed; both change the slice, and this
   is the one RTL change known to be due after the freeze.
-- signoff's bench runs took 30 s in CI on 05afa38, but 43 s in CI on
-  c027876 beside an eight-thread detailed route, against 40 s; the item
+- signoff's bench runs took 34 s in CI on 2b29e1f and 43 s in CI on
+  c027876, both beside an eight-thread detailed route, against 40 s; the item
   itself takes about 50 s, most of it the design's own Verilator build
   (bench-9, bench-12). T42 adds 9 us to the runs' 153 us of simulated
   time (bench-13).

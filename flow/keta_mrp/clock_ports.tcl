@@ -14,14 +14,6 @@ global gate_output_pins
 set block [ord::get_db_block]
 set port_delay_cell BUFx2_ASAP7_75t_L
 
-proc late_arrival {pin} {
-  set value [get_property $pin arrival_max_rise]
-  if {![string is double -strict $value] || abs($value) > 1e20} {
-    utl::error FLW 80 "no clock arrival at [get_full_name $pin]"
-  }
-  return $value
-}
-
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
@@ -32,7 +24,7 @@ proc top_mean {} {
   foreach pin [all_registers -clock clk -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] ne "mrp_slice"} {
-      lappend values [late_arrival $pin]
+      lappend values [arrival $pin]
     }
   }
   return [mean $values]
@@ -80,7 +72,7 @@ set moved 0
 set added 0
 dict for {gate pins} $gate_output_pins {
   set pins [lsort -unique $pins]
-  set before [mean [lmap pin $pins { late_arrival $pin }]]
+  set before [mean [lmap pin $pins { arrival $pin }]]
   if {$target - $before <= 20.0} {
     continue
   }
@@ -88,7 +80,7 @@ dict for {gate pins} $gate_output_pins {
   set micron [$block getDbUnitsPerMicron]
   set location [list [expr {double([lindex $location 0]) / $micron}] [expr {double([lindex $location 1]) / $micron}]]
   set count 0
-  while {$target - [mean [lmap pin $pins { late_arrival $pin }]] > 10.0 && $count < 8} {
+  while {$target - [mean [lmap pin $pins { arrival $pin }]] > 10.0 && $count < 8} {
     insert_buffer -buffer_cell $port_delay_cell -load_pins [get_pins $gate/CLK] -location $location \
       -buffer_name clkport_$added -net_name clkport_net_$added
     estimate_parasitics -placement
@@ -96,7 +88,7 @@ dict for {gate pins} $gate_output_pins {
     incr added
   }
   puts [format "Clock gate %s: %d output registers from %+.1f to %+.1f ps of the top's mean, %d delay buffers" \
-    $gate [llength $pins] [expr {$before - $target}] [expr {[mean [lmap pin $pins { late_arrival $pin }]] - $target}] $count]
+    $gate [llength $pins] [expr {$before - $target}] [expr {[mean [lmap pin $pins { arrival $pin }]] - $target}] $count]
   incr moved
 }
 puts "Output register gates moved onto the top's mean: $moved, with $added delay buffers"

@@ -69,13 +69,7 @@ read_sdc $::env(TOP_SDC)
 
 # timing repair
 global_route -start_incremental
-set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-set_dont_touch $clock_gates
-if {$::env(TOP_SETUP_REPAIR)} {
-  repair_timing_helper -setup
-}
-repair_timing_helper -hold
-unset_dont_touch $clock_gates
+repair_with_gates_held [expr {$::env(TOP_SETUP_REPAIR) ? {setup hold} : {hold}}]
 
 # Only new and resized cells are placed again. Every other cell is locked
 # around the detailed placer, so its routing stays valid.

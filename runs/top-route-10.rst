@@ -65,18 +65,22 @@ the final merge's handle flops. The port registers outside the window are
 request port flops clocked 30 to 47 ps after the mean, as before.
 
 The tree report of both runs lists slew misses that no record had
-mentioned. Setup repair after the tree cloned the winner clock gates of
-strip merges 2 and 3, and each clone drives part of its gate's flops from
-off the tree::
+mentioned. The tree builder cloned the winner clock gates of strip merges
+2 and 3 (``clone_1_u_strip_merge2.u_winner_gate.u_icg`` and two more, on
+clock nets ``clonenet_*`` that it then built trees for), and the clones'
+enable and test enable pins joined the original gates' nets unbuffered::
 
     clone_2_u_strip_merge3.u_winner_gate.u_icg/SE  320.00 1531.00 -1211.00 (VIOLATED)
     clone_1_u_strip_merge2.u_winner_gate.u_icg/ENA 320.00 1179.82  -859.82 (VIOLATED)
 
-The clock gates are now held with ``set_dont_touch`` during every repair
-(placement, the tree and the repair round after routing), and released
-after it. A placement from the same global placement with the hold in
-place gave the same result to the last figure (+8.35 ps, 53,743 cells).
-The tree stage has not run with it yet.
+A first attempt held every clock gate with ``set_dont_touch`` during the
+repairs, on the belief that the repair after the tree had made the clones.
+It gave the same placement to the last figure, but the tree stage on it
+(``q50q``, stopped during hold repair) still had the clones, which exist
+as soon as the tree builder starts, and its setup repair ended at
+-29.4 ps against -21.8 ps, because the gates could no longer be resized.
+The hold was taken out again. The clones' enable nets need a slew repair
+after the tree, which has not been written.
 
 Global routing
 --------------

@@ -1,6 +1,5 @@
 # Keta-MRP top after the clock tree: chains by leaf net, budgets against the built tree, then repair
 
-source [file join [file dirname [info script]] ../lib/clock.tcl]
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # The port budgets name a reference register only once the tree exists, so
@@ -9,8 +8,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-set kinds [expr {$::env(TOP_SETUP_REPAIR) ? {setup hold} : {hold}}]
-repair_with_gates_held $kinds
+if {$::env(TOP_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold
 source [file join [file dirname [info script]] legalize.tcl]
 
 # A failed legalization leaves its database behind for the placement check.

@@ -1,9 +1,7 @@
 # Keta-MRP top after placement buffering: setup repair on ideal clocks
 
-source [file join [file dirname [info script]] ../lib/clock.tcl]
-
 # The final merge's compare and select run the height of the column, and
 # without repair here the placed top read -418.8 ps (top-route-9). The new
 # cells are legalized with the rest in detailed placement.
 estimate_parasitics -placement
-repair_with_gates_held setup
+repair_timing_helper -setup

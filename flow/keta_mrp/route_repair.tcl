@@ -69,7 +69,10 @@ read_sdc $::env(TOP_SDC)
 
 # timing repair
 global_route -start_incremental
-repair_with_gates_held [expr {$::env(TOP_SETUP_REPAIR) ? {setup hold} : {hold}}]
+if {$::env(TOP_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold
 
 # Only new and resized cells are placed again. Every other cell is locked
 # around the detailed placer, so its routing stays valid.

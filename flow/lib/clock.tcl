@@ -85,16 +85,3 @@ proc block_insertion {liberty pin_name} {
   }
   return [expr {($early + $late) / 2.0}]
 }
-
-# Timing repair with the clock gates held as the tree built them. Without
-# the hold, the repair after the tree cloned strip merge winner gates, and
-# each clone drove part of its gate's flops from off the tree, with its
-# enable and test enable at up to 1.5 ns of slew (top-route-9, top-route-10).
-proc repair_with_gates_held {kinds} {
-  set gates [get_cells -filter "ref_name =~ ICG*" *]
-  set_dont_touch $gates
-  foreach kind $kinds {
-    repair_timing_helper -$kind
-  }
-  unset_dont_touch $gates
-}

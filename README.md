@@ -109,6 +109,10 @@ Closed:
   routing. On the frozen RTL setup repair after the tree reaches -19.3 ps
   (top-route-9), and equiv, gate simulation, rtl, crossings and macros
   pass on the routed top.
+- Placed timing of the top. Setup repair on ideal clocks right after the
+  placement's buffering takes the placed top from -418.8 ps to +8.35 ps at
+  SS in 74 s and 122 buffers, and the tree stage after it reaches -21.8 ps
+  (top-route-10).
 - signoff's rtl check passes on the synthesized top of 4f561a5: the
   synthesis hook keeps the flop names of unpacked arrays, and the RTL no
   longer holds twin or constant flops that the check cannot pair
@@ -152,6 +156,10 @@ Open:
   SS, in the grant loop and the slot launch to the far slices, and hold is
   -134.4 ps at SS and -163.0 ps at FF on the request port's input flops
   (top-route-9).
+- The tree builder clones three winner clock gates of strip merges 2 and
+  3, and the clones' enable and test enable pins are left on the original
+  gates' nets at up to 1.5 ns of slew against 320 ps (top-route-9 and
+  top-route-10). A slew repair of those nets after the tree is not written.
 - The clock trunk is balanced on placement parasitics. On the routed top
   the slices' registers run 37 to 118 ps ahead of the top's mean, so 18,168
   slice registers on port paths lie outside the 30 ps window in flat

@@ -49,6 +49,7 @@ top-timing-2             b23d509     placement        -73     -1,314       n/m  
 top-route-8              caafc29 +   GDS              -498    -249,180     +6    0         35,034  62,139 cells, 68.1%
 top-route-9              c027876     GDS              -19     -80          +5    0         30,341  60,811 cells, 68.0%
 top-route-10             68f41d4     global route     -22     -33          +4    0         n/m     60,829 cells, 68.0%
+top-route-11             c027876     detailed route   -546    -213,028     -135  0         0       60,811 cells, 68.0%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -120,3 +121,8 @@ global routing. Setup repair after the tree converged (-19.3 ps), and the
 first pass left 30,341 violations, most of them M2 end-of-line markers
 over the column's cells. The slice's full sign-off on 5657ddc (the bench
 of bench-12) gives SIGNOFF PASS.
+top-route-10 repaired setup at placement, which took the placed top from
+-418.8 to +8.35 ps, and went on to global routing. top-route-11 routed
+top-route-9's global route clean in six iterations, and its timing came
+out as after the one pass (-546.2 ps), so the misses come from the long
+wires and not from detours.

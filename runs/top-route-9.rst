@@ -235,4 +235,5 @@ Not run
 
 No second detailed pass, ECO or repair after routing ran on this database,
 so the routed timing and electrical figures are those of one unrepaired
-pass.
+pass. top-route-11 took this run's global route through the full detailed
+route, which ends clean with nearly the same timing.

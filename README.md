@@ -7,15 +7,15 @@ copies of one hardened match slice (`mrp_slice`, 1,024 entries in four
 merges the searches, spills over-quota appends to host memory and holds the
 registers. It is built in ASAP7 at 800 MHz.
 
-<img src="doc/images/keta_mrp_routed.png" width="600" alt="routed keta_mrp after one detailed pass: eight slices in two rows, the west column with a wide band of vertical wiring over its cells, and the buses in both strips">
+<img src="doc/images/keta_mrp_routed.png" width="600" alt="routed keta_mrp: eight slices in two rows, the west column with a wide band of vertical wiring over its cells, and the buses in both strips">
 
-The top of run top-route-9 after one detailed routing pass, without its
-power grid (`flow/keta_mrp/picture.tcl`, scaled to 1,200 pixels): the
-slices stand in two rows between the north and south strips, and the west
-column holds the rest of the top. The column's short nets now leave M2
-and M3 for M4 and M5, which shows as the wide band of vertical wiring over
-the column's cells. The column's west 30 um still holds few cells. The
-placed top is in `doc/images/keta_mrp_placed.png` (an older run).
+The top of run top-route-11, routed clean, without its power grid
+(`flow/keta_mrp/picture.tcl`, scaled to 1,200 pixels): the slices stand
+in two rows between the north and south strips, and the west column holds
+the rest of the top. The column's short nets leave M2 and M3 for M4 and
+M5, which shows as the wide band of vertical wiring over the column's
+cells. The placed top is in `doc/images/keta_mrp_placed.png` (an older
+run).
 
 <img src="doc/images/mrp_slice_routed.png" width="300" alt="routed mrp_slice: four SRAMs along the south edge in two facing pairs, the logic above them and the pins on the north edge">
 
@@ -37,7 +37,8 @@ with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 (`runs/signoff.csv`); the bench of bench-13 adds case T42 and passes the
 slice's bench and mutants checks. The top's routed figures come from
 top-route-9, the first routed top of the frozen RTL, and from signoff's
-full run on it, which fails. Its placed figure comes from top-route-10,
+full run on it, which fails, and from top-route-11, which routes
+top-route-9's global route clean. Its placed figure comes from top-route-10,
 which repairs setup at placement. The design is not signed off.
 
 | target | specification | measured | run |
@@ -47,8 +48,8 @@ which repairs setup at placement. The design is not signed off.
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS +8.35 ps, TNS 0, ideal clocks, on the routed slice's views (-418.8 ps without setup repair at placement, top-route-9) | top-route-10 |
 | top timing after the clock tree at SS | met | WNS -19.3 ps, TNS -79.8 ps after setup repair (missed); hold +4.7 ps at SS, +7.3 ps at FF | top-route-9 |
-| top routed timing | met | WNS -543.8 ps at SS, hold -134.4 ps at SS and -163.0 ps at FF, after one unrepaired detailed pass (missed) | top-route-9 |
-| top routing | M2 to M7, clean | one pass of detailed routing, 30,341 violations (missed) | top-route-9 |
+| top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed) | top-route-11 |
+| top routing | M2 to M7, clean | detailed router clean after six iterations (3 h 52 min, 39.8 GB), no antenna violation; signoff's routing, DRC and LVS not yet run on it | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 18 checks passed; the five failures outside the pending list are resolved in the checkout, and routing, drc, lvs, slack, clocks, electrical and goals stay open (`signoff/pending`) | top-route-9 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
 | top size | sign-off ceiling of 42,000 logic cells | 41,806 logic cells, 45,139 mapped, with the slices boxed | size check on 4f561a5, top-route-9 |
@@ -144,18 +145,19 @@ Closed:
 
 Open:
 
-- The top's detailed route is not clean. top-route-9's one pass left
-  30,341 violations (35,034 in top-route-8), 24,476 of the 29,759 markers
-  in the west column, led by M2 end-of-line keep-outs over its cells. The
-  column's west 30 um holds few cells, so the next step is to spread the
-  column's cells over its whole width. Later passes were not run, because
-  one pass takes 51 minutes at 35.7 GB and a second pass of top-route-8
-  was on course for two hours.
-- Top timing misses. After the tree with setup repair WNS is -19.3 ps
-  (TNS -79.8 ps), but after the one unrepaired pass setup is -543.8 ps at
-  SS, in the grant loop and the slot launch to the far slices, and hold is
-  -134.4 ps at SS and -163.0 ps at FF on the request port's input flops
-  (top-route-9).
+- The routed top is not repaired or signed off. top-route-11 routed
+  top-route-9's global route clean in six iterations, and its timing came
+  out as after top-route-9's one pass: -546.2 ps at SS in the grant loop
+  and the slot launch to the far slices, and hold -135.0 ps at SS and
+  -163.7 ps at FF on the request port's input flops. The misses come from
+  long wires, among them strip buffers that drive four slices along a
+  strip and nets from strip to strip across the slice array on M7 with up
+  to 2.3 ns of slew. The repair round after routing (`make
+  top-route-repair`, clock balance and timing repair on extracted
+  parasitics, then the changed nets routed again) was running on it at
+  the time of writing, and has no slew repair yet. Fill, GDS, signoff and
+  flat timing did not run on top-route-11. top-route-10 (setup repaired at
+  placement) was taken to global routing only.
 - The tree builder clones three winner clock gates of strip merges 2 and
   3, and the clones' enable and test enable pins are left on the original
   gates' nets at up to 1.5 ns of slew against 320 ps (top-route-9 and
@@ -163,7 +165,10 @@ Open:
 - The clock trunk is balanced on placement parasitics. On the routed top
   the slices' registers run 37 to 118 ps ahead of the top's mean, so 18,168
   slice registers on port paths lie outside the 30 ps window in flat
-  timing, and the slice budgets are missed in context (top-route-9).
+  timing, and the slice budgets are missed in context (top-route-9). The
+  repair round balances the trunk again on extracted parasitics, which on
+  top-route-11 put the slices at 1,018 to 1,041 ps against the column's
+  1,019 ps.
 - The top's full sign-off on top-route-9 fails (see `signoff/pending`), and
   its row is in `runs/signoff.csv`.
 - Mutants that survive: at the top, 24 (one slice's reset release held

@@ -84,7 +84,8 @@ clock balance moved the slices from 887 to 970 ps onto 1,018 to 1,041 ps
 against the column's 1,019 ps, with 29 delay buffers at the slices and 2
 at the strips. Its setup repair began on 2,107 failing endpoints and, by
 resizing alone (every buffering attempt gave RSZ-0075), had reached
--227.3 ps after 100 iterations when these figures were written. The round
+-149.3 ps after 640 iterations (TNS -63,498 ps), held there by the slice
+scan output ``scan_out[2]``, when these figures were written. The round
 was still running, so its result, its detailed route and the sign-off of
 the routed top are not in this record.
 

@@ -121,6 +121,10 @@ global routing. Setup repair after the tree converged (-19.3 ps), and the
 first pass left 30,341 violations, most of them M2 end-of-line markers
 over the column's cells. The slice's full sign-off on 5657ddc (the bench
 of bench-12) gives SIGNOFF PASS.
+throughput-1 moved the moves beside other slots on a branch that was not
+merged: no slot is lost to a move, but the workload's seed gives 988.8,
+since most continuing slots meet a slice with more than four live entries
+of the list.
 top-route-10 repaired setup at placement, which took the placed top from
 -418.8 to +8.35 ps, and went on to global routing. top-route-11 routed
 top-route-9's global route clean in six iterations, and its timing came

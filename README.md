@@ -180,9 +180,13 @@ Open:
 - Throughput is 996.5 results per 1,000 cycles on the workload's seed and
   976.6 over six seeds, against the goal of 1000. Move slots (two a move)
   take 69% of the missing results and continuing slots of lists that span
-  rows 26% (bench-9). Moves in SRAM cycles that other slots leave idle, or
-  eight positions a slot, would be needed; both change the slice, and this
-  is the one RTL change known to be due after the freeze.
+  rows 26% (bench-9). Run throughput-1 moved the moves beside other slots
+  (branch `throughput-1`, not merged): no slot is lost to a move any more
+  and six seeds give 988.5, but the workload's seed falls to 988.8, because
+  matches out of order leave five or more live entries of a list in one
+  slice, which one row a slot cannot serve in one slot. Appends go to
+  slice n mod 8 of the list's count, so this part of the loss stays
+  whatever the moves do.
 - signoff's bench runs took 34 s in CI on 2b29e1f and 43 s in CI on
   c027876, both beside an eight-thread detailed route, against 40 s; the item
   itself takes about 50 s, most of it the design's own Verilator build

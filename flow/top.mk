@@ -66,6 +66,7 @@ top-route-repair:
 	test -f $(TOP_WORK)/5_2_route_unrepaired.odb || cp $(TOP_WORK)/5_2_route.odb $(TOP_WORK)/5_2_route_unrepaired.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_run.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
 	  TOP_REPAIR_INPUT=5_2_route_unrepaired.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_drt.tcl RUN_LOG_NAME_STEM=5_2_route_repair_drt
 
 # One flow step again without its dependencies, for example
 # top-step-3_5_place_dp after a change to the detailed placement settings.

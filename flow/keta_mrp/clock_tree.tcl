@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 # slice array on M7 and runs along the strips on M4 and M6, so clock wires
 # are modelled at M6 (11.9 ohm/um, M7 has 12.5).
 set_wire_rc -clock -layer M6
+source [file join $::top_flow wire_rc.tcl]
 
 # scan enable
 # The functional constraints hold scan_en at 0, so placement left its 11,500

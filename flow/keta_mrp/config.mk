@@ -128,13 +128,17 @@ export SKIP_REPORT_METRICS = 1
 
 ifdef RESULTS_DIR
 top_default_goal := $(.DEFAULT_GOAL)
-$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
+$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,wire_rc.tcl clock_tree.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
   $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl scan.tcl)
 .DEFAULT_GOAL := $(top_default_goal)
 endif
 
 # global route
+# The stage repairs slew and timing again on the router's parasitics in its
+# own hook, and reports timing on them before the routes are lost.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] ../lib/report.tcl]
 load_design 3_place.odb 3_place.sdc
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 report_placed_timing $::env(REPORTS_DIR)/place_timing.rpt
 foreach corner {WC BC} {

@@ -17,6 +17,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # for this corner.
 if {$stage eq "4_cts"} {
   set_wire_rc -clock -layer M6
+  source [file join [file dirname [info script]] wire_rc.tcl]
   estimate_parasitics -placement
 } elseif {[string match 5_1* $stage]} {
   # read_guides gives no parasitics (GRT-0008), so the report would leave

@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set block [ord::get_db_block]
 
 # parasitics of the routed nets, read for each corner
+# The resizer reads the nets that it changes as wire load models (EST-0027),
+# so setup repair here only resizes. With placement estimates underneath, its
+# first buffer stopped the incremental router (GRT-0703) on top-route-11.
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
@@ -69,8 +72,11 @@ read_sdc $::env(TOP_SDC)
 
 # timing repair
 global_route -start_incremental
+repair_design_helper
+# On top-route-11 setup repair held at -149.3 ps on one scan output from
+# its 315th round on, while the rounds grew slower, so they are capped.
 if {$::env(TOP_SETUP_REPAIR)} {
-  repair_timing_helper -setup
+  repair_timing_helper -setup -max_iterations 300
 }
 repair_timing_helper -hold
 
@@ -122,4 +128,3 @@ foreach net [$block getNets] {
 puts "Route repair: [dict size $changed] cells new or resized, $rerouted nets to route again"
 
 global_route -end_incremental
-detailed_route {*}$::all_args

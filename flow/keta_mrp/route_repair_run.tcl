@@ -1,11 +1,6 @@
-# Keta-MRP top: a repair round on a routed database of its own
+# Keta-MRP top: a repair round on a routed database of its own, up to global routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TOP_REPAIR_INPUT) 5_1_grt.sdc
-
-set ::all_args [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 5]
 source [file join [file dirname [info script]] route_repair.tcl]
-
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_repair.log
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_repair_grt.odb

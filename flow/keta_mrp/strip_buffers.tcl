@@ -8,6 +8,8 @@
 # release flops). Each row's slice pins therefore get a buffer of their own
 # at the column's east edge, at the height of that row's strip, so that the
 # net's trunk stays in the column and each branch runs along one strip.
+source [file join [file dirname [info script]] wire_rc.tcl]
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -47,36 +49,76 @@ foreach inst [dict get $rows $south_y] {
 # column loads therefore get a buffer at the corner of the column and the
 # driver's strip. Before this, u_slice7's room_move reached the move control
 # through 350 um of unbuffered wire, whose buffers the legalizer had moved
-# off the array (-133 ps in route-9's first placement).
+# off the array (-133 ps in route-9's first placement). Cells placed in a
+# strip, such as the strip merges, drive the column in the same way (strip
+# merge 1 to the final merge, 334 ps in one wire in top-route-12), and the
+# column's nets into a strip's cells get a corner buffer at that strip.
 set array_west_um [expr {$array_west / double($micron)}]
+proc strip_of {inst} {
+  upvar row_of row_of array_west array_west south_box south_box north_box north_box
+  if {[dict exists $row_of [$inst getName]]} {
+    return [dict get $row_of [$inst getName]]
+  }
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
+  lassign [$inst getLocation] x y
+  if {$x < $array_west} {
+    return column
+  }
+  if {$y >= [$north_box yMax]} {
+    return north
+  }
+  if {$y < [$south_box yMin]} {
+    return south
+  }
+  return ""
+}
+
+# Register names keep their bit index in brackets, which get_pins reads as a
+# pattern unless they are escaped.
+proc pin_by_name {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}
+
 set corner 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
   }
-  set row ""
-  set column_pins {}
+  set driver ""
+  set loads [dict create]
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [dict exists $row_of [$inst getName]]} {
-      set row [dict get $row_of [$inst getName]]
-    } elseif {[$iterm isInputSignal] && ![[$inst getMaster] isBlock] && [lindex [$inst getLocation] 0] < $array_west} {
-      lappend column_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    set place [strip_of [$iterm getInst]]
+    if {[$iterm isOutputSignal]} {
+      set driver $place
+    } elseif {[$iterm isInputSignal] && $place ne "" && ![[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend loads $place "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
-  if {$row eq "" || ![llength $column_pins]} {
+  if {$driver in {north south}} {
+    set corner_loads [expr {[dict exists $loads column] ? [dict create $driver [dict get $loads column]] : {}}]
+  } elseif {$driver eq "column"} {
+    set corner_loads [dict remove $loads column]
+  } else {
     continue
   }
-  set pins [get_pins $column_pins]
-  if {[llength $pins] != [llength $column_pins]} {
-    utl::error FLW 73 "[$net getName]: [llength $column_pins] column loads, [llength $pins] found"
+  dict for {row column_pins} $corner_loads {
+    set pins [concat {*}[lmap name $column_pins {pin_by_name $name}]]
+    if {[llength $pins] != [llength $column_pins]} {
+      utl::error FLW 73 "[$net getName]: [llength $column_pins] loads, [llength $pins] found"
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins \
+      -location [list $buffer_x [dict get $strip_y $row]] \
+      -buffer_name corner_${row}_$corner -net_name corner_${row}_net_$corner
+    incr corner
   }
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins \
-    -location [list $buffer_x [dict get $strip_y $row]] \
-    -buffer_name corner_${row}_$corner -net_name corner_${row}_net_$corner
-  incr corner
 }
-utl::info FLW 72 "$corner slice outputs buffered at the column's corners"
+utl::info FLW 72 "$corner nets between the column and a strip buffered at the column's corners"
 
 # nets with slice inputs in both rows
 set split 0

@@ -1,0 +1,40 @@
+# Keta-MRP top after global routing: repair on the router's parasitics, then timing
+
+# On global routing parasitics the resizer legalizes its own buffers, without
+# our legalization, and 408 long-wire buffers over the slice array failed to
+# place (DPL-0036, top-route-12). Slew and capacitance are therefore repaired
+# on placement estimates, with the new cells legalized as at placement, and
+# only setup and hold on the router's parasitics, by sizing and hold buffers.
+# On top-route-10's tree, sizing stalled at -310.8 ps after 20 rounds and
+# only the total improved after that, so the rounds are capped.
+source [file join [file dirname [info script]] wire_rc.tcl]
+global_route -start_incremental
+estimate_parasitics -placement
+repair_design_helper
+source [file join [file dirname [info script]] legalize.tcl]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper -setup -skip_buffering -max_iterations 300
+repair_timing_helper -hold
+check_placement -verbose
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# timing on global routing parasitics
+set report $::env(REPORTS_DIR)/5_1_grt_timing.rpt
+group_path -name inputs -from [all_inputs]
+group_path -name outputs -to [all_outputs]
+group_path -name slices -through [get_pins -of_objects [get_cells -filter "ref_name == mrp_slice" *]]
+
+set channel [open $report w]
+puts $channel "5_1_grt on global routing parasitics"
+close $channel
+report_tns >> $report
+report_tns -min >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report

@@ -74,9 +74,11 @@ read_sdc $::env(TOP_SDC)
 global_route -start_incremental
 repair_design_helper
 # On top-route-11 setup repair held at -149.3 ps on one scan output from
-# its 315th round on, while the rounds grew slower, so they are capped.
+# its 315th round on, and neither -max_iterations 300 nor -repair_tns 10
+# ended it before 390 rounds. It is therefore left to end on its own, and
+# TOP_SETUP_REPAIR=0 leaves it out.
 if {$::env(TOP_SETUP_REPAIR)} {
-  repair_timing_helper -setup -max_iterations 300
+  repair_timing_helper -setup
 }
 repair_timing_helper -hold
 

@@ -15,6 +15,12 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# slew limit
+# The slice's timing views give its inputs no slew limit, so repair left up
+# to 1.9 ns on slice pins at the far end of strip wires (verdict_retire of
+# u_slice7, top-route-13). The kit's cell limit of 320 ps holds everywhere.
+set_max_transition 320 [current_design]
+
 # budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]

@@ -3,10 +3,7 @@
 # On global routing parasitics the resizer legalizes its own buffers, without
 # our legalization, and 408 long-wire buffers over the slice array failed to
 # place (DPL-0036, top-route-12). Slew and capacitance are therefore repaired
-# on placement estimates, with the new cells legalized as at placement, and
-# only setup and hold on the router's parasitics, by sizing and hold buffers.
-# On top-route-10's tree, sizing stalled at -310.8 ps after 20 rounds and
-# only the total improved after that, so the rounds are capped.
+# on placement estimates, with the new cells legalized as at placement.
 source [file join [file dirname [info script]] wire_rc.tcl]
 global_route -start_incremental
 estimate_parasitics -placement
@@ -15,9 +12,16 @@ source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# Setup repair by sizing on the router's parasitics stalled at -310.8 ps on
+# top-route-10's tree, and its buffer removal took repeaters off long wires
+# (-515.7 ps after 437 rounds on top-route-12). It runs only when asked for
+# (TOP_GRT_SETUP_REPAIR=1), without buffer removal. Hold was repaired after
+# the tree, and its buffers here would go through the resizer's own
+# legalization, so it is left to the repair round after routing.
 estimate_parasitics -global_routing
-repair_timing_helper -setup -skip_buffering -max_iterations 300
-repair_timing_helper -hold
+if {[info exists ::env(TOP_GRT_SETUP_REPAIR)] && $::env(TOP_GRT_SETUP_REPAIR)} {
+  repair_timing_helper -setup -skip_buffering -skip_buffer_removal
+}
 check_placement -verbose
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -50,6 +50,7 @@ top-route-8              caafc29 +   GDS              -498    -249,180     +6   
 top-route-9              c027876     GDS              -19     -80          +5    0         30,341  60,811 cells, 68.0%
 top-route-10             68f41d4     global route     -22     -33          +4    0         n/m     60,829 cells, 68.0%
 top-route-11             c027876     detailed route   -546    -213,028     -135  0         0       60,811 cells, 68.0%
+top-route-12             f358ea5 +   global route     -394    -68,111      -287  0         n/m     64,845 cells
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -125,6 +126,16 @@ throughput-1 moved the moves beside other slots on a branch that was not
 merged: no slot is lost to a move, but the workload's seed gives 988.8,
 since most continuing slots meet a slice with more than four live entries
 of the list.
+top-route-11's repair round mended its slews and reached -149.3 ps by
+sizing on extracted parasitics, and was not routed. signoff's full run on
+its clean route passed routing, DRC and LVS.
+top-route-12 read the top's timing on global routing parasitics for the
+first time (-393.9 ps and hold -287.2 ps, against -119.3 ps and +8.7 ps
+after the tree), with a wire model measured on top-route-11's extraction;
+its global routing ran with f358ea5's placement and tree and the
+global routing repair of 078861f, but without that commit's clock layers.
+top-route-13 gave every net between the column and a strip a corner
+buffer (placed -83.3 ps).
 top-route-10 repaired setup at placement, which took the placed top from
 -418.8 to +8.35 ps, and went on to global routing. top-route-11 routed
 top-route-9's global route clean in six iterations, and its timing came

@@ -83,16 +83,59 @@ Repair round
 clock balance moved the slices from 887 to 970 ps onto 1,018 to 1,041 ps
 against the column's 1,019 ps, with 29 delay buffers at the slices and 2
 at the strips. Its setup repair began on 2,107 failing endpoints and, by
-resizing alone (every buffering attempt gave RSZ-0075), had reached
--149.3 ps after 640 iterations (TNS -63,498 ps), held there by the slice
-scan output ``scan_out[2]``, when these figures were written. The round
-was still running, so its result, its detailed route and the sign-off of
-the routed top are not in this record.
+resizing alone (every buffering attempt gave RSZ-0075, since the resizer
+read its new nets as wire load models), reached -149.3 ps after 315
+rounds, held there by the slice scan output ``scan_out[2]``. It was still
+running at the end of the session that started it.
+
+In the next session the round gained ``repair_design`` before setup
+repair. On the same database it found 536 slew and 10 capacitance
+violations and mended them with 524 buffers and 97 resized cells in 16 s,
+which took the worst path from -546.2 to -392.1 ps before any setup
+repair. Setup repair then again held at -149.3 ps on ``scan_out[2]`` and
+had not ended after 390 rounds (TNS -62,800 ps), with neither
+``-max_iterations 300`` nor ``-repair_tns 10`` ending it, so it was
+stopped. With placement estimates under the extracted parasitics, so that
+the resizer could buffer, its first buffer stopped the incremental global
+router (GRT-0703) in two tries. No repaired database was routed.
+
+Sign-off of the clean route
+---------------------------
+
+Fill, the final report and the GDS ran on this database as the router
+left it, and signoff's full run read it with the flow of e0aead4::
+
+    SIGNOFF FAIL keta_mrp (not signed off): 23 passed; failed: routing, drc, lvs;
+      open: slack, clocks, electrical, goals
+
+Routing, DRC and LVS failed only because their pending rows, written for
+top-route-9's one pass, no longer matched a failure, and the rows were
+taken out:
+
+==================  ==================================  ==================
+Check               top-route-9 (one pass)              top-route-11
+==================  ==================================  ==================
+routing             30,341 router violations            0 violations, 0 of
+                                                        62,664 nets open,
+                                                        0 shorts
+drc                 M4 bends and spacing in the column  0 judged markers
+lvs (traced)        1,337 shorts                        0 shorts, 0 opens
+setup at SS         -543.8 ps                           -546.2 ps
+hold at SS, FF      -134.4, -163.0 ps                   -135.0, -163.7 ps
+slew, SS            2,314 pins over                     2,249 pins over
+clock slew, TT      196.9 ps                            196.8 ps
+==================  ==================================  ==================
+
+signoff's DRC ran its 258 rules on a sample of 533 of the die's 2,665
+windows, and 315,825 markers lie in 19 rules that stock blocks break too,
+which it does not judge. LVS on this kit traces metal and vias to the
+cells' pins, without device extraction, and the slices are traced to their
+pins only. IR drop (1.79%) and power (200.6 mW at TT) are as on
+top-route-9.
 
 Not run
 -------
 
-Fill, GDS, signoff's checks and flat timing did not run on this database.
-The strip-to-strip nets over the slice array need a driver sized for
-330 um of M7 or a path round the array, and the repair round has no slew
-repair (``repair_design``) yet.
+Flat timing did not run on this database. The repaired database of the
+repair round was not routed, so its figures rest on extracted parasitics
+of the unrepaired route with sizing and buffers placed but not wired.

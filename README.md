@@ -37,21 +37,24 @@ figures are signoff's, from its full run on the slice of slice-route-6
 with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 (`runs/signoff.csv`); the bench of bench-13 adds case T42 and passes the
 slice's bench and mutants checks. The top's routed figures come from
-top-route-9, the first routed top of the frozen RTL, and from signoff's
-full run on it, which fails, and from top-route-11, which routes
-top-route-9's global route clean. Its placed figure comes from top-route-10,
-which repairs setup at placement. The design is not signed off.
+top-route-11, which routes the global route of top-route-9 (the first
+routed top of the frozen RTL) clean, and from signoff's full run on it,
+which fails. Its placed, tree and global routing figures come from
+top-route-12 and top-route-13, which use a wire model measured on
+top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
+is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 on the workload's seed, 976.6 over six seeds (missed) | testbench run workload, bench-9 |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS +8.35 ps, TNS 0, ideal clocks, on the routed slice's views (-418.8 ps without setup repair at placement, top-route-9) | top-route-10 |
-| top timing after the clock tree at SS | met | WNS -19.3 ps, TNS -79.8 ps after setup repair (missed); hold +4.7 ps at SS, +7.3 ps at FF | top-route-9 |
-| top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed) | top-route-11 |
-| top routing | M2 to M7, clean | detailed router clean after six iterations (3 h 52 min, 39.8 GB), no antenna violation; signoff's routing, DRC and LVS not yet run on it | top-route-11 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL with 18 checks passed; the five failures outside the pending list are resolved in the checkout, and routing, drc, lvs, slack, clocks, electrical and goals stay open (`signoff/pending`) | top-route-9 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -83.3 ps, TNS -1,358.6 ps, ideal clocks, with the wire model measured on the routed top (missed); +8.35 ps on the platform's model (top-route-10) | top-route-13 |
+| top timing after the clock tree at SS | met | WNS -119.3 ps, TNS -11,567.6 ps, hold +8.7 ps, with the measured wire model (missed); -19.3 ps on the platform's model (top-route-9) | top-route-12 |
+| top timing at global routing at SS | met | WNS -393.9 ps, TNS -68,111 ps, hold -287.2 ps on the router's parasitics, the column's launch flops clocked about 300 ps later than on the tree's model (missed) | top-route-12 |
+| top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed); the repair round reached -149.3 ps on extracted parasitics and was not routed | top-route-11 |
+| top routing | M2 to M7, clean | detailed router clean after six iterations (3 h 52 min, 39.8 GB); signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; slack, clocks, electrical and goals open (`signoff/pending`); routing, drc and lvs failed only on their pending rows, which are now removed | top-route-11 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
 | top size | sign-off ceiling of 42,000 logic cells | 41,806 logic cells, 45,139 mapped, with the slices boxed | size check on 4f561a5, top-route-9 |
 | slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-6 |
@@ -150,15 +153,24 @@ Open:
   top-route-9's global route clean in six iterations, and its timing came
   out as after top-route-9's one pass: -546.2 ps at SS in the grant loop
   and the slot launch to the far slices, and hold -135.0 ps at SS and
-  -163.7 ps at FF on the request port's input flops. The misses come from
-  long wires, among them strip buffers that drive four slices along a
-  strip and nets from strip to strip across the slice array on M7 with up
-  to 2.3 ns of slew. The repair round after routing (`make
-  top-route-repair`, clock balance and timing repair on extracted
-  parasitics, then the changed nets routed again) was running on it at
-  the time of writing, and has no slew repair yet. Fill, GDS, signoff and
-  flat timing did not run on top-route-11. top-route-10 (setup repaired at
-  placement) was taken to global routing only.
+  -163.7 ps at FF on the request port's input flops. signoff's routing and
+  LVS pass on it. The repair round after routing (`make
+  top-route-repair`) mends its slews with 524 buffers and then reaches
+  -149.3 ps by sizing, held there by a slice scan output. Its setup repair
+  did not end on its own, and it cannot buffer on extracted parasitics
+  (RSZ-0075, or GRT-0703 with placement estimates underneath), so no
+  repaired database was routed.
+- No top run had read its timing on global routing parasitics before
+  top-route-12, and those misses were already there: -393.9 ps and hold
+  -287.2 ps, where the tree stage read -119.3 ps and +8.7 ps. Most of the
+  setup loss on the worst path is the column's clock on the router's
+  layers (a launch flop clocked 308 ps later than on the tree's M6 model),
+  and the flow now holds clock nets to M6 and M7. The wire model for
+  placement and the tree was measured against extraction (1.34 times the
+  platform's capacitance), nets between the column and a strip get a
+  corner buffer (top-route-13), and the top's constraints now limit slew
+  at slice pins. The next run must show timing near its target at global
+  routing before its detailed route, which takes about four hours.
 - The tree builder clones three winner clock gates of strip merges 2 and
   3, and the clones' enable and test enable pins are left on the original
   gates' nets at up to 1.5 ns of slew against 320 ps (top-route-9 and
@@ -170,8 +182,10 @@ Open:
   repair round balances the trunk again on extracted parasitics, which on
   top-route-11 put the slices at 1,018 to 1,041 ps against the column's
   1,019 ps.
-- The top's full sign-off on top-route-9 fails (see `signoff/pending`), and
-  its row is in `runs/signoff.csv`.
+- The top's full sign-off on top-route-11 fails on slack, clocks,
+  electrical and goals (see `signoff/pending`). Its DRC ran on signoff's
+  sample of 533 of the die's 2,665 windows, and 315,825 markers of 19 rules
+  that stock blocks also break were not judged.
 - Mutants that survive: at the top, 24 (one slice's reset release held
   inactive, argued in bench-9); in the slice, 1, 14, 17 and 28 (argued in
   bench-4 and bench-5 to be invisible at the ports) and the control

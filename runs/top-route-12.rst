@@ -80,8 +80,8 @@ only from 611.4 to 651.4 ps. The same path read -24.0 ps on the model, so
 take the clock nets' layers for the cause: the platform lets clock nets use
 M4 to M7, and M4 and M5 have 1.6 to 1.7 times M6's resistance. The hold
 misses of -287.2 ps are likely the same shift seen from the other side,
-which was not traced. The next run holds clock nets to M6 and
-M7 at global routing (top-route-13). Setup repair by sizing on these
+which was not traced. Holding clock nets to M6 and M7 at global routing
+did not route (top-route-13). Setup repair by sizing on these
 parasitics was tried and made the worst path worse, since its buffer
 removal took repeaters off long wires (-515.7 ps after 437 rounds), so
 the stage no longer runs it unless asked.

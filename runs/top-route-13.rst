@@ -28,3 +28,24 @@ Placed WNS, TNS (ps, ideal clocks)  -102.4, -1,153.5  -83.3, -1,358.6
 The worst placed path is now inside the column, from the final merge's
 sequence registers through its compare to ``result_handle[15]``, with
 three wires of 105 to 160 ps between repeaters along the column's height.
+
+Clock layers at global routing
+------------------------------
+
+After the tree (-150.3 ps, TNS -29,871.1 ps, hold +8.8 ps; the corner
+buffers lengthened the strip merges' ``verdict_retire`` paths to the far
+slices, now -150.3 ps with 1,934.6 ps of slew at ``u_slice7``), global
+routing ran with clock nets held to M6 and M7, the layers of the tree's
+wire model, to remove the clock shift that top-route-12 found. The router
+did not clear its overflow: it ran three rounds of 30 extra iterations and
+took the non-default rule off 59 clock nets to make room
+(``GRT-0273 Disabled NDR (to reduce congestion)``), and the stage was
+stopped after 37 minutes. Where the overflow lay was not traced; M7 also
+carries the power grid's straps. The setting was taken out of the flow, and a clock wire model that matches the layers
+the router uses (M4 to M7) is the next step.
+
+Not run
+-------
+
+No global or detailed route of this run ended. Its tree-stage figures
+are in ``4_cts_WC.rpt`` of its work folder, not committed.

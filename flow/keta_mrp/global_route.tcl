@@ -25,12 +25,3 @@ set column_box [list [expr {[$column xMin] / $micron}] [expr {[$column yMin] / $
   [expr {[$column xMax] / $micron}] [expr {[$column yMax] / $micron}]]
 set_global_routing_region_adjustment $column_box -layer M2 -adjustment 0.25
 set_global_routing_region_adjustment $column_box -layer M3 -adjustment 0.35
-
-# clock layers
-# The tree is built and repaired with its wires modelled at M6, and the
-# platform lets clock nets use M4 to M7. On global routing parasitics a slot
-# launch flop was clocked 308 ps later than on that model (1,237.9 against
-# 930.0 ps, top-route-12), and hold fell from +8.7 to -287.2 ps. Clock nets
-# are therefore held to M6 and M7, the layers of the model, where global
-# routing used a quarter of the tracks or less.
-set_routing_layers -signal M2-M7 -clock M6-M7

@@ -30,9 +30,7 @@ channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of 4f561a5, frozen there (specification, section RTL
-freeze), and the testbench that of bench-13. CI passed on d45da59 in 12
-minutes beside a timing repair, and on 2b29e1f in 17 minutes beside a
-detailed route. The slice's layout
+freeze), and the testbench that of bench-13. CI passed on 078861f in 12 minutes. The slice's layout
 figures are signoff's, from its full run on the slice of slice-route-6
 with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 (`runs/signoff.csv`); the bench of bench-13 adds case T42 and passes the
@@ -114,10 +112,6 @@ Closed:
   routing. On the frozen RTL setup repair after the tree reaches -19.3 ps
   (top-route-9), and equiv, gate simulation, rtl, crossings and macros
   pass on the routed top.
-- Placed timing of the top. Setup repair on ideal clocks right after the
-  placement's buffering takes the placed top from -418.8 ps to +8.35 ps at
-  SS in 74 s and 122 buffers, and the tree stage after it reaches -21.8 ps
-  (top-route-10).
 - signoff's rtl check passes on the synthesized top of 4f561a5: the
   synthesis hook keeps the flop names of unpacked arrays, and the RTL no
   longer holds twin or constant flops that the check cannot pair
@@ -160,12 +154,18 @@ Open:
   did not end on its own, and it cannot buffer on extracted parasitics
   (RSZ-0075, or GRT-0703 with placement estimates underneath), so no
   repaired database was routed.
+- Placed timing of the top misses its target on the wire model measured
+  against extraction: -83.3 ps (top-route-13). Setup repair on ideal
+  clocks right after the placement's buffering took the placed top from
+  -418.8 to +8.35 ps on the platform's model (top-route-10), which gives
+  routed wires about three quarters of their extracted capacitance.
 - No top run had read its timing on global routing parasitics before
   top-route-12, and those misses were already there: -393.9 ps and hold
   -287.2 ps, where the tree stage read -119.3 ps and +8.7 ps. Most of the
   setup loss on the worst path is the column's clock on the router's
-  layers (a launch flop clocked 308 ps later than on the tree's M6 model),
-  and the flow now holds clock nets to M6 and M7. The wire model for
+  layers (a launch flop clocked 308 ps later than on the tree's M6 model).
+  Holding clock nets to M6 and M7 did not route (top-route-13), so the
+  clock wire model must follow the router's layers. The wire model for
   placement and the tree was measured against extraction (1.34 times the
   platform's capacitance), nets between the column and a strip get a
   corner buffer (top-route-13), and the top's constraints now limit slew

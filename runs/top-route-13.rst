@@ -44,6 +44,16 @@ stopped after 37 minutes. Where the overflow lay was not traced; M7 also
 carries the power grid's straps. The setting was taken out of the flow, and a clock wire model that matches the layers
 the router uses (M4 to M7) is the next step.
 
+Slew at the slice pins
+----------------------
+
+The slice's timing views give its inputs no slew limit, so neither repair
+nor the reports looked at them. With the top's constraints now limiting
+slew to 320 ps everywhere (078861f), the report of this run's tree stage
+lists 1,386 pins over the limit at SS instead of 218, 1,157 of them slice
+inputs, the worst ``u_slice7/cfg_ring[3]`` at 2,357 ps. The next run's
+repairs will see them.
+
 Not run
 -------
 

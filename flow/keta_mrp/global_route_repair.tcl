@@ -27,18 +27,5 @@ estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
 
 # timing on global routing parasitics
-set report $::env(REPORTS_DIR)/5_1_grt_timing.rpt
-group_path -name inputs -from [all_inputs]
-group_path -name outputs -to [all_outputs]
-group_path -name slices -through [get_pins -of_objects [get_cells -filter "ref_name == mrp_slice" *]]
-
-set channel [open $report w]
-puts $channel "5_1_grt on global routing parasitics"
-close $channel
-report_tns >> $report
-report_tns -min >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+source [file join [file dirname [info script]] ../lib/report.tcl]
+report_top_timing $::env(REPORTS_DIR)/5_1_grt_timing.rpt "5_1_grt on global routing parasitics"

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] ../lib/clock.tcl]
+source [file join [file dirname [info script]] ../lib/report.tcl]
 
 set stage $::env(TOP_STAGE)
 set view $::env(CORNERS)
@@ -34,21 +35,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-group_path -name inputs -from [all_inputs]
-group_path -name outputs -to [all_outputs]
-group_path -name slices -through [get_pins -of_objects [get_cells -filter "ref_name == mrp_slice" *]]
-
-set channel [open $report w]
-puts $channel "$stage at the $view corner"
-close $channel
-report_tns >> $report
-report_tns -min >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_top_timing $report "$stage at the $view corner"
 
 # clocks of the top's own registers, then each slice's registers through
 # its pin and its own insertion delay

@@ -169,12 +169,19 @@ Open:
   placement and the tree was measured against extraction (1.34 times the
   platform's capacitance), nets between the column and a strip get a
   corner buffer (top-route-13), and the top's constraints now limit slew
-  at slice pins. The next run must show timing near its target at global
+  at slice pins, where the tree stage of top-route-13 shows 1,157 slice
+  inputs over 320 ps, up to 2.4 ns, that no repair had seen. The next run must show timing near its target at global
   routing before its detailed route, which takes about four hours.
 - The tree builder clones three winner clock gates of strip merges 2 and
   3, and the clones' enable and test enable pins are left on the original
-  gates' nets at up to 1.5 ns of slew against 320 ps (top-route-9 and
-  top-route-10). A slew repair of those nets after the tree is not written.
+  gates' nets at up to 2.1 ns of slew against 320 ps (top-route-9 to
+  top-route-12). A slew repair of those nets after the tree is not written.
+- Nets that cross the slice array have no rows for repeaters: the seams
+  between slices have none, and repeaters placed over a slice are moved to
+  the array's edge. The worst routed slew (2.3 ns) is on `scan_in[5]`,
+  from its south pin to a chain that starts in the north strip, routed
+  straight across the array on M7 (top-route-11). Rows in the seams, or chains that
+  start in the pins' strip, are not done.
 - The clock trunk is balanced on placement parasitics. On the routed top
   the slices' registers run 37 to 118 ps ahead of the top's mean, so 18,168
   slice registers on port paths lie outside the 30 ps window in flat

@@ -28,4 +28,7 @@ write_guides $::env(RESULTS_DIR)/route.guide
 
 # timing on global routing parasitics
 source [file join [file dirname [info script]] ../lib/report.tcl]
-report_top_timing $::env(REPORTS_DIR)/5_1_grt_timing.rpt "5_1_grt on global routing parasitics"
+group_path -name inputs -from [all_inputs]
+group_path -name outputs -to [all_outputs]
+group_path -name slices -through [get_pins -of_objects [get_cells -filter "ref_name == mrp_slice" *]]
+report_stage_timing $::env(REPORTS_DIR)/5_1_grt_timing.rpt "5_1_grt on global routing parasitics" 3

@@ -35,7 +35,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-report_top_timing $report "$stage at the $view corner"
+group_path -name inputs -from [all_inputs]
+group_path -name outputs -to [all_outputs]
+group_path -name slices -through [get_pins -of_objects [get_cells -filter "ref_name == mrp_slice" *]]
+report_stage_timing $report "$stage at the $view corner" 3
 
 # clocks of the top's own registers, then each slice's registers through
 # its pin and its own insertion delay

@@ -41,13 +41,9 @@ proc report_placed_timing {file} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
-# Timing of a built tree by path group (inputs, outputs, slice pins and the
-# rest), worst paths and electrical misses, into a new file.
-proc report_top_timing {file title} {
-  group_path -name inputs -from [all_inputs]
-  group_path -name outputs -to [all_outputs]
-  group_path -name slices -through [get_pins -of_objects [get_cells -filter "ref_name == mrp_slice" *]]
-
+# Timing of a built tree by the caller's path groups: worst paths and
+# electrical misses, into a new file.
+proc report_stage_timing {file title paths} {
   set channel [open $file w]
   puts $channel $title
   close $channel
@@ -56,7 +52,7 @@ proc report_top_timing {file title} {
   report_wns >> $file
   report_worst_slack -max >> $file
   report_worst_slack -min >> $file
-  report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $file
-  report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay max -group_path_count $paths -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count $paths -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }

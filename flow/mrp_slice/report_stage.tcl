@@ -1,6 +1,7 @@
 # Slice after the clock tree: timing, clock arrival, area and Vt mix at one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] ../lib/report.tcl]
 
 set stage $::env(SLICE_STAGE)
 set view $::env(CORNERS)
@@ -31,17 +32,7 @@ group_path -name inputs -from [all_inputs]
 group_path -name outputs -to [all_outputs]
 group_path -name registers -from [all_registers] -to [all_registers]
 
-set channel [open $report w]
-puts $channel "$stage at the $view corner"
-close $channel
-report_tns >> $report
-report_tns -min >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_stage_timing $report "$stage at the $view corner" 5
 
 set clock_report_file $report
 source [file join [file dirname [info script]] clock_report.tcl]

@@ -133,9 +133,25 @@ cells' pins, without device extraction, and the slices are traced to their
 pins only. IR drop (1.79%) and power (200.6 mW at TT) are as on
 top-route-9.
 
+Flat timing
+-----------
+
+``make flat-timing`` on signoff's netlist and parasitics of that run, with
+the signed-off slice's (a0b6271)::
+
+    func SS    setup -546.2 ps, hold -135.0 ps
+    func FF    setup -117.2 ps, hold -163.7 ps
+    shift SS   hold -183.8 ps
+    clock: mean arrival 958.5 ps at the top's registers; 18168 slice registers
+           on port paths outside +-30 ps
+    budgets u_slice7  in max -775.0  out max -458.3
+
+These are within 10 ps of top-route-9's figures, as the clean route left
+the wires where the one pass had them.
+
 Not run
 -------
 
-Flat timing did not run on this database. The repaired database of the
+The repaired database of the
 repair round was not routed, so its figures rest on extracted parasitics
 of the unrepaired route with sizing and buffers placed but not wired.

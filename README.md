@@ -66,7 +66,7 @@ is not signed off.
 | power on the workload at TT | | slice 23.3 mW; top 200.6 mW with the eight slices | slice sign-off on 5657ddc, top-route-9 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on 2b29e1f |
 | mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | CI on 2b29e1f; bench-13 |
-| flat timing, slice budgets in context | met at SS and FF in every mode | func SS WNS -543.8 ps, hold -187.5 ps worst (shift SS), slice input budgets missed by up to 776 ps and 18,168 slice registers outside the 30 ps window (missed) | `make flat-timing` on top-route-9 |
+| flat timing, slice budgets in context | met at SS and FF in every mode | func SS WNS -546.2 ps, hold -183.8 ps worst (shift SS), slice input budgets missed by up to 775.0 ps and 18,168 slice registers outside the 30 ps window (missed) | `make flat-timing` on top-route-11 |
 
 ## Status
 

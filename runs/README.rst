@@ -52,6 +52,7 @@ top-route-10             68f41d4     global route     -22     -33          +4   
 top-route-11             c027876     detailed route   -546    -213,028     -135  0         0       60,811 cells, 68.0%
 top-route-12             f358ea5 +   global route     -394    -68,111      -287  0         n/m     64,845 cells
 top-route-13             f358ea5     clock tree       -150    -29,871      +9    n/m       n/m     62,600 cells
+top-route-14             676e139 +   tree repair      -83     -6,158       n/m   n/m       n/m     stopped in hold repair
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -139,6 +140,10 @@ top-route-13 gave every net between the column and a strip a corner
 buffer (placed -83.3 ps, -150.3 ps after the tree), and its global route
 with clock nets held to M6 and M7 did not clear its overflow and was
 stopped.
+top-route-14 modelled clock wires at M4 and repaired slew after the tree,
+and its setup repair after the tree ended at -83.0 ps instead of
+-148.0 ps on the same placement; its TNS is that of the repair's endpoint
+sum.
 top-route-10 repaired setup at placement, which took the placed top from
 -418.8 to +8.35 ps, and went on to global routing. top-route-11 routed
 top-route-9's global route clean in six iterations, and its timing came

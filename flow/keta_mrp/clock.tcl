@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# The tree builder clones clock gates and leaves the clones' enables on the
+# original gates' nets, with up to 2.1 ns of slew (top-route-12), and the
+# slice pins at the ends of strip wires had no slew limit until the
+# constraints gave one. Slew is repaired once more before timing.
+repair_design_helper
+
 if {$::env(TOP_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }

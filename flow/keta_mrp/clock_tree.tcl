@@ -3,10 +3,11 @@
 set ::top_flow [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 
-# The platform models clock wires at M2's resistance. The trunk crosses the
-# slice array on M7 and runs along the strips on M4 and M6, so clock wires
-# are modelled at M6 (11.9 ohm/um, M7 has 12.5).
-set_wire_rc -clock -layer M6
+# The platform models clock wires at M2's resistance and routes them on M4
+# to M7. With the model at M6, global routing clocked a slot launch flop 308
+# ps later than the tree had planned (top-route-12), so clock wires are
+# modelled at M4, the lowest layer they may take (20.3 ohm/um).
+set_wire_rc -clock -layer M4
 source [file join $::top_flow wire_rc.tcl]
 
 # scan enable

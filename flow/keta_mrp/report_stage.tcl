@@ -17,7 +17,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # port budgets count from the clock arrival. A routed stage writes its SPEF
 # for this corner.
 if {$stage eq "4_cts"} {
-  set_wire_rc -clock -layer M6
+  set_wire_rc -clock -layer M4
   source [file join [file dirname [info script]] wire_rc.tcl]
   estimate_parasitics -placement
 } elseif {[string match 5_1* $stage]} {

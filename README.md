@@ -165,7 +165,10 @@ Open:
   setup loss on the worst path is the column's clock on the router's
   layers (a launch flop clocked 308 ps later than on the tree's M6 model).
   Holding clock nets to M6 and M7 did not route (top-route-13), so the
-  clock wire model must follow the router's layers. The wire model for
+  tree now models clock wires at M4, the lowest layer the router gives
+  them, and repairs slew after the tree; on the same placement its setup
+  repair then ended at -83.0 ps instead of -148.0 ps (top-route-14, not
+  yet globally routed). The wire model for
   placement and the tree was measured against extraction (1.34 times the
   platform's capacitance), nets between the column and a strip get a
   corner buffer (top-route-13), and the top's constraints now limit slew

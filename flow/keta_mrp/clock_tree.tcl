@@ -49,17 +49,27 @@ puts "Slice clock pins off the tree: [llength $::slice_clock_pins]"
 # and hold repair stalled at -620 ps with 9,000 buffers added. The tree
 # builder gives each root a tree of its own, and the trunk feeds the roots
 # from the strip taps afterwards.
-set column_group [$block findGroup west_column]
+# The column ends half a seam west of the slices, and a cell east of that
+# stands in a strip.
 set core [$block getCoreArea]
+set column_east [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mrp_slice"} {
+    set column_east [expr {min($column_east, [[$inst getBBox] xMin] - $::env(TOP_SEAM) / 2.0 * [$block getDbUnitsPerMicron])}]
+  }
+}
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set port_net [[$block findBTerm clk] getNet]
 set strip_pins [dict create south {} north {}]
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
-  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst getGroup] eq $column_group} {
+  if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
     continue
   }
   lassign [$inst getLocation] x y
+  if {$x < $column_east} {
+    continue
+  }
   dict lappend strip_pins [expr {$y < $middle_y ? "south" : "north"}] $iterm
 }
 set ::strip_roots {}

@@ -89,11 +89,21 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # nets as placed.
 export GPL_KEEP_OVERFLOW = 0
 
+# The final merge's region at the column's east edge, midway between the
+# strips (regions.tcl). Its cells take about 870 um2 at synthesis, so the
+# region starts at about a third full, near the column's placement density.
+# The column's cells that global placement leaves in it are pressed out
+# (merge_gap.tcl), with the shift fading out over 20 um to the west.
+export TOP_MERGE_WIDTH = 60
+export TOP_MERGE_HEIGHT = 48
+export TOP_MERGE_FADE = 20
+
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/regions.tcl
+export DONT_BUFFER_PORTS = 1
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
-export PRE_RESIZE_TCL = $(TOP_FLOW)/strip_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_ports.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/place_resize.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/legalize.tcl
 

@@ -19,9 +19,18 @@ set_global_routing_layer_adjustment M4-M7 0.25
 # which sends those nets up to M4 and M5.
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
-set region [$block findRegion west_column]
-set column [lindex [$region getBoundaries] 0]
-set column_box [list [expr {[$column xMin] / $micron}] [expr {[$column yMin] / $micron}] \
-  [expr {[$column xMax] / $micron}] [expr {[$column yMax] / $micron}]]
+# The column ends half a seam west of the slices.
+set core [$block getCoreArea]
+set column_xMax [$core xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mrp_slice"} {
+    set column_xMax [expr {min($column_xMax, [[$inst getBBox] xMin] - $::env(TOP_SEAM) / 2.0 * $micron)}]
+  }
+}
+set column_xMin [$core xMin]
+set column_yMin [$core yMin]
+set column_yMax [$core yMax]
+set column_box [list [expr {$column_xMin / $micron}] [expr {$column_yMin / $micron}] \
+  [expr {$column_xMax / $micron}] [expr {$column_yMax / $micron}]]
 set_global_routing_region_adjustment $column_box -layer M2 -adjustment 0.25
 set_global_routing_region_adjustment $column_box -layer M3 -adjustment 0.35

@@ -1,4 +1,4 @@
-# Keta-MRP top before detailed placement: cells off the slice array and into the column group
+# Keta-MRP top before detailed placement: cells off the slice array, regions removed
 
 # Repair buffers on nets that cross the slice array land over the slices,
 # where there are no rows, often further from a row than the legalizer
@@ -49,27 +49,22 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 30 "moved $moved cells off the slice array"
 
-# The detailed placer keeps every cell outside a group out of the group's
-# region, and the west column region spans the whole column. Buffers that
-# the resizer adds join no group, so each one left in or across the column
-# failed to legalize (DPL-0036). Such cells join the column's group here,
-# and so do the hold buffers that repair leaves in the margin west of the
-# column, beside the transport pins.
-set region [$block findRegion west_column]
-set group [$block findGroup west_column]
-if {$region eq "NULL" || $group eq "NULL"} {
-  utl::error FLW 31 "west column region or group missing"
-}
-set column [lindex [$region getBoundaries] 0]
-set joined 0
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
-    continue
+# The regions serve global placement only (regions.tcl). In the detailed
+# placer they cost more than they hold: with the strips' regions added it
+# moved the final merge's cells 10 um on the median inside their region and
+# took the merge's worst path from met to -314 ps, and without any region
+# the same cells moved 0.1 um (first placements with strip regions). Before
+# that, every repair buffer had to join the group of its region, or it
+# failed to legalize (DPL-0036). So the regions and groups are removed
+# here, and legalization keeps each cell where global placement and repair
+# left it.
+set removed 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
   }
-  set box [$inst getBBox]
-  if {[$box xMin] < [$column xMax] && [$box yMin] < [$column yMax] && [$box yMax] > [$column yMin]} {
-    $group addInst $inst
-    incr joined
-  }
+  incr removed
 }
-utl::info FLW 32 "$joined new cells joined the west column group"
+utl::info FLW 32 "$removed placement regions removed"

@@ -14,8 +14,9 @@ The top of run top-route-11, routed clean, without its power grid
 in two rows between the north and south strips, and the west column holds
 the rest of the top. The column's short nets leave M2 and M3 for M4 and
 M5, which shows as the wide band of vertical wiring over the column's
-cells. The placed top is in `doc/images/keta_mrp_placed.png` (an older
-run).
+cells. The placed top of run top-place-19 is in
+`doc/images/keta_mrp_placed.png`, with the final merge's dense block at the
+column's east edge, midway between the strips.
 
 <img src="doc/images/mrp_slice_routed.png" width="300" alt="routed mrp_slice: four SRAMs along the south edge in two facing pairs, the logic above them and the pins on the north edge">
 
@@ -37,9 +38,9 @@ with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 slice's bench and mutants checks. The top's routed figures come from
 top-route-11, which routes the global route of top-route-9 (the first
 routed top of the frozen RTL) clean, and from signoff's full run on it,
-which fails. Its placed, tree and global routing figures come from
-top-route-12 and top-route-13, which use a wire model measured on
-top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
+which fails. Its placed figures come from top-place-19, and its tree and
+global routing figures from top-route-12 and top-route-13; all three use a
+wire model measured on top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
 is not signed off.
 
 | target | specification | measured | run |
@@ -47,7 +48,7 @@ is not signed off.
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 on the workload's seed, 976.6 over six seeds (missed) | testbench run workload, bench-9 |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -83.3 ps, TNS -1,358.6 ps, ideal clocks, with the wire model measured on the routed top (missed); +8.35 ps on the platform's model (top-route-10) | top-route-13 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -14.6 ps, TNS -54.9 ps, ideal clocks, with the wire model measured on the routed top (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-19 |
 | top timing after the clock tree at SS | met | WNS -119.3 ps, TNS -11,567.6 ps, hold +8.7 ps, with the measured wire model (missed); -19.3 ps on the platform's model (top-route-9) | top-route-12 |
 | top timing at global routing at SS | met | WNS -393.9 ps, TNS -68,111 ps, hold -287.2 ps on the router's parasitics, the column's launch flops clocked about 300 ps later than on the tree's model (missed) | top-route-12 |
 | top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed); the repair round reached -149.3 ps on extracted parasitics and was not routed | top-route-11 |
@@ -124,6 +125,12 @@ Closed:
   netlists, SPEF of both levels, slice LEF and Liberty, SDC by mode), which
   are not signed off. `make signoff` builds both levels to GDS, runs signoff at each
   level and then the project's own checks.
+- Placed timing of the top within its target on the wire model measured
+  against extraction: -14.6 ps, TNS -54.9 ps (top-place-19). The final
+  merge and each strip have a placement region for global placement, so
+  the merge's one-cycle pick stays in a 60 x 48 um region midway between
+  the strips and no strip cell is pulled across the slice array; the
+  detailed placement hook removes the regions again.
 - Flat timing across both levels with the in-context check of the slice
   budgets (`make flat-timing`, or `make flat-trial` on placed netlists
   without parasitics), a clock latency report, and the floorplan, pin and
@@ -154,11 +161,6 @@ Open:
   did not end on its own, and it cannot buffer on extracted parasitics
   (RSZ-0075, or GRT-0703 with placement estimates underneath), so no
   repaired database was routed.
-- Placed timing of the top misses its target on the wire model measured
-  against extraction: -83.3 ps (top-route-13). Setup repair on ideal
-  clocks right after the placement's buffering took the placed top from
-  -418.8 to +8.35 ps on the platform's model (top-route-10), which gives
-  routed wires about three quarters of their extracted capacitance.
 - No top run had read its timing on global routing parasitics before
   top-route-12, and those misses were already there: -393.9 ps and hold
   -287.2 ps, where the tree stage read -119.3 ps and +8.7 ps. Most of the

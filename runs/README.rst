@@ -54,6 +54,7 @@ top-route-12             f358ea5 +   global route     -394    -68,111      -287 
 top-route-13             f358ea5     clock tree       -150    -29,871      +9    n/m       n/m     62,600 cells
 top-route-14             676e139 +   tree repair      -83     -6,158       n/m   n/m       n/m     stopped in hold repair
 top-place-19             4f561a5 +   placement        -15     -55          n/m   n/m       n/m     56,869 cells, 68%
+top-place-20             4f561a5 +   placement        -23     -65          n/m   n/m       n/m     56,950 cells, 68%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

@@ -86,4 +86,5 @@ stage repairs. The merge's own paths have 15 ps to spare. The placed
 picture is ``doc/images/keta_mrp_placed.png`` (``make top-picture``, scaled
 to 1,200 pixels).
 
-The clock tree and global routing of this placement are top-route-15.
+top-place-20 adds one more change to the placement's buffering, and the
+clock tree was built on that run's placement.

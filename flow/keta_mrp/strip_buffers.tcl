@@ -85,21 +85,37 @@ proc pin_by_name {name} {
   return $pin
 }
 
+# A net's driver place and its loads by place, as pin names. Slice inputs
+# count as loads only when slices is 1.
+proc net_places {net slices} {
+  set driver ""
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    set place [uplevel 1 [list strip_of [$iterm getInst]]]
+    if {[$iterm isOutputSignal]} {
+      set driver $place
+    } elseif {[$iterm isInputSignal] && $place ne "" && ($slices || ![[[$iterm getInst] getMaster] isBlock])} {
+      dict lappend loads $place "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [list $driver $loads]
+}
+
+# the pins of a net's loads, by name
+proc load_pins {net names} {
+  set pins [concat {*}[lmap name $names {pin_by_name $name}]]
+  if {[llength $pins] != [llength $names]} {
+    utl::error FLW 73 "[$net getName]: [llength $names] loads, [llength $pins] found"
+  }
+  return $pins
+}
+
 set corner 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
   }
-  set driver ""
-  set loads [dict create]
-  foreach iterm [$net getITerms] {
-    set place [strip_of [$iterm getInst]]
-    if {[$iterm isOutputSignal]} {
-      set driver $place
-    } elseif {[$iterm isInputSignal] && $place ne "" && ![[[$iterm getInst] getMaster] isBlock]} {
-      dict lappend loads $place "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
+  lassign [net_places $net 0] driver loads
   if {$driver in {north south}} {
     set corner_loads [expr {[dict exists $loads column] ? [dict create $driver [dict get $loads column]] : {}}]
   } elseif {$driver eq "column"} {
@@ -108,11 +124,7 @@ foreach net [$block getNets] {
     continue
   }
   dict for {row column_pins} $corner_loads {
-    set pins [concat {*}[lmap name $column_pins {pin_by_name $name}]]
-    if {[llength $pins] != [llength $column_pins]} {
-      utl::error FLW 73 "[$net getName]: [llength $column_pins] loads, [llength $pins] found"
-    }
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins \
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [load_pins $net $column_pins] \
       -location [list $buffer_x [dict get $strip_y $row]] \
       -buffer_name corner_${row}_$corner -net_name corner_${row}_net_$corner
     incr corner
@@ -147,3 +159,48 @@ foreach net [$block getNets] {
   incr split
 }
 utl::info FLW 71 "$split nets to both rows of slices split at the column's edge"
+
+# Nets from one strip or row of slices to the other with no pin in the
+# column, such as a north slice's scan pins and their pins on the south
+# edge, would run straight across the slice array, where no repeater can
+# stand (2.3 ns of slew on scan_in[5] in top-route-11, 12 such nets after
+# repair in top-place-19). The far side's loads get a buffer at the far
+# strip's corner, driven by one at the near strip's corner, so that the net
+# runs along both strips and up the column.
+set crossed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  lassign [net_places $net 1] driver loads
+  if {$driver ni {north south} || [dict exists $loads column]} {
+    continue
+  }
+  set far [expr {$driver eq "north" ? "south" : "north"}]
+  if {![dict exists $loads $far]} {
+    continue
+  }
+  set far_pins [dict get $loads $far]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins [load_pins $net $far_pins] \
+    -location [list $buffer_x [dict get $strip_y $far]] \
+    -buffer_name cross_${far}_$crossed -net_name cross_${far}_net_$crossed
+  # The buffer's name gets a number appended, so it is found as the driver
+  # of the far loads.
+  lassign [split [lindex $far_pins 0] /] load_inst load_pin
+  set far_net [[[$block findInst $load_inst] findITerm $load_pin] getNet]
+  set far_buffer ""
+  foreach iterm [$far_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set far_buffer [[$iterm getInst] getName]
+    }
+  }
+  set far_input [get_pins -quiet [string map {[ \\[ ] \\]} $far_buffer]/A]
+  if {![string match cross_${far}_* $far_buffer] || [llength $far_input] != 1} {
+    utl::error FLW 76 "[$net getName]: the far corner's buffer was not found"
+  }
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $far_input \
+    -location [list $buffer_x [dict get $strip_y $driver]] \
+    -buffer_name cross_${driver}_$crossed -net_name cross_${driver}_net_$crossed
+  incr crossed
+}
+utl::info FLW 75 "$crossed nets from strip to strip routed by the column's corners"

@@ -38,7 +38,7 @@ with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 slice's bench and mutants checks. The top's routed figures come from
 top-route-11, which routes the global route of top-route-9 (the first
 routed top of the frozen RTL) clean, and from signoff's full run on it,
-which fails. Its placed figures come from top-place-19, and its tree and
+which fails. Its placed figures come from top-place-20, and its tree and
 global routing figures from top-route-12 and top-route-13; all three use a
 wire model measured on top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
 is not signed off.
@@ -48,7 +48,7 @@ is not signed off.
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 on the workload's seed, 976.6 over six seeds (missed) | testbench run workload, bench-9 |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -14.6 ps, TNS -54.9 ps, ideal clocks, with the wire model measured on the routed top (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-19 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -23.0 ps, TNS -65.2 ps, ideal clocks, with the wire model measured on the routed top (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-20 |
 | top timing after the clock tree at SS | met | WNS -119.3 ps, TNS -11,567.6 ps, hold +8.7 ps, with the measured wire model (missed); -19.3 ps on the platform's model (top-route-9) | top-route-12 |
 | top timing at global routing at SS | met | WNS -393.9 ps, TNS -68,111 ps, hold -287.2 ps on the router's parasitics, the column's launch flops clocked about 300 ps later than on the tree's model (missed) | top-route-12 |
 | top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed); the repair round reached -149.3 ps on extracted parasitics and was not routed | top-route-11 |
@@ -126,11 +126,13 @@ Closed:
   are not signed off. `make signoff` builds both levels to GDS, runs signoff at each
   level and then the project's own checks.
 - Placed timing of the top within its target on the wire model measured
-  against extraction: -14.6 ps, TNS -54.9 ps (top-place-19). The final
+  against extraction: -23.0 ps, TNS -65.2 ps (top-place-20). The final
   merge and each strip have a placement region for global placement, so
   the merge's one-cycle pick stays in a 60 x 48 um region midway between
   the strips and no strip cell is pulled across the slice array; the
-  detailed placement hook removes the regions again.
+  detailed placement hook removes the regions again (top-place-19). Nets
+  from strip to strip, such as the north slices' scan pins, run by the
+  column's corners, and none crosses the slice array (top-place-20).
 - Flat timing across both levels with the in-context check of the slice
   budgets (`make flat-timing`, or `make flat-trial` on placed netlists
   without parasitics), a clock latency report, and the floorplan, pin and
@@ -185,8 +187,9 @@ Open:
   between slices have none, and repeaters placed over a slice are moved to
   the array's edge. The worst routed slew (2.3 ns) is on `scan_in[5]`,
   from its south pin to a chain that starts in the north strip, routed
-  straight across the array on M7 (top-route-11). Rows in the seams, or chains that
-  start in the pins' strip, are not done.
+  straight across the array on M7 (top-route-11). Since top-place-20 such
+  nets run by the column's corners, and its placement has none across the
+  array; no routed top has shown that yet.
 - The clock trunk is balanced on placement parasitics. On the routed top
   the slices' registers run 37 to 118 ps ahead of the top's mean, so 18,168
   slice registers on port paths lie outside the 30 ps window in flat

@@ -51,12 +51,16 @@ set_output_delay {*}$register_clock -max 5000 $apb_out
 set_output_delay {*}$register_clock -min 0 $apb_out
 
 # scan chains
-# The chains shift only in the shift mode. Here scan_in reaches only scan
-# inputs that scan_en deselects, and scan_out shows a register that nothing
-# outside reads, so neither has a budget. One core period bounds them.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_in[*]]
+# The chains shift only in the shift mode, where their ports have their
+# budgets. Here scan_in reaches only scan inputs that scan_en deselects, and
+# scan_out shows a register that nothing outside reads, so neither has a
+# budget, and a bound only keeps them constrained. The chains of the north
+# slices reach their pins on the south edge by the column's corners, about
+# 1,300 um, which took 1.6 ns after the tree (top-route-15), so the bound is
+# two core periods.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
-set_max_delay 1250 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_max_delay 2500 -ignore_clock_latency -to [get_ports scan_out[*]]
 set_false_path -hold -to [get_ports scan_out[*]]
 
 # resets

@@ -55,6 +55,8 @@ top-route-13             f358ea5     clock tree       -150    -29,871      +9   
 top-route-14             676e139 +   tree repair      -83     -6,158       n/m   n/m       n/m     stopped in hold repair
 top-place-19             4f561a5 +   placement        -15     -55          n/m   n/m       n/m     56,869 cells, 68%
 top-place-20             4f561a5 +   placement        -23     -65          n/m   n/m       n/m     56,950 cells, 68%
+top-route-15             4f561a5 +   global route     -377    -81,239      -117  0         n/m     65,317 cells
+top-route-16             4f561a5 +   global route     -362    -222,623     -137  0         n/m     65,218 cells, no setup repair
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

@@ -39,8 +39,8 @@ slice's bench and mutants checks. The top's routed figures come from
 top-route-11, which routes the global route of top-route-9 (the first
 routed top of the frozen RTL) clean, and from signoff's full run on it,
 which fails. Its placed figures come from top-place-20, and its tree and
-global routing figures from top-route-12 and top-route-13; all three use a
-wire model measured on top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
+global routing figures from top-route-15 and top-route-16, on that
+placement; all use a wire model measured on top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
 is not signed off.
 
 | target | specification | measured | run |
@@ -49,8 +49,8 @@ is not signed off.
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -23.0 ps, TNS -65.2 ps, ideal clocks, with the wire model measured on the routed top (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-20 |
-| top timing after the clock tree at SS | met | WNS -119.3 ps, TNS -11,567.6 ps, hold +8.7 ps, with the measured wire model (missed); -19.3 ps on the platform's model (top-route-9) | top-route-12 |
-| top timing at global routing at SS | met | WNS -393.9 ps, TNS -68,111 ps, hold -287.2 ps on the router's parasitics, the column's launch flops clocked about 300 ps later than on the tree's model (missed) | top-route-12 |
+| top timing after the clock tree at SS | met | WNS -352.4 ps on a north slice's scan output against the func bound of one period, since raised to two (91e3716); register paths -142.5 ps, mostly clock gate enables; TNS -32,355.6 ps, hold +13.2 ps, with the measured wire model (missed) | top-route-15 |
+| top timing at global routing at SS | met | WNS -377.4 ps on the same scan output, register paths -244.0 ps (grant loop), TNS -81,239.4 ps, hold -116.9 ps on the router's parasitics (missed); without repair between them, register paths read 47 ps and hold 150 ps worse than after the tree (top-route-16) | top-route-15 |
 | top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed); the repair round reached -149.3 ps on extracted parasitics and was not routed | top-route-11 |
 | top routing | M2 to M7, clean | detailed router clean after six iterations (3 h 52 min, 39.8 GB); signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; slack, clocks, electrical and goals open (`signoff/pending`); routing, drc and lvs failed only on their pending rows, which are now removed | top-route-11 |
@@ -163,26 +163,29 @@ Open:
   did not end on its own, and it cannot buffer on extracted parasitics
   (RSZ-0075, or GRT-0703 with placement estimates underneath), so no
   repaired database was routed.
-- No top run had read its timing on global routing parasitics before
-  top-route-12, and those misses were already there: -393.9 ps and hold
-  -287.2 ps, where the tree stage read -119.3 ps and +8.7 ps. Most of the
-  setup loss on the worst path is the column's clock on the router's
-  layers (a launch flop clocked 308 ps later than on the tree's M6 model).
-  Holding clock nets to M6 and M7 did not route (top-route-13), so the
-  tree now models clock wires at M4, the lowest layer the router gives
-  them, and repairs slew after the tree; on the same placement its setup
-  repair then ended at -83.0 ps instead of -148.0 ps (top-route-14, not
-  yet globally routed). The wire model for
-  placement and the tree was measured against extraction (1.34 times the
-  platform's capacitance), nets between the column and a strip get a
-  corner buffer (top-route-13), and the top's constraints now limit slew
-  at slice pins, where the tree stage of top-route-13 shows 1,157 slice
-  inputs over 320 ps, up to 2.4 ns, that no repair had seen. The next run must show timing near its target at global
-  routing before its detailed route, which takes about four hours.
-- The tree builder clones three winner clock gates of strip merges 2 and
-  3, and the clones' enable and test enable pins are left on the original
+- Timing after the tree and at global routing misses (top-route-15, on
+  the placement of top-place-20). Setup repair after the tree takes 56
+  minutes and ends at -142.5 ps on register paths, most of them clock gate
+  enables: a gate's clock pin sits above its gated branch, about 240 ps
+  ahead of the registers' mean, while the enable's logic was timed with
+  ideal clocks at placement. On the router's parasitics register paths
+  read -244.0 ps and hold -116.9 ps, on the slices' outputs into the strip
+  merges and on the strips' pairs into the final merge. The tree's clock
+  wire model at M4 is now within 47 ps of the router for setup, against
+  308 ps of clock shift with the M6 model (top-route-12), but hold reads
+  150 ps worse on the router (top-route-16). No detailed route was
+  started. Gate enables timed against their gates' expected clock at
+  placement, and hold across the strip roots, are the next steps.
+- After the tree the clock trunk's north branch reaches its tap with 825 ps
+  of slew at SS: it rises through the middle seam, where no buffer can
+  stand. The slices' `slice_id` pins are tied through nets with up to
+  1.98 ns of slew (top-route-15). Neither is repaired.
+- The tree builder cloned three winner clock gates of strip merges 2 and
+  3, and left the clones' enable and test enable pins on the original
   gates' nets at up to 2.1 ns of slew against 320 ps (top-route-9 to
-  top-route-12). A slew repair of those nets after the tree is not written.
+  top-route-12). Slew is now repaired once more after the tree
+  (e1b8049); top-route-15's tree cloned no gate, so that repair has not
+  yet met a clone.
 - Nets that cross the slice array have no rows for repeaters: the seams
   between slices have none, and repeaters placed over a slice are moved to
   the array's edge. The worst routed slew (2.3 ns) is on `scan_in[5]`,

@@ -57,6 +57,8 @@ top-place-19             4f561a5 +   placement        -15     -55          n/m  
 top-place-20             4f561a5 +   placement        -23     -65          n/m   n/m       n/m     56,950 cells, 68%
 top-route-15             4f561a5 +   global route     -377    -81,239      -117  0         n/m     65,317 cells
 top-route-16             4f561a5 +   global route     -362    -222,623     -137  0         n/m     65,218 cells, no setup repair
+top-route-17             4f561a5 +   clock tree       -370    -198,383     +13   n/m       n/m     as top-route-16
+top-route-18             4f561a5 +   clock tree       -279    -115,655     +12   n/m       n/m     64,249 cells, no setup repair
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

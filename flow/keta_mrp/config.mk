@@ -105,6 +105,10 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_ports.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/place_resize.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
+# How far ahead of the registers the tree puts a clock gate's clock pin, in
+# ps, for setup repair at placement; 0 leaves it out (place_repair.tcl,
+# top-route-18).
+export TOP_GATE_LATENCY ?= 0
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/legalize.tcl
 
 # The slices cover most of the die and block M1 to M6, which makes the

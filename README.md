@@ -174,8 +174,12 @@ Open:
   wire model at M4 is now within 47 ps of the router for setup, against
   308 ps of clock shift with the M6 model (top-route-12), but hold reads
   150 ps worse on the router (top-route-16). No detailed route was
-  started. Gate enables timed against their gates' expected clock at
-  placement, and hold across the strip roots, are the next steps.
+  started. Repairing the gate enables at placement against a gate clock
+  240 ps early (`TOP_GATE_LATENCY`, off by default) takes the tree stage
+  from -198.4 to -115.7 ns of TNS and the worst enable from -314.5 to
+  -99.8 ps, but leaves the placed top at -142.2 ps (top-route-18); the
+  tree builder's level balancing changed nothing (top-route-17). Hold
+  across the strip roots is not addressed.
 - After the tree the clock trunk's north branch reaches its tap with 825 ps
   of slew at SS: it rises through the middle seam, where no buffer can
   stand. The slices' `slice_id` pins are tied through nets with up to

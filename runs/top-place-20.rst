@@ -37,4 +37,18 @@ the detour through the column keeps them inside it (worst scan_out +6.9
 ps). The count of nets across the array is read from the placed database:
 nets with pins in both strips or slice rows and none in the column.
 
+Worst endpoint of each group at SS (``make top-timing``, format end;
+Required and Actual in ps)::
+
+    max_delay/setup group inputs
+    u_slice3/scan_in[0] (mrp_slice)      1441.85 1420.64   21.21 (MET)
+    max_delay/setup group outputs
+    scan_out[7] (output)                 1250.00 1243.06    6.94 (MET)
+    max_delay/setup group registers
+    u_strip_merge1.bound_seq[14]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1170.42 1193.41  -22.99 (VIOLATED)
+    max_delay/setup group clk
+    u_context_table.gen_ring[5].u_ring_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1158.13 1161.05   -2.92 (VIOLATED)
+    min_delay/hold group registers
+    u_request_buffer.gen_place[4].key_n[47]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)    9.02   48.74   39.73 (MET)
+
 The clock tree and global routing of this placement are top-route-15.

@@ -59,6 +59,7 @@ top-route-15             4f561a5 +   global route     -377    -81,239      -117 
 top-route-16             4f561a5 +   global route     -362    -222,623     -137  0         n/m     65,218 cells, no setup repair
 top-route-17             4f561a5 +   clock tree       -370    -198,383     +13   n/m       n/m     as top-route-16
 top-route-18             4f561a5 +   clock tree       -279    -115,655     +12   n/m       n/m     64,249 cells, no setup repair
+top-place-21             4f561a5 +   placement        -24     -162         n/m   n/m       n/m     56,895 cells, 68%
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

@@ -144,6 +144,42 @@ while {$added} {
 }
 utl::info FLW 44 "$forward gates between the strips and the slices left to the strips"
 
+# Each slice's slice_id pins have tie cells of their own, named after the
+# slice. In the column they stood at its east edge, up to 470 um from the
+# pins of the far slices, with 1.98 ns of slew at u_slice3 and u_slice7
+# (top-route-15). A tie cell that drives only slices of one row belongs in
+# that row's strip.
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]] || [dict exists $strip [$inst getName]]} {
+    continue
+  }
+  set rows {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_inst [$load getInst]
+      if {$load_inst eq $inst} {
+        continue
+      }
+      if {![[$load_inst getMaster] isBlock]} {
+        set rows {mixed}
+        break
+      }
+      dict set rows [expr {[[$load_inst getBBox] yMin] > $middle_y ? "north" : "south"}] 1
+    }
+  }
+  if {[llength $rows] == 2} {
+    dict set strip [$inst getName] [lindex $rows 0]
+    incr ties
+  }
+}
+utl::info FLW 48 "$ties tie cells of slice pins left to the strips"
+
 # The final merge: its registers and the unnamed logic in front of them.
 # Left to the column region, the placer put the landing flops of each pair
 # beside the strip that feeds it, 290 um apart, and the result flops near the

@@ -38,9 +38,10 @@ with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 slice's bench and mutants checks. The top's routed figures come from
 top-route-11, which routes the global route of top-route-9 (the first
 routed top of the frozen RTL) clean, and from signoff's full run on it,
-which fails. Its placed figures come from top-place-20, and its tree and
-global routing figures from top-route-15 and top-route-16, on that
-placement; all use a wire model measured on top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
+which fails. Its placed figures come from top-place-21, and its tree and
+global routing figures from top-route-15 and top-route-16, on the
+placement of top-place-20, which differs only in the slices' tie cells;
+all use a wire model measured on top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
 is not signed off.
 
 | target | specification | measured | run |
@@ -48,7 +49,7 @@ is not signed off.
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 on the workload's seed, 976.6 over six seeds (missed) | testbench run workload, bench-9 |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -23.0 ps, TNS -65.2 ps, ideal clocks, with the wire model measured on the routed top (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-20 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -24.0 ps, TNS -162.1 ps, ideal clocks, with the wire model measured on the routed top (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-21 |
 | top timing after the clock tree at SS | met | WNS -352.4 ps on a north slice's scan output against the func bound of one period, since raised to two (91e3716); register paths -142.5 ps, mostly clock gate enables; TNS -32,355.6 ps, hold +13.2 ps, with the measured wire model (missed) | top-route-15 |
 | top timing at global routing at SS | met | WNS -377.4 ps on the same scan output, register paths -244.0 ps (grant loop), TNS -81,239.4 ps, hold -116.9 ps on the router's parasitics (missed); without repair between them, register paths read 47 ps and hold 150 ps worse than after the tree (top-route-16) | top-route-15 |
 | top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed); the repair round reached -149.3 ps on extracted parasitics and was not routed | top-route-11 |
@@ -126,13 +127,14 @@ Closed:
   are not signed off. `make signoff` builds both levels to GDS, runs signoff at each
   level and then the project's own checks.
 - Placed timing of the top within its target on the wire model measured
-  against extraction: -23.0 ps, TNS -65.2 ps (top-place-20). The final
+  against extraction: -24.0 ps, TNS -162.1 ps (top-place-21). The final
   merge and each strip have a placement region for global placement, so
   the merge's one-cycle pick stays in a 60 x 48 um region midway between
   the strips and no strip cell is pulled across the slice array; the
   detailed placement hook removes the regions again (top-place-19). Nets
   from strip to strip, such as the north slices' scan pins, run by the
-  column's corners, and none crosses the slice array (top-place-20).
+  column's corners, and none crosses the slice array (top-place-20). The
+  slices' tie cells stand in the strips by their pins (top-place-21).
 - Flat timing across both levels with the in-context check of the slice
   budgets (`make flat-timing`, or `make flat-trial` on placed netlists
   without parasitics), a clock latency report, and the floorplan, pin and
@@ -182,8 +184,10 @@ Open:
   across the strip roots is not addressed.
 - After the tree the clock trunk's north branch reaches its tap with 825 ps
   of slew at SS: it rises through the middle seam, where no buffer can
-  stand. The slices' `slice_id` pins are tied through nets with up to
-  1.98 ns of slew (top-route-15). Neither is repaired.
+  stand; this is not repaired. The slices' `slice_id` pins were tied
+  through nets with up to 1.98 ns of slew (top-route-15); their tie cells
+  now stand by the pins (top-place-21), which no tree stage has measured
+  yet.
 - The tree builder cloned three winner clock gates of strip merges 2 and
   3, and left the clones' enable and test enable pins on the original
   gates' nets at up to 2.1 ns of slew against 320 ps (top-route-9 to

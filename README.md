@@ -31,7 +31,7 @@ channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of 4f561a5, frozen there (specification, section RTL
-freeze), and the testbench that of bench-13. CI passed on c5778f9 in 11 minutes. The slice's layout
+freeze), and the testbench that of bench-13. CI passed on 221ab7b in 10 minutes. The slice's layout
 figures are signoff's, from its full run on the slice of slice-route-6
 with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 (`runs/signoff.csv`); the bench of bench-13 adds case T42 and passes the
@@ -40,8 +40,8 @@ top-route-11, which routes the global route of top-route-9 (the first
 routed top of the frozen RTL) clean, and from signoff's full run on it,
 which fails. Its placed figures come from top-place-21, and its tree and
 global routing figures from top-route-15 and top-route-16, on the
-placement of top-place-20, which differs only in the slices' tie cells;
-all use a wire model measured on top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
+placement of top-place-20, whose flow placed the slices' tie cells in the
+column; all use a wire model measured on top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
 is not signed off.
 
 | target | specification | measured | run |

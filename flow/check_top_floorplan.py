@@ -14,6 +14,8 @@ SUPPLY_LAYERS = ["M8", "M9"]
 SLICE_CHAINS = 16
 CORE_CHAINS = [16, 17, 18, 19]
 REGISTER_CHAIN = 20
+TRUNK_SLOT = "trunk_slot_"
+TRUNK_CELL = "clktrunk_seam_"
 
 # pin edge by port name; spill and APB pins also have a span along their edge
 PIN_EDGES = [
@@ -45,21 +47,28 @@ def extract(config, placed_path):
                      for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
                      for bpin in bterm.getBPins() for shape in bpin.getBoxes()]
 
-    # Rows and cells in the seams, which must carry power alone
+    # Rows and cells in the seams, which carry power and, in the middle seam's
+    # slots, the clock trunk's repeaters alone
     cell_area = 0.0
     cells = []
+    trunk_cells = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
             continue
         box = microns(inst.getBBox())
-        cells.append(box)
+        (trunk_cells if inst.getName().startswith(TRUNK_CELL) else cells).append(box)
         if not master.getName().startswith("TAPCELL"):
             cell_area += (box[2] - box[0]) * (box[3] - box[1])
-    rows = [microns(row.getBBox()) for row in block.getRows()]
+    rows = [microns(row.getBBox()) for row in block.getRows() if not row.getName().startswith(TRUNK_SLOT)]
+    slots = [microns(row.getBBox()) for row in block.getRows() if row.getName().startswith(TRUNK_SLOT)]
     seams = seam_boxes(facts["slices"])
+    middle = middle_seam(facts["slices"])
     facts["cells_in_seams"] = sum(overlaps(cell, seam) for cell in cells for seam in seams)
     facts["rows_in_seams"] = sum(overlaps(row, seam) for row in rows for seam in seams)
+    facts["trunk_slots"] = {"rows": len(slots),
+                            "outside_middle_seam": sum(not inside(slot, middle) for slot in slots)}
+    facts["trunk_cells_outside_slots"] = sum(not any(inside(cell, slot) for slot in slots) for cell in trunk_cells)
     core = facts["core"]
     slice_area = sum((s["box"][2] - s["box"][0]) * (s["box"][3] - s["box"][1]) for s in facts["slices"])
     facts["cell_utilization"] = cell_area / ((core[2] - core[0]) * (core[3] - core[1]) - slice_area)
@@ -98,6 +107,21 @@ def seam_boxes(slices):
         south, north = (sorted(row) for _, row in sorted(rows.items()))
         boxes.append([south[0][0], south[0][3], south[-1][2], north[0][1]])
     return boxes
+
+
+def middle_seam(slices):
+    """The seam between the second and third slice columns, over both rows."""
+    edges = sorted({round(entry["box"][0], 3) for entry in slices} | {round(entry["box"][2], 3) for entry in slices})
+    if len(edges) < 2 or not slices:
+        return [0.0, 0.0, 0.0, 0.0]
+    half = len(edges) // 2
+    return [edges[half - 1], min(entry["box"][1] for entry in slices),
+            edges[half], max(entry["box"][3] for entry in slices)]
+
+
+def inside(box, outer):
+    return (box[0] >= outer[0] - 1e-6 and box[1] >= outer[1] - 1e-6
+            and box[2] <= outer[2] + 1e-6 and box[3] <= outer[3] + 1e-6)
 
 
 def clock_port(iterm):
@@ -218,7 +242,15 @@ def check(facts):
     expect(seams and all(0 < width <= MAX_SEAM_UM for width in widths),
            f"seams between slices {' '.join(f'{width:.1f}' for width in widths)} um are at most {MAX_SEAM_UM} um")
     expect(facts["rows_in_seams"] == 0 and facts["cells_in_seams"] == 0,
-           f"no rows ({facts['rows_in_seams']}) or cells ({facts['cells_in_seams']}) in the seams")
+           f"no rows ({facts['rows_in_seams']}) or cells ({facts['cells_in_seams']}) in the seams"
+           f" but the trunk's slots and repeaters")
+    slots = facts["trunk_slots"]
+    wanted = int(settings.get("TOP_TRUNK_SLOTS", -1)) * int(settings.get("TOP_TRUNK_SLOT_ROWS", -1))
+    expect(slots["rows"] == wanted and slots["outside_middle_seam"] == 0,
+           f"{slots['rows']} rows of trunk slots, as {wanted}, {slots['outside_middle_seam']} of them"
+           f" outside the middle seam")
+    expect(facts["trunk_cells_outside_slots"] == 0,
+           f"{facts['trunk_cells_outside_slots']} trunk repeaters outside the trunk's slots")
 
     # pins by edge
     pins = facts["pins"]

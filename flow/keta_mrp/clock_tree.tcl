@@ -3,6 +3,29 @@
 set ::top_flow [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 
+# The trunk's repeater slots in the middle seam are opened for the trunk
+# (trunk_slots.tcl).
+set slot_boxes {}
+foreach row [$block getRows] {
+  if {[string match trunk_slot_* [$row getName]]} {
+    set box [$row getBBox]
+    lappend slot_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set opened 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach slot $slot_boxes {
+    lassign $slot x0 y0 x1 y1
+    if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+      odb::dbBlockage_destroy $blockage
+      incr opened
+      break
+    }
+  }
+}
+puts "Trunk slots opened: $opened"
+
 # The platform models clock wires at M2's resistance and routes them on M4
 # to M7. With the model at M6, global routing clocked a slot launch flop 308
 # ps later than the tree had planned (top-route-12), so clock wires are
@@ -29,6 +52,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock gates in LVT: $gates"
+source [file join $::top_flow clock_gates.tcl]
 
 # The tree builder would put the eight slices on a macro tree of its own,
 # rooted in the west column. Their clock pins leave the net here and are
@@ -104,9 +128,31 @@ dict for {side pins} $strip_pins {
 # balance and the delays of the output registers' gates go in first, and
 # every new buffer in the west column joins the column's group before
 # legalization (see legalize.tcl).
+#
+# The strip roots are off the clock net while the tree builder runs, each
+# with a clock of its own on its output, so that each strip's tree is built
+# and balanced by itself. With the roots on the port net, the builder took
+# each for a macro pin up to 370 um from the port, and its latency
+# balancing padded every branch of the column to the strips' latency: 11 to
+# 25 delay buffers ahead of every column register (top-route-15,
+# top-route-20). A second pass of the builder for the strip nets alone
+# stopped in its characterization (CTS-0065).
 rename ::clock_tree_synthesis ::keta_tree_builder
 proc ::clock_tree_synthesis {args} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm clk] getNet]
+  set period [get_property [get_clocks clk] period]
+  foreach entry $::strip_roots {
+    lassign $entry side name
+    [[$block findInst $name] findITerm A] disconnect
+    create_clock -name keta_strip_$side -period $period [get_pins $name/Y]
+  }
   ::keta_tree_builder {*}$args
+  foreach entry $::strip_roots {
+    lassign $entry side name
+    delete_clock [get_clocks keta_strip_$side]
+    [[$block findInst $name] findITerm A] connect $port_net
+  }
   source [file join $::top_flow clock_trunk.tcl]
   source [file join $::top_flow clock_ports.tcl]
   source [file join $::top_flow legalize.tcl]

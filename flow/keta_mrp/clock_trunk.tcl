@@ -1,6 +1,7 @@
 # Keta-MRP top clock trunk: from the south pin up the middle seam, along both strips to the slices
 
 source [file join $::top_flow clock_balance.tcl]
+source [file join $::top_flow ../lib/array.tcl]
 
 # This file is sourced inside the tree builder's wrapper.
 global strip_names column_skip trunk_cell delay_cell delay_prefix slices insertion register_pins strip_registers chain_count balance_threshold balance_parasitics
@@ -14,22 +15,14 @@ set delay_cell BUFx4_ASAP7_75t_L
 
 # slice array and the middle seam
 set slices {}
-set columns {}
-set array_south inf
-set array_north -inf
 foreach entry $::slice_clock_pins {
   lassign $entry name net_name
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  lappend slices $inst
-  lappend columns [$box xMin] [$box xMax]
-  set array_south [expr {min($array_south, [$box yMin])}]
-  set array_north [expr {max($array_north, [$box yMax])}]
+  lappend slices [$block findInst $name]
 }
 if {[llength $slices] != 8} {
   utl::error FLW 50 "expected eight slice clock pins, found [llength $slices]"
 }
-set edges [lsort -integer -unique $columns]
+lassign [slice_array $slices] edges array_south array_north
 set middle [expr {[llength $edges] / 2}]
 set seam_x [expr {([lindex $edges [expr {$middle - 1}]] + [lindex $edges $middle]) / 2}]
 set south_y [expr {([$core yMin] + $array_south - $halo) / 2}]
@@ -53,7 +46,25 @@ set port_net [$port getNet]
 set port_x [[[lindex [$port getBPins] 0] getBBox] xCenter]
 set trunk [trunk_buffer clktrunk_root $port_x $south_y $port_net]
 set strip(south) [trunk_buffer clktrunk_south $seam_x $south_y $trunk]
-set strip(north) [trunk_buffer clktrunk_north $seam_x $north_y $trunk]
+# The north branch climbs the middle seam through the repeater slots that
+# the floorplan left there (trunk_slots.tcl), south to north.
+set slots [dict create]
+foreach row [$block getRows] {
+  if {[regexp {^trunk_slot_(\d+)_\d+$} [$row getName] -> slot]} {
+    set box [$row getBBox]
+    dict lappend slots $slot [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set seam_net $trunk
+foreach slot [lsort -integer [dict keys $slots]] {
+  set boxes [dict get $slots $slot]
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+  set seam_net [trunk_buffer clktrunk_seam_$slot [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}] $seam_net]
+}
+set strip(north) [trunk_buffer clktrunk_north $seam_x $north_y $seam_net]
 set strip_y(south) $south_y
 set strip_y(north) $north_y
 

@@ -58,6 +58,12 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 # Rows are cut for half a seam around each slice, so no cell lands in a seam.
 export MACRO_ROWS_HALO_X := $(shell awk 'BEGIN {print $(TOP_SEAM) / 2}')
 export MACRO_ROWS_HALO_Y = $(MACRO_ROWS_HALO_X)
+# The clock trunk's repeaters alone stand in the middle seam, in this many
+# slots of this many rows, each this far from the slices (trunk_slots.tcl).
+export POST_TAPCELL_TCL = $(TOP_FLOW)/trunk_slots.tcl
+export TOP_TRUNK_SLOTS = 4
+export TOP_TRUNK_SLOT_ROWS = 3
+export TOP_TRUNK_SLOT_MARGIN = 0.5
 
 # scan flops in before placement
 export PRE_MACRO_PLACE_TCL = $(TOP_FLOW)/scan_flops.tcl
@@ -106,9 +112,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_ports.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/place_resize.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 # How far ahead of the registers the tree puts a clock gate's clock pin, in
-# ps, for setup repair at placement; 0 leaves it out (place_repair.tcl,
-# top-route-18).
-export TOP_GATE_LATENCY ?= 0
+# ps, for setup repair at placement; 0 leaves it out (place_repair.tcl).
+# With the gates split to one level of tree, a gate's clock pin stood 82 ps
+# on the median ahead of its registers (top-route-21).
+export TOP_GATE_LATENCY ?= 80
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/legalize.tcl
 
 # The slices cover most of the die and block M1 to M6, which makes the
@@ -125,8 +132,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # the column (top-route-3), as it had in the slice before the slice's tree
 # was changed, and the top's first detailed route stalled as the slice's
 # had. The slice's smaller tree cells and no dummy loads serve here too.
+# The tree builder takes the clock gates' clock pins for macro pins, which it
+# clustered four at a time over up to 317 um (top-route-15), so that gates
+# side by side hung on different leaves of a tree 18 to 25 delay buffers
+# deep. They are clustered as the registers are, ten within 50 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -root_buf BUFx8_ASAP7_75t_L -tree_buf BUFx8_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L
+  -root_buf BUFx8_ASAP7_75t_L -tree_buf BUFx8_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 50
+# A clock gate whose registers span more than this many um, or that has
+# more than this many registers, is split by location (clock_gates.tcl).
+export TOP_GATE_SPAN = 50
+export TOP_GATE_SINKS = 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
@@ -142,8 +158,8 @@ export SKIP_REPORT_METRICS = 1
 
 ifdef RESULTS_DIR
 top_default_goal := $(.DEFAULT_GOAL)
-$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,wire_rc.tcl clock_tree.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
-  $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl scan.tcl)
+$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,wire_rc.tcl clock_tree.tcl clock_gates.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl scan.tcl array.tcl)
 .DEFAULT_GOAL := $(top_default_goal)
 endif
 

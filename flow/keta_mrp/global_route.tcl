@@ -1,4 +1,14 @@
-# Keta-MRP top before global routing: layer margins for pin access
+# Keta-MRP top before global routing: clock layers, layer margins for pin access
+
+# The platform names M4 as the lowest clock layer, but the flow sets layers
+# for signals alone, so the router may put clock wires on M2 and M3, which
+# have twice M4's resistance. On the router's parasitics a slot pipeline
+# flop in the column was clocked at 1,057.9 ps and a strip merge flop at
+# 783.9 ps, against 944.2 and 896.5 ps after the tree, and hold between
+# them missed by 114.8 ps (top-route-21). Clock nets keep to the layers that
+# the tree's wire model assumes.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # With the platform's flat margin of 0.25, the router put 371,000 um of wire
 # on M2, and the first detailed pass left 42,053 violations, 33,000 of them

@@ -23,6 +23,26 @@ foreach inst [$block getInsts] {
   set north [expr {max($north, [$box yMax] + $halo)}]
 }
 
+# The clock trunk's repeater slots in the middle seam are rows of their own
+# (trunk_slots.tcl), and a cell in one stays there.
+set slot_boxes {}
+foreach row [$block getRows] {
+  if {[string match trunk_slot_* [$row getName]]} {
+    set box [$row getBBox]
+    lappend slot_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc in_slot {x y width height slot_boxes} {
+  foreach box $slot_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x + $width <= $x1 && $y + $height > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set moved 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -33,6 +53,9 @@ foreach inst [$block getInsts] {
   set width [$master getWidth]
   set height [$master getHeight]
   if {$x + $width <= $west || $x >= $east || $y + $height <= $south || $y >= $north} {
+    continue
+  }
+  if {[in_slot $x $y $width $height $slot_boxes]} {
     continue
   }
   set to_west [expr {$x + $width - $west}]

@@ -13,7 +13,9 @@ estimate_parasitics -placement
 # registers', which would inherit it, none, for this repair only. At 240 ps
 # the tree stage before its own repair gained 83 ns of TNS and 35 ps of WNS,
 # but this repair then left register paths at -142.2 ps instead of -23.0 ps
-# (top-route-18), so it stays off until the two are reconciled.
+# (top-route-18). Since the clock gates are split to one level of tree
+# (clock_gates.tcl), a gate's clock pin stands about 80 ps ahead, and with
+# that latency the repair met every path (top-place-23).
 set gate_latency [expr {[info exists ::env(TOP_GATE_LATENCY)] ? $::env(TOP_GATE_LATENCY) : 0}]
 if {$gate_latency > 0} {
   set gate_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == CLK"]

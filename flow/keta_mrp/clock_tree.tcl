@@ -1,6 +1,8 @@
 # Keta-MRP top before the clock tree: scan enable, wire model, slice clock pins
 
 set ::top_flow [file dirname [file normalize [info script]]]
+source [file join $::top_flow ../lib/clock.tcl]
+source [file join $::top_flow wire_length.tcl]
 set block [ord::get_db_block]
 
 # The trunk's repeater slots in the middle seam are opened for the trunk
@@ -153,6 +155,21 @@ proc ::clock_tree_synthesis {args} {
     delete_clock [get_clocks keta_strip_$side]
     [[$block findInst $name] findITerm A] connect $port_net
   }
+  # On top-place-23's placement the builder left one split clock gate's
+  # clock pin without a net (top-route-24). A clock pin of the top's own
+  # cells that it left so is joined to the nearest leaf net of clk.
+  set dropped 0
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {[[$inst getMaster] isBlock] || $pin eq "NULL" || [$pin getNet] ne "NULL"} {
+      continue
+    }
+    set net [nearest_leaf_net $pin clk]
+    $pin connect $net
+    puts "Clock pin [$inst getName]/CLK had no net after the tree builder; joined to [$net getName]"
+    incr dropped
+  }
+  puts "Clock pins joined after the tree builder: $dropped"
   source [file join $::top_flow clock_trunk.tcl]
   source [file join $::top_flow clock_ports.tcl]
   source [file join $::top_flow legalize.tcl]

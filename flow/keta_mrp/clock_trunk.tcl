@@ -47,7 +47,10 @@ set port_x [[[lindex [$port getBPins] 0] getBBox] xCenter]
 set trunk [trunk_buffer clktrunk_root $port_x $south_y $port_net]
 set strip(south) [trunk_buffer clktrunk_south $seam_x $south_y $trunk]
 # The north branch climbs the middle seam through the repeater slots that
-# the floorplan left there (trunk_slots.tcl), south to north.
+# the floorplan left there (trunk_slots.tcl), south to north. It starts at
+# the south tap, right below the first slot: from the root the first piece
+# ran 126 um and the first repeater's input had 101.2 ps of slew after the
+# tree of top-route-23.
 set slots [dict create]
 foreach row [$block getRows] {
   if {[regexp {^trunk_slot_(\d+)_\d+$} [$row getName] -> slot]} {
@@ -55,7 +58,7 @@ foreach row [$block getRows] {
     dict lappend slots $slot [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set seam_net $trunk
+set seam_net $strip(south)
 foreach slot [lsort -integer [dict keys $slots]] {
   set boxes [dict get $slots $slot]
   set x_min [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
@@ -84,13 +87,16 @@ foreach inst $slices {
   dict lappend halves "$row $side" [list $inst $x $y]
 }
 
-# Each slice has a driver of its own just outside its pin edge.
+# Each slice has a driver of its own just outside its pin edge. Each half
+# strip's driver has a repeater halfway to its tap: 137 um from the tap, its
+# input had 127 to 140 ps of slew after the tree of top-route-23.
 set slice_drivers [dict create]
 dict for {key members} $halves {
   lassign $key row side
   set xs [lmap member $members { lindex $member 1 }]
   set half_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set half [trunk_buffer clkstrip_${row}_$side $half_x $strip_y($row) $strip($row)]
+  set mid [trunk_buffer clkstrip_${row}_${side}_mid [expr {($seam_x + $half_x) / 2}] $strip_y($row) $strip($row)]
+  set half [trunk_buffer clkstrip_${row}_$side $half_x $strip_y($row) $mid]
   foreach member $members {
     lassign $member inst x y
     set offset [expr {$halo + $micron}]

@@ -110,6 +110,9 @@ export DONT_BUFFER_PORTS = 1
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_ports.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/place_resize.tcl
+# The longest wire that slew and capacitance repair leaves between repeaters,
+# in um; 0 leaves the resizer's own limit (wire_length.tcl).
+export TOP_MAX_WIRE_LENGTH ?= 0
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 # How far ahead of the registers the tree puts a clock gate's clock pin, in
 # ps, for setup repair at placement; 0 leaves it out (place_repair.tcl).
@@ -158,7 +161,7 @@ export SKIP_REPORT_METRICS = 1
 
 ifdef RESULTS_DIR
 top_default_goal := $(.DEFAULT_GOAL)
-$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,wire_rc.tcl clock_tree.tcl clock_gates.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
+$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,wire_rc.tcl wire_length.tcl clock_tree.tcl clock_gates.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
   $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl scan.tcl array.tcl)
 .DEFAULT_GOAL := $(top_default_goal)
 endif
@@ -167,6 +170,10 @@ endif
 # The stage repairs slew and timing again on the router's parasitics in its
 # own hook, and reports timing on them before the routes are lost.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+# Setup repair by sizing, and hold repair, on the router's parasitics
+# (global_route_repair.tcl).
+export TOP_GRT_SETUP_REPAIR ?= 1
+export TOP_GRT_HOLD_REPAIR ?= 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 

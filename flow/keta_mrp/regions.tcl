@@ -148,17 +148,29 @@ utl::info FLW 44 "$forward gates between the strips and the slices left to the s
 # slice. In the column they stood at its east edge, up to 470 um from the
 # pins of the far slices, with 1.98 ns of slew at u_slice3 and u_slice7
 # (top-route-15). A tie cell that drives only slices of one row belongs in
-# that row's strip.
+# that row's strip. So does a register that drives only slices of one row:
+# each slice's reset release flop stood at the column's corner, 480 um of
+# wire from the far slices' rst_n, whose setup in the slice's view is
+# 303 ps, and missed by 180.4 ps at global routing (top-route-23). Its own
+# input comes from the reset synchronizer in a cycle of its own.
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set ties 0
+set registers 0
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]] || [dict exists $strip [$inst getName]]} {
+  set master [$inst getMaster]
+  set tie [string match TIE* [$master getName]]
+  set register [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}]
+  if {!($tie || $register) || [$master isBlock] || [dict exists $strip [$inst getName]]} {
     continue
   }
   set rows {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [dict exists $rows mixed]} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      set rows {mixed 1}
       continue
     }
     foreach load [$net getITerms] {
@@ -167,18 +179,18 @@ foreach inst [$block getInsts] {
         continue
       }
       if {![[$load_inst getMaster] isBlock]} {
-        set rows {mixed}
+        set rows {mixed 1}
         break
       }
       dict set rows [expr {[[$load_inst getBBox] yMin] > $middle_y ? "north" : "south"}] 1
     }
   }
-  if {[llength $rows] == 2} {
+  if {[dict size $rows] == 1 && ![dict exists $rows mixed]} {
     dict set strip [$inst getName] [lindex $rows 0]
-    incr ties
+    incr [expr {$tie ? "ties" : "registers"}]
   }
 }
-utl::info FLW 48 "$ties tie cells of slice pins left to the strips"
+utl::info FLW 48 "$ties tie cells and $registers registers of slice pins left to the strips"
 
 # The final merge: its registers and the unnamed logic in front of them.
 # Left to the column region, the placer put the landing flops of each pair

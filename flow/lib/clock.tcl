@@ -2,19 +2,23 @@
 
 source [file join [file dirname [info script]] nets.tcl]
 
-# A clock net fed from the clock port through buffers alone, with no clock
-# gate on the way.
-proc is_free_running {net} {
+# The clock port that feeds a net through buffers alone, with no clock gate
+# on the way, or "".
+proc free_running_port {net} {
   while 1 {
     if {[llength [$net getBTerms]]} {
-      return 1
+      return [[lindex [$net getBTerms] 0] getName]
     }
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
-      return 0
+      return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
+}
+
+proc is_free_running {net} {
+  return [expr {[free_running_port $net] ne ""}]
 }
 
 # Nets that drive register clock pins straight from a buffer of the tree.
@@ -35,15 +39,20 @@ proc leaf_clock_nets {} {
   return $nets
 }
 
-# The free-running leaf clock net whose buffer lies nearest to a pin.
-proc nearest_leaf_net {pin} {
+# The free-running leaf clock net whose buffer lies nearest to a pin, from
+# the given clock port if one is named.
+proc nearest_leaf_net {pin {port ""}} {
   lassign [$pin getAvgXY] found x y
   set best NULL
   set best_distance inf
   foreach net [leaf_clock_nets] {
     lassign [[[net_driver $net] getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance && [is_free_running $net]} {
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set source [free_running_port $net]
+    if {$source ne "" && ($port eq "" || $source eq $port)} {
       set best $net
       set best_distance $distance
     }

@@ -60,6 +60,15 @@ top-route-16             4f561a5 +   global route     -362    -222,623     -137 
 top-route-17             4f561a5 +   clock tree       -370    -198,383     +13   n/m       n/m     as top-route-16
 top-route-18             4f561a5 +   clock tree       -279    -115,655     +12   n/m       n/m     64,249 cells, no setup repair
 top-place-21             4f561a5 +   placement        -24     -162         n/m   n/m       n/m     56,895 cells, 68%
+top-route-20             4f561a5 +   global route     -441    -264,200     -167  0         n/m     no setup repair, trunk via column
+top-route-21             4f561a5 +   global route     -303    -99,003      -115  0         n/m     no setup repair
+top-place-22             4f561a5 +   placement        -16     -31          n/m   n/m       n/m     56,862 cells, trunk slots
+top-route-22             4f561a5 +   global route     -289    -107,617     -68   0         n/m     no setup repair
+top-route-23             4f561a5 +   global route     -180    -24,739      -53   0         n/m     tree -93, TNS -2,743
+top-place-23             4f561a5 +   placement        -3      -4           n/m   n/m       n/m     56,875 cells
+top-route-24             4f561a5 +   global route     -220    -21,260      -100  0         n/m     tree -80, TNS -4,500
+top-place-24             4f561a5 +   placement        -5      -23          n/m   n/m       n/m     56,868 cells
+top-route-25             4f561a5 +   global route     -20     -64          -40   0         n/m     sized at global route; tree -90
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

@@ -31,27 +31,27 @@ channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of 4f561a5, frozen there (specification, section RTL
-freeze), and the testbench that of bench-13. CI passed on 221ab7b in 10 minutes. The slice's layout
+freeze), and the testbench that of bench-13. CI passed on 4a70d0a in 15 minutes, beside an eight-thread detailed route. The slice's layout
 figures are signoff's, from its full run on the slice of slice-route-6
 with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 (`runs/signoff.csv`); the bench of bench-13 adds case T42 and passes the
 slice's bench and mutants checks. The top's routed figures come from
 top-route-11, which routes the global route of top-route-9 (the first
 routed top of the frozen RTL) clean, and from signoff's full run on it,
-which fails. Its placed figures come from top-place-21, and its tree and
-global routing figures from top-route-15 and top-route-16, on the
-placement of top-place-20, whose flow placed the slices' tie cells in the
-column; all use a wire model measured on top-route-11. `runs/signoff.csv` still holds top-route-9's row. The design
-is not signed off.
+which fails. Its placed figures come from top-place-24, and its tree and
+global routing figures from top-route-25 on that placement, with the flow
+of 4a70d0a; all use a wire model measured on top-route-11.
+`runs/signoff.csv` still holds top-route-9's row. The design is not signed
+off.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 on the workload's seed, 976.6 over six seeds (missed) | testbench run workload, bench-9 |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -24.0 ps, TNS -162.1 ps, ideal clocks, with the wire model measured on the routed top (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-21 |
-| top timing after the clock tree at SS | met | WNS -352.4 ps on a north slice's scan output against the func bound of one period, since raised to two (91e3716); register paths -142.5 ps, mostly clock gate enables; TNS -32,355.6 ps, hold +13.2 ps, with the measured wire model (missed) | top-route-15 |
-| top timing at global routing at SS | met | WNS -377.4 ps on the same scan output, register paths -244.0 ps (grant loop), TNS -81,239.4 ps, hold -116.9 ps on the router's parasitics (missed); without repair between them, register paths read 47 ps and hold 150 ps worse than after the tree (top-route-16) | top-route-15 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -5.4 ps, TNS -22.5 ps, ideal clocks, with the wire model measured on the routed top, and the gate enables repaired against a gate clock 80 ps early (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-24 |
+| top timing after the clock tree at SS | met | WNS -89.9 ps, from `u_slice3`'s outputs 480 um along the north strip into the column; register paths -51.8 ps; TNS -4,489.9 ps; hold +19.4 ps at SS and +9.4 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15) | top-route-25 |
+| top timing at global routing at SS | met | after sizing on the router's parasitics WNS -20.1 ps in the grant loop, TNS -64.1 ps, hold -39.9 ps not repaired there (missed); before that sizing -140.3 ps, TNS -19,126.2 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-25 |
 | top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed); the repair round reached -149.3 ps on extracted parasitics and was not routed | top-route-11 |
 | top routing | M2 to M7, clean | detailed router clean after six iterations (3 h 52 min, 39.8 GB); signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; slack, clocks, electrical and goals open (`signoff/pending`); routing, drc and lvs failed only on their pending rows, which are now removed | top-route-11 |
@@ -63,7 +63,7 @@ is not signed off.
 | channels between slices | at most 12 um | 6 um | top-route-9 |
 | SLVT share | at most 28% a level | slice 16.2% routed; top 9.4% after the tree and routed | slice-route-6, top-route-9 |
 | static IR drop | slice 0.9%, top 2.0% | slice 0.33%; top 1.79% (VSS) and 1.36% (VDD) at the bump feed points | slice sign-off on 5657ddc, top-route-9 |
-| clock slew | at most 60 ps | slice 42.8 ps at TT; top 196.9 ps at TT after one unrepaired pass (missed) | slice-route-6, top-route-9 |
+| clock slew | at most 60 ps | slice 42.8 ps at TT; top 196.9 ps at TT after one unrepaired pass (missed); after the new tree, at SS on the tree's wire model, at most 95.2 ps into the trunk's buffers and 202.9 ps at a strip tree's leaf (not measured at TT or on routing) | slice-route-6, top-route-9, top-route-25 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 5657ddc |
 | power on the workload at TT | | slice 23.3 mW; top 200.6 mW with the eight slices | slice sign-off on 5657ddc, top-route-9 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on 2b29e1f |
@@ -127,14 +127,35 @@ Closed:
   are not signed off. `make signoff` builds both levels to GDS, runs signoff at each
   level and then the project's own checks.
 - Placed timing of the top within its target on the wire model measured
-  against extraction: -24.0 ps, TNS -162.1 ps (top-place-21). The final
+  against extraction: -5.4 ps, TNS -22.5 ps (top-place-24). The final
   merge and each strip have a placement region for global placement, so
   the merge's one-cycle pick stays in a 60 x 48 um region midway between
   the strips and no strip cell is pulled across the slice array; the
   detailed placement hook removes the regions again (top-place-19). Nets
   from strip to strip, such as the north slices' scan pins, run by the
   column's corners, and none crosses the slice array (top-place-20). The
-  slices' tie cells stand in the strips by their pins (top-place-21).
+  slices' tie cells and reset release flops stand in the strips by their
+  pins (top-place-21, -24). The repair at placement times the clock gates'
+  enables against a gate clock 80 ps early, as the tree gives it
+  (top-place-23).
+- The top's clock tree rebuilt around what its runs measured (top-route-20
+  to -25). Clock gates are split by location to at most 16 registers within
+  50 um, the tree builder clusters the gates' clock pins ten within 50 um,
+  and each strip's tree is built apart on a clock of its own, so that the
+  builder no longer pads the column to the strips: the column's tree went
+  from 1,135 to 645 ps, and the top's registers' mean arrival from 1,104.5
+  to about 775 ps. The trunk climbs the middle seam through four repeaters
+  in row slots left there for them (`trunk_slots.tcl`, held by the
+  floorplan check with its bad case), and each half strip has a repeater
+  halfway: the north tap's slew after the tree went from 825 to 43 ps at
+  SS. Clock nets route on M4 to M7, as the tree's wire model assumes. The
+  tree stage with setup repair takes 36 minutes instead of 81, and ends at
+  TNS -4.5 ns instead of -32.4 ns (top-route-25 against top-route-15).
+- Setup repair by sizing, and hold repair, on the router's parasitics at
+  global routing, with the resized and cloned cells legalized and routed
+  again: the global route of top-route-25 went from -140.3 ps and TNS
+  -19,126 ps to -20.1 ps and TNS -64 ps with setup repair alone; the hold
+  repair there has not yet run on a full design.
 - Flat timing across both levels with the in-context check of the slice
   budgets (`make flat-timing`, or `make flat-trial` on placed netlists
   without parasitics), a clock latency report, and the floorplan, pin and
@@ -165,35 +186,32 @@ Open:
   did not end on its own, and it cannot buffer on extracted parasitics
   (RSZ-0075, or GRT-0703 with placement estimates underneath), so no
   repaired database was routed.
-- Timing after the tree and at global routing misses (top-route-15, on
-  the placement of top-place-20). Setup repair after the tree takes 56
-  minutes and ends at -142.5 ps on register paths, most of them clock gate
-  enables: a gate's clock pin sits above its gated branch, about 240 ps
-  ahead of the registers' mean, while the enable's logic was timed with
-  ideal clocks at placement. On the router's parasitics register paths
-  read -244.0 ps and hold -116.9 ps, on the slices' outputs into the strip
-  merges and on the strips' pairs into the final merge. The tree's clock
-  wire model at M4 is now within 47 ps of the router for setup, against
-  308 ps of clock shift with the M6 model (top-route-12), but hold reads
-  150 ps worse on the router (top-route-16). No detailed route was
-  started. Repairing the gate enables at placement against a gate clock
-  240 ps early (`TOP_GATE_LATENCY`, off by default) takes the tree stage
-  from -198.4 to -115.7 ns of TNS and the worst enable from -314.5 to
-  -99.8 ps, but leaves the placed top at -142.2 ps (top-route-18); the
-  tree builder's level balancing changed nothing (top-route-17). Hold
-  across the strip roots is not addressed.
-- After the tree the clock trunk's north branch reaches its tap with 825 ps
-  of slew at SS: it rises through the middle seam, where no buffer can
-  stand; this is not repaired. The slices' `slice_id` pins were tied
-  through nets with up to 1.98 ns of slew (top-route-15); their tie cells
-  now stand by the pins (top-place-21), which no tree stage has measured
-  yet.
-- The tree builder cloned three winner clock gates of strip merges 2 and
-  3, and left the clones' enable and test enable pins on the original
-  gates' nets at up to 2.1 ns of slew against 320 ps (top-route-9 to
-  top-route-12). Slew is now repaired once more after the tree
-  (e1b8049); top-route-15's tree cloned no gate, so that repair has not
-  yet met a clone.
+- Timing after the tree and at global routing still misses on the new
+  tree (top-route-25). After the tree the worst paths run from
+  `u_slice3`'s outputs 480 um along the north strip into move control in
+  the column (-89.9 ps): the resizer spaced their repeaters 190 to 260 um
+  apart, where a repeater every 100 um gives about 60 ps per 100 um. A
+  wire length limit for the resizer is in the flow
+  (`TOP_MAX_WIRE_LENGTH`, off by default) and has not yet been judged. At
+  global routing, after sizing, the grant loop from `at_quota` into a
+  tenant's live count misses by 20.1 ps, and hold by 39.9 ps, strip merge
+  1 into strip merge 0; the hold repair at global routing that the flow
+  now makes has not run on a full design yet. No detailed route of the
+  new tree has finished.
+- Clock slew on the new tree, at SS on the tree's wire model: up to 95.2 ps
+  into the trunk's buffers and 202.9 ps at a strip tree's leaf
+  (top-route-25), against the limit of 60 ps, which sign-off reads on the
+  routed top. Neither is repaired. The slices' `slice_id` pins now see
+  under 2 ps.
+- On top-place-23's placement the tree builder left one split clock gate's
+  clock pin without a net. The tree stage now joins such a pin to the
+  nearest leaf net of `clk` (top-route-24), so that gate's registers are
+  clocked off the gates' tree and not balanced with them; why the builder
+  left it out is not known. The tree builder cloned three winner clock
+  gates in top-route-9 to -12 and left the clones' enables on the original
+  gates' nets; slew is repaired once more after the tree (e1b8049).
+  top-route-15's tree cloned none, and the trees since were not checked for
+  clones.
 - Nets that cross the slice array have no rows for repeaters: the seams
   between slices have none, and repeaters placed over a slice are moved to
   the array's edge. The worst routed slew (2.3 ns) is on `scan_in[5]`,

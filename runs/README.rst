@@ -69,6 +69,8 @@ top-place-23             4f561a5 +   placement        -3      -4           n/m  
 top-route-24             4f561a5 +   global route     -220    -21,260      -100  0         n/m     tree -80, TNS -4,500
 top-place-24             4f561a5 +   placement        -5      -23          n/m   n/m       n/m     56,868 cells
 top-route-25             4f561a5 +   global route     -20     -64          -40   0         n/m     sized at global route; tree -90
+top-place-25             4f561a5 +   placement        -1      -1           n/m   n/m       n/m     59,222 cells
+top-route-26             4f561a5 +   global route     -2      -2           -40   0         n/m     sized and hold at global route; tree -125
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

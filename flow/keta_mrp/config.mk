@@ -111,8 +111,10 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_ports.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/place_resize.tcl
 # The longest wire that slew and capacitance repair leaves between repeaters,
-# in um; 0 leaves the resizer's own limit (wire_length.tcl).
-export TOP_MAX_WIRE_LENGTH ?= 0
+# in um; 0 leaves the resizer's own limit (wire_length.tcl). At 100 every
+# register path met after the tree and global routing ended at -1.6 ps,
+# against -51.8 and -20.1 ps with the resizer's own limit (top-route-26).
+export TOP_MAX_WIRE_LENGTH ?= 100
 export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 # How far ahead of the registers the tree puts a clock gate's clock pin, in
 # ps, for setup repair at placement; 0 leaves it out (place_repair.tcl).

@@ -38,9 +38,10 @@ with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 slice's bench and mutants checks. The top's routed figures come from
 top-route-11, which routes the global route of top-route-9 (the first
 routed top of the frozen RTL) clean, and from signoff's full run on it,
-which fails. Its placed figures come from top-place-24, and its tree and
-global routing figures from top-route-25 on that placement, with the flow
-of 4a70d0a; all use a wire model measured on top-route-11.
+which fails. Its placed figures come from top-place-25, and its tree and
+global routing figures from top-route-26 on that placement, with the flow
+of the commit that adds its record; all use a wire model measured on
+top-route-11.
 `runs/signoff.csv` still holds top-route-9's row. The design is not signed
 off.
 
@@ -49,9 +50,9 @@ off.
 | throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 on the workload's seed, 976.6 over six seeds (missed) | testbench run workload, bench-9 |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
-| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -5.4 ps, TNS -22.5 ps, ideal clocks, with the wire model measured on the routed top, and the gate enables repaired against a gate clock 80 ps early (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-24 |
-| top timing after the clock tree at SS | met | WNS -89.9 ps, from `u_slice3`'s outputs 480 um along the north strip into the column; register paths -51.8 ps; TNS -4,489.9 ps; hold +19.4 ps at SS and +9.4 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15) | top-route-25 |
-| top timing at global routing at SS | met | after sizing on the router's parasitics WNS -20.1 ps in the grant loop, TNS -64.1 ps, hold -39.9 ps not repaired there (missed); before that sizing -140.3 ps, TNS -19,126.2 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-25 |
+| top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1.1 ps, TNS -1.1 ps, ideal clocks, with the wire model measured on the routed top, the gate enables repaired against a gate clock 80 ps early and repeaters at most 100 um apart (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-25 |
+| top timing after the clock tree at SS | met | WNS -124.5 ps, from `u_slice7`'s outputs along the south strip into the column; register paths +0.2 ps; TNS -1,476.3 ps; hold +19.4 ps at SS and +9.9 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15) | top-route-26 |
+| top timing at global routing at SS | met | after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-26 |
 | top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed); the repair round reached -149.3 ps on extracted parasitics and was not routed | top-route-11 |
 | top routing | M2 to M7, clean | detailed router clean after six iterations (3 h 52 min, 39.8 GB); signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; slack, clocks, electrical and goals open (`signoff/pending`); routing, drc and lvs failed only on their pending rows, which are now removed | top-route-11 |
@@ -127,7 +128,7 @@ Closed:
   are not signed off. `make signoff` builds both levels to GDS, runs signoff at each
   level and then the project's own checks.
 - Placed timing of the top within its target on the wire model measured
-  against extraction: -5.4 ps, TNS -22.5 ps (top-place-24). The final
+  against extraction: -1.1 ps, TNS -1.1 ps (top-place-25). The final
   merge and each strip have a placement region for global placement, so
   the merge's one-cycle pick stays in a 60 x 48 um region midway between
   the strips and no strip cell is pulled across the slice array; the
@@ -137,7 +138,8 @@ Closed:
   slices' tie cells and reset release flops stand in the strips by their
   pins (top-place-21, -24). The repair at placement times the clock gates'
   enables against a gate clock 80 ps early, as the tree gives it
-  (top-place-23).
+  (top-place-23), and slew repair keeps repeaters at most 100 um apart
+  (top-place-25).
 - The top's clock tree rebuilt around what its runs measured (top-route-20
   to -25). Clock gates are split by location to at most 16 registers within
   50 um, the tree builder clusters the gates' clock pins ten within 50 um,
@@ -149,13 +151,14 @@ Closed:
   floorplan check with its bad case), and each half strip has a repeater
   halfway: the north tap's slew after the tree went from 825 to 43 ps at
   SS. Clock nets route on M4 to M7, as the tree's wire model assumes. The
-  tree stage with setup repair takes 36 minutes instead of 81, and ends at
-  TNS -4.5 ns instead of -32.4 ns (top-route-25 against top-route-15).
+  tree stage with setup repair takes 46 minutes instead of 81, and ends
+  with every register path met and TNS -1.5 ns instead of -32.4 ns
+  (top-route-26 against top-route-15).
 - Setup repair by sizing, and hold repair, on the router's parasitics at
   global routing, with the resized and cloned cells legalized and routed
-  again: the global route of top-route-25 went from -140.3 ps and TNS
-  -19,126 ps to -20.1 ps and TNS -64 ps with setup repair alone; the hold
-  repair there has not yet run on a full design.
+  again: the global route of top-route-26 went from -121.0 ps, TNS
+  -14,670 ps and hold -101.2 ps to -1.6 ps, TNS -1.6 ps and hold -40.1 ps
+  on one path, in 58 minutes.
 - Flat timing across both levels with the in-context check of the slice
   budgets (`make flat-timing`, or `make flat-trial` on placed netlists
   without parasitics), a clock latency report, and the floorplan, pin and
@@ -186,18 +189,16 @@ Open:
   did not end on its own, and it cannot buffer on extracted parasitics
   (RSZ-0075, or GRT-0703 with placement estimates underneath), so no
   repaired database was routed.
-- Timing after the tree and at global routing still misses on the new
-  tree (top-route-25). After the tree the worst paths run from
-  `u_slice3`'s outputs 480 um along the north strip into move control in
-  the column (-89.9 ps): the resizer spaced their repeaters 190 to 260 um
-  apart, where a repeater every 100 um gives about 60 ps per 100 um. A
-  wire length limit for the resizer is in the flow
-  (`TOP_MAX_WIRE_LENGTH`, off by default) and has not yet been judged. At
-  global routing, after sizing, the grant loop from `at_quota` into a
-  tenant's live count misses by 20.1 ps, and hold by 39.9 ps, strip merge
-  1 into strip merge 0; the hold repair at global routing that the flow
-  now makes has not run on a full design yet. No detailed route of the
-  new tree has finished.
+- Timing at global routing misses narrowly on the new tree
+  (top-route-26): setup by 1.6 ps, and hold by 40.1 ps on one path inside
+  strip merge 0 (`even_search` to `held_index[12]`), which the hold repair
+  there could not mend. After the tree the far slices' outputs into move
+  control still miss (-124.5 ps), since one piece of `u_slice7`'s net
+  stays 456 ps long under the wire length limit; repair at global routing
+  brought them to -1.6 ps. The step that moves cells off the slice array moved 598 cells
+  after that hold repair, most of them its new buffers. No detailed route
+  of the new tree has finished; one of top-route-25's global route was
+  started in this session and had not ended when it closed.
 - Clock slew on the new tree, at SS on the tree's wire model: up to 95.2 ps
   into the trunk's buffers and 202.9 ps at a strip tree's leaf
   (top-route-25), against the limit of 60 ps, which sign-off reads on the

@@ -170,6 +170,7 @@ proc ::clock_tree_synthesis {args} {
     incr dropped
   }
   puts "Clock pins joined after the tree builder: $dropped"
+  source [file join $::top_flow clock_leaves.tcl]
   source [file join $::top_flow clock_trunk.tcl]
   source [file join $::top_flow clock_ports.tcl]
   source [file join $::top_flow legalize.tcl]

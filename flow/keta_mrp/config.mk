@@ -148,6 +148,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 # more than this many registers, is split by location (clock_gates.tcl).
 export TOP_GATE_SPAN = 50
 export TOP_GATE_SINKS = 16
+# A leaf net of the tree whose loads span more than this many um, or that
+# has more than this many loads, is split into groups behind buffers of
+# their own (clock_leaves.tcl).
+export TOP_LEAF_SPAN ?= 40
+export TOP_LEAF_SINKS ?= 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
@@ -163,7 +168,7 @@ export SKIP_REPORT_METRICS = 1
 
 ifdef RESULTS_DIR
 top_default_goal := $(.DEFAULT_GOAL)
-$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,wire_rc.tcl wire_length.tcl clock_tree.tcl clock_gates.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
+$(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,wire_rc.tcl wire_length.tcl clock_tree.tcl clock_gates.tcl clock_leaves.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
   $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl scan.tcl array.tcl)
 .DEFAULT_GOAL := $(top_default_goal)
 endif

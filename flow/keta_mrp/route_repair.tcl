@@ -75,10 +75,14 @@ global_route -start_incremental
 repair_design_helper
 # On top-route-11 setup repair held at -149.3 ps on one scan output from
 # its 315th round on, and neither -max_iterations 300 nor -repair_tns 10
-# ended it before 390 rounds. It is therefore left to end on its own, and
-# TOP_SETUP_REPAIR=0 leaves it out.
+# ended it before 390 rounds. Every buffer that it tried there failed
+# (RSZ-0075), since the resizer reads the nets that it changes as wire load
+# models. It therefore only sizes, swaps pins and clones, as at global
+# routing. Neither -max_passes 20 nor -max_iterations 40 bounded its rounds
+# on top-route-11's route (past 180 and 77 rounds), so it is left to end on
+# its own, and TOP_SETUP_REPAIR=0 leaves it out.
 if {$::env(TOP_SETUP_REPAIR)} {
-  repair_timing_helper -setup
+  repair_timing_helper -setup -skip_buffering -skip_buffer_removal
 }
 repair_timing_helper -hold
 

@@ -64,7 +64,7 @@ off.
 | channels between slices | at most 12 um | 6 um | top-route-9 |
 | SLVT share | at most 28% a level | slice 16.2% routed; top 9.4% after the tree and routed | slice-route-6, top-route-9 |
 | static IR drop | slice 0.9%, top 2.0% | slice 0.33%; top 1.79% (VSS) and 1.36% (VDD) at the bump feed points | slice sign-off on 5657ddc, top-route-9 |
-| clock slew | at most 60 ps | slice 42.8 ps at TT; top 196.9 ps at TT after one unrepaired pass (missed); after the new tree, at SS on the tree's wire model, at most 95.2 ps into the trunk's buffers and 202.9 ps at a strip tree's leaf (not measured at TT or on routing) | slice-route-6, top-route-9, top-route-25 |
+| clock slew | at most 60 ps | slice 42.8 ps at TT; top 196.9 ps at TT after one unrepaired pass (missed); on the new tree, at register clock pins at SS on the tree's wire model, 206.0 ps with the builder's leaf nets (top-route-26) and 51.2 ps with leaf nets over 40 um split (top-route-29; not yet measured at TT or on routing) | slice-route-6, top-route-9, top-route-29 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 5657ddc |
 | power on the workload at TT | | slice 23.3 mW; top 200.6 mW with the eight slices | slice sign-off on 5657ddc, top-route-9 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on 2b29e1f |
@@ -199,11 +199,15 @@ Open:
   after that hold repair, most of them its new buffers. No detailed route
   of the new tree has finished; one of top-route-25's global route was
   started in this session and had not ended when it closed.
-- Clock slew on the new tree, at SS on the tree's wire model: up to 95.2 ps
-  into the trunk's buffers and 202.9 ps at a strip tree's leaf
-  (top-route-25), against the limit of 60 ps, which sign-off reads on the
-  routed top. Neither is repaired. The slices' `slice_id` pins now see
-  under 2 ps.
+- Clock slew on the new tree, against the limit of 60 ps at register clock
+  pins at TT, which sign-off reads on the routed top. The tree builder's
+  strip leaf nets spanned up to 190 um, with up to 206.0 ps at SS on the
+  tree's wire model (top-route-26). Leaf nets over 40 um are now split after
+  the builder (`clock_leaves.tcl`), which gives at most 51.2 ps there
+  (top-route-29); no routed top has this tree yet. The trunk's own buffers
+  see up to 95.2 ps at their inputs (top-route-25), which the limit does not
+  cover but which widens the spread of arrivals. The slices' `slice_id`
+  pins now see under 2 ps.
 - On top-place-23's placement the tree builder left one split clock gate's
   clock pin without a net. The tree stage now joins such a pin to the
   nearest leaf net of `clk` (top-route-24), so that gate's registers are

@@ -35,16 +35,6 @@ puts "Trunk slots opened: $opened"
 set_wire_rc -clock -layer M4
 source [file join $::top_flow wire_rc.tcl]
 
-# scan enable
-# The functional constraints hold scan_en at 0, so placement left its 11,500
-# loads on one unbuffered net. The case is lifted for one repair_design pass,
-# which builds its buffer tree for shift mode, and the constraints are read
-# again after the clock tree.
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design_helper
-set_case_analysis 0 [get_ports scan_en]
-
 # clock gates in the tree's flavor, as in the slice
 set gates 0
 foreach inst [$block getInsts] {
@@ -55,6 +45,19 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates in LVT: $gates"
 source [file join $::top_flow clock_gates.tcl]
+
+# scan enable
+# The functional constraints hold scan_en at 0, so placement left its 11,500
+# loads on one unbuffered net. The case is lifted for one repair_design pass,
+# which builds its buffer tree for shift mode, and the constraints are read
+# again after the clock tree. The pass follows the split of the clock gates,
+# whose new gates' test enables joined one leaf net of that tree when it came
+# first: at global routing two of them saw 643 and 1,467 ps of slew
+# (top-route-26).
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 
 # The tree builder would put the eight slices on a macro tree of its own,
 # rooted in the west column. Their clock pins leave the net here and are

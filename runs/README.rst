@@ -72,7 +72,7 @@ top-route-25             4f561a5 +   global route     -20     -64          -40  
 top-place-25             4f561a5 +   placement        -1      -1           n/m   n/m       n/m     59,222 cells
 top-route-26             4f561a5 +   global route     -2      -2           -40   0         n/m     sized and hold at global route; tree -125
 top-route-28             4f561a5 +   clock tree       -98     -1,659       +10   n/m       n/m     sink clusters of 12 within 30 um
-top-route-29             4f561a5 +   clock tree       -124    -2,071       +9    n/m       n/m     leaf nets split; clock slew 51 ps
+top-route-29             4f561a5 +   global route     -32     -96          -16   0         n/m     leaf nets split; clock slew 51 ps
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -169,7 +169,9 @@ which left strip leaf nets up to 132 um long and the worst register clock
 slew at 197.5 ps at SS; its WNS and TNS are from the last line of its setup
 repair. top-route-29 split every leaf net longer than 40 um after the tree
 builder, which took the worst register clock slew at SS on the tree's wire
-model from 206.0 to 51.2 ps.
+model from 206.0 to 51.2 ps; at global routing it ended at -31.8 ps on a
+clock gate enable and hold -16.4 ps, against -1.6 and -40.1 ps on
+top-route-26.
 top-route-10 repaired setup at placement, which took the placed top from
 -418.8 to +8.35 ps, and went on to global routing. top-route-11 routed
 top-route-9's global route clean in six iterations, and its timing came

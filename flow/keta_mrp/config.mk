@@ -181,6 +181,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 # (global_route_repair.tcl).
 export TOP_GRT_SETUP_REPAIR ?= 1
 export TOP_GRT_HOLD_REPAIR ?= 1
+# Slew and capacitance repaired again on the router's parasitics, before
+# setup and hold (grt_slew_repair.tcl; off, since its trial on top-route-29
+# was on pace to take about an hour).
+export TOP_GRT_SLEW_REPAIR ?= 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 

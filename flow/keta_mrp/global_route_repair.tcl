@@ -13,6 +13,11 @@ source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
+# slew and capacitance again on the router's parasitics (grt_slew_repair.tcl)
+if {[info exists ::env(TOP_GRT_SLEW_REPAIR)] && $::env(TOP_GRT_SLEW_REPAIR)} {
+  source [file join [file dirname [info script]] grt_slew_repair.tcl]
+}
+
 # Setup repair by sizing on the router's parasitics stalled at -310.8 ps on
 # top-route-10's tree, and its buffer removal took repeaters off long wires
 # (-515.7 ps after 437 rounds on top-route-12). On the tree of top-route-23

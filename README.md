@@ -52,7 +52,7 @@ off.
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1.1 ps, TNS -1.1 ps, ideal clocks, with the wire model measured on the routed top, the gate enables repaired against a gate clock 80 ps early and repeaters at most 100 um apart (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-25 |
 | top timing after the clock tree at SS | met | WNS -124.5 ps, from `u_slice7`'s outputs along the south strip into the column; register paths +0.2 ps; TNS -1,476.3 ps; hold +19.4 ps at SS and +9.9 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15) | top-route-26 |
-| top timing at global routing at SS | met | after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-26 |
+| top timing at global routing at SS | met | after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; with leaf nets split (top-route-29) -31.8 ps on a clock gate enable and hold -16.4 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-26 |
 | top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed); the repair round reached -149.3 ps on extracted parasitics and was not routed | top-route-11 |
 | top routing | M2 to M7, clean | detailed router clean after six iterations (3 h 52 min, 39.8 GB); signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; slack, clocks, electrical and goals open (`signoff/pending`); routing, drc and lvs failed only on their pending rows, which are now removed | top-route-11 |
@@ -154,6 +154,12 @@ Closed:
   tree stage with setup repair takes 46 minutes instead of 81, and ends
   with every register path met and TNS -1.5 ns instead of -32.4 ns
   (top-route-26 against top-route-15).
+- Leaf nets of the top's tree that span more than 40 um are split after the
+  tree builder, each group on a copy of the leaf buffer at its centre
+  (`clock_leaves.tcl`): the builder's own clustering left strip leaf nets
+  up to 190 um long, and limits on it only shortened them to 132 um
+  (top-route-28). The worst register clock slew at SS on the tree's wire
+  model fell from 206.0 to 51.2 ps (top-route-29).
 - Setup repair by sizing, and hold repair, on the router's parasitics at
   global routing, with the resized and cloned cells legalized and routed
   again: the global route of top-route-26 went from -121.0 ps, TNS
@@ -188,17 +194,29 @@ Open:
   -149.3 ps by sizing, held there by a slice scan output. Its setup repair
   did not end on its own, and it cannot buffer on extracted parasitics
   (RSZ-0075, or GRT-0703 with placement estimates underneath), so no
-  repaired database was routed.
+  repaired database was routed. The detailed route of top-route-26's
+  global route (top-route-27, eight threads) had not finished at this
+  commit.
 - Timing at global routing misses narrowly on the new tree
   (top-route-26): setup by 1.6 ps, and hold by 40.1 ps on one path inside
   strip merge 0 (`even_search` to `held_index[12]`), which the hold repair
-  there could not mend. After the tree the far slices' outputs into move
-  control still miss (-124.5 ps), since one piece of `u_slice7`'s net
-  stays 456 ps long under the wire length limit; repair at global routing
-  brought them to -1.6 ps. The step that moves cells off the slice array moved 598 cells
-  after that hold repair, most of them its new buffers. No detailed route
-  of the new tree has finished; one of top-route-25's global route was
-  started in this session and had not ended when it closed.
+  there could not mend: both flops hang on one leaf net 190 um long, with
+  163 ps of skew between them. With leaf nets split (top-route-29) hold
+  misses by 16.4 ps on a slice output into strip merge 1, and setup by
+  31.8 ps on clock gate enables, led by the grant loop's ring gate, whose
+  cause on the router's parasitics was not found. After the tree the far
+  slices' outputs into move control still miss (-124.5 ps), since one piece
+  of `u_slice7`'s net stays 456 ps long under the wire length limit; repair
+  at global routing brought them to -1.6 ps. The step that moves cells off
+  the slice array moved about 600 cells after that hold repair, most of them
+  its new buffers.
+- Slew at global routing: 404 pins exceed Liberty's 320 ps on the router's
+  parasitics of top-route-26, though slew is repaired on placement
+  estimates there; a second pass on the router's parasitics was on pace to
+  take an hour and was stopped (top-route-29). The split clock gates' test
+  enables saw up to 1,467 ps, since they joined one leaf of the scan
+  enable's tree; that tree is now built after the split (8d85e4e), which no
+  run has yet.
 - Clock slew on the new tree, against the limit of 60 ps at register clock
   pins at TT, which sign-off reads on the routed top. The tree builder's
   strip leaf nets spanned up to 190 um, with up to 206.0 ps at SS on the
@@ -283,6 +301,7 @@ Python 3 with pytest, and Rumur (Debian package `rumur`) for the models.
 | `make slice-eco` | hold, slew and clock slew repair on the routed slice (its routing step does not converge yet) |
 | `make top-place`, `make top-timing` | the top through placement on the slice abstract, and its timing at both corners |
 | `make top-final`, `make top-report` | the top through clock tree, routing and GDS, and a stage's report a corner at a time |
+| `make top-route-repair` | a repair round on the routed top: the clock balanced again, then slew, sizing and hold repair on extracted parasitics, and the changed nets routed again |
 | `make handoff`, `make signoff` | the hand-off views, and both levels from a clean checkout to sign-off |
 | `make bench-long` | the sequence-wrap run, about 90 minutes |
 | `make flat-timing`, `make flat-trial` | flat timing of both levels with every slice in context, with parasitics or as a placement trial |

@@ -71,6 +71,7 @@ top-place-24             4f561a5 +   placement        -5      -23          n/m  
 top-route-25             4f561a5 +   global route     -20     -64          -40   0         n/m     sized at global route; tree -90
 top-place-25             4f561a5 +   placement        -1      -1           n/m   n/m       n/m     59,222 cells
 top-route-26             4f561a5 +   global route     -2      -2           -40   0         n/m     sized and hold at global route; tree -125
+top-route-27             4f561a5 +   detailed route   -63     -2,165       -21   0         0       routed clean in 7 iterations
 top-route-28             4f561a5 +   clock tree       -98     -1,659       +10   n/m       n/m     sink clusters of 12 within 30 um
 top-route-29             4f561a5 +   global route     -32     -96          -16   0         n/m     leaf nets split; clock slew 51 ps
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
@@ -164,6 +165,11 @@ top-route-14 modelled clock wires at M4 and repaired slew after the tree,
 and its setup repair after the tree ended at -83.0 ps instead of
 -148.0 ps on the same placement; its TNS is that of the repair's endpoint
 sum.
+top-route-27 routed top-route-26's global route clean in seven
+iterations (5 h 8 min); before any repair after routing it reads -63.4 ps
+at SS and hold -20.7 ps at FF, against -546.2 and -163.7 ps on
+top-route-11. Its repair round's clock balance put one slice 252 ps late
+and was stopped.
 top-route-28 limited the tree builder's sink clusters to 12 within 30 um,
 which left strip leaf nets up to 132 um long and the worst register clock
 slew at 197.5 ps at SS; its WNS and TNS are from the last line of its setup

@@ -1,0 +1,79 @@
+top-route-27: detailed route of top-route-26's global route
+============================================================
+
+Top-route-26's global routing database (work folder q51c, the flow of
+692e181, RTL of 4f561a5) through the flow's stock detailed route with its
+64-iteration limit, at eight threads. It is the first detailed route of
+the rebuilt clock tree (top-route-20 to -26). Other runs of four threads
+and CI shared the machine during it.
+
+Detailed routing
+----------------
+
+The route ended clean after seven iterations in 5 h 8 min, at a peak of
+37.0 GB, and ``check_antennas`` finds no violation:
+
+=========  ==========  =========
+Iteration  Violations  Time
+=========  ==========  =========
+0          31,322      65.4 min
+1          5,060       108.5 min
+2          3,686       77.6 min
+3          159         41.8 min
+4          7           7.3 min
+5          1           3.1 min
+6          0           4.0 min
+=========  ==========  =========
+
+Iterations 0 to 3 ran 26 to 44% longer than top-route-11's, beside runs
+of four threads and CI. The routed top has 1,704,395 um of wire (M2
+322,296, M3 354,383, M4 434,068, M5 300,358, M6 192,756, M7 100,532 um)
+and 909,381 vias.
+
+Routed timing
+-------------
+
+``report_stage.tcl`` on the routed database with its own extraction, one
+corner a session, both side by side (as ``make top-report
+TOP_STAGE=5_2_route`` runs them one after the other), before any repair
+after routing:
+
+==================================  ==================  ==================
+Figure                              top-route-11        top-route-27
+                                    (old tree)          (new tree)
+==================================  ==================  ==================
+Setup WNS / TNS at SS               -546.2 / -213,028   -63.4 / -2,165.3
+Setup WNS at FF                     +25.9               +210.9
+Hold WNS at SS, FF                  -135.0, -163.7      +0.5, -20.7
+Hold TNS at FF                      n/m                 -37.9
+Top registers' mean clock arrival   n/m                 778.5 ps
+Slice registers against that mean   n/m                 -84.0 to -14.3 ps
+==================================  ==================  ==================
+
+The worst setup paths run from strip merge 3 into the final merge
+(``pair_seq[30]`` to ``order_early[1][0]``, -63.4 ps), from ``u_slice5``
+into strip merge 2 (-52.1 ps), and inside tenant state (-48.9 ps). The
+worst hold path is the one that global routing could not mend, from
+``even_search`` to ``held_index[12]`` in strip merge 0 (-20.7 ps at FF),
+both on one leaf net 190 um long; top-route-29's leaf split removes that
+net. The slices' registers are clocked 14 to 84 ps before the top's mean,
+since the trunk was balanced on placement parasitics, so the slices' port
+registers lie outside the 30 ps window.
+
+Repair round
+------------
+
+``make top-route-repair`` (the flow of 8d79056) started on a copy of this
+database (work folder q51cR, 6 threads). Its clock balance on the extracted
+clock nets brought the strips and seven slices to 826 to 848 ps against the
+column's 831.5 ps, but put ``u_slice0`` at 1,083.8 ps, 252 ps late, with
+36 delay buffers at the slices. That overshoot would have set slice 0's
+paths hundreds of ps off, so the round was stopped before its setup repair
+ended, and nothing of it was routed. Why the balance overshoots on one
+slice was not found.
+
+Not run
+-------
+
+Fill, the final report, the GDS and signoff's full run were started on
+this database after the route; their results are not in this record.

@@ -7,16 +7,17 @@ copies of one hardened match slice (`mrp_slice`, 1,024 entries in four
 merges the searches, spills over-quota appends to host memory and holds the
 registers. It is built in ASAP7 at 800 MHz.
 
-<img src="doc/images/keta_mrp_routed.png" width="600" alt="routed keta_mrp: eight slices in two rows, the west column with a wide band of vertical wiring over its cells, and the buses in both strips">
+<img src="doc/images/keta_mrp_routed.png" width="600" alt="routed keta_mrp: eight slices in two rows, the west column with a wide band of vertical wiring, and the buses in both strips, with no wire across the slice array">
 
-The top of run top-route-11, routed clean, without its power grid
-(`flow/keta_mrp/picture.tcl`, scaled to 1,200 pixels): the slices stand
-in two rows between the north and south strips, and the west column holds
-the rest of the top. The column's short nets leave M2 and M3 for M4 and
-M5, which shows as the wide band of vertical wiring over the column's
-cells. The placed top of run top-place-19 is in
-`doc/images/keta_mrp_placed.png`, with the final merge's dense block at the
-column's east edge, midway between the strips.
+The top of run top-route-27, routed clean, without its power grid
+(`flow/keta_mrp/picture.tcl`, scaled to 1,200 pixels with ImageMagick's
+`convert`): the slices stand in two rows between the north and south
+strips, and the west column holds the rest of the top. The column's short
+nets leave M2 and M3 for M4 and M5, which shows as the wide band of
+vertical wiring over the column's cells. The picture shows no wire across
+the slice array: nets from strip to strip run by the column's corners. The placed top of run
+top-place-19 is in `doc/images/keta_mrp_placed.png`, with the final merge's
+dense block at the column's east edge, midway between the strips.
 
 <img src="doc/images/mrp_slice_routed.png" width="300" alt="routed mrp_slice: four SRAMs along the south edge in two facing pairs, the logic above them and the pins on the north edge">
 
@@ -31,14 +32,15 @@ channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of 4f561a5, frozen there (specification, section RTL
-freeze), and the testbench that of bench-13. CI passed on 692e181 in 19 minutes, beside an eight-thread detailed route. The slice's layout
+freeze), and the testbench that of bench-13. CI passed on 8d79056 in 17 minutes, beside an eight-thread detailed route; the commits after it change only `runs/` and this file. The slice's layout
 figures are signoff's, from its full run on the slice of slice-route-6
 with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 (`runs/signoff.csv`); the bench of bench-13 adds case T42 and passes the
-slice's bench and mutants checks. The top's routed figures come from
-top-route-11, which routes the global route of top-route-9 (the first
-routed top of the frozen RTL) clean, and from signoff's full run on it,
-which fails. Its placed figures come from top-place-25, and its tree and
+slice's bench and mutants checks. The top's routed timing comes from
+top-route-27, which routes the global route of top-route-26 (the rebuilt
+clock tree) clean; its sign-off figures come from top-route-11, which
+routes the global route of top-route-9 (the first routed top of the frozen
+RTL) clean, and from signoff's full run on it, which fails. Its placed figures come from top-place-25, and its tree and
 global routing figures from top-route-26 on that placement, with the flow
 of the commit that adds its record; all use a wire model measured on
 top-route-11.
@@ -53,8 +55,8 @@ off.
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1.1 ps, TNS -1.1 ps, ideal clocks, with the wire model measured on the routed top, the gate enables repaired against a gate clock 80 ps early and repeaters at most 100 um apart (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-25 |
 | top timing after the clock tree at SS | met | WNS -124.5 ps, from `u_slice7`'s outputs along the south strip into the column; register paths +0.2 ps; TNS -1,476.3 ps; hold +19.4 ps at SS and +9.9 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15) | top-route-26 |
 | top timing at global routing at SS | met | after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; with leaf nets split (top-route-29) -31.8 ps on a clock gate enable and hold -16.4 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-26 |
-| top routed timing | met | WNS -546.2 ps at SS, +25.9 ps at FF, hold -135.0 ps at SS and -163.7 ps at FF, before any repair after routing (missed); the repair round reached -149.3 ps on extracted parasitics and was not routed | top-route-11 |
-| top routing | M2 to M7, clean | detailed router clean after six iterations (3 h 52 min, 39.8 GB); signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
+| top routed timing | met | WNS -63.4 ps (TNS -2,165 ps) at SS, +210.9 ps at FF, hold +0.5 ps at SS and -20.7 ps at FF, before any repair after routing (missed); on the old tree -546.2 ps and hold -163.7 ps (top-route-11) | top-route-27 |
+| top routing | M2 to M7, clean | detailed router clean after seven iterations on the new tree (5 h 8 min, 37.0 GB, top-route-27), and after six on the old (3 h 52 min, 39.8 GB); on the old, signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; slack, clocks, electrical and goals open (`signoff/pending`); routing, drc and lvs failed only on their pending rows, which are now removed | top-route-11 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
 | top size | sign-off ceiling of 42,000 logic cells | 41,806 logic cells, 45,139 mapped, with the slices boxed | size check on 4f561a5, top-route-9 |
@@ -184,19 +186,22 @@ Closed:
 
 Open:
 
-- The routed top is not repaired or signed off. top-route-11 routed
-  top-route-9's global route clean in six iterations, and its timing came
-  out as after top-route-9's one pass: -546.2 ps at SS in the grant loop
-  and the slot launch to the far slices, and hold -135.0 ps at SS and
-  -163.7 ps at FF on the request port's input flops. signoff's routing and
-  LVS pass on it. The repair round after routing (`make
-  top-route-repair`) mends its slews with 524 buffers and then reaches
-  -149.3 ps by sizing, held there by a slice scan output. Its setup repair
-  did not end on its own, and it cannot buffer on extracted parasitics
-  (RSZ-0075, or GRT-0703 with placement estimates underneath), so no
-  repaired database was routed. The detailed route of top-route-26's
-  global route (top-route-27, eight threads) had not finished at this
-  commit.
+- The routed top is not repaired or signed off. top-route-27 routed
+  top-route-26's global route clean in seven iterations (5 h 8 min), with
+  no antenna violation. Before any repair after routing it reads -63.4 ps
+  at SS (strip merge 3 into the final merge, and `u_slice5` into strip
+  merge 2) and hold -20.7 ps at FF on the strip merge 0 path that global
+  routing could not mend; the slices' registers are clocked 14 to 84 ps
+  before the top's mean. The repair round after routing (`make
+  top-route-repair`) balanced the trunk again on extracted parasitics but
+  put `u_slice0` 252 ps late, so it was stopped and nothing of it was
+  routed; why the balance overshoots there is not known. The round now
+  sizes only, since on top-route-11 every buffer of its setup repair failed
+  (RSZ-0075), and that repair does not end on its own. Fill, GDS and
+  signoff's full run on top-route-27 were started after its route, and
+  their results are not in the repository. top-route-11, the old tree's
+  clean route, read -546.2 ps and hold -163.7 ps, and signoff's routing and
+  LVS passed on it.
 - Timing at global routing misses narrowly on the new tree
   (top-route-26): setup by 1.6 ps, and hold by 40.1 ps on one path inside
   strip merge 0 (`even_search` to `held_index[12]`), which the hold repair

@@ -95,7 +95,11 @@ proc delay_chain {load_pins count location} {
 }
 
 # Closes the gap to a target from the latency that latency_command reads:
-# one buffer to learn its delay, then the rest in one go, then single steps.
+# one buffer, then a second to learn what one more buffer of the chain adds,
+# then the rest in one go, then single steps. The first buffer's own step
+# is not taken for the rest: after routing it also takes the routed net's
+# load off the old pin, and on top-route-27 it read 8.0 ps where each further
+# buffer added 25 ps, so 13 more put u_slice0 252 ps late.
 proc close_gap {load_pins location latency_command target} {
   set before [{*}$latency_command]
   if {$target - $before <= $::balance_threshold} {
@@ -103,7 +107,16 @@ proc close_gap {load_pins location latency_command target} {
   }
   delay_chain $load_pins 1 $location
   set added 1
-  set step [expr {[{*}$latency_command] - $before}]
+  set first [{*}$latency_command]
+  if {$first - $before < 1.0} {
+    utl::error FLW 54 "a delay buffer added [format %.2f [expr {$first - $before}]] ps"
+  }
+  if {$target - $first <= $::balance_threshold} {
+    return $added
+  }
+  delay_chain $load_pins 1 $location
+  incr added
+  set step [expr {[{*}$latency_command] - $first}]
   if {$step < 1.0} {
     utl::error FLW 54 "a delay buffer added [format %.2f $step] ps"
   }

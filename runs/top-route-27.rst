@@ -69,8 +69,50 @@ clock nets brought the strips and seven slices to 826 to 848 ps against the
 column's 831.5 ps, but put ``u_slice0`` at 1,083.8 ps, 252 ps late, with
 36 delay buffers at the slices. That overshoot would have set slice 0's
 paths hundreds of ps off, so the round was stopped before its setup repair
-ended, and nothing of it was routed. Why the balance overshoots on one
-slice was not found.
+ended, and nothing of it was routed.
+
+The balance learns a chain's step from its first buffer. A script that ran
+the balance's steps for ``u_slice0`` alone on this database, with the
+report's extraction, printed::
+
+    start u_slice0 721.0 column 831.5
+    chain of 1: u_slice0 721.0 -> 729.0
+    chain of 13: u_slice0 729.0 -> 1058.5
+
+The first buffer added 8.0 ps and each further buffer of the chain about
+25 ps. Besides its own delay the first buffer puts its small input on the
+routed net in place of the trunk buffer's, which is taken to speed that
+net; this was reasoned and not measured apart. From 070817f the balance learns the step from
+the second buffer; the same script then gave 721.0, 729.0, 754.4 and, with
+three more, 830.4 ps against the target of 831.5 ps.
+
+The round then ran again on the same copy with that balance (the flow of
+070817f, 4 threads, 16 minutes), up to its incremental global route:
+
+==========================================  =====================
+Step                                        Figures
+==========================================  =====================
+Clock balance                               slices 826.3 to 848.0,
+                                            strips 838.6 and 840.0,
+                                            column 831.5 ps; 3 delay
+                                            buffers at the strips,
+                                            26 at the slices
+Slew and capacitance (``repair_design``)    57 slew misses, 30
+                                            buffers, 20 resized
+Setup by sizing: before, after              -103.0 ps (226
+                                            endpoints), +0.1 ps
+                                            (225 resized, 10 clones,
+                                            27 pin swaps, 8 minutes)
+Hold: before, after                         -22.8 ps, +1.4 ps (191
+                                            buffers)
+Cells new or resized, nets to route again   477, 1,175
+==========================================  =====================
+
+These figures rest on the extraction of the unrepaired route, with the
+round's new and changed nets read as wire load models (EST-0027), so they
+hold only once those nets are routed. The balance moved the slices later
+by up to 110 ps, which is why setup started at -103.0 ps. The detailed
+route of the 1,175 nets was started after this.
 
 Not run
 -------

@@ -97,9 +97,10 @@ proc delay_chain {load_pins count location} {
 # Closes the gap to a target from the latency that latency_command reads:
 # one buffer, then a second to learn what one more buffer of the chain adds,
 # then the rest in one go, then single steps. The first buffer's own step
-# is not taken for the rest: after routing it also takes the routed net's
-# load off the old pin, and on top-route-27 it read 8.0 ps where each further
-# buffer added 25 ps, so 13 more put u_slice0 252 ps late.
+# is not taken for the rest, since it also puts the new buffer's small input
+# on the old net in place of the old pin: after routing on top-route-27 it
+# read 8.0 ps where each further buffer added 25 ps, so 13 more put u_slice0
+# 252 ps late.
 proc close_gap {load_pins location latency_command target} {
   set before [{*}$latency_command]
   if {$target - $before <= $::balance_threshold} {

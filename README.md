@@ -195,7 +195,12 @@ Open:
   before the top's mean. The repair round after routing (`make
   top-route-repair`) balanced the trunk again on extracted parasitics but
   put `u_slice0` 252 ps late, so it was stopped and nothing of it was
-  routed; why the balance overshoots there is not known. The round now
+  routed. The balance had learned its step from a chain's first buffer,
+  which added 8.0 ps where each further one added 25 ps; it now learns it
+  from the second (070817f), which lands that slice within 1.1 ps of its
+  target on the same database. With it the round reached setup +0.1 ps
+  by sizing and hold +1.4 ps with 191 buffers, on the unrepaired route's
+  extraction with its 1,175 changed nets not yet routed. The round now
   sizes only, since on top-route-11 every buffer of its setup repair failed
   (RSZ-0075), and that repair does not end on its own. Fill, GDS and
   signoff's full run on top-route-27 were started after its route, and

@@ -110,9 +110,11 @@ Cells new or resized, nets to route again   477, 1,175
 
 These figures rest on the extraction of the unrepaired route, with the
 round's new and changed nets read as wire load models (EST-0027), so they
-hold only once those nets are routed. The balance moved the slices later
-by up to 110 ps, which is why setup started at -103.0 ps. The detailed
-route of the 1,175 nets was started after this.
+hold only once those nets are routed. After the balance, which moved the
+north strip and the slices later by up to 110 ps, setup started at -103.0
+ps on ``u_tenant_state.next_full[11]``, against -63.4 ps before it; the
+paths behind that change were not read. The detailed route of the 1,175
+nets was started after this.
 
 Not run
 -------

@@ -113,8 +113,14 @@ round's new and changed nets read as wire load models (EST-0027), so they
 hold only once those nets are routed. After the balance, which moved the
 north strip and the slices later by up to 110 ps, setup started at -103.0
 ps on ``u_tenant_state.next_full[11]``, against -63.4 ps before it; the
-paths behind that change were not read. The detailed route of the 1,175
-nets was started after this.
+paths behind that change were not read.
+
+The round's detailed route of the 1,175 nets (``route_repair_drt.tcl``, 8
+threads) started beside signoff's full run of this route. Its pin access
+took 4.4 minutes, and in its first iteration it grew to 37.5 GB, as much as
+a full route, and the kernel stopped it for memory after 20 minutes. So
+routing only the changed nets takes about as much memory as a full route,
+and needs the machine to itself; the repaired database was not routed.
 
 Not run
 -------

@@ -200,7 +200,9 @@ Open:
   from the second (070817f), which lands that slice within 1.1 ps of its
   target on the same database. With it the round reached setup +0.1 ps
   by sizing and hold +1.4 ps with 191 buffers, on the unrepaired route's
-  extraction with its 1,175 changed nets not yet routed. The round now
+  extraction with its 1,175 changed nets not yet routed. Its detailed route
+  of those nets grew to 37.5 GB beside signoff's run and was stopped for
+  memory, so the repaired top is not routed. The round now
   sizes only, since on top-route-11 every buffer of its setup repair failed
   (RSZ-0075), and that repair does not end on its own. Fill, GDS and
   signoff's full run on top-route-27 were started after its route, and

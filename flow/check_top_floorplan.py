@@ -49,6 +49,9 @@ def extract(config, placed_path):
 
     # Rows and cells in the seams, which carry power and, in the middle seam's
     # slots, the clock trunk's repeaters alone
+    # (and the slots' own tap cells and fill)
+    rows = [microns(row.getBBox()) for row in block.getRows() if not row.getName().startswith(TRUNK_SLOT)]
+    slots = [microns(row.getBBox()) for row in block.getRows() if row.getName().startswith(TRUNK_SLOT)]
     cell_area = 0.0
     cells = []
     trunk_cells = []
@@ -57,11 +60,13 @@ def extract(config, placed_path):
         if master.isBlock():
             continue
         box = microns(inst.getBBox())
-        (trunk_cells if inst.getName().startswith(TRUNK_CELL) else cells).append(box)
+        if inst.getName().startswith(TRUNK_CELL):
+            trunk_cells.append(box)
+        elif not (master.getName().startswith(("TAPCELL", "FILLER"))
+                  and any(inside(box, slot) for slot in slots)):
+            cells.append(box)
         if not master.getName().startswith("TAPCELL"):
             cell_area += (box[2] - box[0]) * (box[3] - box[1])
-    rows = [microns(row.getBBox()) for row in block.getRows() if not row.getName().startswith(TRUNK_SLOT)]
-    slots = [microns(row.getBBox()) for row in block.getRows() if row.getName().startswith(TRUNK_SLOT)]
     seams = seam_boxes(facts["slices"])
     middle = middle_seam(facts["slices"])
     facts["cells_in_seams"] = sum(overlaps(cell, seam) for cell in cells for seam in seams)

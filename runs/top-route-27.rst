@@ -122,8 +122,43 @@ a full route, and the kernel stopped it for memory after 20 minutes. So
 routing only the changed nets takes about as much memory as a full route,
 and needs the machine to itself; the repaired database was not routed.
 
-Not run
--------
+Sign-off of the clean route
+---------------------------
 
-Fill, the final report, the GDS and signoff's full run were started on
-this database after the route; their results are not in this record.
+Fill, the final report and the GDS ran on this database as the router left
+it (10 minutes), and signoff's full run read it with the flow of f65c5ac,
+from a second checkout of the repository (-j 6, 89 minutes)::
+
+    SIGNOFF FAIL keta_mrp (not signed off): 21 passed; failed: placement, lvs,
+      levels, record; open: slack, clocks, electrical, goals
+
+==================  ==================================  ==================================
+Check               top-route-11 (old tree)             top-route-27 (new tree)
+==================  ==================================  ==================================
+routing             0 violations, 0 opens, 0 shorts     passed
+drc                 0 judged markers                    passed (3 of 3 items)
+lvs (traced)        0 shorts, 0 opens                   0 shorts, 0 of 70,456 nets open;
+                                                        4 n-wells with no tap (failed)
+placement           passed                              48 cells on untapped wells (failed)
+setup at SS         -546.2 ps                           -63.4 ps, 115 endpoints
+hold at TT, FF      -150.2, -163.7 ps                   -5.6, -20.7 ps
+hold in shift, SS   n/m                                 -80.8 ps (``scan_in[16]``)
+slew, SS            2,249 pins over                     326 pins over
+clock slew, TT      196.8 ps                            357.4 ps, 95 of 12,762 pins over
+==================  ==================================  ==================================
+
+The untapped wells are those of the trunk's slot rows in the middle seam,
+which the floorplan adds after the tap cells (``trunk_slots.tcl``); from
+73a8afe each slot row gets a tap. The worst slews are the split clock
+gates' test enables (891 ps at SS), which joined one leaf of the scan
+enable's tree (8d85e4e builds that tree after the split), and the worst
+clock slew is on the builder's strip leaf nets, which top-route-29's split
+shortens. ``scan_in[16]`` and ``scan_in[20]`` meet logic with no input
+buffer. The clocks check passed its other 14 items, the port registers'
+window among them.
+
+Levels failed because the checkout that ran signoff holds no run of the
+slice's own in its build folder, so the slice's full run (SIGNOFF PASS on
+5657ddc) was not found; for the same reason the power figure (14.5 mW)
+leaves out the eight slices, and record failed against top-route-9's row
+in ``runs/signoff.csv``, which this run did not renew.

@@ -36,11 +36,12 @@ freeze), and the testbench that of bench-13. CI passed on b22c975 in 14 minutes,
 figures are signoff's, from its full run on the slice of slice-route-6
 with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 (`runs/signoff.csv`); the bench of bench-13 adds case T42 and passes the
-slice's bench and mutants checks. The top's routed timing comes from
-top-route-27, which routes the global route of top-route-26 (the rebuilt
-clock tree) clean; its sign-off figures come from top-route-11, which
-routes the global route of top-route-9 (the first routed top of the frozen
-RTL) clean, and from signoff's full run on it, which fails. Its placed figures come from top-place-25, and its tree and
+slice's bench and mutants checks. The top's routed and sign-off figures
+come from top-route-27, which routes the global route of top-route-26 (the
+rebuilt clock tree) clean, and from signoff's full run on it, which fails;
+older figures come from top-route-11, the clean route of top-route-9's
+global route (the first routed top of the frozen RTL), and signoff's full
+run on it. Its placed figures come from top-place-25, and its tree and
 global routing figures from top-route-26 on that placement, with the flow
 of the commit that adds its record; all use a wire model measured on
 top-route-11.
@@ -57,7 +58,7 @@ off.
 | top timing at global routing at SS | met | after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; with leaf nets split (top-route-29) -31.8 ps on a clock gate enable and hold -16.4 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-26 |
 | top routed timing | met | WNS -63.4 ps (TNS -2,165 ps) at SS, +210.9 ps at FF, hold +0.5 ps at SS and -20.7 ps at FF, before any repair after routing (missed); on the old tree -546.2 ps and hold -163.7 ps (top-route-11) | top-route-27 |
 | top routing | M2 to M7, clean | detailed router clean after seven iterations on the new tree (5 h 8 min, 37.0 GB, top-route-27), and after six on the old (3 h 52 min, 39.8 GB); on the old, signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks passed; slack, clocks, electrical and goals open (`signoff/pending`); routing, drc and lvs failed only on their pending rows, which are now removed | top-route-11 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the new tree's clean route: 21 checks passed; slack, clocks, electrical and goals open; placement and LVS failed on the trunk slot rows' untapped wells (taps added in 73a8afe, not rerun); levels and record failed because the run was made from a second checkout without the slice's own run (`signoff/pending`) | top-route-27 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
 | top size | sign-off ceiling of 42,000 logic cells | 41,806 logic cells, 45,139 mapped, with the slices boxed | size check on 4f561a5, top-route-9 |
 | slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-6 |
@@ -66,7 +67,7 @@ off.
 | channels between slices | at most 12 um | 6 um | top-route-9 |
 | SLVT share | at most 28% a level | slice 16.2% routed; top 9.4% after the tree and routed | slice-route-6, top-route-9 |
 | static IR drop | slice 0.9%, top 2.0% | slice 0.33%; top 1.79% (VSS) and 1.36% (VDD) at the bump feed points | slice sign-off on 5657ddc, top-route-9 |
-| clock slew | at most 60 ps | slice 42.8 ps at TT; top 196.9 ps at TT after one unrepaired pass (missed); on the new tree, at register clock pins at SS on the tree's wire model, 206.0 ps with the builder's leaf nets (top-route-26) and 51.2 ps with leaf nets over 40 um split (top-route-29; not yet measured at TT or on routing) | slice-route-6, top-route-9, top-route-29 |
+| clock slew | at most 60 ps | slice 42.8 ps at TT; top 357.4 ps at TT on the new tree's clean route, 95 of 12,762 pins over, from the builder's strip leaf nets (missed; top-route-27); with leaf nets over 40 um split, 51.2 ps at SS on the tree's wire model (top-route-29, not routed) | slice-route-6, top-route-27, top-route-29 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 5657ddc |
 | power on the workload at TT | | slice 23.3 mW; top 200.6 mW with the eight slices | slice sign-off on 5657ddc, top-route-9 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on 2b29e1f |
@@ -204,11 +205,13 @@ Open:
   of those nets grew to 37.5 GB beside signoff's run and was stopped for
   memory, so the repaired top is not routed. The round now
   sizes only, since on top-route-11 every buffer of its setup repair failed
-  (RSZ-0075), and that repair does not end on its own. Fill, GDS and
-  signoff's full run on top-route-27 were started after its route, and
-  their results are not in the repository. top-route-11, the old tree's
-  clean route, read -546.2 ps and hold -163.7 ps, and signoff's routing and
-  LVS passed on it.
+  (RSZ-0075), and that repair does not end on its own. signoff's full run
+  on top-route-27 fails on slack, clocks, electrical and goals, and on
+  placement and LVS because the trunk's slot rows had no tap cells (added in
+  73a8afe, not rerun); its levels and record items failed because it ran
+  from a second checkout without the slice's own run. Its routing and DRC
+  pass. top-route-11, the old tree's clean route, read -546.2 ps and hold
+  -163.7 ps.
 - Timing at global routing misses narrowly on the new tree
   (top-route-26): setup by 1.6 ps, and hold by 40.1 ps on one path inside
   strip merge 0 (`even_search` to `held_index[12]`), which the hold repair

@@ -32,7 +32,7 @@ channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of 4f561a5, frozen there (specification, section RTL
-freeze), and the testbench that of bench-13. CI passed on b22c975 in 14 minutes, beside signoff's full run of the top. The slice's layout
+freeze), and the testbench that of bench-13. CI passed on edb8f84 in 15 minutes. The slice's layout
 figures are signoff's, from its full run on the slice of slice-route-6
 with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
 (`runs/signoff.csv`); the bench of bench-13 adds case T42 and passes the

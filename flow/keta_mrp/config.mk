@@ -155,6 +155,9 @@ export TOP_LEAF_SPAN ?= 40
 export TOP_LEAF_SINKS ?= 16
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
+# The repair round after routing also repairs hold in scan shift, whose
+# inputs the functional constraints hold still (route_repair.tcl).
+export TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/keta_mrp_shift.sdc
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -168,6 +171,7 @@ export SKIP_REPORT_METRICS = 1
 
 ifdef RESULTS_DIR
 top_default_goal := $(.DEFAULT_GOAL)
+$(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(addprefix $(TOP_FLOW)/,trunk_slots.tcl slot_taps.tcl) $(PROJECT_ROOT)/flow/lib/array.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,wire_rc.tcl wire_length.tcl clock_tree.tcl clock_gates.tcl clock_leaves.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
   $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl scan.tcl array.tcl)
 .DEFAULT_GOAL := $(top_default_goal)

@@ -1,6 +1,8 @@
 # Keta-MRP top after detailed routing: clock balance and timing repair on extracted parasitics
 
-source [file join [file dirname [info script]] clock_balance.tcl]
+set ::top_flow [file dirname [file normalize [info script]]]
+source [file join $::top_flow clock_balance.tcl]
+source [file join $::top_flow slot_taps.tcl]
 
 set block [ord::get_db_block]
 
@@ -23,13 +25,16 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-# cells and net pins as routed, to find what the repair changes
+# cells, their places and net pins as routed, to find what the repair changes
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
 }
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
 set routed [dict create]
 foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [[$inst getMaster] getName]
+  dict set routed [$inst getName] [inst_state $inst]
 }
 set routed_nets [dict create]
 foreach net [$block getNets] {
@@ -37,6 +42,47 @@ foreach net [$block getNets] {
     dict set routed_nets [$net getName] [net_pins $net]
   }
 }
+
+# tap cells of the trunk slots, where the floorplan had none
+puts "Trunk slot taps placed: [place_slot_taps]"
+
+# Leaf clock nets that span more than TOP_LEAF_SPAN um are split as after
+# the tree builder (clock_leaves.tcl), where the database was built before
+# that split: the routed top of top-route-27 had 357.4 ps of clock slew at
+# TT on 95 register clock pins, against the specification's 60 ps. The
+# moved leaf buffers and their copies are placed again below, and their nets
+# routed again.
+source [file join $::top_flow clock_leaves.tcl]
+
+# Input ports whose net reaches logic with no buffer of its own get one. On
+# top-route-27, scan_in[16] and scan_in[20] fed their first scan flop
+# straight from the port, and signoff's electrical check requires a buffer.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set logic {}
+  foreach iterm [net_loads $net] {
+    if {![is_buffer [$iterm getInst]]} {
+      lappend logic $iterm
+    }
+  }
+  if {![llength $logic]} {
+    continue
+  }
+  set name [$bterm getName]
+  set load_pins [lmap iterm $logic { pin_by_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set micron [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load_pins \
+    -location [list [expr {double([$pin_box xMin]) / $micron}] [expr {double([$pin_box yMin]) / $micron + 2.0}]] \
+    -buffer_name port_buffer_[regsub -all {\W} $name _]
+  puts "Port buffer for $name ([llength $logic] logic loads)"
+  incr port_buffers
+}
+puts "Port buffers added: $port_buffers"
 
 # clock balance
 # The trunk was balanced on placement parasitics, and the routed trunk
@@ -71,8 +117,15 @@ balance_clock_groups [[$block findBTerm clk] getNet] $slice_drivers "after routi
 read_sdc $::env(TOP_SDC)
 
 # timing repair
+# The functional constraints hold scan_en and scan_mode at 0, and the
+# resizer leaves a net under case analysis alone: the routed top of
+# top-route-27 had up to 891 ps of slew on the test enables of the split
+# clock gates, whose scan_en leaf reached them from 350 um away. The case is
+# lifted for the slew repair.
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_helper
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # On top-route-11 setup repair held at -149.3 ps on one scan output from
 # its 315th round on, and neither -max_iterations 300 nor -repair_tns 10
 # ended it before 390 rounds. Every buffer that it tried there failed
@@ -86,6 +139,46 @@ if {$::env(TOP_SETUP_REPAIR)} {
 }
 repair_timing_helper -hold
 
+# Hold in scan shift, where scan_en and scan_mode are 1 and the scan inputs
+# and outputs have budgets of their own. Only hold is repaired: a shift cycle
+# is 10 ns. On top-route-27, signoff found shift hold at -80.8 ps at SS from
+# scan_in[16], a miss that the functional constraints cannot show.
+#
+# The timer has no command that clears its constraints, so the shift
+# constraints are read over the functional ones, whose exceptions stay: the
+# functional exceptions from the scan inputs and to the scan outputs (written
+# back by the flow merged with the resets' own) are lifted first, and the
+# others (resets, the APB crossing) are the shift mode's too.
+#
+# A clock gate whose test enable is held at 1 passes no clock edge in this
+# timer, so with scan_en at 1 every register behind a gate, such as the
+# first flop of scan_in[16]'s chain, is left untimed. In this pass scan_en
+# is therefore free, and the scan flops' own test enables are held at 1
+# instead, which selects their scan inputs as the shift mode does.
+foreach ports {{apb_rst_n rst_n scan_in[*]} {scan_in[*]}} {
+  unset_path_exceptions -setup -from [get_ports $ports]
+  unset_path_exceptions -hold -from [get_ports $ports]
+}
+unset_path_exceptions -setup -to [get_ports scan_out[*]]
+unset_path_exceptions -hold -to [get_ports scan_out[*]]
+read_sdc $::env(TOP_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set scan_enables {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend scan_enables [pin_by_name "[$inst getName]/SE"]
+  }
+}
+set_case_analysis 1 $scan_enables
+puts "Scan shift hold before its repair, [llength $scan_enables] scan flops"
+report_worst_slack -min
+repair_timing_helper -hold
+report_worst_slack -min
+unset_case_analysis $scan_enables
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
 # Only new and resized cells are placed again. Every other cell is locked
 # around the detailed placer, so its routing stays valid.
 set changed [dict create]
@@ -95,7 +188,7 @@ foreach inst [$block getInsts] {
   if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
     continue
   }
-  if {![dict exists $routed $name] || [dict get $routed $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [inst_state $inst]} {
     dict set changed $name 1
   } else {
     $inst setPlacementStatus LOCKED

@@ -9,6 +9,7 @@
 # at the column's east edge, at the height of that row's strip, so that the
 # net's trunk stays in the column and each branch runs along one strip.
 source [file join [file dirname [info script]] wire_rc.tcl]
+source [file join [file dirname [info script]] ../lib/nets.tcl]
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -73,16 +74,6 @@ proc strip_of {inst} {
     return south
   }
   return ""
-}
-
-# Register names keep their bit index in brackets, which get_pins reads as a
-# pattern unless they are escaped.
-proc pin_by_name {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  }
-  return $pin
 }
 
 # A net's driver place and its loads by place, as pin names. Slice inputs

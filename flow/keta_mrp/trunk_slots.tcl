@@ -12,8 +12,7 @@
 # and a hard placement blockage over each keeps other cells out until the
 # tree stage removes it (clock_tree.tcl). Nothing else may stand in a seam.
 # The rows come after the tap cells, so each gets a tap of its own at its
-# west end: without them signoff's placement and LVS checks found the four
-# slots' wells with no tap (top-route-27).
+# west end (slot_taps.tcl).
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -21,6 +20,7 @@ set core [$block getCoreArea]
 set halo [expr {round($::env(TOP_SEAM) / 2.0 * $micron)}]
 
 source [file join [file dirname [info script]] ../lib/array.tcl]
+source [file join [file dirname [info script]] slot_taps.tcl]
 
 set slices {}
 foreach inst [$block getInsts] {
@@ -55,10 +55,7 @@ set margin [expr {round($::env(TOP_TRUNK_SLOT_MARGIN) * $micron)}]
 set x0 [expr {[$core xMin] + int(ceil(double($seam_west + $margin - [$core xMin]) / $site_width)) * $site_width}]
 set sites [expr {($seam_east - $margin - $x0) / $site_width}]
 set count $::env(TOP_TRUNK_SLOTS)
-set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
-if {$tap_master eq "NULL"} {
-  utl::error FLW 62 "no tap cell $::env(TAP_CELL_NAME)"
-}
+set tap_width [[slot_tap_master] getWidth]
 set rows $::env(TOP_TRUNK_SLOT_ROWS)
 for {set slot 0} {$slot < $count} {incr slot} {
   set centre [expr {$south_y + ($north_y - $south_y) * ($slot + 1) / double($count + 1)}]
@@ -71,16 +68,13 @@ for {set slot 0} {$slot < $count} {incr slot} {
     }
     set orient [[dict get $row_at $y] getOrient]
     odb::dbRow_create $block trunk_slot_${slot}_$index $site $x0 $y $orient HORIZONTAL $sites $site_width
-    set tap [odb::dbInst_create $block $tap_master trunk_slot_tap_${slot}_$index]
-    $tap setOrient $orient
-    $tap setLocation $x0 $y
-    $tap setPlacementStatus FIRM
   }
   set x1 [expr {$x0 + $sites * $site_width}]
   set y1 [expr {$y0 + $rows * $row_height}]
   # The blockage leaves the taps out, or the placer would take them for
   # cells outside any row.
-  odb::dbBlockage_create $block [expr {$x0 + [$tap_master getWidth]}] $y0 $x1 $y1
+  odb::dbBlockage_create $block [expr {$x0 + $tap_width}] $y0 $x1 $y1
   puts [format "Trunk slot %d: %d rows of %d sites at (%.3f, %.3f) um" $slot $rows $sites \
     [expr {double($x0) / $micron}] [expr {double($y0) / $micron}]]
 }
+puts "Trunk slot taps: [place_slot_taps]"

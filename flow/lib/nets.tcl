@@ -31,3 +31,13 @@ proc net_driver {net} {
   }
   return NULL
 }
+
+# Register names keep their bit index in brackets, which get_pins reads as a
+# pattern unless they are escaped.
+proc pin_by_name {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $pin
+}

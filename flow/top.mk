@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	$(if $(SLICE_ABSTRACT),SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)))
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-timing top-picture top-cts top-grt top-route top-final top-report top-route-repair top-early top-check top-check-bad top-feed-points top-clean
+.PHONY: top-netlist top-synth top-floorplan top-place top-timing top-picture top-cts top-grt top-route top-final top-report top-route-repair top-route-taps top-early top-check top-check-bad top-feed-points top-clean
 
 # The netlist alone needs no slice abstract, which the database does.
 top-netlist:
@@ -67,6 +67,14 @@ top-route-repair:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_run.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
 	  TOP_REPAIR_INPUT=5_2_route_unrepaired.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_drt.tcl RUN_LOG_NAME_STEM=5_2_route_repair_drt
+
+# The trunk slot rows' taps on a routed database of a floorplan that had
+# none (route_taps.tcl). The router's own database is kept as
+# 5_2_route_untapped.odb.
+top-route-taps:
+	test -f $(TOP_WORK)/5_2_route_untapped.odb || cp $(TOP_WORK)/5_2_route.odb $(TOP_WORK)/5_2_route_untapped.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_taps.tcl RUN_LOG_NAME_STEM=5_2_route_taps \
+	  TOP_TAPS_INPUT=5_2_route_untapped.odb
 
 # One flow step again without its dependencies, for example
 # top-step-3_5_place_dp after a change to the detailed placement settings.

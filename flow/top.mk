@@ -64,6 +64,8 @@ top-report:
 # the round writes 5_2_route.odb, so the flow's last steps follow it.
 top-route-repair:
 	test -f $(TOP_WORK)/5_2_route_unrepaired.odb || cp $(TOP_WORK)/5_2_route.odb $(TOP_WORK)/5_2_route_unrepaired.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_spef.tcl RUN_LOG_NAME_STEM=5_2_route_repair_spef \
+	  TOP_REPAIR_INPUT=5_2_route_unrepaired.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_run.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
 	  TOP_REPAIR_INPUT=5_2_route_unrepaired.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_drt.tcl RUN_LOG_NAME_STEM=5_2_route_repair_drt

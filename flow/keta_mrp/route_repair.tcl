@@ -10,9 +10,15 @@ set block [ord::get_db_block]
 # The resizer reads the nets that it changes as wire load models (EST-0027),
 # so setup repair here only resizes. With placement estimates underneath, its
 # first buffer stopped the incremental router (GRT-0703) on top-route-11.
+# The extraction runs in a session of its own (route_repair_spef.tcl): the
+# extractor rewrites the routed wires in the database, and the detailed
+# router then read them back with 1.2 million violations a tenth of the way
+# through its first pass on top-route-30, as on the routed slice with 30
+# nets unrouted (685,588 at 30%, against 233 without the extraction).
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+if {![file exists $spef]} {
+  utl::error FLW 64 "no extraction of the routed database: $spef"
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }

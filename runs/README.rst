@@ -74,6 +74,7 @@ top-route-26             4f561a5 +   global route     -2      -2           -40  
 top-route-27             4f561a5 +   detailed route   -63     -2,165       -21   0         0       routed clean in 7 iterations
 top-route-28             4f561a5 +   clock tree       -98     -1,659       +10   n/m       n/m     sink clusters of 12 within 30 um
 top-route-29             4f561a5 +   global route     -32     -96          -16   0         n/m     leaf nets split; clock slew 51 ps
+top-route-30             4f561a5 +   repair round     0       0            0     n/m       n/m     on top-route-27's route; not routed
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -178,6 +179,17 @@ builder, which took the worst register clock slew at SS on the tree's wire
 model from 206.0 to 51.2 ps; at global routing it ended at -31.8 ps on a
 clock gate enable and hold -16.4 ps, against -1.6 and -40.1 ps on
 top-route-26.
+top-route-30 ran the repair round after routing on top-route-27's route
+with the trunk slot taps, the leaf split, port buffers, the scan pins'
+slew and scan shift hold: on the unrepaired route's extraction it ended
+at +0.2 ps and hold +0.5 ps, with 2,394 nets to route again; its WNS,
+TNS and hold are those figures. The route of those nets read the routing
+back with 1.2 million violations while the extraction ran in the round's
+own session, and, with the extraction apart, stopped 51 minutes into its
+first pass with DRT-1231 on an untouched pin, so the repaired top is not
+routed. top-route-27's route with only the twelve taps added went to GDS
+and through signoff's full run from the main checkout, which is open on
+slack, clocks, electrical and goals and fails nothing.
 top-route-10 repaired setup at placement, which took the placed top from
 -418.8 to +8.35 ps, and went on to global routing. top-route-11 routed
 top-route-9's global route clean in six iterations, and its timing came

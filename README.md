@@ -32,21 +32,22 @@ channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of 4f561a5, frozen there (specification, section RTL
-freeze), and the testbench that of bench-13. CI passed on edb8f84 in 15 minutes. The slice's layout
-figures are signoff's, from its full run on the slice of slice-route-6
-with the RTL and bench of 5657ddc, which gives SIGNOFF PASS
-(`runs/signoff.csv`); the bench of bench-13 adds case T42 and passes the
-slice's bench and mutants checks. The top's routed and sign-off figures
-come from top-route-27, which routes the global route of top-route-26 (the
-rebuilt clock tree) clean, and from signoff's full run on it, which fails;
-older figures come from top-route-11, the clean route of top-route-9's
-global route (the first routed top of the frozen RTL), and signoff's full
-run on it. Its placed figures come from top-place-25, and its tree and
-global routing figures from top-route-26 on that placement, with the flow
-of the commit that adds its record; all use a wire model measured on
-top-route-11.
-`runs/signoff.csv` still holds top-route-9's row. The design is not signed
-off.
+freeze), and the testbench that of bench-13. CI passed on 8694479 in 18
+minutes. The slice's layout figures are signoff's, from its full run on
+the slice of slice-route-6 with the RTL and bench of 5657ddc, which gives
+SIGNOFF PASS (`runs/signoff.csv`); the slice's full run with the bench of
+bench-13, from this checkout on 8694479, gives SIGNOFF PASS too (mutants
+26 of 30). The top's routed and sign-off figures come from top-route-27,
+which routes the global route of top-route-26 (the rebuilt clock tree)
+clean, and from signoff's full run on that route with the trunk slot taps
+added (top-route-30, on a6f18a1), which is open on slack, clocks,
+electrical and goals and fails nothing; its figures are the top's row of
+`runs/signoff.csv`. Older figures come from top-route-11, the clean route
+of top-route-9's global route (the first routed top of the frozen RTL),
+and signoff's full run on it. Its placed figures come from top-place-25,
+and its tree and global routing figures from top-route-26 on that
+placement, with the flow of the commit that adds its record; all use a
+wire model measured on top-route-11. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,9 +57,9 @@ off.
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1.1 ps, TNS -1.1 ps, ideal clocks, with the wire model measured on the routed top, the gate enables repaired against a gate clock 80 ps early and repeaters at most 100 um apart (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-25 |
 | top timing after the clock tree at SS | met | WNS -124.5 ps, from `u_slice7`'s outputs along the south strip into the column; register paths +0.2 ps; TNS -1,476.3 ps; hold +19.4 ps at SS and +9.9 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15) | top-route-26 |
 | top timing at global routing at SS | met | after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; with leaf nets split (top-route-29) -31.8 ps on a clock gate enable and hold -16.4 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-26 |
-| top routed timing | met | WNS -63.4 ps (TNS -2,165 ps) at SS, +210.9 ps at FF, hold +0.5 ps at SS and -20.7 ps at FF, before any repair after routing (missed); on the old tree -546.2 ps and hold -163.7 ps (top-route-11) | top-route-27 |
+| top routed timing | met | WNS -63.4 ps (TNS -2,165 ps) at SS, +210.9 ps at FF, hold +0.5 ps at SS and -20.7 ps at FF, before any repair after routing (missed); the repair round after routing reaches +0.2 ps, hold +0.5 ps and shift hold +10.0 ps on the unrepaired route's extraction, with 2,394 nets not yet routed (top-route-30); on the old tree -546.2 ps and hold -163.7 ps (top-route-11) | top-route-27, top-route-30 |
 | top routing | M2 to M7, clean | detailed router clean after seven iterations on the new tree (5 h 8 min, 37.0 GB, top-route-27), and after six on the old (3 h 52 min, 39.8 GB); on the old, signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on the new tree's clean route: 21 checks passed; slack, clocks, electrical and goals open; placement and LVS failed on the trunk slot rows' untapped wells (taps added in 73a8afe, not rerun); levels and record failed because the run was made from a second checkout without the slice's own run (`signoff/pending`) | top-route-27 |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the new tree's clean route with the trunk slot taps: 25 checks passed, none failed; slack, clocks, electrical and goals open (`signoff/pending`); placement, LVS, levels, routing and DRC pass | top-route-30 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
 | top size | sign-off ceiling of 42,000 logic cells | 41,806 logic cells, 45,139 mapped, with the slices boxed | size check on 4f561a5, top-route-9 |
 | slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-6 |
@@ -67,9 +68,9 @@ off.
 | channels between slices | at most 12 um | 6 um | top-route-9 |
 | SLVT share | at most 28% a level | slice 16.2% routed; top 9.4% after the tree and routed | slice-route-6, top-route-9 |
 | static IR drop | slice 0.9%, top 2.0% | slice 0.33%; top 1.79% (VSS) and 1.36% (VDD) at the bump feed points | slice sign-off on 5657ddc, top-route-9 |
-| clock slew | at most 60 ps | slice 42.8 ps at TT; top 357.4 ps at TT on the new tree's clean route, 95 of 12,762 pins over, from the builder's strip leaf nets (missed; top-route-27); with leaf nets over 40 um split, 51.2 ps at SS on the tree's wire model (top-route-29, not routed) | slice-route-6, top-route-27, top-route-29 |
+| clock slew | at most 60 ps | slice 42.8 ps at TT; top 357.4 ps at TT on the new tree's clean route, 95 of 12,762 pins over, from the builder's strip leaf nets (missed; top-route-27, and top-route-30 with the slot taps); with leaf nets over 40 um split, 51.2 ps at SS on the tree's wire model (top-route-29, not routed) | slice-route-6, top-route-30, top-route-29 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 5657ddc |
-| power on the workload at TT | | slice 23.3 mW; top 200.6 mW with the eight slices | slice sign-off on 5657ddc, top-route-9 |
+| power on the workload at TT | | slice 23.3 mW; top 201.1 mW with the eight slices | slice sign-off on 5657ddc, top-route-30 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on 2b29e1f |
 | mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | CI on 2b29e1f; bench-13 |
 | flat timing, slice budgets in context | met at SS and FF in every mode | func SS WNS -546.2 ps, hold -183.8 ps worst (shift SS), slice input budgets missed by up to 775.0 ps and 18,168 slice registers outside the 30 ps window (missed) | `make flat-timing` on top-route-11 |
@@ -157,6 +158,10 @@ Closed:
   tree stage with setup repair takes 46 minutes instead of 81, and ends
   with every register path met and TNS -1.5 ns instead of -32.4 ns
   (top-route-26 against top-route-15).
+- The trunk's slot rows in the middle seam get a tap cell each, at the
+  floorplan or on a routed top (`slot_taps.tcl`, `make top-route-taps`):
+  with them signoff's placement and LVS checks pass on top-route-27's route
+  (top-route-30), where both had failed on the slots' untapped wells.
 - Leaf nets of the top's tree that span more than 40 um are split after the
   tree builder, each group on a copy of the leaf buffer at its centre
   (`clock_leaves.tcl`): the builder's own clustering left strip leaf nets
@@ -194,24 +199,24 @@ Open:
   merge 2) and hold -20.7 ps at FF on the strip merge 0 path that global
   routing could not mend; the slices' registers are clocked 14 to 84 ps
   before the top's mean. The repair round after routing (`make
-  top-route-repair`) balanced the trunk again on extracted parasitics but
-  put `u_slice0` 252 ps late, so it was stopped and nothing of it was
-  routed. The balance had learned its step from a chain's first buffer,
-  which added 8.0 ps where each further one added 25 ps; it now learns it
-  from the second (070817f), which lands that slice within 1.1 ps of its
-  target on the same database. With it the round reached setup +0.1 ps
-  by sizing and hold +1.4 ps with 191 buffers, on the unrepaired route's
-  extraction with its 1,175 changed nets not yet routed. Its detailed route
-  of those nets grew to 37.5 GB beside signoff's run and was stopped for
-  memory, so the repaired top is not routed. The round now
-  sizes only, since on top-route-11 every buffer of its setup repair failed
-  (RSZ-0075), and that repair does not end on its own. signoff's full run
-  on top-route-27 fails on slack, clocks, electrical and goals, and on
-  placement and LVS because the trunk's slot rows had no tap cells (added in
-  73a8afe, not rerun); its levels and record items failed because it ran
-  from a second checkout without the slice's own run. Its routing and DRC
-  pass. top-route-11, the old tree's clean route, read -546.2 ps and hold
-  -163.7 ps.
+  top-route-repair`) now also places the trunk slot taps, splits leaf
+  clock nets over 40 um, buffers the input ports that reached logic
+  directly, repairs the scan pins' slew with their case lifted and repairs
+  hold in scan shift (d011eb6). On top-route-27's route it reached setup
+  +0.2 ps by sizing, hold +0.5 ps and shift hold +10.0 ps on the unrepaired
+  route's extraction, with 2,394 nets to route again (top-route-30). Their
+  detailed route first read the routed wires back with 1.2 million
+  violations, because the round had extracted the database in its own
+  session; the extraction now runs in a session of its own (8694479). With
+  it the route ran as expected but stopped 51 minutes into its first pass
+  with DRT-1231 (no access point) on a test enable pin whose net the round
+  had not touched, so the repaired top is not routed. That route held
+  33 GB and went at about 1.7 times the full route's pace, so routing the
+  changed nets takes hours and the machine to itself. signoff's full run on
+  top-route-27's route with the slot taps (top-route-30) is open on slack,
+  clocks, electrical and goals and fails nothing: placement, LVS, levels,
+  routing and DRC pass. top-route-11, the old tree's clean route, read
+  -546.2 ps and hold -163.7 ps.
 - Timing at global routing misses narrowly on the new tree
   (top-route-26): setup by 1.6 ps, and hold by 40.1 ps on one path inside
   strip merge 0 (`even_search` to `held_index[12]`), which the hold repair
@@ -231,13 +236,16 @@ Open:
   take an hour and was stopped (top-route-29). The split clock gates' test
   enables saw up to 1,467 ps, since they joined one leaf of the scan
   enable's tree; that tree is now built after the split (8d85e4e), which no
-  run has yet.
+  run has yet, and the repair round after routing repairs those nets with
+  the scan pins' case lifted (top-route-30, not routed).
 - Clock slew on the new tree, against the limit of 60 ps at register clock
   pins at TT, which sign-off reads on the routed top. The tree builder's
   strip leaf nets spanned up to 190 um, with up to 206.0 ps at SS on the
   tree's wire model (top-route-26). Leaf nets over 40 um are now split after
   the builder (`clock_leaves.tcl`), which gives at most 51.2 ps there
-  (top-route-29); no routed top has this tree yet. The trunk's own buffers
+  (top-route-29); no routed top has this tree yet. The repair round after
+  routing splits such nets on a routed top too (91 nets with 178 buffers on
+  top-route-27's route, top-route-30), and that route did not finish. The trunk's own buffers
   see up to 95.2 ps at their inputs (top-route-25), which the limit does not
   cover but which widens the spread of arrivals. The slices' `slice_id`
   pins now see under 2 ps.
@@ -316,7 +324,8 @@ Python 3 with pytest, and Rumur (Debian package `rumur`) for the models.
 | `make slice-eco` | hold, slew and clock slew repair on the routed slice (its routing step does not converge yet) |
 | `make top-place`, `make top-timing` | the top through placement on the slice abstract, and its timing at both corners |
 | `make top-final`, `make top-report` | the top through clock tree, routing and GDS, and a stage's report a corner at a time |
-| `make top-route-repair` | a repair round on the routed top: the clock balanced again, then slew, sizing and hold repair on extracted parasitics, and the changed nets routed again |
+| `make top-route-repair` | a repair round on the routed top: its extraction in a session of its own, the trunk slot taps, leaf clock nets over 40 um split, port buffers, the clock balanced again, then slew (scan pins included), sizing, hold and scan shift hold repair on the extracted parasitics, and the changed nets routed again |
+| `make top-route-taps` | the trunk slot rows' taps on a routed top whose floorplan had none |
 | `make handoff`, `make signoff` | the hand-off views, and both levels from a clean checkout to sign-off |
 | `make bench-long` | the sequence-wrap run, about 90 minutes |
 | `make flat-timing`, `make flat-trial` | flat timing of both levels with every slice in context, with parasitics or as a placement trial |

@@ -32,7 +32,7 @@ channels between each pair. The placed slice is in
 
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of 4f561a5, frozen there (specification, section RTL
-freeze), and the testbench that of bench-13. CI passed on 8694479 in 18
+freeze), and the testbench that of bench-13. CI passed on 3ed82bb in 17
 minutes. The slice's layout figures are signoff's, from its full run on
 the slice of slice-route-6 with the RTL and bench of 5657ddc, which gives
 SIGNOFF PASS (`runs/signoff.csv`); the slice's full run with the bench of

@@ -119,11 +119,21 @@ the die, so the route of the changed nets would take some hours, not
 minutes, and a route of every net from the round's guides about as long
 as top-route-27's five hours.
 
-The router's first pass takes up every net that has route guides, and
-every net of the database has them from the global route. Clearing the
-guides of the nets that keep their wires would keep the first pass to the
-changed nets, as it kept the track assignment to them in the stopped
-run; whether that also avoids DRT-1231 on untouched nets was not tried.
+The router's track assignment takes up every net that has route guides,
+and every net of the database has them from the global route; clearing
+the guides of the nets that keep their wires keeps it to the changed
+nets, as in the stopped first run (see the next paragraph for its effect on
+the first pass and on DRT-1231).
+
+A third route of the same nets, with the guides of every net that kept its
+wires cleared (68,827 nets, leaving guides on the 2,342 nets to route;
+not committed), counted 4,724 violations at 10% of the first pass (15.6
+minutes in), 6,170 at 20%, 6,341 at 30%, 10,421 at 40% and 11,081 at 50%
+(36.2 minutes), at about 32 GB, and stopped with the same DRT-1231 on the
+same pin soon after. So the route guides of the untouched nets neither
+cause that stop nor slow the first pass, which takes about as long with
+only the changed nets guided; pin access at the start of each route found
+an access point for every pin (no pin without one).
 
 Sign-off of top-route-27's route with the slot taps
 ---------------------------------------------------
@@ -150,3 +160,4 @@ slew pins at SS (worst the split clock gates' test enables, 891 ps),
 ``scan_in[16]`` and ``scan_in[20]`` without a port buffer, and the
 throughput goal (996.5 against 1000). Power on the workload at TT is
 201.1 mW with the eight slices.
+

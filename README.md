@@ -210,7 +210,8 @@ Open:
   session; the extraction now runs in a session of its own (8694479). With
   it the route ran as expected but stopped 51 minutes into its first pass
   with DRT-1231 (no access point) on a test enable pin whose net the round
-  had not touched, so the repaired top is not routed. That route held
+  had not touched, and again on that pin with the untouched nets' route
+  guides cleared, so the repaired top is not routed. That route held
   33 GB and went at about 1.7 times the full route's pace, so routing the
   changed nets takes hours and the machine to itself. signoff's full run on
   top-route-27's route with the slot taps (top-route-30) is open on slack,

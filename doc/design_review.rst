@@ -83,8 +83,9 @@ of its section Test plan, where the case numbers (T) are listed.
        write reported as done, or loaded half-reset address and data.
      - serious
      - Resets clear only request and acknowledge flops of the crossing, a
-       pending access completes with ``apb_pslverr`` within two ``apb_clk``
-       cycles, and each reset is held at least 20 ns.
+       pending access that the core has not answered completes with
+       ``apb_pslverr`` within two ``apb_clk`` cycles, and each reset is held
+       at least 20 ns.
      - resets, registers (T15, T26)
    * - R10
      - A tenant with a quantum of 0 or a stalled spill stream filled the

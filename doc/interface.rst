@@ -123,8 +123,14 @@ tenant is in spill state. Error is returned, in this order of precedence, when
 the tenant is disabled, or when the list has no ring (zero rows). A busy
 result is returned at once, with no effect, for a request that finds four
 requests of its tenant already waiting, and for every later request of that
-tenant until the engine resends the first refused request (same id). The
-resent request is then handled normally.
+tenant until the engine resends the first refused request (same id). A
+tenant in this refusing state gets busy for every request, before the error
+checks. A resend that again finds four requests waiting is answered busy,
+and the tenant stays in the refusing state. Otherwise the resend is handled
+normally and ends that state.
+
+Ids are per tenant. The engine reuses a tenant's id only after its result
+has been presented, and the id of a busy answer only for its resend.
 
 Entry and spill word
 --------------------
@@ -160,9 +166,15 @@ Registers
 ---------
 
 Registers are 32 bits wide at word addresses. Reserved bits read as 0 and
-writes to them are ignored. An access to an address not listed, and every
-access while the core is in reset, completes with ``apb_pslverr``; a read
-then returns 0 and a write has no effect. The APB side sees the core in
+writes to them are ignored. An access to an address not listed completes
+with ``apb_pslverr``, and a read then returns 0 and a write has no effect. A
+write to a read-only register (ID, SPILL) and a refused write both complete
+without ``apb_pslverr`` and leave the register unchanged.
+
+An access that the core has answered before the core reset arrives
+(``apb_pready`` already high) completes normally. One not yet answered, and
+one that starts while the core is in reset, completes within two
+``apb_clk`` cycles with ``apb_pslverr``. The APB side sees the core in
 reset for up to four ``apb_clk`` cycles after ``rst_n`` rises (specification,
 section Resets).
 
@@ -178,7 +190,9 @@ Address  Name          Type  Reset   Description
 0x00C    IRQ_ENABLE    RW    0       enables for IRQ_STATUS, same bits
 =======  ============  ====  ======  ============================================
 
-``apb_irq`` is high while any enabled IRQ_STATUS bit is set.
+``apb_irq`` is high while any enabled IRQ_STATUS bit is set. It follows a
+change of IRQ_STATUS or IRQ_ENABLE one ``clk`` cycle later and two to three
+``apb_clk`` edges after that.
 
 Tenant registers, for tenant t at 0x100 + 0x20 * t:
 
@@ -206,7 +220,11 @@ Offset   Name              Type  Reset   Description
 
 A ring of r rows starting at base row b holds 4r positions in every slice.
 Position p lies in SRAM p mod 4 at row b + p div 4. A ring must satisfy
-b + r <= 256.
+b + r <= 256. An append spills for room when its slice's span, from the live
+head to the tail, fills the ring. Retired positions inside the span stay
+taken until the head walker or a move passes them. The design gives no
+bound on how late the top sees room freed by a retire or a move, so an
+append may spill while room has already been freed.
 
 Refused writes leave the register unchanged, set their STATUS bit and set
 IRQ_STATUS bit 16:
@@ -217,6 +235,8 @@ IRQ_STATUS bit 16:
   slice, and clears the tenant's live count, append counts, spill count,
   spill state and list-full bits. Clearing enable makes later requests of
   the tenant return error; requests already granted complete normally.
+  The refusing state of busy answers survives a disable and an enable, and
+  only the resend ends it.
 - QUANTUM with a value of 0 is refused.
 - RING_POSTED and RING_UNEXPECTED are refused while the tenant is enabled.
 - SPILL_CLEAR is refused when the written count differs from the spill
@@ -254,7 +274,8 @@ after a disable                                    both rings empty: an append g
                                                    the quota refuses it
 searches of different tenants                      independent; their order is free
 register access while the core is in reset         completes with apb_pslverr within two apb_clk
-                                                   cycles
+                                                   cycles, unless the core answered it before the
+                                                   reset arrived
 register access while the APB side is in reset     not accepted (apb_pready low)
 result stream stalled (rsp_ready low)              requests keep being accepted until every result
                                                    place is reserved; req_ready then falls

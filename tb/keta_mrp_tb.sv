@@ -2738,6 +2738,159 @@ module keta_mrp_tb;
     fw_check(tenant_address(0, STATUS));
   endtask
 
+  // Lists matched in any order. Twelve tenants with rings of four rows each,
+  // and one request offered in every cycle for a random tenant and list. A
+  // list takes an append when it is empty, or at even odds below ORDER_LENGTH
+  // entries, and otherwise a search for one of its entries at random
+  // (+oldest: its oldest). Keys are unique, so every search hits.
+  localparam int ORDER_TENANTS = 12;
+  localparam int ORDER_LENGTH = 24;
+  localparam int ORDER_WARMUP = 3000;
+  localparam int ORDER_WINDOW = 30000;
+
+  task automatic test_order();
+    bit oldest = $test$plusargs("oldest");
+    string pick = oldest ? "oldest" : "any_order";
+    int tags[ORDER_TENANTS][2];
+    bit held_before[ORDER_TENANTS];
+    bit refused[ORDER_TENANTS];
+    longint busy_start;
+    longint busy_window;
+    longint busy_run;
+    int refusals;
+    int quiet;
+    int searches;
+    int crowded;
+    real rate;
+
+    bench.cycle_limit = 40000;
+    power_on();
+    for (int t = 0; t < ORDER_TENANTS; t++) begin
+      configure(t, 8 * t, 4, 8 * t + 4, 4);
+      tags[t] = '{0, 0};
+      held_before[t] = 0;
+      refused[t] = 0;
+    end
+    bench.engine_limit = 0;
+    bench.allow_busy(0, ORDER_TENANTS - 1);
+    bench.window_for(0, ORDER_TENANTS - 1);
+    busy_start = 0;
+    refusals = 0;
+    quiet = 0;
+    searches = 0;
+    crowded = 0;
+
+    for (int cycle = 0; cycle <= ORDER_WARMUP + ORDER_WINDOW; cycle++) begin
+      @(negedge clk);
+
+      // window
+      if (cycle == ORDER_WARMUP + ORDER_WINDOW)
+        break;
+      if (cycle == ORDER_WARMUP) begin
+        bench.window_results = 0;
+        bench.window_refused = 0;
+        bench.window_idle = 0;
+        bench.window_on = 1;
+        foreach (bench.busy_seen[t])
+          busy_start += bench.busy_seen[t];
+      end
+      if (bench.window_on && !rsp_valid)
+        quiet++;
+
+      // A tenant is stopped at its first busy answer on the port and let go
+      // when the engine releases it. The engine itself holds a tenant only
+      // once it has checked the tenant's older results, and until then every
+      // new request of that tenant would be refused as well.
+      for (int t = 0; t < ORDER_TENANTS; t++) begin
+        if (held_before[t] && !bench.hold[t])
+          refused[t] = 0;
+        held_before[t] = bench.hold[t];
+      end
+      if (rsp_valid && rsp_data[55:53] == ST_BUSY && int'(rsp_data[52:49]) < ORDER_TENANTS &&
+          !refused[rsp_data[52:49]] && !bench.hold[rsp_data[52:49]]) begin
+        refused[rsp_data[52:49]] = 1;
+        if (bench.window_on)
+          refusals++;
+      end
+
+      // A stopped tenant keeps its own next request queued, and another
+      // tenant's request goes ahead of it, so that the port still sees one
+      // request in every cycle.
+      if (bench.offer_queue.size() == 0 || refused[bench.offer_queue[0].tenant] ||
+          bench.hold[bench.offer_queue[0].tenant]) begin
+        int ready[$];
+        bit queued[ORDER_TENANTS] = '{default: 0};
+        foreach (bench.offer_queue[i])
+          queued[bench.offer_queue[i].tenant] = 1;
+        for (int t = 0; t < ORDER_TENANTS; t++)
+          if (!refused[t] && !bench.hold[t] && !queued[t])
+            ready.push_back(t);
+        if (ready.size() != 0) begin
+          int tenant = ready[$urandom_range(ready.size() - 1, 0)];
+          int list = $urandom_range(1, 0);
+          tb_list entries = bench.planner.tenants[tenant].lists[list];
+          int length = entries.entries.size();
+          logic [63:0] key;
+          int opcode;
+          tb_request request;
+
+          if (length == 0 || (length < ORDER_LENGTH && $urandom_range(1, 0) == 1)) begin
+            opcode = list ? OP_APPEND_UNEXPECTED : OP_APPEND_POSTED;
+            key = make_key(tenant, list, tags[tenant][list]);
+            tags[tenant][list]++;
+          end else begin
+            int live[SLICES] = '{default: 0};
+            int most = 0;
+            foreach (entries.entries[i])
+              live[entries.entries[i].slice]++;
+            foreach (live[s])
+              most = live[s] > most ? live[s] : most;
+            if (bench.window_on) begin
+              searches++;
+              if (most > BANKS)
+                crowded++;
+            end
+            opcode = list ? OP_SEARCH_UNEXPECTED : OP_SEARCH_POSTED;
+            key = entries.entries[oldest ? 0 : $urandom_range(length - 1, 0)].key;
+          end
+
+          request = bench.new_request(opcode, tenant, key, 2'b00, bench.next_handle(tenant));
+          request.directed = 1;
+          bench.offer_queue.push_front(request);
+          void'(bench.planner.submit(request));
+        end
+      end
+    end
+
+    bench.window_on = 0;
+    rate = 1000.0 * real'(bench.window_results) / real'(ORDER_WINDOW);
+    busy_window = -busy_start;
+    foreach (bench.busy_seen[t])
+      busy_window += bench.busy_seen[t];
+    drain("order");
+    busy_run = 0;
+    foreach (bench.busy_seen[t])
+      busy_run += bench.busy_seen[t];
+
+    for (int t = 0; t < ORDER_TENANTS; t++) begin
+      fw_check(tenant_address(t, STATUS));
+      fw_check(tenant_address(t, SPILL));
+    end
+    if (oldest)
+      $display("order: every search takes the oldest entry of its list");
+    else
+      $display("order: every search takes an entry of its list at random");
+    $display("order: %0d requests, %0d results, %0d busy answers", bench.accepted_total,
+             bench.results_total, busy_run);
+    $display("order: in the %0d-cycle window %0d results, %0d busy answers after %0d refusals, rsp_valid low in %0d cycles",
+             ORDER_WINDOW, bench.window_results, busy_window, refusals, quiet);
+    $display("order: in the window req_ready was low in %0d cycles with a request offered, and no request was offered in %0d",
+             bench.window_refused, bench.window_idle);
+    $display("order: %0d of %0d searches in the window met a slice with more than %0d live entries of the list",
+             crowded, searches, BANKS);
+    $display("FIGURE requests_per_kcycle_%s %.1f", pick, rate);
+  endtask
+
   // run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2761,6 +2914,7 @@ module keta_mrp_tb;
       "vectors": test_vectors();
       "mixed": test_mixed();
       "sequence": test_sequence();
+      "order": test_order();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 

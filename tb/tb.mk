@@ -44,3 +44,25 @@ bench: bench-build
 .PHONY: bench-long
 bench-long:
 	$(MAKE) --no-print-directory bench TB_TESTS=sequence
+
+# Lists matched in any order, one run a seed outside the twelve (TB_ARGS=+oldest for the in-order check).
+ORDER_SEEDS := 1 2 3 4
+
+.PHONY: bench-order
+bench-order: bench-build
+	@status=0; logs=""; for seed in $(ORDER_SEEDS); do \
+	  tag=$$(echo "$(TB_ARGS)" | tr -cd 'a-z0-9_'); \
+	  log=$(TB_BUILD)/order$${tag:+-$$tag}-$$seed.log; \
+	  logs="$$logs $$log"; \
+	  start=$$(date +%s.%N); \
+	  $(TB_BUILD)/obj/keta_mrp_tb +verilator+seed+$$seed +test=order +seed=$$seed $(TB_ARGS) +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	  [ -n "$$verdict" ] || verdict="no verdict"; \
+	  printf 'order seed %-3s %6.1f s  %s\n' $$seed $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  grep -E '^order: in the|^order: [0-9]+ of|^FIGURE' $$log || true; \
+	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; \
+	cat $$logs | awk '/^order: in the [0-9]+-cycle window/ {split($$4, window, "-"); cycles += window[1]; results += $$6; runs++} \
+	  END {if (cycles) printf "order: %.1f results per 1000 cycles over %d seeds\n", 1000 * results / cycles, runs}'; \
+	exit $$status

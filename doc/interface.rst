@@ -208,6 +208,9 @@ A ring of r rows starting at base row b holds 4r positions in every slice.
 Position p lies in SRAM p mod 4 at row b + p div 4. A ring must satisfy
 b + r <= 256.
 
+A read of SPILL takes both fields from one moment. The spilled append that
+sets spill state is already counted in the first read that shows the state.
+
 Refused writes leave the register unchanged, set their STATUS bit and set
 IRQ_STATUS bit 16:
 

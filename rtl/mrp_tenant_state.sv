@@ -392,7 +392,10 @@ module mrp_tenant_state
     end
   end
 
-  assign tenant_spilling = spilling;
+  // Spill state is set at the grant and its spill counted a cycle later, so
+  // the registers see a state just entered only once its count is written.
+  // A SPILL read then takes state and count from the same moment.
+  assign tenant_spilling = spilling & ~spill_entered;
   assign tenant_spill_cleared = spill_cleared;
 
 endmodule

@@ -71,6 +71,12 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports apb_rst_n]
+# The core takes the APB reset from its synchronizer through one flop, which
+# must hold it by the second clk edge after the pin falls. A request that the
+# APB side drops in the reset needs three edges to pass the core's request
+# synchronizer and start an access, so the core's paths from the pin take one
+# core period.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports apb_rst_n] -to [get_clocks clk]
 
 # APB crossing
 # Address, data and answer cross in holding flops that stay still while a

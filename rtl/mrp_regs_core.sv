@@ -171,7 +171,17 @@ module mrp_regs_core
   logic [31:0]                         read_word;
 
   // request synchronizer and handshake
-  assign crossing_rst_n = rst_n & apb_rst_on_core_n;
+  // The APB reset's synchronizer clears from the pin at any time against clk,
+  // so the core takes that reset from one flop of its own. Every element
+  // below then sees it change at the same edge, and an access either starts
+  // whole or not at all.
+  logic                                apb_rst_seen_n;
+
+  always_ff @(posedge clk) begin
+    apb_rst_seen_n <= apb_rst_on_core_n;
+  end
+
+  assign crossing_rst_n = rst_n & apb_rst_seen_n;
 
   mrp_sync u_request_sync (
     .clk      (clk),
@@ -180,12 +190,11 @@ module mrp_regs_core
     .data_out (request_sync)
   );
 
-  // The APB reset arrives here asserted without synchronization and may
-  // clear the request flops on different edges, so no access starts while it
-  // is seen. No access starts either while a ring configuration is sent,
-  // because the configuration reads the enabled tenant's rings through the
-  // pair select, which the next decode would move.
-  assign start = (state == IDLE) & (request_sync != request_seen) & apb_rst_on_core_n & !config_busy;
+  // No access starts while the APB reset holds the request flops cleared,
+  // nor while a ring configuration is sent, because the configuration
+  // reads the enabled tenant's rings through the pair select, which the next
+  // decode would move.
+  assign start = (state == IDLE) & (request_sync != request_seen) & apb_rst_seen_n & !config_busy;
 
   always_ff @(posedge clk) begin
     if (!crossing_rst_n) begin

@@ -41,7 +41,7 @@ sdc = ["constraints/keta_mrp_shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "reset pins, asserted at once and released through a synchronizer in each clock domain"
+reason = "reset pins, asserted at once and released through a synchronizer in each clock domain; the running core reads the APB reset's synchronizer through one flop on clk, so every element there sees one value of it at each edge"
 
 [[crossing]]
 scheme = "other"

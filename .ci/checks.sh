@@ -56,6 +56,8 @@ collect() {
 
 step lock signoff lock
 step model /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/model
+step apb-reset make --no-print-directory apb-reset-check
+step apb-reset-bad make --no-print-directory apb-reset-check-bad
 
 # The bench, coverage and the mutants use four threads, the slice flow
 # eight, and the top's synthesis one.

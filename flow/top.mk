@@ -102,6 +102,49 @@ top-check-bad:
 	  echo "check_top_floorplan failed the bad floorplan, as it must"; \
 	fi
 
+# The APB reset in the running core, from the RTL and the functional
+# constraints: the core reads its synchronizer through one flop on clk, and
+# its paths from the pin are bounded at one clk period.
+APB_RESET_WORK := build/apb_reset
+APB_RESET_KIT = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
+APB_RESET_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# $(call apb_reset_netlist,folder,RTL files)
+define apb_reset_netlist
+mkdir -p $(1)
+yosys -q -l $(1)/yosys.log -p "plugin -i slang; \
+  read_liberty -lib $(APB_RESET_KIT)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; \
+  read_liberty -lib $(APB_RESET_KIT)/fakeram_256x128.lib; \
+  read_slang --top keta_mrp --blackboxed-module mrp_slice --blackboxed-module ICGx1_ASAP7_75t_R \
+    --blackboxed-module fakeram_256x128 $(2); \
+  setattr -unset init; hierarchy -top keta_mrp; proc; flatten; write_json $(1)/keta_mrp.json"
+endef
+
+.PHONY: apb-reset-check apb-reset-check-bad
+
+apb-reset-check:
+	$(call apb_reset_netlist,$(APB_RESET_WORK),$(APB_RESET_RTL))
+	python3 flow/check_apb_reset.py --netlist $(APB_RESET_WORK)/keta_mrp.json --sdc constraints/keta_mrp_func.sdc
+
+# The bad case starts an access on the synchronizer's output itself and drops
+# the core's bound from the constraints, in copies in the build folder. Each
+# fault must fail on its own line.
+apb-reset-check-bad:
+	mkdir -p $(APB_RESET_WORK)/bad
+	sed 's/& apb_rst_seen_n & !config_busy/\& apb_rst_on_core_n \& !config_busy/' rtl/mrp_regs_core.sv > $(APB_RESET_WORK)/bad/mrp_regs_core.sv
+	test "$$(grep -c 'apb_rst_on_core_n & !config_busy' $(APB_RESET_WORK)/bad/mrp_regs_core.sv)" = 1
+	grep -v -e '-from \[get_ports apb_rst_n\] -to \[get_clocks clk\]' constraints/keta_mrp_func.sdc > $(APB_RESET_WORK)/bad/keta_mrp_func.sdc
+	test "$$(diff constraints/keta_mrp_func.sdc $(APB_RESET_WORK)/bad/keta_mrp_func.sdc | grep -c '^<')" = 1
+	$(call apb_reset_netlist,$(APB_RESET_WORK)/bad,$(filter-out rtl/mrp_regs_core.sv,$(APB_RESET_RTL)) $(APB_RESET_WORK)/bad/mrp_regs_core.sv)
+	@python3 flow/check_apb_reset.py --netlist $(APB_RESET_WORK)/bad/keta_mrp.json \
+	  --sdc $(APB_RESET_WORK)/bad/keta_mrp_func.sdc > $(APB_RESET_WORK)/bad/check.log; \
+	status=$$?; cat $(APB_RESET_WORK)/bad/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^check_apb_reset: 2 failed$$" $(APB_RESET_WORK)/bad/check.log; then \
+	  echo "check_apb_reset failed both faults of the bad case, as it must"; \
+	else \
+	  echo "check_apb_reset did not fail both faults of the bad case"; exit 1; \
+	fi
+
 # picture of the placed top, without the power grid
 top-picture:
 	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DB=$(top_work)/3_place.odb TOP_PICTURE=$(top_work)/reports/place.png \

@@ -226,6 +226,9 @@ taken until the head walker or a move passes them. The design gives no
 bound on how late the top sees room freed by a retire or a move, so an
 append may spill while room has already been freed.
 
+A read of SPILL takes both fields from one moment. The spilled append that
+sets spill state is already counted in the first read that shows the state.
+
 Refused writes leave the register unchanged, set their STATUS bit and set
 IRQ_STATUS bit 16:
 

@@ -120,8 +120,11 @@ module keta_mrp_tb;
   // cycles. The other runs use register accesses only to set up and inspect
   // traffic, and at 2.2 ns an access takes about 15 clk cycles instead of 45.
   // +apb_half_ns=5 gives any run the specified clock, as the power run needs.
+  // A case that depends on the crossing's length sets apb_specified to run
+  // at 10 ns for a while.
   real apb_half_ns = APB_HALF_NS;
   int apb_timeout;
+  bit apb_specified = 0;
 
   initial begin
     string name = "workload";
@@ -133,7 +136,13 @@ module keta_mrp_tb;
     $display("keta_mrp_tb: apb_clk period %.3f ns", 2.0 * apb_half_ns);
     #(APB_PHASE_NS);
     if (apb_half_ns == APB_FAST_HALF_NS)
-      forever #(APB_FAST_HALF_NS) apb_clk = ~apb_clk;
+      forever begin
+        if (apb_specified)
+          #(APB_HALF_NS);
+        else
+          #(APB_FAST_HALF_NS);
+        apb_clk = ~apb_clk;
+      end
     if (apb_half_ns == APB_HALF_NS)
       forever #(APB_HALF_NS) apb_clk = ~apb_clk;
     forever begin
@@ -1667,6 +1676,286 @@ module keta_mrp_tb;
     end
     bench.spill_mode = READY_HIGH;
     drain("full buffer");
+
+    spill_stall_other_tenant();
+    spill_clear_under_appends(16);
+    spill_clear_under_appends(5);
+    spill_read_race();
+  endtask
+
+  // A core reset between cases, so that each starts from reset values.
+  task automatic restart_core(string what);
+    pulse_core_reset(CORE_RESET_NS);
+    wait_ready(what);
+    wait_core_on_apb();
+  endtask
+
+  // Four tenants at QUOTA 0 fill the held spill streamer and then have four
+  // appends waiting each. An append of tenant 10, which does not spill, must
+  // still be accepted and answered at the pipeline latency.
+  localparam int STALL_TENANTS = 4;
+  localparam int STALL_GAP = 5;
+  localparam int STALL_SETTLE = 100;
+  localparam int STALL_PATIENCE = 400;
+
+  function automatic int stall_waiting();
+    int waiting = 0;
+    for (int t = 0; t < STALL_TENANTS; t++)
+      waiting += bench.outstanding[t];
+    return waiting;
+  endfunction
+
+  task automatic spill_stall_other_tenant();
+    string what = "appends of tenant 10 behind four spilling tenants";
+    tb_request late;
+    longint offered_cycle;
+    int waited = 0;
+
+    restart_core(what);
+    for (int t = 0; t < STALL_TENANTS; t++)
+      bench.post_configure(t, 8 * t, 4, 8 * t + 4, 4, 0);
+    bench.post_configure(10, 100, 4, 104, 4);
+    fw_sync();
+    bench.engine_limit = WAITING_PER_TENANT;
+    bench.allow_busy(0, STALL_TENANTS - 1);
+    bench.spill_mode = READY_LOW;
+
+    // tenants in turn, one append every five cycles
+    for (int step = 0; step < 10 * STALL_TENANTS; step++) begin
+      int t = step % STALL_TENANTS;
+      if (stall_waiting() == STALL_TENANTS * WAITING_PER_TENANT)
+        break;
+      if (bench.outstanding[t] < WAITING_PER_TENANT && bench.offered == null &&
+          bench.offer_queue.size() == 0)
+        void'(bench.send(OP_APPEND_POSTED, t, make_key('h43, t, step), 2'b00));
+      wait_cycles(STALL_GAP);
+    end
+    wait_cycles(STALL_SETTLE);
+    $display("%s: %0d appends of tenants 0 to 3 wait for the held spill port, req_ready %b", what,
+             stall_waiting(), req_ready);
+    if (stall_waiting() != STALL_TENANTS * WAITING_PER_TENANT)
+      bench.fail($sformatf("%s: only %0d appends of tenants 0 to 3 wait, so the case tests nothing",
+                           what, stall_waiting()));
+
+    late = bench.send(OP_APPEND_POSTED, 10, make_key('h43, 10, 0), 2'b00);
+    offered_cycle = bench.cycle;
+    while (!late.arrived && waited < STALL_PATIENCE) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!late.arrived)
+      bench.fail($sformatf("%s: no result %0d cycles after the offer (%s), req_ready %b", what,
+                           STALL_PATIENCE, late.accept_cycle < 0 ? "not accepted" : "accepted",
+                           req_ready));
+    else if (late.accept_cycle - offered_cycle > LATENCY_BOUND ||
+             late.present_cycle - late.accept_cycle - 1 > LATENCY_BOUND)
+      bench.fail($sformatf("%s: accepted %0d cycles after the offer and answered %0d cycles later",
+                           what, late.accept_cycle - offered_cycle,
+                           late.present_cycle - late.accept_cycle - 1));
+
+    bench.spill_mode = READY_HIGH;
+    drain(what);
+    bench.allow_busy(0, STALL_TENANTS - 1, 0);
+  endtask
+
+  // A tenant in spill state under a steady append rate, and firmware that
+  // clears with the words received so far, then after a refusal reads SPILL,
+  // waits for that many words and clears with that count. The second clear
+  // must end spill state. The case checks the tenant's results and spill
+  // words itself, because the reference cannot tell which grant a clear
+  // lands between.
+  localparam int CLEAR_TENANT = 0;
+  localparam int CLEAR_LIMIT = 2;
+  localparam int CLEAR_LEAD = 60;
+  localparam int CLEAR_TAIL = 100;
+
+  bit feeding = 0;
+
+  task automatic feed_appends(int tenant, int context_id, int gap);
+    int count = 0;
+    while (feeding) begin
+      if (bench.offer_queue.size() == 0) begin
+        void'(bench.send(count % 2 ? OP_APPEND_UNEXPECTED : OP_APPEND_POSTED, tenant,
+                         make_key(context_id, 0, count), 2'b00, gap));
+        count++;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic spill_clear_under_appends(int gap);
+    string what = $sformatf("spill clear with an append every %0d cycles", gap);
+    logic [11:0] spill = tenant_address(CLEAR_TENANT, SPILL);
+    logic [11:0] clear = tenant_address(CLEAR_TENANT, SPILL_CLEAR);
+    tb_request first;
+    tb_request entries[$];
+    tb_apb_op op;
+    logic [ENTRY_W-1:0] words[$];
+    int clears = 0;
+    int written;
+    bit ended = 0;
+    int spilled = 0;
+    int appended[2] = '{0, 0};
+    int waited;
+
+    restart_core(what);
+    configure(CLEAR_TENANT, 0, 4, 4, 4, 0);
+    bench.spill_delivered[CLEAR_TENANT] = 0;
+    bench.engine_limit = 0;
+    bench.allow_busy(CLEAR_TENANT, CLEAR_TENANT);
+    bench.case_checked[CLEAR_TENANT] = 1;
+    bench.watched.delete();
+    bench.watch_tenant = CLEAR_TENANT;
+
+    // spill state from one append at QUOTA 0
+    first = bench.send(OP_APPEND_POSTED, CLEAR_TENANT, make_key('h44, 1, gap), 2'b00);
+    wait_results(first);
+    fw_write(tenant_address(CLEAR_TENANT, QUOTA), QUOTA_RESET);
+
+    // firmware at 100 MHz, where a write takes about 20 clk cycles to cross
+    apb_specified = 1;
+    feeding = 1;
+    fork
+      feed_appends(CLEAR_TENANT, 'h44, gap);
+    join_none
+    wait_cycles(CLEAR_LEAD);
+
+    written = bench.spill_delivered[CLEAR_TENANT];
+    while (clears < CLEAR_LIMIT) begin
+      op = bench.apb_post(1, clear, written);
+      apb_wait(op);
+      clears++;
+      op = bench.apb_post(0, spill, 0);
+      apb_wait(op);
+      $display("%s: clear %0d with count %0d, SPILL then reads %h", what, clears, written,
+               op.read_data);
+      if (op.slverr)
+        bench.fail($sformatf("%s: SPILL read with apb_pslverr", what));
+      if (!op.read_data[31]) begin
+        ended = 1;
+        break;
+      end
+      if (clears == CLEAR_LIMIT)
+        break;
+      written = int'(op.read_data[SEQ_W-1:0]);
+      waited = 0;
+      while (bench.spill_delivered[CLEAR_TENANT] < written && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    apb_specified = 0;
+    if (ended)
+      wait_cycles(CLEAR_TAIL);
+    else
+      bench.fail($sformatf("%s: SPILL still shows spill state after %0d clears, each refused",
+                           what, clears));
+    feeding = 0;
+    while (bench.offer_queue.size() != 0 || bench.offered != null)
+      @(negedge clk);
+    wait_tenant(CLEAR_TENANT, what);
+    bench.watch_tenant = -1;
+
+    // every spilled append ahead of every on-chip one, and its word on the port
+    words = bench.spill_seen[CLEAR_TENANT];
+    bench.spill_seen[CLEAR_TENANT].delete();
+    foreach (bench.watched[i]) begin
+      tb_request request = bench.watched[i];
+      int status = int'(request.result[RSP_STATUS_LSB +: 3]);
+      int list = request.opcode & 1;
+      logic [ENTRY_W-1:0] expected;
+      if (status == ST_BUSY)
+        continue;
+      if (status == ST_SPILLED) begin
+        expected = entry_word(request.key, 2'b00, list, CLEAR_TENANT, spilled, request.handle);
+        if (entries.size() != 0)
+          bench.fail($sformatf("%s: %s spilled after %0d appends went on chip", what,
+                               request.text(), entries.size()));
+        else if (int'(request.result[RSP_SEQ_LSB +: RESULT_SEQ_W]) != (spilled & 'h7FFF))
+          bench.fail($sformatf("%s: spilled result %s, expected spill count %0d", what,
+                               result_text(request.result), spilled));
+        else if (spilled < words.size() && words[spilled] !== expected)
+          bench.fail($sformatf("%s: spill word %0d is %h, expected %h", what, spilled,
+                               words[spilled], expected));
+        spilled++;
+      end else if (status == ST_APPENDED) begin
+        if (int'(request.result[RSP_SEQ_LSB +: RESULT_SEQ_W]) != appended[list])
+          bench.fail($sformatf("%s: appended result %s, expected sequence %0d", what,
+                               result_text(request.result), appended[list]));
+        appended[list]++;
+        entries.push_back(request);
+      end else begin
+        bench.fail($sformatf("%s: append %s answered %s", what, request.text(),
+                             result_text(request.result)));
+      end
+    end
+    $display("%s: %0d clears, %0d appends spilled, %0d spill words, %0d on chip", what, clears,
+             spilled, words.size(), entries.size());
+    if (words.size() != spilled)
+      bench.fail($sformatf("%s: %0d spill words for %0d spilled appends", what, words.size(),
+                           spilled));
+    if (ended && written != spilled)
+      bench.fail($sformatf("%s: the accepted clear had count %0d with %0d appends spilled", what,
+                           written, spilled));
+    if (ended && entries.size() == 0)
+      bench.fail($sformatf("%s: no append went on chip after the clear", what));
+
+    // every entry on chip found in append order, checked by the reference
+    bench.case_checked[CLEAR_TENANT] = 0;
+    bench.engine_limit = WAITING_PER_TENANT;
+    foreach (entries[i])
+      void'(bench.model.submit(entries[i]));
+    foreach (entries[i])
+      void'(bench.send(entries[i].opcode - 2, CLEAR_TENANT, entries[i].key, 2'b00));
+    drain(what);
+    bench.allow_busy(CLEAR_TENANT, CLEAR_TENANT, 0);
+    bench.engine_limit = 4;
+  endtask
+
+  // SPILL read while one append of a QUOTA 0 tenant enters spill state. The
+  // append is offered 0 to 31 cycles into the read, twice over. The offsets
+  // count from two clk edges before the first one after the access edge,
+  // where the slave launches the request. Counted from the setup edge they
+  // would meet the core's read one cycle apart from one read to the next,
+  // as the phase of the two clocks moves, and a sweep could miss it.
+  localparam int RACE_OFFSETS = 32;
+
+  task automatic spill_read_race();
+    string what = "SPILL read racing a spill";
+    logic [11:0] spill = tenant_address(0, SPILL);
+    int torn = 0;
+
+    restart_core(what);
+    configure(0, 0, 4, 4, 4, 0);
+    bench.engine_limit = 4;
+    for (int k = 0; k < 2 * RACE_OFFSETS; k++) begin
+      int offset = k % RACE_OFFSETS;
+      int count = bench.model.tenants[0].spill_count;
+      tb_apb_op read;
+      tb_request append;
+      real launch;
+      real origin;
+
+      // setup at the next apb_clk edge, access one cycle later
+      @(negedge apb_clk);
+      read = bench.apb_post(0, spill, 0);
+      launch = $realtime + 3.0 * apb_half_ns;
+      origin = period_ns * ($ceil((launch - period_ns / 2.0) / period_ns) - 1.5);
+      while ($realtime < origin + (offset - 0.5) * period_ns - 0.1)
+        @(negedge clk);
+      append = bench.send(OP_APPEND_POSTED, 0, make_key('h46, 0, k), 2'b00);
+      apb_wait(read);
+      wait_results(append, 400);
+      if (read.slverr || (read.read_data != count && read.read_data != (SPILL_STATE | (count + 1)))) begin
+        torn++;
+        bench.fail($sformatf("%s: append offered at offset %0d, SPILL reads %h, expected %h or %h",
+                             what, offset, read.read_data, count, SPILL_STATE | (count + 1)));
+      end
+      fw_write(tenant_address(0, SPILL_CLEAR), count + 1);
+    end
+    $display("%s: %0d of %0d reads torn", what, torn, 2 * RACE_OFFSETS);
+    fw_check(tenant_address(0, SPILL));
+    fw_check(tenant_address(0, STATUS));
   endtask
 
   // busy answers, quantum refusal and a full buffer
@@ -2115,6 +2404,82 @@ module keta_mrp_tb;
     drain("full rings before the disable");
     fw_write(tenant_address(ENABLE_TENANT, CONTROL), 0);
     enable_under_appends(ENABLE_TENANT, 'hE3, "enable after a disable");
+
+    search_across_enable();
+  endtask
+
+  // A search A that reads 32 slots of a 1,001-entry list, and a search B
+  // accepted in the next cycle, squashed behind A and still waiting for its
+  // reissue when the tenant is disabled and enabled again. Entries with B's
+  // key appended after the enable must never match B, which may miss or, if
+  // it ran before the enable emptied the ring, take the old entry. The case
+  // checks the tenant's results itself from A on.
+  localparam int WIDE_ENTRIES = 1000;
+  localparam int WIDE_WRITE_AT = 31;
+  localparam int WIDE_NEW = 40;
+  localparam logic [31:0] WIDE_OLD_HANDLE = 32'h3333;
+  localparam logic [31:0] WIDE_NEW_HANDLE = 32'h5000;
+
+  task automatic search_across_enable();
+    string what = "search across a disable and enable";
+    tb_request wide;
+    tb_request behind;
+    tb_request appends[$];
+    longint enabled_cycle;
+    logic [31:0] handle;
+
+    restart_core(what);
+    configure(0, 0, 64, 0, 0);
+    bench.engine_limit = 0;
+    for (int tag = 0; tag < WIDE_ENTRIES; tag++)
+      void'(bench.send(OP_APPEND_POSTED, 0, make_key(1, 1, tag), 2'b00));
+    bench.offer(bench.new_request(OP_APPEND_POSTED, 0, make_key(3, 3, 3), 2'b00, WIDE_OLD_HANDLE));
+    drain(what);
+
+    // A, then B in the next cycle, and the two writes from A's cycle 31
+    bench.case_checked[0] = 1;
+    wide = bench.send(OP_SEARCH_POSTED, 0, make_key(9, 9, 9), 2'b00);
+    behind = bench.send(OP_SEARCH_POSTED, 0, make_key(3, 3, 3), 2'b00);
+    while (wide.accept_cycle < 0)
+      @(negedge clk);
+    while (bench.cycle < wide.accept_cycle + WIDE_WRITE_AT)
+      @(negedge clk);
+    bench.fw_post_write(tenant_address(0, CONTROL), 0, 1);
+    bench.fw_post_write(tenant_address(0, CONTROL), 1, 1);
+    fw_sync();
+    enabled_cycle = bench.cycle;
+
+    bench.engine_limit = WAITING_PER_TENANT;
+    for (int i = 0; i < WIDE_NEW; i++) begin
+      appends.push_back(bench.new_request(OP_APPEND_POSTED, 0, make_key(3, 3, 3), 2'b00,
+                                          WIDE_NEW_HANDLE + i));
+      bench.offer(appends[i]);
+    end
+    drain(what);
+    bench.case_checked[0] = 0;
+
+    $display("%s: A accepted at cycle %0d and answered %0d cycles later, B accepted %0d cycles after A, enable done at cycle %0d",
+             what, wide.accept_cycle, wide.present_cycle - wide.accept_cycle,
+             behind.accept_cycle - wide.accept_cycle, enabled_cycle);
+    if (wide.present_cycle < enabled_cycle)
+      bench.fail($sformatf("%s: A was answered before the enable completed, so the case tests nothing",
+                           what));
+    if (wide.result[RSP_STATUS_LSB +: 3] != ST_MISS)
+      bench.fail($sformatf("%s: A answered %s", what, result_text(wide.result)));
+    handle = behind.result[RSP_HANDLE_LSB +: 32];
+    if (!(behind.result[RSP_STATUS_LSB +: 3] == ST_MISS ||
+          (hit_of(behind, WIDE_ENTRIES) && handle == WIDE_OLD_HANDLE)))
+      bench.fail($sformatf("%s: B answered %s, %s", what, result_text(behind.result),
+                           behind.result[RSP_STATUS_LSB +: 3] == ST_HIT && handle >= WIDE_NEW_HANDLE ?
+                           "an entry appended after B was accepted" : "expected a miss"));
+    foreach (appends[i])
+      if (appends[i].result[RSP_STATUS_LSB +: 3] != ST_APPENDED ||
+          appends[i].result[RSP_SEQ_LSB +: RESULT_SEQ_W] != RESULT_SEQ_W'(i)) begin
+        bench.fail($sformatf("%s: append %0d after the enable answered %s", what, i,
+                             result_text(appends[i].result)));
+        break;
+      end
+    bench.engine_limit = 4;
   endtask
 
   // vector files of the reference model

@@ -53,6 +53,7 @@ package mrp_tb_engine;
     bit enable_seen[TENANTS];
     int watch_tenant;
     tb_request watched[$];
+    bit case_checked[TENANTS];
     tb_request refused_request[TENANTS];
     logic [ENTRY_W-1:0] spill_seen[TENANTS][$];
     int spill_delivered[TENANTS];
@@ -131,6 +132,7 @@ package mrp_tb_engine;
         refused_request[t] = null;
         spill_delivered[t] = 0;
         busy_allowed[t] = 0;
+        case_checked[t] = 0;
         window_tenants[t] = 0;
         profile[t] = PROFILE_OFF;
       end
@@ -449,6 +451,10 @@ package mrp_tb_engine;
                          request.text(), result_text(request.result)));
         tenant.busy = 0;
       end
+
+      // the case reads this tenant's results and spill words itself
+      if (case_checked[request.tenant])
+        return;
 
       // An enable written under traffic also takes effect at some grant while the
       // write is open. Requests granted before it return error, and the reference

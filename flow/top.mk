@@ -112,7 +112,7 @@ APB_RESET_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open(
 # $(call apb_reset_netlist,folder,RTL files)
 define apb_reset_netlist
 mkdir -p $(1)
-yosys -q -l $(1)/yosys.log -p "plugin -i slang; \
+yosys -q -l $(1)/yosys.log -p "\
   read_liberty -lib $(APB_RESET_KIT)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; \
   read_liberty -lib $(APB_RESET_KIT)/fakeram_256x128.lib; \
   read_slang --top keta_mrp --blackboxed-module mrp_slice --blackboxed-module ICGx1_ASAP7_75t_R \

@@ -251,7 +251,11 @@ tenant disabled under traffic                      requests granted before the w
                                                    later grants return error
 tenant enabled under traffic, after a reset or     requests granted after the write completes see
 after a disable                                    both rings empty: an append goes on chip unless
-                                                   the quota refuses it
+                                                   the quota refuses it. A search granted before a
+                                                   disable that is still running or waiting for its
+                                                   reissue at the next enable may miss the entries
+                                                   that the enable empties, and never matches an
+                                                   entry appended after it
 searches of different tenants                      independent; their order is free
 register access while the core is in reset         completes with apb_pslverr within two apb_clk
                                                    cycles

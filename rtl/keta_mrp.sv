@@ -467,6 +467,7 @@ module keta_mrp
     .reissue_list         (reissue_list),
     .reissue_pop          (reissue_pop),
     .tenant_enable        (tenant_enable),
+    .tenant_start         (tenant_start),
     .tenant_hold          (clear_hold | config_hold | config_settle),
     .tenant_quantum       (tenant_quantum),
     .ring_empty           (ring_empty),

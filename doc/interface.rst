@@ -255,7 +255,9 @@ after a disable                                    both rings empty: an append g
                                                    disable that is still running or waiting for its
                                                    reissue at the next enable may miss the entries
                                                    that the enable empties, and never matches an
-                                                   entry appended after it
+                                                   entry appended after it. One that hits as the
+                                                   enable takes effect returns its hit, which
+                                                   leaves the emptied rings untouched
 searches of different tenants                      independent; their order is free
 register access while the core is in reset         completes with apb_pslverr within two apb_clk
                                                    cycles

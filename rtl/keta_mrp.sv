@@ -830,6 +830,7 @@ module keta_mrp
     .search           (merge_search),
     .ring             (merge_ring),
     .ring_next        (land_ring),
+    .tenant_start     (tenant_start),
     .winner_valid     (winner_valid),
     .winner_ring      (winner_ring),
     .winner_slice     (winner_slice),

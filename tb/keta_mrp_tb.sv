@@ -1885,6 +1885,69 @@ module keta_mrp_tb;
     bench.engine_limit = 4;
   endtask
 
+  // Retire of a search granted before an enable (T47). Every slice of the
+  // tenant's posted list holds 30 entries, so a search of the oldest needs
+  // eight slots and runs across a disable and the next enable. The writes go
+  // out raw and reach the reference only after that search has hit, since a
+  // search granted before a disable completes on the old list.
+  localparam int STALE_TENANT = 13;
+  localparam int STALE_APPENDS = 30 * SLICES;
+
+  // CONTROL is written 0 and then 1 this many cycles after the search's
+  // acceptance, which puts the tenant's start pulse one to seven cycles after
+  // the grant of the search's last slot. A delay that puts the start ahead of
+  // that grant restarts the search on the emptied rings, and its miss fails
+  // the case.
+  int stale_delays[$] = '{20, 21, 22};
+
+  task automatic stale_retire(int delay, string what);
+    logic [11:0] control = tenant_address(STALE_TENANT, CONTROL);
+    tb_request long_search;
+    tb_request group[$];
+    tb_apb_op disable_write;
+    tb_apb_op enable_write;
+
+    bench.engine_limit = 0;
+    fw_write(control, 0);
+    fw_write(control, 1);
+    bench.append_run(STALE_TENANT, OP_APPEND_POSTED, 'hF1, 0, STALE_APPENDS);
+    drain(what);
+
+    // disable and enable while the long search runs
+    long_search = bench.send(OP_SEARCH_POSTED, STALE_TENANT, make_key('hF1, 0, 0), 2'b00);
+    while (long_search.accept_cycle < 0)
+      @(negedge clk);
+    wait_cycles(delay);
+    disable_write = bench.apb_post(1, control, 0);
+    enable_write = bench.apb_post(1, control, 1);
+    apb_wait(enable_write);
+    wait_results(long_search);
+    if (disable_write.slverr || enable_write.slverr)
+      bench.fail($sformatf("%s: CONTROL writes answered apb_pslverr", what));
+    void'(bench.model.write(control, 0));
+    void'(bench.model.write(control, 1));
+    void'(bench.planner.write(control, 0));
+    void'(bench.planner.write(control, 1));
+
+    // Slice 0 now holds appends 0, 8, 16 and 24. Matching the last three
+    // behind the live head leaves three retired positions, so no move is due,
+    // and the searches and misses behind them run at one per cycle. A retire
+    // of the long search counted in the emptied ring makes that four, and the
+    // move it asks for holds the list in the middle of the burst.
+    bench.append_run(STALE_TENANT, OP_APPEND_POSTED, 'hF2, 0, 4 * SLICES);
+    drain(what);
+    for (int k = 1; k < 4; k++)
+      group.push_back(bench.send(OP_SEARCH_POSTED, STALE_TENANT, make_key('hF2, 0, k * SLICES),
+                                 2'b00));
+    for (int k = 0; k < 24; k++)
+      group.push_back(bench.send(OP_SEARCH_POSTED, STALE_TENANT, make_key('hF2, 0, 1000 + k),
+                                 2'b00));
+    drain(what);
+    bench.check_burst(group, what);
+    fw_check(tenant_address(STALE_TENANT, STATUS));
+    bench.engine_limit = 4;
+  endtask
+
   // every register, refusals, errors and isolation
   task automatic test_registers();
     logic [11:0] unlisted[$] = '{12'h004, 12'h010, 12'h0FC, 12'h300, 12'h7FC, 12'hFFC, 12'h101,
@@ -2115,6 +2178,12 @@ module keta_mrp_tb;
     drain("full rings before the disable");
     fw_write(tenant_address(ENABLE_TENANT, CONTROL), 0);
     enable_under_appends(ENABLE_TENANT, 'hE3, "enable after a disable");
+
+    // retire of a search granted before an enable
+    configure(STALE_TENANT, 160, 8, 168, 1);
+    foreach (stale_delays[i])
+      stale_retire(stale_delays[i], $sformatf("stale retire, CONTROL written %0d cycles after the search",
+                                              stale_delays[i]));
   endtask
 
   // vector files of the reference model

@@ -564,10 +564,10 @@ module mrp_final_merge
   end
 
   // Retires of slots granted before an enable. The start pulse empties the
-  // tenant's rings in the slices three and four cycles later, and a slot of
-  // the tenant granted in the seven cycles before it reaches its verdict after
-  // that. Its hit stands, but its retire would count a retired position in the
-  // emptied ring, so we drop it. The tenant is held out of the grant for eight
+  // tenant's rings in the slices three and four cycles later, and the retire
+  // of a slot of the tenant granted in the seven cycles before it would reach
+  // the slices after that. Its hit stands, but its retire would count a
+  // retired position in the emptied ring, so we drop it. The tenant is held out of the grant for eight
   // cycles from the pulse, so the window holds no later slot of it, and the
   // register block applies one enable at a time, so one window serves every
   // tenant.

@@ -169,7 +169,6 @@ module keta_mrp
   logic                   port_valid;
   logic [REQ_W-1:0]       port_data;
   logic [PLACE_W:0]       places_used;
-  logic [PLACE_W-1:0]     waiting_total;
 
   mrp_request_port #(
     .PLACES  (PLACES),
@@ -181,7 +180,6 @@ module keta_mrp
     .req_data      (req_data),
     .ready         (ready),
     .places_used   (places_used),
-    .waiting_total (waiting_total),
     .port_valid    (port_valid),
     .port_data     (port_data)
   );
@@ -285,8 +283,7 @@ module keta_mrp
     .release_word        (release_word),
     .direct_open         (direct_open),
     .direct_release      (direct_release),
-    .places_used         (places_used),
-    .waiting_total       (waiting_total)
+    .places_used         (places_used)
   );
 
   // result port

@@ -70,8 +70,7 @@ module mrp_request_buffer
   input  logic                          direct_release,
 
   // occupancy for the request port
-  output logic [PLACE_W:0]              places_used,
-  output logic [PLACE_W-1:0]            waiting_total
+  output logic [PLACE_W:0]              places_used
 );
 
   localparam int QUEUE = WAITING_PER_TENANT;
@@ -391,10 +390,8 @@ module mrp_request_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       places_used <= '0;
-      waiting_total <= '0;
     end else begin
       places_used <= places_used + (PLACE_W+1)'(allocate) - (PLACE_W+1)'(release_valid || direct_release);
-      waiting_total <= waiting_total + PLACE_W'(accept) - PLACE_W'(|wait_pop);
     end
   end
 

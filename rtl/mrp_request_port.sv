@@ -14,26 +14,26 @@ module mrp_request_port
   output logic                 ready,
 
   input  logic [PLACE_W:0]     places_used,
-  input  logic [PLACE_W-1:0]   waiting_total,
 
   output logic                 port_valid,
   output logic [REQ_W-1:0]     port_data
 );
 
   logic [PLACE_W+1:0] places_claimed;
-  logic [PLACE_W:0]   waiting_claimed;
 
   // Ready is registered, so it must leave room for the request in the port
   // flop and for one more accepted in the cycle that this ready is shown.
+  // Waiting requests have no limit of their own here. A tenant whose
+  // requests are held keeps at most four places, and the rest stay open to
+  // other tenants.
   assign places_claimed = {1'b0, places_used} + (PLACE_W+2)'(port_valid) + (PLACE_W+2)'(ready);
-  assign waiting_claimed = {1'b0, waiting_total} + (PLACE_W+1)'(port_valid) + (PLACE_W+1)'(ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       port_valid <= 1'b0;
     end else begin
-      ready <= (places_claimed < (PLACE_W+2)'(PLACES)) && (waiting_claimed < (PLACE_W+1)'(BUFFER_PLACES));
+      ready <= places_claimed < (PLACE_W+2)'(PLACES);
       port_valid <= req_valid && ready;
     end
   end

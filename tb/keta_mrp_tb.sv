@@ -1632,28 +1632,33 @@ module keta_mrp_tb;
     fw_check(tenant_address(6, STATUS));
 
     // Appends that would spill wait in the buffer while the spill port is held,
-    // until every place for waiting requests is taken and req_ready falls.
-    // Tenant 8 fills the spill streamer, and tenants 9 to 13 wait for it.
+    // four places a tenant. Tenant 8 fills the spill streamer, and with tenants
+    // 9 to 14 every place is taken and req_ready falls. A fifth append of
+    // tenant 9 waits to be offered.
     bench.generator_on = 0;
-    for (int t = 8; t < 14; t++)
+    for (int t = 8; t < 15; t++)
       configure(t, 120 + 4 * (t - 8), 2, 122 + 4 * (t - 8), 2, 0);
     bench.engine_limit = 0;
-    bench.allow_busy(8, 13);
+    bench.allow_busy(8, 14);
     bench.spill_mode = READY_LOW;
-    for (int t = 8; t < 14; t++)
+    for (int t = 8; t < 15; t++)
       for (int i = 0; i < (t == 8 ? 10 : 4); i++) begin
         tb_request request = bench.send(OP_APPEND_POSTED, t, make_key('h61, t, i), 2'b00);
         request.resend_on_busy = 0;
       end
+    begin
+      tb_request request = bench.send(OP_APPEND_POSTED, 9, make_key('h61, 9, 4), 2'b00);
+      request.resend_on_busy = 0;
+    end
     for (int step = 0; step < 2; step++) begin
       wait_cycles(100);
       waiting = 0;
-      for (int t = 8; t < 14; t++)
+      for (int t = 8; t < 15; t++)
         waiting += bench.outstanding[t];
       $display("spill: %0d appends waiting for the held spill port", waiting);
-      if (waiting != BUFFER_PLACES || req_ready !== 1'b0)
+      if (waiting != BUFFER_PLACES + SEARCH_CONTEXTS || req_ready !== 1'b0)
         bench.fail($sformatf("%0d appends waiting with req_ready %b, expected %0d and low", waiting,
-                             req_ready, BUFFER_PLACES));
+                             req_ready, BUFFER_PLACES + SEARCH_CONTEXTS));
 
       // A quota of one lets exactly one append of tenant 9 go on chip, and the
       // place it leaves must be taken again. The reference takes the new quota

@@ -224,7 +224,20 @@ IRQ_STATUS bit 16:
   since the count that firmware drained to. An applied clear ends spill
   state. The clear is applied between two grants, so every append of the
   tenant granted before it has been counted and every later one goes on
-  chip.
+  chip. A refused clear holds the tenant: none of its requests is granted
+  until its next SPILL_CLEAR write is applied, it is disabled (CONTROL
+  written 0) or the core is reset, so no further append spills and the
+  spill count stays still. The held requests wait (four at most, later ones
+  answered busy as usual) and other tenants go on.
+
+Firmware ends spill state in at most two writes, at any append rate of the
+tenant:
+
+1. Write SPILL_CLEAR with the spill count drained to, without reading SPILL
+   first. If it equals the spill count, spill state ends.
+2. If it was refused, read SPILL, drain the host-side list up to that count
+   and write SPILL_CLEAR with it. This clear is applied and ends both spill
+   state and the hold. A further refused clear keeps the hold.
 
 The list-full bits are set when a search reads an entry whose sequence is
 2^22 or more behind the search's bound. While set, every append to that list

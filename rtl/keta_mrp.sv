@@ -333,6 +333,7 @@ module keta_mrp
   logic [SEQ_W-1:0]             spill_count;
   logic                         spilling;
   logic [TENANTS-1:0]           clear_hold;
+  logic [TENANTS-1:0]           refused_hold;
   logic [TENANTS-1:0]           config_hold;
   logic [TENANTS-1:0]           config_settle;
 
@@ -340,6 +341,7 @@ module keta_mrp
     .clk                 (clk),
     .rst_n               (unit_rst_n[RST_TENANT_STATE]),
     .scan_en             (scan_en),
+    .tenant_enable       (tenant_enable),
     .tenant_start        (tenant_start),
     .tenant_quota        (tenant_quota),
     .quota_loaded        (quota_loaded),
@@ -365,6 +367,7 @@ module keta_mrp
     .spill_clear_done    (spill_clear_done),
     .spill_clear_refused (spill_clear_refused),
     .clear_hold          (clear_hold),
+    .refused_hold        (refused_hold),
     .tenant_live         (tenant_live),
     .tenant_spill_count  (tenant_spill_count),
     .tenant_spill_cleared (tenant_spill_cleared),
@@ -465,6 +468,7 @@ module keta_mrp
     .reissue_pop          (reissue_pop),
     .tenant_enable        (tenant_enable),
     .tenant_hold          (clear_hold | config_hold | config_settle),
+    .wait_hold            (refused_hold),
     .tenant_quantum       (tenant_quantum),
     .ring_empty           (ring_empty),
     .would_spill          (would_spill),

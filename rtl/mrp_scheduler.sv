@@ -3,7 +3,9 @@
 // and deficit round-robin grants one tenant per cycle. The grant is registered
 // as the stage 3 record. Continuing searches block new searches of their list,
 // a search waiting for reissue blocks new searches of its tenant, and reissues
-// and move reads wait until no search of the list is in flight.
+// and move reads wait until no search of the list is in flight. A tenant held
+// after a refused spill clear loses only its waiting head, so its searches in
+// flight and its moves still finish.
 module mrp_scheduler
   import mrp_pkg::*;
 #(
@@ -30,6 +32,7 @@ module mrp_scheduler
   // tenant conditions
   input  logic [TENANTS-1:0]            tenant_enable,
   input  logic [TENANTS-1:0]            tenant_hold,
+  input  logic [TENANTS-1:0]            wait_hold,
   input  logic [TENANTS*8-1:0]          tenant_quantum,
   input  logic [RINGS-1:0]              ring_empty,
   input  logic [RINGS-1:0]              would_spill,
@@ -132,7 +135,7 @@ module mrp_scheduler
           head_kind[o] = would_spill[ring] ? KIND_SPILL : SLOT_APPEND;
         end
       end
-      wait_ok = wait_valid[t] && head_ok[wait_opcode[t*OPCODE_W +: OPCODE_W]];
+      wait_ok = wait_valid[t] && !wait_hold[t] && head_ok[wait_opcode[t*OPCODE_W +: OPCODE_W]];
       wait_kind = head_kind[wait_opcode[t*OPCODE_W +: OPCODE_W]];
 
       // reissue and move read need a list with no search in flight

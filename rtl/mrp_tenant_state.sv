@@ -3,7 +3,9 @@
 // so the spill decision for a tenant's next append includes every earlier
 // grant. The full append and spill counts only number the entries and are
 // counted in stage 3, one list per cycle. A spill clear holds its tenant out
-// of the grant for two cycles and is applied in the second.
+// of the grant for two cycles and is applied in the second. A refused clear
+// keeps the tenant's waiting requests from the grant until its next clear is
+// applied, so its spill count stays still while firmware catches up.
 module mrp_tenant_state
   import mrp_pkg::*;
 (
@@ -12,6 +14,7 @@ module mrp_tenant_state
   input  logic                          scan_en,
 
   // configuration
+  input  logic [TENANTS-1:0]            tenant_enable,
   input  logic [TENANTS-1:0]            tenant_start,
   input  logic [TENANTS*14-1:0]         tenant_quota,
   input  logic [TENANTS-1:0]            quota_loaded,
@@ -49,6 +52,7 @@ module mrp_tenant_state
   output logic                          spill_clear_done,
   output logic                          spill_clear_refused,
   output logic [TENANTS-1:0]            clear_hold,
+  output logic [TENANTS-1:0]            refused_hold,
 
   // status
   output logic [TENANTS*14-1:0]         tenant_live,
@@ -125,6 +129,23 @@ module mrp_tenant_state
           end
         end
       endcase
+    end
+  end
+
+  // Hold after a refused clear. It ends at the tenant's next applied clear
+  // that matches, or when the tenant is disabled, whose waiting requests
+  // must still reach the grant to be answered error.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_hold <= '0;
+    end else begin
+      for (int t = 0; t < TENANTS; t++) begin
+        if ((clear_state == CLEAR_APPLY) && spill_clear_select[t]) begin
+          refused_hold[t] <= tenant_enable[t] && !clear_match;
+        end else if (!tenant_enable[t]) begin
+          refused_hold[t] <= 1'b0;
+        end
+      end
     end
   end
 

@@ -1582,7 +1582,7 @@ module keta_mrp_tb;
     if (bench.model.tenants[6].spill_count == 0)
       bench.fail("no spilled result for tenant 6 within 1000 cycles of its appends");
 
-    // a clear for what firmware has drained so far is refused
+    // a clear for what firmware has drained so far is refused and holds tenant 6
     fw_write(tenant_address(6, SPILL_CLEAR), bench.spill_delivered[6], 1);
     fw_check(tenant_address(6, SPILL), SPILL_STATE);
     fw_check(tenant_address(6, STATUS), CLEAR_REFUSED);
@@ -1599,16 +1599,28 @@ module keta_mrp_tb;
     if (rate < 900.0)
       bench.fail($sformatf("tenants 0 to 3 fell to %.1f results per 1000 cycles while tenant 6 waited", rate));
 
+    // Tenant 6 stays held with the stream running again, so its spill count
+    // stays at what firmware reads.
+    bench.generator_on = 0;
     bench.spill_mode = READY_HIGH;
-    drain("spill release");
+    wait_cycles(400);
     delivered = bench.spill_delivered[6];
     fw_check(tenant_address(6, SPILL));
+    wait_cycles(200);
+    if (bench.spill_delivered[6] != delivered)
+      bench.fail($sformatf("tenant 6 spilled %0d more words while held by a refused clear",
+                           bench.spill_delivered[6] - delivered));
 
-    // a stale count is refused, the drained count is applied
-    fw_write(tenant_address(6, SPILL_CLEAR), delivered - 1);
+    // A stale count is refused and keeps the hold, and the drained count is
+    // applied. Results are held back across the applied clear, because the
+    // reference takes the clear when the write completes.
+    fw_write(tenant_address(6, SPILL_CLEAR), delivered - 1, 1);
     fw_check(tenant_address(6, SPILL));
-    fw_write(tenant_address(6, QUOTA), 64);
-    fw_write(tenant_address(6, SPILL_CLEAR), delivered);
+    fw_write(tenant_address(6, QUOTA), 64, 1);
+    bench.rsp_mode = READY_LOW;
+    fw_write(tenant_address(6, SPILL_CLEAR), delivered, 1);
+    bench.rsp_mode = READY_HIGH;
+    drain("spill release");
     fw_check(tenant_address(6, SPILL));
     fw_check(tenant_address(6, STATUS));
     fw_write(tenant_address(6, STATUS), CLEAR_REFUSED);

@@ -122,9 +122,13 @@ Miss, spilled is returned by a search that finds no match on chip while its
 tenant is in spill state. Error is returned, in this order of precedence, when
 the tenant is disabled, or when the list has no ring (zero rows). A busy
 result is returned at once, with no effect, for a request that finds four
-requests of its tenant already waiting, and for every later request of that
-tenant until the engine resends the first refused request (same id). The
-resent request is then handled normally.
+requests of its tenant already waiting (accepted and not yet granted), or
+one of its tenant and 12 or more of all tenants, and for every later request
+of that tenant until the engine resends the first refused request (same id).
+The resent request is then handled normally, or answered busy again if it
+still meets the rule. A tenant with nothing waiting and no refused request
+to resend is never answered busy, so requests that wait on their own tenant,
+such as appends behind a stalled spill stream, never keep other tenants out.
 
 Entry and spill word
 --------------------

@@ -118,6 +118,9 @@ module mrp_request_buffer
   logic [TENANTS-1:0]      busy;
   logic [ID_W-1:0]         busy_id [TENANTS];
   logic [COUNT_W-1:0]      queue_count [TENANTS];
+  logic [PLACE_W-1:0]      waiting_total;
+  logic                    crowded;
+  logic [TENANTS-1:0]      tenant_full;
   logic                    resend;
   logic                    queue_full;
   logic                    refuse;
@@ -125,10 +128,21 @@ module mrp_request_buffer
   logic                    allocate;
   logic                    refuse_start;
 
+  // Once PLACES - TENANTS requests wait, a tenant that already has one
+  // waiting is refused, so requests held behind the spill port or a clear
+  // never take the last place from a tenant with none waiting. Counts at the
+  // start of the cycle decide, even if the grant of this cycle takes one, to
+  // keep the grant out of stage 1.
+  assign crowded = (waiting_total >= PLACE_W'(PLACES - TENANTS));
+
+  always_comb begin
+    for (int t = 0; t < TENANTS; t++) begin
+      tenant_full[t] = (queue_count[t] == COUNT_W'(QUEUE)) || ((queue_count[t] != '0) && crowded);
+    end
+  end
+
   assign resend = busy[port_tenant] && (busy_id[port_tenant] == port_id);
-  // Four waiting at the start of the cycle refuse the request even if the
-  // grant of this cycle takes one, to keep the grant out of stage 1.
-  assign queue_full = (queue_count[port_tenant] == COUNT_W'(QUEUE));
+  assign queue_full = tenant_full[port_tenant];
   assign refuse = (busy[port_tenant] && !resend) || queue_full;
   assign allocate = port_valid && alloc_found;
   assign accept = allocate && !refuse;
@@ -390,8 +404,10 @@ module mrp_request_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       places_used <= '0;
+      waiting_total <= '0;
     end else begin
       places_used <= places_used + (PLACE_W+1)'(allocate) - (PLACE_W+1)'(release_valid || direct_release);
+      waiting_total <= waiting_total + PLACE_W'(accept) - PLACE_W'(|wait_pop);
     end
   end
 

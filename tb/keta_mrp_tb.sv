@@ -1643,43 +1643,45 @@ module keta_mrp_tb;
     fw_check(tenant_address(6, SPILL));
     fw_check(tenant_address(6, STATUS));
 
-    // Appends that would spill wait in the buffer while the spill port is held,
-    // four places a tenant. Tenant 8 fills the spill streamer, and with tenants
-    // 9 to 14 every place is taken and req_ready falls. A fifth append of
-    // tenant 9 waits to be offered.
+    // Every tenant but 15 spills into a held spill port. Tenant 0 fills the
+    // spill streamer, tenants 0 to 2 then hold four appends each, and once 12
+    // wait every later tenant holds one. Tenant 15 must still be accepted and
+    // answered within the latency bound.
     bench.generator_on = 0;
-    for (int t = 8; t < 15; t++)
-      configure(t, 120 + 4 * (t - 8), 2, 122 + 4 * (t - 8), 2, 0);
+    for (int t = 0; t < 15; t++)
+      if (t < 4 || t == 6)
+        fw_write(tenant_address(t, QUOTA), 0);
+      else
+        configure(t, 72 + 8 * t, 4, 76 + 8 * t, 4, 0);
+    configure(15, 192, 4, 196, 4);
     bench.engine_limit = 0;
-    bench.allow_busy(8, 14);
+    bench.allow_busy(0, 14);
     bench.spill_mode = READY_LOW;
-    for (int t = 8; t < 15; t++)
-      for (int i = 0; i < (t == 8 ? 10 : 4); i++) begin
+    for (int t = 0; t < 15; t++)
+      for (int i = 0; i < (t == 0 ? 10 : 6); i++) begin
         tb_request request = bench.send(OP_APPEND_POSTED, t, make_key('h61, t, i), 2'b00);
         request.resend_on_busy = 0;
       end
+    while (bench.offer_queue.size() != 0)
+      @(negedge clk);
+    wait_cycles(100);
+    waiting = 0;
+    for (int t = 0; t < 15; t++)
+      waiting += bench.outstanding[t];
+    $display("spill: %0d appends waiting for the held spill port", waiting);
+    if (waiting != 24 || req_ready !== 1'b1)
+      bench.fail($sformatf("%0d appends waiting with req_ready %b, expected 24 and high", waiting,
+                           req_ready));
     begin
-      tb_request request = bench.send(OP_APPEND_POSTED, 9, make_key('h61, 9, 4), 2'b00);
-      request.resend_on_busy = 0;
-    end
-    for (int step = 0; step < 2; step++) begin
-      wait_cycles(100);
-      waiting = 0;
-      for (int t = 8; t < 15; t++)
-        waiting += bench.outstanding[t];
-      $display("spill: %0d appends waiting for the held spill port", waiting);
-      if (waiting != BUFFER_PLACES + SEARCH_CONTEXTS || req_ready !== 1'b0)
-        bench.fail($sformatf("%0d appends waiting with req_ready %b, expected %0d and low", waiting,
-                             req_ready, BUFFER_PLACES + SEARCH_CONTEXTS));
-
-      // A quota of one lets exactly one append of tenant 9 go on chip, and the
-      // place it leaves must be taken again. The reference takes the new quota
-      // now, since no append of tenant 9 can be granted before the write lands.
-      if (step == 0) begin
-        tb_apb_op op = bench.apb_post(1, tenant_address(9, QUOTA), 1);
-        bench.model.tenants[9].quota = 1;
-        bench.planner.tenants[9].quota = 1;
-        wait_apb(op, "QUOTA under a full buffer");
+      longint offered = bench.cycle;
+      tb_request late = bench.send(OP_APPEND_POSTED, 15, make_key('h61, 15, 0), 2'b00);
+      wait_results(late, 100);
+      if (late.arrived) begin
+        int latency = int'(late.present_cycle - late.accept_cycle) - 1;
+        $display("spill: tenant 15 accepted %0d cycles after its offer, answered in %0d",
+                 late.accept_cycle - offered, latency);
+        if (latency > 12)
+          bench.fail($sformatf("tenant 15 answered in %0d cycles beside the held tenants", latency));
       end
     end
     bench.spill_mode = READY_HIGH;

@@ -739,8 +739,12 @@ def build_spill(case):
     case.tenant_write(4, SPILL_CLEAR, 7)
     case.tenant_write(5, SPILL_CLEAR, 6)
     case.run(4, [append_posted(handle_of(4, 0, 8), 1, 2, 3)])
-    case.run(5, [Step(OP_APPEND_POSTED, 1, 2, 3, 0, handle_of(5, 0, 8), ST_SPILLED)])
+
+    # A refused clear holds the tenant until a clear is applied, so tenant 5
+    # sends nothing until its second clear.
     case.tenant_read(5, STATUS, STATUS_CLEAR_REFUSED)
+    case.tenant_write(5, SPILL_CLEAR, 7)
+    case.run(5, [append_posted(handle_of(5, 0, 8), 1, 2, 3)])
 
     # an enable clears spill count and state
     case.tenant_write(6, QUOTA, 1)

@@ -91,8 +91,8 @@ of its section Test plan, where the case numbers (T) are listed.
        shared buffer and stopped every tenant.
      - serious
      - A quantum of 0 is refused, and a tenant may hold four waiting
-       requests, or one once 12 wait in all, later ones being answered busy
-       until the first refused id is resent.
+       requests, or one once 12 wait behind the tenants' first ones, later
+       ones being answered busy until the first refused id is resent.
      - busy, spill (T16, T31), registers (T17)
    * - R11
      - Port flops far from the clock pin seemed to miss the output budget.

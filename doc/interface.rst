@@ -123,12 +123,13 @@ tenant is in spill state. Error is returned, in this order of precedence, when
 the tenant is disabled, or when the list has no ring (zero rows). A busy
 result is returned at once, with no effect, for a request that finds four
 requests of its tenant already waiting (accepted and not yet granted), or
-one of its tenant and 12 or more of all tenants, and for every later request
-of that tenant until the engine resends the first refused request (same id).
-The resent request is then handled normally, or answered busy again if it
-still meets the rule. A tenant with nothing waiting and no refused request
-to resend is never answered busy, so requests that wait on their own tenant,
-such as appends behind a stalled spill stream, never keep other tenants out.
+one of its tenant while 12 or more wait behind the first waiting request of
+each tenant, and for every later request of that tenant until the engine
+resends the first refused request (same id). The resent request is then
+handled normally, or answered busy again if it still meets the rule. A
+tenant with nothing waiting and no refused request to resend is never
+answered busy, so requests that wait on their own tenant, such as appends
+behind a stalled spill stream, never keep other tenants out.
 
 Entry and spill word
 --------------------

@@ -75,6 +75,8 @@ module mrp_request_buffer
 
   localparam int QUEUE = WAITING_PER_TENANT;
   localparam int COUNT_W = 3;
+  localparam int EXTRA_LIMIT = PLACES - TENANTS;
+  localparam int EXTRA_W = $clog2(EXTRA_LIMIT + 1);
 
   // request fields
   logic [OPCODE_W-1:0]     port_opcode;
@@ -118,7 +120,10 @@ module mrp_request_buffer
   logic [TENANTS-1:0]      busy;
   logic [ID_W-1:0]         busy_id [TENANTS];
   logic [COUNT_W-1:0]      queue_count [TENANTS];
-  logic [PLACE_W-1:0]      waiting_total;
+  logic [EXTRA_W-1:0]      waiting_extra;
+  logic [TENANTS-1:0]      first_load;
+  logic                    extra_add;
+  logic                    extra_drop;
   logic                    crowded;
   logic [TENANTS-1:0]      tenant_full;
   logic                    resend;
@@ -128,12 +133,13 @@ module mrp_request_buffer
   logic                    allocate;
   logic                    refuse_start;
 
-  // Once PLACES - TENANTS requests wait, a tenant that already has one
-  // waiting is refused, so requests held behind the spill port or a clear
-  // never take the last place from a tenant with none waiting. Counts at the
-  // start of the cycle decide, even if the grant of this cycle takes one, to
-  // keep the grant out of stage 1.
-  assign crowded = (waiting_total >= PLACE_W'(PLACES - TENANTS));
+  // waiting_extra counts the requests waiting behind each tenant's first.
+  // Once it reaches PLACES - TENANTS, a tenant that already has one waiting
+  // is refused, so requests held behind the spill port or a clear never take
+  // the last place from a tenant with none waiting. Counts at the start of
+  // the cycle decide, even if the grant of this cycle takes one, to keep the
+  // grant out of stage 1.
+  assign crowded = (waiting_extra >= EXTRA_W'(EXTRA_LIMIT));
 
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
@@ -367,6 +373,10 @@ module mrp_request_buffer
       // queue-full decisions then stay off the gate enables.
       assign load = port_valid && (port_tenant == TENANT_W'(t)) && ((queue_count[t] - COUNT_W'(wait_pop[t])) == COUNT_W'(i));
 
+      if (i == 0) begin : gen_head
+        assign first_load[t] = load;
+      end
+
       mrp_clock_gate u_entry_gate (
         .clk         (clk),
         .enable      (load || wait_pop[t]),
@@ -404,10 +414,28 @@ module mrp_request_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       places_used <= '0;
-      waiting_total <= '0;
     end else begin
       places_used <= places_used + (PLACE_W+1)'(allocate) - (PLACE_W+1)'(release_valid || direct_release);
-      waiting_total <= waiting_total + PLACE_W'(accept) - PLACE_W'(|wait_pop);
+    end
+  end
+
+  // An accepted request adds to the extra count unless it is loaded into
+  // the head entry, which also covers an accept and a grant of the same
+  // tenant with one waiting. A grant lowers it when more than one waits.
+  always_comb begin
+    extra_drop = 1'b0;
+    for (int t = 0; t < TENANTS; t++) begin
+      extra_drop = extra_drop | (wait_pop[t] && (queue_count[t] > COUNT_W'(1)));
+    end
+  end
+
+  assign extra_add = accept && !(|first_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_extra <= '0;
+    end else begin
+      waiting_extra <= waiting_extra + EXTRA_W'(extra_add) - EXTRA_W'(extra_drop);
     end
   end
 

@@ -1644,9 +1644,11 @@ module keta_mrp_tb;
     fw_check(tenant_address(6, STATUS));
 
     // Every tenant but 15 spills into a held spill port. Tenant 0 fills the
-    // spill streamer, tenants 0 to 2 then hold four appends each, and once 12
-    // wait every later tenant holds one. Tenant 15 must still be accepted and
-    // answered within the latency bound.
+    // spill streamer, tenants 0 to 3 then hold four appends each, which puts
+    // 12 behind their first ones, and every later tenant holds one. That
+    // leaves tenant 15 the last of the 28 places, and it must still be
+    // accepted and answered within the latency bound. With one place free
+    // req_ready is high every other cycle, so the offer may wait one cycle.
     bench.generator_on = 0;
     for (int t = 0; t < 15; t++)
       if (t < 4 || t == 6)
@@ -1669,9 +1671,9 @@ module keta_mrp_tb;
     for (int t = 0; t < 15; t++)
       waiting += bench.outstanding[t];
     $display("spill: %0d appends waiting for the held spill port", waiting);
-    if (waiting != 24 || req_ready !== 1'b1)
-      bench.fail($sformatf("%0d appends waiting with req_ready %b, expected 24 and high", waiting,
-                           req_ready));
+    if (waiting != BUFFER_PLACES + SEARCH_CONTEXTS - 1)
+      bench.fail($sformatf("%0d appends waiting, expected %0d", waiting,
+                           BUFFER_PLACES + SEARCH_CONTEXTS - 1));
     begin
       longint offered = bench.cycle;
       tb_request late = bench.send(OP_APPEND_POSTED, 15, make_key('h61, 15, 0), 2'b00);
@@ -1680,8 +1682,9 @@ module keta_mrp_tb;
         int latency = int'(late.present_cycle - late.accept_cycle) - 1;
         $display("spill: tenant 15 accepted %0d cycles after its offer, answered in %0d",
                  late.accept_cycle - offered, latency);
-        if (latency > 12)
-          bench.fail($sformatf("tenant 15 answered in %0d cycles beside the held tenants", latency));
+        if (late.accept_cycle - offered > 3 || latency > 12)
+          bench.fail($sformatf("tenant 15 accepted %0d cycles after its offer and answered in %0d beside the held tenants",
+                               late.accept_cycle - offered, latency));
       end
     end
     bench.spill_mode = READY_HIGH;

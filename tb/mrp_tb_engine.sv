@@ -44,7 +44,7 @@ package mrp_tb_engine;
     int next_id;
     tb_request order[TENANTS][$];
     int outstanding[TENANTS];
-    int outstanding_all[longint];
+    int outstanding_extra[longint];
     bit hold[TENANTS];
     int resend_waiting[TENANTS];
     int busy_count[TENANTS];
@@ -329,7 +329,10 @@ package mrp_tb_engine;
         $display("trace cycle %0d: accepted %s", cycle, request.text());
       request.accept_cycle = cycle;
       request.outstanding_before = outstanding[request.tenant];
-      outstanding_all[cycle] = outstanding.sum();
+      outstanding_extra[cycle] = 0;
+      foreach (outstanding[t])
+        if (outstanding[t] > 1)
+          outstanding_extra[cycle] += outstanding[t] - 1;
       request.disable_stage = disable_stage[request.tenant];
       request.enable_stage = enable_stage[request.tenant];
       if (request.tenant == watch_tenant)
@@ -408,10 +411,10 @@ package mrp_tb_engine;
     function void check_result(tb_request request);
       tb_tenant tenant = model.tenants[request.tenant];
       int status = int'(request.result[55:53]);
-      int all_before = outstanding_all[request.accept_cycle];
+      int extra_before = outstanding_extra[request.accept_cycle];
       logic [RSP_W-1:0] expected;
 
-      outstanding_all.delete(request.accept_cycle);
+      outstanding_extra.delete(request.accept_cycle);
       if (vector_mode) begin
         if (vector_expected.exists(request.id)) begin
           if (request.result !== vector_expected[request.id])
@@ -427,22 +430,22 @@ package mrp_tb_engine;
       // busy
       if (status == ST_BUSY) begin
         bit forced = tenant.busy && request.id != tenant.refused_id;
-        // The chip also refuses a tenant with one waiting once 12 wait in
-        // all, in any run. Outstanding counts include the waiting ones, so
-        // this checks a necessary condition only.
+        // The chip also refuses a tenant with one waiting once 12 wait
+        // behind the tenants' first ones, in any run. Outstanding counts
+        // include the waiting ones, so this checks a necessary condition only.
         bit crowded = request.outstanding_before > 0 &&
-                      all_before >= BUFFER_PLACES + SEARCH_CONTEXTS - TENANTS;
+                      extra_before >= BUFFER_PLACES + SEARCH_CONTEXTS - TENANTS;
         expected = result_word(request.id, ST_BUSY, request.tenant, request.opcode, request.handle, 0);
         busy_count[request.tenant]++;
         if (request.result !== expected)
           fail($sformatf("busy result fields for %s: %s", request.text(), result_text(request.result)));
         if (!forced && !crowded) begin
           if (!busy_allowed[request.tenant])
-            fail($sformatf("busy result where this run allows none: %s, %0d of the tenant and %0d in all outstanding",
-                           request.text(), request.outstanding_before, all_before));
+            fail($sformatf("busy result where this run allows none: %s, %0d of the tenant outstanding and %0d beyond each tenant's first",
+                           request.text(), request.outstanding_before, extra_before));
           else if (request.outstanding_before < WAITING_PER_TENANT)
-            fail($sformatf("busy result with %0d requests of the tenant and %0d in all outstanding: %s",
-                           request.outstanding_before, all_before, request.text()));
+            fail($sformatf("busy result with %0d requests of the tenant outstanding and %0d beyond each tenant's first: %s",
+                           request.outstanding_before, extra_before, request.text()));
         end
         if (!forced) begin
           tenant.busy = 1;
@@ -556,7 +559,7 @@ package mrp_tb_engine;
           id_reserved[i] = 0;
           pending[i] = null;
         end
-      outstanding_all.delete();
+      outstanding_extra.delete();
       foreach (order[t]) begin
         order[t].delete();
         outstanding[t] = 0;

@@ -122,12 +122,16 @@ Miss, spilled is returned by a search that finds no match on chip while its
 tenant is in spill state. Error is returned, in this order of precedence, when
 the tenant is disabled, or when the list has no ring (zero rows). A busy
 result is returned at once, with no effect, for a request that finds four
-requests of its tenant already waiting, and for every later request of that
-tenant until the engine resends the first refused request (same id). A
-tenant in this refusing state gets busy for every request, before the error
-checks. A resend that again finds four requests waiting is answered busy,
-and the tenant stays in the refusing state. Otherwise the resend is handled
-normally and ends that state.
+requests of its tenant already waiting (accepted and not yet granted), or
+one of its tenant while 12 or more wait behind the first waiting request of
+each tenant, and for every later request of that tenant until the engine
+resends the first refused request (same id). A tenant in this refusing state
+gets busy for every request, before the error checks. A resend that again
+meets the rule is answered busy, and the tenant stays in the refusing state.
+Otherwise the resend is handled normally and ends that state. A tenant with
+nothing waiting and no refused request to resend is never answered busy, so
+requests that wait on their own tenant, such as appends behind a stalled
+spill stream, never keep other tenants out.
 
 Ids are per tenant. The engine reuses a tenant's id only after its result
 has been presented, and the id of a busy answer only for its resend.
@@ -247,7 +251,20 @@ IRQ_STATUS bit 16:
   since the count that firmware drained to. An applied clear ends spill
   state. The clear is applied between two grants, so every append of the
   tenant granted before it has been counted and every later one goes on
-  chip.
+  chip. A refused clear holds the tenant: none of its requests is granted
+  until its next SPILL_CLEAR write is applied, it is disabled (CONTROL
+  written 0) or the core is reset, so no further append spills and the
+  spill count stays still. The held requests wait (four at most, later ones
+  answered busy as usual) and other tenants go on.
+
+Firmware ends spill state in at most two writes, at any append rate of the
+tenant:
+
+1. Write SPILL_CLEAR with the spill count drained to, without reading SPILL
+   first. If it equals the spill count, spill state ends.
+2. If it was refused, read SPILL, drain the host-side list up to that count
+   and write SPILL_CLEAR with it. This clear is applied and ends both spill
+   state and the hold. A further refused clear keeps the hold.
 
 The list-full bits are set when a search reads an entry whose sequence is
 2^22 or more behind the search's bound. While set, every append to that list

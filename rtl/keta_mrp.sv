@@ -169,7 +169,6 @@ module keta_mrp
   logic                   port_valid;
   logic [REQ_W-1:0]       port_data;
   logic [PLACE_W:0]       places_used;
-  logic [PLACE_W-1:0]     waiting_total;
 
   mrp_request_port #(
     .PLACES  (PLACES),
@@ -181,7 +180,6 @@ module keta_mrp
     .req_data      (req_data),
     .ready         (ready),
     .places_used   (places_used),
-    .waiting_total (waiting_total),
     .port_valid    (port_valid),
     .port_data     (port_data)
   );
@@ -285,8 +283,7 @@ module keta_mrp
     .release_word        (release_word),
     .direct_open         (direct_open),
     .direct_release      (direct_release),
-    .places_used         (places_used),
-    .waiting_total       (waiting_total)
+    .places_used         (places_used)
   );
 
   // result port
@@ -336,6 +333,7 @@ module keta_mrp
   logic [SEQ_W-1:0]             spill_count;
   logic                         spilling;
   logic [TENANTS-1:0]           clear_hold;
+  logic [TENANTS-1:0]           refused_hold;
   logic [TENANTS-1:0]           config_hold;
   logic [TENANTS-1:0]           config_settle;
 
@@ -343,6 +341,7 @@ module keta_mrp
     .clk                 (clk),
     .rst_n               (unit_rst_n[RST_TENANT_STATE]),
     .scan_en             (scan_en),
+    .tenant_enable       (tenant_enable),
     .tenant_start        (tenant_start),
     .tenant_quota        (tenant_quota),
     .quota_loaded        (quota_loaded),
@@ -368,6 +367,7 @@ module keta_mrp
     .spill_clear_done    (spill_clear_done),
     .spill_clear_refused (spill_clear_refused),
     .clear_hold          (clear_hold),
+    .refused_hold        (refused_hold),
     .tenant_live         (tenant_live),
     .tenant_spill_count  (tenant_spill_count),
     .tenant_spill_cleared (tenant_spill_cleared),
@@ -469,6 +469,7 @@ module keta_mrp
     .tenant_enable        (tenant_enable),
     .tenant_start         (tenant_start),
     .tenant_hold          (clear_hold | config_hold | config_settle),
+    .wait_hold            (refused_hold),
     .tenant_quantum       (tenant_quantum),
     .ring_empty           (ring_empty),
     .would_spill          (would_spill),

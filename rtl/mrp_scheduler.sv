@@ -5,7 +5,9 @@
 // a search waiting for reissue blocks new searches of its tenant, and reissues
 // and move reads wait until no search of the list is in flight. After an
 // enable, the searches granted before it finish on the emptied rings before the
-// tenant's appends go on, and their next slots restart as first slots.
+// tenant's appends go on, and their next slots restart as first slots. A tenant
+// held after a refused spill clear loses only its waiting head, so its searches
+// in flight and its moves still finish.
 module mrp_scheduler
   import mrp_pkg::*;
 #(
@@ -33,6 +35,7 @@ module mrp_scheduler
   input  logic [TENANTS-1:0]            tenant_enable,
   input  logic [TENANTS-1:0]            tenant_start,
   input  logic [TENANTS-1:0]            tenant_hold,
+  input  logic [TENANTS-1:0]            wait_hold,
   input  logic [TENANTS*8-1:0]          tenant_quantum,
   input  logic [RINGS-1:0]              ring_empty,
   input  logic [RINGS-1:0]              would_spill,
@@ -137,7 +140,7 @@ module mrp_scheduler
           head_kind[o] = would_spill[ring] ? KIND_SPILL : SLOT_APPEND;
         end
       end
-      wait_ok = wait_valid[t] && head_ok[wait_opcode[t*OPCODE_W +: OPCODE_W]];
+      wait_ok = wait_valid[t] && !wait_hold[t] && head_ok[wait_opcode[t*OPCODE_W +: OPCODE_W]];
       wait_kind = head_kind[wait_opcode[t*OPCODE_W +: OPCODE_W]];
 
       // reissue and move read need a list with no search in flight

@@ -1591,7 +1591,7 @@ module keta_mrp_tb;
     if (bench.model.tenants[6].spill_count == 0)
       bench.fail("no spilled result for tenant 6 within 1000 cycles of its appends");
 
-    // a clear for what firmware has drained so far is refused
+    // a clear for what firmware has drained so far is refused and holds tenant 6
     fw_write(tenant_address(6, SPILL_CLEAR), bench.spill_delivered[6], 1);
     fw_check(tenant_address(6, SPILL), SPILL_STATE);
     fw_check(tenant_address(6, STATUS), CLEAR_REFUSED);
@@ -1608,16 +1608,28 @@ module keta_mrp_tb;
     if (rate < 900.0)
       bench.fail($sformatf("tenants 0 to 3 fell to %.1f results per 1000 cycles while tenant 6 waited", rate));
 
+    // Tenant 6 stays held with the stream running again, so its spill count
+    // stays at what firmware reads.
+    bench.generator_on = 0;
     bench.spill_mode = READY_HIGH;
-    drain("spill release");
+    wait_cycles(400);
     delivered = bench.spill_delivered[6];
     fw_check(tenant_address(6, SPILL));
+    wait_cycles(200);
+    if (bench.spill_delivered[6] != delivered)
+      bench.fail($sformatf("tenant 6 spilled %0d more words while held by a refused clear",
+                           bench.spill_delivered[6] - delivered));
 
-    // a stale count is refused, the drained count is applied
-    fw_write(tenant_address(6, SPILL_CLEAR), delivered - 1);
+    // A stale count is refused and keeps the hold, and the drained count is
+    // applied. Results are held back across the applied clear, because the
+    // reference takes the clear when the write completes.
+    fw_write(tenant_address(6, SPILL_CLEAR), delivered - 1, 1);
     fw_check(tenant_address(6, SPILL));
-    fw_write(tenant_address(6, QUOTA), 64);
-    fw_write(tenant_address(6, SPILL_CLEAR), delivered);
+    fw_write(tenant_address(6, QUOTA), 64, 1);
+    bench.rsp_mode = READY_LOW;
+    fw_write(tenant_address(6, SPILL_CLEAR), delivered, 1);
+    bench.rsp_mode = READY_HIGH;
+    drain("spill release");
     fw_check(tenant_address(6, SPILL));
     fw_check(tenant_address(6, STATUS));
     fw_write(tenant_address(6, STATUS), CLEAR_REFUSED);
@@ -1640,38 +1652,48 @@ module keta_mrp_tb;
     fw_check(tenant_address(6, SPILL));
     fw_check(tenant_address(6, STATUS));
 
-    // Appends that would spill wait in the buffer while the spill port is held,
-    // until every place for waiting requests is taken and req_ready falls.
-    // Tenant 8 fills the spill streamer, and tenants 9 to 13 wait for it.
+    // Every tenant but 15 spills into a held spill port. Tenant 0 fills the
+    // spill streamer, tenants 0 to 3 then hold four appends each, which puts
+    // 12 behind their first ones, and every later tenant holds one. That
+    // leaves tenant 15 the last of the 28 places, and it must still be
+    // accepted and answered within the latency bound. With one place free
+    // req_ready is high every other cycle, so the offer may wait one cycle.
     bench.generator_on = 0;
-    for (int t = 8; t < 14; t++)
-      configure(t, 120 + 4 * (t - 8), 2, 122 + 4 * (t - 8), 2, 0);
+    for (int t = 0; t < 15; t++)
+      if (t < 4 || t == 6)
+        fw_write(tenant_address(t, QUOTA), 0);
+      else
+        configure(t, 72 + 8 * t, 4, 76 + 8 * t, 4, 0);
+    configure(15, 192, 4, 196, 4);
     bench.engine_limit = 0;
-    bench.allow_busy(8, 13);
+    bench.allow_busy(0, 14);
     bench.spill_mode = READY_LOW;
-    for (int t = 8; t < 14; t++)
-      for (int i = 0; i < (t == 8 ? 10 : 4); i++) begin
+    for (int t = 0; t < 15; t++)
+      for (int i = 0; i < (t == 0 ? 10 : 6); i++) begin
         tb_request request = bench.send(OP_APPEND_POSTED, t, make_key('h61, t, i), 2'b00);
         request.resend_on_busy = 0;
       end
-    for (int step = 0; step < 2; step++) begin
-      wait_cycles(100);
-      waiting = 0;
-      for (int t = 8; t < 14; t++)
-        waiting += bench.outstanding[t];
-      $display("spill: %0d appends waiting for the held spill port", waiting);
-      if (waiting != BUFFER_PLACES || req_ready !== 1'b0)
-        bench.fail($sformatf("%0d appends waiting with req_ready %b, expected %0d and low", waiting,
-                             req_ready, BUFFER_PLACES));
-
-      // A quota of one lets exactly one append of tenant 9 go on chip, and the
-      // place it leaves must be taken again. The reference takes the new quota
-      // now, since no append of tenant 9 can be granted before the write lands.
-      if (step == 0) begin
-        tb_apb_op op = bench.apb_post(1, tenant_address(9, QUOTA), 1);
-        bench.model.tenants[9].quota = 1;
-        bench.planner.tenants[9].quota = 1;
-        wait_apb(op, "QUOTA under a full buffer");
+    while (bench.offer_queue.size() != 0)
+      @(negedge clk);
+    wait_cycles(100);
+    waiting = 0;
+    for (int t = 0; t < 15; t++)
+      waiting += bench.outstanding[t];
+    $display("spill: %0d appends waiting for the held spill port", waiting);
+    if (waiting != BUFFER_PLACES + SEARCH_CONTEXTS - 1)
+      bench.fail($sformatf("%0d appends waiting, expected %0d", waiting,
+                           BUFFER_PLACES + SEARCH_CONTEXTS - 1));
+    begin
+      longint offered = bench.cycle;
+      tb_request late = bench.send(OP_APPEND_POSTED, 15, make_key('h61, 15, 0), 2'b00);
+      wait_results(late, 100);
+      if (late.arrived) begin
+        int latency = int'(late.present_cycle - late.accept_cycle) - 1;
+        $display("spill: tenant 15 accepted %0d cycles after its offer, answered in %0d",
+                 late.accept_cycle - offered, latency);
+        if (late.accept_cycle - offered > 3 || latency > 12)
+          bench.fail($sformatf("tenant 15 accepted %0d cycles after its offer and answered in %0d beside the held tenants",
+                               late.accept_cycle - offered, latency));
       end
     end
     bench.spill_mode = READY_HIGH;

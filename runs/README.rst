@@ -150,6 +150,14 @@ throughput-1 moved the moves beside other slots on a branch that was not
 merged: no slot is lost to a move, but the workload's seed gives 988.8,
 since most continuing slots meet a slice with more than four live entries
 of the list.
+throughput-2 measured lists matched out of order with the order run on
+the frozen RTL: 806.7 results per 1,000 cycles over seeds 1 to 4, and
+1000.0 with every search taking the oldest entry; move slots take 72% of
+the lost slots and continuing slots 26%.
+rtl-1 mended six defects of the top's RTL after the freeze, each with a
+case that fails on the frozen RTL, at 23dbe51: the workload gives 994.8 on
+its seed and the order run 811.0, and the mended RTL has not been laid
+out.
 top-route-11's repair round mended its slews and reached -149.3 ps by
 sizing on extracted parasitics, and was not routed. signoff's full run on
 its clean route passed routing, DRC and LVS.

@@ -231,6 +231,7 @@ module mrp_strip_merge
   logic                    valid0;
   logic                    valid1;
   logic [SEQ_W-1:0]        hidden_seq;
+  logic [3:0]              hidden_select;
   logic                    unknown_even;
   logic [1:0]              hidden_before;
 
@@ -261,13 +262,16 @@ module mrp_strip_merge
     valid0 = |kept;
     valid1 = |second;
     unknown_even = unknown[0] && (!unknown[1] || even_older[1][1]);
-    if (|third) begin
-      hidden_seq = '0;
-      for (int c = 0; c < 4; c++) begin
-        hidden_seq = hidden_seq | (seq[c] & {SEQ_W{third[c]}});
-      end
-    end else begin
-      hidden_seq = unknown_even ? seq[1] : seq[3];
+
+    // The unknown slice's second candidate stands in for a missing third,
+    // so the bound is one AND-OR read over the four candidates.
+    hidden_select[0] = third[0];
+    hidden_select[1] = third[1] || (!(|third) && unknown_even);
+    hidden_select[2] = third[2];
+    hidden_select[3] = third[3] || (!(|third) && !unknown_even);
+    hidden_seq = '0;
+    for (int c = 0; c < 4; c++) begin
+      hidden_seq = hidden_seq | (seq[c] & {SEQ_W{hidden_select[c]}});
     end
   end
 

@@ -88,6 +88,7 @@ workload, seeds 1 to 6                 976.6           972.6
 order run, seeds 1 to 4                806.7           811.0
 latency (cycles)                       11              11
 logic cells at synthesis               41,806          42,164
+logic cells, strip rewrite (64126e9)                   41,804
 mutants, all and control               29/30, 20/20    29/30, 20/20
 lines and branches covered             99.9%, 99.6%    99.9%, 99.6%
 =====================================  ==============  ==============
@@ -105,13 +106,21 @@ check on the flow's synthesis with the slices boxed::
     figures: synth_cells=45412 logic_cells=42164 registers=12803
 
 ABC's mapping has moved by up to 300 cells between syntheses of one RTL;
-the register block's mends alone had given 41,524 by the same count.
+the register block's mends alone had given 41,524 by the same count. The
+strip merge's stage 8 then read its bound through one AND-OR tree over the
+four candidates instead of a read of the third kept candidate and a
+multiplexer (2bab7b0). Yosys proved each of the four strips equal to the
+old one (``equiv_make``, ``equiv_simple -seq 5``, ``equiv_induct -seq 5``,
+``equiv_status -assert``, 788 points, and a wrong select was refused), and
+the size check on 64126e9 passes::
+
+    pass cells: 41804 cells (at most 42000), buffers and ties aside; 28000 planned
+    figures: synth_cells=45067 logic_cells=41804 registers=12803
+
 
 Open
 ----
 
-* The mended RTL is over the top's ceiling of 42,000 logic cells at
-  synthesis (42,164), see the README.
 * The bench's twelve runs took 51 to 59 s inside signoff on this machine,
   loaded with a detailed route, against the 40 s that the bench rules ask.
 * T46 catches the torn read at one offset of the APB phase, which depends

@@ -31,17 +31,23 @@ channels between each pair. The placed slice is in
 ## Targets and measured figures
 
 Figures come from the runs named, recorded in `runs/` with their commits.
-The RTL is that of 4f561a5, frozen there (specification, section RTL
-freeze), and the testbench that of bench-13. CI passed on 3ed82bb in 17
-minutes. The slice's layout figures are signoff's, from its full run on
-the slice of slice-route-6 with the RTL and bench of 5657ddc, which gives
-SIGNOFF PASS (`runs/signoff.csv`); the slice's full run with the bench of
-bench-13, from this checkout on 8694479, gives SIGNOFF PASS too (mutants
-26 of 30). The top's routed and sign-off figures come from top-route-27,
-which routes the global route of top-route-26 (the rebuilt clock tree)
-clean, and from signoff's full run on that route with the trunk slot taps
-added (top-route-30, on a6f18a1), which is open on slack, clocks,
-electrical and goals and fails nothing; its figures are the top's row of
+The RTL is that of 64126e9: the RTL frozen at 4f561a5 with the mends of six
+defects found after the freeze (run rtl-1, specification, section RTL
+freeze), which change only the top. The mended top has not been laid out,
+so every top layout figure below comes from the frozen RTL and is not yet
+true of the mended top. The function figures (throughput, latency,
+coverage, mutants, size) come from the mended RTL and the testbench of
+rtl-1. CI passed on 23dbe51 in 22 minutes. The slice's RTL is
+unchanged, and its layout figures are signoff's, from its full run on
+889b0d1 with the mended top's bench, on the slice built again from this
+checkout on a new machine (`make slice-final-abstract`, 3 h 10 min on
+eight threads beside other runs): SIGNOFF PASS, with the same layout figures as
+slice-route-6 and mutants 26 of 30 (`runs/signoff.csv`). The top's routed
+and sign-off figures come from top-route-27, which routes the global route
+of top-route-26 (the rebuilt clock tree) clean, and from signoff's full run
+on that route with the trunk slot taps added (top-route-30, on a6f18a1),
+which is open on slack, clocks, electrical and goals and fails nothing; its
+figures are the top's row of
 `runs/signoff.csv`. Older figures come from top-route-11, the clean route
 of top-route-9's global route (the first routed top of the frozen RTL),
 and signoff's full run on it. Its placed figures come from top-place-25,
@@ -51,9 +57,9 @@ wire model measured on top-route-11. The design is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, `bench_requests_per_kcycle` | at least 1000 | 996.5 on the workload's seed, 976.6 over six seeds (missed) | testbench run workload, bench-9 |
+| throughput, `bench_requests_per_kcycle` | at least 1000 | for lists of up to 32 entries matched out of order, 811.0 over seeds 1 to 4 of the order run, whose searches take a random entry of their list (793.7 to 838.1; 1000.0 when every search takes the oldest entry) (missed); on the workload, whose targeted searches mostly take the oldest entry, 994.8 on its seed and 972.6 over six seeds | testbench runs order (`make bench-order`) and workload, rtl-1; throughput-2 on the frozen RTL (806.7) |
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
-| slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 5657ddc |
+| slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 889b0d1 |
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1.1 ps, TNS -1.1 ps, ideal clocks, with the wire model measured on the routed top, the gate enables repaired against a gate clock 80 ps early and repeaters at most 100 um apart (met); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-25 |
 | top timing after the clock tree at SS | met | WNS -124.5 ps, from `u_slice7`'s outputs along the south strip into the column; register paths +0.2 ps; TNS -1,476.3 ps; hold +19.4 ps at SS and +9.9 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15) | top-route-26 |
 | top timing at global routing at SS | met | after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; with leaf nets split (top-route-29) -31.8 ps on a clock gate enable and hold -16.4 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-26 |
@@ -61,18 +67,18 @@ wire model measured on top-route-11. The design is not signed off.
 | top routing | M2 to M7, clean | detailed router clean after seven iterations on the new tree (5 h 8 min, 37.0 GB, top-route-27), and after six on the old (3 h 52 min, 39.8 GB); on the old, signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the new tree's clean route with the trunk slot taps: 25 checks passed, none failed; slack, clocks, electrical and goals open (`signoff/pending`); placement, LVS, levels, routing and DRC pass | top-route-30 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
-| top size | sign-off ceiling of 42,000 logic cells | 41,806 logic cells, 45,139 mapped, with the slices boxed | size check on 4f561a5, top-route-9 |
+| top size | sign-off ceiling of 42,000 logic cells | 41,804 logic cells, 45,067 mapped, with the slices boxed; 41,806 on the frozen RTL | signoff's size check on 64126e9 (rtl-1); 4f561a5, top-route-9 |
 | slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-6 |
 | die outline and aspect ratio | 1.6 | 648.216 x 405.14 um, 1.60 | top-route-9 |
 | slice outline | | 130.896 x 158.49 um | slice-route-6 |
 | channels between slices | at most 12 um | 6 um | top-route-9 |
 | SLVT share | at most 28% a level | slice 16.2% routed; top 9.4% after the tree and routed | slice-route-6, top-route-9 |
-| static IR drop | slice 0.9%, top 2.0% | slice 0.33%; top 1.79% (VSS) and 1.36% (VDD) at the bump feed points | slice sign-off on 5657ddc, top-route-9 |
+| static IR drop | slice 0.9%, top 2.0% | slice 0.33%; top 1.79% (VSS) and 1.36% (VDD) at the bump feed points | slice sign-off on 889b0d1, top-route-9 |
 | clock slew | at most 60 ps | slice 42.8 ps at TT; top 357.4 ps at TT on the new tree's clean route, 95 of 12,762 pins over, from the builder's strip leaf nets (missed; top-route-27, and top-route-30 with the slot taps); with leaf nets over 40 um split, 51.2 ps at SS on the tree's wire model (top-route-29, not routed) | slice-route-6, top-route-30, top-route-29 |
-| slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 5657ddc |
-| power on the workload at TT | | slice 23.3 mW; top 201.1 mW with the eight slices | slice sign-off on 5657ddc, top-route-30 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | CI on 2b29e1f |
-| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | CI on 2b29e1f; bench-13 |
+| slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 889b0d1 |
+| power on the workload at TT | | slice 23.3 mW; top 201.1 mW with the eight slices (frozen RTL) | slice sign-off on 889b0d1, top-route-30 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | signoff's function checks on 23dbe51 (rtl-1) |
+| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | signoff's function checks on 23dbe51 (rtl-1); bench-13 |
 | flat timing, slice budgets in context | met at SS and FF in every mode | func SS WNS -546.2 ps, hold -183.8 ps worst (shift SS), slice input budgets missed by up to 775.0 ps and 18,168 slice registers outside the 30 ps window (missed) | `make flat-timing` on top-route-11 |
 
 ## Status
@@ -96,9 +102,26 @@ Closed:
   its own case (T37, bench-10), and the late squash, the walker passing
   two positions, the strip's two claims and the turnover of full rings
   have theirs (T38 to T41, bench-12). T42 covers bits 8 and 9 of the
-  walker's new span (bench-13).
+  walker's new span (bench-13). T43 to T47 cover the mends of rtl-1, and
+  each fails on the frozen RTL.
+- The mends of rtl-1, each with its case: appends held behind a stalled
+  spill stream or a clear's hold no longer close `req_ready` to other
+  tenants, since a busy rule keeps the requests beyond each tenant's first
+  to 12 of the 28 places (T43, T31); a refused SPILL_CLEAR holds its tenant
+  until the next clear, so firmware ends spill state in two writes at any
+  append rate (T44, interface, Registers); searches granted before an
+  enable finish on the emptied rings before the tenant's appends go on
+  (T45), and their hits in the last cycles before the enable send no retire
+  (T47); a SPILL read takes state and count from one moment (T46); and the
+  running core takes the APB reset through one flop on `clk`, with the pin
+  bounded at one `clk` period in the func constraints (`make
+  apb-reset-check`, with its bad case, in CI).
+- The order run (`make bench-order`) measures throughput for lists matched
+  out of order, outside the twelve runs (throughput-2, rtl-1).
 - The slice's full sign-off on the frozen RTL and the bench of bench-12
-  gives SIGNOFF PASS (5657ddc, `runs/signoff.csv`).
+  gives SIGNOFF PASS (5657ddc), and so does its full run on 889b0d1 with
+  the mended top's bench, on the slice built again from this checkout
+  (`runs/signoff.csv`).
 - Constraints for func and shift at both levels. The slice's port budgets
   are one set for all instances, and in shift they leave the top 1 ns of
   wire between its scan ports and the slice pins.
@@ -108,7 +131,8 @@ Closed:
   `scan_out`, and its LEF and Liberty for SS, TT and FF, each written in a
   session of its own (`make slice-final-abstract`).
 - RTL freeze at 4f561a5, with the die outline of top-route-9,
-  648.216 x 405.14 um (specification, section RTL freeze).
+  648.216 x 405.14 um, and the mends of rtl-1 after it (specification,
+  section RTL freeze).
 - The top through placement, clock tree, routing and GDS (`make top-final`),
   with a reset release flop for every core unit and slice, its own chains
   stitched again after the tree, a clock trunk from the south pin up the
@@ -183,8 +207,8 @@ Closed:
   the routed top of top-route-9 with its 21 chains), and a
   four-state reset run in Icarus on the RTL (`make four-state`). Each has
   its bad case.
-- CI (`make ci`, about 11 minutes on this machine): lock, model tests,
-  `signoff run --only lock,design,bench,coverage,mutants`, the slice flow
+- CI (`make ci`, about 17 minutes on this machine): lock, model tests,
+  the APB reset check with its bad case, `signoff run --only lock,design,bench,coverage,mutants`, the slice flow
   through global placement with `signoff run --early` and the floorplan
   check (with its bad case), and the top's synthesis with `signoff run
   --early` and its floorplan check's bad case, the independent steps side
@@ -192,7 +216,25 @@ Closed:
 
 Open:
 
-- The routed top is not repaired or signed off. top-route-27 routed
+- The mended top of rtl-1 is not laid out. Its slice is unchanged and was
+  built again and signed off (SIGNOFF PASS on 889b0d1), but the top has
+  not been routed, so every top layout figure and sign-off verdict here is
+  that of the frozen RTL. The scripts
+  of the repair round after routing (`make top-route-repair`,
+  `make top-route-taps`) ran on top-route-27's route of the frozen RTL at
+  c582e85, and stay in the tree for the next routed top.
+- The testbench's twelve runs took 51 to 59 s inside signoff on this
+  machine while a detailed route ran beside them, against the 40 s that
+  the bench rules ask (rtl-1).
+- T46 catches the torn SPILL read at one offset of the APB phase, which
+  depends on the present crossing and pipeline. A search of a disabled
+  tenant can still retire into rows that firmware has given to another
+  tenant meanwhile, because the enable's ring check ignores the rings of
+  disabled tenants (found by reading, not mended). The Murphi protocol
+  model keeps the old limit of waiting places and does not model the busy
+  rule or the clear's hold, and `make model` was not run on the mended
+  RTL.
+- The routed top of the frozen RTL is not repaired or signed off. top-route-27 routed
   top-route-26's global route clean in seven iterations (5 h 8 min), with
   no antenna violation. Before any repair after routing it reads -63.4 ps
   at SS (strip merge 3 into the final merge, and `u_slice5` into strip
@@ -277,14 +319,22 @@ Open:
   electrical and goals (see `signoff/pending`). Its DRC ran on signoff's
   sample of 533 of the die's 2,665 windows, and 315,825 markers of 19 rules
   that stock blocks also break were not judged.
-- Mutants that survive: at the top, 24 (one slice's reset release held
-  inactive, argued in bench-9); in the slice, 1, 14, 17 and 28 (argued in
+- Mutants that survive: at the top, 23 of the mended RTL's draw, which is
+  survivor 24 of the frozen RTL's draw (`u_reset_release.rst_out_n[15]`
+  stuck at 1, slice 2's reset release held inactive, argued in bench-9);
+  in the slice, 1, 14, 17 and 28 (argued in
   bench-4 and bench-5 to be invisible at the ports) and the control
   mutants 92 and 102, which change ``rpt_more`` and ``rpt_stale`` only
   between reports, where the strip merge does not read them (bench-13).
-- Throughput is 996.5 results per 1,000 cycles on the workload's seed and
-  976.6 over six seeds, against the goal of 1000. Move slots (two a move)
-  take 69% of the missing results and continuing slots of lists that span
+- Throughput for lists of up to 32 entries matched out of order is 811.0
+  results per 1,000 cycles over seeds 1 to 4 of the order run (793.7 to
+  838.1, rtl-1), against the goal of 1000, and 1000.0 when every search
+  takes the oldest entry. About one slot in five writes no result there:
+  move reads and writes take 72% of the lost slots and continuing slots
+  26% (throughput-2, on the frozen RTL). On the workload, whose targeted
+  searches mostly take the oldest entry, the figure is 994.8 on its seed
+  and 972.6 over six seeds (rtl-1). Move slots (two a move) took 69% of
+  the workload's missing results and continuing slots of lists that span
   rows 26% (bench-9). Run throughput-1 moved the moves beside other slots
   (branch `throughput-1`, not merged): no slot is lost to a move any more
   and six seeds give 988.5, but the workload's seed falls to 988.8, because
@@ -297,9 +347,10 @@ Open:
   itself takes about 50 s, most of it the design's own Verilator build
   (bench-9, bench-12). T42 adds 9 us to the runs' 153 us of simulated
   time (bench-13).
-- The top's size margin is small: 41,806 logic cells against 42,000, and
-  ABC's mapping of the merge logic has moved by up to 300 cells between
-  syntheses.
+- The top's size margin is small: 41,804 logic cells against 42,000 on
+  the mended RTL, after the strip merge's bound read was rewritten to save
+  360 cells (2bab7b0, proved equal), and ABC's mapping of the merge logic
+  has moved by up to 300 cells between syntheses.
 - The four-state run reads the RTL, where Icarus takes an unknown `if`
   condition as false, and a gate-level four-state run is not done. The
   testbench uses the kit's sequential cell models in Verilator, which the
@@ -316,8 +367,10 @@ Python 3 with pytest, and Rumur (Debian package `rumur`) for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the slice flow through global placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off and floorplan check's bad case |
+| `make ci` | the test command: lock, model unit tests, the APB reset check with its bad case, `signoff run --only lock,design,bench,coverage,mutants`, the slice flow through global placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off and floorplan check's bad case |
 | `make bench` | every testbench run with Verilator, into build/tb |
+| `make bench-order` | the order run for seeds 1 to 4, lists matched out of order (about 20 s a seed; `TB_ARGS=+oldest` has every search take the oldest entry) |
+| `make apb-reset-check`, `make apb-reset-check-bad` | the APB reset in the running core, by Yosys on the RTL and the func constraints, and the check's bad case (about 5 s each) |
 | `make model` | the Murphi models of the request protocol and the search pipeline (outside CI, about eight minutes) |
 | `make cases` | regenerates the vectors in tests/cases from the reference model |
 | `make slice-place`, `make slice-abstract` | the slice through placement, and its LEF and Liberty |

@@ -979,6 +979,70 @@ module keta_mrp_tb;
         void'(bench.send(OP_SEARCH_POSTED, 7, make_key('h7C, 0, 4 * SLICES + 1), 2'b00));
     end
     drain("ninth context");
+
+    // The bound of a slice whose two candidates are both claimed in the
+    // strip. Each of four lists holds three matches in one slice, eight
+    // appends apart, and two appends after the first an entry in the next
+    // pair that only the third search matches. The first two searches are
+    // back to back and win the slice's first two, and the third, granted
+    // seven slots after the first, sees both claimed in the strip. The pair
+    // then passes the slice's second match as its bound, which is younger
+    // than the next pair's entry, so the third must complete in its own slot
+    // and take that entry.
+    for (int side = 0; side < 2; side++) begin
+      int first[SLICES / 2];
+      for (int pair = 0; pair < SLICES / 2; pair++) begin
+        int slice = 2 * pair + side;
+        int tenant = 14 + pair / 2;
+        first[pair] = bench.model.tenants[tenant].lists[pair % 2].append_count;
+        if (first[pair] % SLICES != 0)
+          bench.fail($sformatf("claimed bound: list %0d starts at append %0d, not in slice 0, so the case tests nothing",
+                               pair, first[pair]));
+        for (int position = 0; position < 3 * SLICES; position++)
+          if (position % SLICES == slice)
+            void'(bench.send(OP_APPEND_POSTED + pair % 2, tenant, make_key('h1E, 1, 0), 2'b10));
+          else if (position == slice + 2)
+            void'(bench.send(OP_APPEND_POSTED + pair % 2, tenant, make_key('h1E, 2, 0), 2'b00));
+          else
+            void'(bench.send(OP_APPEND_POSTED + pair % 2, tenant, make_key('h1F, 0, position), 2'b11));
+      end
+      drain("claimed bound setup");
+
+      for (int pair = 0; pair < SLICES / 2; pair++) begin
+        int slice = 2 * pair + side;
+        int tenant = 14 + pair / 2;
+        int latency;
+        group.delete();
+        for (int i = 0; i < 2; i++)
+          group.push_back(bench.send(OP_SEARCH_POSTED + pair % 2, tenant, make_key('h1E, 1, 0), 2'b00));
+        for (int i = 0; i < 5; i++)
+          void'(bench.send(OP_SEARCH_POSTED, 2 + i % 4, make_key('h1D, 0, i), 2'b00));
+        group.push_back(bench.send(OP_SEARCH_POSTED + pair % 2, tenant, make_key('h1E, 2, 0), 2'b10));
+        drain("claimed bound");
+        latency = int'(group[2].present_cycle - group[2].accept_cycle) - 1;
+        if (group[1].accept_cycle - group[0].accept_cycle != 1 ||
+            group[2].accept_cycle - group[0].accept_cycle != 7 ||
+            group[0].present_cycle - group[0].accept_cycle - 1 != bench.base_latency ||
+            group[1].present_cycle - group[1].accept_cycle - 1 != bench.base_latency ||
+            !hit_of(group[0], first[pair] + slice) || !hit_of(group[1], first[pair] + SLICES + slice))
+          bench.fail($sformatf("claimed bound, slice %0d: searches accepted %0d and %0d cycles after the first, which answered %s and %s, so they were not granted as planned and the case tests nothing",
+                               slice, group[1].accept_cycle - group[0].accept_cycle,
+                               group[2].accept_cycle - group[0].accept_cycle,
+                               result_text(group[0].result), result_text(group[1].result)));
+        if (!hit_of(group[2], first[pair] + slice + 2) || latency != bench.base_latency)
+          bench.fail($sformatf("claimed bound, slice %0d: third search answered %s after %0d cycles, not a hit of %0d after %0d, so the slice's second match was not its pair's bound",
+                               slice, result_text(group[2].result), latency, first[pair] + slice + 2,
+                               bench.base_latency));
+      end
+
+      // the slice's third match and the fill, the four lists in turn
+      for (int pair = 0; pair < SLICES / 2; pair++)
+        void'(bench.send(OP_SEARCH_POSTED + pair % 2, 14 + pair / 2, make_key('h1E, 1, 0), 2'b00));
+      for (int i = 0; i < 3 * SLICES - 4; i++)
+        for (int pair = 0; pair < SLICES / 2; pair++)
+          void'(bench.send(OP_SEARCH_POSTED + pair % 2, 14 + pair / 2, make_key('h1F, 0, 0), 2'b11));
+      drain("claimed bound rest");
+    end
   endtask
 
   function automatic bit hit_of(tb_request request, int seq);

@@ -118,6 +118,26 @@ the size check on 64126e9 passes::
     figures: synth_cells=45067 logic_cells=41804 registers=12803
 
 
+Survivor 12 and T48
+-------------------
+
+On 64126e9 signoff's function checks gave 28 of 30, with survivor 12,
+``rtl/mrp_strip_merge.sv:269: '!(|third)' stuck at 0, in the logic of
+u_strip_merge0.hidden_select``. The strip rewrite moved the draw onto
+logic that the old code had too: the bound a strip passes on when both
+candidates of a slice are claimed and its third match is flagged. With
+the mutant the pair's bound reads 0, so a search that should complete
+with another pair's entry is squashed and reissued, and the reissue takes
+the same entry later. T48 in the burst run builds that case for every
+slice on the lists of tenants 14 and 15 and checks that the third search
+hits its entry at the run's base latency. A scratch copy of the RTL with
+the condition held at 0 in strip merge 0 fails it (slice 0's third search
+answered hit seq 162 after 23 cycles instead of 11), and the case adds 626
+cycles to the burst run. On 4a58afd signoff's function checks give 29 of
+30 and 20 of 20 again, with survivor 23 (slice 2's reset release, survivor
+24 of bench-9), lines 99.9% and branches 99.6%, and note that the twelve
+runs took 56 s.
+
 Open
 ----
 

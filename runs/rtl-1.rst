@@ -133,7 +133,7 @@ slice on the lists of tenants 14 and 15 and checks that the third search
 hits its entry at the run's base latency. A scratch copy of the RTL with
 the condition held at 0 in strip merge 0 fails it (slice 0's third search
 answered hit seq 162 after 23 cycles instead of 11), and the case adds 626
-cycles to the burst run. On 4a58afd signoff's function checks give 29 of
+cycles to the burst run. On af440d3 signoff's function checks give 29 of
 30 and 20 of 20 again, with survivor 23 (slice 2's reset release, survivor
 24 of bench-9), lines 99.9% and branches 99.6%, and note that the twelve
 runs took 56 s.

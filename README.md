@@ -77,8 +77,8 @@ wire model measured on top-route-11. The design is not signed off.
 | clock slew | at most 60 ps | slice 42.8 ps at TT; top 357.4 ps at TT on the new tree's clean route, 95 of 12,762 pins over, from the builder's strip leaf nets (missed; top-route-27, and top-route-30 with the slot taps); with leaf nets over 40 um split, 51.2 ps at SS on the tree's wire model (top-route-29, not routed) | slice-route-6, top-route-30, top-route-29 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 889b0d1 |
 | power on the workload at TT | | slice 23.3 mW; top 201.1 mW with the eight slices (frozen RTL) | slice sign-off on 889b0d1, top-route-30 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | signoff's function checks on 4a58afd (rtl-1) |
-| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | signoff's function checks on 4a58afd (rtl-1); bench-13 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | signoff's function checks on af440d3 (rtl-1) |
+| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | signoff's function checks on af440d3 (rtl-1); bench-13 |
 | flat timing, slice budgets in context | met at SS and FF in every mode | func SS WNS -546.2 ps, hold -183.8 ps worst (shift SS), slice input budgets missed by up to 775.0 ps and 18,168 slice registers outside the 30 ps window (missed) | `make flat-timing` on top-route-11 |
 
 ## Status

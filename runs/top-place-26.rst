@@ -35,3 +35,21 @@ not touch. The TNS of the placed report was not read (the report prints
 the worst path of each group only), and hold at placement has ideal
 clocks and is not judged. The floorplan and scan check passes, with 21
 chains holding all 12,795 scan flops.
+
+The tree stage on this placement (``make top-grt TOP_CORES=8``) stopped
+after 12 minutes, in the detailed placement after the trunk was built::
+
+    [INFO DPL-0034] Detailed placement failed on the following 4 instances:
+    [INFO DPL-0035]  clktrunk_seam_2
+    ...
+    [ERROR DPL-0036] Detailed placement failed.
+
+Its log had printed ``Trunk slots opened: 0``. Since the floorplan places
+a tap at the west end of each slot row, each slot's blockage starts at the
+tap's east edge, and the tree stage opened only blockages that reached the
+rows' west edge, so the four seam repeaters had nowhere to stand. No run
+had taken a floorplan with the slot taps to the tree before. The tree
+stage now opens a blockage that lies within a slot's rows and covers
+their height, and stops with FLW-0065 unless it opens every slot. Run
+again, it printed ``Trunk slots opened: 4``; that run's tree and global
+route are not recorded here.

@@ -6,7 +6,8 @@ source [file join $::top_flow wire_length.tcl]
 set block [ord::get_db_block]
 
 # The trunk's repeater slots in the middle seam are opened for the trunk
-# (trunk_slots.tcl).
+# (trunk_slots.tcl). A slot's blockage spans its rows from the tap's east
+# edge, so it lies within the rows' width and covers their height.
 set slot_boxes {}
 foreach row [$block getRows] {
   if {[string match trunk_slot_* [$row getName]]} {
@@ -19,7 +20,7 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   foreach slot $slot_boxes {
     lassign $slot x0 y0 x1 y1
-    if {[$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
       odb::dbBlockage_destroy $blockage
       incr opened
       break
@@ -27,6 +28,9 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "Trunk slots opened: $opened"
+if {$opened != $::env(TOP_TRUNK_SLOTS)} {
+  utl::error FLW 65 "opened $opened trunk slots of $::env(TOP_TRUNK_SLOTS)"
+}
 
 # The platform models clock wires at M2's resistance and routes them on M4
 # to M7. With the model at M6, global routing clocked a slot launch flop 308

@@ -76,6 +76,7 @@ top-route-28             4f561a5 +   clock tree       -98     -1,659       +10  
 top-route-29             4f561a5 +   global route     -32     -96          -16   0         n/m     leaf nets split; clock slew 51 ps
 top-route-30             4f561a5 +   repair round     0       0            0     n/m       n/m     on top-route-27's route; not routed
 top-place-26             64126e9     placement        -9      n/m          n/m   n/m       n/m     59,339 cells, 68%
+top-route-31             64126e9 +   clock tree       -66     -8,676       +10   n/m       n/m     repair's own figures; 383 endpoints
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

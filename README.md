@@ -61,7 +61,7 @@ wire model measured on top-route-11. The design is not signed off.
 | latency, `bench_latency_cycles` | at most 12 | 11 | testbench run latency |
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 889b0d1 |
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1.1 ps, TNS -1.1 ps, ideal clocks, with the wire model measured on the routed top, the gate enables repaired against a gate clock 80 ps early and repeaters at most 100 um apart (met); on the mended RTL -9.3 ps, 59,339 cells (top-place-26, a placement trial); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-25, top-place-26 |
-| top timing after the clock tree at SS | met | WNS -124.5 ps, from `u_slice7`'s outputs along the south strip into the column; register paths +0.2 ps; TNS -1,476.3 ps; hold +19.4 ps at SS and +9.9 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15) | top-route-26 |
+| top timing after the clock tree at SS | met | WNS -124.5 ps, from `u_slice7`'s outputs along the south strip into the column; register paths +0.2 ps; TNS -1,476.3 ps; hold +19.4 ps at SS and +9.9 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15); on the mended RTL -66.0 ps, TNS -8,676 ps and hold +10.0 ps by the repair's own last lines (top-route-31) | top-route-26, top-route-31 |
 | top timing at global routing at SS | met | after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; with leaf nets split (top-route-29) -31.8 ps on a clock gate enable and hold -16.4 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-26 |
 | top routed timing | met | WNS -63.4 ps (TNS -2,165 ps) at SS, +210.9 ps at FF, hold +0.5 ps at SS and -20.7 ps at FF, before any repair after routing (missed); the repair round after routing reaches +0.2 ps, hold +0.5 ps and shift hold +10.0 ps on the unrepaired route's extraction, with 2,394 nets not yet routed (top-route-30); on the old tree -546.2 ps and hold -163.7 ps (top-route-11) | top-route-27, top-route-30 |
 | top routing | M2 to M7, clean | detailed router clean after seven iterations on the new tree (5 h 8 min, 37.0 GB, top-route-27), and after six on the old (3 h 52 min, 39.8 GB); on the old, signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
@@ -220,9 +220,10 @@ Open:
 
 - The mended top of rtl-1 is not laid out. Its slice is unchanged and was
   built again and signed off (SIGNOFF PASS on 889b0d1), but the top has
-  only been placed, as a trial (top-place-26: -9.3 ps at SS with ideal
-  clocks, on tenant state's list-full flags), so every other top layout
-  figure and sign-off verdict here is that of the frozen RTL. The scripts
+  only been placed and given its clock tree (top-place-26: -9.3 ps at SS
+  with ideal clocks; top-route-31: -66.0 ps after the tree's repair), so
+  every other top layout figure and sign-off verdict here is that of the
+  frozen RTL. The scripts
   of the repair round after routing (`make top-route-repair`,
   `make top-route-taps`) ran on top-route-27's route of the frozen RTL at
   c582e85, and stay in the tree for the next routed top.

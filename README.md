@@ -37,7 +37,7 @@ freeze), which change only the top. The mended top has not been laid out,
 so every top layout figure below comes from the frozen RTL and is not yet
 true of the mended top. The function figures (throughput, latency,
 coverage, mutants, size) come from the mended RTL and the testbench of
-rtl-1. CI passed on c9cf926 in 22 minutes. The slice's RTL is
+rtl-1. CI passed on 7c855fa in 21 minutes. The slice's RTL is
 unchanged, and its layout figures are signoff's, from its full run on
 889b0d1 with the mended top's bench, on the slice built again from this
 checkout on a new machine (`make slice-final-abstract`, 3 h 10 min on

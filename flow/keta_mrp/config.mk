@@ -174,6 +174,8 @@ top_default_goal := $(.DEFAULT_GOAL)
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(addprefix $(TOP_FLOW)/,trunk_slots.tcl slot_taps.tcl) $(PROJECT_ROOT)/flow/lib/array.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(addprefix $(TOP_FLOW)/,wire_rc.tcl wire_length.tcl clock_tree.tcl clock_gates.tcl clock_leaves.tcl clock_trunk.tcl clock_balance.tcl clock_ports.tcl clock.tcl scan_restitch.tcl legalize.tcl) \
   $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl clock.tcl scan.tcl array.tcl)
+$(RESULTS_DIR)/5_1_grt.odb: $(addprefix $(TOP_FLOW)/,wire_rc.tcl wire_length.tcl legalize.tcl global_route_repair.tcl gate_skew.tcl grt_slew_repair.tcl) \
+  $(addprefix $(PROJECT_ROOT)/flow/lib/,nets.tcl report.tcl)
 .DEFAULT_GOAL := $(top_default_goal)
 endif
 
@@ -189,6 +191,13 @@ export TOP_GRT_HOLD_REPAIR ?= 1
 # setup and hold (grt_slew_repair.tcl; off, since its trial on top-route-29
 # was on pace to take about an hour).
 export TOP_GRT_SLEW_REPAIR ?= 0
+# Clock gates whose enables or gated registers miss setup on the router's
+# parasitics have their branches moved later by at most this many ps, with
+# this gain beyond the worst miss, keeping this much slack on the paths that
+# the branches launch (gate_skew.tcl); 0 leaves the step out.
+export TOP_GATE_SKEW_MAX ?= 150
+export TOP_GATE_SKEW_GAIN ?= 20
+export TOP_GATE_SKEW_KEEP ?= 60
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 

@@ -33,6 +33,13 @@ if {[info exists ::env(TOP_GRT_SLEW_REPAIR)] && $::env(TOP_GRT_SLEW_REPAIR)} {
 # ps (top-route-24). With TOP_GRT_HOLD_REPAIR (1 by default) hold is
 # repaired here too, before the same legalization.
 estimate_parasitics -global_routing
+
+# clock gates' branches moved later where their inputs miss (gate_skew.tcl)
+global_route -start_incremental
+source [file join [file dirname [info script]] gate_skew.tcl]
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 set grt_setup [expr {[info exists ::env(TOP_GRT_SETUP_REPAIR)] && $::env(TOP_GRT_SETUP_REPAIR)}]
 set grt_hold [expr {[info exists ::env(TOP_GRT_HOLD_REPAIR)] && $::env(TOP_GRT_HOLD_REPAIR)}]
 if {$grt_setup} {

@@ -77,6 +77,7 @@ top-route-29             4f561a5 +   global route     -32     -96          -16  
 top-route-30             4f561a5 +   repair round     0       0            0     n/m       n/m     on top-route-27's route; not routed
 top-place-26             64126e9     placement        -9      n/m          n/m   n/m       n/m     59,339 cells, 68%
 top-route-31             64126e9 +   clock tree       -66     -8,676       +10   n/m       n/m     repair's own figures; 383 endpoints
+top-route-32             64126e9 +   global route     -19     -31          -22   0         n/m     clock gates and registers moved later
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -200,6 +201,11 @@ first pass with DRT-1231 on an untouched pin, so the repaired top is not
 routed. top-route-27's route with only the twelve taps added went to GDS
 and through signoff's full run from the main checkout, which is open on
 slack, clocks, electrical and goals and fails nothing.
+top-route-32 took top-route-31's tree through global routing: sizing
+alone stalled at -64.5 ps there, and with 156 clock gates' branches and
+188 registers moved later by delay buffers at their clock pins before it
+(``gate_skew.tcl``), the stage ended at -19.2 ps and hold -21.7 ps with
+no overflow.
 top-route-10 repaired setup at placement, which took the placed top from
 -418.8 to +8.35 ps, and went on to global routing. top-route-11 routed
 top-route-9's global route clean in six iterations, and its timing came

@@ -33,11 +33,13 @@ channels between each pair. The placed slice is in
 Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of 64126e9: the RTL frozen at 4f561a5 with the mends of six
 defects found after the freeze (run rtl-1, specification, section RTL
-freeze), which change only the top. The mended top has not been laid out,
-so every top layout figure below comes from the frozen RTL and is not yet
-true of the mended top. The function figures (throughput, latency,
+freeze), which change only the top. The mended top has been taken through
+placement, its clock tree and global routing (top-place-26, top-route-31,
+top-route-32) but not yet through detailed routing, so every top figure
+after global routing below comes from the frozen RTL and is not yet true
+of the mended top. The function figures (throughput, latency,
 coverage, mutants, size) come from the mended RTL and the testbench of
-rtl-1. CI passed on 7c855fa in 21 minutes. The slice's RTL is
+rtl-1. CI passed on 531e169 in 20 minutes. The slice's RTL is
 unchanged, and its layout figures are signoff's, from its full run on
 889b0d1 with the mended top's bench, on the slice built again from this
 checkout on a new machine (`make slice-final-abstract`, 3 h 10 min on
@@ -62,7 +64,7 @@ wire model measured on top-route-11. The design is not signed off.
 | slice timing at SS, 1.25 ns | met | setup +71.9 ps, hold +6.5 ps | slice sign-off on 889b0d1 |
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1.1 ps, TNS -1.1 ps, ideal clocks, with the wire model measured on the routed top, the gate enables repaired against a gate clock 80 ps early and repeaters at most 100 um apart (met); on the mended RTL -9.3 ps, 59,339 cells (top-place-26, a placement trial); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-25, top-place-26 |
 | top timing after the clock tree at SS | met | WNS -124.5 ps, from `u_slice7`'s outputs along the south strip into the column; register paths +0.2 ps; TNS -1,476.3 ps; hold +19.4 ps at SS and +9.9 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15); on the mended RTL -66.0 ps, TNS -8,676 ps and hold +10.0 ps by the repair's own last lines (top-route-31) | top-route-26, top-route-31 |
-| top timing at global routing at SS | met | after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; with leaf nets split (top-route-29) -31.8 ps on a clock gate enable and hold -16.4 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-26 |
+| top timing at global routing at SS | met | on the mended RTL, with clock gates' branches and registers moved later before the sizing, WNS -19.2 ps, TNS -30.9 ps, hold -21.7 ps (TNS -123.4 ps), no overflow (missed; top-route-32); sizing alone stalled at -64.5 ps there; on the frozen RTL after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; with leaf nets split (top-route-29) -31.8 ps on a clock gate enable and hold -16.4 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-32, top-route-26 |
 | top routed timing | met | WNS -63.4 ps (TNS -2,165 ps) at SS, +210.9 ps at FF, hold +0.5 ps at SS and -20.7 ps at FF, before any repair after routing (missed); the repair round after routing reaches +0.2 ps, hold +0.5 ps and shift hold +10.0 ps on the unrepaired route's extraction, with 2,394 nets not yet routed (top-route-30); on the old tree -546.2 ps and hold -163.7 ps (top-route-11) | top-route-27, top-route-30 |
 | top routing | M2 to M7, clean | detailed router clean after seven iterations on the new tree (5 h 8 min, 37.0 GB, top-route-27), and after six on the old (3 h 52 min, 39.8 GB); on the old, signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the new tree's clean route with the trunk slot taps: 25 checks passed, none failed; slack, clocks, electrical and goals open (`signoff/pending`); placement, LVS, levels, routing and DRC pass | top-route-30 |
@@ -199,6 +201,15 @@ Closed:
   again: the global route of top-route-26 went from -121.0 ps, TNS
   -14,670 ps and hold -101.2 ps to -1.6 ps, TNS -1.6 ps and hold -40.1 ps
   on one path, in 58 minutes.
+- Clock gates' branches and single registers moved later at global
+  routing, before its sizing (`gate_skew.tcl`): a gate whose enable or
+  gated inputs miss setup, or a register whose input misses, gets delay
+  buffers at its clock pin, as far as the paths that it launches keep 60
+  ps and at most 150 ps, except on budgeted port paths. On the mended
+  top's tree, sizing alone stalled at -64.5 ps with 102 endpoints; with 156
+  gates and 188 registers moved (868 buffers) it started from 68 endpoints
+  instead of 713 and reached -1.3 ps, and the stage ended at -19.2 ps and
+  hold -21.7 ps after its hold repair and legalization (top-route-32).
 - Flat timing across both levels with the in-context check of the slice
   budgets (`make flat-timing`, or `make flat-trial` on placed netlists
   without parasitics), a clock latency report, and the floorplan, pin and
@@ -218,12 +229,15 @@ Closed:
 
 Open:
 
-- The mended top of rtl-1 is not laid out. Its slice is unchanged and was
-  built again and signed off (SIGNOFF PASS on 889b0d1), but the top has
-  only been placed and given its clock tree (top-place-26: -9.3 ps at SS
-  with ideal clocks; top-route-31: -66.0 ps after the tree's repair), so
-  every other top layout figure and sign-off verdict here is that of the
-  frozen RTL. The scripts
+- The mended top of rtl-1 is not detail-routed. Its slice is unchanged and
+  was built again and signed off (SIGNOFF PASS on 889b0d1), but the top has
+  only been placed, given its clock tree and globally routed (top-place-26:
+  -9.3 ps at SS with ideal clocks; top-route-31: -66.0 ps after the tree's
+  repair; top-route-32: -19.2 ps and hold -21.7 ps at global routing), so
+  every routed top figure and sign-off verdict here is that of the frozen
+  RTL. The moves of `gate_skew.tcl` run only at global routing, not in the
+  tree stage's own repair, and the repair round after routing does not run
+  them. The scripts
   of the repair round after routing (`make top-route-repair`,
   `make top-route-taps`) ran on top-route-27's route of the frozen RTL at
   c582e85, and stay in the tree for the next routed top.
@@ -264,8 +278,15 @@ Open:
   clocks, electrical and goals and fails nothing: placement, LVS, levels,
   routing and DRC pass. top-route-11, the old tree's clean route, read
   -546.2 ps and hold -163.7 ps.
-- Timing at global routing misses narrowly on the new tree
-  (top-route-26): setup by 1.6 ps, and hold by 40.1 ps on one path inside
+- Timing at global routing misses on the mended top (top-route-32): setup
+  by 19.2 ps on `u_slice1`'s outputs into strip merge 0 and on the grant
+  loop (`at_quota[4]` to `free_any`, -10.1 ps), both after the
+  legalization that follows the hold repair, and hold by 21.7 ps on scan
+  inputs of the request buffer and the tenant state, whose flops the moves
+  put later. The hold repair there spent 1,200 of its iterations on one
+  scan input at -63.6 ps before it moved on; why it could not mend that
+  pin was not found. On the frozen RTL timing at global routing missed
+  narrowly on the new tree (top-route-26): setup by 1.6 ps, and hold by 40.1 ps on one path inside
   strip merge 0 (`even_search` to `held_index[12]`), which the hold repair
   there could not mend: both flops hang on one leaf net 190 um long, with
   163 ps of skew between them. With leaf nets split (top-route-29) hold

@@ -56,6 +56,7 @@ collect() {
 
 step lock signoff lock
 step model /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/model
+step flow-tools /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/flow
 step apb-reset make --no-print-directory apb-reset-check
 step apb-reset-bad make --no-print-directory apb-reset-check-bad
 

@@ -8,8 +8,18 @@ SLICE_BUILD ?= build/mrp_slice
 # command line. DFFHQx4 has no scan twin.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Every flow run first saves the checkout's content hashes and dates into
+# build/, so that a checkout laid anew over a kept build folder can give its
+# unchanged files their dates back (make checkout-restore) and a stage is
+# redone only where an input's content changed (flow/checkout_times.py).
+checkout_save = python3 $(CURDIR)/flow/checkout_times.py save > /dev/null &&
+
+.PHONY: checkout-save checkout-restore checkout-check
+checkout-save checkout-restore checkout-check:
+	python3 flow/checkout_times.py $(patsubst checkout-%,%,$@)
+
 slice_work = $(abspath $(SLICE_BUILD))
-slice_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+slice_orfs = $(checkout_save) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/mrp_slice/config.mk \
   WORK_HOME=$(slice_work) \
   RESULTS_DIR=$(slice_work) \

@@ -8,7 +8,7 @@ TOP_CORES ?= 4
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 top_work = $(abspath $(TOP_WORK))
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(checkout_save) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/keta_mrp/config.mk \
 	WORK_HOME=$(top_work) \
 	RESULTS_DIR=$(top_work) \

@@ -220,7 +220,13 @@ Closed:
   the routed top of top-route-9 with its 21 chains), and a
   four-state reset run in Icarus on the RTL (`make four-state`). Each has
   its bad case.
-- CI (`make ci`, about 17 minutes on this machine): lock, model tests,
+- The flows decide by file dates, so every flow run first saves the
+  checkout's content hashes and dates into `build/`, and `make
+  checkout-restore` gives a checkout laid anew the saved dates of its
+  unchanged files: a kept build folder is then redone only from the
+  stages whose inputs changed (`tests/flow`, in CI, with a changed file
+  as its bad case).
+- CI (`make ci`, about 20 minutes on this machine): lock, model tests, the flow tools' tests,
   the APB reset check with its bad case, `signoff run --only lock,design,bench,coverage,mutants`, the slice flow
   through global placement with `signoff run --early` and the floorplan
   check (with its bad case), and the top's synthesis with `signoff run
@@ -392,7 +398,7 @@ Python 3 with pytest, and Rumur (Debian package `rumur`) for the models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, model unit tests, the APB reset check with its bad case, `signoff run --only lock,design,bench,coverage,mutants`, the slice flow through global placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off and floorplan check's bad case |
+| `make ci` | the test command: lock, model unit tests, the flow tools' tests, the APB reset check with its bad case, `signoff run --only lock,design,bench,coverage,mutants`, the slice flow through global placement with its early sign-off and floorplan check, the top's synthesis with its early sign-off and floorplan check's bad case |
 | `make bench` | every testbench run with Verilator, into build/tb |
 | `make bench-order` | the order run for seeds 1 to 4, lists matched out of order (about 20 s a seed; `TB_ARGS=+oldest` has every search take the oldest entry) |
 | `make apb-reset-check`, `make apb-reset-check-bad` | the APB reset in the running core, by Yosys on the RTL and the func constraints, and the check's bad case (about 5 s each) |
@@ -410,6 +416,7 @@ Python 3 with pytest, and Rumur (Debian package `rumur`) for the models.
 | `make flat-timing`, `make flat-trial` | flat timing of both levels with every slice in context, with parasitics or as a placement trial |
 | `make top-targets` | the top's SLVT share and the slice pins of every instance |
 | `make scan-sim-slice`, `make scan-sim-top`, `make four-state` | scan shift through every chain, and the four-state reset run |
+| `make checkout-restore`, `make checkout-check` | after a checkout is laid anew over a kept `build/`, give every file whose content is unchanged the date that the last flow run saw, so that only stages with changed inputs run again; list what changed (`flow/checkout_times.py`; each flow run saves the state first) |
 
 `build/` holds every generated file and is never committed. CI is `bash .ci/run`.
 

@@ -7,15 +7,14 @@ copies of one hardened match slice (`mrp_slice`, 1,024 entries in four
 merges the searches, spills over-quota appends to host memory and holds the
 registers. It is built in ASAP7 at 800 MHz.
 
-<img src="doc/images/keta_mrp_routed.png" width="600" alt="routed keta_mrp: eight slices in two rows, the west column with a wide band of vertical wiring, and the buses in both strips, with no wire across the slice array">
+<img src="doc/images/keta_mrp_routed.png" width="600" alt="routed keta_mrp: eight slices in two rows between the north and south strips, and the west column with a wide band of vertical wiring">
 
-The top of run top-route-27, routed clean, without its power grid
-(`flow/keta_mrp/picture.tcl`, scaled to 1,200 pixels with ImageMagick's
-`convert`): the slices stand in two rows between the north and south
-strips, and the west column holds the rest of the top. The column's short
-nets leave M2 and M3 for M4 and M5, which shows as the wide band of
-vertical wiring over the column's cells. The picture shows no wire across
-the slice array: nets from strip to strip run by the column's corners. The placed top of run
+The mended top of run top-route-33, routed clean, without its power grid
+(`flow/keta_mrp/picture.tcl` on `6_final.odb`, scaled to 1,200 pixels with
+ImageMagick's `convert`): the slices stand in two rows between the north
+and south strips, and the west column holds the rest of the top. The
+column's short nets leave M2 and M3 for M4 and M5, which shows as the wide
+band of vertical wiring over the column's cells. The placed top of run
 top-place-19 is in `doc/images/keta_mrp_placed.png`, with the final merge's
 dense block at the column's east edge, midway between the strips.
 

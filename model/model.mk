@@ -7,7 +7,7 @@ RUMUR_FLAGS := --threads $(MODEL_THREADS)
 
 .PHONY: model model-protocol model-pipeline model-pipeline-wide cases
 
-model: model-protocol model-pipeline model-pipeline-wide
+model: model-protocol model-protocol-bad model-pipeline model-pipeline-wide
 
 # Each verifier must finish inside the time limit, and a run that times out
 # or stops on an error fails the target.
@@ -28,6 +28,25 @@ model-protocol:
 	@mkdir -p $(MODEL_BUILD)
 	cp model/murphi/protocol.m $(MODEL_BUILD)/protocol.m
 	$(call run_murphi,protocol,)
+
+# The bad case takes the busy rule back to the tenant's own limit alone,
+# with which one tenant's waiting requests fill every place; the invariant
+# that a tenant with nothing waiting finds a place must then fail.
+model-protocol-bad:
+	@command -v rumur > /dev/null || { echo "rumur not found (apt package rumur)"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	sed 's/| meets_busy_rule(t) then/| tenant[t].queued = WAITING then/' model/murphi/protocol.m > $(MODEL_BUILD)/protocol_bad.m
+	test "$$(grep -c 'tenant\[t\].queued = WAITING then' $(MODEL_BUILD)/protocol_bad.m)" = 2
+	rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/protocol_bad.c $(MODEL_BUILD)/protocol_bad.m
+	gcc -O2 -mcx16 -o $(MODEL_BUILD)/protocol_bad $(MODEL_BUILD)/protocol_bad.c -lpthread
+	@timeout $(MODEL_SECONDS) $(MODEL_BUILD)/protocol_bad > $(MODEL_BUILD)/protocol_bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 124 ]; then echo "protocol_bad: over $(MODEL_SECONDS) s"; exit 1; fi; \
+	if grep -q 'invariant "a tenant with nothing waiting finds a place" failed' $(MODEL_BUILD)/protocol_bad.log; then \
+	  echo "protocol_bad: the place invariant fails with the tenant's own limit alone, as it must"; \
+	else \
+	  echo "protocol_bad: the place invariant did not fail (status $$status)"; exit 1; \
+	fi
 
 # Deadlock shows as a liveness failure here, because the clock always ticks.
 model-pipeline:

@@ -10,8 +10,8 @@ const
   POSITIONS: 1;
   CONTEXTS: 3;
   REQUESTS: 3;
-  WAITING: 1;
-  BUFFER: 2;
+  WAITING: 3;
+  BUFFER: 3;
   RESULT_PLACES: 3;
   SLOT_QUEUE: 4;
   SLOT_GRANT_LIMIT: 2;
@@ -140,6 +140,7 @@ type
     queued: 0..WAITING;
     refusing: boolean;
     refused: ReqId;
+    held: boolean;
     appends: SeqCount;
     live: Live;
     spilling: boolean;
@@ -197,6 +198,26 @@ end;
 function request_ready(): boolean;
 begin
   return reserved < RESULT_PLACES & waiting_total() < BUFFER;
+end;
+
+-- requests waiting behind the first waiting request of each tenant
+function waiting_extra(): 0..TENANTS*WAITING;
+var n: 0..TENANTS*WAITING;
+begin
+  n := 0;
+  for t: TenantId do
+    if tenant[t].queued > 1 then n := n + tenant[t].queued - 1; end;
+  end;
+  return n;
+end;
+
+-- The busy rule at acceptance: the tenant's own limit, or a tenant that
+-- already has one waiting while the requests beyond each tenant's first
+-- fill the places that are not kept one for each tenant.
+function meets_busy_rule(t: TenantId): boolean;
+begin
+  return tenant[t].queued = WAITING |
+         (tenant[t].queued >= 1 & waiting_extra() >= BUFFER - TENANTS);
 end;
 
 -- The result queue is kept by request, since results leave in any order.
@@ -335,6 +356,7 @@ begin
     undefine tenant[t];
     tenant[t].queued := 0;
     tenant[t].refusing := false;
+    tenant[t].held := false;
     tenant[t].appends := 0;
     tenant[t].live := 0;
     tenant[t].spilling := false;
@@ -400,7 +422,7 @@ ruleset t: TenantId; o: Opcode; k: Key do
     engine[t].sent := engine[t].sent + 1;
     -- accepted by the port
     reserved := reserved + 1;
-    if tenant[t].refusing | tenant[t].queued = WAITING then
+    if tenant[t].refusing | meets_busy_rule(t) then
       if !tenant[t].refusing then
         tenant[t].refusing := true;
         tenant[t].refused := i;
@@ -423,7 +445,7 @@ ruleset t: TenantId; i: ReqId do
   begin
     engine[t].state[i] := REQ_OUT;
     reserved := reserved + 1;
-    if (tenant[t].refusing & tenant[t].refused != i) | tenant[t].queued = WAITING then
+    if (tenant[t].refusing & tenant[t].refused != i) | meets_busy_rule(t) then
       if !tenant[t].refusing then
         tenant[t].refusing := true;
         tenant[t].refused := i;
@@ -459,12 +481,13 @@ ruleset t: TenantId; i: ReqId do
 end;
 
 
--- scheduler grants a tenant's oldest waiting request
+-- scheduler grants a tenant's oldest waiting request, unless a refused
+-- spill clear holds the tenant
 
 ruleset t: TenantId do
   rule "grant search"
     tenant[t].queued > 0 & tenant[t].queue[0].request.opcode = OP_SEARCH &
-    free_context() & slot_space(1)
+    !tenant[t].held & free_context() & slot_space(1)
   ==>
   var c: CtxId; message: SlotMessage;
   begin
@@ -502,7 +525,7 @@ end;
 ruleset t: TenantId do
   rule "grant append"
     tenant[t].queued > 0 & tenant[t].queue[0].request.opcode = OP_APPEND &
-    !tenant[t].room_pending[tenant[t].appends % SLICES] & slot_space(1)
+    !tenant[t].held & !tenant[t].room_pending[tenant[t].appends % SLICES] & slot_space(1)
   ==>
   var target: SliceId; spilled: boolean; message: SlotMessage; n: Seq;
   begin
@@ -722,6 +745,7 @@ begin
 end;
 
 -- The clear is applied between two grants, with the count drained so far.
+-- A refused clear holds the tenant until a clear is applied that matches.
 ruleset t: TenantId do
   rule "firmware writes SPILL_CLEAR"
     tenant[t].spilling
@@ -729,6 +753,9 @@ ruleset t: TenantId do
   begin
     if tenant[t].drained = tenant[t].spill_count then
       tenant[t].spilling := false;
+      tenant[t].held := false;
+    else
+      tenant[t].held := true;
     end;
   end;
 end;
@@ -744,6 +771,13 @@ end;
 
 
 -- properties
+
+-- The busy rule keeps a place for every tenant with nothing waiting.
+invariant "a tenant with nothing waiting finds a place"
+  (forall t: TenantId do tenant[t].queued = 0 -> waiting_total() < BUFFER end);
+
+invariant "a held tenant has a refused clear to answer"
+  (forall t: TenantId do tenant[t].held -> tenant[t].spilling end);
 
 invariant "every held result belongs to an outstanding request"
   (forall t: TenantId do forall i: ReqId do

@@ -92,7 +92,11 @@ Closed:
 - Murphi models of the request protocol and the search pipeline
   (`make model`), clean at the smallest colliding size; four rules of the
   plan changed from their counterexamples (run models-1). They were run
-  again on the pipeline of top-timing-2 without errors.
+  again on the pipeline of top-timing-2 without errors. The protocol model
+  has the busy rule and the refused clear's hold of rtl-1, with the
+  invariant that a tenant with nothing waiting finds a place, which its bad
+  case breaks (`make model-protocol-bad`), and `make model` passes on it
+  (models-2).
 - Transaction-level reference model with its vectors and unit tests.
 - Full RTL at full size: eight slices of 1,024 entries with four SRAMs each,
   SEARCH_CONTEXTS 12, the top and the register block with its APB crossing.
@@ -255,9 +259,9 @@ Open:
   tenant can still retire into rows that firmware has given to another
   tenant meanwhile, because the enable's ring check ignores the rings of
   disabled tenants (found by reading, not mended). The Murphi protocol
-  model keeps the old limit of waiting places and does not model the busy
-  rule or the clear's hold, and `make model` was not run on the mended
-  RTL.
+  model has no property that fails without the clear's hold, and no
+  enables, so the drain after an enable is only in the testbench
+  (models-2).
 - The routed top of the frozen RTL is not repaired or signed off. top-route-27 routed
   top-route-26's global route clean in seven iterations (5 h 8 min), with
   no antenna violation. Before any repair after routing it reads -63.4 ps
@@ -402,7 +406,7 @@ Python 3 with pytest, and Rumur (Debian package `rumur`) for the models.
 | `make bench` | every testbench run with Verilator, into build/tb |
 | `make bench-order` | the order run for seeds 1 to 4, lists matched out of order (about 20 s a seed; `TB_ARGS=+oldest` has every search take the oldest entry) |
 | `make apb-reset-check`, `make apb-reset-check-bad` | the APB reset in the running core, by Yosys on the RTL and the func constraints, and the check's bad case (about 5 s each) |
-| `make model` | the Murphi models of the request protocol and the search pipeline (outside CI, about eight minutes) |
+| `make model` | the Murphi models of the request protocol and the search pipeline, and the protocol model's bad case (outside CI, about ten minutes) |
 | `make cases` | regenerates the vectors in tests/cases from the reference model |
 | `make slice-place`, `make slice-abstract` | the slice through placement, and its LEF and Liberty |
 | `make slice-final`, `make slice-final-abstract` | the slice through clock tree, routing and GDS, and its views from the routed database |

@@ -145,9 +145,12 @@ apb-reset-check-bad:
 	  echo "check_apb_reset did not fail both faults of the bad case"; exit 1; \
 	fi
 
-# picture of the placed top, without the power grid
+# picture of the placed top, without the power grid; TOP_PICTURE_STAGE=6_final
+# gives the routed top's (reports/6_final.png)
+TOP_PICTURE_STAGE ?= 3_place
+top_picture_file = $(if $(filter 3_place,$(TOP_PICTURE_STAGE)),place,$(TOP_PICTURE_STAGE))
 top-picture:
-	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DB=$(top_work)/3_place.odb TOP_PICTURE=$(top_work)/reports/place.png \
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DB=$(top_work)/$(TOP_PICTURE_STAGE).odb TOP_PICTURE=$(top_work)/reports/$(top_picture_file).png \
 	  openroad -no_init -exit -no_splash flow/keta_mrp/picture.tcl
 
 # power sources for signoff/keta_mrp.toml, from the grid as built

@@ -39,7 +39,7 @@ read and it has not been repaired or signed off, so every routed timing
 and sign-off figure of the top below comes from the frozen RTL and is not
 yet true of the mended top. The function figures (throughput, latency,
 coverage, mutants, size) come from the mended RTL and the testbench of
-rtl-1. CI passed on 1e1f758 in 26 minutes. The slice's RTL is
+rtl-1. CI passed on ff5306c in 14 minutes. The slice's RTL is
 unchanged, and its layout figures are signoff's, from its full run on
 889b0d1 with the mended top's bench, on the slice built again from this
 checkout on a new machine (`make slice-final-abstract`, 3 h 10 min on

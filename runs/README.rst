@@ -78,7 +78,7 @@ top-route-30             4f561a5 +   repair round     0       0            0    
 top-place-26             64126e9     placement        -9      n/m          n/m   n/m       n/m     59,339 cells, 68%
 top-route-31             64126e9 +   clock tree       -66     -8,676       +10   n/m       n/m     repair's own figures; 383 endpoints
 top-route-32             64126e9 +   global route     -19     -31          -22   0         n/m     clock gates and registers moved later
-top-route-33             64126e9 +   detailed route   n/m     n/m          n/m   0         0       routed clean in 9 iterations
+top-route-33             64126e9 +   detailed route   -95     -5,645       -27   0         0       routed clean in 9 iterations; signoff timing
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

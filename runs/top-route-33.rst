@@ -32,3 +32,43 @@ of wire (M2 312,059, M3 341,678, M4 421,502, M5 293,139, M6 196,520, M7
 116,398 um) and 927,785 vias, against 1,704,395 um and 909,381 vias on
 top-route-27. Twelve threads took about 0.8 times top-route-27's eight for
 iterations 0 to 3.
+
+Fill, the final report and the GDS followed (``make top-final``, 12
+minutes).
+
+Routed timing by signoff
+------------------------
+
+signoff's timing and layout checks ran on the routed top from the main
+checkout (``--only placement,macros,routing,antenna,corners,parasitics,
+slack,clocks,electrical,sdc,constrained,exceptions,structure,crossings``,
+``-j 4``, its own ``--out``). The figures below are those that it had
+printed when this record was written; the checks still running then
+(routing, clocks, sdc, constrained, exceptions) are not recorded here.
+Placement, structure, crossings, parasitics, corners and macros passed.
+
+=========================  ============================================
+Setup, func SS             -94.8 ps, ``u_tenant_state.at_quota[4]`` to
+                           ``u_scheduler.record_kind[1]``; 308 of 28,003
+                           endpoints missing by 5,645 ps in all
+Hold, func SS, TT, FF      -27.0, -28.7, -27.8 ps, on the scan input of
+                           ``u_tenant_state.gen_live[13].count_n[9]``
+                           from ``u_regs.u_core.address[5]`` (4, 8 and 21
+                           endpoints)
+Hold, shift SS, TT, FF     -47.0, -52.1, -47.0 ps, ``scan_in[16]`` to
+                           ``u_regs.u_core.address[0]`` (8, 13 and 23
+                           endpoints)
+Slew                       551 pins over at SS, 42 at TT, 11 at FF; worst
+                           ``u_spill_streamer.gen_word[1].data_n[13]`` D
+                           (627 ps at SS) and, at FF, the leaf split
+                           buffers' inputs (``clkbuf_split_131``, 379 ps)
+Capacitance                one pin over at each corner (``_41947_/Y``,
+                           25.2 fF against 23.04 fF)
+=========================  ============================================
+
+Setup is 75.6 ps worse than at global routing (-19.2 ps), about what the
+frozen RTL's route lost (-1.6 to -63.4 ps, top-route-27), and the worst
+path is again the grant loop from ``at_quota``. The functional hold misses
+are scan inputs behind branches that ``gate_skew.tcl`` moved later. Whether
+``scan_in[16]`` has a port buffer on this route was not read. No repair
+round after routing has run on this route.

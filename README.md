@@ -34,8 +34,9 @@ The RTL is that of 64126e9: the RTL frozen at 4f561a5 with the mends of six
 defects found after the freeze (run rtl-1, specification, section RTL
 freeze), which change only the top. The mended top has been taken through
 placement, its clock tree, global routing and a clean detailed route
-(top-place-26, top-route-31 to -33), but its routed timing has not been
-read and it has not been repaired or signed off, so every routed timing
+(top-place-26, top-route-31 to -33), and signoff's timing checks read it
+at -94.8 ps setup and -27.0 ps hold (top-route-33); it has not been
+repaired after routing or signed off in a full run, so every other routed
 and sign-off figure of the top below comes from the frozen RTL and is not
 yet true of the mended top. The function figures (throughput, latency,
 coverage, mutants, size) come from the mended RTL and the testbench of
@@ -65,7 +66,7 @@ wire model measured on top-route-11. The design is not signed off.
 | top placed timing at SS, 1.25 ns | WNS about -60 ps or better | WNS -1.1 ps, TNS -1.1 ps, ideal clocks, with the wire model measured on the routed top, the gate enables repaired against a gate clock 80 ps early and repeaters at most 100 um apart (met); on the mended RTL -9.3 ps, 59,339 cells (top-place-26, a placement trial); -83.3 ps before the final merge and the strips had placement regions (top-route-13) | top-place-25, top-place-26 |
 | top timing after the clock tree at SS | met | WNS -124.5 ps, from `u_slice7`'s outputs along the south strip into the column; register paths +0.2 ps; TNS -1,476.3 ps; hold +19.4 ps at SS and +9.9 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15); on the mended RTL -66.0 ps, TNS -8,676 ps and hold +10.0 ps by the repair's own last lines (top-route-31) | top-route-26, top-route-31 |
 | top timing at global routing at SS | met | on the mended RTL, with clock gates' branches and registers moved later before the sizing, WNS -19.2 ps, TNS -30.9 ps, hold -21.7 ps (TNS -123.4 ps), no overflow (missed; top-route-32); sizing alone stalled at -64.5 ps there; on the frozen RTL after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; with leaf nets split (top-route-29) -31.8 ps on a clock gate enable and hold -16.4 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-32, top-route-26 |
-| top routed timing | met | WNS -63.4 ps (TNS -2,165 ps) at SS, +210.9 ps at FF, hold +0.5 ps at SS and -20.7 ps at FF, before any repair after routing (missed); the repair round after routing reaches +0.2 ps, hold +0.5 ps and shift hold +10.0 ps on the unrepaired route's extraction, with 2,394 nets not yet routed (top-route-30); on the old tree -546.2 ps and hold -163.7 ps (top-route-11) | top-route-27, top-route-30 |
+| top routed timing | met | on the mended RTL, by signoff's timing checks before any repair after routing, setup -94.8 ps at SS (308 endpoints, TNS -5,645 ps, the grant loop from `at_quota`), hold -27.0 ps at SS and -27.8 ps at FF on scan inputs behind moved branches, shift hold -47.0 ps from `scan_in[16]`, 551 slew pins over at SS (missed; top-route-33); on the frozen RTL WNS -63.4 ps (TNS -2,165 ps) at SS, +210.9 ps at FF, hold +0.5 ps at SS and -20.7 ps at FF, before any repair after routing (missed); the repair round after routing reaches +0.2 ps, hold +0.5 ps and shift hold +10.0 ps on the unrepaired route's extraction, with 2,394 nets not yet routed (top-route-30); on the old tree -546.2 ps and hold -163.7 ps (top-route-11) | top-route-33, top-route-27, top-route-30 |
 | top routing | M2 to M7, clean | on the mended RTL detailed router clean after nine iterations (4 h 16 min at twelve threads, 40.2 GB), with no antenna violation (top-route-33); on the frozen RTL clean after seven iterations on the new tree (5 h 8 min, 37.0 GB, top-route-27), and after six on the old (3 h 52 min, 39.8 GB); on the old, signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the new tree's clean route with the trunk slot taps: 25 checks passed, none failed; slack, clocks, electrical and goals open (`signoff/pending`); placement, LVS, levels, routing and DRC pass | top-route-30 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
@@ -245,9 +246,11 @@ Open:
   clean (top-place-26: -9.3 ps at SS with ideal clocks; top-route-31: -66.0
   ps after the tree's repair; top-route-32: -19.2 ps and hold -21.7 ps at
   global routing; top-route-33: no violation after nine iterations), but
-  its routed timing has not been read, it has had no repair round after
-  routing, and signoff and flat timing have not run on it, so every routed
-  timing figure and sign-off verdict here is that of the frozen RTL. The moves of `gate_skew.tcl` run only at global routing, not in the
+  signoff's timing checks read setup -94.8 ps at SS (308 endpoints), hold
+  -27.0 ps in func and -47.0 ps in shift, and 551 slew pins over at SS.
+  It has had no repair round after routing, and signoff's full run and
+  flat timing have not run on it, so every other routed figure and
+  sign-off verdict here is that of the frozen RTL. The moves of `gate_skew.tcl` run only at global routing, not in the
   tree stage's own repair, and the repair round after routing does not run
   them. The scripts
   of the repair round after routing (`make top-route-repair`,

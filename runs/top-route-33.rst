@@ -44,8 +44,11 @@ checkout (``--only placement,macros,routing,antenna,corners,parasitics,
 slack,clocks,electrical,sdc,constrained,exceptions,structure,crossings``,
 ``-j 4``, its own ``--out``). The figures below are those that it had
 printed when this record was written; the checks still running then
-(routing, clocks, sdc, constrained, exceptions) are not recorded here.
-Placement, structure, crossings, parasitics, corners and macros passed.
+(routing) are not recorded here. Placement, structure, crossings,
+parasitics, corners, macros, constrained, exceptions and sdc passed, and
+clocks passed every item of its own, clock slew and the port registers'
+window among them; it failed only on the pending row that the frozen
+route's clock slew had needed, which is removed.
 
 =========================  ============================================
 Setup, func SS             -94.8 ps, ``u_tenant_state.at_quota[4]`` to

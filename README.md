@@ -77,7 +77,7 @@ wire model measured on top-route-11. The design is not signed off.
 | channels between slices | at most 12 um | 6 um | top-route-9 |
 | SLVT share | at most 28% a level | slice 16.2% routed; top 9.4% after the tree and routed | slice-route-6, top-route-9 |
 | static IR drop | slice 0.9%, top 2.0% | slice 0.33%; top 1.79% (VSS) and 1.36% (VDD) at the bump feed points | slice sign-off on 889b0d1, top-route-9 |
-| clock slew | at most 60 ps | slice 42.8 ps at TT; top 357.4 ps at TT on the new tree's clean route, 95 of 12,762 pins over, from the builder's strip leaf nets (missed; top-route-27, and top-route-30 with the slot taps); with leaf nets over 40 um split, 51.2 ps at SS on the tree's wire model (top-route-29, not routed) | slice-route-6, top-route-30, top-route-29 |
+| clock slew | at most 60 ps | slice 42.8 ps at TT; on the mended top's route signoff's clocks check passes every item, clock slew among them (met; top-route-33); on the frozen top 357.4 ps at TT on the new tree's clean route, 95 of 12,762 pins over, from the builder's strip leaf nets (missed; top-route-27, and top-route-30 with the slot taps); with leaf nets over 40 um split, 51.2 ps at SS on the tree's wire model (top-route-29, not routed) | slice-route-6, top-route-33, top-route-30, top-route-29 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 889b0d1 |
 | power on the workload at TT | | slice 23.3 mW; top 201.1 mW with the eight slices (frozen RTL) | slice sign-off on 889b0d1, top-route-30 |
 | coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | signoff's function checks on af440d3 (rtl-1) |

@@ -321,17 +321,12 @@ Open:
   enable's tree; that tree is now built after the split (8d85e4e), which no
   run has yet, and the repair round after routing repairs those nets with
   the scan pins' case lifted (top-route-30, not routed).
-- Clock slew on the new tree, against the limit of 60 ps at register clock
-  pins at TT, which sign-off reads on the routed top. The tree builder's
-  strip leaf nets spanned up to 190 um, with up to 206.0 ps at SS on the
-  tree's wire model (top-route-26). Leaf nets over 40 um are now split after
-  the builder (`clock_leaves.tcl`), which gives at most 51.2 ps there
-  (top-route-29); no routed top has this tree yet. The repair round after
-  routing splits such nets on a routed top too (91 nets with 178 buffers on
-  top-route-27's route, top-route-30), and that route did not finish. The trunk's own buffers
-  see up to 95.2 ps at their inputs (top-route-25), which the limit does not
-  cover but which widens the spread of arrivals. The slices' `slice_id`
-  pins now see under 2 ps.
+- Clock slew: on the mended top's route, whose tree splits leaf nets over
+  40 um after the builder (`clock_leaves.tcl`), signoff's clocks check
+  passes (top-route-33), where the frozen top's route, without the split,
+  had 357.4 ps at TT. The trunk's own buffers saw up to 95.2 ps at their
+  inputs (top-route-25), which the limit does not cover but which widens
+  the spread of arrivals; this was not read on the mended route.
 - On top-place-23's placement the tree builder left one split clock gate's
   clock pin without a net. The tree stage now joins such a pin to the
   nearest leaf net of `clk` (top-route-24), so that gate's registers are

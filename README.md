@@ -67,7 +67,7 @@ wire model measured on top-route-11. The design is not signed off.
 | top timing after the clock tree at SS | met | WNS -124.5 ps, from `u_slice7`'s outputs along the south strip into the column; register paths +0.2 ps; TNS -1,476.3 ps; hold +19.4 ps at SS and +9.9 ps at FF, with the measured wire model (missed); on the old tree -352.4 ps and TNS -32,355.6 ps (top-route-15); on the mended RTL -66.0 ps, TNS -8,676 ps and hold +10.0 ps by the repair's own last lines (top-route-31) | top-route-26, top-route-31 |
 | top timing at global routing at SS | met | on the mended RTL, with clock gates' branches and registers moved later before the sizing, WNS -19.2 ps, TNS -30.9 ps, hold -21.7 ps (TNS -123.4 ps), no overflow (missed; top-route-32); sizing alone stalled at -64.5 ps there; on the frozen RTL after sizing and hold repair on the router's parasitics WNS -1.6 ps, TNS -1.6 ps, hold -40.1 ps (TNS -63.4 ps) on one path in strip merge 0 (missed); before that repair -121.0 ps, TNS -14,670 ps, hold -101.2 ps; with leaf nets split (top-route-29) -31.8 ps on a clock gate enable and hold -16.4 ps; on the old tree -377.4 ps, hold -116.9 ps (top-route-15) | top-route-32, top-route-26 |
 | top routed timing | met | on the mended RTL, by signoff's timing checks before any repair after routing, setup -94.8 ps at SS (308 endpoints, TNS -5,645 ps, the grant loop from `at_quota`), hold -27.0 ps at SS and -27.8 ps at FF on scan inputs behind moved branches, shift hold -47.0 ps from `scan_in[16]`, 551 slew pins over at SS (missed; top-route-33); on the frozen RTL WNS -63.4 ps (TNS -2,165 ps) at SS, +210.9 ps at FF, hold +0.5 ps at SS and -20.7 ps at FF, before any repair after routing (missed); the repair round after routing reaches +0.2 ps, hold +0.5 ps and shift hold +10.0 ps on the unrepaired route's extraction, with 2,394 nets not yet routed (top-route-30); on the old tree -546.2 ps and hold -163.7 ps (top-route-11) | top-route-33, top-route-27, top-route-30 |
-| top routing | M2 to M7, clean | on the mended RTL detailed router clean after nine iterations (4 h 16 min at twelve threads, 40.2 GB), with no antenna violation (top-route-33); on the frozen RTL clean after seven iterations on the new tree (5 h 8 min, 37.0 GB, top-route-27), and after six on the old (3 h 52 min, 39.8 GB); on the old, signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
+| top routing | M2 to M7, clean | on the mended RTL detailed router clean after nine iterations (4 h 16 min at twelve threads, 40.2 GB), with no antenna violation, and signoff's routing check passes (top-route-33); on the frozen RTL clean after seven iterations on the new tree (5 h 8 min, 37.0 GB, top-route-27), and after six on the old (3 h 52 min, 39.8 GB); on the old, signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the new tree's clean route with the trunk slot taps: 25 checks passed, none failed; slack, clocks, electrical and goals open (`signoff/pending`); placement, LVS, levels, routing and DRC pass | top-route-30 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
 | top size | sign-off ceiling of 42,000 logic cells | 41,804 logic cells, 45,067 mapped, with the slices boxed; 41,806 on the frozen RTL | signoff's size check on 64126e9 (rtl-1); 4f561a5, top-route-9 |

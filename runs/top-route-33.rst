@@ -42,16 +42,14 @@ Routed timing by signoff
 signoff's timing and layout checks ran on the routed top from the main
 checkout (``--only placement,macros,routing,antenna,corners,parasitics,
 slack,clocks,electrical,sdc,constrained,exceptions,structure,crossings``,
-``-j 4``, its own ``--out``). The figures below are those that it had
-printed; the checks still running when the first figures were written
-are none now: routing passed its six items too (20 minutes into the run).
-Its verdict, with the pending rows as they stood then::
+``-j 4``, its own ``--out``), in 20 minutes. Its verdict, with the
+pending rows as they stood then::
 
     SIGNOFF FAIL keta_mrp (not signed off): 10 passed; failed: clocks;
       open: slack, electrical; not applicable: antenna; not run: ...
 
-Placement, structure, crossings,
-parasitics, corners, macros, constrained, exceptions and sdc passed, and
+Routing, placement, structure, crossings, parasitics, corners, macros,
+constrained, exceptions and sdc passed, and
 clocks passed every item of its own, clock slew and the port registers'
 window among them; it failed only on the pending row that the frozen
 route's clock slew had needed, which is removed.

@@ -19,7 +19,7 @@ TOP_ORFS = $(checkout_save) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	$(if $(SLICE_ABSTRACT),SLICE_ABSTRACT=$(abspath $(SLICE_ABSTRACT)))
 
-.PHONY: top-netlist top-synth top-floorplan top-place top-timing top-picture top-cts top-grt top-route top-final top-report top-route-repair top-route-taps top-early top-check top-check-bad top-feed-points top-clean
+.PHONY: top-netlist top-synth top-floorplan top-place top-timing top-picture top-cts top-grt top-route top-final top-report top-route-repair top-route-repair-grt top-route-repair-drt top-route-taps top-early top-check top-check-bad top-feed-points top-clean
 
 # The netlist alone needs no slice abstract, which the database does.
 top-netlist:
@@ -63,12 +63,20 @@ top-report:
 # detailed router's own database is kept as 5_2_route_unrepaired.odb, and
 # the round writes 5_2_route.odb, so the flow's last steps follow it.
 top-route-repair:
+	$(MAKE) --no-print-directory top-route-repair-grt
+	$(MAKE) --no-print-directory top-route-repair-drt
+
+# the round up to the incremental global route of the changed nets
+top-route-repair-grt:
 	test -f $(TOP_WORK)/5_2_route_unrepaired.odb || cp $(TOP_WORK)/5_2_route.odb $(TOP_WORK)/5_2_route_unrepaired.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_spef.tcl RUN_LOG_NAME_STEM=5_2_route_repair_spef \
 	  TOP_REPAIR_INPUT=5_2_route_unrepaired.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_run.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
 	  TOP_REPAIR_INPUT=5_2_route_unrepaired.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_drt.tcl RUN_LOG_NAME_STEM=5_2_route_repair_drt
+
+# the detailed route of the round's changed nets, on the round's database
+top-route-repair-drt:
+	flow/route_repair_drt.sh '$(TOP_ORFS)' $(top_work)/logs
 
 # The trunk slot rows' taps on a routed database of a floorplan that had
 # none (route_taps.tcl). The router's own database is kept as

@@ -57,8 +57,15 @@ puts "Trunk slot taps placed: [place_slot_taps]"
 # that split: the routed top of top-route-27 had 357.4 ps of clock slew at
 # TT on 95 register clock pins, against the specification's 60 ps. The
 # moved leaf buffers and their copies are placed again below, and their nets
-# routed again.
-source [file join $::top_flow clock_leaves.tcl]
+# routed again. A database whose tree stage split its leaf nets already
+# (clock_tree.tcl, from top-route-29 on) has its split buffers, and the
+# routed top of top-route-33 passed signoff's clocks check: its leaves are
+# not split again.
+if {[$block findInst clkbuf_split_0] eq "NULL"} {
+  source [file join $::top_flow clock_leaves.tcl]
+} else {
+  puts "Leaf clock nets split after the tree already: none split here"
+}
 
 # Input ports whose net reaches logic with no buffer of its own get one. On
 # top-route-27, scan_in[16] and scan_in[20] fed their first scan flop

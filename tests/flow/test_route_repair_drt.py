@@ -1,5 +1,6 @@
-"""route_repair_drt.sh: a route that stops with DRT-1231 runs again after its pin's net
-loses its wires; any other stop ends the step."""
+"""route_repair_drt.sh: the scan enables beside changed cells lose their wires before the
+first route, a route that stops with DRT-1231 runs again after the nets that its log names
+lose theirs, and any other stop ends the step."""
 
 import os
 import subprocess
@@ -25,14 +26,14 @@ esac
 DRT_1231 = "[ERROR DRT-1231] Pin u_buf.gen_place\\[16\\].handle_n\\[3\\]/SE does not have access point."
 
 
-def run(tmp_path, outcomes, tries=None):
+def run(tmp_path, outcomes, tries=None, near="0"):
     logs = tmp_path / "logs"
     logs.mkdir()
     fake = tmp_path / "orfs"
     fake.write_text(FAKE)
     fake.chmod(0o755)
     (tmp_path / "outcomes").write_text("\n".join(outcomes) + "\n")
-    env = dict(os.environ, LOG_DIR=str(logs))
+    env = dict(os.environ, LOG_DIR=str(logs), TOP_UNWIRE_NEAR=near)
     if tries is not None:
         env["TOP_UNWIRE_TRIES"] = str(tries)
     result = subprocess.run(["bash", SCRIPT, str(fake), str(logs)], cwd=ROOT, env=env,
@@ -52,7 +53,8 @@ def test_drt_1231_unwires_the_pin_and_routes_again(tmp_path):
     assert result.returncode == 0, result.stderr
     assert len(calls) == 3
     assert "route_repair_unwire.tcl" in calls[1]
-    assert "TOP_UNWIRE_PINS=u_buf.gen_place\\[16\\].handle_n\\[3\\]/SE" in calls[1]
+    log = str(tmp_path / "logs" / "5_2_route_repair_drt.0.log")
+    assert "TOP_UNWIRE_LOG=" + log in calls[1] and "TOP_UNWIRE_NEAR=0" in calls[1]
     assert "route_repair_drt.tcl" in calls[2]
     # the stopped route's log is kept
     assert (tmp_path / "logs" / "5_2_route_repair_drt.0.log").read_text().strip() == DRT_1231
@@ -76,3 +78,12 @@ def test_failed_unwire_fails(tmp_path):
     result, calls = run(tmp_path, [DRT_1231, "[ERROR FLW-0065] no pin"])
     assert result.returncode != 0
     assert len(calls) == 2
+
+
+def test_near_scan_enables_lose_their_wires_first(tmp_path):
+    result, calls = run(tmp_path, ["ok near", "ok"], near="3")
+    assert result.returncode == 0, result.stderr
+    assert len(calls) == 2
+    assert "route_repair_unwire.tcl" in calls[0] and "TOP_UNWIRE_NEAR=3" in calls[0]
+    assert "TOP_REPAIR_INPUT=5_2_route_unrepaired.odb" in calls[0]
+    assert "route_repair_drt.tcl" in calls[1]

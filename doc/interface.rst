@@ -242,6 +242,13 @@ IRQ_STATUS bit 16:
   slice, and clears the tenant's live count, append counts, spill count,
   spill state and list-full bits. Clearing enable makes later requests of
   the tenant return error; requests already granted complete normally.
+  The write itself completes only after they have. The core holds it until
+  the tenant has no search in flight or waiting for its reissue and no
+  move open, and then for 16 more ``clk`` cycles, while its last retire or
+  write reaches the slices. From then on nothing of the tenant touches its
+  rings, so firmware may give its rows to another tenant at once. Under
+  load a disable takes about as long as the tenant's longest search in
+  flight and the reissues behind it, and other register accesses wait.
   The refusing state of busy answers survives a disable and an enable, and
   only the resend ends it.
 - QUANTUM with a value of 0 is refused.
@@ -287,17 +294,18 @@ search while a spill clear is applied              the clear changes no result o
 append while a spill clear is applied              decided by grant order, as for SPILL_CLEAR
 quota register written under traffic               taken at each append's grant; appends granted
                                                    before the write use the old quota
-tenant disabled under traffic                      requests granted before the write complete;
-                                                   later grants return error
+tenant disabled under traffic                      requests granted before the write complete
+                                                   before the write does; later grants return
+                                                   error
+rows of a disabled tenant given to another         the disabled tenant's searches, retires and
+tenant                                             moves have ended when its disable completes,
+                                                   so they never read or change the new tenant's
+                                                   entries
 tenant enabled under traffic, after a reset or     requests granted after the write completes see
 after a disable                                    both rings empty: an append goes on chip unless
-                                                   the quota refuses it. A search granted before a
-                                                   disable that is still running or waiting for its
-                                                   reissue at the next enable may miss the entries
-                                                   that the enable empties, and never matches an
-                                                   entry appended after it. One that hits as the
-                                                   enable takes effect returns its hit, which
-                                                   leaves the emptied rings untouched
+                                                   the quota refuses it. A search granted before
+                                                   the disable has completed by then, so it never
+                                                   matches an entry appended after the enable
 searches of different tenants                      independent; their order is free
 register access while the core is in reset         completes with apb_pslverr within two apb_clk
                                                    cycles, unless the core answered it before the

@@ -101,6 +101,7 @@ module keta_mrp
   // registers
   logic [TENANTS-1:0]           tenant_enable;
   logic [TENANTS-1:0]           tenant_start;
+  logic [TENANTS-1:0]           tenant_busy;
   logic [TENANTS*14-1:0]        tenant_quota;
   logic [TENANTS-1:0]           quota_loaded;
   logic                         loaded_reached;
@@ -142,6 +143,7 @@ module keta_mrp
     .apb_irq             (apb_irq),
     .tenant_enable       (tenant_enable),
     .tenant_start        (tenant_start),
+    .tenant_busy         (tenant_busy),
     .tenant_quota        (tenant_quota),
     .quota_loaded        (quota_loaded),
     .loaded_reached      (loaded_reached),
@@ -404,13 +406,13 @@ module keta_mrp
   logic [TENANTS*SLICE_W-1:0]   move_slice;
   logic [RINGS-1:0]             move_hold_search;
   logic [RINGS-1:0]             move_hold_all;
+  logic [TENANTS-1:0]           move_active;
 
   mrp_move_control u_move_control (
     .clk              (clk),
     .rst_n            (unit_rst_n[RST_MOVE_CONTROL]),
     .scan_en          (scan_en),
     .tenant_enable    (tenant_enable),
-    .tenant_start     (tenant_start),
     .room_move        (room_move),
     .grant_move_read  (grant_move_read),
     .grant_move_write (grant_move_write),
@@ -419,7 +421,8 @@ module keta_mrp
     .move_list        (move_list),
     .move_slice       (move_slice),
     .hold_search      (move_hold_search),
-    .hold_all         (move_hold_all)
+    .hold_all         (move_hold_all),
+    .active           (move_active)
   );
 
   // search contexts
@@ -441,6 +444,13 @@ module keta_mrp
     .release_context (context_release_index),
     .ring_busy       (ring_busy)
   );
+
+  // work in flight by tenant, for the drain after a disable
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TENANTS; t++) begin
+      tenant_busy[t] <= reissue_valid[t] || ring_busy[2*t] || ring_busy[2*t + 1] || move_active[t];
+    end
+  end
 
   // scheduler, stage 2
   logic                         spill_space;
@@ -467,7 +477,6 @@ module keta_mrp
     .reissue_list         (reissue_list),
     .reissue_pop          (reissue_pop),
     .tenant_enable        (tenant_enable),
-    .tenant_start         (tenant_start),
     .tenant_hold          (clear_hold | config_hold | config_settle),
     .wait_hold            (refused_hold),
     .tenant_quantum       (tenant_quantum),
@@ -831,7 +840,6 @@ module keta_mrp
     .search           (merge_search),
     .ring             (merge_ring),
     .ring_next        (land_ring),
-    .tenant_start     (tenant_start),
     .winner_valid     (winner_valid),
     .winner_ring      (winner_ring),
     .winner_slice     (winner_slice),

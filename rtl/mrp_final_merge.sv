@@ -36,9 +36,6 @@ module mrp_final_merge
   input  logic [RING_W-1:0]             ring,
   input  logic [RING_W-1:0]             ring_next,
 
-  // enable pulses, which empty the tenant's rings
-  input  logic [TENANTS-1:0]            tenant_start,
-
   // copy of the last winner for the strips
   output logic                          winner_valid,
   output logic [RING_W-1:0]             winner_ring,
@@ -563,59 +560,12 @@ module mrp_final_merge
     end
   end
 
-  // Retires of slots granted before an enable. The start pulse empties the
-  // tenant's rings in the slices three and four cycles later, and the retire
-  // of a slot of the tenant granted in the seven cycles before it would reach
-  // the slices after that. Its hit stands, but its retire would count a
-  // retired position in the emptied ring, so we drop it. The tenant is held out of the grant for eight
-  // cycles from the pulse, so the window holds no later slot of it, and the
-  // register block applies one enable at a time, so one window serves every
-  // tenant.
-  localparam int STALE_CYCLES = 7;
-
-  logic [2:0]              stale_count;
-  logic [TENANT_W-1:0]     stale_tenant;
-  logic [TENANT_W-1:0]     start_tenant;
-  logic                    stale_retire;
-
-  always_comb begin
-    start_tenant = '0;
-    for (int t = 0; t < TENANTS; t++) begin
-      start_tenant = start_tenant | (TENANT_W'(t) & {TENANT_W{tenant_start[t]}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stale_count <= '0;
-    end else if (tenant_start != '0) begin
-      stale_count <= 3'(STALE_CYCLES);
-    end else if (stale_count != '0) begin
-      stale_count <= stale_count - 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (tenant_start != '0) begin
-      stale_tenant <= start_tenant;
-    end
-  end
-
-  // taken from the slot in stage 10, so the verdict only gates it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stale_retire <= 1'b0;
-    end else begin
-      stale_retire <= (stale_count != '0) && (ring[RING_W-1:1] == stale_tenant);
-    end
-  end
-
   // retire flops at the end of stage 11, launched by the strips at the end of 12
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_launch <= 1'b0;
     end else begin
-      retire_launch <= hit && !stale_retire;
+      retire_launch <= hit;
     end
   end
 

@@ -11,7 +11,6 @@ module mrp_move_control
   input  logic                          scan_en,
 
   input  logic [TENANTS-1:0]            tenant_enable,
-  input  logic [TENANTS-1:0]            tenant_start,
   input  logic [SLICES*RINGS-1:0]       room_move,
 
   input  logic [TENANTS-1:0]            grant_move_read,
@@ -22,7 +21,8 @@ module mrp_move_control
   output logic [TENANTS-1:0]            move_list,
   output logic [TENANTS*SLICE_W-1:0]    move_slice,
   output logic [RINGS-1:0]              hold_search,
-  output logic [RINGS-1:0]              hold_all
+  output logic [RINGS-1:0]              hold_all,
+  output logic [TENANTS-1:0]            active
 );
 
   localparam logic [2:0] MOVE_IDLE = 3'd0;
@@ -77,39 +77,35 @@ module mrp_move_control
     for (int t = 0; t < TENANTS; t++) begin
       state_next[t] = state[t];
       timer_next[t] = timer[t];
-      if (tenant_start[t]) begin
-        state_next[t] = MOVE_IDLE;
-      end else begin
-        case (state[t])
-          MOVE_IDLE: begin
-            if (tenant_enable[t] && request_found[t]) begin
-              state_next[t] = MOVE_PENDING;
-            end
+      case (state[t])
+        MOVE_IDLE: begin
+          if (tenant_enable[t] && request_found[t]) begin
+            state_next[t] = MOVE_PENDING;
           end
-          MOVE_PENDING: begin
-            if (grant_move_read[t]) begin
-              state_next[t] = MOVE_GAP;
-            end else if (!request_held[t]) begin
-              state_next[t] = MOVE_IDLE;
-            end
+        end
+        MOVE_PENDING: begin
+          if (grant_move_read[t]) begin
+            state_next[t] = MOVE_GAP;
+          end else if (!request_held[t]) begin
+            state_next[t] = MOVE_IDLE;
           end
-          MOVE_GAP: begin
-            state_next[t] = MOVE_WRITE;
+        end
+        MOVE_GAP: begin
+          state_next[t] = MOVE_WRITE;
+        end
+        MOVE_WRITE: begin
+          if (grant_move_write[t]) begin
+            state_next[t] = MOVE_COOL;
+            timer_next[t] = 3'(COOL_CYCLES - 1);
           end
-          MOVE_WRITE: begin
-            if (grant_move_write[t]) begin
-              state_next[t] = MOVE_COOL;
-              timer_next[t] = 3'(COOL_CYCLES - 1);
-            end
+        end
+        default: begin
+          timer_next[t] = timer[t] - 3'd1;
+          if (timer[t] == '0) begin
+            state_next[t] = MOVE_IDLE;
           end
-          default: begin
-            timer_next[t] = timer[t] - 3'd1;
-            if (timer[t] == '0) begin
-              state_next[t] = MOVE_IDLE;
-            end
-          end
-        endcase
-      end
+        end
+      endcase
     end
   end
 
@@ -205,6 +201,7 @@ module mrp_move_control
   always_comb begin
     for (int t = 0; t < TENANTS; t++) begin
       write_ready[t] = (state[t] == MOVE_WRITE);
+      active[t] = (state[t] != MOVE_IDLE);
       move_list[t] = list[t];
       move_slice[t*SLICE_W +: SLICE_W] = slice[t];
     end

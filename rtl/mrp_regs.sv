@@ -31,6 +31,7 @@ module mrp_regs
   // tenant configuration
   output logic [TENANTS-1:0]           tenant_enable,
   output logic [TENANTS-1:0]           tenant_start,
+  input  logic [TENANTS-1:0]           tenant_busy,
   output logic [TENANTS*14-1:0]        tenant_quota,
   output logic [TENANTS-1:0]           quota_loaded,
   output logic                         loaded_reached,
@@ -124,6 +125,7 @@ module mrp_regs
     .irq_level           (irq_level),
     .tenant_enable       (tenant_enable),
     .tenant_start        (tenant_start),
+    .tenant_busy         (tenant_busy),
     .tenant_quota        (tenant_quota),
     .quota_loaded        (quota_loaded),
     .loaded_reached      (loaded_reached),

@@ -5,6 +5,8 @@
 // and error in holding flops before the acknowledge follows the request.
 // An enable waits for the ring check and a spill clear for the core's answer
 // before it is acknowledged, so every refusal is visible when the access ends.
+// A disable waits until the tenant's granted work has left the slices, so
+// firmware may give its rows to another tenant once the write ends.
 module mrp_regs_core
   import mrp_pkg::*;
 (
@@ -26,6 +28,7 @@ module mrp_regs_core
   // tenant configuration
   output logic [TENANTS-1:0]           tenant_enable,
   output logic [TENANTS-1:0]           tenant_start,
+  input  logic [TENANTS-1:0]           tenant_busy,
   output logic [TENANTS*14-1:0]        tenant_quota,
   output logic [TENANTS-1:0]           quota_loaded,
   output logic                         loaded_reached,
@@ -88,7 +91,8 @@ module mrp_regs_core
     DECODE,
     EXECUTE,
     CHECK,
-    CLEAR
+    CLEAR,
+    DRAIN
   } state_t;
 
   state_t                              state;
@@ -128,6 +132,7 @@ module mrp_regs_core
   logic                                write_irq_enable;
   logic                                enable_request;
   logic                                disable_request;
+  logic                                drain_done;
   logic                                clear_request;
   logic                                quantum_refused;
   logic                                ring_refused;
@@ -277,7 +282,8 @@ module mrp_regs_core
   assign refused_now[REFUSED_CLEAR] = clear_refused;
   assign refused_any = |refused_now;
 
-  assign finish = (execute & !enable_request & !clear_request) | enable_decided | clear_answered;
+  assign finish = (execute & !enable_request & !clear_request & !disable_request) | enable_decided | clear_answered |
+                  drain_done;
 
   // access sequence
   always_ff @(posedge clk) begin
@@ -298,6 +304,8 @@ module mrp_regs_core
             state <= CHECK;
           end else if (clear_request) begin
             state <= CLEAR;
+          end else if (disable_request) begin
+            state <= DRAIN;
           end else begin
             state <= IDLE;
           end
@@ -312,12 +320,34 @@ module mrp_regs_core
             state <= IDLE;
           end
         end
+        DRAIN: begin
+          if (drain_done) begin
+            state <= IDLE;
+          end
+        end
         default: begin
           state <= IDLE;
         end
       endcase
     end
   end
+
+  // Drain after a disable. The tenant's searches, reissues and move show as
+  // busy until their contexts are released, and the count then covers the
+  // last retire, append or move write on its way to the slices.
+  localparam int DRAIN_CYCLES = 16;
+
+  logic [4:0]                          drain_count;
+
+  always_ff @(posedge clk) begin
+    if ((state != DRAIN) || |(tenant_select & tenant_busy)) begin
+      drain_count <= 5'(DRAIN_CYCLES);
+    end else begin
+      drain_count <= drain_count - 1'b1;
+    end
+  end
+
+  assign drain_done = (state == DRAIN) && (drain_count == '0);
 
   // ring check for an enable
   mrp_regs_ring_check u_ring_check (

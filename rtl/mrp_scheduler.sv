@@ -3,9 +3,7 @@
 // and deficit round-robin grants one tenant per cycle. The grant is registered
 // as the stage 3 record. Continuing searches block new searches of their list,
 // a search waiting for reissue blocks new searches of its tenant, and reissues
-// and move reads wait until no search of the list is in flight. After an
-// enable, the searches granted before it finish on the emptied rings before the
-// tenant's appends go on, and their next slots restart as first slots. A tenant
+// and move reads wait until no search of the list is in flight. A tenant
 // held after a refused spill clear loses only its waiting head, so its searches
 // in flight and its moves still finish.
 module mrp_scheduler
@@ -33,7 +31,6 @@ module mrp_scheduler
 
   // tenant conditions
   input  logic [TENANTS-1:0]            tenant_enable,
-  input  logic [TENANTS-1:0]            tenant_start,
   input  logic [TENANTS-1:0]            tenant_hold,
   input  logic [TENANTS-1:0]            wait_hold,
   input  logic [TENANTS*8-1:0]          tenant_quantum,
@@ -95,7 +92,6 @@ module mrp_scheduler
   logic [PLACE_W-1:0]      next_place [RINGS];
   logic [RINGS-1:0]        list_block;
   logic [RINGS-1:0]        just_granted;
-  logic [TENANTS-1:0]      enable_drain;
 
   // candidate of each tenant
   logic [TENANTS-1:0]      eligible;
@@ -105,7 +101,6 @@ module mrp_scheduler
   logic [CONTEXT_W-1:0]    cand_context [TENANTS];
   logic [SLICE_W-1:0]      cand_slice [TENANTS];
   logic [TENANTS-1:0]      cand_reissue;
-  logic [TENANTS-1:0]      cand_restart;
   logic [TENANTS-1:0]      cand_wait;
 
   always_comb begin
@@ -136,7 +131,7 @@ module mrp_scheduler
           head_ok[o] = !list_block[ring] && !reissue_valid[t] && !move_hold_search[ring] && free_any;
           head_kind[o] = SLOT_SEARCH_FIRST;
         end else begin
-          head_ok[o] = !move_hold_all[ring] && (!would_spill[ring] || spill_space) && !enable_drain[t];
+          head_ok[o] = !move_hold_all[ring] && (!would_spill[ring] || spill_space);
           head_kind[o] = would_spill[ring] ? KIND_SPILL : SLOT_APPEND;
         end
       end
@@ -154,13 +149,8 @@ module mrp_scheduler
       cand_context[t] = free_context;
       cand_slice[t] = move_slice[t*SLICE_W +: SLICE_W];
       cand_reissue[t] = 1'b0;
-      cand_restart[t] = 1'b0;
       cand_wait[t] = 1'b0;
 
-      // While the tenant drains the searches granted before an enable, a next
-      // slot restarts its search as a reissue on the search's own context,
-      // because the slices hold that context's cursor and bound for the
-      // emptied rings.
       if (move_write_ready[t]) begin
         cand_kind[t] = SLOT_MOVE_WRITE;
       end else if (next_pending[2*t]) begin
@@ -168,15 +158,11 @@ module mrp_scheduler
         cand_list[t] = LIST_POSTED;
         cand_place[t] = next_place[2*t];
         cand_context[t] = next_context[2*t];
-        cand_reissue[t] = enable_drain[t];
-        cand_restart[t] = enable_drain[t];
       end else if (next_pending[2*t + 1]) begin
         cand_kind[t] = SLOT_SEARCH_NEXT;
         cand_list[t] = LIST_UNEXPECTED;
         cand_place[t] = next_place[2*t + 1];
         cand_context[t] = next_context[2*t + 1];
-        cand_reissue[t] = enable_drain[t];
-        cand_restart[t] = enable_drain[t];
       end else if (reissue_ok) begin
         cand_kind[t] = SLOT_SEARCH_FIRST;
         cand_list[t] = reissue_list[t];
@@ -243,7 +229,6 @@ module mrp_scheduler
   logic [CONTEXT_W-1:0]    winner_context;
   logic [SLICE_W-1:0]      winner_slice;
   logic                    winner_reissue;
-  logic                    winner_restart;
 
   always_comb begin
     winner_kind = '0;
@@ -252,15 +237,13 @@ module mrp_scheduler
     winner_context = '0;
     winner_slice = '0;
     winner_reissue = 1'b0;
-    winner_restart = 1'b0;
     for (int t = 0; t < TENANTS; t++) begin
-      winner_kind = winner_kind | ((cand_restart[t] ? SLOT_SEARCH_FIRST : cand_kind[t]) & {3{winner_select[t]}});
+      winner_kind = winner_kind | (cand_kind[t] & {3{winner_select[t]}});
       winner_list = winner_list | (cand_list[t] & winner_select[t]);
       winner_place = winner_place | (cand_place[t] & {PLACE_W{winner_select[t]}});
       winner_context = winner_context | (cand_context[t] & {CONTEXT_W{winner_select[t]}});
       winner_slice = winner_slice | (cand_slice[t] & {SLICE_W{winner_select[t]}});
       winner_reissue = winner_reissue | (cand_reissue[t] & winner_select[t]);
-      winner_restart = winner_restart | (cand_restart[t] & winner_select[t]);
     end
   end
 
@@ -338,9 +321,6 @@ module mrp_scheduler
     .gated_clk   (record_clk)
   );
 
-  // a restart keeps its context and has no link in the reissue list
-  logic                    record_restart;
-
   always_ff @(posedge record_clk) begin
     record_kind <= winner_kind;
     record_tenant <= winner;
@@ -348,7 +328,6 @@ module mrp_scheduler
     record_place <= winner_place;
     record_context <= winner_context;
     record_reissue <= winner_reissue;
-    record_restart <= winner_restart;
     record_slice <= winner_slice;
   end
 
@@ -373,23 +352,7 @@ module mrp_scheduler
   assign record_tenant_select = ~tenant_select_n;
   assign record_ring_select = ~ring_select_n;
 
-  assign reissue_pop = record_valid && record_reissue && !record_restart;
-
-  // Searches granted before an enable may still run or wait for their
-  // reissue when it empties the rings, and their bounds and cursors belong to
-  // the old rings. The tenant's appends are held until every such search has
-  // finished, so a reissue or a restart reads empty rings and misses. The
-  // flag is first read in the cycle after the start, when the context
-  // table's ring view already holds every search granted before the start.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enable_drain <= '0;
-    end else begin
-      for (int t = 0; t < TENANTS; t++) begin
-        enable_drain[t] <= tenant_start[t] || (enable_drain[t] && (reissue_valid[t] || ring_busy[2*t] || ring_busy[2*t + 1]));
-      end
-    end
-  end
+  assign reissue_pop = record_valid && record_reissue;
 
   // next slots and list blocks
   always_ff @(posedge clk) begin

@@ -162,6 +162,10 @@ rtl-1 mended six defects of the top's RTL after the freeze, each with a
 case that fails on the frozen RTL, at 23dbe51: the workload gives 994.8 on
 its seed and the order run 811.0, and the mended RTL has not been laid
 out.
+rtl-2 holds a disable until the tenant's granted work has left the slices,
+so that firmware can give its rows to another tenant at once; T49 and
+T45's new check fail on the RTL before it, the top has 41,723 logic cells,
+and it has not been laid out.
 top-route-11's repair round mended its slews and reached -149.3 ps by
 sizing on extracted parasitics, and was not routed. signoff's full run on
 its clean route passed routing, DRC and LVS.

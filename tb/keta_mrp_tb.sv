@@ -23,6 +23,8 @@ module keta_mrp_tb;
   localparam real APB_FAST_HALF_NS = 1.1;
   localparam real APB_PHASE_NS = 3.7;
   localparam real APB_TIMEOUT_NS = 400.0;
+  // A disable is held until the tenant's granted work has drained.
+  localparam real APB_DISABLE_TIMEOUT_NS = 100000.0;
 
   string test_name = "workload";
   real period_ns = 1.25;
@@ -124,6 +126,7 @@ module keta_mrp_tb;
   // at 10 ns for a while.
   real apb_half_ns = APB_HALF_NS;
   int apb_timeout;
+  int apb_disable_timeout;
   bit apb_specified = 0;
 
   initial begin
@@ -133,6 +136,7 @@ module keta_mrp_tb;
       apb_half_ns = APB_FAST_HALF_NS;
     void'($value$plusargs("apb_half_ns=%f", apb_half_ns));
     apb_timeout = int'(APB_TIMEOUT_NS / (2.0 * apb_half_ns));
+    apb_disable_timeout = int'(APB_DISABLE_TIMEOUT_NS / (2.0 * apb_half_ns));
     $display("keta_mrp_tb: apb_clk period %.3f ns", 2.0 * apb_half_ns);
     #(APB_PHASE_NS);
     if (apb_half_ns == APB_FAST_HALF_NS)
@@ -264,6 +268,13 @@ module keta_mrp_tb;
     return !rst_n || core_release_edges < 2;
   endfunction
 
+  function automatic bit is_disable(tb_apb_op op);
+    int offset;
+    offset = int'(op.address) - TENANT_BASE;
+    return op.write && !op.data[0] && offset >= 0 && offset < TENANTS * TENANT_STRIDE &&
+           (offset % TENANT_STRIDE) == CONTROL;
+  endfunction
+
   // APB master, one access at a time from a queue
   // This is a plain clocked block rather than a loop of event waits, so that it
   // samples apb_pready as it was before the edge in every simulator build.
@@ -284,10 +295,12 @@ module keta_mrp_tb;
         apb_op.slverr = apb_pslverr;
         ended = 1;
       end else begin
+        int limit;
+        limit = is_disable(apb_op) ? apb_disable_timeout : apb_timeout;
         apb_waited++;
-        if (apb_waited > apb_timeout) begin
+        if (apb_waited > limit) begin
           bench.fail($sformatf("APB %s of %h did not complete within %0d apb_clk cycles",
-                               apb_op.write ? "write" : "read", apb_op.address, apb_timeout));
+                               apb_op.write ? "write" : "read", apb_op.address, limit));
           ended = 1;
         end
       end
@@ -2260,19 +2273,17 @@ module keta_mrp_tb;
     bench.engine_limit = 4;
   endtask
 
-  // Retire of a search granted before an enable (T47). Every slice of the
+  // Retire of a search granted before a disable (T47). Every slice of the
   // tenant's posted list holds 30 entries, so a search of the oldest needs
-  // eight slots and runs across a disable and the next enable. The writes go
-  // out raw and reach the reference only after that search has hit, since a
-  // search granted before a disable completes on the old list.
+  // eight slots, and the disable and enable are written while it runs. The
+  // writes go out raw and reach the reference only after that search has
+  // hit, since a search granted before a disable completes on the old list.
   localparam int STALE_TENANT = 13;
   localparam int STALE_APPENDS = 30 * SLICES;
 
   // CONTROL is written 0 and then 1 this many cycles after the search's
-  // acceptance, which puts the tenant's start pulse one to seven cycles after
-  // the grant of the search's last slot. A delay that puts the start ahead of
-  // that grant restarts the search on the emptied rings, and its miss fails
-  // the case.
+  // acceptance, before the grant of its last slot, so its retire comes
+  // close to the enable unless the disable waits for it.
   int stale_delays[$] = '{20, 21, 22};
 
   task automatic stale_retire(int delay, string what);
@@ -2561,14 +2572,17 @@ module keta_mrp_tb;
     foreach (stale_delays[i])
       stale_retire(stale_delays[i], $sformatf("stale retire, CONTROL written %0d cycles after the search",
                                               stale_delays[i]));
+
+    // retire after a row handover
+    handover_retire();
   endtask
 
   // A search A that reads 32 slots of a 1,001-entry list, and a search B
   // accepted in the next cycle, squashed behind A and still waiting for its
-  // reissue when the tenant is disabled and enabled again. Entries with B's
-  // key appended after the enable must never match B, which may miss or, if
-  // it ran before the enable emptied the ring, take the old entry. The case
-  // checks the tenant's results itself from A on.
+  // reissue when the tenant's disable is written. The disable must end only
+  // after both are answered, and entries with B's key appended after the
+  // enable that follows must never match B, which may miss or take the old
+  // entry. The case checks the tenant's results itself from A on.
   localparam int WIDE_ENTRIES = 1000;
   localparam int WIDE_WRITE_AT = 31;
   localparam int WIDE_NEW = 40;
@@ -2580,6 +2594,8 @@ module keta_mrp_tb;
     tb_request wide;
     tb_request behind;
     tb_request appends[$];
+    tb_apb_op disable_write;
+    longint disabled_cycle;
     longint enabled_cycle;
     logic [31:0] handle;
 
@@ -2599,8 +2615,12 @@ module keta_mrp_tb;
       @(negedge clk);
     while (bench.cycle < wide.accept_cycle + WIDE_WRITE_AT)
       @(negedge clk);
-    bench.fw_post_write(tenant_address(0, CONTROL), 0, 1);
+    disable_write = bench.apb_post(1, tenant_address(0, CONTROL), 0, APB_MIRROR);
+    disable_write.in_flight = 1;
     bench.fw_post_write(tenant_address(0, CONTROL), 1, 1);
+    while (!disable_write.done)
+      @(negedge clk);
+    disabled_cycle = bench.cycle;
     fw_sync();
     enabled_cycle = bench.cycle;
 
@@ -2613,12 +2633,14 @@ module keta_mrp_tb;
     drain(what);
     bench.case_checked[0] = 0;
 
-    $display("%s: A accepted at cycle %0d and answered %0d cycles later, B accepted %0d cycles after A, enable done at cycle %0d",
+    $display("%s: A accepted at cycle %0d and answered %0d cycles later, B accepted %0d cycles after A and answered at cycle %0d, disable done at cycle %0d, enable at %0d",
              what, wide.accept_cycle, wide.present_cycle - wide.accept_cycle,
-             behind.accept_cycle - wide.accept_cycle, enabled_cycle);
-    if (wide.present_cycle < enabled_cycle)
-      bench.fail($sformatf("%s: A was answered before the enable completed, so the case tests nothing",
-                           what));
+             behind.accept_cycle - wide.accept_cycle, behind.present_cycle, disabled_cycle,
+             enabled_cycle);
+    if (!wide.arrived || !behind.arrived || wide.present_cycle > disabled_cycle ||
+        behind.present_cycle > disabled_cycle)
+      bench.fail($sformatf("%s: the disable completed at cycle %0d before A and B were answered",
+                           what, disabled_cycle));
     if (wide.result[RSP_STATUS_LSB +: 3] != ST_MISS)
       bench.fail($sformatf("%s: A answered %s", what, result_text(wide.result)));
     handle = behind.result[RSP_HANDLE_LSB +: 32];
@@ -2634,6 +2656,119 @@ module keta_mrp_tb;
                              result_text(appends[i].result)));
         break;
       end
+    bench.engine_limit = 4;
+  endtask
+
+  // Retire of a disabled tenant's search on rows given to another tenant
+  // (T49). Search S of tenant 0 reads one row of the posted list a slot and
+  // finds K, alone in its last row, in slice 0 at row HANDOVER_ROW, SRAM 0.
+  // Tenant 0 is disabled while S runs and tenant 1 is enabled on a one-row
+  // ring at that row, so tenant 1's first append takes K's position. S may
+  // hit on K or miss, but every append of tenant 1 must stay on chip. The
+  // case checks both tenants' results itself and gives them to the reference
+  // afterwards.
+  localparam int HANDOVER_ROW = 7;
+  localparam logic [31:0] HANDOVER_OLD_HANDLE = 32'h3333;
+  localparam logic [31:0] HANDOVER_NEW_HANDLE = 32'h500;
+
+  // Tenant 1's first append is granted this many cycles after the slot of S
+  // that reads K, unless the enable completes later. Without the drain at a
+  // disable, every lag from 1 to 7 had the retire of K clear the new entry's
+  // valid bit, since the enable completed about 60 cycles after S was
+  // accepted, ten before the append was offered.
+  localparam int HANDOVER_LAG = 4;
+
+  task automatic handover_retire();
+    string what = "retire after a handover";
+    logic [11:0] old_control = tenant_address(0, CONTROL);
+    logic [11:0] new_control = tenant_address(1, CONTROL);
+    logic [63:0] old_key = make_key(3, 3, 3);
+    int entries = BANKS * SLICES * HANDOVER_ROW;
+    tb_request long_search;
+    tb_request appends[$];
+    tb_request searches[$];
+    tb_apb_op disable_write;
+    tb_apb_op enable_write;
+    longint first_accept;
+    bit old_hit;
+
+    // tenant 0's list, K last
+    fw_write(tenant_address(1, RING_POSTED), ring_value(HANDOVER_ROW, 1));
+    fw_write(old_control, 0);
+    fw_write(old_control, 1);
+    bench.engine_limit = 0;
+    for (int tag = 0; tag < entries; tag++)
+      void'(bench.send(OP_APPEND_POSTED, 0, make_key(1, 1, tag), 2'b00));
+    bench.offer(bench.new_request(OP_APPEND_POSTED, 0, old_key, 2'b00, HANDOVER_OLD_HANDLE));
+    drain(what);
+
+    // handover while S runs
+    bench.case_checked[0] = 1;
+    bench.case_checked[1] = 1;
+    long_search = bench.send(OP_SEARCH_POSTED, 0, old_key, 2'b00);
+    while (long_search.accept_cycle < 0)
+      @(negedge clk);
+    disable_write = bench.apb_post(1, old_control, 0);
+    enable_write = bench.apb_post(1, new_control, 1);
+    apb_wait(enable_write);
+    void'(bench.planner.write(old_control, 0));
+    void'(bench.planner.write(new_control, 1));
+
+    // tenant 1's appends
+    // S's first slot and each append are granted two cycles after their
+    // acceptance, and S's later slots follow at the slot spacing. A request
+    // offered at a falling edge is accepted two rising edges later.
+    first_accept = long_search.accept_cycle + HANDOVER_ROW * bench.slot_cycles() + HANDOVER_LAG;
+    while (bench.cycle < first_accept - 2)
+      @(negedge clk);
+    bench.engine_limit = WAITING_PER_TENANT;
+    for (int m = 0; m < SLICES; m++) begin
+      appends.push_back(bench.new_request(OP_APPEND_POSTED, 1, make_key(5, 5, m), 2'b00,
+                                          HANDOVER_NEW_HANDLE + m));
+      bench.offer(appends[m]);
+    end
+    drain(what);
+
+    // tenant 1's entries found
+    bench.engine_limit = 0;
+    foreach (appends[m])
+      searches.push_back(bench.send(OP_SEARCH_POSTED, 1, appends[m].key, 2'b00));
+    drain(what);
+    bench.case_checked[0] = 0;
+    bench.case_checked[1] = 0;
+
+    $display("%s: S accepted at cycle %0d and answered %0d cycles later, tenant 1's first append accepted %0d cycles after S",
+             what, long_search.accept_cycle, long_search.present_cycle - long_search.accept_cycle,
+             appends[0].accept_cycle - long_search.accept_cycle);
+    if (disable_write.slverr || enable_write.slverr)
+      bench.fail($sformatf("%s: CONTROL writes answered apb_pslverr", what));
+    old_hit = hit_of(long_search, entries) &&
+              long_search.result[RSP_HANDLE_LSB +: 32] == HANDOVER_OLD_HANDLE;
+    if (!old_hit && long_search.result[RSP_STATUS_LSB +: 3] != ST_MISS)
+      bench.fail($sformatf("%s: S answered %s, expected a hit on K or a miss", what,
+                           result_text(long_search.result)));
+    foreach (appends[m])
+      if (appends[m].result[RSP_STATUS_LSB +: 3] != ST_APPENDED ||
+          appends[m].result[RSP_SEQ_LSB +: RESULT_SEQ_W] != RESULT_SEQ_W'(m)) begin
+        bench.fail($sformatf("%s: append %0d of tenant 1 answered %s", what, m,
+                             result_text(appends[m].result)));
+        break;
+      end else if (!hit_of(searches[m], m) ||
+                   searches[m].result[RSP_HANDLE_LSB +: 32] != HANDOVER_NEW_HANDLE + m) begin
+        bench.fail($sformatf("%s: append %0d of tenant 1 answered appended, but its search answered %s",
+                             what, m, result_text(searches[m].result)));
+        break;
+      end
+
+    // reference, in acceptance order
+    if (old_hit)
+      void'(bench.model.submit(long_search));
+    void'(bench.model.write(old_control, 0));
+    void'(bench.model.write(new_control, 1));
+    foreach (appends[m])
+      void'(bench.model.submit(appends[m]));
+    foreach (searches[m])
+      void'(bench.model.submit(searches[m]));
     bench.engine_limit = 4;
   endtask
 

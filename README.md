@@ -30,9 +30,11 @@ channels between each pair. The placed slice is in
 ## Targets and measured figures
 
 Figures come from the runs named, recorded in `runs/` with their commits.
-The RTL is that of 64126e9: the RTL frozen at 4f561a5 with the mends of six
-defects found after the freeze (run rtl-1, specification, section RTL
-freeze), which change only the top. The mended top has been taken through
+The RTL is that of run rtl-2: the RTL frozen at 4f561a5 with the mends of
+six defects found after the freeze (run rtl-1, at 64126e9) and the drain
+at a disable (rtl-2), all of which change only the top (specification,
+section RTL freeze). The RTL of rtl-2 has not been laid out. The top of
+64126e9 has been taken through
 placement, its clock tree, global routing and a clean detailed route
 (top-place-26, top-route-31 to -33), and signoff's timing checks read it
 at -94.8 ps setup and -27.0 ps hold (top-route-33); it has not been
@@ -70,7 +72,7 @@ wire model measured on top-route-11. The design is not signed off.
 | top routing | M2 to M7, clean | on the mended RTL detailed router clean after nine iterations (4 h 16 min at twelve threads, 40.2 GB), with no antenna violation, and signoff's routing check passes (top-route-33); on the frozen RTL clean after seven iterations on the new tree (5 h 8 min, 37.0 GB, top-route-27), and after six on the old (3 h 52 min, 39.8 GB); on the old, signoff's routing (0 violations, 0 opens, 0 shorts), DRC (0 judged markers on its sample of 533 of 2,665 windows) and LVS by tracing (0 shorts, 0 opens) pass | top-route-11 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN on the new tree's clean route with the trunk slot taps: 25 checks passed, none failed; slack, clocks, electrical and goals open (`signoff/pending`); placement, LVS, levels, routing and DRC pass | top-route-30 |
 | slice size | about 22,000 cells | 30,948 at synthesis, 31,712 routed | slice-route-6 |
-| top size | sign-off ceiling of 42,000 logic cells | 41,804 logic cells, 45,067 mapped, with the slices boxed; 41,806 on the frozen RTL | signoff's size check on 64126e9 (rtl-1); 4f561a5, top-route-9 |
+| top size | sign-off ceiling of 42,000 logic cells | 41,723 logic cells, 45,041 mapped, with the slices boxed (rtl-2); 41,804 on 64126e9 (rtl-1); 41,806 on the frozen RTL | signoff's size check on the flow's synthesis (rtl-2, rtl-1); 4f561a5, top-route-9 |
 | slice starting utilization | 53% | 53.1% (54.5% routed) | slice-route-6 |
 | die outline and aspect ratio | 1.6 | 648.216 x 405.14 um, 1.60 | top-route-9 |
 | slice outline | | 130.896 x 158.49 um | slice-route-6 |
@@ -110,7 +112,9 @@ Closed:
   two positions, the strip's two claims and the turnover of full rings
   have theirs (T38 to T41, bench-12). T42 covers bits 8 and 9 of the
   walker's new span (bench-13). T43 to T47 cover the mends of rtl-1, and
-  each fails on the frozen RTL. T48 covers the pair's bound when both
+  each fails on the frozen RTL. T49 covers the mend of rtl-2 and fails on
+  the RTL before it, as does T45's check that a disable ends only after
+  the searches granted before it. T48 covers the pair's bound when both
   candidates of a slice are claimed in the strip and another pair's entry
   is taken, for mutant 12 of the mended RTL's draw (rtl-1).
 - The mends of rtl-1, each with its case: appends held behind a stalled
@@ -118,13 +122,15 @@ Closed:
   tenants, since a busy rule keeps the requests beyond each tenant's first
   to 12 of the 28 places (T43, T31); a refused SPILL_CLEAR holds its tenant
   until the next clear, so firmware ends spill state in two writes at any
-  append rate (T44, interface, Registers); searches granted before an
-  enable finish on the emptied rings before the tenant's appends go on
-  (T45), and their hits in the last cycles before the enable send no retire
-  (T47); a SPILL read takes state and count from one moment (T46); and the
-  running core takes the APB reset through one flop on `clk`, with the pin
-  bounded at one `clk` period in the func constraints (`make
-  apb-reset-check`, with its bad case, in CI).
+  append rate (T44, interface, Registers); a SPILL read takes state and
+  count from one moment (T46); and the running core takes the APB reset
+  through one flop on `clk`, with the pin bounded at one `clk` period in
+  the func constraints (`make apb-reset-check`, with its bad case, in CI).
+- The mend of rtl-2: a disable completes only once the tenant's granted
+  searches, their reissues and its open move have ended and left the
+  slices, so firmware can give its rows to another tenant at once and
+  their new entries are never cleared or read by the disabled tenant's
+  work (T49, T45, T47; interface, Registers).
 - The order run (`make bench-order`) measures throughput for lists matched
   out of order, outside the twelve runs (throughput-2, rtl-1).
 - The slice's full sign-off on the frozen RTL and the bench of bench-12
@@ -260,13 +266,15 @@ Open:
   machine while a detailed route ran beside them, against the 40 s that
   the bench rules ask (rtl-1).
 - T46 catches the torn SPILL read at one offset of the APB phase, which
-  depends on the present crossing and pipeline. A search of a disabled
-  tenant can still retire into rows that firmware has given to another
-  tenant meanwhile, because the enable's ring check ignores the rings of
-  disabled tenants (found by reading, not mended). The Murphi protocol
-  model has no property that fails without the clear's hold, and no
-  enables, so the drain after an enable is only in the testbench
-  (models-2).
+  depends on the present crossing and pipeline. T49 meets the race of
+  rtl-2 only with the runs' 2.2 ns APB clock; at 10 ns the enable
+  completes after the slot that it needs. The Murphi protocol model has
+  no property that fails without the clear's hold, and no enables, so the
+  drain at a disable is only in the testbench (models-2, rtl-2).
+- A disable under load holds the APB bus until the tenant's searches in
+  flight and their reissues have ended: about 4,000 `clk` cycles behind a
+  search of a 256-row list that shares the slots evenly with 15 other
+  tenants (rtl-2).
 - The routed top of the frozen RTL is not repaired or signed off. top-route-27 routed
   top-route-26's global route clean in seven iterations (5 h 8 min), with
   no antenna violation. Before any repair after routing it reads -63.4 ps
@@ -382,10 +390,11 @@ Open:
   itself takes about 50 s, most of it the design's own Verilator build
   (bench-9, bench-12). T42 adds 9 us to the runs' 153 us of simulated
   time (bench-13).
-- The top's size margin is small: 41,804 logic cells against 42,000 on
-  the mended RTL, after the strip merge's bound read was rewritten to save
-  360 cells (2bab7b0, proved equal), and ABC's mapping of the merge logic
-  has moved by up to 300 cells between syntheses.
+- The top's size margin is small: 41,723 logic cells against 42,000 on
+  the RTL of rtl-2, and 41,804 on that of rtl-1 after the strip merge's
+  bound read was rewritten to save 360 cells (2bab7b0, proved equal).
+  ABC's mapping of the merge logic has moved by up to 300 cells between
+  syntheses.
 - The four-state run reads the RTL, where Icarus takes an unknown `if`
   condition as false, and a gate-level four-state run is not done. The
   testbench uses the kit's sequential cell models in Verilator, which the

@@ -79,6 +79,7 @@ top-place-26             64126e9     placement        -9      n/m          n/m  
 top-route-31             64126e9 +   clock tree       -66     -8,676       +10   n/m       n/m     repair's own figures; 383 endpoints
 top-route-32             64126e9 +   global route     -19     -31          -22   0         n/m     clock gates and registers moved later
 top-route-33             64126e9 +   detailed route   -95     -5,645       -27   0         0       routed clean in 9 iterations; signoff timing
+top-route-34             64126e9 +   repair round     0       0            +10   n/m       n/m     on top-route-33's route; route stopped (DRT-1231)
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -211,6 +212,12 @@ alone stalled at -64.5 ps there, and with 156 clock gates' branches and
 188 registers moved later by delay buffers at their clock pins before it
 (``gate_skew.tcl``), the stage ended at -19.2 ps and hold -21.7 ps with
 no overflow.
+top-route-34 ran the repair round on top-route-33's route: on the
+unrepaired route's extraction it reached +0.2 ps by sizing, hold +10.0 ps
+and shift hold +10.0 ps, with 1,398 nets to route again. Their route
+stopped twice with DRT-1231 on the test enable pins of scan flops that the
+round had not touched, 80 and 93 minutes in; its WNS, TNS and hold are the
+round's own figures.
 top-route-10 repaired setup at placement, which took the placed top from
 -418.8 to +8.35 ps, and went on to global routing. top-route-11 routed
 top-route-9's global route clean in six iterations, and its timing came

@@ -70,7 +70,11 @@ beside a detailed route) passed: lines 99.9% (1,845 of 1,847, the two left
 being the register block's default state), branches 99.6%, mutants 29 of
 30 and 20 of 20, the survivor being slice 2's reset release as before, and
 the twelve runs took 46 s. With T49 the twelve runs pass in the bench of
-the Makefile (``make bench``), in 57.5 s beside the same route.
+the Makefile (``make bench``), in 57.5 s beside the same route, and CI
+passed on 7769ce6 in 13 minutes, with the same function figures (the
+workload at 994.8 results per 1,000 cycles, latency 11 cycles, and the
+twelve runs in 46 s). The order run (``make bench-order``) gives 811.0
+results per 1,000 cycles over seeds 1 to 4, as on rtl-1.
 
 signoff's size check on the flow's synthesis of the mend, with the slices
 boxed (``make top-netlist`` in a build folder of its own, then ``--only

@@ -79,3 +79,21 @@ path is again the grant loop from ``at_quota``. The functional hold misses
 are scan inputs behind branches that ``gate_skew.tcl`` moved later. Whether
 ``scan_in[16]`` has a port buffer on this route was not read. No repair
 round after routing has run on this route.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the partial run's netlist and parasitics
+(``FLAT_WORK=build/flat-33``) finished its func SS session (446 s) before
+the machine stopped, and the other three sessions did not run. It agrees
+with signoff on setup and hold::
+
+    FAIL  21 unconstrained endpoints (build/flat-33/func_slow/unconstrained.rpt)
+    setup: worst slack -94.8 ps, TNS -5461.8 ps
+    hold:  worst slack -27.0 ps, TNS -61.1 ps
+    clock: mean arrival 748.1 ps at the top's registers, 728.9 ps over all; 54 top and 9023 slice registers on port paths outside +-30 ps
+    budgets u_slice3  in max   -635.5  in min     31.7  out max   -386.7  out min     57.4  VIOLATED
+
+Every slice misses its budgets in context, by up to 635.5 ps at its inputs
+(``u_slice3``) and 386.7 ps at its outputs, and 9,023 slice registers on
+port paths lie outside the 30 ps window around the top's mean arrival.

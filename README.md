@@ -37,12 +37,15 @@ section RTL freeze). The RTL of rtl-2 has not been laid out. The top of
 64126e9 has been taken through
 placement, its clock tree, global routing and a clean detailed route
 (top-place-26, top-route-31 to -33), and signoff's timing checks read it
-at -94.8 ps setup and -27.0 ps hold (top-route-33); it has not been
-repaired after routing or signed off in a full run, so every other routed
+at -94.8 ps setup and -27.0 ps hold (top-route-33); the route of its
+repair round after routing stopped with DRT-1231 (top-route-34), and it
+has not been signed off in a full run, so every other routed
 and sign-off figure of the top below comes from the frozen RTL and is not
 yet true of the mended top. The function figures (throughput, latency,
-coverage, mutants, size) come from the mended RTL and the testbench of
-rtl-1. CI passed on ff5306c in 14 minutes. The slice's RTL is
+coverage, mutants, size) come from the RTL and testbench of rtl-2, by
+signoff's function checks in CI on 7769ce6 and the order run (811.0, as
+on rtl-1). CI passed on 7769ce6
+in 13 minutes. The slice's RTL is
 unchanged, and its layout figures are signoff's, from its full run on
 889b0d1 with the mended top's bench, on the slice built again from this
 checkout on a new machine (`make slice-final-abstract`, 3 h 10 min on
@@ -82,9 +85,9 @@ wire model measured on top-route-11. The design is not signed off.
 | clock slew | at most 60 ps | slice 42.8 ps at TT; on the mended top's route signoff's clocks check passes every item, clock slew among them (met; top-route-33); on the frozen top 357.4 ps at TT on the new tree's clean route, 95 of 12,762 pins over, from the builder's strip leaf nets (missed; top-route-27, and top-route-30 with the slot taps); with leaf nets over 40 um split, 51.2 ps at SS on the tree's wire model (top-route-29, not routed) | slice-route-6, top-route-33, top-route-30, top-route-29 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off on 889b0d1 |
 | power on the workload at TT | | slice 23.3 mW; top 201.1 mW with the eight slices (frozen RTL) | slice sign-off on 889b0d1, top-route-30 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | signoff's function checks on af440d3 (rtl-1) |
-| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | signoff's function checks on af440d3 (rtl-1); bench-13 |
-| flat timing, slice budgets in context | met at SS and FF in every mode | func SS WNS -546.2 ps, hold -183.8 ps worst (shift SS), slice input budgets missed by up to 775.0 ps and 18,168 slice registers outside the 30 ps window (missed) | `make flat-timing` on top-route-11 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | signoff's function checks in CI on 7769ce6 (rtl-2) |
+| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | signoff's function checks in CI on 7769ce6 (rtl-2); bench-13 |
+| flat timing, slice budgets in context | met at SS and FF in every mode | on the mended RTL's route, func SS only: WNS -94.8 ps, hold -27.0 ps, slice input budgets missed by up to 635.5 ps and 9,023 slice registers outside the 30 ps window (missed; top-route-33); on the frozen RTL func SS WNS -546.2 ps, hold -183.8 ps worst (shift SS), slice input budgets missed by up to 775.0 ps and 18,168 slice registers outside the 30 ps window (missed) | `make flat-timing` on top-route-33 (func SS) and top-route-11 |
 
 ## Status
 
@@ -246,6 +249,8 @@ Closed:
 
 Open:
 
+- The RTL of rtl-2 has not been laid out, and the top's layout must be
+  run again for it. Its slice is unchanged.
 - The mended top of rtl-1 is routed but not signed off. Its slice is
   unchanged and was built again and signed off (SIGNOFF PASS on 889b0d1).
   The top has been placed, given its clock tree, globally routed and routed
@@ -254,8 +259,18 @@ Open:
   global routing; top-route-33: no violation after nine iterations), but
   signoff's timing checks read setup -94.8 ps at SS (308 endpoints), hold
   -27.0 ps in func and -47.0 ps in shift, and 551 slew pins over at SS.
-  It has had no repair round after routing, and signoff's full run and
-  flat timing have not run on it, so every other routed figure and
+  Its repair round after routing (top-route-34) reached +0.2 ps by sizing
+  and hold +10.0 ps on the unrepaired route's extraction, with 1,398 nets
+  to route again, but their route stopped twice with DRT-1231 on the test
+  enable pins of scan flops that the round had not touched, 80 and 93
+  minutes in, so the repaired top was not routed. Why the router finds no
+  access point there in an incremental route, while the full route is
+  clean, was not found. signoff's full run has not run on it. Flat
+  timing's func SS session on top-route-33's route read setup -94.8 ps
+  and hold -27.0 ps, as signoff does, the slices' input budgets missed by
+  up to 635.5 ps and output budgets by up to 386.7 ps, and 9,023 slice
+  registers on port paths outside the 30 ps window. Its other three
+  sessions were stopped with the machine. Every other routed figure and
   sign-off verdict here is that of the frozen RTL. The moves of `gate_skew.tcl` run only at global routing, not in the
   tree stage's own repair, and the repair round after routing does not run
   them. The scripts

@@ -33,8 +33,9 @@ Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of run rtl-2: the RTL frozen at 4f561a5 with the mends of
 six defects found after the freeze (run rtl-1, at 64126e9) and the drain
 at a disable (rtl-2), all of which change only the top (specification,
-section RTL freeze). The RTL of rtl-2 has not been laid out. The top of
-64126e9 has been taken through
+section RTL freeze). The top of rtl-2 has been placed (top-route-35, -3.2
+ps at SS with ideal clocks), and nothing after its placement is recorded
+yet. The top of 64126e9 has been taken through
 placement, its clock tree, global routing and a clean detailed route
 (top-place-26, top-route-31 to -33), and signoff's timing checks read it
 at -94.8 ps setup and -27.0 ps hold (top-route-33); the route of its
@@ -249,8 +250,10 @@ Closed:
 
 Open:
 
-- The RTL of rtl-2 has not been laid out, and the top's layout must be
-  run again for it. Its slice is unchanged.
+- The top of rtl-2 is placed (top-route-35: -3.2 ps and TNS -12.1 ps at
+  SS with ideal clocks, 59,472 cells, 68% utilization, floorplan and scan
+  check pass), but its tree, routing and sign-off have not been recorded,
+  so no routed figure here is true of it. Its slice is unchanged.
 - The mended top of rtl-1 is routed but not signed off. Its slice is
   unchanged and was built again and signed off (SIGNOFF PASS on 889b0d1).
   The top has been placed, given its clock tree, globally routed and routed

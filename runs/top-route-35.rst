@@ -32,3 +32,30 @@ Floorplan and scan check           pass                 pass
 
 The floorplan and scan check passes, with 21 chains holding all 12,792
 scan flops, three fewer than on 64126e9. Hold at placement has ideal clocks and is not judged.
+
+Clock tree
+----------
+
+The tree stage took 26 minutes at twelve threads. It opened all four trunk
+slots, split 91 leaf nets (the widest spanning 185.5 um) with 190 new
+buffers, and balanced the trunk on the routed slice's insertion of
+306.9 ps with 5 delay buffers ahead of the column tree, 19 at the strips
+and 42 at the slices. Its own repair's figures, on the tree's wire model:
+
+=================================  ===================  ===================
+                                   top-route-31         top-route-35
+=================================  ===================  ===================
+Setup before the repair            -186.5 ps, 1,255     -188.0 ps, 1,145
+                                   endpoints            endpoints
+Setup after the repair             -66.0 ps, TNS        -102.5 ps, TNS
+                                   -8,676 ps, 383       -17,994 ps, 628
+                                   endpoints            endpoints
+Worst after the repair             ``u_strip_merge3.    ``u_move_control.
+                                   pair_seq[39]``       state[14][0]``
+Hold after its repair              +10.0 ps (2,639      +10.0 ps (2,838
+                                   buffers)             buffers)
+=================================  ===================  ===================
+
+Both repairs start from about the same miss and stop where sizing makes no
+more progress. Why this one stops 36 ps further out, on a move state flop
+behind the grant loop, was not read from its paths.

@@ -33,9 +33,8 @@ Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of run rtl-2: the RTL frozen at 4f561a5 with the mends of
 six defects found after the freeze (run rtl-1, at 64126e9) and the drain
 at a disable (rtl-2), all of which change only the top (specification,
-section RTL freeze). The top of rtl-2 has been placed (top-route-35, -3.2
-ps at SS with ideal clocks), and nothing after its placement is recorded
-yet. The top of 64126e9 has been taken through
+section RTL freeze). The top of rtl-2 has been placed and given its clock
+tree (top-route-35), and nothing after the tree is recorded yet. The top of 64126e9 has been taken through
 placement, its clock tree, global routing and a clean detailed route
 (top-place-26, top-route-31 to -33), and signoff's timing checks read it
 at -94.8 ps setup and -27.0 ps hold (top-route-33); the route of its
@@ -250,10 +249,12 @@ Closed:
 
 Open:
 
-- The top of rtl-2 is placed (top-route-35: -3.2 ps and TNS -12.1 ps at
-  SS with ideal clocks, 59,472 cells, 68% utilization, floorplan and scan
-  check pass), but its tree, routing and sign-off have not been recorded,
-  so no routed figure here is true of it. Its slice is unchanged.
+- The top of rtl-2 is placed and has its clock tree (top-route-35: -3.2
+  ps and TNS -12.1 ps at SS with ideal clocks, 59,472 cells, 68%
+  utilization, floorplan and scan check pass; the tree's repair ended at
+  -102.5 ps with 628 endpoints, against -66.0 ps on 64126e9), but its
+  global and detailed routing and sign-off have not been recorded, so no
+  routed figure here is true of it. Its slice is unchanged.
 - The mended top of rtl-1 is routed but not signed off. Its slice is
   unchanged and was built again and signed off (SIGNOFF PASS on 889b0d1).
   The top has been placed, given its clock tree, globally routed and routed
@@ -324,9 +325,11 @@ Open:
   loop (`at_quota[4]` to `free_any`, -10.1 ps), both after the
   legalization that follows the hold repair, and hold by 21.7 ps on scan
   inputs of the request buffer and the tenant state, whose flops the moves
-  put later. The hold repair there spent 1,200 of its iterations on one
-  scan input at -63.6 ps before it moved on; why it could not mend that
-  pin was not found. On the frozen RTL timing at global routing missed
+  put later. Its hold repair took 43 minutes and 1,410 iterations. From
+  the 30th to the 1,210th its worst endpoint stayed one scan input at
+  -63.6 ps while the hold TNS fell from -9,580 to -1,221 ps, so the time
+  went to the other endpoints. It ended at -21.2 ps with RSZ-0064, and
+  why that pin waited so long was not found. On the frozen RTL timing at global routing missed
   narrowly on the new tree (top-route-26): setup by 1.6 ps, and hold by 40.1 ps on one path inside
   strip merge 0 (`even_search` to `held_index[12]`), which the hold repair
   there could not mend: both flops hang on one leaf net 190 um long, with

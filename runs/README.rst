@@ -80,7 +80,7 @@ top-route-31             64126e9 +   clock tree       -66     -8,676       +10  
 top-route-32             64126e9 +   global route     -19     -31          -22   0         n/m     clock gates and registers moved later
 top-route-33             64126e9 +   detailed route   -95     -5,645       -27   0         0       routed clean in 9 iterations; signoff timing
 top-route-34             64126e9 +   repair round     0       0            +10   n/m       n/m     on top-route-33's route; route stopped (DRT-1231)
-top-route-35             7769ce6     clock tree       -102    -17,994      +10   n/m       n/m     the top of rtl-2; repair's own figures
+top-route-35             7769ce6     global route     -38     -505         -29   0         n/m     the top of rtl-2
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because

@@ -59,3 +59,43 @@ Hold after its repair              +10.0 ps (2,639      +10.0 ps (2,838
 Both repairs start from about the same miss and stop where sizing makes no
 more progress. Why this one stops 36 ps further out, on a move state flop
 behind the grant loop, was not read from its paths.
+
+Global routing
+--------------
+
+The stage took 59 minutes at twelve threads and ended with no overflow
+(1,881,476 um of wire, 828,843 vias). Before its sizing it moved 127
+clock gates' branches and 167 registers later (``gate_skew.tcl``, 733
+delay buffers), which left 73 endpoints against 713 without moves on
+top-route-32's tree. Its own repairs and the stage's report on the router's
+parasitics (``5_1_grt_timing.rpt``):
+
+=====================================  ==================  ==================
+                                       top-route-32        top-route-35
+=====================================  ==================  ==================
+Sizing: before, after                  -121.7, -1.3 ps     -108.2, -37.4 ps
+                                                           (2 endpoints)
+Hold repair: before, after             -104.0, -21.2 ps    -95.1, -13.3 ps
+                                       (43 min)            (28 min)
+Cells moved off the slice array        319                 245
+Setup WNS, TNS at SS (stage end)       -19.2, -30.9 ps     -38.4, -504.5 ps
+Worst setup path                       ``u_slice1`` into   ``u_regs.u_core.
+                                       strip merge 0       gen_ring_bank[29].
+                                                           empty`` to
+                                                           ``u_move_control.
+                                                           move_open``
+Hold WNS, TNS (stage end)              -21.7, -123.4 ps    -29.2, -2,458.6 ps
+Worst hold path                        scan inputs         ``u_slice4`` into
+                                                           strip merge 2
+Overflow                               0                   0
+=====================================  ==================  ==================
+
+The worst setup path is the end of the grant loop: a ring's empty flag in
+the register block, the scheduler's grant, the move control's next states
+and the 16-way OR into ``move_open``, 25 cells, nearly all SLVT. Sizing
+stalled on it and on one other endpoint. The hold TNS grew from -62.7 ps
+after the hold repair to -2,458.6 ps after the cells were moved off the
+slice array and legalized (3,058 um of displacement in all). The report
+also lists slew misses of up to 586 ps at SS, led by the spill streamer's
+word registers, as on top-route-33. Timing is not near enough to start the
+detailed route, so this run stops at global routing.

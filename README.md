@@ -33,8 +33,8 @@ Figures come from the runs named, recorded in `runs/` with their commits.
 The RTL is that of run rtl-2: the RTL frozen at 4f561a5 with the mends of
 six defects found after the freeze (run rtl-1, at 64126e9) and the drain
 at a disable (rtl-2), all of which change only the top (specification,
-section RTL freeze). The top of rtl-2 has been placed and given its clock
-tree (top-route-35), and nothing after the tree is recorded yet. The top of 64126e9 has been taken through
+section RTL freeze). The top of rtl-2 has been taken through global
+routing (top-route-35), and nothing after that has run. The top of 64126e9 has been taken through
 placement, its clock tree, global routing and a clean detailed route
 (top-place-26, top-route-31 to -33), and signoff's timing checks read it
 at -94.8 ps setup and -27.0 ps hold (top-route-33); the route of its
@@ -249,12 +249,14 @@ Closed:
 
 Open:
 
-- The top of rtl-2 is placed and has its clock tree (top-route-35: -3.2
-  ps and TNS -12.1 ps at SS with ideal clocks, 59,472 cells, 68%
-  utilization, floorplan and scan check pass; the tree's repair ended at
-  -102.5 ps with 628 endpoints, against -66.0 ps on 64126e9), but its
-  global and detailed routing and sign-off have not been recorded, so no
-  routed figure here is true of it. Its slice is unchanged.
+- The top of rtl-2 is placed, has its clock tree and is globally routed
+  with no overflow (top-route-35: -3.2 ps and TNS -12.1 ps at SS with
+  ideal clocks, 59,472 cells, 68% utilization, floorplan and scan check
+  pass). At global routing it misses setup by 38.4 ps (TNS -504.5 ps) at
+  the end of the grant loop into `u_move_control.move_open`, and hold by
+  29.2 ps (TNS -2,458.6 ps), most of it from legalizing the cells moved off
+  the slice array after the hold repair. It has not been routed in
+  detail or signed off, so no routed figure here is true of it. Its slice is unchanged.
 - The mended top of rtl-1 is routed but not signed off. Its slice is
   unchanged and was built again and signed off (SIGNOFF PASS on 889b0d1).
   The top has been placed, given its clock tree, globally routed and routed

@@ -74,7 +74,8 @@ top-route-repair-grt:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/keta_mrp/route_repair_run.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
 	  TOP_REPAIR_INPUT=5_2_route_unrepaired.odb
 
-# the detailed route of the round's changed nets, on the round's database
+# the detailed route of the round's changed nets, on the round's database;
+# with TOP_UNWIRE_ALL=1 every net of the round's database is routed again
 top-route-repair-drt:
 	flow/route_repair_drt.sh '$(TOP_ORFS)' $(top_work)/logs
 

@@ -1,6 +1,7 @@
 # Keta-MRP top after detailed routing: clock balance and timing repair on extracted parasitics
 
 set ::top_flow [file dirname [file normalize [info script]]]
+source [file join $::top_flow route_guides.tcl]
 source [file join $::top_flow clock_balance.tcl]
 source [file join $::top_flow slot_taps.tcl]
 
@@ -48,6 +49,12 @@ foreach net [$block getNets] {
     dict set routed_nets [$net getName] [net_pins $net]
   }
 }
+
+# The incremental global route starts before the round's first new net.
+# Started after the port buffers and the clock balance, it left their new
+# nets without guides: three on top-route-34's round (a port buffer's two
+# nets and a net of the balance's chains).
+global_route -start_incremental
 
 # tap cells of the trunk slots, where the floorplan had none
 puts "Trunk slot taps placed: [place_slot_taps]"
@@ -135,7 +142,6 @@ read_sdc $::env(TOP_SDC)
 # top-route-27 had up to 891 ps of slew on the test enables of the split
 # clock gates, whose scan_en leaf reached them from 350 um away. The case is
 # lifted for the slew repair.
-global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -240,3 +246,7 @@ foreach net [$block getNets] {
 puts "Route repair: [dict size $changed] cells new or resized, $rerouted nets to route again"
 
 global_route -end_incremental
+set unguided [unguided_nets $block]
+if {[llength $unguided]} {
+  utl::error FLW 67 "[llength $unguided] nets without a global route guide after the round: [lrange $unguided 0 9]"
+}

@@ -13,7 +13,12 @@
 #  - with TOP_UNWIRE_NEAR um or more, the test enable net of every scan flop
 #    within that distance in x, in its row or the rows beside it, of a cell
 #    that the round added, resized or moved, found against the routed
-#    database that the round started from (TOP_REPAIR_INPUT).
+#    database that the round started from (TOP_REPAIR_INPUT);
+#  - with TOP_UNWIRE_ALL=1, every signal and clock net, so that the router
+#    routes the whole top again from the round's guides. A route of only
+#    the changed nets costs about as much here: the first pass of the
+#    round's two routes on top-route-34 took 32.8 and 41.6 minutes, against
+#    55.7 for the first pass of the whole route of top-route-33.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_repair_grt.odb 5_1_grt.sdc
@@ -54,6 +59,16 @@ if {[info exists ::env(TOP_UNWIRE_LOG)] && $::env(TOP_UNWIRE_LOG) ne ""} {
   }
 }
 puts "Pins named by DRT-1231: $named"
+
+# every net
+if {[info exists ::env(TOP_UNWIRE_ALL)] && $::env(TOP_UNWIRE_ALL) eq "1"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      dict set ::nets [$net getName] $net
+    }
+  }
+  puts "Every signal and clock net loses its wires: [dict size $::nets]"
+}
 
 # scan flops beside the round's changed cells
 set near [expr {round($::env(TOP_UNWIRE_NEAR) * $micron)}]

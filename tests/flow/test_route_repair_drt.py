@@ -1,6 +1,6 @@
-"""route_repair_drt.sh: the scan enables beside changed cells lose their wires before the
-first route, a route that stops with DRT-1231 runs again after the nets that its log names
-lose theirs, and any other stop ends the step."""
+"""route_repair_drt.sh: the scan enables beside changed cells, or with TOP_UNWIRE_ALL=1 all
+nets, lose their wires before the first route, a route that stops with DRT-1231 runs again
+after the nets that its log names lose theirs, and any other stop ends the step."""
 
 import os
 import subprocess
@@ -26,7 +26,7 @@ esac
 DRT_1231 = "[ERROR DRT-1231] Pin u_buf.gen_place\\[16\\].handle_n\\[3\\]/SE does not have access point."
 
 
-def run(tmp_path, outcomes, tries=None, near="0"):
+def run(tmp_path, outcomes, tries=None, near="0", all_nets=None):
     logs = tmp_path / "logs"
     logs.mkdir()
     fake = tmp_path / "orfs"
@@ -36,6 +36,8 @@ def run(tmp_path, outcomes, tries=None, near="0"):
     env = dict(os.environ, LOG_DIR=str(logs), TOP_UNWIRE_NEAR=near)
     if tries is not None:
         env["TOP_UNWIRE_TRIES"] = str(tries)
+    if all_nets is not None:
+        env["TOP_UNWIRE_ALL"] = all_nets
     result = subprocess.run(["bash", SCRIPT, str(fake), str(logs)], cwd=ROOT, env=env,
                             capture_output=True, text=True)
     calls = (tmp_path / "calls").read_text().splitlines()
@@ -87,3 +89,19 @@ def test_near_scan_enables_lose_their_wires_first(tmp_path):
     assert "route_repair_unwire.tcl" in calls[0] and "TOP_UNWIRE_NEAR=3" in calls[0]
     assert "TOP_REPAIR_INPUT=5_2_route_unrepaired.odb" in calls[0]
     assert "route_repair_drt.tcl" in calls[1]
+
+
+def test_all_nets_lose_their_wires_first(tmp_path):
+    result, calls = run(tmp_path, ["ok all", "ok"], near="3", all_nets="1")
+    assert result.returncode == 0, result.stderr
+    assert len(calls) == 2
+    assert "route_repair_unwire.tcl" in calls[0] and "TOP_UNWIRE_ALL=1" in calls[0]
+    assert "TOP_UNWIRE_NEAR=0" in calls[0]
+    assert "route_repair_drt.tcl" in calls[1]
+
+
+def test_retry_after_all_nets_unwires_only_the_named_pins(tmp_path):
+    result, calls = run(tmp_path, ["ok all", DRT_1231, "ok unwired", "ok"], all_nets="1")
+    assert result.returncode == 0, result.stderr
+    assert len(calls) == 4
+    assert "TOP_UNWIRE_ALL=0" in calls[2] and "TOP_UNWIRE_LOG=" in calls[2]

@@ -74,6 +74,61 @@ if {[$block findInst clkbuf_split_0] eq "NULL"} {
   puts "Leaf clock nets split after the tree already: none split here"
 }
 
+# A clock net that clocks registers, and whose driver stands more than half
+# of TOP_LEAF_SPAN um outside the box of its loads, gets a buffer at the
+# centre of its loads. On top-route-35's route one net was such, whose
+# driver, a slew repair buffer between a split leaf buffer and its three
+# strip merge registers, stood 94.5 um west of them: the registers' clock
+# slew was 145.4 ps at TT, against the specification's 60 ps.
+set micron [$block getDbUnitsPerMicron]
+set far_limit [expr {$::env(TOP_LEAF_SPAN) / 2.0 * $micron}]
+set far_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads [net_loads $net]
+  set clocked 0
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+      set clocked 1
+    }
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  if {!$clocked} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set outside [expr {max(0, $x0 - $dx, $dx - $x1) + max(0, $y0 - $dy, $dy - $y1)}]
+  if {$outside > $far_limit} {
+    lappend far_nets [list $net $loads [expr {($x0 + $x1) / 2.0 / $micron}] [expr {($y0 + $y1) / 2.0 / $micron}] $outside]
+  }
+}
+set far_count 0
+foreach far $far_nets {
+  lassign $far net loads x y outside
+  set load_pins [lmap iterm $loads { pin_by_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load_pins -location [list $x $y] \
+    -buffer_name clkbuf_near_$far_count
+  [[lindex $loads 0] getNet] setSigType CLOCK
+  puts [format "Clock net %s: driver %.1f um outside its %d loads, buffer at (%.1f, %.1f)" \
+    [$net getName] [expr {$outside / double($micron)}] [llength $loads] $x $y]
+  incr far_count
+}
+puts "Clock nets with a buffer at their loads: $far_count"
+
 # Input ports whose net reaches logic with no buffer of its own get one. On
 # top-route-27, scan_in[16] and scan_in[20] fed their first scan flop
 # straight from the port, and signoff's electrical check requires a buffer.

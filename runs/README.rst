@@ -80,7 +80,7 @@ top-route-31             64126e9 +   clock tree       -66     -8,676       +10  
 top-route-32             64126e9 +   global route     -19     -31          -22   0         n/m     clock gates and registers moved later
 top-route-33             64126e9 +   detailed route   -95     -5,645       -27   0         0       routed clean in 9 iterations; signoff timing
 top-route-34             64126e9 +   repair round     0       0            +10   n/m       n/m     on top-route-33's route; route stopped (DRT-1231)
-top-route-35             7769ce6     global route     -38     -505         -29   0         n/m     the top of rtl-2
+top-route-35             7769ce6     GDS              -103    -3,002       -38   0         0       the top of rtl-2; its repair round not routed
 =======================  ==========  ===============  ======  ===========  ====  ========  ======  ========================
 
 Runs top-place-2 to -5 stopped after global placement and repair, because
@@ -167,7 +167,7 @@ out.
 rtl-2 holds a disable until the tenant's granted work has left the slices,
 so that firmware can give its rows to another tenant at once; T49 and
 T45's new check fail on the RTL before it, the top has 41,723 logic cells,
-and it has not been laid out.
+and top-route-35 lays it out.
 top-route-11's repair round mended its slews and reached -149.3 ps by
 sizing on extracted parasitics, and was not routed. signoff's full run on
 its clean route passed routing, DRC and LVS.
@@ -219,6 +219,13 @@ and shift hold +10.0 ps, with 1,398 nets to route again. Their route
 stopped twice with DRT-1231 on the test enable pins of scan flops that the
 round had not touched, 80 and 93 minutes in; its WNS, TNS and hold are the
 round's own figures.
+top-route-35 laid out the top of rtl-2 from synthesis to GDS: -3.2 ps
+placed with ideal clocks, -102.5 ps after the tree's repair, -38.4 ps and
+hold -29.2 ps at global routing, and a detailed route clean after eight
+passes in 3 h 52 min. Its row gives signoff's figures on the route,
+before any repair after routing (hold at FF). Its repair round reached
++0.1 ps, hold +10.0 ps and shift hold +10.0 ps on the route's extraction,
+with 1,747 nets to route again, and was not routed.
 top-route-10 repaired setup at placement, which took the placed top from
 -418.8 to +8.35 ps, and went on to global routing. top-route-11 routed
 top-route-9's global route clean in six iterations, and its timing came

@@ -1,19 +1,19 @@
 name,figure,value
 keta_mrp,bench_latency_cycles,11
-keta_mrp,bench_requests_per_kcycle,996.5
-keta_mrp,cell_area_um2,12954.8
+keta_mrp,bench_requests_per_kcycle,994.8
+keta_mrp,cell_area_um2,13140.5
 keta_mrp,core_area_um2,260257
 keta_mrp,die_area_um2,262621
-keta_mrp,excepted_endpoints,3022
-keta_mrp,exceptions,20
-keta_mrp,hold_slack_ns,-0.080783
+keta_mrp,excepted_endpoints,3034
+keta_mrp,exceptions,21
+keta_mrp,hold_slack_ns,-0.075239
 keta_mrp,max_delays_ns,13.75
 keta_mrp,period_ns,1.25
-keta_mrp,power_mw,201.097
-keta_mrp,setup_slack_ns,-0.063405
-keta_mrp,synth_cells,45139
-keta_mrp,timed_endpoints,56378
-keta_mrp,wire_length_um,1.7044e+06
+keta_mrp,power_mw,202.48
+keta_mrp,setup_slack_ns,-0.102941
+keta_mrp,synth_cells,45041
+keta_mrp,timed_endpoints,56522
+keta_mrp,wire_length_um,1.7086e+06
 mrp_slice,bench_latency_cycles,11
 mrp_slice,bench_requests_per_kcycle,994.8
 mrp_slice,cell_area_um2,5351.88

@@ -239,12 +239,12 @@ Open:
   signoff's full run on its GDS gives SIGNOFF FAIL: 25 checks pass,
   placement, LVS, routing, DRC, power, IR and levels among them; clocks
   fails, which was not on the pending list at the run and is now; and
-  slack, electrical and goals are open. Before any repair
-  after routing it misses setup by 102.9 ps at SS on the grant loop, 64.5
-  ps more than at its global routing, hold by 9.2 ps at TT and 37.6 ps at
-  FF (at TT on a scan input in the tenant state, at FF from `u_slice4`'s
-  report outputs into strip merge 2) and in shift by
-  75.2 ps from `scan_in[16]`, whose first flop it feeds without a buffer;
+  slack, electrical and goals are open. Before any repair after routing
+  it misses setup by 102.9 ps at SS on the grant loop, 64.5 ps more than
+  at its global routing, hold by 9.2 ps at TT (a scan input in the tenant
+  state) and 37.6 ps at FF (`u_slice4`'s report outputs into strip merge
+  2), and in shift by 75.2 ps from `scan_in[16]`, whose first flop it
+  feeds without a buffer;
   575 pins at SS are over the slew limit, led by the spill streamer's word
   registers (623 ps), and one over its capacitance limit; and three strip
   merge registers see 145.4 ps of clock slew at TT. Flat timing on its
@@ -259,10 +259,9 @@ Open:
   +10.0 ps and shift hold +10.0 ps, gave `scan_in[16]`, `scan_in[20]` and
   `scan_mode` port buffers, balanced the trunk again (the slices'
   registers from 715 to 785 ps to 820 to 844 ps, against the column's 828
-  ps), gave the
-  clock net of the three registers above a buffer at its loads, and left
-  1,747 nets to route again. Its database waits in the build
-  folder. The round's route of only its changed nets stopped with
+  ps), gave the clock net of the three registers above a buffer at its
+  loads, and left 1,747 nets to route again. Its database, from the
+  scripts of bf7e242, waits in the build folder. The round's route of only its changed nets stopped with
   DRT-1231 (a pin without an access point) on the test enable pins of scan
   flops that the round had not touched, on the frozen RTL's route
   (top-route-30) and twice on that of 64126e9 (top-route-34), and why the
@@ -273,7 +272,7 @@ Open:
   routes the whole top again from the round's guides, which takes about
   as long as the top's own detailed route; no run has done that yet. The
   scripts of the round (`make top-route-repair`, `make top-route-taps`)
-  run at 971a77c and later.
+  run at bf7e242 and later.
 - Timing at global routing misses on the top of rtl-2 (top-route-35):
   setup by 38.4 ps at the end of the grant loop (a ring's empty flag, the
   scheduler's grant and the move control's next states into `move_open`,

@@ -249,3 +249,12 @@ inputs) and 23 in shift (the reset flops). Func setup at SS agrees with
 signoff's. Hold differs from signoff's, which times the slices by their
 views: -31.6 ps in func at FF against signoff's -37.6 ps, and -104.7 ps in
 shift at SS against -75.2 ps.
+
+Scan shift
+----------
+
+``make scan-sim-top`` on the routed database, beside the runs above,
+traced 21 chains holding 70,720 scan flops (the slices' chains inside the
+top's), built the gate-level bench in Verilator (about an hour at three
+threads) and shifted every chain at 10 ns: 158,789 port checks and 70,720
+tap checks, no error, ``scan shift passed``.

@@ -217,9 +217,9 @@ Closed:
   SLVT checks of both levels (`make slice-check`, `make top-check`,
   `make top-targets`). Each of these checks fails on its bad case.
 - Scan shift simulation through every chain of both levels at 10 ns in
-  shift mode (`make scan-sim-slice`, `make scan-sim-top`, which passed on
-  the routed top of top-route-9 with its 21 chains; its run on top-route-35's
-  route had not finished at this commit), and a
+  shift mode (`make scan-sim-slice`, `make scan-sim-top`, which passes on
+  the routed top of top-route-35: 70,720 scan flops on 21 chains, the
+  slices' chains inside them, with no error), and a
   four-state reset run in Icarus on the RTL (`make four-state`). Each has
   its bad case.
 - The flows decide by file dates, so every flow run first saves the

@@ -37,7 +37,8 @@ drain at a disable (rtl-2), all of which change only the top
 latency, coverage, mutants, size) come from signoff's function checks in
 CI on 7769ce6 and from the order run. CI passed on 7769ce6 in 13 minutes,
 and on 31fe952 in 21 minutes beside a scan simulation build, with the same
-function figures; the commits after 31fe952 change only the README.
+function figures; the commits after 31fe952 change only the README and
+the run record of top-route-35.
 The slice's RTL and layout are unchanged since its build on 889b0d1, and
 its figures are those of signoff's full run with the bench of rtl-2, from
 this checkout on 3d3f770: SIGNOFF PASS (top-route-35, `runs/signoff.csv`).

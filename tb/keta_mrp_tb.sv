@@ -3260,6 +3260,42 @@ module keta_mrp_tb;
     drain("resets end");
 
     core_reset_during_moves();
+    core_reset_in_spill();
+  endtask
+
+  // A core reset returns tenant state to its reset values (T50). Tenant 7 at
+  // QUOTA 0 spills two appends, and SPILL reads spill state with count 2
+  // before the reset. After it, with the tenant disabled, SPILL and STATUS
+  // must read their reset values, since spill state ends only at a clear, an
+  // enable or a reset.
+  localparam int RESET_SPILL_TENANT = 7;
+
+  task automatic core_reset_in_spill();
+    string what = "core reset of a tenant in spill state";
+    tb_request appends[$];
+    tb_apb_op read;
+
+    $display("resets: core reset in spill state at cycle %0d", bench.cycle);
+    configure(RESET_SPILL_TENANT, 200, 4, 204, 4, 0);
+    for (int k = 0; k < 2; k++)
+      appends.push_back(bench.send(OP_APPEND_POSTED, RESET_SPILL_TENANT, make_key('h50, 0, k), 2'b00));
+    drain(what);
+    foreach (appends[k])
+      if (appends[k].result[RSP_STATUS_LSB +: 3] != ST_SPILLED)
+        bench.fail($sformatf("%s: append %0d answered %s, not spilled, so the case tests nothing", what, k,
+                             result_text(appends[k].result)));
+    read = bench.apb_post(0, tenant_address(RESET_SPILL_TENANT, SPILL), 0);
+    wait_apb(read, "SPILL before the reset");
+    if (read.slverr || read.read_data != (SPILL_STATE | 2))
+      bench.fail($sformatf("%s: SPILL reads %h before the reset, expected %h", what, read.read_data,
+                           SPILL_STATE | 2));
+
+    pulse_core_reset(CORE_RESET_NS);
+    wait_ready(what);
+    wait_core_on_apb();
+    fw_check(tenant_address(RESET_SPILL_TENANT, SPILL));
+    fw_check(tenant_address(RESET_SPILL_TENANT, STATUS));
+    fw_check(tenant_address(RESET_SPILL_TENANT, CONTROL));
   endtask
 
   // A core reset empties every slice, so a slice that kept a ring asking for

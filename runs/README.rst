@@ -127,7 +127,9 @@ phase tried with a ring configuration hold of 4 more cycles) and bench-12
 now catches, the strip's two claims, and the spill of a first attempt at
 the slice case, which the room rules allow) and bench-13 (T42 for bits 8
 and 9 of the walker's span, and slice survivors 92 and 102 shown to change
-the report pins only between reports).
+the report pins only between reports) and bench-14 (T50, a core reset of a
+tenant in spill state, which fails on a copy of the RTL whose spill flags
+keep their value through the reset).
 top-size-1 cut the top from 53,791 to 43,574 logic cells in signoff's size
 check (ceiling 42,000) and placed three steps of that work, the last at
 e8f0c21. top-timing-1 met the claims, slot view and retire pins, but the

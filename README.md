@@ -36,9 +36,10 @@ drain at a disable (rtl-2), all of which change only the top
 (specification, section RTL freeze). Its function figures (throughput,
 latency, coverage, mutants, size) come from signoff's function checks in
 CI on 7769ce6 and from the order run. CI passed on 7769ce6 in 13 minutes,
-and on 31fe952 in 21 minutes beside a scan simulation build, with the same
-function figures; the commits after 31fe952 change only the README and
-the run record of top-route-35.
+on 31fe952 in 21 minutes beside a scan simulation build, and on a8cea9e,
+whose bench adds case T50 to the resets run, in 19 minutes (bench-14),
+each with the same function figures; the commits after a8cea9e change only
+the README and the run records.
 The slice's RTL and layout are unchanged since its build on 889b0d1, and
 its figures are those of signoff's full run with the bench of rtl-2, from
 this checkout on 3d3f770: SIGNOFF PASS (top-route-35, `runs/signoff.csv`).
@@ -72,8 +73,8 @@ routed on it. The design is not signed off.
 | clock slew | at most 60 ps | slice 42.8 ps at TT; top 145.4 ps at TT on three strip merge registers behind a slew repair buffer 94.5 um from them, the other 12,797 register clock pins within the limit (missed) | slice sign-off and top-route-35 |
 | slice routing, DRC, LVS | M2 to M6, clean | clean | slice sign-off, top-route-35 |
 | power on the workload at TT | | slice 23.3 mW; top 202.5 mW with the eight slices | slice sign-off and top-route-35 |
-| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | signoff's function checks in CI on 7769ce6 (rtl-2) |
-| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | signoff's function checks in CI on 7769ce6 (rtl-2); slice sign-off, top-route-35 |
+| coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | signoff's function checks in CI on a8cea9e (rtl-2, bench-14) |
+| mutants | 85% of all, 70% of control | top 29 of 30 and 20 of 20; slice 26 of 30 and 18 of 20 | signoff's function checks in CI on a8cea9e (rtl-2, bench-14); the slice's function checks on a8cea9e (bench-14) |
 | flat timing, slice budgets in context | met at SS and FF in every mode | before any repair after routing, func SS setup -102.9 ps and hold +2.1 ps, func FF hold -31.6 ps (`u_slice4` into strip merge 2), shift hold -104.7 ps at SS (`u_slice7` into strip merge 3) and -97.9 ps at FF; slice input budgets missed by up to 639.4 ps and output budgets by up to 351.0 ps at SS; 9,649 slice registers on port paths outside the 30 ps window at SS and 14,024 at FF; 21 endpoints unconstrained in func (the chains' first scan inputs) and 23 in shift (reset flops) (missed) | `make flat-timing` on top-route-35 |
 
 ## Status
@@ -106,7 +107,10 @@ Closed:
   the RTL before it, as does T45's check that a disable ends only after
   the searches granted before it. T48 covers the pair's bound when both
   candidates of a slice are claimed in the strip and another pair's entry
-  is taken, for mutant 12 of the mended RTL's draw (rtl-1).
+  is taken, for mutant 12 of the mended RTL's draw (rtl-1). T50 reads a
+  tenant's SPILL, STATUS and CONTROL after a core reset that found it in
+  spill state, and fails on a copy of the RTL whose spill flags keep their
+  value through the reset (bench-14).
 - The mends of rtl-1, each with its case: appends held behind a stalled
   spill stream or a clear's hold no longer close `req_ready` to other
   tenants, since a busy rule keeps the requests beyond each tenant's first
